@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case, and
+the plan was changed for each. A later reading of the plan added cases 10 to
+12. The last column names the bench run (``+test=...``) or flow run that
+covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Five 256x64 facing pairs with 14 um channels need 237 um against a
+       210 um middle zone, and the query buffer ended past the 360 um outline.
+     - high
+     - West zone narrowed to 60 um and the query buffer stacked two by two,
+       so the row is 327.9 um. The floorplan script derives positions from
+       the LEF sizes and stops when the outline is too short.
+     - floorplan stage of the flow and its picture; the floorplan target
+       script in CI; the placement and macros checks of sign-off
+   * - 2
+     - With toggles, ``rst_n`` alone after a completed write returns the
+       acknowledge toggle to 0, so the next read is acknowledged at once with
+       old data and the real request is lost. ``cfg_rst_n`` alone starts a
+       phantom access.
+     - high
+     - Four-phase level handshake, each reset synchronized into the other
+       domain, ``cfg_ack`` low while either domain is in reset or init, no
+       request taken while ``cfg_clk`` is in reset, a held request served once.
+     - ``resets``: each reset alone at 50 ns in each cycle of a register
+       transfer, both together, an access in the first cycle after each reset
+   * - 3
+     - Two flows sharing an index but not a tag, alternating over the limit,
+       each found the other's tag, started at full burst and passed every
+       query.
+     - high
+     - On a tag mismatch the new flow takes over the refilled count, capped
+       at its burst. Only a word with valid 0, or an aged one, starts full.
+     - ``buckets``: two colliding flows over the limit, against the model
+   * - 4
+     - An IPv6 AAAA answer needs the old destination address (beat 1) in its
+       first beat, and the UDP checksum needs the query flags (beat 2 with a
+       tag). Only beat 0 was staged.
+     - high
+     - The responder stages the first three beats ahead. The descriptor keeps
+       the flags and a sum of header and question without flags and counts.
+     - ``answers``: A, AAAA, NODATA and truncated, IPv4 and IPv6, with and
+       without a tag, checksums recomputed by the bench
+   * - 5
+     - A register read of a bucket in the slot after a query's update read
+       the macro before the write-back, and a 32-bit write by
+       read-modify-write undid the query's debit.
+     - medium
+     - Every table access passes through L1 and L2 like a query, with the
+       same compare and forward.
+     - ``tables``: reads and writes of both halves in the slot after an update
+   * - 6
+     - At line rate each table access left one more query queued, and a lost
+       request stalls the in-order egress for good.
+     - medium
+     - A pending access lowers ``s_axis_tready`` for one query time. The
+       queue is four deep and ready also falls at two entries. The loss per
+       access is stated in the interface description.
+     - ``tables``: accesses during the sustained load, no query lost, loss
+       measured as ``cycles_lost_per_table_access``
+   * - 7
+     - A general refill with a multiply was estimated at 1,300 to 1,400 ps at
+       SS against about 960 ps.
+     - medium
+     - Rates are a 3-bit mantissa and a shift, so the refill is a short sum
+       and a shift, budgeted at about 800 ps.
+     - placed timing of the L2 paths at SS, in the run records
+   * - 8
+     - Precomputing group exits in W1 replaced the trial registers, so the
+       rewrite could not be proved register for register, and hid a length
+       byte of 0x40 or more from the ECO.
+     - medium
+     - W1 keeps its registers. W2 computes the group exits beside the carry,
+       so the rewrite is a combinational change, and the ECO tests the raw
+       length bytes in W2.
+     - equivalence check of W2; port-trace comparison over the whole
+       testbench; W2 loop slack before and after, in the run records
+   * - 9
+     - M5 and M7 are vertical in ASAP7 and the macros block M1 to M4, so a bus
+       running east over the macros on M5 to M7 routes the wrong way.
+     - medium
+     - The bus runs east on M4 and M6 in the band and on M6 over the macros,
+       with M5 and M7 for vertical escapes.
+     - global-route congestion map of the first placed run
+   * - 10
+     - After ``rst_n`` alone in mid-frame, the parser keeps the next beat
+       valid, and the slice took it as a first beat with stale TUSER. The
+       egress frame cut by the reset had no ``tlast``.
+     - high
+     - A start-of-frame flag on both streams (``s_axis_tuser[168]``,
+       ``m_axis_tuser``). After reset the ingress discards beats until one
+       with the flag. The egress queue discards an unfinished frame on a new
+       start (integration note).
+     - ``resets``: ``rst_n`` in mid-frame on both streams; ``malformed``:
+       beats without the flag and a start in mid-frame
+   * - 11
+     - With a 12-bit stamp, a client that sends one query every 4,200 ms sees
+       an elapsed time of 104 ms, gets 0.52 tokens instead of 21, and is
+       limited to a fraction of its rate.
+     - medium
+     - An aged bit in every bucket, set by a sweep that visits every word
+       every 1,024 ms (two visits a tick, each in its own slot). An aged
+       bucket refills to its burst.
+     - ``buckets``: a client slower than the stamp wrap, against the model
+   * - 12
+     - An IPv6 sinkhole address takes four register writes, so answers in
+       between got a mixed address, and a write between the beat with the
+       UDP checksum and the beat with the address broke the checksum.
+     - medium
+     - IPv6 words collect in a shadow register and commit on the last word.
+       The responder captures the address and TTL once per answer for both
+       the record and the checksum.
+     - ``answers``: sinkhole rewrites under traffic, each answer whole and
+       with a valid checksum

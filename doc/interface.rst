@@ -1,0 +1,226 @@
+DUNLEER-RRL interface
+=====================
+
+This is what is seen at the ports and registers of ``dunleer_rrl``. It is
+complete enough to verify the slice from. The function behind it (walk,
+hash, buckets, policy and answers) is given in the specification
+(doc/spec.rst).
+
+Ports
+-----
+
+All functional ports are timed to ``clk`` except the register port, which is
+timed to ``cfg_clk``.
+
+==================  ===  =====  ==========  ==========================================
+Port                Dir  Width  Clock       Function
+==================  ===  =====  ==========  ==========================================
+``clk``             in   1                  functional clock, 900 MHz
+``rst_n``           in   1      async       reset of the ``clk`` domain, active low
+``s_axis_tdata``    in   256    clk         ingress data, lane 0 first on the wire
+``s_axis_tkeep``    in   32     clk         byte enables
+``s_axis_tlast``    in   1      clk         last beat of a frame
+``s_axis_tuser``    in   169    clk         frame information, see below
+``s_axis_tvalid``   in   1      clk         beat valid
+``s_axis_tready``   out  1      clk         beat accepted when valid and ready are high
+``tick_1ms``        in   1      clk         one-cycle pulse every millisecond
+``m_axis_tdata``    out  256    clk         egress data
+``m_axis_tkeep``    out  32     clk         byte enables
+``m_axis_tlast``    out  1      clk         last beat of a frame
+``m_axis_tuser``    out  1      clk         start of frame, set on every first beat
+``m_axis_tvalid``   out  1      clk         beat valid
+``m_axis_tready``   in   1      clk         beat taken when valid and ready are high
+``cfg_clk``         in   1                  register port clock, 100 MHz
+``cfg_rst_n``       in   1      async       reset of the ``cfg_clk`` domain, active low
+``cfg_req``         in   1      cfg_clk     request level
+``cfg_we``          in   1      cfg_clk     write when high, read when low
+``cfg_addr``        in   16     cfg_clk     word address
+``cfg_wdata``       in   32     cfg_clk     write data
+``cfg_ack``         out  1      cfg_clk     acknowledge level
+``cfg_rdata``       out  32     cfg_clk     read data, valid while ``cfg_ack`` is high
+``scan_en``         in   1      both        scan shift enable, low in functional mode
+``scan_in``         in   8      both        chain inputs (0 to 6 ``clk``, 7 ``cfg_clk``)
+``scan_out``        out  8      both        chain outputs
+==================  ===  =====  ==========  ==========================================
+
+Ingress TUSER is valid on the first beat of a frame and is ignored on the
+others, apart from the start-of-frame flag.
+
+=========  =====================================================================
+Bits       Field
+=========  =====================================================================
+127:0      client address (IPv4 in 31:0, first octet in 31:24; IPv6 first octet
+           in 127:120)
+143:128    client UDP port
+159:144    server UDP port
+160        IPv6
+167:161    byte offset of the DNS header from the start of the frame
+168        start of frame, set on the first beat of every frame
+=========  =====================================================================
+
+Both streams follow AXI4-Stream. A source holds a beat until it is taken.
+``s_axis_tready`` is registered and may fall in any cycle, and the slice never
+loses a beat that it has accepted. ``m_axis_tvalid`` does not wait for
+``m_axis_tready``, and a beat stays unchanged until it is taken. Frames on
+``m_axis`` may have gaps between beats. A forwarded frame may start before
+its last beat has arrived.
+
+Throughput and latency
+----------------------
+
+The slice takes and sends one beat per cycle and gives one verdict every two
+cycles, the rate of back-to-back two-beat queries. Each register-port access
+to the bucket or policy table costs one query time (two ingress cycles) at
+line rate, and so does each sweep visit (two per millisecond, a loss of
+4 x 10^-6).
+
+Without contention (empty queues and ``m_axis_tready`` high) the first beat
+of a forwarded or answered frame is valid 10 or 11 cycles after the cycle in
+which the beat with the last question byte is accepted, and never more than
+12.
+
+The millisecond count that a query's refill uses is the count of its L2
+cycle, 7 or 8 cycles after that acceptance without contention. A tick that
+is high in cycle *t* increments the count at the end of cycle *t* + 1. With
+the query's last question byte accepted in cycle 0 and no contention, a tick
+in cycle 5 or earlier counts for the query, a tick in cycle 7 or later does
+not, and a tick in cycle 6 may or may not, depending on the slot phase.
+
+Registers
+---------
+
+``cfg_addr`` is a word address and data is 32 bits. Reserved bits read 0.
+Addresses that are not listed read 0, ignore writes and are acknowledged.
+
+==============  ==============  =========  ===========  ==========================================
+Address         Register        Access     Reset        Content
+==============  ==============  =========  ===========  ==========================================
+0x0000          ID              RO         0x52524C01
+0x0001          CONFIG          RW         0            [2:0] default class for policy misses
+0x0002          STATUS          W1C        0            sticky: [0] name too long, [1] malformed,
+                                                        [2] frame length, [3] start of frame,
+                                                        [4] reserved
+0x0003          MS_COUNT        RO         0            [10:0] millisecond count
+0x0004          ANSWER_TTL      RW         0x0000003C   TTL of answer records
+0x0008          RECEIVED        counter    0            queries that got a verdict
+0x0009          FORWARDED       counter    0            frames forwarded
+0x000A          ANSWERED        counter    0            A, AAAA and NODATA answers
+0x000B          TRUNCATED       counter    0            truncated answers
+0x000C          DROPPED         counter    0            every drop
+0x000D          OVER_LIMIT      counter    0            over-limit queries
+0x0010 + c      RATE_CLASS[c]   RW         0            [2:0] mantissa, [7:4] shift, [13:8] burst
+0x0020 + i      SINKHOLE_V4[i]  RW         0            IPv4 address, first octet in [31:24]
+0x0040 + 4i+k   SINKHOLE_V6[i]  RW         0            word *k* holds octets 4k to 4k+3
+0x1000 + n      BUCKET[n]       RW         0            bucket *n* (index 0 to 4095)
+0x2000 + 2x+h   POLICY          RW         0            entry *x* = 256 x way + index, word *h*
+==============  ==============  =========  ===========  ==========================================
+
+Counters are 32 bits wide, wrap, and are cleared by a write of any value.
+Every verdict increments ``RECEIVED`` and exactly one of ``FORWARDED``,
+``ANSWERED``, ``TRUNCATED`` and ``DROPPED``. ``OVER_LIMIT`` counts the
+over-limit queries, which are either dropped or truncated. A ``STATUS`` bit
+is cleared by writing 1 to it.
+
+Sinkhole IPv6 entries are written as four words. Writes to words 0 to 2 go
+to a single 96-bit shadow register, and a write to word 3 of entry *i*
+commits the shadow and the written word to entry *i* together. Reads return
+the committed address. Software must write words 0 to 3 of one entry in
+order, with no other IPv6 write in between.
+
+``BUCKET[n]`` reads and writes the 32-bit bucket in its bank word. Policy
+word 0 holds entry bits 31:0 and word 1 bits 63:32, with the valid bit.
+Every table write is a read-modify-write of the 64-bit word in a lookup slot.
+Software that changes a policy entry writes word 1 last, or clears valid
+first.
+
+Register port
+-------------
+
+The port is a four-phase level handshake in the ``cfg_clk`` domain.
+
+1. The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and
+   ``cfg_wdata`` stable.
+2. The slice performs the access and raises ``cfg_ack``. For a read,
+   ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+3. The requester lowers ``cfg_req``.
+4. The slice lowers ``cfg_ack``. A new request may start once ``cfg_ack`` is
+   low.
+
+The request and acknowledge levels cross between the domains through
+two-flop synchronizers, and the address, write data and read data are held
+stable while they cross. An access to a plain register takes about six
+``cfg_clk`` cycles from request to acknowledge. A table access also waits for
+its slot, at most one query time at line rate.
+
+Ordering
+--------
+
+Where two requests meet on one address or resource, the outcome is as
+follows.
+
+======================================  =================================================
+Case                                    Outcome
+======================================  =================================================
+two queries on one bucket, in           the second sees the first's update, through the
+adjacent slots                          forward from L2
+two queries on the two halves of one    both updates land; each write-back carries the
+word                                    other half as the previous slot left it
+a query and a register access on one    ordered by slot; each sees the complete update of
+bucket word or policy entry             the one before, and no update is lost. Which comes
+                                        first is free when the access reaches the slots
+                                        while the query is between ingress and its slot
+a register access acknowledged before   the query sees the access
+a query's first beat is sent
+a sweep visit and a query on one word   ordered by slot, no update lost
+a tick in the cycle of a refill         as in Throughput and latency above
+a full buffer or descriptor queue       ``s_axis_tready`` stays low until the responder
+                                        releases space; no beat is lost
+``m_axis_tready`` held low              the egress holds its beat; the buffer and the
+                                        descriptor queue fill, then ingress stops
+an IPv6 sinkhole write during answers   every answer carries the old or the new address,
+                                        whole, with a matching UDP checksum
+two register requests                   cannot overlap, by the handshake
+======================================  =================================================
+
+Resets
+------
+
+Each reset is asynchronous at its pin and must stay asserted for at least
+50 ns, alone or together with the other. No port accepts a transfer while the
+logic behind it is in reset.
+
+==============  ===========================================================================
+Reset           Effect
+==============  ===========================================================================
+``rst_n``       The whole ``clk`` domain resets. Queries in flight are lost, and counters,
+                status, configuration, rate classes, sinkhole entries, the slip toggle and
+                the millisecond count are cleared. After release the init sequencer clears
+                every bucket and policy word in 256 cycles. ``s_axis_tready`` is low from
+                the assertion until init ends, ``m_axis_tvalid`` is low during reset, and
+                ticks are ignored. After init the ingress waits for a start-of-frame beat.
+                ``cfg_ack`` stays low until init ends.
+``cfg_rst_n``   Only the ``cfg_clk`` side resets, and traffic goes on. ``cfg_ack`` is low.
+                The ``clk`` side takes no request while the ``cfg_clk`` side is in reset, and
+                an access already in progress completes there, with its result discarded.
+both            As both of the above. ``cfg_ack`` is low until both resets are released
+                and init has ended.
+==============  ===========================================================================
+
+A request that is still held when a reset ends is served once, even if it
+had been acknowledged before the reset. A frame that was leaving on
+``m_axis`` when ``rst_n`` was asserted ends without ``tlast``.
+
+Integration notes
+-----------------
+
+* The egress queue must discard an unfinished frame when a beat with
+  ``m_axis_tuser`` set arrives, because a reset of the slice cuts a frame off
+  without ``tlast``.
+* The parser must set ``s_axis_tuser[168]`` on the first beat of every frame.
+  Beats that arrive outside a frame are discarded and set
+  ``STATUS.start_of_frame``.
+* ``tick_1ms`` must be a one-cycle pulse at 1 kHz. The aging sweep relies on
+  it, and a slice without ticks never refills its buckets.
+* A rate class whose burst is below its rate times 1,024 ms treats a client
+  that has been idle for over 1,024 ms as idle for long enough to refill to
+  the burst.

@@ -1,0 +1,464 @@
+DUNLEER-RRL slice specification
+===============================
+
+DUNLEER-RRL is the response-rate-limit and sinkhole slice of the DNS mitigation
+chip. The chip carries eight slices, one per 200GbE port. A slice takes
+validated UDP/53 queries on a 256-bit AXI4-Stream, decides for each query
+whether to forward, drop, truncate or answer it, and sends the result on a
+second 256-bit stream. It is built in ASAP7 at 900 MHz as one flat level,
+``dunleer_rrl``, with about 50,000 placed cells and 14 SRAM macros.
+
+The ports, registers and the outcome of every conflict are given in the
+interface description (doc/interface.rst). This document gives the function,
+the pipeline, the memories, the clocks and the physical plan.
+
+Function
+--------
+
+Frames
+~~~~~~
+
+A beat carries 32 bytes. Frame byte *n* is in beat *n*/32 at lane *n* mod 32,
+and lane *i* is ``tdata[8i+7:8i]``. ``tkeep`` is all ones on every beat except
+the last, where it is contiguous from lane 0. Neither stream carries the FCS.
+
+Frames are Ethernet II with at most one 802.1Q tag, carrying IPv4 without
+options or IPv6 without extension headers, then UDP and DNS. The upstream
+parser guarantees this and gives the DNS header offset in TUSER. The Ethernet
+header length is the DNS offset less 28 (IPv4) or less 48 (IPv6), and is 14 or
+18, so the DNS header starts at byte 42 or 46 (IPv4) or 62 or 66 (IPv6).
+
+A frame holds 2 to 16 beats. A frame of one beat or of more than 16 beats is
+dropped. Beats after the 16th are accepted and discarded.
+
+The ingress takes a frame only from a beat whose start-of-frame flag
+(``s_axis_tuser[168]``) is set. A beat without the flag while no frame is open
+is discarded. A beat with the flag while a frame is open ends the open frame,
+which is dropped as malformed, and starts the new one. This lets the slice
+find the next frame after its own reset, while the parser may still be in the
+middle of one.
+
+Label walk
+~~~~~~~~~~
+
+The question name starts 12 bytes after the DNS header. A length byte *L* at
+frame position *p* puts the next length byte at *p* + 1 + *L*. In the base
+revision every value of *L* is an ordinary label length, including values with
+either of the two top bits set. A zero byte ends the name. The name length
+counts the bytes from the first length byte to the terminating zero, so the
+root name has length 1.
+
+The walk ends with one of these outcomes.
+
+========================  ========================================================  ==================
+Outcome                   Condition                                                 Verdict
+========================  ========================================================  ==================
+name                      zero byte found, QTYPE and QCLASS inside the frame        looked up
+name too long             the walk passes 255 bytes without a zero byte             drop
+malformed                 no zero byte in the frame, or QTYPE or QCLASS past the    drop
+                          frame end, or the frame is cut by a new start of frame
+frame length              1 beat, or more than 16 beats                             drop
+========================  ========================================================  ==================
+
+The question ends after the last QCLASS byte. The beat that holds that byte
+is the beat with the last question byte, from which latency is counted.
+
+For hashing only, label bytes from 0x41 to 0x5A are folded to lower case by
+adding 0x20. Length bytes are never folded. Forwarded and answered frames
+carry the original bytes.
+
+Hash and fingerprint
+~~~~~~~~~~~~~~~~~~~~
+
+The hash is CRC-32C in its reflected form (polynomial 0x82F63B78), with an
+initial value of zero and no final inversion. Bytes enter least significant
+bit first. For each byte the CRC is XORed with the byte and then shifted right
+eight times, each time XORed with 0x82F63B78 when the bit shifted out is 1.
+
+The name CRC covers the folded name in wire format, from the first length
+byte to the terminating zero. The bucket CRC continues the name CRC over the
+client prefix, which is the first three octets of an IPv4 address (a /24) or
+the first seven octets of an IPv6 address (a /56), in network order.
+
+==================  =========================  ==========================================
+Field               Bits                       Use
+==================  =========================  ==========================================
+bucket index        bucket CRC [11:0]          bank = [2:0], word = [10:3], half = [11]
+tag                 bucket CRC [16:12]         partial tag kept in the bucket
+fingerprint         {name length, name CRC}    40 bits, matched in the policy table
+way 0 index         fingerprint [7:0]          word of P0
+way 1 index         fingerprint [15:8]         word of P1
+==================  =========================  ==========================================
+
+Because the CRC starts from zero, leading zero bytes do not change it. The
+name CRC is the same wherever the name lies in the frame, so software can
+compute fingerprints from names alone.
+
+Policy
+~~~~~~
+
+The policy table is two-way, with 256 entries in each way. An entry holds the
+fingerprint, an action, a rate class and a sinkhole index.
+
+=======  ==================================================
+Bits     Field
+=======  ==================================================
+39:0     fingerprint
+41:40    action (0 rate limit, 1 allow, 2 drop, 3 sinkhole)
+44:42    rate class
+47:45    sinkhole index
+62:48    reserved, stored and ignored
+63       valid
+=======  ==================================================
+
+A query hits an entry that is valid and holds its fingerprint. Way 0 wins when
+both ways hit. A miss takes the rate-limit action and the default class
+(``CONFIG.default_class``).
+
+==========  ===================================  ===================
+Action      Within the limit                     Over the limit
+==========  ===================================  ===================
+rate limit  forward                              slip
+allow       forward, bucket untouched            (not rate limited)
+drop        drop, bucket untouched               (not rate limited)
+sinkhole    answer                               slip
+==========  ===================================  ===================
+
+The slip is a single toggle for the slice, cleared by reset. An over-limit
+query with the toggle clear is dropped and sets it. An over-limit query with
+the toggle set gets a truncated answer and clears it. Every second over-limit
+query is therefore truncated.
+
+Token buckets
+~~~~~~~~~~~~~
+
+A bucket is 32 bits, and each 64-bit bank word holds two (half 0 in bits
+31:0).
+
+=======  ======================================================
+Bits     Field
+=======  ======================================================
+31       valid
+30       aged (set by the aging sweep)
+29:25    tag
+24:11    tokens, unsigned fixed point with 6 integer and 8
+         fraction bits (units of 1/256 query)
+10:0     stamp, the millisecond count of the last update
+=======  ======================================================
+
+A rate class holds a mantissa *m* (3 bits), a shift *e* (4 bits) and a burst
+*b* (6 bits, whole queries). The class refills *m* x 2^e units of 1/256 query
+per millisecond, so rates run from 3.9 queries per second (*m* = 1, *e* = 0)
+to 896,000 per second, and *m* = 0 never refills. Because the mantissa has
+three bits, the refill is a sum of at most three shifted copies of the elapsed
+time, then a shift, and fits one cycle. The cap is *b* x 256.
+
+A rate-limited query (actions rate limit and sinkhole) updates its bucket as
+follows, with *now* the millisecond count of its L2 cycle.
+
+1. The elapsed time is (*now* - stamp) mod 2048.
+2. The refill is (elapsed x *m*) shifted left by *e*, saturating.
+3. A bucket with valid clear or aged set starts at the cap. Otherwise the
+   token count becomes the smaller of tokens + refill and the cap. On a tag
+   mismatch the new flow takes over this count, so two flows that share an
+   index cannot refill each other to the full burst.
+4. With at least 256 units the query is within the limit and 256 units are
+   debited. Otherwise it is over the limit and the count stays.
+5. The bucket is written back with valid set, aged clear, the query's tag, the
+   new count and *now* as the stamp. The other half of the word is written
+   back unchanged, because the macros have no write mask.
+
+Aging sweep
+~~~~~~~~~~~
+
+The stamp has 11 bits and wraps after 2,048 ms. A client that stays far below
+its rate, with gaps just over the wrap, would see a tiny elapsed time and be
+limited wrongly. An aging sweep prevents this. Every accepted tick queues two
+sweep visits. A visit reads one bank word, chosen by an 11-bit sweep pointer
+(bank = pointer [2:0], word = pointer [10:3]) that advances by one, and sets
+the aged bit of each half that is valid, not aged, and has (*now* - stamp)
+mod 2048 of at least 1,024. Every word is visited every 1,024 ms, so an
+unaged stamp is always less than 2,048 ms old. An aged bucket refills to the
+cap on its next query.
+
+Answers
+~~~~~~~
+
+Answers are built from the query frame up to the end of its question. Nothing
+after the question is sent.
+
+=================  ======================  ===========  ==  ==  =======
+Answer             Condition               ANCOUNT      AA  TC  Record
+=================  ======================  ===========  ==  ==  =======
+truncated          slip                    0            0   1   none
+A                  sinkhole, QTYPE 1,      1            1   0   16 bytes
+                   QCLASS 1
+AAAA               sinkhole, QTYPE 28,     1            1   0   28 bytes
+                   QCLASS 1
+NODATA             sinkhole, other QTYPE   0            1   0   none
+                   or QCLASS
+=================  ======================  ===========  ==  ==  =======
+
+The answer record follows the question. Its name is the compression pointer
+C0 0C to the question name, then TYPE, CLASS 1, the 32-bit TTL from
+``ANSWER_TTL``, RDLENGTH (4 or 16) and the sinkhole address with its first
+octet first.
+
+The headers are rewritten as follows. Fields not named are copied.
+
+==========  ==================================================================
+Header      Rewrite
+==========  ==================================================================
+Ethernet    destination and source addresses swapped
+IPv4        total length = 28 + DNS length, TTL = 64, protocol 17, addresses
+            swapped, header checksum rebuilt
+IPv6        payload length = 8 + DNS length, next header 17, hop limit 64,
+            addresses swapped
+UDP         ports swapped, length = 8 + DNS length, checksum rebuilt over the
+            pseudo-header (0xFFFF is sent for a sum of zero)
+DNS         QR = 1, AA and TC as above, RA, Z, AD and RCODE = 0, opcode, RD and
+            CD copied, QDCOUNT = 1, ANCOUNT as above, NSCOUNT = ARCOUNT = 0
+==========  ==================================================================
+
+The DNS length is 12 + the question length + the record length. Answers are
+not padded to the Ethernet minimum, which is left to the MAC.
+
+The sinkhole address and the TTL of an answer are captured once, when the
+answer starts, and serve both the record and the UDP checksum. An IPv6
+address is written as four register words and committed together on the
+last (see the interface description), so an answer never carries part of an
+old and part of a new address.
+
+Forwarded frames leave unchanged. Frames leave in arrival order, and dropped
+frames send nothing.
+
+Architecture
+------------
+
+Units and pipeline
+~~~~~~~~~~~~~~~~~~
+
+Beats flow west to east through six units.
+
+==============  ======  ===========================================================
+Unit            Stages  Work
+==============  ======  ===========================================================
+ingress         I0      input registers, start-of-frame rule, descriptor allocation,
+                        two-stage write of every beat into the query buffer,
+                        registered ``s_axis_tready``
+label walker    W1, W2  jump targets and case folding, label chase, name length,
+                        QTYPE, QCLASS, flags and the one's-complement sum
+hash unit       H1, H2  CRC of the folded name, partial-beat correction, client
+                        prefix, bucket index, tag and fingerprint
+lookup          L1, L2  request queue, slots, bucket engine, policy compare, verdict
+responder       R0, R1  staging of the next query's first three beats, header
+                        rewrite, record insertion, checksums
+egress          E0      output registers and a two-entry skid buffer
+==============  ======  ===========================================================
+
+A register block in the ``clk`` domain holds the configuration, counters,
+status, rate classes and sinkhole entries, and reaches the tables through
+lookup slots. A small block in the ``cfg_clk`` domain runs the register port
+handshake.
+
+Queries in flight are held in a descriptor queue of ``QUERIES_IN_FLIGHT``
+entries (24, accepted from 16 to 32). An entry holds the buffer position,
+beat count, DNS offset, question end, QTYPE, QCLASS, DNS flags, the
+one's-complement sum of the DNS header and question without flags and
+counts, and the verdict. The responder needs the sum to rebuild the UDP
+checksum without reading the question again.
+
+Latency
+~~~~~~~
+
+Latency is counted from the cycle in which the beat with the last question
+byte is accepted (cycle 0). The cycle column gives the cycle at whose end each
+stage registers its result.
+
+==============  ==========  ========================================================
+Stage           Cycle       Work
+==============  ==========  ========================================================
+I0              0           port to input register
+W1              1           fold, per-byte jump targets
+W2              2           carry loop, name end, errors
+H1              3           CRC update
+H2              4           correction, prefix, index, tag and fingerprint
+SRAM read       5 or 6      banks and policy ways sample the address
+L1              6 or 7      bank data, eight-bank mux, policy compare
+L2              7 or 8      forward, refill, debit, verdict
+R1              8 or 9      rewrite of the first beat from the staged beats
+E0              9 or 10     output register
+==============  ==========  ========================================================
+
+The first beat is valid on ``m_axis`` in cycle 10, or 11 when the query waits
+one cycle for its slot, against a limit of 12. The responder reads the first
+three beats of the next query into staging registers before its verdict,
+because the answer's first beat needs bytes of beats 1 and 2 (the server
+address of IPv6, the UDP checksum and the DNS flags behind a tag).
+
+Lookup slots and the bucket loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lookups run in slots of two cycles. Reads happen only at even edges and
+write-backs only at odd edges, so a single-port bank never sees a read and a
+write together. A query read at edge 2k writes back at edge 2k+3. The next
+query reads at edge 2k+2, before that write, so L2 takes the previous slot's
+updated word from its register when the bank and word match. The slot after
+next reads after the write has landed, so one level of forwarding is enough.
+The loop from one query's update to the next query's compute closes in two
+cycles.
+
+Register-port table accesses and sweep visits take whole slots and pass
+through L1 and L2 like queries, with the same compare and forward. A 32-bit
+bucket or policy write is a read-modify-write of its 64-bit word. Name ends
+are at least two cycles apart, because every frame has at least two beats, so
+at line rate every slot is taken. A pending table access or sweep visit
+therefore lowers ``s_axis_tready`` for one query time, which frees its slot.
+The request queue between H2 and the slots is four entries deep, and
+``s_axis_tready`` falls when it holds two, because the stages from the ready
+register to H2 can still deliver three more name ends.
+
+Label walker carry loop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+W1 registers the raw beat and, for every byte, the position of the next
+length byte if that byte were one. W2 starts from the carry of the previous
+beat and follows the chain. As first written it follows up to 16 labels in
+series. The restructured W2 computes, from the registered targets, the exit
+of each group of eight bytes for each entry offset, and leaves four group
+steps in the loop. W1's registers stay as they are, so the rewrite is proved
+by a combinational equivalence check, and port traces must match the first
+version over the whole testbench.
+
+Memories
+--------
+
+=========  ======================  =====  ========================  ===========================
+Name       Macro                   Count  Organization              Use
+=========  ======================  =====  ========================  ===========================
+B0 to B7   ``fakeram_256x64``      8      256 x 64, single port     4,096 buckets, two per word
+P0, P1     ``fakeram_256x64``      2      256 x 64, single port     512 policy entries
+Q0 to Q3   ``fakeregfile_128x64``  4      128 x 64, 1 read 1 write  query buffer, 128 beats
+=========  ======================  =====  ========================  ===========================
+
+Q0 holds lanes 0 to 7 of each beat, Q1 lanes 8 to 15, and so on. The buffer
+holds 128 beats, so eight frames of the largest size or 64 frames of the
+smallest fit, against 24 descriptors. Every macro is instantiated through a
+wrapper (``sram_256x64``, ``sram_128x64_2p``). The project's own behavioral
+models replace the kit's, because the kit's RAM model ORs writes into the
+word and its regfile model has other ports. The macros' Liberty views are
+typical only, so paths through them carry a 10% derate, and figures that rest
+on them are estimates.
+
+After ``rst_n`` is released, an init sequencer clears every word of the ten
+table macros in 256 cycles, with ``s_axis_tready`` low and table accesses
+held.
+
+Clocks, resets and test
+-----------------------
+
+===========  =============================  ===============================
+Clock        Period                         Domain
+===========  =============================  ===============================
+``clk``      1.111 ns (900 MHz), 10 ns in   datapath, tables, registers
+             scan shift
+``cfg_clk``  10 ns, asynchronous to clk     register port handshake
+===========  =============================  ===============================
+
+Each reset is asynchronous at its pin. It is synchronized by two flops in its
+own domain and also into the other domain. Flops use synchronous resets,
+because no ASAP7 scan flop has an asynchronous reset. The minimum reset length
+of 50 ns covers the two-flop synchronizer of each domain, the crossing into
+the other domain (two ``cfg_clk`` cycles) and one more cycle of the slower
+clock for the synchronous reset to act.
+
+There are two modes. In ``func`` the clocks run as above. In ``shift`` both
+clocks run at 10 ns and ``scan_en`` is held high. Every flop is on one of
+eight scan chains. Chains 0 to 6 hold ``clk`` flops and chain 7 holds
+``cfg_clk`` flops, so no chain crosses domains, and no chain ends on the first
+stage of a synchronizer. Wide registers that load rarely and the pipeline
+registers of idle stages are clock gated through the ``clock_gate`` wrapper
+around an ICG cell, whose test enable is ``scan_en``.
+
+Floorplan, power and routing
+----------------------------
+
+The outline is a strip about four times as long as it is wide, first set at
+360 x 90 um. Sister slices abut the long north and south edges, which
+therefore carry no pins.
+
+========  ============  =============================================================
+Zone      x (um)        Contents
+========  ============  =============================================================
+west      0 to 60       ingress pins and registers, walker, hash unit, register port
+                        and crossing at the north-west corner
+middle    60 to 300     macro row on the south edge: B0 to B7 as four facing pairs,
+                        then P0 and P1 as one pair; bucket engine, policy compare,
+                        descriptor queue and register block in the band above
+east      300 to 360    Q0 to Q3 as a two-by-two stack on the south edge, responder,
+                        egress registers and egress pins
+========  ============  =============================================================
+
+All macro pins lie on the west edge of the macro on M4, so macros are placed
+only as R0 or MY. Each pair is placed mirrored and unmirrored so that the
+pins face a shared channel of at least 14 um, which keeps the channel rows
+tapped. A ``fakeram_256x64`` is 16.72 x 42.0 um, so a pair with its channel is
+47.44 um wide and the five pairs take 237.2 um. The query buffer stacks Q0
+over Q1 and Q2 over Q3 (8.36 x 33.6 um each) about one channel, 30.72 um wide
+and 67.2 um tall. The row from the west zone to the end of the buffer is
+therefore 60 + 237.2 + 30.72 = 327.9 um, which leaves 32 um at the east end.
+The floorplan script derives every position from the LEF sizes and stops when
+the outline is too short. The bucket engine sits above the centre of the
+bucket pairs, about 95 um from the farthest bank.
+
+The 256-bit write bus from the ingress to the query buffer runs east on M4
+and M6 in the band and on M6 alone over the macros, with M5 and M7 for
+vertical escapes. It has two pipeline stages.
+
+Signal routing uses M2 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps, short M7 straps for the via stacks, and an M8 and M9 mesh that
+carries the supply pins. The M5 straps cross the macros' M4 supply pins.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+=============================  =============================================
+Item                           Derivation
+=============================  =============================================
+macro area                     10 x 702.2 + 4 x 280.9 = 8,146 um2
+outline at 50% utilization     set at RTL freeze from the synthesized area;
+                               the first estimate 360 x 90 um gives 32,400 um2
+west edge pins                 about 565 on 90 um, within the M4 and M6
+                               tracks of the west edge
+east edge pins                 292
+static IR drop                 3% per rail, with 1.5 mW per ``fakeram_256x64``
+                               and 1 mW per ``fakeregfile_128x64`` (19 mW)
+SLVT share                     at most 28% of cells, LVT otherwise
+=============================  =============================================
+
+Timing budget
+~~~~~~~~~~~~~
+
+At SS (0.63 V, 100 C) the period is 1,111 ps, with 30 ps of setup
+uncertainty and 5% derates on cells and nets. The SRAM's 218 ps
+clock-to-output and 50 ps setup become 240 ps and 55 ps with the 10% derate,
+which leaves about 780 ps in L1 for the wire from the farthest bank and the
+eight-bank mux. L2 holds the forward mux, the elapsed time, the refill sum and
+shift, the cap, the debit and the merge into the 64-bit word, about 800 ps
+in LVT with SLVT on its worst paths. The carry loop in W2 keeps at least
+100 ps of setup slack after routing for the functional ECO. Timing at
+placement, with scan flops, clock gates, derates and uncertainty, should be
+within 5% of the period (about -56 ps) before routing starts. Hold is closed
+at FF with 8 ps of uncertainty, including about 50 ps at the macro inputs.
+
+Functional ECO provisions
+-------------------------
+
+The customer's revision makes a question length byte with either top bit set
+end the walk. The query is then dropped, counted in ``DROPPED``, and the sticky
+bit ``STATUS.label_type`` is set. The base design provides for it. The walker
+already drops over-long names through the same counter, the raw length bytes
+reach W2, ``STATUS`` keeps bit 4 reserved, the walker region is placed at no
+more than about 60% density, and the carry loop keeps 100 ps of slack. The
+ECO starts from the routed base database and adds or moves at most 200 cells.
+Macros, pins, the power grid and the clock tree stay as they are.
