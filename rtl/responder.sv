@@ -1,0 +1,608 @@
+module responder #(
+  parameter int QUERIES_IN_FLIGHT = 24,
+  localparam int IW = $clog2(QUERIES_IN_FLIGHT)
+) (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          scan_en,
+
+  input  logic [7:0]    buffer_landed,
+  input  logic          head_valid,
+  input  logic [7:0]    head_buf_start,
+  input  logic          head_frame_done,
+  input  logic [4:0]    head_beat_count,
+  input  logic [31:0]   head_last_keep,
+  input  logic          head_info_valid,
+  input  logic [6:0]    head_dns_offset,
+  input  logic          head_ipv6,
+  input  logic [8:0]    head_question_end,
+  input  logic [15:0]   head_qtype,
+  input  logic [15:0]   head_qclass,
+  input  logic [15:0]   head_dns_flags,
+  input  logic [15:0]   head_question_sum,
+  input  logic          head_verdict_valid,
+  input  logic [1:0]    head_verdict_action,
+  input  logic [2:0]    head_verdict_sinkhole,
+  input  logic          next_valid,
+  input  logic [7:0]    next_buf_start,
+  output logic          head_pop,
+
+  output logic          qbuf_read_enable,
+  output logic [6:0]    qbuf_read_addr,
+  input  logic [255:0]  qbuf_read_data,
+
+  input  logic          lookahead_valid,
+  input  logic [IW-1:0] lookahead_index,
+  input  logic [2:0]    lookahead_sinkhole,
+  output logic [2:0]    sinkhole_select,
+  input  logic [31:0]   sinkhole_ipv4,
+  input  logic [127:0]  sinkhole_ipv6,
+  input  logic [31:0]   answer_ttl,
+
+  input  logic          beat_ready,
+  output logic          beat_valid,
+  output logic [255:0]  beat_data,
+  output logic [31:0]   beat_keep,
+  output logic          beat_last,
+  output logic          beat_user
+);
+
+  localparam logic [1:0] ACTION_FORWARD = 2'd0;
+  localparam logic [1:0] ACTION_DROP = 2'd1;
+  localparam logic [1:0] ACTION_TRUNCATE = 2'd2;
+  localparam logic [1:0] ACTION_ANSWER = 2'd3;
+
+  localparam logic [1:0] RECORD_NONE = 2'd0;
+  localparam logic [1:0] RECORD_AAAA = 2'd2;
+
+  function automatic logic [31:0] lanes_below(input logic [5:0] count);
+    logic [31:0] mask;
+    for (int i = 0; i < 32; i++) begin
+      mask[i] = 6'(i) < count;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [15:0] fold(input logic [20:0] sum);
+    logic [16:0] partial;
+    partial = {1'b0, sum[15:0]} + {12'd0, sum[20:16]};
+    return partial[15:0] + {15'd0, partial[16]};
+  endfunction
+
+  function automatic logic [15:0] swap_bytes(input logic [15:0] word, input logic swap);
+    return swap ? {word[7:0], word[15:8]} : word;
+  endfunction
+
+  // descriptor tracking
+  logic [IW-1:0] head_index;
+  logic [IW-1:0] next_index;
+  logic          head_taken;
+  logic          head_dropped;
+
+  assign next_index = (head_index == IW'(QUERIES_IN_FLIGHT - 1)) ? '0 : head_index + 1'b1;
+
+  // frame being sent
+  logic          r1_active;
+  logic [IW-1:0] r1_index;
+  logic          r1_forward;
+  logic [3:0]    r1_beat;
+  logic [1:0]    r1_prefix;
+  logic          r1_last_known;
+  logic [3:0]    r1_last_beat;
+  logic [31:0]   r1_last_keep;
+  logic          r1_ipv6;
+  logic          r1_tagged;
+  logic [8:0]    r1_question_end;
+  logic [3:0]    r1_source_beats;
+  logic [9:0]    r1_output_length;
+  logic [15:0]   r1_ip_length;
+  logic [15:0]   r1_ip_checksum;
+  logic [15:0]   r1_udp_length;
+  logic [15:0]   r1_udp_base;
+  logic [15:0]   r1_dns_flags;
+  logic          r1_has_record;
+  logic [19:0]   r1_record_sum;
+  logic [27:0][7:0] r1_record;
+  logic [79:0]   r1_carry;
+
+  // staging
+  logic [2:0][255:0] slot_data;
+  logic [2:0]        slot_head;
+  logic [2:1]        slot_head_pending;
+  logic              slot_head_arrival;
+  logic [2:0]        slot_owned;
+  logic [255:0]      stream_data;
+  logic              stream_valid;
+  logic [4:0]        stream_next;
+  logic [2:0]        consume;
+  logic              stream_pop;
+  logic              stage_next;
+  logic              owner_release;
+  logic              start_frame;
+  logic              start_drop;
+  logic [1:0]        start_prefix;
+  logic              on_head;
+  logic              stream_limit_valid;
+  logic [4:0]        stream_limit;
+
+  assign on_head = r1_active && head_valid && head_taken && (r1_index == head_index);
+  assign stage_next = head_taken || start_frame;
+  assign stream_limit_valid = !r1_forward || head_frame_done;
+  assign stream_limit = r1_forward ? head_beat_count : {1'b0, r1_source_beats};
+
+  response_staging #(
+    .QUERIES_IN_FLIGHT (QUERIES_IN_FLIGHT)
+  ) u_staging (
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .buffer_landed      (buffer_landed),
+    .head_valid         (head_valid),
+    .head_index         (head_index),
+    .head_taken         (head_taken),
+    .head_buf_start     (head_buf_start),
+    .head_frame_done    (head_frame_done),
+    .head_beat_count    (head_beat_count),
+    .next_valid         (next_valid),
+    .next_index         (next_index),
+    .next_buf_start     (next_buf_start),
+    .stage_next         (stage_next),
+    .owner_active       (r1_active),
+    .owner_index        (r1_index),
+    .consume            (consume),
+    .owner_release      (owner_release),
+    .drop_release       (start_drop),
+    .stream_restart     (start_frame),
+    .stream_first       (start_prefix),
+    .stream_active      (on_head),
+    .stream_limit_valid (stream_limit_valid),
+    .stream_limit       (stream_limit),
+    .stream_pop         (stream_pop),
+    .qbuf_read_enable   (qbuf_read_enable),
+    .qbuf_read_addr     (qbuf_read_addr),
+    .qbuf_read_data     (qbuf_read_data),
+    .slot_data          (slot_data),
+    .slot_head          (slot_head),
+    .slot_head_pending  (slot_head_pending),
+    .slot_head_arrival  (slot_head_arrival),
+    .slot_owned         (slot_owned),
+    .stream_data        (stream_data),
+    .stream_valid       (stream_valid),
+    .stream_next        (stream_next)
+  );
+
+  // lengths and checksums ahead of the verdict
+  logic          pre_valid;
+  logic [IW-1:0] pre_index;
+  logic          pre_ipv6;
+  logic          pre_tagged;
+  logic [8:0]    pre_question_end;
+  logic [3:0]    pre_source_beats;
+  logic [1:0]    pre_record_kind;
+  logic [9:0]    pre_answer_length;
+  logic [15:0]   pre_ip_length_truncated;
+  logic [15:0]   pre_ip_length_answer;
+  logic [15:0]   pre_ip_checksum_truncated;
+  logic [15:0]   pre_ip_checksum_answer;
+  logic [15:0]   pre_udp_length_truncated;
+  logic [15:0]   pre_udp_length_answer;
+  logic [15:0]   pre_udp_base_truncated;
+  logic [15:0]   pre_udp_base_answer;
+  logic [15:0]   pre_dns_flags_truncated;
+  logic [15:0]   pre_dns_flags_answer;
+
+  // beat 1 is taken from the read port as it arrives, which saves a cycle behind a busy egress
+  logic         precompute_valid;
+  logic [255:0] precompute_second;
+
+  assign precompute_valid = head_valid && !head_taken && head_info_valid && slot_head[0] && (slot_head[1] || slot_head_arrival);
+  assign precompute_second = slot_head_arrival ? qbuf_read_data : slot_data[1];
+
+  answer_precompute #(
+    .QUERIES_IN_FLIGHT (QUERIES_IN_FLIGHT)
+  ) u_precompute (
+    .clk                   (clk),
+    .rst                   (rst),
+    .in_valid              (precompute_valid),
+    .in_index              (head_index),
+    .frame                 ({precompute_second, slot_data[0]}),
+    .ipv6                  (head_ipv6),
+    .dns_offset            (head_dns_offset),
+    .question_end          (head_question_end),
+    .qtype                 (head_qtype),
+    .qclass                (head_qclass),
+    .dns_flags             (head_dns_flags),
+    .question_sum          (head_question_sum),
+    .out_valid             (pre_valid),
+    .out_index             (pre_index),
+    .out_ipv6              (pre_ipv6),
+    .out_tagged            (pre_tagged),
+    .out_question_end      (pre_question_end),
+    .out_source_beats      (pre_source_beats),
+    .out_record_kind       (pre_record_kind),
+    .out_answer_length     (pre_answer_length),
+    .ip_length_truncated   (pre_ip_length_truncated),
+    .ip_length_answer      (pre_ip_length_answer),
+    .ip_checksum_truncated (pre_ip_checksum_truncated),
+    .ip_checksum_answer    (pre_ip_checksum_answer),
+    .udp_length_truncated  (pre_udp_length_truncated),
+    .udp_length_answer     (pre_udp_length_answer),
+    .udp_base_truncated    (pre_udp_base_truncated),
+    .udp_base_answer       (pre_udp_base_answer),
+    .dns_flags_truncated   (pre_dns_flags_truncated),
+    .dns_flags_answer      (pre_dns_flags_answer)
+  );
+
+  // sinkhole select, set by the lookahead one cycle before the verdict
+  logic          select_valid;
+  logic [IW-1:0] select_index;
+  logic          select_ready;
+  logic          select_fix;
+
+  assign select_ready = select_valid && (select_index == head_index);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+      select_index <= '0;
+      sinkhole_select <= 3'd0;
+    end else if (select_fix) begin
+      select_valid <= 1'b1;
+      select_index <= head_index;
+      sinkhole_select <= head_verdict_sinkhole;
+    end else if (lookahead_valid) begin
+      select_valid <= 1'b1;
+      select_index <= lookahead_index;
+      sinkhole_select <= lookahead_sinkhole;
+    end
+  end
+
+  // verdict to action
+  logic head_decided;
+  logic action_forward;
+  logic action_answer;
+  logic action_rewrite;
+  logic precompute_ready;
+  logic start_allowed;
+
+  assign head_decided = head_valid && !head_taken && head_verdict_valid;
+  assign action_forward = head_verdict_action == ACTION_FORWARD;
+  assign action_answer = head_verdict_action == ACTION_ANSWER;
+  assign action_rewrite = (head_verdict_action == ACTION_TRUNCATE) || action_answer;
+  assign precompute_ready = pre_valid && (pre_index == head_index);
+
+  assign start_allowed = action_forward || (action_rewrite && precompute_ready && (select_ready || !action_answer));
+  assign start_frame = head_decided && start_allowed && !r1_active && beat_ready && slot_head[0];
+  assign start_drop = head_decided && (head_verdict_action == ACTION_DROP);
+  assign select_fix = head_decided && action_answer && !select_ready;
+
+  always_comb begin
+    if (slot_head[1] || slot_head_pending[1]) begin
+      start_prefix = (slot_head[2] || slot_head_pending[2]) ? 2'd3 : 2'd2;
+    end else begin
+      start_prefix = 2'd1;
+    end
+  end
+
+  // beat selection
+  logic [3:0]   beat;
+  logic         from_slot;
+  logic         source_needed;
+  logic         source_ready;
+  logic         r1_step;
+  logic         frame_known;
+  logic [3:0]   frame_last_beat;
+  logic [31:0]  frame_last_keep;
+  logic         forward_last;
+  logic         answer_last;
+  logic         beat_is_last;
+  logic [3:0]   output_last_beat;
+  logic [255:0] raw_beat;
+
+  assign beat = r1_active ? r1_beat : 4'd0;
+  assign from_slot = {2'd0, r1_prefix} > beat;
+  assign source_needed = r1_forward || (r1_beat < r1_source_beats);
+
+  always_comb begin
+    source_ready = from_slot ? slot_owned[r1_beat[1:0]] : stream_valid;
+
+    case (beat)
+      4'd0: raw_beat = slot_data[0];
+      4'd1: raw_beat = from_slot ? slot_data[1] : stream_data;
+      4'd2: raw_beat = from_slot ? slot_data[2] : stream_data;
+      default: raw_beat = stream_data;
+    endcase
+  end
+
+  assign r1_step = r1_active && beat_ready && (!source_needed || source_ready);
+
+  always_comb begin
+    consume = 3'b000;
+    consume[0] = start_frame;
+    consume[1] = r1_step && source_needed && from_slot && (r1_beat == 4'd1);
+    consume[2] = r1_step && source_needed && from_slot && (r1_beat == 4'd2);
+  end
+
+  assign stream_pop = r1_step && source_needed && !from_slot;
+
+  // last beat of a forwarded frame, from the descriptor while it is still the head
+  assign frame_known = (!r1_active || on_head) ? head_frame_done : r1_last_known;
+  assign frame_last_beat = (!r1_active || on_head) ? 4'(head_beat_count - 5'd1) : r1_last_beat;
+  assign frame_last_keep = (!r1_active || on_head) ? head_last_keep : r1_last_keep;
+  assign forward_last = frame_known && (beat == frame_last_beat);
+
+  assign output_last_beat = 4'((r1_output_length - 10'd1) >> 5);
+  assign answer_last = r1_active && (r1_beat == output_last_beat);
+  assign beat_is_last = (r1_active ? r1_forward : action_forward) ? forward_last : answer_last;
+
+  assign owner_release = r1_step && beat_is_last;
+
+  // udp checksum of the answer
+  logic [15:0] udp_sum;
+  logic [15:0] udp_checksum;
+
+  assign udp_sum = fold({5'd0, r1_udp_base} + (r1_has_record ? {1'b0, r1_record_sum} : 21'd0));
+  assign udp_checksum = (udp_sum == 16'hFFFF) ? 16'hFFFF : ~udp_sum;
+
+  // header rewrite for each frame layout
+  logic [767:0]      rewrite_source;
+  logic [3:0][767:0] rewritten;
+  logic [767:0]      header;
+  logic              layout_ipv6;
+  logic              layout_tagged;
+  logic [15:0]       field_ip_length;
+  logic [15:0]       field_ip_checksum;
+
+  assign layout_ipv6 = r1_active ? r1_ipv6 : pre_ipv6;
+  assign layout_tagged = r1_active ? r1_tagged : pre_tagged;
+
+  always_comb begin
+    if (r1_active) begin
+      field_ip_length = r1_ip_length;
+      field_ip_checksum = r1_ip_checksum;
+    end else if (action_answer) begin
+      field_ip_length = pre_ip_length_answer;
+      field_ip_checksum = pre_ip_checksum_answer;
+    end else begin
+      field_ip_length = pre_ip_length_truncated;
+      field_ip_checksum = pre_ip_checksum_truncated;
+    end
+  end
+
+  // beat 1 takes the source addresses from the carry, since slot 0 may hold the next frame by then
+  assign rewrite_source[255:0] = r1_active ? {r1_carry, slot_data[0][175:0]} : slot_data[0];
+  assign rewrite_source[511:256] = slot_data[1];
+  assign rewrite_source[767:512] = (r1_prefix == 2'd3) ? slot_data[2] : stream_data;
+
+  for (genvar layout = 0; layout < 4; layout++) begin : g_layout
+    header_rewrite #(
+      .ETHERNET_LENGTH ((layout % 2 == 1) ? 18 : 14),
+      .IPV6            (layout >= 2)
+    ) u_rewrite (
+      .frame        (rewrite_source),
+      .ip_length    (field_ip_length),
+      .ip_checksum  (field_ip_checksum),
+      .udp_length   (r1_udp_length),
+      .udp_checksum (udp_checksum),
+      .dns_flags    (r1_dns_flags),
+      .answer_count (r1_has_record),
+      .header       (rewritten[layout])
+    );
+  end
+
+  assign header = rewritten[{layout_ipv6, layout_tagged}];
+
+  // answer beat: question bytes, then the record, then nothing
+  logic [3:0]        question_beat;
+  logic [5:0]        question_lanes;
+  logic [4:0]        output_last_lane;
+  logic [255:0]      question_source;
+  logic [31:0]       question_mask;
+  logic [31:0]       answer_keep;
+  logic [511:0]      record_window;
+  logic [31:0][7:0]  record_beat;
+  logic [31:0][7:0]  question_bytes;
+  logic [31:0][7:0]  answer_bytes;
+
+  assign question_beat = r1_question_end[8:5];
+  assign question_lanes = {1'b0, r1_question_end[4:0]};
+  assign output_last_lane = 5'(r1_output_length - 10'd1);
+  assign record_window = {288'd0, r1_record} << {r1_question_end[4:0], 3'b000};
+
+  always_comb begin
+    case (beat)
+      4'd0: question_source = header[255:0];
+      4'd1: question_source = header[511:256];
+      4'd2: question_source = header[767:512];
+      default: question_source = stream_data;
+    endcase
+
+    if (r1_beat < question_beat) begin
+      question_mask = '1;
+    end else if (r1_beat == question_beat) begin
+      question_mask = lanes_below(question_lanes);
+    end else begin
+      question_mask = '0;
+    end
+
+    if (r1_beat < output_last_beat) begin
+      answer_keep = '1;
+    end else if (r1_beat == output_last_beat) begin
+      answer_keep = lanes_below({1'b0, output_last_lane} + 6'd1);
+    end else begin
+      answer_keep = '0;
+    end
+
+    record_beat = (r1_beat == question_beat) ? record_window[255:0] : record_window[511:256];
+    question_bytes = question_source;
+    for (int lane = 0; lane < 32; lane++) begin
+      if (question_mask[lane]) begin
+        answer_bytes[lane] = question_bytes[lane];
+      end else if (answer_keep[lane]) begin
+        answer_bytes[lane] = record_beat[lane];
+      end else begin
+        answer_bytes[lane] = 8'd0;
+      end
+    end
+
+    // the first beat of an answer is all header
+    if (!r1_active) begin
+      answer_bytes = header[255:0];
+      answer_keep = '1;
+    end
+  end
+
+  // beat to the egress
+  logic         beat_load;
+  logic         beat_forward;
+  logic [255:0] next_data;
+  logic [31:0]  next_keep;
+
+  assign beat_load = start_frame || r1_step;
+  assign beat_forward = r1_active ? r1_forward : action_forward;
+  assign next_data = beat_forward ? raw_beat : answer_bytes;
+  assign next_keep = beat_forward ? (forward_last ? frame_last_keep : '1) : answer_keep;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= beat_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      beat_data <= next_data;
+      beat_keep <= next_keep;
+      beat_last <= beat_is_last;
+      beat_user <= !r1_active;
+    end
+  end
+
+  // record and checksum words from the sinkhole entry, captured once per answer
+  logic [27:0][7:0] record_bytes;
+  logic [9:0][15:0] record_words;
+  logic [19:0]      record_sum;
+  logic             record_aaaa;
+  logic             record_odd;
+
+  assign record_aaaa = pre_record_kind == RECORD_AAAA;
+  assign record_odd = pre_question_end[0];
+
+  always_comb begin
+    record_bytes = '0;
+    record_bytes[0] = 8'hC0;
+    record_bytes[1] = 8'h0C;
+    record_bytes[3] = record_aaaa ? 8'd28 : 8'd1;
+    record_bytes[5] = 8'd1;
+    record_bytes[6] = answer_ttl[31:24];
+    record_bytes[7] = answer_ttl[23:16];
+    record_bytes[8] = answer_ttl[15:8];
+    record_bytes[9] = answer_ttl[7:0];
+    record_bytes[11] = record_aaaa ? 8'd16 : 8'd4;
+    for (int i = 0; i < 16; i++) begin
+      record_bytes[12 + i] = record_aaaa ? sinkhole_ipv6[127 - 8 * i -: 8] : 8'd0;
+    end
+    if (!record_aaaa) begin
+      for (int i = 0; i < 4; i++) begin
+        record_bytes[12 + i] = sinkhole_ipv4[31 - 8 * i -: 8];
+      end
+    end
+
+    // ttl and address, the fixed words are in the precomputed base
+    record_words[0] = swap_bytes({record_bytes[6], record_bytes[7]}, record_odd);
+    record_words[1] = swap_bytes({record_bytes[8], record_bytes[9]}, record_odd);
+    for (int i = 0; i < 8; i++) begin
+      record_words[2 + i] = swap_bytes({record_bytes[12 + 2 * i], record_bytes[13 + 2 * i]}, record_odd);
+    end
+    record_sum = '0;
+    for (int i = 0; i < 10; i++) begin
+      record_sum = record_sum + {4'd0, record_words[i]};
+    end
+  end
+
+  // context of the frame being sent
+  logic start_last;
+
+  assign start_last = start_frame && beat_is_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r1_active <= 1'b0;
+    end else if (start_frame) begin
+      r1_active <= !start_last;
+    end else if (r1_step && beat_is_last) begin
+      r1_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_frame) begin
+      r1_index <= head_index;
+      r1_forward <= action_forward;
+      r1_beat <= 4'd1;
+      r1_prefix <= start_prefix;
+      r1_ipv6 <= pre_ipv6;
+      r1_tagged <= pre_tagged;
+      r1_question_end <= pre_question_end;
+      r1_source_beats <= pre_source_beats;
+      r1_carry <= slot_data[0][255:176];
+      r1_ip_length <= field_ip_length;
+      r1_ip_checksum <= field_ip_checksum;
+      r1_has_record <= action_answer && (pre_record_kind != RECORD_NONE);
+      r1_record <= record_bytes;
+      r1_record_sum <= record_sum;
+      if (action_answer) begin
+        r1_output_length <= pre_answer_length;
+        r1_udp_length <= pre_udp_length_answer;
+        r1_udp_base <= pre_udp_base_answer;
+        r1_dns_flags <= pre_dns_flags_answer;
+      end else begin
+        r1_output_length <= {1'b0, pre_question_end};
+        r1_udp_length <= pre_udp_length_truncated;
+        r1_udp_base <= pre_udp_base_truncated;
+        r1_dns_flags <= pre_dns_flags_truncated;
+      end
+    end else if (r1_step) begin
+      r1_beat <= r1_beat + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r1_last_known <= 1'b0;
+    end else if (start_frame || on_head) begin
+      r1_last_known <= head_frame_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_frame || on_head) begin
+      r1_last_beat <= 4'(head_beat_count - 5'd1);
+      r1_last_keep <= head_last_keep;
+    end
+  end
+
+  // descriptor release
+  logic fetch_done;
+
+  assign fetch_done = head_dropped || !on_head || (stream_next >= stream_limit);
+  assign head_pop = head_valid && head_taken && head_frame_done && fetch_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_index <= '0;
+      head_taken <= 1'b0;
+      head_dropped <= 1'b0;
+    end else if (head_pop) begin
+      head_index <= next_index;
+      head_taken <= 1'b0;
+      head_dropped <= 1'b0;
+    end else if (start_frame || start_drop) begin
+      head_taken <= 1'b1;
+      head_dropped <= start_drop;
+    end
+  end
+
+endmodule
