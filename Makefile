@@ -1,0 +1,59 @@
+DESIGN      ?= dunleer_rrl
+DESIGN_JSON ?= design.json
+THREADS     ?= 8
+OUT         ?= build/$(DESIGN)
+
+SETUP := flow/$(DESIGN)/setup.tcl
+LIB   := flow/lib
+SDC   := constraints/$(DESIGN).sdc
+STAGE := tclsh $(LIB)/stage.tcl
+RTL    = $(shell tclsh $(LIB)/design_files.tcl $(DESIGN_JSON))
+COMMON := $(SETUP) $(SDC) $(LIB)/common.tcl $(LIB)/report.tcl $(LIB)/checks.tcl
+
+export SETUP THREADS DESIGN_JSON FLOW_HOME
+OPENROAD := openroad -no_init -exit
+
+.PHONY: all synth floorplan global place cts route finish place-check check-floorplan signoff-early clean-flow
+
+all: cts
+
+# stages are redone when the content of their inputs changes, not their dates
+synth:
+	@$(STAGE) $(OUT)/1_synth $(DESIGN).v $(DESIGN_JSON) $(RTL) $(SETUP) $(LIB)/synth.tcl -- yosys -c $(LIB)/synth.tcl
+
+floorplan: synth
+	@INPUT=$(OUT)/1_synth/$(DESIGN).v $(STAGE) $(OUT)/2_floorplan 2_floorplan.odb $(OUT)/1_synth/stamp $(COMMON) $(LIB)/scan.tcl $(LIB)/pdn.tcl $(LIB)/floorplan.tcl flow/$(DESIGN)/floorplan.tcl -- $(OPENROAD) $(LIB)/floorplan.tcl
+
+global: floorplan
+	@INPUT=$(OUT)/2_floorplan/2_floorplan.odb $(STAGE) $(OUT)/3_global 3_global.odb $(OUT)/2_floorplan/stamp $(COMMON) $(LIB)/scan.tcl $(LIB)/global.tcl -- $(OPENROAD) $(LIB)/global.tcl
+
+place: global
+	@INPUT=$(OUT)/3_global/3_global.odb $(STAGE) $(OUT)/3_place 3_place.odb $(OUT)/3_global/stamp $(COMMON) $(LIB)/place.tcl -- $(OPENROAD) $(LIB)/place.tcl
+
+cts: place
+	@INPUT=$(OUT)/3_place/3_place.odb $(STAGE) $(OUT)/4_cts 4_cts.odb $(OUT)/3_place/stamp $(COMMON) $(LIB)/cts.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/cts.tcl
+
+route: cts
+	@INPUT=$(OUT)/4_cts/4_cts.odb $(STAGE) $(OUT)/5_route 5_route.odb $(OUT)/4_cts/stamp $(COMMON) $(LIB)/route.tcl -- $(OPENROAD) $(LIB)/route.tcl
+
+finish: route
+	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_route/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl
+
+# continuous integration: through global placement, then the floorplan targets and the early sign-off
+check-floorplan:
+	ODB=$(OUT)/3_place/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+signoff-early:
+	signoff run signoff/$(DESIGN).toml --early $(OUT)/3_place/3_place.odb
+
+place-check: place
+	$(MAKE) check-floorplan
+	$(MAKE) signoff-early
+
+clean-flow:
+	rm -rf $(OUT)
+
+# the test command of the README: function checks, the flow through placement and the early sign-off
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/ci/signoff
+	$(MAKE) place-check

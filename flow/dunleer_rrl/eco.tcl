@@ -1,0 +1,1 @@
+# changes applied to the routed base database

@@ -1,0 +1,15 @@
+source [file dirname [info script]]/common.tcl
+
+read_db $::env(INPUT)
+write_def $stage_dir/6_final.def
+write_verilog $stage_dir/6_final.v
+write_db $stage_dir/6_final.odb
+
+# stream out with the kit's cell layouts
+set layouts [list]
+foreach vt [concat $vt_main $vt_other] {
+  lappend layouts $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+# the macros have no layout, so their empty cells are allowed
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+exec klayout -zz -rd design_name=$design_name -rd in_def=$stage_dir/6_final.def -rd in_files=[join $layouts " "] -rd out_file=$stage_dir/6_final.gds -rd tech_file=$platform_dir/KLayout/asap7.lyt -rd layer_map= -rd seal_file= -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr

@@ -1,0 +1,22 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/checks.tcl
+
+load_stage $::env(INPUT)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# electrical repair and legal placement
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_timing_summary place
+report_cells place
+check_supplies
+save_stage 3_place

@@ -1,0 +1,27 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/checks.tcl
+
+load_stage $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# global route
+set_global_routing_layer_adjustment M2-M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.3
+global_route -congestion_report_file $stage_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# detailed route
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $stage_dir/reports/route.drc.rpt -droute_end_iter 64
+filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
+global_connect
+
+report_timing_summary route
+report_cells route
+save_stage 5_route
