@@ -2,11 +2,11 @@ package crc32c_pkg;
 
   localparam logic [31:0] POLYNOMIAL = 32'h82F63B78;
 
-  // Rows of the GF(2) matrix of a reflected CRC-32C update: input bits 0..31
+  // row of the GF(2) matrix of a reflected CRC-32C update: input bits 0..31
   // are the state, bits 32 and up are data bits in wire order, least
-  // significant bit of each byte first. Each row lists the inputs that an
+  // significant bit of each byte first. A row lists the inputs that one
   // output bit is the parity of.
-  function automatic logic [31:0][287:0] update_rows(input int data_bits);
+  function automatic logic [287:0] update_row(input int data_bits, input int row);
     logic [31:0][287:0] state;
     logic [287:0]       feedback;
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
@@ -19,12 +19,12 @@ package crc32c_pkg;
       end
       state[31] = feedback;
     end
-    return state;
+    return state[row];
   endfunction
 
-  // Rows that undo the update by zero bytes, so that a state advanced over
+  // row that undoes the update by zero bytes, so that a state advanced over
   // trailing zero lanes returns to the state at the real end of the data.
-  function automatic logic [31:0][31:0] unzero_rows(input int zero_bytes);
+  function automatic logic [31:0] unzero_row(input int zero_bytes, input int row);
     logic [31:0][31:0] state;
     logic [31:0]       low_bit;
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
@@ -37,7 +37,7 @@ package crc32c_pkg;
       end
       state[0] = low_bit;
     end
-    return state;
+    return state[row];
   endfunction
 
 endpackage

@@ -85,6 +85,7 @@ module descriptor_queue #(
   logic [2:0]         sinkhole [ENTRIES];
 
   info_t              info_in;
+  info_t              head_info;
   logic [ENTRIES-1:0] info_clk;
   logic               head_verdict_bypass;
   logic [4:0]         head_last_lane;
@@ -164,15 +165,13 @@ module descriptor_queue #(
   end
 
   // walker fields, written once per frame
-  assign info_in = '{
-    dns_offset:   info_dns_offset,
-    ipv6:         info_ipv6,
-    question_end: info_question_end,
-    qtype:        info_qtype,
-    qclass:       info_qclass,
-    dns_flags:    info_dns_flags,
-    question_sum: info_question_sum
-  };
+  assign info_in.dns_offset   = info_dns_offset;
+  assign info_in.ipv6         = info_ipv6;
+  assign info_in.question_end = info_question_end;
+  assign info_in.qtype        = info_qtype;
+  assign info_in.qclass       = info_qclass;
+  assign info_in.dns_flags    = info_dns_flags;
+  assign info_in.question_sum = info_question_sum;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_info
     clock_gate u_gate_info (
@@ -209,14 +208,15 @@ module descriptor_queue #(
   assign head_frame_done       = frame_done[head];
   assign head_beat_count       = beat_count[head];
   assign head_last_lane        = last_lane[head];
+  assign head_info             = info[head];
   assign head_info_valid       = info_written[head];
-  assign head_dns_offset       = info[head].dns_offset;
-  assign head_ipv6             = info[head].ipv6;
-  assign head_question_end     = info[head].question_end;
-  assign head_qtype            = info[head].qtype;
-  assign head_qclass           = info[head].qclass;
-  assign head_dns_flags        = info[head].dns_flags;
-  assign head_question_sum     = info[head].question_sum;
+  assign head_dns_offset       = head_info.dns_offset;
+  assign head_ipv6             = head_info.ipv6;
+  assign head_question_end     = head_info.question_end;
+  assign head_qtype            = head_info.qtype;
+  assign head_qclass           = head_info.qclass;
+  assign head_dns_flags        = head_info.dns_flags;
+  assign head_question_sum     = head_info.question_sum;
   assign head_verdict_valid    = verdict_written[head] | head_verdict_bypass;
   assign head_verdict_action   = head_verdict_bypass ? verdict_action : action[head];
   assign head_verdict_sinkhole = head_verdict_bypass ? verdict_sinkhole : sinkhole[head];

@@ -52,9 +52,6 @@ module hash_unit #(
 
   localparam logic [2:0] STATUS_MALFORMED = 3'd2;
 
-  localparam logic [31:0][287:0] BEAT_ROWS = update_rows(256);
-  localparam logic [31:0][287:0] IPV4_ROWS = update_rows(24);
-  localparam logic [31:0][287:0] IPV6_ROWS = update_rows(56);
 
   typedef struct packed {
     logic [IW-1:0] index;
@@ -169,13 +166,12 @@ module hash_unit #(
     end
   end
 
-  // Leading lanes before the name are zero, which leaves a zero state unchanged.
+  // leading lanes before the name are zero, which leaves a zero state unchanged.
   assign crc_in = walk_name_first ? 32'd0 : crc_state;
 
-  always_comb begin
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      crc_next[bit_index] = ^(BEAT_ROWS[bit_index] & {hashed, crc_in});
-    end
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_beat
+    localparam logic [287:0] ROW = update_row(256, bit_index);
+    assign crc_next[bit_index] = ^(ROW & {hashed, crc_in});
   end
 
   always_ff @(posedge clk) begin
@@ -276,29 +272,29 @@ module hash_unit #(
 
   // H2 partial-beat correction, in two steps of the trailing lane count
   for (genvar option = 0; option < 4; option++) begin : g_unzero_low
-    localparam logic [31:0][31:0] ROWS = unzero_rows(option);
     for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
-      assign unzero_low[option][bit_index] = ^(ROWS[bit_index] & crc_state);
+      localparam logic [31:0] ROW = unzero_row(option, bit_index);
+      assign unzero_low[option][bit_index] = ^(ROW & crc_state);
     end
   end
 
   assign crc_low = unzero_low[h1_trailing[1:0]];
 
   for (genvar option = 0; option < 8; option++) begin : g_unzero_high
-    localparam logic [31:0][31:0] ROWS = unzero_rows(4 * option);
     for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
-      assign unzero_high[option][bit_index] = ^(ROWS[bit_index] & crc_low);
+      localparam logic [31:0] ROW = unzero_row(4 * option, bit_index);
+      assign unzero_high[option][bit_index] = ^(ROW & crc_low);
     end
   end
 
   assign name_crc = unzero_high[h1_trailing[4:2]];
 
   // H2 client prefix
-  always_comb begin
-    for (int bit_index = 0; bit_index < 17; bit_index++) begin
-      ipv4_bucket[bit_index] = ^(IPV4_ROWS[bit_index][31:0] & name_crc);
-      ipv6_bucket[bit_index] = ^(IPV6_ROWS[bit_index][31:0] & name_crc);
-    end
+  for (genvar bit_index = 0; bit_index < 17; bit_index++) begin : g_prefix
+    localparam logic [287:0] IPV4_ROW = update_row(24, bit_index);
+    localparam logic [287:0] IPV6_ROW = update_row(56, bit_index);
+    assign ipv4_bucket[bit_index] = ^(IPV4_ROW[31:0] & name_crc);
+    assign ipv6_bucket[bit_index] = ^(IPV6_ROW[31:0] & name_crc);
   end
 
   assign bucket_crc = (h1_ipv6 ? ipv6_bucket : ipv4_bucket) ^ h1_prefix_crc;
@@ -362,7 +358,7 @@ module hash_unit #(
     cut_record.status       = STATUS_MALFORMED;
   end
 
-  // Record order. A start-of-frame beat with tlast that cuts an open frame
+  // record order. A start-of-frame beat with tlast that cuts an open frame
   // yields two records in one cycle, so the later one waits a cycle in the
   // pending register. One entry is enough, because the frame that follows
   // such a beat has no open predecessor left to cut.

@@ -50,11 +50,9 @@ module label_walker #(
   output logic [2:0]    walk_record_status
 );
 
-  typedef enum logic [1:0] {
-    PHASE_NAME,
-    PHASE_TAIL,
-    PHASE_DONE
-  } phase_t;
+  localparam logic [1:0] PHASE_NAME = 2'd0;
+  localparam logic [1:0] PHASE_TAIL = 2'd1;
+  localparam logic [1:0] PHASE_DONE = 2'd2;
 
   localparam logic [2:0] STATUS_OK        = 3'd0;
   localparam logic [2:0] STATUS_TOO_LONG  = 3'd1;
@@ -80,7 +78,7 @@ module label_walker #(
   logic [16:0]       prefix_crc;
 
   // W2 frame state
-  phase_t            phase;
+  logic [1:0]        phase;
   logic [8:0]        carry;
   logic              reported;
   logic [IW-1:0]     current_index;
@@ -90,7 +88,7 @@ module label_walker #(
   logic [9:0]        beat_base;
   logic [8:0]        name_start;
   logic [9:0]        name_limit;
-  phase_t            phase_in;
+  logic [1:0]        phase_in;
   logic [8:0]        carry_in;
   logic              reported_in;
   logic [IW-1:0]     index_in;
@@ -111,7 +109,7 @@ module label_walker #(
   logic              tail_here;
   logic              question_done_here;
   logic [8:0]        question_end_now;
-  phase_t            phase_next;
+  logic [1:0]        phase_next;
   logic [8:0]        carry_next;
   logic              record_valid;
   logic [2:0]        record_status;

@@ -6,9 +6,6 @@ module prefix_hash (
 
   import crc32c_pkg::*;
 
-  localparam logic [31:0][287:0] IPV4_ROWS = update_rows(24);
-  localparam logic [31:0][287:0] IPV6_ROWS = update_rows(56);
-
   logic [287:0] ipv4_input;
   logic [287:0] ipv6_input;
   logic [16:0]  ipv4_crc;
@@ -26,11 +23,11 @@ module prefix_hash (
     end
   end
 
-  always_comb begin
-    for (int bit_index = 0; bit_index < 17; bit_index++) begin
-      ipv4_crc[bit_index] = ^(IPV4_ROWS[bit_index] & ipv4_input);
-      ipv6_crc[bit_index] = ^(IPV6_ROWS[bit_index] & ipv6_input);
-    end
+  for (genvar bit_index = 0; bit_index < 17; bit_index++) begin : g_bit
+    localparam logic [287:0] IPV4_ROW = update_row(24, bit_index);
+    localparam logic [287:0] IPV6_ROW = update_row(56, bit_index);
+    assign ipv4_crc[bit_index] = ^(IPV4_ROW & ipv4_input);
+    assign ipv6_crc[bit_index] = ^(IPV6_ROW & ipv6_input);
   end
 
   assign prefix_crc = ipv6 ? ipv6_crc : ipv4_crc;
