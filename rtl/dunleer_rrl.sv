@@ -1,5 +1,5 @@
 module dunleer_rrl #(
-  parameter int QUERIES_IN_FLIGHT = 24
+  parameter int QUERIES_IN_FLIGHT = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
