@@ -57,3 +57,11 @@ clean-flow:
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/ci/signoff
 	$(MAKE) place-check
+
+# layout picture of a stage's database, for the README
+PICTURE_STAGE ?= 3_place
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+picture:
+	echo 'read_db $(OUT)/$(PICTURE_STAGE)/$(PICTURE_STAGE).odb; write_def $(OUT)/$(PICTURE_STAGE)/$(PICTURE_STAGE).def' > $(OUT)/picture.tcl
+	$(OPENROAD) $(OUT)/picture.tcl
+	klayout -zz -rd def=$(OUT)/$(PICTURE_STAGE)/$(PICTURE_STAGE).def -rd png=$(OUT)/$(PICTURE_STAGE)/layout.png -rd lefs=$(PICTURE_LEFS) -r scripts/layout_picture.py
