@@ -65,9 +65,13 @@ Floorplan
 The macro row came out as planned: the eight banks as four facing pairs
 from x = 62.2 um, the policy pair ending at 299.4 um, and the query buffer
 stack from 299.4 to 330.1 um, all flush with the south core edge and only
-R0 or MY. The floorplan script's checks and the floorplan target script
-passed on the stand-in used to develop the flow, and were not yet run on
-this database.
+R0 or MY. The floorplan target script (``scripts/check_floorplan.tcl``)
+passed 72 of 72 items on the placed database: macro orientation, flush
+placement and channels, keep-outs, pin sides of all 857 signal pins, and
+eight chains (seven of 1,498 ``clk`` registers and one of 90 ``cfg_clk``
+registers) covering all 10,576 scan registers. ``signoff run --early`` on
+the same database passed lock, placement (taps), exceptions, constrained
+and sdc, with 45,172 timed endpoints and 8 exceptions.
 
 Not run
 -------
