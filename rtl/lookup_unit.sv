@@ -58,6 +58,23 @@ module lookup_unit #(
   localparam logic [1:0] VERDICT_TRUNCATE = 2'd2;
   localparam logic [1:0] VERDICT_ANSWER = 2'd3;
 
+  function automatic logic [16:0] majority(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  // parallel-prefix adder, because the refill sums sit on the bucket loop
+  function automatic logic [16:0] prefix_add(input logic [16:0] a, input logic [16:0] b);
+    logic [16:0] carry_generate;
+    logic [16:0] carry_propagate;
+    carry_generate = a & b;
+    carry_propagate = a ^ b;
+    for (int distance = 1; distance < 17; distance = distance * 2) begin
+      carry_generate = carry_generate | (carry_propagate & (carry_generate << distance));
+      carry_propagate = carry_propagate & (carry_propagate << distance);
+    end
+    return a ^ b ^ {carry_generate[15:0], 1'b0};
+  endfunction
+
   typedef struct packed {
     logic [IW-1:0] index;
     logic [2:0]    status;
@@ -89,11 +106,20 @@ module lookup_unit #(
   logic          queue_pop;
 
   logic          issue_cycle;
+  logic          queue_ready;
+  request_t      stored;
+  logic          stored_query;
+  logic          incoming_query;
+  logic          other_read;
+  logic          other_table;
+  logic [10:0]   other_bucket;
+  logic [7:0]    early_bank_ce;
+  logic [7:0]    early_bank_addr;
+  logic [1:0]    early_policy_ce;
+  logic [7:0]    early_policy_addr [2];
   logic          issue_sweep;
   logic          issue_table;
   logic          issue_query;
-  logic          issue_bucket_read;
-  logic [1:0]    issue_policy_read;
   logic [11:0]   issue_bucket;
   logic [7:0]    issue_policy_addr [2];
   logic          drain_error;
@@ -121,10 +147,11 @@ module lookup_unit #(
   logic [11:0]   l1_bucket;
   logic [4:0]    l1_tag;
   logic [1:0]    l1_action;
-  logic [2:0]    l1_class;
+  logic [7:0]    l1_class_select;
   logic [2:0]    l1_sinkhole;
-  logic          l1_forward;
+  logic [63:0]   l1_word_next;
   logic [63:0]   l1_word;
+  logic [31:0]   l1_half;
 
   logic [63:0]   word;
   logic [31:0]   bucket;
@@ -132,11 +159,32 @@ module lookup_unit #(
   logic [2:0]    mantissa;
   logic [3:0]    shift;
   logic [13:0]   burst_cap;
+  logic          burst_nonzero;
+  logic [13:0]   burst_debited;
+  logic [13:0]   tokens;
+  logic          start_full;
   logic [10:0]   elapsed;
-  logic [13:0]   elapsed_times_mantissa;
-  logic [28:0]   refill;
-  logic [29:0]   refill_sum;
-  logic [13:0]   tokens_refilled;
+  logic [13:0]   elapsed_shifted;
+  logic [10:0]   overflow_mask [3];
+  logic [13:0]   partial [3];
+  logic [2:0]    partial_overflow;
+  logic [16:0]   addend [4];
+  logic [16:0]   first_sum;
+  logic [16:0]   first_carry;
+  logic [16:0]   save_sum;
+  logic [16:0]   save_carry;
+  logic [16:0]   margin_sum;
+  logic [16:0]   margin_carry;
+  logic [16:0]   debit_sum;
+  logic [16:0]   debit_carry;
+  // only the carry of the margin and the low bits of the sum and debit are kept
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0]   refill_sum;
+  logic [16:0]   refill_margin;
+  logic [16:0]   refill_debit;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic          refill_full;
+  logic          refill_whole;
   logic          within_limit;
   logic [13:0]   tokens_new;
   logic [31:0]   bucket_new;
@@ -215,14 +263,18 @@ module lookup_unit #(
     fingerprint: request_fingerprint
   };
 
-  assign head_valid = queue_level != 3'd0 || request_valid;
-  assign head = queue_level != 3'd0 ? queue_entry[queue_read] : incoming;
+  assign queue_ready = queue_level != 3'd0;
+  assign stored = queue_entry[queue_read];
+  assign head_valid = queue_ready || request_valid;
+  assign head = queue_ready ? stored : incoming;
   assign head_ok = head.status == 3'd0;
 
   // Queries take a slot first. A sweep visit or table access waits for the
   // free slot that its own ingress hold makes, so the queue does not grow.
   assign issue_cycle = !slot_phase && !init_active;
-  assign issue_query = issue_cycle && head_valid && head_ok;
+  assign stored_query = issue_cycle && queue_ready && stored.status == 3'd0;
+  assign incoming_query = issue_cycle && !queue_ready && request_valid && request_status == 3'd0;
+  assign issue_query = stored_query || incoming_query;
   assign issue_sweep = issue_cycle && !issue_query && sweep_pending != 3'd0;
   assign issue_table = issue_cycle && !issue_query && sweep_pending == 3'd0 && table_pending;
 
@@ -266,9 +318,6 @@ module lookup_unit #(
     end
   end
 
-  assign issue_bucket_read = issue_query || issue_sweep || (issue_table && !table_policy);
-  assign issue_policy_read[0] = issue_query || (issue_table && table_policy && !table_address[9]);
-  assign issue_policy_read[1] = issue_query || (issue_table && table_policy && table_address[9]);
   assign issue_policy_addr[0] = issue_query ? head.fingerprint[7:0] : table_address[8:1];
   assign issue_policy_addr[1] = issue_query ? head.fingerprint[15:8] : table_address[8:1];
 
@@ -295,7 +344,7 @@ module lookup_unit #(
     end
   end
 
-  // L1: bank mux, policy forward and compare
+  // L1: bank mux, forward, policy compare
   assign bank_word = bank_rdata[64*read_bucket[2:0] +: 64];
 
   for (genvar w = 0; w < 2; w++) begin : g_way
@@ -319,6 +368,19 @@ module lookup_unit #(
     end
   end
 
+  // The bucket forward is taken in L1 rather than L2, because l2_word does not
+  // change between the L1 and L2 cycles of a slot. The bucket half is also
+  // selected here, so L2 starts from registered fields.
+  always_comb begin
+    if (read_table && table_policy) begin
+      l1_word_next = policy_entry[table_address[9]];
+    end else if (l2_bucket_write && l2_address == read_bucket[10:0]) begin
+      l1_word_next = l2_word;
+    end else begin
+      l1_word_next = bank_word;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       l1_query <= 1'b0;
@@ -337,14 +399,10 @@ module lookup_unit #(
       l1_bucket <= read_bucket;
       l1_tag <= read_tag;
       l1_action <= match_action;
-      l1_class <= match_class;
+      l1_class_select <= 8'd1 << match_class;
       l1_sinkhole <= match_sinkhole;
-      l1_forward <= l2_bucket_write && l2_address == read_bucket[10:0] && !(read_table && table_policy);
-      if (read_table && table_policy) begin
-        l1_word <= policy_entry[table_address[9]];
-      end else begin
-        l1_word <= bank_word;
-      end
+      l1_word <= l1_word_next;
+      l1_half <= read_bucket[11] ? l1_word_next[63:32] : l1_word_next[31:0];
     end
   end
 
@@ -352,34 +410,76 @@ module lookup_unit #(
   assign lookahead_index = l1_index;
   assign lookahead_sinkhole = l1_sinkhole;
 
-  // L2: forward, refill, debit
-  assign word = l1_forward ? l2_word : l1_word;
-  assign bucket = l1_bucket[11] ? word[63:32] : word[31:0];
+  // L2: refill, debit
+  assign word = l1_word;
+  assign bucket = l1_half;
+  assign tokens = bucket[24:11];
+  assign start_full = !bucket[31] || bucket[30];
 
-  assign rate = rate_classes[13*l1_class +: 13];
+  // class parameters
+  always_comb begin
+    rate = 13'd0;
+    for (int c = 0; c < 8; c++) begin
+      rate = rate | (l1_class_select[c] ? rate_classes[13*c +: 13] : 13'd0);
+    end
+  end
   assign mantissa = rate[2:0];
   assign shift = rate[6:3];
   assign burst_cap = {rate[12:7], 8'd0};
+  assign burst_nonzero = rate[12:7] != 6'd0;
+  assign burst_debited = burst_nonzero ? {rate[12:7] - 6'd1, 8'd0} : 14'd0;
 
+  // Each set mantissa bit adds one copy of the shifted elapsed time. A copy
+  // that reaches bit 14 saturates the refill on its own, so its overflow is
+  // tested on the elapsed time against a mask, beside the shifter.
   assign elapsed = ms_count - bucket[10:0];
-  assign elapsed_times_mantissa = (mantissa[0] ? {3'd0, elapsed} : 14'd0)
-                                + (mantissa[1] ? {2'd0, elapsed, 1'b0} : 14'd0)
-                                + (mantissa[2] ? {1'd0, elapsed, 2'b0} : 14'd0);
-  assign refill = {15'd0, elapsed_times_mantissa} << shift;
-  assign refill_sum = {16'd0, bucket[24:11]} + {1'b0, refill};
+  assign elapsed_shifted = 14'({3'd0, elapsed} << shift);
+
+  for (genvar i = 0; i < 3; i++) begin : g_partial
+    for (genvar p = 0; p < 11; p++) begin : g_mask
+      assign overflow_mask[i][p] = 5'(shift) + 5'(p + i) >= 5'd14;
+    end
+    assign partial[i] = mantissa[i] ? 14'(elapsed_shifted << i) : 14'd0;
+    assign partial_overflow[i] = mantissa[i] && (elapsed & overflow_mask[i]) != 11'd0;
+  end
+
+  // sum, cap compare and debit test in parallel
+  assign addend[0] = 17'(tokens);
+  assign addend[1] = 17'(partial[0]);
+  assign addend[2] = 17'(partial[1]);
+  assign addend[3] = 17'(partial[2]);
+  assign first_sum = addend[0] ^ addend[1] ^ addend[2];
+  assign first_carry = majority(addend[0], addend[1], addend[2]) << 1;
+  assign save_sum = first_sum ^ first_carry ^ addend[3];
+  assign save_carry = majority(first_sum, first_carry, addend[3]) << 1;
+
+  // The margin adds 2^16 - 1 - cap, so its carry into bit 16 is the cap
+  // compare. The debit adds -256 modulo 2^17.
+  assign margin_sum = save_sum ^ save_carry ^ {1'b0, 2'b11, ~burst_cap};
+  assign margin_carry = majority(save_sum, save_carry, {1'b0, 2'b11, ~burst_cap}) << 1;
+  assign debit_sum = save_sum ^ save_carry ^ 17'h1ff00;
+  assign debit_carry = majority(save_sum, save_carry, 17'h1ff00) << 1;
+
+  assign refill_sum = prefix_add(save_sum, save_carry);
+  assign refill_margin = prefix_add(margin_sum, margin_carry);
+  assign refill_debit = prefix_add(debit_sum, debit_carry);
+  assign refill_whole = !refill_debit[16];
+  assign refill_full = start_full || partial_overflow != 3'd0 || refill_margin[16];
+
+  // A capped count holds a whole query exactly when the cap does, so the
+  // limit decision does not wait for the cap compare.
+  assign within_limit = burst_nonzero && (start_full || partial_overflow != 3'd0 || refill_whole);
 
   always_comb begin
-    if (!bucket[31] || bucket[30]) begin
-      tokens_refilled = burst_cap;
-    end else if (refill_sum > {16'd0, burst_cap}) begin
-      tokens_refilled = burst_cap;
+    if (refill_full) begin
+      tokens_new = burst_debited;
+    end else if (refill_whole) begin
+      tokens_new = refill_debit[13:0];
     end else begin
-      tokens_refilled = refill_sum[13:0];
+      tokens_new = refill_sum[13:0];
     end
   end
 
-  assign within_limit = tokens_refilled[13:8] != 6'd0;
-  assign tokens_new = within_limit ? tokens_refilled - 14'd256 : tokens_refilled;
   assign bucket_new = {1'b1, 1'b0, l1_tag, tokens_new, ms_count};
 
   // verdict
@@ -485,38 +585,58 @@ module lookup_unit #(
   // macro ports
   // Reads are issued in phase 0 and write-backs in phase 1, so a bank never
   // sees both. The init sequencer writes every macro in every cycle.
+  // Only a query taken straight from the request port is late, so every other
+  // source is resolved first and the request fields pass one mux to the pins.
+  assign other_table = sweep_pending == 3'd0 && table_pending;
+  assign other_read = sweep_pending != 3'd0 || (table_pending && !table_policy);
+  assign other_bucket = other_table ? table_address[10:0] : sweep_pointer;
+
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    assign bank_ce[b] = init_active
-                     || (issue_bucket_read && issue_bucket[2:0] == 3'(b))
-                     || (slot_phase && l2_bucket_write && l2_address[2:0] == 3'(b));
+    assign early_bank_ce[b] = init_active
+                           || (stored_query && stored.bucket[2:0] == 3'(b))
+                           || (issue_cycle && !stored_query && other_read && other_bucket[2:0] == 3'(b))
+                           || (slot_phase && l2_bucket_write && l2_address[2:0] == 3'(b));
+    assign bank_ce[b] = incoming_query ? request_bucket[2:0] == 3'(b) : early_bank_ce[b];
     assign bank_we[b] = init_active || (slot_phase && l2_bucket_write && l2_address[2:0] == 3'(b));
   end
 
   always_comb begin
     if (init_active) begin
-      bank_addr = init_count;
+      early_bank_addr = init_count;
     end else if (slot_phase) begin
-      bank_addr = l2_address[10:3];
+      early_bank_addr = l2_address[10:3];
+    end else if (stored_query) begin
+      early_bank_addr = stored.bucket[10:3];
     end else begin
-      bank_addr = issue_bucket[10:3];
+      early_bank_addr = other_bucket[10:3];
     end
   end
+
+  assign bank_addr = incoming_query ? request_bucket[10:3] : early_bank_addr;
 
   assign bank_wdata = init_active ? 64'd0 : l2_word;
 
   for (genvar w = 0; w < 2; w++) begin : g_policy_port
-    assign policy_ce[w] = init_active || issue_policy_read[w] || (slot_phase && l2_policy_write[w]);
+    assign early_policy_ce[w] = init_active
+                             || stored_query
+                             || (issue_cycle && !stored_query && other_table && table_policy && table_address[9] == 1'(w))
+                             || (slot_phase && l2_policy_write[w]);
+    assign policy_ce[w] = incoming_query || early_policy_ce[w];
     assign policy_we[w] = init_active || (slot_phase && l2_policy_write[w]);
 
     always_comb begin
       if (init_active) begin
-        policy_addr[8*w +: 8] = init_count;
+        early_policy_addr[w] = init_count;
       end else if (slot_phase) begin
-        policy_addr[8*w +: 8] = l2_address[7:0];
+        early_policy_addr[w] = l2_address[7:0];
+      end else if (stored_query) begin
+        early_policy_addr[w] = stored.fingerprint[8*w +: 8];
       end else begin
-        policy_addr[8*w +: 8] = issue_policy_addr[w];
+        early_policy_addr[w] = table_address[8:1];
       end
     end
+
+    assign policy_addr[8*w +: 8] = incoming_query ? request_fingerprint[8*w +: 8] : early_policy_addr[w];
   end
 
   assign policy_wdata = init_active ? 64'd0 : l2_word;
