@@ -63,14 +63,20 @@ module responder #(
     return mask;
   endfunction
 
-  function automatic logic [15:0] fold(input logic [20:0] sum);
-    logic [16:0] partial;
-    partial = {1'b0, sum[15:0]} + {12'd0, sum[20:16]};
-    return partial[15:0] + {15'd0, partial[16]};
+  // one's complement carry-save step, the carry out of bit 15 wraps into bit 0
+  function automatic logic [31:0] save_ones(input logic [15:0] first, input logic [15:0] second, input logic [15:0] third);
+    logic [15:0] carry;
+    carry = (first & second) | (first & third) | (second & third);
+    return {first ^ second ^ third, carry[14:0], carry[15]};
   endfunction
 
-  function automatic logic [15:0] swap_bytes(input logic [15:0] word, input logic swap);
-    return swap ? {word[7:0], word[15:8]} : word;
+  // end-around carry by carry select, to keep the increment off the carry chain
+  function automatic logic [15:0] add_ones(input logic [15:0] left, input logic [15:0] right);
+    logic [16:0] partial;
+    logic [15:0] partial_plus;
+    partial = {1'b0, left} + {1'b0, right};
+    partial_plus = left + right + 16'd1;
+    return partial[16] ? partial_plus : partial[15:0];
   endfunction
 
   // descriptor tracking
@@ -94,14 +100,15 @@ module responder #(
   logic          r1_tagged;
   logic [8:0]    r1_question_end;
   logic [3:0]    r1_source_beats;
-  logic [9:0]    r1_output_length;
   logic [15:0]   r1_ip_length;
   logic [15:0]   r1_ip_checksum;
   logic [15:0]   r1_udp_length;
   logic [15:0]   r1_udp_base;
   logic [15:0]   r1_dns_flags;
   logic          r1_has_record;
-  logic [19:0]   r1_record_sum;
+  logic [15:0]   r1_record_sum;
+  logic [3:0]    r1_output_last_beat;
+  logic [4:0]    r1_output_last_lane;
   logic [27:0][7:0] r1_record;
   logic [79:0]   r1_carry;
 
@@ -196,7 +203,10 @@ module responder #(
   logic [255:0] precompute_second;
 
   assign precompute_valid = head_valid && !head_taken && head_info_valid && slot_head[0] && (slot_head[1] || slot_head_arrival);
-  assign precompute_second = slot_head_arrival ? qbuf_read_data : slot_data[1];
+
+  // a read for slot 1 is never issued while slot 1 holds the same frame, so the held
+  // slot selects the source, and the late arrival logic stays off the checksum sums
+  assign precompute_second = slot_head[1] ? slot_data[1] : qbuf_read_data;
 
   answer_precompute #(
     .QUERIES_IN_FLIGHT (QUERIES_IN_FLIGHT)
@@ -232,6 +242,15 @@ module responder #(
     .dns_flags_truncated   (pre_dns_flags_truncated),
     .dns_flags_answer      (pre_dns_flags_answer)
   );
+
+  // last output beat and lane for both answer kinds, ahead of the verdict
+  logic [3:0] pre_answer_last_beat;
+  logic [4:0] pre_answer_last_lane;
+  logic [3:0] pre_truncated_last_beat;
+  logic [4:0] pre_truncated_last_lane;
+
+  assign {pre_answer_last_beat, pre_answer_last_lane} = 9'(pre_answer_length - 10'd1);
+  assign {pre_truncated_last_beat, pre_truncated_last_lane} = pre_question_end - 9'd1;
 
   // sinkhole select, set by the lookahead one cycle before the verdict
   logic          select_valid;
@@ -331,7 +350,7 @@ module responder #(
   assign frame_last_keep = (!r1_active || on_head) ? head_last_keep : r1_last_keep;
   assign forward_last = frame_known && (beat == frame_last_beat);
 
-  assign output_last_beat = 4'((r1_output_length - 10'd1) >> 5);
+  assign output_last_beat = r1_output_last_beat;
   assign answer_last = r1_active && (r1_beat == output_last_beat);
   assign beat_is_last = (r1_active ? r1_forward : action_forward) ? forward_last : answer_last;
 
@@ -341,7 +360,7 @@ module responder #(
   logic [15:0] udp_sum;
   logic [15:0] udp_checksum;
 
-  assign udp_sum = fold({5'd0, r1_udp_base} + (r1_has_record ? {1'b0, r1_record_sum} : 21'd0));
+  assign udp_sum = add_ones(r1_udp_base, r1_record_sum);
   assign udp_checksum = (udp_sum == 16'hFFFF) ? 16'hFFFF : ~udp_sum;
 
   // header rewrite for each frame layout
@@ -406,7 +425,7 @@ module responder #(
 
   assign question_beat = r1_question_end[8:5];
   assign question_lanes = {1'b0, r1_question_end[4:0]};
-  assign output_last_lane = 5'(r1_output_length - 10'd1);
+  assign output_last_lane = r1_output_last_lane;
   assign record_window = {288'd0, r1_record} << {r1_question_end[4:0], 3'b000};
 
   always_comb begin
@@ -482,8 +501,8 @@ module responder #(
 
   // record and checksum words from the sinkhole entry, captured once per answer
   logic [27:0][7:0] record_bytes;
-  logic [9:0][15:0] record_words;
-  logic [19:0]      record_sum;
+  logic [15:0]      record_sum_folded;
+  logic [15:0]      record_sum;
   logic             record_aaaa;
   logic             record_odd;
 
@@ -509,18 +528,37 @@ module responder #(
         record_bytes[12 + i] = sinkhole_ipv4[31 - 8 * i -: 8];
       end
     end
-
-    // ttl and address, the fixed words are in the precomputed base
-    record_words[0] = swap_bytes({record_bytes[6], record_bytes[7]}, record_odd);
-    record_words[1] = swap_bytes({record_bytes[8], record_bytes[9]}, record_odd);
-    for (int i = 0; i < 8; i++) begin
-      record_words[2 + i] = swap_bytes({record_bytes[12 + 2 * i], record_bytes[13 + 2 * i]}, record_odd);
-    end
-    record_sum = '0;
-    for (int i = 0; i < 10; i++) begin
-      record_sum = record_sum + {4'd0, record_words[i]};
-    end
   end
+
+  // ttl and address, the fixed words are in the precomputed base
+  logic [9:0][15:0] record_words;
+  logic [7:0][31:0] record_level;
+
+  always_comb begin
+    record_words[0] = answer_ttl[31:16];
+    record_words[1] = answer_ttl[15:0];
+    for (int i = 0; i < 8; i++) begin
+      record_words[2 + i] = record_aaaa ? sinkhole_ipv6[127 - 16 * i -: 16] : 16'd0;
+    end
+    if (!record_aaaa) begin
+      record_words[2] = sinkhole_ipv4[31:16];
+      record_words[3] = sinkhole_ipv4[15:0];
+    end
+
+    // ten words to two in five carry-save levels
+    record_level[0] = save_ones(record_words[0], record_words[1], record_words[2]);
+    record_level[1] = save_ones(record_words[3], record_words[4], record_words[5]);
+    record_level[2] = save_ones(record_words[6], record_words[7], record_words[8]);
+    record_level[3] = save_ones(record_level[0][31:16], record_level[0][15:0], record_level[1][31:16]);
+    record_level[4] = save_ones(record_level[1][15:0], record_level[2][31:16], record_level[2][15:0]);
+    record_level[5] = save_ones(record_level[3][31:16], record_level[3][15:0], record_level[4][31:16]);
+    record_level[6] = save_ones(record_level[5][31:16], record_level[5][15:0], record_level[4][15:0]);
+    record_level[7] = save_ones(record_level[6][31:16], record_level[6][15:0], record_words[9]);
+    record_sum_folded = add_ones(record_level[7][31:16], record_level[7][15:0]);
+  end
+
+  // a record on an odd offset adds byte-swapped words, and swapping the folded sum is the same
+  assign record_sum = record_odd ? {record_sum_folded[7:0], record_sum_folded[15:8]} : record_sum_folded;
 
   // context of the frame being sent
   logic start_last;
@@ -552,14 +590,16 @@ module responder #(
       r1_ip_checksum <= field_ip_checksum;
       r1_has_record <= action_answer && (pre_record_kind != RECORD_NONE);
       r1_record <= record_bytes;
-      r1_record_sum <= record_sum;
+      r1_record_sum <= (action_answer && (pre_record_kind != RECORD_NONE)) ? record_sum : 16'd0;
       if (action_answer) begin
-        r1_output_length <= pre_answer_length;
+        r1_output_last_beat <= pre_answer_last_beat;
+        r1_output_last_lane <= pre_answer_last_lane;
         r1_udp_length <= pre_udp_length_answer;
         r1_udp_base <= pre_udp_base_answer;
         r1_dns_flags <= pre_dns_flags_answer;
       end else begin
-        r1_output_length <= {1'b0, pre_question_end};
+        r1_output_last_beat <= pre_truncated_last_beat;
+        r1_output_last_lane <= pre_truncated_last_lane;
         r1_udp_length <= pre_udp_length_truncated;
         r1_udp_base <= pre_udp_base_truncated;
         r1_dns_flags <= pre_dns_flags_truncated;
