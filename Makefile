@@ -53,9 +53,9 @@ place-check: place
 clean-flow:
 	rm -rf $(OUT)
 
-# the test command of the README: function checks, the flow through placement and the early sign-off
+# the test command of the README: function checks with coverage and mutants, the flow through placement and the early sign-off
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/ci/signoff
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/signoff
 	$(MAKE) place-check
 
 # layout picture of a stage's database, for the README

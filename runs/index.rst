@@ -31,3 +31,14 @@ ideal before the clock tree. Area is standard-cell area without macros.
      - 92,751
      - 12,043
      - run01_trial_place.rst
+   * - 2
+     - d69f656 (trial RTL, QUERIES_IN_FLIGHT 16)
+     - detailed placement
+     - -5,182
+     - -661.0
+     - -10.4
+     - not routed
+     - not routed
+     - 91,716
+     - 11,709
+     - run02_trial16_place.rst
