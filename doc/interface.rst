@@ -77,7 +77,11 @@ line rate, and so does each sweep visit (two per millisecond, a loss of
 Without contention (empty queues and ``m_axis_tready`` high) the first beat
 of a forwarded or answered frame is valid 10 or 11 cycles after the cycle in
 which the beat with the last question byte is accepted, and never more than
-12.
+12. A query is looked up only once its frame has ended, because a frame that
+a new start of frame cuts or that grows past 16 beats must be dropped
+without touching the tables. For a frame with bytes after the question
+(additional records), latency therefore counts from the acceptance of its
+last beat.
 
 The millisecond count that a query's refill uses is the count of its L2
 cycle, 7 or 8 cycles after that acceptance without contention. A tick that

@@ -284,8 +284,8 @@ W2              2           carry loop, name end, errors
 H1              3           CRC update
 H2              4           correction, prefix, index, tag and fingerprint
 SRAM read       5 or 6      banks and policy ways sample the address
-L1              6 or 7      bank data, eight-bank mux, policy compare
-L2              7 or 8      forward, refill, debit, verdict
+L1              6 or 7      bank data, eight-bank mux, forward, policy compare
+L2              7 or 8      refill, debit, verdict
 R1              8 or 9      rewrite of the first beat from the staged beats
 E0              9 or 10     output register
 ==============  ==========  ========================================================
@@ -442,10 +442,10 @@ Timing budget
 At SS (0.63 V, 100 C) the period is 1,111 ps, with 30 ps of setup
 uncertainty and 5% derates on cells and nets. The SRAM's 218 ps
 clock-to-output and 50 ps setup become 240 ps and 55 ps with the 10% derate,
-which leaves about 780 ps in L1 for the wire from the farthest bank and the
-eight-bank mux. L2 holds the forward mux, the elapsed time, the refill sum and
-shift, the cap, the debit and the merge into the 64-bit word, about 800 ps
-in LVT with SLVT on its worst paths. The carry loop in W2 keeps at least
+which leaves about 780 ps in L1 for the wire from the farthest bank, the
+eight-bank mux and the forward mux. L2 holds the elapsed time, the refill sum
+and shift, the cap, the debit and the merge into the 64-bit word, about
+800 ps in LVT with SLVT on its worst paths. The carry loop in W2 keeps at least
 100 ps of setup slack after routing for the functional ECO. Timing at
 placement, with scan flops, clock gates, derates and uncertainty, should be
 within 5% of the period (about -56 ps) before routing starts. Hold is closed

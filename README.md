@@ -14,23 +14,28 @@ with an A, AAAA or NODATA record. It is implemented flat in ASAP7 at
 policy macros as five facing pairs along the south edge, the query buffer
 stacked at the east end.*
 
-**Status: not signed off.** The trial RTL is placed at full size. Routing,
-sign-off after placement and the functional ECO have not run yet.
+**Status: not signed off.** The trial RTL is placed at full size and its
+testbench passes. The bucket loop and the responder are restructured with
+port traces equal to the trial RTL; the walker carry loop is not yet.
+Routing, sign-off after placement and the functional ECO have not run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, revision |
 |---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -5,399 ps placed, no timing repair | run 1, 448f59c |
-| hold at FF, 8 ps uncertainty | slack >= 0 | -11.6 ps placed, before the clock tree | run 1, 448f59c |
-| size | about 50,000 cells, 14 SRAMs | 84,530 synthesized, 92,751 placed, 14 macros | run 1, 448f59c |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -5,182 ps placed, no timing repair, from the serial walker chase | run 2, d69f656 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | -10.4 ps placed, before the clock tree | run 2, d69f656 |
+| size | about 50,000 cells, 14 SRAMs | 83,279 synthesized, 91,716 placed, 14 macros (QUERIES_IN_FLIGHT 16) | run 2, d69f656 |
 | SLVT share | at most 28% of cells | 0% | run 1, 448f59c |
 | outline | strip about 4:1, 50% starting utilization | 364.3 x 94.2 um die, 57% effective utilization | run 1, 448f59c |
 | pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | run 1, 448f59c |
 | layers | signal M1 to M7, M8 and M9 power | M2 to M7 signal, M8 and M9 supply pins (placement only) | run 1, 448f59c |
 | static IR drop | at most 3% per rail | not measured | |
-| latency | at most 12 cycles | 10 to 11 cycles by design; bench figure not yet measured on the RTL | |
-| throughput | one verdict every two cycles, 32 bytes per cycle each way | not yet measured on the RTL | |
+| latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff --only lock,design,bench,coverage,mutants, 492fd00 |
+| throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run, 492fd00 |
+| testbench, coverage | bench passes; 90% of lines and branches | design 14 of 14, bench 14 of 14, coverage 3 of 3 | same run, 492fd00 |
+| mutants | 26 of 30, 14 of 20 control | not judged: the workload run fails on the RTL as Yosys reads it (pending) | same run, 492fd00 |
+| port traces after restructuring | equal to the trial RTL, cycle for cycle | 10 of 10 runs equal | scripts/port_traces.tcl, 955ca40 |
 | functional ECO | at most 200 cells, proved equivalent | not started | |
 
 ## What is closed and what is open
@@ -43,9 +48,14 @@ sign-off on the placed database.
 
 Open, in the order of the work:
 
-* The testbench does not pass on the RTL yet (see signoff/pending).
-* Restructuring of the walker carry loop, the bucket loop and the responder
-  paths, to bring placed timing within 5% of the period.
+* Mutants: with no mutant on, the workload run fails on the RTL as Yosys
+  reads it, so no mutant is judged (signoff/pending).
+* Restructuring of the walker carry loop (W2). The bucket loop and the
+  responder are restructured and meet timing in a module flow, but have
+  not been placed (runs/restructure_lookup_responder.rst).
+* The size is about 66% over the planned 50,000 cells (runs/run02_trial16_place.rst).
+  The specification's limits file plans 100,000 cells, so the size check
+  does not show this.
 * Clock trees, routing, GDS and the full sign-off in both modes.
 * The functional ECO.
 
