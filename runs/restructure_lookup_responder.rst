@@ -63,9 +63,27 @@ TTL rewritten at random), about 60,000 rewritten frames with no mismatch.
 A copy with one wrong checksum constant failed at its first affected
 AAAA answer.
 
+Port traces
+-----------
+
+``tclsh scripts/port_traces.tcl trial-rtl`` built the trial RTL and
+revision 955ca40 with the same bench, ran all ten bench runs with
+``+trace`` and compared the ``PORTS`` checkpoints, a running CRC of every
+port in every ``clk`` cycle, printed every 256 cycles::
+
+    run '+test=resets': 341 checkpoints equal
+    run '+test=random +seed=3 +trace': 67 checkpoints equal
+    PORT TRACES PASS: 10 runs equal to trial-rtl
+
+The script was seen to fail on a deliberately changed copy of 955ca40, in
+which the ingress keeps four beats of buffer in reserve instead of three.
+Every bench run still passed there, but the traces differed::
+
+    run '+test=resets': first difference: now 'PORTS 60159 21d34f3c', reference 'PORTS 60159 9038ce54'
+    PORT TRACES FAIL: 7 runs differ from trial-rtl
+
 Not yet done
 ------------
 
-Neither rewrite has been placed (run 3 is the first). The port-trace
-comparison of the whole slice against the trial RTL
-(``scripts/port_traces.tcl``) has not run yet.
+Neither rewrite has been placed yet. The first placement of 955ca40 is not
+yet recorded.
