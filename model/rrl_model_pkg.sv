@@ -77,6 +77,8 @@ package rrl_model_pkg;
     logic [39:0]  fingerprint;
   } walk_t;
 
+  // package functions carry no_inline_task, because Verilator otherwise copies each into every caller and the bench takes minutes to build
+
   // crc-32c, reflected, caller supplies the initial value
   function automatic logic [31:0] crc32c_byte(logic [31:0] crc, logic [7:0] data);
     /*verilator no_inline_task*/
@@ -633,7 +635,9 @@ package rrl_model_pkg;
       count(COUNT_RECEIVED);
 
       // frame and walker errors
+      // a frame cut by a new start of frame is malformed and also reports the stray start
       if (query.frame_error == FRAME_CUT) begin
+        status[STATUS_MALFORMED] = 1'b1;
         count(COUNT_DROPPED);
         return result;
       end

@@ -32,11 +32,9 @@ module dunleer_rrl_tb;
     verdict_e verdicts[$];
     int       frame_number;
     int       c0_cycle;
-    int       first_valid_cycle;
     verdict_e verdict;
     bit       ipv6;
     int       eth;
-    int       sinkhole_index;
     bit       check_latency;
     bit       versioned;
     bit       branched;
@@ -134,7 +132,6 @@ module dunleer_rrl_tb;
   int           since_reset_rise = 0;
   bit           reset_has_acted = 1'b0;
   int           model_epoch = 0;
-  int           reset_count = 0;
   int           cfg_reset_low_edges = 0;
   int           cfg_since_rise = 0;
   bit           cfg_ack_previous = 1'b0;
@@ -152,13 +149,11 @@ module dunleer_rrl_tb;
   int           ticks_driven = 0;
   int           forced_tick_cycle = -1;
   int           forced_tick_offset = -1;
-  bit           forced_tick_model = 1'b1;
   int           frame_accept_cycles[$];
   int           beats_accepted = 0;
   int           frames_started = 0;
   bit           latency_check_armed = 1'b0;
   int           last_latency = 0;
-  int           last_accept_cycle = 0;
   bit           tuser_noise = 1'b0;
 
   // egress monitor
@@ -171,7 +166,6 @@ module dunleer_rrl_tb;
   bit           stall_pending = 1'b0;
   logic [290:0] stall_value = '0;
   int           last_out_number = -1;
-  int           last_out_tag = -1;
   int           beats_out = 0;
 
   // measurement window over frame numbers
@@ -325,12 +319,10 @@ module dunleer_rrl_tb;
     if (forced_tick_cycle == cycle) begin
       tick_now = 1'b1;
       forced_tick_cycle = -1;
-      if (forced_tick_model) begin
-        model_tick(model);
-        if (branch_models[0] != null) begin
-          model_tick(branch_models[0]);
-          model_tick(branch_models[1]);
-        end
+      model_tick(model);
+      if (branch_models[0] != null) begin
+        model_tick(branch_models[0]);
+        model_tick(branch_models[1]);
       end
     end
 
@@ -364,7 +356,6 @@ module dunleer_rrl_tb;
   function automatic void accept_beat(beat_t beat, int number);
     rrl_query done[$];
     last_progress = cycle;
-    last_accept_cycle = cycle;
     beats_accepted++;
     if (beat.user[168]) begin
       frames_started++;
@@ -420,8 +411,6 @@ module dunleer_rrl_tb;
     entry.verdict = decision.verdict;
     entry.ipv6 = query.tuser[160];
     entry.eth = ethernet_length(query.tuser);
-    entry.sinkhole_index = decision.sinkhole_index;
-    entry.first_valid_cycle = -1;
     entry.matched_tag = -1;
     entry.c0_cycle = frame_accept_cycles[(query.walk.question_end - 1) / 32];
     entry.check_latency = latency_check_armed;
@@ -492,7 +481,6 @@ module dunleer_rrl_tb;
 
   function automatic void note_first_valid(expected_frame entry);
     int latency;
-    entry.first_valid_cycle = cycle;
     latency = cycle - entry.c0_cycle;
     last_latency = latency;
     if (entry.frame_number >= window_first && entry.frame_number <= window_last && latency > window_latency)
@@ -595,7 +583,6 @@ module dunleer_rrl_tb;
     frames_out++;
     checks++;
     last_out_number = out_frame.frame_number;
-    last_out_tag = out_frame.matched_tag;
     matched = 0;
     foreach (out_frame.tags[i])
       if (out_frame.tags[i] == out_frame.matched_tag)
@@ -782,20 +769,6 @@ module dunleer_rrl_tb;
         fail("model counters out of balance");
     endtask
 
-    // status with some bits left open, for cases where two error flags can both apply
-    task expect_status(logic [4:0] open_bits, logic [4:0] any_of = 5'b0);
-      logic [31:0] data;
-      logic [31:0] expected;
-      reg_read(REG_STATUS, data);
-      expected = model.reg_read(REG_STATUS);
-      checks++;
-      if ((data & ~{27'h0, open_bits}) !== (expected & ~{27'h0, open_bits}))
-        fail($sformatf("STATUS reads %h, model %h", data, expected));
-      if (any_of != 0 && (data[4:0] & any_of) == 0)
-        fail($sformatf("STATUS reads %h, none of the bits %b set", data, any_of));
-      model.status = (model.status & ~open_bits) | (data[4:0] & open_bits);
-    endtask
-
     // test threads move on the falling edge, so that the per-cycle block never races them
     task wait_cycles(int count);
       repeat (count)
@@ -907,6 +880,40 @@ module dunleer_rrl_tb;
       while (spec.full_length() > 512)
         void'(spec.trailer.pop_back());
       return spec;
+    endfunction
+
+    // a frame that the walker or the ingress rejects, or a valid one
+    function int queue_random(int known_percent, int client_count, int error_percent);
+      query_spec spec;
+      octets_t frame;
+      int cut_beats;
+      spec = random_spec(known_percent, client_count);
+      if (!content_rng.chance(error_percent))
+        return queue_spec(spec);
+      case (content_rng.below(6))
+        0: begin
+          frame = spec.frame();
+          cut_beats = (frame.size() + 31) / 32;
+          if (cut_beats > 2)
+            cut_beats = content_rng.range(2, cut_beats);
+          while (frame.size() > 32 * cut_beats)
+            void'(frame.pop_back());
+          return queue_frame(frame, spec.tuser(), 1'b1, 1'b0);
+        end
+        1: return queue_frame(spec.frame(), spec.tuser(), 1'b0, 1'b1);
+        2: begin
+          spec.name = content_rng.name(content_rng.range(256, 300), 63, 30);
+          spec.trailer = {};
+        end
+        3: spec.cut_length = spec.full_length() - spec.trailer.size() - content_rng.range(1, 4);
+        4: spec.cut_length = content_rng.range(8, 32);
+        default: begin
+          spec.trailer = {};
+          repeat (content_rng.range(513, 600) - spec.full_length())
+            spec.trailer.push_back(8'(content_rng.below(256)));
+        end
+      endcase
+      return queue_spec(spec);
     endfunction
 
     function query_spec minimum_spec(octets_t name, logic [127:0] client);
@@ -1032,6 +1039,9 @@ module dunleer_rrl_tb;
         $display("PORTS %0d %08h", cycle, ~trace_crc);
       $display("SUMMARY %s: frames in %0d, frames out %0d, checks %0d, cycles %0d, ticks %0d",
                test_name, frames_in, frames_out, checks, cycle, ticks_driven);
+      $display("verdicts: forward %0d, drop %0d, truncated %0d, A %0d, AAAA %0d, NODATA %0d",
+               verdict_count[VERDICT_FORWARD], verdict_count[VERDICT_DROP], verdict_count[VERDICT_TRUNCATED],
+               verdict_count[VERDICT_ANSWER_A], verdict_count[VERDICT_ANSWER_AAAA], verdict_count[VERDICT_ANSWER_NODATA]);
       $display("BENCH PASS");
       $finish;
     endtask
@@ -1234,7 +1244,7 @@ module dunleer_rrl_tb;
       ready_percent = 90;
       valid_gap_percent = 5;
       for (int i = 0; i < 600; i++)
-        void'(queue_spec(random_spec(60, 12)));
+        void'(queue_random(60, 12, 2));
       while (ingress_beats.size() > 0) begin
         wait_cycles(content_rng.range(200, 500));
         tick_requests++;
@@ -1270,7 +1280,7 @@ module dunleer_rrl_tb;
       tuser_noise = 1'b1;
       valid_gap_percent = 10;
       for (int i = 0; i < 1200; i++)
-        void'(queue_spec(random_spec(50, 12)));
+        void'(queue_random(50, 12, 4));
       while (ingress_beats.size() > 0) begin
         wait_cycles(content_rng.range(150, 600));
         tick_requests++;
@@ -1539,6 +1549,23 @@ module dunleer_rrl_tb;
       end
       $display("single responses: largest latency %0d cycles", largest_latency);
 
+      // answers whose udp sum makes a zero checksum, which goes out as 0xFFFF
+      for (int family = 0; family < 2; family++) begin
+        spec = random_spec(0, 4);
+        retarget(spec, family[0], content_rng.chance(50), 4);
+        spec.trailer = {};
+        spec.name = case_names[12];
+        spec.qtype = family[0] ? 16'd28 : 16'd1;
+        spec.qclass = 16'd1;
+        spec.dns_id = 16'h0;
+        spec.dns_id = response_checksum(spec, family[0] ? VERDICT_ANSWER_AAAA : VERDICT_ANSWER_A, 2);
+        checks++;
+        if (response_checksum(spec, family[0] ? VERDICT_ANSWER_AAAA : VERDICT_ANSWER_A, 2) != 16'hFFFF)
+          fail("no zero-sum answer could be built");
+        void'(queue_spec(spec));
+        wait_idle();
+      end
+
       // long names, trailers and flags under back-pressure
       ready_percent = 80;
       tuser_noise = 1'b1;
@@ -1599,6 +1626,21 @@ module dunleer_rrl_tb;
       reg_write(REG_STATUS, 32'h1F);
     endtask
 
+    function logic [15:0] response_checksum(query_spec spec, verdict_e verdict, int sinkhole);
+      rrl_query query;
+      octets_t response;
+      int udp;
+      query = new();
+      query.bytes = spec.frame();
+      query.tuser = spec.tuser();
+      query.beats = (query.bytes.size() + 31) / 32;
+      query.frame_error = FRAME_OK;
+      query.walk = walk_question(query.bytes, query.tuser, 1'b0);
+      response = build_response(query, verdict, model.sinkhole_v4[sinkhole], model.sinkhole_v6[sinkhole], model.answer_ttl);
+      udp = spec.ethernet_length() + (spec.ipv6 ? 40 : 20);
+      return {response[udp + 6], response[udp + 7]};
+    endfunction
+
     function query_spec plain_spec(int client_index);
       query_spec spec;
       spec = random_spec(0, 8);
@@ -1635,7 +1677,7 @@ module dunleer_rrl_tb;
       spec.name = content_rng.name(255, 63, 30);
       void'(queue_spec(spec));
       wait_idle();
-      expect_status(5'b0);
+      reg_expect(REG_STATUS);
       check_counters();
 
       // name end missing, and the question running past the frame end
@@ -1658,7 +1700,7 @@ module dunleer_rrl_tb;
         void'(queue_spec(spec));
       end
       wait_idle();
-      expect_status(5'b0);
+      reg_expect(REG_STATUS);
       check_counters();
 
       // one-beat, seventeen-beat and twenty-beat frames, and a legal sixteen-beat one
@@ -1687,7 +1729,7 @@ module dunleer_rrl_tb;
       void'(queue_spec(spec));
       wait_idle();
       reg_expect(REG_BUCKET + 16'(index));
-      expect_status(5'b00010);
+      reg_expect(REG_STATUS);
       check_counters();
 
       // beats without a start of frame
@@ -1695,7 +1737,7 @@ module dunleer_rrl_tb;
       spec = plain_spec(10);
       void'(queue_frame(spec.frame(), spec.tuser(), 1'b0, 1'b1));
       wait_idle();
-      expect_status(5'b0);
+      reg_expect(REG_STATUS);
       check_counters();
       void'(queue_spec(plain_spec(11)));
       wait_idle();
@@ -1715,7 +1757,7 @@ module dunleer_rrl_tb;
       void'(queue_frame(frame, spec.tuser(), 1'b1, 1'b0));
       void'(queue_spec(plain_spec(13)));
       wait_idle();
-      expect_status(5'b01010, 5'b01010);
+      reg_expect(REG_STATUS);
       check_counters();
       clear_status();
       spec = plain_spec(14);
@@ -1726,7 +1768,7 @@ module dunleer_rrl_tb;
       void'(queue_frame(frame, spec.tuser(), 1'b1, 1'b0));
       void'(queue_spec(plain_spec(15)));
       wait_idle();
-      expect_status(5'b01010, 5'b01010);
+      reg_expect(REG_STATUS);
       check_counters();
 
       // length bytes with the top bits set are ordinary labels in this revision
@@ -1742,7 +1784,7 @@ module dunleer_rrl_tb;
       spec.name = name;
       void'(queue_spec(spec));
       wait_idle();
-      expect_status(5'b0);
+      reg_expect(REG_STATUS);
       check_counters();
 
       // walker and frame errors leave the slip alone
@@ -1757,7 +1799,7 @@ module dunleer_rrl_tb;
         void'(queue_spec(spec));
       end
       wait_idle();
-      expect_status(5'b00010);
+      reg_expect(REG_STATUS);
       check_counters();
 
       // status bits clear one at a time
@@ -1822,7 +1864,7 @@ module dunleer_rrl_tb;
       // long stalls with a mix of frames
       tuser_noise = 1'b1;
       for (int i = 0; i < 600; i++)
-        void'(queue_spec(random_spec(50, 12)));
+        void'(queue_random(50, 12, 4));
       while (ingress_beats.size() > 0) begin
         ready_percent = 0;
         wait_cycles(content_rng.range(100, 1200));
@@ -2031,17 +2073,31 @@ module dunleer_rrl_tb;
         install_name(case_names[i], i % 4, (i % 5 == 0) ? 1 : 0, i % 8);
     endtask
 
+    // known names only, so that a bucket outside their set is never raced by a query
     function void queue_traffic(int count);
-      query_spec spec;
-      for (int i = 0; i < count; i++) begin
-        spec = random_spec(50, 12);
-        if (content_rng.chance(50))
-          repeat (content_rng.range(40, 200))
-            spec.trailer.push_back(8'(content_rng.below(256)));
-        while (spec.full_length() > 512)
-          void'(spec.trailer.pop_back());
-        void'(queue_spec(spec));
-      end
+      for (int i = 0; i < count; i++)
+        void'(queue_random(100, 12, 3));
+    endfunction
+
+    function int bucket_outside_traffic();
+      bit used [2048];
+      for (int i = 0; i < CASE_NAME_COUNT; i++)
+        for (int client = 0; client < 12; client++)
+          for (int family = 0; family < 2; family++)
+            used[bucket_of(case_names[i], client_of(client, family[0]), family[0]) & 32'h7FF] = 1'b1;
+      for (int index = 2047; index > 0; index--)
+        if (!used[index])
+          return index;
+      fail("every bucket word is used by the traffic");
+      return 0;
+    endfunction
+
+    function int free_policy_index();
+      for (int index = 255; index > 0; index--)
+        if (!model.policy_mem[0][index][63])
+          return index;
+      fail("no free policy entry");
+      return 0;
     endfunction
 
     task test_resets();
@@ -2055,7 +2111,7 @@ module dunleer_rrl_tb;
       configure_for_resets();
       tuser_noise = 1'b1;
       ready_percent = 80;
-      unused_bucket = 4095;
+      unused_bucket = bucket_outside_traffic();
 
       // rst_n alone at its minimum length, mid-frame on both streams
       queue_traffic(200);
@@ -2067,7 +2123,6 @@ module dunleer_rrl_tb;
       end
       reset_point(content_rng.below(520));
       rst_n = 1'b0;
-      reset_count++;
       forced_tick_cycle = cycle + 20;
       hold_reset(0);
       rst_n = 1'b1;
@@ -2097,9 +2152,8 @@ module dunleer_rrl_tb;
             #((step * 7000 + content_rng.below(3000)) * 1ps);
             reset_point(content_rng.below(520));
             rst_n = 1'b0;
-            reset_count++;
             wait_cycles(8);
-            void'(queue_spec(random_spec(50, 12)));
+            void'(queue_spec(random_spec(100, 12)));
             hold_reset(content_rng.below(2000));
             rst_n = 1'b1;
           end
@@ -2116,7 +2170,7 @@ module dunleer_rrl_tb;
         case (step % 4)
           0: address = REG_RATE_CLASS + 16'd7;
           1: address = REG_BUCKET + 16'(unused_bucket);
-          2: address = REG_POLICY + 16'(2 * 255);
+          2: address = REG_POLICY + 16'(2 * free_policy_index());
           default: address = REG_ID;
         endcase
         value = content_rng.word32();
@@ -2154,6 +2208,33 @@ module dunleer_rrl_tb;
       wait_idle();
       check_registers();
 
+      // cfg_rst_n in the cycles where a table write waits for its slot at line rate
+      ready_percent = 100;
+      valid_gap_percent = 0;
+      for (int step = 0; step < 24; step++) begin
+        if (ingress_beats.size() < 300)
+          queue_traffic(100);
+        value = content_rng.word32();
+        fork
+          begin
+            cfg_submit(1'b1, REG_BUCKET + 16'(unused_bucket), value, 1'b0, 1'b0, data, stale);
+            model.reg_write(REG_BUCKET + 16'(unused_bucket), value);
+          end
+          begin
+            @(posedge cfg_req);
+            #((3000 + step * 600) * 1ps);
+            reset_point(content_rng.below(520));
+            cfg_rst_n = 1'b0;
+            hold_reset(0);
+            cfg_rst_n = 1'b1;
+          end
+        join
+        reg_expect(REG_BUCKET + 16'(unused_bucket));
+      end
+      ready_percent = 80;
+      wait_idle();
+      check_registers();
+
       // both resets together from a random state
       for (int round = 0; round < 3; round++) begin
         configure_for_resets();
@@ -2170,7 +2251,6 @@ module dunleer_rrl_tb;
             wait_cycles(content_rng.range(20, 700));
             reset_point(content_rng.below(520));
             rst_n = 1'b0;
-            reset_count++;
             #(content_rng.below(20000) * 1ps);
             while (on_clk_edge(now_ps()) || on_cfg_edge(now_ps()))
               #1ps;

@@ -240,6 +240,8 @@ package rrl_frame_pkg;
     endfunction
   endclass
 
+  // package functions carry no_inline_task, because Verilator otherwise copies each into every caller and the bench takes minutes to build
+
   // internet checksum helpers, written apart from the model's
   function automatic logic [15:0] sum_words(const ref octets_t data, input int first, input int count, input logic [31:0] start);
     /*verilator no_inline_task*/
