@@ -31,10 +31,10 @@ Routing, sign-off after placement and the functional ECO have not run.
 | pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | run 1, 448f59c |
 | layers | signal M1 to M7, M8 and M9 power | M2 to M7 signal, M8 and M9 supply pins (placement only) | run 1, 448f59c |
 | static IR drop | at most 3% per rail | not measured | |
-| latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff --only lock,design,bench,coverage,mutants, 492fd00 |
-| throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run, 492fd00 |
-| testbench, coverage | bench passes; 90% of lines and branches | design 14 of 14, bench 14 of 14, coverage 3 of 3 | same run, 492fd00 |
-| mutants | 26 of 30, 14 of 20 control | not judged: the workload run fails on the RTL as Yosys reads it (pending) | same run, 492fd00 |
+| latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff run --only design,bench,coverage, 370ddb9 |
+| throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run, 370ddb9 |
+| testbench, coverage | bench passes; 90% of lines and branches | design 14 of 14, bench 14 of 14, coverage 3 of 3 | same run, 370ddb9 |
+| mutants | 26 of 30, 14 of 20 control | not judged: the workload run fails on the RTL as Yosys reads it (pending) | same run, 370ddb9 |
 | port traces after restructuring | equal to the trial RTL, cycle for cycle | 10 of 10 runs equal | scripts/port_traces.tcl, 955ca40 |
 | functional ECO | at most 200 cells, proved equivalent | not started | |
 
@@ -50,9 +50,17 @@ Open, in the order of the work:
 
 * Mutants: with no mutant on, the workload run fails on the RTL as Yosys
   reads it, so no mutant is judged (signoff/pending).
-* Restructuring of the walker carry loop (W2). The bucket loop and the
-  responder are restructured and meet timing in a module flow, but have
-  not been placed (runs/restructure_lookup_responder.rst).
+* Restructuring of the walker carry loop (W2). A group-exit form of W2
+  reached -128 ps in a module flow (trial -4,077 ps) and matched the trial
+  walker over 2.3 M random cycles, but its combinational equivalence proof
+  did not finish, so it has not landed. The bucket loop and the responder
+  are restructured and meet timing in a module flow, but have not been
+  placed (runs/restructure_lookup_responder.rst).
+* Answers that arrive at line rate right behind another query lose two
+  cycles each, because the responder's precompute waits for the head's
+  walker fields. Forwarded traffic keeps the full rate.
+* `make ci` takes about an hour, most of it global placement (28 minutes
+  at 8 threads), against an aim of 20 minutes.
 * The size is about 66% over the planned 50,000 cells (runs/run02_trial16_place.rst).
   The specification's limits file plans 100,000 cells, so the size check
   does not show this.
