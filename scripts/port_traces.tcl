@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 # Compares the port traces of the current checkout with those of a reference
 # revision (the trial RTL), run by run over the whole testbench.
-#   tclsh scripts/port_traces.tcl ?REVISION?        default: the tag trial-rtl
+#   tclsh scripts/port_traces.tcl ?REVISION?        default: the trial RTL, d69f656 (tag trial-rtl)
 # The RTL of each revision is built with the current bench, as the bench is
 # built for sign-off, every run of design.json is run with +trace from the
 # repository root, and the PORTS lines must be equal.
@@ -9,7 +9,7 @@
 package require json
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set revision [expr {[llength $argv] > 0 ? [lindex $argv 0] : "trial-rtl"}]
+set revision [expr {[llength $argv] > 0 ? [lindex $argv 0] : "d69f656"}]
 set work [file join $root build port_traces]
 set threads 4
 

@@ -93,6 +93,6 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the test command: `signoff run --only lock,design,bench`, then the flow through detailed placement with the floorplan target script and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan swap, global placement with scan stitching, detailed placement |
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE=3_place`) |
-| `tclsh scripts/port_traces.tcl` | compares the port traces of the checkout with the trial RTL (tag `trial-rtl`) over every bench run |
+| `tclsh scripts/port_traces.tcl` | compares the port traces of the checkout with the trial RTL (revision d69f656, tag `trial-rtl`) over every bench run |
 
 Build results go to `build/`, which may be a link to a cache folder.
