@@ -60,7 +60,6 @@ module label_walker #(
   localparam logic [2:0] STATUS_LENGTH    = 3'd3;
 
   localparam int MAX_NAME = 255;
-  localparam int LABELS_PER_BEAT = 16;
 
   // W1 registers
   logic              w1_clk;
@@ -94,18 +93,43 @@ module label_walker #(
   logic [IW-1:0]     index_in;
   logic              walking;
 
-  logic [8:0]        position;
-  logic              chain_active;
+  logic [31:0]           length_zero;
+  logic [31:0]           length_go;
+  logic [31:0]           leaves;
+  logic [31:0][31:0]     jump;
+  logic [3:0][7:0][7:0]  group_reach;
+  logic [3:0][7:0][31:0] exits;
+  logic [31:0]           lane_limit;
+  logic [31:0]           leave_limit;
+  logic [31:0]           done_at;
+  logic [31:0][8:0]      leave_carry;
+  logic [31:0]           start_name;
+  logic [31:0]           start_carry;
+
+  logic              start_active;
+  logic [31:0]       start;
+  logic [3:0][7:0]   entry;
+  logic [31:0]       reached;
+  logic [31:0]       end_hit;
+  logic [31:0]       stall_hit;
+  logic [31:0]       leave_hit;
+
+  logic [8:0]        position_next;
+  logic [4:0]        end_next;
+  logic [4:0]        end_tail;
+  logic [7:0]        length_base;
   logic              ended;
   logic [4:0]        end_lane;
   logic [31:0]       length_lanes;
 
   logic [9:0]        terminator_now;
-  logic [9:0]        next_position;
+  logic              carry_limit;
   logic              too_long;
+  logic              name_done;
   logic              name_here;
   logic              name_first_here;
   logic [5:0]        tail_end;
+  logic              tail_open;
   logic              tail_here;
   logic              question_done_here;
   logic [8:0]        question_end_now;
@@ -169,48 +193,117 @@ module label_walker #(
   assign index_in    = frame_first ? frame_index : current_index;
   assign walking     = (phase_in == PHASE_NAME) & ~reported_in & ~frame_over;
 
-  // label chase, one length byte per step
+  // lane steps
+  // a zero length ends the chain, so a jump always skips at least one lane.
   always_comb begin
-    position     = carry_in;
-    chain_active = walking;
-    ended        = 1'b0;
-    end_lane     = 5'd0;
-    length_lanes = 32'd0;
-    for (int step = 0; step < LABELS_PER_BEAT; step++) begin
-      if (chain_active && position < 9'd32 && w1_keep[position[4:0]]) begin
-        length_lanes[position[4:0]] = 1'b1;
-        if (w1_bytes[position[4:0]] == 8'd0) begin
-          ended        = 1'b1;
-          end_lane     = position[4:0];
-          chain_active = 1'b0;
-        end else begin
-          position = w1_target[position[4:0]];
+    for (int lane = 0; lane < 32; lane++) begin
+      length_zero[lane] = w1_bytes[lane] == 8'd0;
+      length_go[lane]   = w1_keep[lane] & ~length_zero[lane];
+      leaves[lane]      = length_go[lane] & (w1_target[lane] >= 9'd32);
+      for (int next = 0; next < 32; next++) begin
+        jump[lane][next] = length_go[lane] && next >= lane + 2 && w1_target[lane] == 9'(next);
+      end
+    end
+  end
+
+  // group exits for every entry offset
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      for (int offset = 7; offset >= 0; offset--) begin
+        group_reach[group][offset] = 8'(1) << offset;
+        exits[group][offset]       = jump[8*group + offset] & ~((32'(1) << (8*group + 8)) - 32'd1);
+        for (int next = offset + 2; next < 8; next++) begin
+          group_reach[group][offset] = group_reach[group][offset] | ({8{jump[8*group + offset][8*group + next]}} & group_reach[group][next]);
+          exits[group][offset]       = exits[group][offset] | ({32{jump[8*group + offset][8*group + next]}} & exits[group][next]);
         end
       end
     end
   end
 
-  // name end, length limit and question tail
-  assign terminator_now  = beat_base + 10'(end_lane);
-  assign next_position   = beat_base + 10'(position);
-  assign too_long        = walking & (ended ? (terminator_now >= name_limit) : (next_position >= name_limit));
-  assign name_first_here = name_start[8:5] == frame_beat[3:0] && ~frame_beat[4];
-  assign name_here       = walking & (10'(name_start) < beat_base + 10'd32);
-
+  // lane outcomes, independent of the carry
+  // the sums wrap at 10 bits, like the name end positions they replace.
   always_comb begin
-    tail_end  = 6'd0;
-    tail_here = 1'b0;
-    if (walking && ended && !too_long) begin
-      tail_end  = 6'(end_lane) + 6'd5;
-      tail_here = 1'b1;
-    end else if (phase_in == PHASE_TAIL && !reported_in && !frame_over) begin
-      tail_end  = 6'(carry_in);
-      tail_here = 1'b1;
+    for (int lane = 0; lane < 32; lane++) begin
+      lane_limit[lane]  = (beat_base + 10'(lane)) >= name_limit;
+      leave_limit[lane] = (beat_base + 10'(w1_target[lane])) >= name_limit;
+      done_at[lane]     = (lane + 5 <= 32) && w1_keep[(lane + 4) % 32];
+      leave_carry[lane] = w1_target[lane] - 9'd32;
+      start_name[lane]  = (lane >= 12) && w1_dns_offset == 7'(lane - 12);
+      start_carry[lane] = carry == 9'(lane);
     end
   end
 
-  assign question_done_here = tail_here & (tail_end <= 6'd32) & w1_keep[5'(tail_end - 6'd1)];
-  assign question_end_now   = beat_base[8:0] + 9'(tail_end);
+  // carry loop, one step per group
+  assign start_active = walking & (frame_first ? (w1_dns_offset < 7'd20) : (carry < 9'd32));
+  assign start        = {32{walking}} & (frame_first ? start_name : start_carry);
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      entry[group] = start[8*group +: 8];
+      for (int earlier = 0; earlier < group; earlier++) begin
+        for (int offset = 0; offset < 8; offset++) begin
+          entry[group] = entry[group] | ({8{entry[earlier][offset]}} & exits[earlier][offset][8*group +: 8]);
+        end
+      end
+      reached[8*group +: 8] = 8'd0;
+      for (int offset = 0; offset < 8; offset++) begin
+        reached[8*group +: 8] = reached[8*group +: 8] | ({8{entry[group][offset]}} & group_reach[group][offset]);
+      end
+    end
+  end
+
+  // chain end
+  assign length_lanes = reached & w1_keep;
+  assign end_hit      = reached & w1_keep & length_zero;
+  assign stall_hit    = reached & ~w1_keep;
+  assign leave_hit    = reached & leaves;
+  assign ended        = |end_hit;
+
+  always_comb begin
+    end_lane      = 5'd0;
+    end_next      = 5'd0;
+    end_tail      = 5'd0;
+    position_next = start_active ? 9'd0 : carry_in - 9'd32;
+    for (int lane = 0; lane < 32; lane++) begin
+      end_lane      = end_lane | ({5{end_hit[lane]}} & 5'(lane));
+      end_next      = end_next | ({5{end_hit[lane]}} & 5'(lane + 1));
+      end_tail      = end_tail | ({5{end_hit[lane]}} & 5'(lane + 5));
+      position_next = position_next | ({9{leave_hit[lane]}} & leave_carry[lane]) | ({9{stall_hit[lane]}} & 9'(lane - 32));
+    end
+  end
+
+  // name end, length limit and question tail
+  assign terminator_now  = beat_base + 10'(end_lane);
+  assign carry_limit     = (beat_base + 10'(carry_in)) >= name_limit;
+  assign too_long        = walking & (|((end_hit | stall_hit) & lane_limit) | |(leave_hit & leave_limit) | (~start_active & carry_limit));
+  assign name_first_here = name_start[8:5] == frame_beat[3:0] && ~frame_beat[4];
+  assign name_here       = walking & (10'(name_start) < beat_base + 10'd32);
+  assign name_done       = |(end_hit & ~lane_limit);
+  assign tail_open       = (phase_in == PHASE_TAIL) & ~reported_in & ~frame_over;
+  assign tail_here       = name_done | tail_open;
+  assign length_base     = 8'(beat_base - 10'(name_start) + 10'd1);
+
+  always_comb begin
+    if (name_done) begin
+      tail_end = 6'(end_lane) + 6'd5;
+    end else if (tail_open) begin
+      tail_end = 6'(carry_in);
+    end else begin
+      tail_end = 6'd0;
+    end
+  end
+
+  always_comb begin
+    if (name_done) begin
+      question_end_now = {frame_beat[3:0] + 4'(|end_hit[31:27]), end_tail};
+    end else if (tail_open) begin
+      question_end_now = beat_base[8:0] + 9'(carry_in[5:0]);
+    end else begin
+      question_end_now = beat_base[8:0];
+    end
+  end
+
+  assign question_done_here = |(end_hit & ~lane_limit & done_at) | (tail_open & (6'(carry_in) <= 6'd32) & w1_keep[5'(6'(carry_in) - 6'd1)]);
 
   always_comb begin
     phase_next = phase_in;
@@ -218,9 +311,9 @@ module label_walker #(
     if (walking) begin
       if (ended) begin
         phase_next = PHASE_TAIL;
-        carry_next = 9'(tail_end) - 9'd32;
+        carry_next = name_done ? 9'(end_lane) - 9'd27 : 9'h1E0;
       end else begin
-        carry_next = position - 9'd32;
+        carry_next = position_next;
       end
     end else if (tail_here) begin
       carry_next = 9'(tail_end) - 9'd32;
@@ -281,7 +374,7 @@ module label_walker #(
       carry         <= carry_next;
       reported      <= reported_in | record_valid;
       current_index <= index_in;
-      if (walking && ended) begin
+      if (ended) begin
         terminator <= terminator_now[8:0];
       end
     end
@@ -307,7 +400,7 @@ module label_walker #(
     end else begin
       walk_valid              <= frame_valid;
       walk_name_any           <= frame_valid & name_here & ~too_long;
-      walk_name_end           <= frame_valid & walking & ended & ~too_long;
+      walk_name_end           <= frame_valid & name_done;
       walk_tail_valid         <= frame_valid & tail_here & ~too_long;
       walk_question_end_valid <= frame_valid & question_done_here;
       walk_cut_valid          <= frame_valid & cut_valid;
@@ -327,10 +420,10 @@ module label_walker #(
     walk_name_first    <= name_first_here;
     walk_name_low      <= name_first_here ? name_start[4:0] : 5'd0;
     walk_name_high     <= ended ? end_lane : 5'd31;
-    walk_name_length   <= 8'(terminator_now - 10'(name_start) + 10'd1);
+    walk_name_length   <= length_base + 8'(end_lane);
     walk_sum_low       <= sum_low;
     walk_sum_high      <= sum_high;
-    walk_tail_start    <= (walking && ended) ? (terminator_now[8:0] + 9'd1) : (terminator + 9'd1);
+    walk_tail_start    <= ended ? {frame_beat[3:0] + 4'(end_hit[31]), end_next} : (terminator + 9'd1);
     walk_question_end  <= question_end_now;
     walk_cut_index     <= current_index;
     walk_record_index  <= index_in;
