@@ -510,15 +510,23 @@ module lookup_unit #(
     assign aged_set[h] = half_word[h][31] && !half_word[h][30] && idle_time[h][10];
   end
 
+  // halves are written by name, because Yosys writes an indexed part-select on
+  // the left as a select at a negative offset, which Verilator does not shift.
   always_comb begin
     word_new = word;
     if (l1_query) begin
-      word_new[32*l1_bucket[11] +: 32] = bucket_new;
+      if (l1_bucket[11]) begin
+        word_new[63:32] = bucket_new;
+      end else begin
+        word_new[31:0] = bucket_new;
+      end
     end else if (l1_sweep) begin
       word_new[30] = word[30] || aged_set[0];
       word_new[62] = word[62] || aged_set[1];
+    end else if (table_half) begin
+      word_new[63:32] = table_write_data;
     end else begin
-      word_new[32*table_half +: 32] = table_write_data;
+      word_new[31:0] = table_write_data;
     end
   end
 

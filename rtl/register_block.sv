@@ -289,7 +289,11 @@ module register_block (
     if (rst) begin
       ipv6_shadow <= 96'h0;
     end else begin
-      ipv6_shadow[{shadow_word, 5'd0} +: 32] <= write_data_q;
+      case (shadow_word)
+        2'd0: ipv6_shadow[31:0] <= write_data_q;
+        2'd1: ipv6_shadow[63:32] <= write_data_q;
+        2'd2: ipv6_shadow[95:64] <= write_data_q;
+      endcase
     end
   end
 
