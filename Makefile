@@ -65,3 +65,9 @@ picture:
 	echo 'read_db $(OUT)/$(PICTURE_STAGE)/$(PICTURE_STAGE).odb; write_def $(OUT)/$(PICTURE_STAGE)/$(PICTURE_STAGE).def' > $(OUT)/picture.tcl
 	$(OPENROAD) $(OUT)/picture.tcl
 	klayout -zz -rd def=$(OUT)/$(PICTURE_STAGE)/$(PICTURE_STAGE).def -rd png=$(OUT)/$(PICTURE_STAGE)/layout.png -rd lefs=$(PICTURE_LEFS) -r scripts/layout_picture.py
+
+# hand-off views: GDS, LEF, netlist and SDC with the slow corner, Liberty and SPEF for each corner
+views: finish
+	@for corner in slow fast; do \
+	  INPUT=$(OUT)/6_finish/6_final.odb CORNER=$$corner $(STAGE) $(OUT)/7_views_$$corner $(DESIGN)_$$corner.lib $(OUT)/6_finish/stamp $(COMMON) $(LIB)/views.tcl -- $(OPENROAD) $(LIB)/views.tcl || exit 1; \
+	done

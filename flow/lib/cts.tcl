@@ -6,8 +6,47 @@ load_stage $::env(INPUT)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 source $design_dir/clock.tcl
 
+# macro clock pins leave the tree builder, which would balance them on a tree of their own
+set macro_clock_pins {}
+foreach inst [find_macros] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend macro_clock_pins $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+
 # clock tree
 clock_tree_synthesis {*}$cts_options
+
+# each macro clock pin joins the nearest leaf of its clock
+foreach {iterm net} $macro_clock_pins {
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach leaf [[ord::get_db_block] getNets] {
+    if {![string match "clknet_leaf_*_[$net getName]" [$leaf getName]]} {
+      continue
+    }
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$net getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  puts "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its buffer"
+}
 set_propagated_clock [all_clocks]
 
 # port budgets count from the built tree, so the constraints are read again

@@ -10,6 +10,7 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 detailed_placement
 optimize_mirroring
 global_connect

@@ -12,16 +12,30 @@ set_global_routing_layer_adjustment M2-M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.3
 global_route -congestion_report_file $stage_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
+report_timing_summary global_route
+
+# hold repair on global-route parasitics
 repair_timing -hold -hold_margin $hold_margin_ps
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# antenna repair
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
 # detailed route
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $stage_dir/reports/route.drc.rpt -droute_end_iter 64
+set_thread_count $::env(THREADS)
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $stage_dir/reports/route.drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $stage_dir/reports/antenna.rpt
+
+# fill and supplies
 filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
 global_connect
+check_supplies 0
 
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_timing_summary route
 report_cells route
 save_stage 5_route

@@ -1,0 +1,27 @@
+# hand-off views of the finished block, one corner a session because a
+# timing model written with several corners loaded takes the slow delays
+source $::env(SETUP)
+set stage_dir $::env(STAGE_DIR)
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+
+source $platform_dir/liberty_suppressions.tcl
+define_corners $corner
+foreach lib [dict get $corner_libs $corner] {
+  read_liberty $lib
+}
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/${design_name}_$corner.spef
+write_timing_model -library_name ${design_name}_$corner $stage_dir/${design_name}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $stage_dir/$design_name.lef
+  write_verilog $stage_dir/$design_name.v
+  write_sdc -no_timestamp $stage_dir/$design_name.sdc
+  file copy -force [file join [file dirname $::env(INPUT)] 6_final.gds] $stage_dir/$design_name.gds
+}
