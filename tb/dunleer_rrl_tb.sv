@@ -830,7 +830,7 @@ module dunleer_rrl_tb;
 
     function logic [127:0] client_of(int index, bit ipv6);
       if (ipv6)
-        return {16'h2001, 16'h0db8, 16'(16'h0010 + index / 3), 8'(8'h30 + index), 8'h00, 64'(index + 1)};
+        return {16'h2001, 16'h0db8, 16'(16'h0010 + index / 3), 8'(8'h30 + index), 8'h00, 64'(index + 1) * 64'h9E3779B97F4A7C15};
       return {96'h0, (index % 3 == 0) ? 8'd192 : (index % 3 == 1) ? 8'd198 : 8'd203,
               (index % 3 == 0) ? 8'd0 : (index % 3 == 1) ? 8'd51 : 8'd0,
               8'(index / 6), 8'(10 + index)};
@@ -1901,6 +1901,14 @@ module dunleer_rrl_tb;
       set_rate_class(1, 0, 0, 63);
       ready_percent = 100;
       valid_gap_percent = 0;
+
+      // first sweep visits after reset, on words 0 and 1 of bank 0
+      reg_write(REG_BUCKET + 16'd0, 32'h80000400);
+      reg_write(REG_BUCKET + 16'd8, 32'h80000400);
+      quiet_ticks(1, 10);
+      wait_idle();
+      reg_expect(REG_BUCKET + 16'd0);
+      reg_expect(REG_BUCKET + 16'd8);
 
       // quiet reads and writes of both halves and both policy words
       for (int i = 0; i < 16; i++) begin

@@ -50,7 +50,8 @@ package rrl_frame_pkg;
         return chance(upper_percent) ? 8'(8'h41 + pick) : 8'(8'h61 + pick);
       if (pick < 36)
         return 8'(48 + pick - 26);
-      return 8'h2D;
+      // underscore, just above the upper-case range, is never folded
+      return (pick == 36) ? 8'h2D : 8'h5F;
     endfunction
 
     // wire-format name of total bytes, labels of at most max_label (at least 2) bytes
