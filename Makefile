@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) $(LIB)/common.tcl $(LIB)/report.tcl $(LIB)/checks.tcl
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: all synth floorplan global place cts route finish place-check check-floorplan signoff-early clean-flow
+.PHONY: all synth floorplan global place cts route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -36,8 +36,12 @@ cts: place
 route: cts
 	@INPUT=$(OUT)/4_cts/4_cts.odb $(STAGE) $(OUT)/5_route 5_route.odb $(OUT)/4_cts/stamp $(COMMON) $(LIB)/route.tcl -- $(OPENROAD) $(LIB)/route.tcl
 
-finish: route
-	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_route/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl
+# last violations repaired on the routed database
+eco: route
+	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/5_eco 5_eco.odb $(OUT)/5_route/stamp $(COMMON) $(LIB)/eco.tcl flow/$(DESIGN)/eco.tcl -- $(OPENROAD) $(LIB)/eco.tcl
+
+finish: eco
+	@INPUT=$(OUT)/5_eco/5_eco.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_eco/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl
 
 # continuous integration: through global placement, then the floorplan targets and the early sign-off
 check-floorplan:
@@ -54,9 +58,12 @@ clean-flow:
 	rm -rf $(OUT)
 
 # the test command of the README: function checks with coverage and mutants, the flow through placement and the early sign-off
+# the function checks (4 threads) run beside the flow (THREADS)
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/signoff
-	$(MAKE) place-check
+	$(MAKE) -j2 --output-sync=target ci-function place-check
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff
 
 # layout picture of a stage's database, for the README
 PICTURE_STAGE ?= 3_place
@@ -71,3 +78,20 @@ views: finish
 	@for corner in slow fast; do \
 	  INPUT=$(OUT)/6_finish/6_final.odb CORNER=$$corner $(STAGE) $(OUT)/7_views_$$corner $(DESIGN)_$$corner.lib $(OUT)/6_finish/stamp $(COMMON) $(LIB)/views.tcl -- $(OPENROAD) $(LIB)/views.tcl || exit 1; \
 	done
+
+# restructuring checks against the trial RTL: W2 equivalence (hours) and port traces over the bench
+prove-walker:
+	yosys -q -c scripts/prove_walker.tcl
+
+port-traces:
+	tclsh scripts/port_traces.tcl
+
+# full sign-off from a clean checkout to GDS, then the project's own checks
+signoff: views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	ODB=$(OUT)/6_finish/6_final.odb STAGE_DIR=$(OUT)/checks/layout $(OPENROAD) scripts/check_layout.tcl || status=1; \
+	NETLIST=$(OUT)/6_finish/6_final.v WORK=$(OUT)/checks/scan_shift tclsh scripts/check_scan_shift.tcl || status=1; \
+	NETLIST=$(OUT)/1_synth/$(DESIGN).v WORK=$(OUT)/checks/x_reset_synth tclsh scripts/check_x_reset.tcl || status=1; \
+	NETLIST=$(OUT)/6_finish/6_final.v WORK=$(OUT)/checks/x_reset_final tclsh scripts/check_x_reset.tcl || status=1; \
+	exit $$status

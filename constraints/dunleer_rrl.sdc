@@ -104,3 +104,10 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+
+# scan enable into cfg_clk registers
+# the flow leaves scan_en free, so its paths into the cfg_clk domain are bounded as shift mode
+# bounds them, since func holds it at 0
+if {$mode eq "flow"} {
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+}

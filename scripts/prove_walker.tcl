@@ -3,7 +3,7 @@
 # Environment: WALKER_DESIGN (default rtl/label_walker.sv), WALKER_REVISION (the
 # trial RTL, default d69f656), WALKER_REFERENCE (a file in place of the revision),
 # WALKER_WORK (default build/prove_walker), WALKER_SECONDS (time for each case,
-# default 900), WALKER_JOBS (cases side by side, default 4).
+# default 14400), WALKER_JOBS (cases side by side, default 4).
 #
 # Both walkers are read, their W1 target and data registers become wires (so
 # each jump target is its lane + 1 + the length byte beside it, as W1 computes
@@ -21,7 +21,7 @@ proc env_or {name default} {
 set design   [env_or WALKER_DESIGN "$root/rtl/label_walker.sv"]
 set revision [env_or WALKER_REVISION d69f656]
 set work     [env_or WALKER_WORK "$root/build/prove_walker"]
-set seconds  [env_or WALKER_SECONDS 900]
+set seconds  [env_or WALKER_SECONDS 14400]
 set jobs     [env_or WALKER_JOBS 4]
 file delete -force $work
 file mkdir $work

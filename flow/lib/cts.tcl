@@ -20,13 +20,21 @@ foreach inst [find_macros] {
 # clock tree
 clock_tree_synthesis {*}$cts_options
 
-# each macro clock pin joins the nearest leaf of its clock
+# each macro is clocked by a copy of the nearest leaf buffer of its clock, driven from the same
+# net, so that it sees the latency of the flops on that leaf without loading them
+set block [ord::get_db_block]
+set macro_clock_nets [dict create]
 foreach {iterm net} $macro_clock_pins {
+  set inst [$iterm getInst]
+  if {[dict exists $macro_clock_nets [$inst getName]]} {
+    $iterm connect [dict get $macro_clock_nets [$inst getName]]
+    continue
+  }
   lassign [$iterm getAvgXY] - pin_x pin_y
   set best ""
   set best_distance 1e12
-  foreach leaf [[ord::get_db_block] getNets] {
-    if {![string match "clknet_leaf_*_[$net getName]" [$leaf getName]]} {
+  foreach leaf [$block getNets] {
+    if {![regexp "^clknet_leaf_\\d+_[string map {. \\. [ \\[ ] \\]} [$net getName]]\$" [$leaf getName]]} {
       continue
     }
     foreach driver [$leaf getITerms] {
@@ -36,17 +44,38 @@ foreach {iterm net} $macro_clock_pins {
       lassign [[$driver getInst] getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $best_distance} {
-        set best $leaf
+        set best [$driver getInst]
         set best_distance $distance
       }
     }
   }
   if {$best eq ""} {
-    error "no leaf of [$net getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    error "no leaf of [$net getName] for [$inst getName]"
   }
-  $iterm connect $best
-  puts "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its buffer"
+  set input_net ""
+  foreach pin [$best getITerms] {
+    if {[$pin isInputSignal]} {
+      set input_net [$pin getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_[regsub -all {[.\[\]]} [$inst getName] _]]
+  set output_net [odb::dbNet_create $block clknet_macro_[regsub -all {[.\[\]]} [$inst getName] _]]
+  $output_net setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $input_net
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $output_net
+    }
+  }
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  $iterm connect $output_net
+  dict set macro_clock_nets [$inst getName] $output_net
+  puts "macro clock [$inst getName] on a copy of [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
+global_connect
+detailed_placement
 set_propagated_clock [all_clocks]
 
 # port budgets count from the built tree, so the constraints are read again

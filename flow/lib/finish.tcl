@@ -1,6 +1,15 @@
 source [file dirname [info script]]/common.tcl
 
 read_db $::env(INPUT)
+
+# a net named like an instance makes the netlist illegal Verilog
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 write_def $stage_dir/6_final.def
 write_verilog $stage_dir/6_final.v
 write_db $stage_dir/6_final.odb

@@ -196,7 +196,7 @@ proc buffer_tree {net fanout leaf_master upper_master} {
     set parents {}
     foreach group [split_points $points [expr {([llength $points] + $fanout - 1) / $fanout}]] {
       set name "[$net getName]_tree_${level}_[llength $parents]"
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
       set child [odb::dbNet_create $block $name]
       set sum_x 0
       set sum_y 0
@@ -289,7 +289,8 @@ proc scan_stitch {main_clock main_chains other_clock other_chain async_ports} {
   buffer_tree $enable 16 BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
   # wiring
-  set buffer [$db findMaster BUFx2_ASAP7_75t_L]
+  # scan outputs are held low outside shift, because most chains end on registers without reset
+  set gate [$db findMaster AND2x2_ASAP7_75t_L]
   set report [open $::stage_dir/reports/scan_chains.rpt w]
   set chain 0
   foreach order $ordered {
@@ -325,8 +326,9 @@ proc scan_stitch {main_clock main_chains other_clock other_chain async_ports} {
       }
     }
     set last [lindex $order end]
-    set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+    set driver [odb::dbInst_create $block $gate "scan_out_gate_$chain"]
     [$driver findITerm A] connect $net
+    [$driver findITerm B] connect $enable
     [$driver findITerm Y] connect $out_net
     $driver setLocation {*}[$last getLocation]
     $driver setPlacementStatus PLACED

@@ -1,0 +1,61 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/checks.tcl
+
+load_stage $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_timing_summary eco_start
+
+# cells as routed
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# repair on extracted parasitics
+remove_fillers
+global_route -start_incremental
+source $design_dir/eco.tcl
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+
+# nets of new, resized or moved cells lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $stage_dir/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $stage_dir/reports/antenna.rpt
+
+filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
+global_connect
+check_supplies 0
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_timing_summary eco
+report_cells eco
+save_stage 5_eco
