@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) $(LIB)/common.tcl $(LIB)/report.tcl $(LIB)/checks.tcl
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: all synth floorplan global place cts route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
+.PHONY: all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -33,8 +33,11 @@ place: global
 cts: place
 	@INPUT=$(OUT)/3_place/3_place.odb $(STAGE) $(OUT)/4_cts 4_cts.odb $(OUT)/3_place/stamp $(COMMON) $(LIB)/cts.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/cts.tcl
 
-route: cts
-	@INPUT=$(OUT)/4_cts/4_cts.odb $(STAGE) $(OUT)/5_route 5_route.odb $(OUT)/4_cts/stamp $(COMMON) $(LIB)/route.tcl -- $(OPENROAD) $(LIB)/route.tcl
+groute: cts
+	@INPUT=$(OUT)/4_cts/4_cts.odb $(STAGE) $(OUT)/5_groute 5_groute.odb $(OUT)/4_cts/stamp $(COMMON) $(LIB)/groute.tcl -- $(OPENROAD) $(LIB)/groute.tcl
+
+route: groute
+	@INPUT=$(OUT)/5_groute/5_groute.odb $(STAGE) $(OUT)/5_route 5_route.odb $(OUT)/5_groute/stamp $(COMMON) $(LIB)/route.tcl -- $(OPENROAD) $(LIB)/route.tcl
 
 # last violations repaired on the routed database
 eco: route

@@ -47,7 +47,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+detailed_route \
   -output_drc $stage_dir/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $stage_dir/reports/antenna.rpt
 

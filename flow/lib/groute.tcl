@@ -1,0 +1,30 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/checks.tcl
+
+load_stage $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# global route
+# at 0.25 run 4 kept 5 overflows after 50 extra iterations (25 minutes), at 31% usage
+set_global_routing_layer_adjustment M2-M7 0.2
+global_route -congestion_report_file $stage_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_timing_summary global_route
+
+# hold repair on global-route parasitics
+repair_timing -hold -hold_margin $hold_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# antenna repair
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_timing_summary groute
+report_cells groute
+save_stage 5_groute
