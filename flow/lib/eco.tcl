@@ -51,7 +51,14 @@ detailed_route \
   -output_drc $stage_dir/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $stage_dir/reports/antenna.rpt
 
-filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
+# fill of each threshold flavor, so that every gap takes the implant of its row
+set fillers {}
+foreach vt [concat $vt_main $vt_other] {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_supplies 0
 
