@@ -378,7 +378,15 @@ eight scan chains. Chains 0 to 6 hold ``clk`` flops and chain 7 holds
 ``cfg_clk`` flops, so no chain crosses domains, and no chain ends on the first
 stage of a synchronizer. Wide registers that load rarely and the pipeline
 registers of idle stages are clock gated through the ``clock_gate`` wrapper
-around an ICG cell, whose test enable is ``scan_en``.
+around an ICG cell, whose test enable is ``scan_en``. Scan outputs are the
+AND of the last register of their chain and ``scan_en``, so they are low
+outside shift.
+
+The clock tree of ``clk`` is built for the registers and clock gates with
+balanced levels. The SRAM clock pins are held out of the tree builder, and
+each SRAM is then clocked by its own copy of the nearest leaf buffer, driven
+from that leaf's input net, so that it is clocked with the registers around
+it and adds no load to their leaf.
 
 Floorplan, power and routing
 ----------------------------

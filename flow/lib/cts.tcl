@@ -33,10 +33,20 @@ foreach {iterm net} $macro_clock_pins {
   lassign [$iterm getAvgXY] - pin_x pin_y
   set best ""
   set best_distance 1e12
-  foreach leaf [$block getNets] {
-    if {![regexp "^clknet_leaf_\\d+_[string map {. \\. [ \\[ ] \\]} [$net getName]]\$" [$leaf getName]]} {
-      continue
+  # the register tree's leaves (clk_regs) when the builder split one off, else the clock's own
+  set root [string map {. \\. [ \\[ ] \\]} [$net getName]]
+  set leaves {}
+  foreach pattern [list "^clknet_leaf_\\d+_${root}_regs\$" "^clknet_leaf_\\d+_${root}\$"] {
+    foreach leaf [$block getNets] {
+      if {[regexp $pattern [$leaf getName]]} {
+        lappend leaves $leaf
+      }
     }
+    if {[llength $leaves]} {
+      break
+    }
+  }
+  foreach leaf $leaves {
     foreach driver [$leaf getITerms] {
       if {![$driver isOutputSignal]} {
         continue
