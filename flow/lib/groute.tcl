@@ -10,7 +10,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # global route
 # at 0.25 run 4 kept 5 overflows after 50 extra iterations (25 minutes), at 31% usage
 set_global_routing_layer_adjustment M2-M7 0.2
-global_route -congestion_report_file $stage_dir/reports/congestion.rpt
+global_route -congestion_report_file $stage_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_timing_summary global_route
 
