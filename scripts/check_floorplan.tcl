@@ -178,12 +178,26 @@ foreach inst $cells {
     incr registers
   }
 }
-# next register on a chain and the ports reached, through repair buffers and inverters
+# the one input of a cell that scan_en does not drive, as in the gates on the scan outputs
+proc chain_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [data_source [$iterm getNet]] ne {port scan_en}} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] == 1} {
+    return [lindex $inputs 0]
+  }
+  return NULL
+}
+
+# next register on a chain and the ports reached, through repair buffers, inverters and scan output gates
 proc scan_successor {net} {
   set pending [list $net]
   set next NULL
   set ports {}
-  for {set depth 0} {$depth < 16 && [llength $pending]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $pending]} {incr depth} {
     set current $pending
     set pending {}
     foreach net $current {
@@ -195,7 +209,7 @@ proc scan_successor {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           set next $inst
-        } elseif {![is_register $inst] && [single_input $inst] ne "NULL" && ![[$inst getMaster] isBlock]} {
+        } elseif {![is_register $inst] && [chain_input $inst] ne "NULL" && ![[$inst getMaster] isBlock]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend pending [$output getNet]
