@@ -3,8 +3,10 @@ Runs
 
 Each row is one run of the flow on a committed revision. Slack is at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the macros and
-30 ps of setup uncertainty, hold at the fast corner with 8 ps. Clocks are
-ideal before the clock tree. Area is standard-cell area without macros.
+30 ps of setup uncertainty, hold at the fast corner with 8 ps, as the
+flow's last stage reports it (sign-off figures are in the run record).
+Clocks are ideal before the clock tree. Area is standard-cell area
+without macros, taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -42,3 +44,36 @@ ideal before the clock tree. Area is standard-cell area without macros.
      - 91,716
      - 11,709
      - run02_trial16_place.rst
+   * - 3
+     - 955ca40
+     - global placement, stopped
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - not reached
+     - not reached
+     - stopped when its session ended, no record
+   * - 4
+     - RTL of de6eb05, flow of c79c2b6 to ac95680
+     - clock tree; global routing done, detailed routing stopped
+     - -120.4 (global route)
+     - -23.1 (global route)
+     - -89.3 (global route)
+     - 0 at 20% adjustment
+     - not routed
+     - 88,101
+     - 11,226
+     - run04_walker_groups.rst
+   * - 5
+     - RTL of de6eb05, flow of 2eee841 to 5a3c232
+     - detailed routing (running)
+     - -191.4 (global route)
+     - -8.3 (global route)
+     - +4.2 (global route)
+     - 0 at 20% adjustment
+     - not finished
+     - 85,515
+     - 11,040
+     - run05_first_route.rst

@@ -1,0 +1,44 @@
+Run 5: first routed database
+============================
+
+Run 5 takes the RTL of run 4 (de6eb05) through the whole flow with the
+fixes that run 4 called for: the SRAMs clocked by copies of leaf buffers,
+balanced levels in the clock tree, legal scan enable names, scan outputs
+gated by ``scan_en``, and ``scan_en`` bounded into ``cfg_clk`` as in shift.
+It ran in its own checkout at 6 threads. Synthesis to the clock tree ran at
+2eee841, global routing at 44761ff, detailed routing at 5a3c232 (the
+stages in between changed only routing and finishing scripts).
+
+=========================  ==========  ==========  ==========  ==========
+Figure                     Placed      Tree        Global rt.  Routed
+=========================  ==========  ==========  ==========  ==========
+setup WNS (ps)             -27.1       -95.6       -191.4      running
+setup TNS (ns)             -0.27       -2.46       -8.30       running
+hold WNS (ps)              -10.1       -31.8       +4.2        running
+hold TNS (ns)              -2.92       -5.23       0           running
+cells                      71,519      81,096      85,515      running
+cell area (um2)            9,872       10,717      11,040      running
+SLVT share                 4.1%        5.5%        5.2%        running
+=========================  ==========  ==========  ==========  ==========
+
+Global routing ended without overflow at a 20% layer adjustment (the
+command stops on overflow). Hold was met after repair on global-route
+parasitics. The clock tree spread ``clk`` over 244 ps of setup skew,
+against 314 ps in run 4.
+
+Setup at global route is lost on the query buffer's read address::
+
+  clkbuf_leaf_152_clk_regs/Y (BUFx8_ASAP7_75t_L)          505.1
+  u_response.u_egress.skid_count[1]$_SDFF_PN0_/CLK       508.3
+  ...
+  u_qbuf1.u_ram/raddr_in[4] (fakeregfile_128x64)        1504.8
+  clkbuf_macro_u_qbuf1_u_ram/Y (BUFx8_ASAP7_75t_L)      1380.4  (capture)
+  slack                                                 -191.4
+
+The tree builder puts the register sinks of ``clk`` on a tree of their own
+(``clk_regs``) behind three delay buffers. Run 5 copied leaves of the other
+part, which drives the clock gates, so the SRAMs were clocked about 120 ps
+before the registers around them. From 776ee1b the copies are taken from the
+register tree's leaves, which on run 4's placement gave a ``clk`` insertion
+delay of 223 to 491 ps before repair (267 ps spread, against 390 ps).
+Run 6 carries that fix.
