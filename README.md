@@ -36,11 +36,11 @@ been signed off, and the functional ECO has not started.
 | pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 4 |
 | layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9 | run 5 |
 | static IR drop | at most 3% per rail | not measured | |
-| latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff --only design,bench,mutants, 196b7aa |
+| latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff --only lock,design,bench,coverage,mutants,size, 38e1c3e |
 | throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run |
-| testbench | bench passes on the RTL | 10 of 10 runs | same run |
+| testbench | bench passes on the RTL | 10 of 10 runs, 14 of 14 items | same run |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 19 of 20 (95%) | same run |
-| coverage | 90% of lines and branches | 3 of 3 items (370ddb9) | signoff --only coverage |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | signoff --only lock,design,bench,coverage,mutants,size, 38e1c3e |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved (41 minutes, hardest case 1,281 s); fails on a changed copy | make prove-walker, rtl of b9d22dc |
 | port traces after restructuring | equal to the trial RTL, cycle for cycle | 10 of 10 runs equal | make port-traces, de6eb05 |
 | functional ECO | at most 200 cells, proved equivalent | not started | |
