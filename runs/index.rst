@@ -77,3 +77,14 @@ without macros, taps and fill.
      - 85,515
      - 11,040
      - run05_first_route.rst
+   * - 6
+     - RTL of de6eb05, flow of 372b162
+     - global routing
+     - -106.4
+     - -6.9
+     - +7.6
+     - 0
+     - not routed
+     - 84,888
+     - 10,989
+     - run06_register_tree_srams.rst

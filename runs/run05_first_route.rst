@@ -42,3 +42,22 @@ before the registers around them. From 776ee1b the copies are taken from the
 register tree's leaves, which on run 4's placement gave a ``clk`` insertion
 delay of 223 to 491 ps before repair (267 ps spread, against 390 ps).
 Run 6 carries that fix.
+
+The project's own checks on the global-routed database (its netlist
+written by ``write_verilog``):
+
+======================  =====================================================
+Check                   Result
+======================  =====================================================
+``check_scan_shift``    8 chains flush, lengths 1,390 to 1,391 on ``clk`` and
+                        90 on ``cfg_clk``, 9,824 of 9,824 scan registers
+``check_x_reset``       no unknown control output in 2,492 ``clk`` and 278
+                        ``cfg_clk`` samples after each reset
+``check_layout``        SLVT 5.2%, die 364.34 x 94.23 um (3.87:1),
+                        utilization 59.7%, 857 of 857 pins on their edge,
+                        ``clk`` insertion 224 to 512 ps over 9,748 register
+                        clock pins
+``check_floorplan``     72 of 72 on the placed database
+``signoff --early``     lock, placement, exceptions, constrained and sdc pass
+                        on the placed database
+======================  =====================================================

@@ -15,26 +15,26 @@ and policy macros as five facing pairs along the south edge, the query
 buffer stacked at the east end. The routed picture follows the first routed
 database.*
 
-**Status: not signed off.** The restructured RTL (walker carry loop, bucket loop,
-responder) is placed within 5% of the period and proved or traced equal to
-the trial RTL; the testbench, coverage and mutant checks pass. The first
-full pass through clock tree and routing is in progress (run 5): it met
-hold and had no overflow at global routing, and misses setup by 191 ps
-there on the query buffer's read address, which run 6 addresses. No GDS has
-been signed off, and the functional ECO has not started.
+**Status: not signed off.** The restructured RTL (walker carry loop, bucket
+loop, responder) is placed within 5% of the period and proved or traced
+equal to the trial RTL, and the testbench, coverage and mutant checks pass.
+The first passes through the clock tree reach global routing with hold met
+and no overflow (runs 5 and 6), but setup misses by 106 ps there (run 6),
+and no database has been routed in detail, streamed or signed off yet. The
+functional ECO has not started.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, revision |
 |---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -27.1 ps placed (run 5), -36.0 ps (run 4); -191.4 ps at global route (run 5) | runs 4 and 5, de6eb05 RTL |
-| walker carry loop reserve | at least 100 ps after routing | 0 ps after placement repair (run 4); not measured on a routed database yet | run 4, run 5 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +4.2 ps after repair at global route; not measured on a routed database yet | run 5 |
-| size | about 50,000 cells, 14 SRAMs | 68,555 synthesized, 71,519 placed, 85,515 at global route, 14 macros (QUERIES_IN_FLIGHT 16) | run 5 |
-| SLVT share | at most 28% of cells | 5.2% at global route | run 5 |
-| outline | strip about 4:1, 50% starting utilization | 364.3 x 94.2 um die (3.87:1), 59% utilization after the clock tree | run 5 |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -27.1 ps placed (runs 5 and 6), -36.0 ps (run 4); -106.4 ps at global route (run 6) | runs 4 to 6, RTL of de6eb05 |
+| walker carry loop reserve | at least 100 ps after routing | 0 ps after placement repair (run 4); -29.4 ps at global route (run 6) | runs 4 and 6 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +7.6 ps after repair at global route (run 6) | run 6 |
+| size | about 50,000 cells, 14 SRAMs | 68,555 synthesized, 71,519 placed, 84,888 at global route, 14 macros (QUERIES_IN_FLIGHT 16) | run 6 |
+| SLVT share | at most 28% of cells | 4.4% at global route | run 6 |
+| outline | strip about 4:1, 50% starting utilization | 364.3 x 94.2 um die (3.87:1), 59.7% utilization at global route | scripts/check_layout.tcl, run 5 |
 | pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 4 |
-| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9 | run 5 |
+| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9; no overflow at global route | runs 5 and 6 |
 | static IR drop | at most 3% per rail | not measured | |
 | latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff --only lock,design,bench,coverage,mutants,size, 38e1c3e |
 | throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run |
@@ -56,20 +56,26 @@ floorplan target script and the early sign-off on the placed database.
 
 Open, in the order of the work:
 
-* Routing and sign-off. Run 5 is the first database past global routing
-  (runs/run05_first_route.rst). Its SRAMs were clocked about 120 ps
-  before the registers around them, so the query buffer's read address
-  misses setup by 191 ps at global route. Run 6 takes the SRAM clocks from
-  the register tree. The full `signoff run` in both modes has not run on a
-  routed database yet.
-* Walker carry loop reserve. The loop meets at placement with no margin,
-  where the specification reserves 100 ps after routing for the functional
-  ECO. The routed-database repair stage (`make eco`) targets it, and a
-  shorter loop (the carry selecting among outcomes computed for every start
-  lane) is being measured.
-* Clock tree skew. Clock-gated branches are clocked up to 270 ps after the
-  free ones before repair (run 4's placement with the current tree
-  settings), which costs hold buffers on scan paths.
+* Timing after global routing. Run 6 misses setup by 106 ps at global
+  route, in the responder's precompute and record sum, the walker outputs,
+  the response beat data and the query buffer's read address
+  (runs/run06_register_tree_srams.rst). Run 5, whose SRAMs were clocked
+  about 120 ps before the registers, missed by 191 ps there.
+* Detailed routing, GDS and sign-off. Run 5's detailed routing (6 threads)
+  went from 33,577 to 6,847 violations in its first two passes (about 45
+  minutes) and had not finished; no database has been streamed, and the
+  full `signoff run` in both modes has not run. The stages exist and were
+  tried on a test database: the repair stage on the routed database
+  (`make eco`), fill, streaming with the kit's layers and the hand-off
+  views (`make views`).
+* Walker carry loop reserve. The loop meets at placement with no margin
+  and misses by 29 ps at global route, where the specification reserves
+  100 ps after routing for the functional ECO. A shorter loop, in which
+  the carry selects among outcomes computed for every start lane, is being
+  measured in a module flow.
+* Clock tree skew. The ``clk`` insertion delay spans 224 to 512 ps over the
+  register clock pins after the tree (run 5); clock-gated branches are
+  clocked last, which costs hold buffers on scan paths.
 * `make ci` runs the function checks beside the flow through detailed
   placement, about 35 minutes at 8 threads against an aim of 20; global
   placement alone takes 15 minutes.
@@ -85,6 +91,11 @@ Open, in the order of the work:
   does not give.
 * The walker region's placement density (at most about 60% in the
   specification) is not measured yet.
+* RTL freeze is not declared. From the synthesized area (8,730 um2 of
+  cells by Liberty, 8,146 um2 of macros by LEF), 50% utilization at 4:1
+  gives a core of 367.4 x 91.9 um and a die of 371.8 x 96.2 um
+  (35,755 um2). The macro row needs 347.9 um of the core's length and
+  67.2 um of its height, so it fits.
 * The functional ECO.
 
 ## Layout of the repository
