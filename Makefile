@@ -37,11 +37,11 @@ groute: cts
 	@INPUT=$(OUT)/4_cts/4_cts.odb $(STAGE) $(OUT)/5_groute 5_groute.odb $(OUT)/4_cts/stamp $(COMMON) $(LIB)/groute.tcl -- $(OPENROAD) $(LIB)/groute.tcl
 
 route: groute
-	@INPUT=$(OUT)/5_groute/5_groute.odb $(STAGE) $(OUT)/5_route 5_route.odb $(OUT)/5_groute/stamp $(COMMON) $(LIB)/route.tcl -- $(OPENROAD) $(LIB)/route.tcl
+	@INPUT=$(OUT)/5_groute/5_groute.odb $(STAGE) $(OUT)/5_route 5_route.odb $(OUT)/5_groute/stamp $(COMMON) $(LIB)/detail.tcl $(LIB)/route.tcl -- $(OPENROAD) $(LIB)/route.tcl
 
 # last violations repaired on the routed database
 eco: route
-	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/5_eco 5_eco.odb $(OUT)/5_route/stamp $(COMMON) $(LIB)/eco.tcl flow/$(DESIGN)/eco.tcl -- $(OPENROAD) $(LIB)/eco.tcl
+	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/5_eco 5_eco.odb $(OUT)/5_route/stamp $(COMMON) $(LIB)/detail.tcl $(LIB)/eco.tcl flow/$(DESIGN)/eco.tcl -- $(OPENROAD) $(LIB)/eco.tcl
 
 finish: eco
 	@INPUT=$(OUT)/5_eco/5_eco.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_eco/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl
