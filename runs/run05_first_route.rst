@@ -9,17 +9,17 @@ It ran in its own checkout at 6 threads. Synthesis to the clock tree ran at
 2eee841, global routing at 44761ff, detailed routing at 5a3c232 (the
 stages in between changed only routing and finishing scripts).
 
-=========================  ==========  ==========  ==========  ==========
-Figure                     Placed      Tree        Global rt.  Routed
-=========================  ==========  ==========  ==========  ==========
-setup WNS (ps)             -27.1       -95.6       -191.4      running
-setup TNS (ns)             -0.27       -2.46       -8.30       running
-hold WNS (ps)              -10.1       -31.8       +4.2        running
-hold TNS (ns)              -2.92       -5.23       0           running
-cells                      71,519      81,096      85,515      running
-cell area (um2)            9,872       10,717      11,040      running
-SLVT share                 4.1%        5.5%        5.2%        running
-=========================  ==========  ==========  ==========  ==========
+=========================  ==========  ==========  ==========
+Figure                     Placed      Tree        Global rt.
+=========================  ==========  ==========  ==========
+setup WNS (ps)             -27.1       -95.6       -191.4
+setup TNS (ns)             -0.27       -2.46       -8.30
+hold WNS (ps)              -10.1       -31.8       +4.2
+hold TNS (ns)              -2.92       -5.23       0
+cells                      71,519      81,096      85,515
+cell area (um2)            9,872       10,717      11,040
+SLVT share                 4.1%        5.5%        5.2%
+=========================  ==========  ==========  ==========
 
 Global routing ended without overflow at a 20% layer adjustment (the
 command stops on overflow). Hold was met after repair on global-route
@@ -61,3 +61,10 @@ Check                   Result
 ``signoff --early``     lock, placement, exceptions, constrained and sdc pass
                         on the placed database
 ======================  =====================================================
+
+Detailed routing at 6 threads started from 33,577 violations and reached
+6,847 after the first repair pass and 5,475 after the second, each pass
+taking about 30 minutes at 28 GB. It was still running when the session
+ended, so run 5 has no routed database. The violations were not read by
+layer or place, because the router writes its report at the end; that is
+the first thing to look at in the next routing run.

@@ -62,9 +62,9 @@ Open, in the order of the work:
   (runs/run06_register_tree_srams.rst). Run 5, whose SRAMs were clocked
   about 120 ps before the registers, missed by 191 ps there.
 * Detailed routing, GDS and sign-off. Run 5's detailed routing (6 threads)
-  went from 33,577 to 6,847 violations in its first two passes (about 45
-  minutes) and had not finished; no database has been streamed, and the
-  full `signoff run` in both modes has not run. The stages exist and were
+  went from 33,577 violations after its first pass to 5,475 after its
+  third (about 95 minutes) and had not finished; no database has been
+  streamed, and the full `signoff run` in both modes has not run. The stages exist and were
   tried on a test database: the repair stage on the routed database
   (`make eco`), fill, streaming with the kit's layers and the hand-off
   views (`make views`).
