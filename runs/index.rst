@@ -68,12 +68,12 @@ without macros, taps and fill.
      - run04_walker_groups.rst
    * - 5
      - RTL of de6eb05, flow of 2eee841 to 5a3c232
-     - detailed routing, stopped with 5,475 violations
-     - -191.4 (global route)
-     - -8.3 (global route)
-     - +4.2 (global route)
+     - GDS and sign-off (routing repair stage not run)
+     - -153.5 (sign-off, SS)
+     - -6.57 (sign-off)
+     - +1.5 (sign-off, FF)
      - 0 at 20% adjustment
-     - 5,475 after 3 passes
+     - 0 by the router; 11,625 at sign-off
      - 85,515
      - 11,040
      - run05_first_route.rst

@@ -62,9 +62,46 @@ Check                   Result
                         on the placed database
 ======================  =====================================================
 
-Detailed routing at 6 threads started from 33,577 violations and reached
-6,847 after the first repair pass and 5,475 after the second, each pass
-taking about 30 minutes at 28 GB. It was still running when the session
-ended, so run 5 has no routed database. The violations were not read by
-layer or place, because the router writes its report at the end; that is
-the first thing to look at in the next routing run.
+Detailed routing
+----------------
+
+Detailed routing at 6 threads started from 33,577 violations, reached
+6,847 after the first repair pass and 5,475 after the second (each about
+30 minutes at 28 GB), then fell quickly to 0 after 16 passes, 2 hours in
+all. No antenna violation was found. The stage reports +29 ps setup and
+-52.7 ps hold on its own extraction. The GDS was streamed from this
+database directly (the repair stage on the routed database did not run).
+
+Sign-off
+--------
+
+``signoff run signoff/dunleer_rrl.toml`` on the routed database and GDS
+(15 minutes at 10 cores): 19 checks pass, 10 fail, and each failure stands
+in signoff/pending with its figure.
+
+==============  ======  ===================================================
+Check           Result  Figure
+==============  ======  ===================================================
+slack           fail    setup -153.5 ps at SS in func (173 endpoints, TNS
+                        -6.57 ns), +144.8 ps at TT; hold +1.5 ps at FF;
+                        shift passes at every corner
+clocks          fail    clock slew 163.6 ps (limit 60) at 32 register pins
+electrical      fail    194 pins over the 320 ps data slew at SS, 11 ports
+                        without a buffer
+ir              pass    2.0% on VDD, 1.95% on VSS (limit 3%)
+power           pass    80.2 mW on the workload at TT (64.6 mW in macros)
+routing         fail    11,625 corner-spacing and end-of-line misses
+drc             fail    V1.M2.EN.2 21,979, M3.S.6 2,532, M2.S.6 475
+lvs             fail    15 M2 wires of the database missing from the GDS
+rtl             fail    1,497 registers reported as differing, 251 unmatched
+equiv, gatesim  pass    final equals synthesized; bench on both netlists
+structure       fail    80 unread inputs without a listed reason
+crossings       fail    entries named flattened registers by hierarchy
+==============  ======  ===================================================
+
+The worst setup path is the query buffer's read address, captured by an
+SRAM that was clocked about 120 ps early (above); run 6 carries the fix.
+The router reported no violation, while sign-off's rule check and the
+kit's deck find corner-spacing and via-enclosure misses on M2 to M4, so
+the router's rule set and the streaming of short M2 segments are the
+first places to look.

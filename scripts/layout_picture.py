@@ -4,11 +4,13 @@ import pya
 
 def_path = globals()["def"]
 width = globals().get("width", "1000")
+# cell outlines hide the wiring once the rows are filled, so a routed picture leaves them out
+outlines = globals().get("outlines", "1") == "1"
 
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.lef_files = lefs.split(",")
-lefdef.produce_cell_outlines = True
+lefdef.produce_cell_outlines = outlines
 lefdef.cell_outline_layer = "OUTLINE (200/0)"
 lefdef.macro_resolution_mode = 1
 

@@ -35,17 +35,11 @@ modes = ["func"]
 reason = "asynchronous reset pins, each taken into its own domain by a two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "both resets are held inactive while the chains shift"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.request_level", "u_registers.acknowledge_level", "u_reset.cfg_rst_n_cfg", "u_reset.clk_busy"]
+from = ["acknowledge_level", "request_level", "u_reset.cfg_rst_n_cfg", "u_reset.clk_busy"]
 reason = "levels of the four-phase register port handshake and the state of each reset, through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.request_write", "u_cfg.request_address", "u_cfg.request_write_data", "u_registers.response_data"]
+from = ["request_write", "request_address", "request_write_data", "response_data"]
 reason = "held stable from before the handshake level changes until after its synchronized copy is seen"

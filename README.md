@@ -8,34 +8,32 @@ two-way policy table, and forwards, drops, truncates or answers the query
 with an A, AAAA or NODATA record. It is implemented flat in ASAP7 at
 900 MHz with 14 SRAM macros (`dunleer_rrl`).
 
-![Placed layout, run 5](doc/placed_run05.png)
+![Routed layout, run 5](doc/routed_run05.png)
 
-*Placed design of run 5 (RTL of de6eb05): a 364.3 x 94.2 um die, the bucket
+*Routed design of run 5 (RTL of de6eb05): a 364.3 x 94.2 um die, the bucket
 and policy macros as five facing pairs along the south edge, the query
-buffer stacked at the east end. The routed picture follows the first routed
-database.*
+buffer stacked at the east end, signal routing on M2 to M7.*
 
-**Status: not signed off.** The restructured RTL (walker carry loop, bucket
-loop, responder) is placed within 5% of the period and proved or traced
-equal to the trial RTL, and the testbench, coverage and mutant checks pass.
-The first passes through the clock tree reach global routing with hold met
-and no overflow (runs 5 and 6), but setup misses by 106 ps there (run 6),
-and no database has been routed in detail, streamed or signed off yet. The
-functional ECO has not started.
+**Status: not signed off.** Run 5 is the first routed database and GDS,
+and the first full `signoff run` in both modes ran on it: 19 checks pass
+(among them equivalence, gate-level simulation, power, IR drop, grid,
+placement, macros, corners and constraints), 10 fail and are listed in
+signoff/pending. Setup misses by 154 ps at the slow corner; hold is met in
+both modes at every corner. The functional ECO has not started.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, revision |
 |---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -27.1 ps placed (runs 5 and 6), -36.0 ps (run 4); -106.4 ps at global route (run 6) | runs 4 to 6, RTL of de6eb05 |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -153.5 ps at sign-off (173 endpoints, TNS -6.57 ns); -27.1 ps placed | signoff run, run 5 |
 | walker carry loop reserve | at least 100 ps after routing | 0 ps after placement repair (run 4); -29.4 ps at global route (run 6) | runs 4 and 6 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +7.6 ps after repair at global route (run 6) | run 6 |
-| size | about 50,000 cells, 14 SRAMs | 68,555 synthesized, 71,519 placed, 84,888 at global route, 14 macros (QUERIES_IN_FLIGHT 16) | run 6 |
-| SLVT share | at most 28% of cells | 4.4% at global route | run 6 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +1.5 ps at FF, +8.5 ps at TT and SS, both modes | signoff run, run 5 |
+| size | about 50,000 cells, 14 SRAMs | 68,555 synthesized, 71,519 placed, 85,515 routed, 14 macros (QUERIES_IN_FLIGHT 16) | run 5 |
+| SLVT share | at most 28% of cells | 5.2% routed | run 5 |
 | outline | strip about 4:1, 50% starting utilization | 364.3 x 94.2 um die (3.87:1), 59.7% utilization at global route | scripts/check_layout.tcl, run 5 |
 | pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 4 |
-| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9; no overflow at global route | runs 5 and 6 |
-| static IR drop | at most 3% per rail | not measured | |
+| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9; 0 router violations, but 11,625 rule misses at sign-off | signoff run, run 5 |
+| static IR drop | at most 3% per rail | 2.0% on VDD, 1.95% on VSS (14 mV), 80.2 mW on the workload at TT | signoff run, run 5 |
 | latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff --only lock,design,bench,coverage,mutants,size, 38e1c3e |
 | throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run |
 | testbench | bench passes on the RTL | 10 of 10 runs, 14 of 14 items | same run |
@@ -56,18 +54,17 @@ floorplan target script and the early sign-off on the placed database.
 
 Open, in the order of the work:
 
-* Timing after global routing. Run 6 misses setup by 106 ps at global
-  route, in the responder's precompute and record sum, the walker outputs,
-  the response beat data and the query buffer's read address
-  (runs/run06_register_tree_srams.rst). Run 5, whose SRAMs were clocked
-  about 120 ps before the registers, missed by 191 ps there.
-* Detailed routing, GDS and sign-off. Run 5's detailed routing (6 threads)
-  went from 33,577 violations after its first pass to 5,475 after its
-  third (about 95 minutes) and had not finished; no database has been
-  streamed, and the full `signoff run` in both modes has not run. The stages exist and were
-  tried on a test database: the repair stage on the routed database
-  (`make eco`), fill, streaming with the kit's layers and the hand-off
-  views (`make views`).
+* Sign-off misses on run 5 (signoff/pending): setup at SS (-153.5 ps),
+  clock slew on one gated leaf, data slew and port buffers, routing rule
+  misses that the router did not report, DRC and LVS of the streamed GDS,
+  the netlist-to-RTL comparison (gate-level simulation and the equivalence
+  to the synthesized netlist pass), unread inputs without a listed reason,
+  and crossing entries whose names were corrected after the run.
+* Timing. Run 6 clocks the SRAMs from the register tree, which took the
+  query buffer's read address from -191 ps to -47 ps at global route, but
+  the responder's precompute and record sum and the walker outputs miss by
+  about 100 ps there (runs/run06_register_tree_srams.rst). The repair stage
+  on the routed database (`make eco`) has not run yet.
 * Walker carry loop reserve. The loop meets at placement with no margin
   and misses by 29 ps at global route, where the specification reserves
   100 ps after routing for the functional ECO. A shorter loop, in which
