@@ -1,4 +1,4 @@
-# detailed route, antenna check, fill of each threshold flavor and extraction
+# detailed route, antenna check and fill of each threshold flavor
 proc route_and_fill {name} {
   detailed_route -output_drc $::stage_dir/reports/$name.drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas -report_file $::stage_dir/reports/$name.antenna.rpt
@@ -13,6 +13,12 @@ proc route_and_fill {name} {
   filler_placement $fillers
   global_connect
   check_supplies 0
+}
 
+# extraction after the database is written: extract_parasitics drops the router's patch wires
+# (minimum-area and via-enclosure patches), and a database saved after it breaks the rules
+# that the router met; the SPEF serves the next stage's timing
+proc extract_after_save {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::stage_dir/$name.spef
 }

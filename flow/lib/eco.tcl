@@ -7,7 +7,8 @@ load_stage $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# the routing stage's extraction: extracting here would drop the patch wires of every net
+read_spef [file rootname $::env(INPUT)].spef
 report_timing_summary eco_start
 
 # cells as routed
@@ -49,6 +50,7 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 route_and_fill eco
+save_stage 5_eco
+extract_after_save 5_eco
 report_timing_summary eco
 report_cells eco
-save_stage 5_eco

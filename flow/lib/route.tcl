@@ -10,6 +10,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # detailed route on the guides of the global-route stage
 route_and_fill route
+save_stage 5_route
+extract_after_save 5_route
 report_timing_summary route
 report_cells route
-save_stage 5_route
