@@ -28,10 +28,10 @@ global: floorplan
 	@INPUT=$(OUT)/2_floorplan/2_floorplan.odb $(STAGE) $(OUT)/3_global 3_global.odb $(OUT)/2_floorplan/stamp $(COMMON) $(LIB)/scan.tcl $(LIB)/global.tcl -- $(OPENROAD) $(LIB)/global.tcl
 
 place: global
-	@INPUT=$(OUT)/3_global/3_global.odb $(STAGE) $(OUT)/3_place 3_place.odb $(OUT)/3_global/stamp $(COMMON) $(LIB)/place.tcl -- $(OPENROAD) $(LIB)/place.tcl
+	@INPUT=$(OUT)/3_global/3_global.odb $(STAGE) $(OUT)/3_place 3_place.odb $(OUT)/3_global/stamp $(COMMON) $(LIB)/ports.tcl $(LIB)/place.tcl -- $(OPENROAD) $(LIB)/place.tcl
 
 cts: place
-	@INPUT=$(OUT)/3_place/3_place.odb $(STAGE) $(OUT)/4_cts 4_cts.odb $(OUT)/3_place/stamp $(COMMON) $(LIB)/cts.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/cts.tcl
+	@INPUT=$(OUT)/3_place/3_place.odb $(STAGE) $(OUT)/4_cts 4_cts.odb $(OUT)/3_place/stamp $(COMMON) $(LIB)/leaves.tcl $(LIB)/cts.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/cts.tcl
 
 groute: cts
 	@INPUT=$(OUT)/4_cts/4_cts.odb $(STAGE) $(OUT)/5_groute 5_groute.odb $(OUT)/4_cts/stamp $(COMMON) $(LIB)/groute.tcl -- $(OPENROAD) $(LIB)/groute.tcl
@@ -41,7 +41,7 @@ route: groute
 
 # last violations repaired on the routed database
 eco: route
-	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/5_eco 5_eco.odb $(OUT)/5_route/stamp $(COMMON) $(LIB)/detail.tcl $(LIB)/eco.tcl flow/$(DESIGN)/eco.tcl -- $(OPENROAD) $(LIB)/eco.tcl
+	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/5_eco 5_eco.odb $(OUT)/5_route/stamp $(COMMON) $(LIB)/detail.tcl $(LIB)/ports.tcl $(LIB)/leaves.tcl $(LIB)/eco.tcl flow/$(DESIGN)/eco.tcl -- $(OPENROAD) $(LIB)/eco.tcl
 
 finish: eco
 	@INPUT=$(OUT)/5_eco/5_eco.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_eco/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl

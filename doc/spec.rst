@@ -324,11 +324,15 @@ Label walker carry loop
 W1 registers the raw beat and, for every byte, the position of the next
 length byte if that byte were one. W2 starts from the carry of the previous
 beat and follows the chain. As first written it follows up to 16 labels in
-series. The restructured W2 computes, from the registered targets, the exit
-of each group of eight bytes for each entry offset, and leaves four group
-steps in the loop. W1's registers stay as they are, so the rewrite is proved
-by a combinational equivalence check, and port traces must match the first
-version over the whole testbench.
+series. The restructured W2 computes, from the registered targets and
+independently of the carry, the exit of each group of eight bytes for each
+entry offset, the outcome of a chase that enters a group at each offset (next
+carry, name end, length limit), and the group entries of a chase from each
+start lane. The loop then holds one decode of the carry into a start lane, a
+32-way select of the group entries and a 32-way select of the group outcomes.
+W1's registers stay as they are, so the rewrite is proved by a combinational
+equivalence check, and port traces must match the first version over the
+whole testbench.
 
 Memories
 --------

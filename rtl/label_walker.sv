@@ -104,17 +104,27 @@ module label_walker #(
   logic [31:0]           done_at;
   logic [31:0][8:0]      leave_carry;
   logic [31:0]           start_name;
-  logic [31:0]           start_carry;
+
+  logic [31:0]           lane_end;
+  logic [31:0]           lane_stall;
+  logic [31:0]           lane_stop;
+  logic [31:0][8:0]      lane_carry;
+  logic [31:0]           lane_long;
+  logic [3:0][7:0][8:0]  group_carry;
+  logic [3:0][7:0]       group_ended;
+  logic [3:0][7:0]       group_named;
+  logic [3:0][7:0]       group_done;
+  logic [3:0][7:0]       group_long;
+  logic [3:0][7:0][4:0]  group_end_lane;
+  logic [31:0][3:0][7:0] entry_from;
 
   logic              start_active;
   logic [31:0]       start;
   logic [3:0][7:0]   entry;
   logic [31:0]       reached;
   logic [31:0]       end_hit;
-  logic [31:0]       stall_hit;
-  logic [31:0]       leave_hit;
+  logic [8:0]        carry_walk;
 
-  logic [8:0]        position_next;
   logic [4:0]        end_next;
   logic [4:0]        end_tail;
   logic [7:0]        length_base;
@@ -131,6 +141,7 @@ module label_walker #(
   logic [5:0]        tail_end;
   logic              tail_open;
   logic              tail_here;
+  logic              question_done_walk;
   logic              question_done_here;
   logic [8:0]        question_end_now;
   logic [1:0]        phase_next;
@@ -229,21 +240,82 @@ module label_walker #(
       done_at[lane]     = (lane + 5 <= 32) && w1_keep[(lane + 4) % 32];
       leave_carry[lane] = w1_target[lane] - 9'd32;
       start_name[lane]  = (lane >= 12) && w1_dns_offset == 7'(lane - 12);
-      start_carry[lane] = carry == 9'(lane);
     end
   end
 
-  // carry loop, one step per group
-  assign start_active = walking & (frame_first ? (w1_dns_offset < 7'd20) : (carry < 9'd32));
-  assign start        = {32{walking}} & (frame_first ? start_name : start_carry);
+  // outcome of a chase that stops at each lane
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      lane_end[lane]   = w1_keep[lane] & length_zero[lane];
+      lane_stall[lane] = ~w1_keep[lane];
+      lane_stop[lane]  = lane_end[lane] | lane_stall[lane] | leaves[lane];
+      if (lane_end[lane]) begin
+        lane_carry[lane] = lane_limit[lane] ? 9'h1E0 : 9'(lane) - 9'd27;
+        lane_long[lane]  = lane_limit[lane];
+      end else if (lane_stall[lane]) begin
+        lane_carry[lane] = 9'(lane - 32);
+        lane_long[lane]  = lane_limit[lane];
+      end else begin
+        lane_carry[lane] = leave_carry[lane];
+        lane_long[lane]  = leave_limit[lane];
+      end
+    end
+  end
 
+  // group outcomes for every entry offset
+  // a chase that passes through a group stops in none of its lanes, so its outcome there is zero.
   always_comb begin
     for (int group = 0; group < 4; group++) begin
-      entry[group] = start[8*group +: 8];
-      for (int earlier = 0; earlier < group; earlier++) begin
-        for (int offset = 0; offset < 8; offset++) begin
-          entry[group] = entry[group] | ({8{entry[earlier][offset]}} & exits[earlier][offset][8*group +: 8]);
+      for (int offset = 0; offset < 8; offset++) begin
+        group_carry[group][offset]    = 9'd0;
+        group_ended[group][offset]    = 1'b0;
+        group_named[group][offset]    = 1'b0;
+        group_done[group][offset]     = 1'b0;
+        group_long[group][offset]     = 1'b0;
+        group_end_lane[group][offset] = 5'd0;
+        for (int next = offset; next < 8; next++) begin
+          group_carry[group][offset]    = group_carry[group][offset] | ({9{group_reach[group][offset][next] & lane_stop[8*group + next]}} & lane_carry[8*group + next]);
+          group_long[group][offset]     = group_long[group][offset] | (group_reach[group][offset][next] & lane_stop[8*group + next] & lane_long[8*group + next]);
+          group_ended[group][offset]    = group_ended[group][offset] | (group_reach[group][offset][next] & lane_end[8*group + next]);
+          group_named[group][offset]    = group_named[group][offset] | (group_reach[group][offset][next] & lane_end[8*group + next] & ~lane_limit[8*group + next]);
+          group_done[group][offset]     = group_done[group][offset] | (group_reach[group][offset][next] & lane_end[8*group + next] & ~lane_limit[8*group + next] & done_at[8*group + next]);
+          group_end_lane[group][offset] = group_end_lane[group][offset] | ({5{group_reach[group][offset][next] & lane_end[8*group + next]}} & 5'(8*group + next));
         end
+      end
+    end
+  end
+
+  // group entries from every start lane, later groups first
+  always_comb begin
+    for (int group = 3; group >= 0; group--) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        entry_from[8*group + offset]        = '0;
+        entry_from[8*group + offset][group] = 8'(1) << offset;
+        for (int later = group + 1; later < 4; later++) begin
+          entry_from[8*group + offset][later] = exits[group][offset][8*later +: 8];
+          for (int next = 8*group + 8; next < 8*later; next++) begin
+            entry_from[8*group + offset][later] = entry_from[8*group + offset][later] | ({8{exits[group][offset][next]}} & entry_from[next][later]);
+          end
+        end
+      end
+    end
+  end
+
+  // start lane
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      start[lane] = walking & (frame_first ? start_name[lane] : carry == 9'(lane));
+    end
+  end
+
+  assign start_active = walking & (frame_first ? (w1_dns_offset < 7'd20) : (carry < 9'd32));
+
+  // group entries of the chase
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      entry[group] = 8'd0;
+      for (int lane = 0; lane < 8*group + 8; lane++) begin
+        entry[group] = entry[group] | ({8{start[lane]}} & entry_from[lane][group]);
       end
       reached[8*group +: 8] = 8'd0;
       for (int offset = 0; offset < 8; offset++) begin
@@ -252,33 +324,37 @@ module label_walker #(
     end
   end
 
-  // chain end
-  assign length_lanes = reached & w1_keep;
-  assign end_hit      = reached & w1_keep & length_zero;
-  assign stall_hit    = reached & ~w1_keep;
-  assign leave_hit    = reached & leaves;
-  assign ended        = |end_hit;
-
+  // chase outcome
   always_comb begin
-    end_lane      = 5'd0;
-    end_next      = 5'd0;
-    end_tail      = 5'd0;
-    position_next = start_active ? 9'd0 : carry_in - 9'd32;
-    for (int lane = 0; lane < 32; lane++) begin
-      end_lane      = end_lane | ({5{end_hit[lane]}} & 5'(lane));
-      end_next      = end_next | ({5{end_hit[lane]}} & 5'(lane + 1));
-      end_tail      = end_tail | ({5{end_hit[lane]}} & 5'(lane + 5));
-      position_next = position_next | ({9{leave_hit[lane]}} & leave_carry[lane]) | ({9{stall_hit[lane]}} & 9'(lane - 32));
+    carry_walk = {9{~start_active}} & (carry_in - 9'd32);
+    ended      = 1'b0;
+    name_done  = 1'b0;
+    too_long   = walking & ~start_active & carry_limit;
+    question_done_walk = 1'b0;
+    end_lane   = 5'd0;
+    for (int group = 0; group < 4; group++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        carry_walk         = carry_walk | ({9{entry[group][offset]}} & group_carry[group][offset]);
+        ended              = ended | (entry[group][offset] & group_ended[group][offset]);
+        name_done          = name_done | (entry[group][offset] & group_named[group][offset]);
+        too_long           = too_long | (entry[group][offset] & group_long[group][offset]);
+        question_done_walk = question_done_walk | (entry[group][offset] & group_done[group][offset]);
+        end_lane           = end_lane | ({5{entry[group][offset]}} & group_end_lane[group][offset]);
+      end
     end
   end
+
+  // chain end
+  assign length_lanes = reached & w1_keep;
+  assign end_hit      = reached & lane_end;
+  assign end_next     = end_lane + 5'd1;
+  assign end_tail     = end_lane + 5'd5;
 
   // name end, length limit and question tail
   assign terminator_now  = beat_base + 10'(end_lane);
   assign carry_limit     = (beat_base + 10'(carry_in)) >= name_limit;
-  assign too_long        = walking & (|((end_hit | stall_hit) & lane_limit) | |(leave_hit & leave_limit) | (~start_active & carry_limit));
   assign name_first_here = name_start[8:5] == frame_beat[3:0] && ~frame_beat[4];
   assign name_here       = walking & (10'(name_start) < beat_base + 10'd32);
-  assign name_done       = |(end_hit & ~lane_limit);
   assign tail_open       = (phase_in == PHASE_TAIL) & ~reported_in & ~frame_over;
   assign tail_here       = name_done | tail_open;
   assign length_base     = 8'(beat_base - 10'(name_start) + 10'd1);
@@ -303,20 +379,18 @@ module label_walker #(
     end
   end
 
-  assign question_done_here = |(end_hit & ~lane_limit & done_at) | (tail_open & (6'(carry_in) <= 6'd32) & w1_keep[5'(6'(carry_in) - 6'd1)]);
+  assign question_done_here = question_done_walk | (tail_open & (6'(carry_in) <= 6'd32) & w1_keep[5'(6'(carry_in) - 6'd1)]);
 
   always_comb begin
     phase_next = phase_in;
     carry_next = carry_in;
     if (walking) begin
+      carry_next = carry_walk;
       if (ended) begin
         phase_next = PHASE_TAIL;
-        carry_next = name_done ? 9'(end_lane) - 9'd27 : 9'h1E0;
-      end else begin
-        carry_next = position_next;
       end
-    end else if (tail_here) begin
-      carry_next = 9'(tail_end) - 9'd32;
+    end else if (tail_open) begin
+      carry_next = 9'(carry_in[5:0]) - 9'd32;
     end
     if (question_done_here) begin
       phase_next = PHASE_DONE;

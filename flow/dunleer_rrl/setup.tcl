@@ -75,6 +75,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_L
 set resize_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 set setup_margin_ps 0
 set hold_margin_ps 10
@@ -86,3 +87,4 @@ set sdc_file constraints/dunleer_rrl.sdc
 # clock tree and route
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
+set clock_leaf_span_um 40

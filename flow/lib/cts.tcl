@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/leaves.tcl
 
 load_stage $::env(INPUT)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -84,6 +85,8 @@ foreach {iterm net} $macro_clock_pins {
   dict set macro_clock_nets [$inst getName] $output_net
   puts "macro clock [$inst getName] on a copy of [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
+
+split_long_leaves $clock_leaf_span_um
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]

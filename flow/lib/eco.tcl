@@ -2,6 +2,8 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/detail.tcl
+source [file dirname [info script]]/ports.tcl
+source [file dirname [info script]]/leaves.tcl
 
 load_stage $::env(INPUT)
 set ::clock_tree_built 1
@@ -11,23 +13,42 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 read_spef [file rootname $::env(INPUT)].spef
 report_timing_summary eco_start
 
-# cells as routed
+# cells and connections as routed
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
 }
 
 # repair on extracted parasitics
 remove_fillers
 global_route -start_incremental
 source $design_dir/eco.tcl
+buffer_unbuffered_ports $port_buffer
+split_long_leaves $clock_leaf_span_um
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 
-# nets of new, resized or moved cells lose their wires and are routed again
+# nets of new, resized or moved cells, and nets whose pins changed, lose their wires and are routed again
 set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]

@@ -14,11 +14,15 @@ global_route -congestion_report_file $stage_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_timing_summary global_route
 
-# hold repair on global-route parasitics
-repair_timing -hold -hold_margin $hold_margin_ps
+# electrical, setup and hold repair on global-route parasitics
 global_route -start_incremental
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 global_route -end_incremental
+estimate_parasitics -global_routing
+report_timing_summary groute_repair
 
 # antenna repair
 repair_antennas -iterations 5 -ratio_margin 30

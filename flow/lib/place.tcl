@@ -1,9 +1,14 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/ports.tcl
 
 load_stage $::env(INPUT)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# a buffer at every port, so that the block's boundary timing does not follow its logic
+buffer_ports -inputs -outputs
+buffer_unbuffered_ports $port_buffer
 
 # electrical repair and legal placement
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L

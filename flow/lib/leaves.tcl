@@ -1,0 +1,77 @@
+# a clock leaf whose sinks spread wider than max_span_um is split along its longer side, and each
+# further part gets a copy of the leaf buffer from the same parent net, so no level is added
+# the builder clusters gated branches loosely along the macro row, and such leaves broke the
+# clock slew limit after routing
+proc split_long_leaves {max_span_um} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set limit [expr {$max_span_um * $units}]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]] || [[$iterm getInst] isBlock]} {
+        set driver ""
+        break
+      } else {
+        lassign [$iterm getAvgXY] - x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 4 || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set extent [expr {max($width, $height)}]
+    if {$extent <= $limit} {
+      continue
+    }
+    set parts [expr {int(ceil(double($extent) / $limit))}]
+    set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set parent ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set parent [$iterm getNet]
+      }
+    }
+    set size [expr {int(ceil(double([llength $sinks]) / $parts))}]
+    for {set part 0} {$part < $parts} {incr part} {
+      set group [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      if {![llength $group]} {
+        continue
+      }
+      if {$part == 0} {
+        set copy $driver
+        set part_net $net
+      } else {
+        set name [$net getName]_part$part
+        set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_[string map {clknet_ {}} $name]]
+        set part_net [odb::dbNet_create $block $name]
+        $part_net setSigType CLOCK
+        [$copy findITerm A] connect $parent
+        [$copy findITerm Y] connect $part_net
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        [lindex $sink 0] connect $part_net
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      $copy setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+      $copy setPlacementStatus PLACED
+    }
+    incr split
+    puts "clock leaf [$net getName]: [llength $sinks] sinks over [format %.1f [expr {double($extent) / $units}]] um in $parts parts"
+  }
+  puts "clock leaves split: $split"
+}
