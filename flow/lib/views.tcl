@@ -14,6 +14,8 @@ read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
+# the clock ports take an ideal edge, because the model would count their driving cell into every arc
+set_input_transition 0 [get_ports {clk cfg_clk}]
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/${design_name}_$corner.spef
