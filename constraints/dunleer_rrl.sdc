@@ -111,3 +111,10 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 if {$mode eq "flow"} {
   set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 }
+
+# scan enable through the scan output gates
+# func holds the gates closed and shift runs at 10 ns, so the flow bounds this feedthrough
+# as shift mode does instead of at the clk port budgets
+if {$mode eq "flow"} {
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+}

@@ -38,12 +38,27 @@ read_slang {*}$slang_args
 setattr -unset init
 hierarchy -check -top $top
 
-# generic synthesis
-synth -flatten -top $top -run :fine
+# register arrays are mapped to flops ahead of synth, whose memory passes would
+# move a read address register behind the read port and merge words that are
+# written together, so that registers keep their RTL names
+memory_collect
+memory_map
+
+# every flop starts at zero until the purge below, so that a flop which only
+# ever loads a one is kept. With no start value opt_dff ties it off.
+setundef -zero -init t:\$dff
+
+# generic synthesis, state machines in their RTL encoding
+synth -flatten -nofsm -top $top -run :fine
 synth -top $top -run fine: -noabc
 chformal -remove
 delete t:\$print
-opt -purge
+opt
+
+# a wire with a start value would name its net in the purge, so the values
+# are dropped first and registers keep the names of the crossing entries
+setattr -unset init
+opt_clean -purge
 
 # register names kept for equivalence
 splitnets
