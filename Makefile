@@ -37,11 +37,11 @@ groute: cts
 	@INPUT=$(OUT)/4_cts/4_cts.odb $(STAGE) $(OUT)/5_groute 5_groute.odb $(OUT)/4_cts/stamp $(COMMON) $(LIB)/groute.tcl -- $(OPENROAD) $(LIB)/groute.tcl
 
 route: groute
-	@INPUT=$(OUT)/5_groute/5_groute.odb $(STAGE) $(OUT)/5_route 5_route.odb $(OUT)/5_groute/stamp $(COMMON) $(LIB)/detail.tcl $(LIB)/route.tcl -- $(OPENROAD) $(LIB)/route.tcl
+	@INPUT=$(OUT)/5_groute/5_groute.odb $(STAGE) $(OUT)/5_route 5_route.odb $(OUT)/5_groute/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/detail.tcl $(LIB)/route.tcl -- $(OPENROAD) $(LIB)/route.tcl
 
 # last violations repaired on the routed database
 eco: route
-	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/5_eco 5_eco.odb $(OUT)/5_route/stamp $(COMMON) $(LIB)/detail.tcl $(LIB)/ports.tcl $(LIB)/leaves.tcl $(LIB)/eco.tcl flow/$(DESIGN)/eco.tcl -- $(OPENROAD) $(LIB)/eco.tcl
+	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/5_eco 5_eco.odb $(OUT)/5_route/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/extract.tcl $(LIB)/detail.tcl $(LIB)/ports.tcl $(LIB)/leaves.tcl $(LIB)/eco.tcl flow/$(DESIGN)/eco.tcl -- $(OPENROAD) $(LIB)/eco.tcl
 
 finish: eco
 	@INPUT=$(OUT)/5_eco/5_eco.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_eco/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl
@@ -79,7 +79,7 @@ picture:
 # hand-off views: GDS, LEF, netlist and SDC with the slow corner, Liberty and SPEF for each corner
 views: finish
 	@for corner in slow fast; do \
-	  INPUT=$(OUT)/6_finish/6_final.odb CORNER=$$corner $(STAGE) $(OUT)/7_views_$$corner $(DESIGN)_$$corner.lib $(OUT)/6_finish/stamp $(COMMON) $(LIB)/views.tcl -- $(OPENROAD) $(LIB)/views.tcl || exit 1; \
+	  INPUT=$(OUT)/6_finish/6_final.odb CORNER=$$corner $(STAGE) $(OUT)/7_views_$$corner $(DESIGN)_$$corner.lib $(OUT)/6_finish/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/views.tcl -- $(OPENROAD) $(LIB)/views.tcl || exit 1; \
 	done
 
 # restructuring checks against the trial RTL: W2 equivalence (hours) and port traces over the bench

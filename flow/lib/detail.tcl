@@ -1,3 +1,5 @@
+source [file dirname [info script]]/rc.tcl
+
 # detailed route, antenna check and fill of each threshold flavor
 proc route_and_fill {name} {
   detailed_route -output_drc $::stage_dir/reports/$name.drc.rpt -droute_end_iter 64 -verbose 1
@@ -19,6 +21,7 @@ proc route_and_fill {name} {
 # (minimum-area and via-enclosure patches), and a database saved after it breaks the rules
 # that the router met; the SPEF serves the next stage's timing
 proc extract_after_save {name} {
+  set_cut_resistance
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::stage_dir/$name.spef
 }

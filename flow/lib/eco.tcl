@@ -9,8 +9,9 @@ load_stage $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-# the routing stage's extraction: extracting here would drop the patch wires of every net
-read_spef [file rootname $::env(INPUT)].spef
+# extraction in a session of its own, because it drops the patch wires of every net
+exec env INPUT=$::env(INPUT) OUTPUT=$stage_dir/eco_start.spef openroad -no_init -exit [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
+read_spef $stage_dir/eco_start.spef
 report_timing_summary eco_start
 
 # cells and connections as routed

@@ -17,6 +17,8 @@ source $platform_dir/setRC.tcl
 # the clock ports take an ideal edge, because the model would count their driving cell into every arc
 set_input_transition 0 [get_ports {clk cfg_clk}]
 
+source [file dirname [info script]]/rc.tcl
+set_cut_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/${design_name}_$corner.spef
 write_timing_model -library_name ${design_name}_$corner $stage_dir/${design_name}_$corner.lib
