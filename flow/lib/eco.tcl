@@ -50,11 +50,18 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# a swap between threshold flavors keeps the cell's outline and pins, so its wires stay
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+  if {[dict exists $before $name]} {
+    set was [dict get $before $name]
+    if {$was eq $now} {
+      continue
+    }
+    if {[lrange $was 1 end] eq [lrange $now 1 end] && [regsub {_ASAP7_75t_S?L$} [lindex $was 0] {}] eq [regsub {_ASAP7_75t_S?L$} [lindex $now 0] {}]} {
+      continue
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
