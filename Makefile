@@ -70,11 +70,12 @@ ci-function:
 
 # layout picture of a stage's database, for the README
 PICTURE_STAGE ?= 3_place
+PICTURE_OUTLINES ?= 1
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 picture:
 	echo 'read_db $(OUT)/$(PICTURE_STAGE)/$(PICTURE_STAGE).odb; write_def $(OUT)/$(PICTURE_STAGE)/$(PICTURE_STAGE).def' > $(OUT)/picture.tcl
 	$(OPENROAD) $(OUT)/picture.tcl
-	klayout -zz -rd def=$(OUT)/$(PICTURE_STAGE)/$(PICTURE_STAGE).def -rd png=$(OUT)/$(PICTURE_STAGE)/layout.png -rd lefs=$(PICTURE_LEFS) -r scripts/layout_picture.py
+	klayout -zz -rd def=$(OUT)/$(PICTURE_STAGE)/$(PICTURE_STAGE).def -rd png=$(OUT)/$(PICTURE_STAGE)/layout.png -rd lefs=$(PICTURE_LEFS) -rd outlines=$(PICTURE_OUTLINES) -r scripts/layout_picture.py
 
 # hand-off views: GDS, LEF, netlist and SDC with the slow corner, Liberty and SPEF for each corner
 views: finish

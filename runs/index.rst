@@ -78,13 +78,35 @@ without macros, taps and fill.
      - 11,040
      - run05_first_route.rst
    * - 6
-     - RTL of de6eb05, flow of 372b162
-     - global routing
-     - -106.4
-     - -6.9
-     - +7.6
+     - RTL of de6eb05, flow of 372b162, detailed routing at 43d64c3
+     - GDS from detailed routing and sign-off (repair stage stopped)
+     - -133.9 (sign-off, SS)
+     - -5.75 (sign-off)
+     - -10.4 (sign-off, FF)
      - 0
-     - not routed
+     - 0 by the router and at sign-off
      - 84,888
      - 10,989
      - run06_register_tree_srams.rst
+   * - 7
+     - 060fb38
+     - global routing, stopped in its setup repair
+     - -107.3 (before repair)
+     - -7.9 (before repair)
+     - -28.0 (before repair)
+     - 0
+     - not routed
+     - 88,419 (tree)
+     - 11,358 (tree)
+     - run07_ports_leaves.rst
+   * - 8
+     - e572df1, detailed routing at 9f6a37b
+     - global routing, repair running
+     - -137.7 (before repair)
+     - -9.05 (before repair)
+     - -18.4 (before repair)
+     - 0
+     - not routed
+     - 90,213 (tree)
+     - 11,565 (tree)
+     - run08_register_names.rst

@@ -38,3 +38,44 @@ walker outputs met or nearly met at placement and miss by about 100 ps at
 global route; the carry loop misses by 29 ps, against a reserve of +100 ps
 that the specification asks for after routing. The next changes are in the
 RTL of those paths, ahead of the repair stage on the routed database.
+
+Detailed routing and sign-off of the routed database
+----------------------------------------------------
+
+Detailed routing ran later from the global-route database, at 43d64c3,
+which writes the database before extraction. Run 5's routed database had
+been saved after ``extract_parasitics``, which drops the router's patch
+wires, and that alone explained its 27,322 minimum-area, 11,625 corner and
+end-of-line and 21,979 via-enclosure misses at sign-off. The router took
+1 h 37 min at 8 threads (peak 29.4 GB), with violations falling
+32,941, 6,082, 5,534, 550, 105, 17, 7, 3, 1, 1, 1 and 0 over twelve
+passes, and no antenna violation.
+
+The GDS was streamed from this database (no repair stage) with the
+stream copy of 4f01a8d, and ``signoff run --only routing,drc,lvs`` on it
+passed all three checks (build/run6r)::
+
+  PASS  lvs          7 of 7 items passed, 128 s
+  PASS  routing      6 of 6 items passed, 592 s
+  PASS  drc          3 of 3 items passed, 1524 s
+        note: the deck ran on 74 of the die's 370 windows; --seed draws others
+
+The routing stage's own extraction read setup +54.6 ps and hold
+-88.1 ps. Extraction had no via resistance (the technology LEF has none),
+which made the clock tree about 200 ps faster than sign-off's extraction
+reads it (293 against 492 ps of latency on the walker's launch register).
+With the platform's via resistances (3c2afbc) the same database reads
+setup -133.9 ps (TNS -5.75 ns) at SS and hold -17.3 ps (TNS -0.12 ns) at
+FF.
+
+The repair stage then ran on it at 3c2afbc. Setup repair on the extracted
+parasitics took the slow corner from -133.9 to -69.7 ps (endpoint TNS
+-0.54 ns; the worst endpoint is the walker carry, which the stage holds to
+1,011 ps), with 1,459 cells resized (1,132 of them swapped to SLVT),
+38 cloned and no buffer inserted (rebuffering failed on every driver,
+RSZ-0075). Hold repair added 1,142 buffers. The stage then destroyed the
+wires of 11,256 nets, and ``global_route -end_incremental`` was still in
+its maze routing after 35 minutes, reporting GRT-0273 on clock nets. It
+was stopped, so the repair stage has no result on this run. The threshold
+swaps no longer count as touched since 9f6a37b.
+

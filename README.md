@@ -8,39 +8,49 @@ two-way policy table, and forwards, drops, truncates or answers the query
 with an A, AAAA or NODATA record. It is implemented flat in ASAP7 at
 900 MHz with 14 SRAM macros (`dunleer_rrl`).
 
-![Routed layout, run 5](doc/routed_run05.png)
+![Routed layout, run 6](doc/routed_run06.png)
 
-*Routed design of run 5 (RTL of de6eb05): a 364.3 x 94.2 um die, the bucket
+*Routed design of run 6 (RTL of de6eb05, `make picture OUT=build/run6 PICTURE_STAGE=5_route PICTURE_OUTLINES=0`): a 364.3 x 94.2 um die, the bucket
 and policy macros as five facing pairs along the south edge, the query
 buffer stacked at the east end, signal routing on M2 to M7.*
 
-**Status: not signed off.** Run 5 is the first routed database and GDS,
-and the first full `signoff run` in both modes ran on it: 19 checks pass
-(among them equivalence, gate-level simulation, power, IR drop, grid,
-placement, macros, corners and constraints), 10 fail and are listed in
-signoff/pending. Setup misses by 154 ps at the slow corner; hold is met in
-both modes at every corner. The functional ECO has not started.
+**Status: not signed off.** The full `signoff run` in both modes on run 6's
+routed database and GDS passes 24 checks, among them routing, DRC, LVS,
+equivalence, the comparison with the RTL, gate-level simulation, power,
+IR drop, crossings and structure. Three stay open in signoff/pending:
+setup misses by 134 ps at the slow corner and hold by 10 ps at the fast
+corner (the repair stage did not run on this database), clock slew on
+leaves of one gated clock, and data slew with 11 unbuffered ports. Run 8,
+which carries the fixes for all three, is in detailed routing. The
+functional ECO has not started.
 
 ## Targets and results
 
+Sign-off figures are from `signoff run signoff/dunleer_rrl.toml --record`
+on run 6 (layout of de6eb05's RTL, detailed routing at 43d64c3, GDS
+streamed at 4f01a8d; function checks on the RTL of 060fb38), written to
+runs/signoff.csv.
+
 | Target | Specification | Measured | Run, revision |
 |---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -153.5 ps at sign-off (173 endpoints, TNS -6.57 ns); -27.1 ps placed | signoff run, run 5 |
-| walker carry loop reserve | at least 100 ps after routing | 0 ps after placement repair (run 4); -29.4 ps at global route (run 6) | runs 4 and 6 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +1.5 ps at FF, +8.5 ps at TT and SS, both modes | signoff run, run 5 |
-| size | about 50,000 cells, 14 SRAMs | 68,555 synthesized, 71,519 placed, 85,515 routed, 14 macros (QUERIES_IN_FLIGHT 16) | run 5 |
-| SLVT share | at most 28% of cells | 5.2% routed | run 5 |
-| outline | strip about 4:1, 50% starting utilization | 364.3 x 94.2 um die (3.87:1), 59.7% utilization at global route | scripts/check_layout.tcl, run 5 |
-| pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 4 |
-| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9; 0 router violations, but 11,625 rule misses at sign-off | signoff run, run 5 |
-| static IR drop | at most 3% per rail | 2.0% on VDD, 1.95% on VSS (14 mV), 80.2 mW on the workload at TT | signoff run, run 5 |
-| latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff --only lock,design,bench,coverage,mutants,size, 38e1c3e |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -133.9 ps at sign-off (221 endpoints, TNS -5.75 ns); -8.4 ps placed in run 8 | signoff run, run 6; run 8 |
+| walker carry loop reserve | at least 100 ps after routing | old loop: +30 ps after the repair stage's setup repair on run 6 (stage stopped); new loop in run 8, not yet routed | runs 6 and 8 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | -10.4 ps at FF (15 endpoints), +10.4 ps at TT, both modes | signoff run, run 6 |
+| size | about 50,000 cells, 14 SRAMs | 72,485 synthesized, 77,643 placed, 90,213 after the tree (run 8); 84,888 routed (run 6); 14 macros | runs 6 and 8 |
+| SLVT share | at most 28% of cells | 4.4% routed (run 6), 5.1% after the tree (run 8) | runs 6 and 8 |
+| outline | strip about 4:1, 50% starting utilization | 364.3 x 94.2 um die (3.87:1), 59.5% utilization routed | signoff run, run 6 |
+| pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 6 |
+| scan | eight chains by location, each flushing | 8 chains flush, 9,824 of 9,824 scan registers (1,390 or 1,391 on clk, 90 on cfg_clk) | scripts/check_scan_shift.tcl, run 6 |
+| reset | no control output unknown after reset | none in 2,492 clk and 278 cfg_clk samples, synthesized and final netlists | scripts/check_x_reset.tcl, run 6 |
+| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9; routing, DRC (74 of 370 windows) and LVS pass | signoff run, run 6 |
+| static IR drop | at most 3% per rail | 2.0% (14 mV), 80.1 mW on the workload at TT | signoff run, run 6 |
+| latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff run, run 6 |
 | throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run |
 | testbench | bench passes on the RTL | 10 of 10 runs, 14 of 14 items | same run |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 19 of 20 (95%) | same run |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | signoff --only lock,design,bench,coverage,mutants,size, 38e1c3e |
-| walker W2 equivalence | proved against the trial RTL | all 70 cases proved (41 minutes, hardest case 1,281 s); fails on a changed copy | make prove-walker, rtl of b9d22dc |
-| port traces after restructuring | equal to the trial RTL, cycle for cycle | 10 of 10 runs equal | make port-traces, de6eb05 |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) | same run |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | same run |
+| walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the loop of 060fb38 (93 minutes at 2 jobs) and for the group form of b9d22dc (41 minutes); fails on a changed copy | make prove-walker |
+| port traces after restructuring | equal to the trial RTL, cycle for cycle | 10 of 10 runs equal | make port-traces, 060fb38 |
 | functional ECO | at most 200 cells, proved equivalent | not started | |
 
 ## What is closed and what is open
@@ -49,51 +59,66 @@ Closed: the specification (doc/spec.rst), the interface description
 (doc/interface.rst), the design review table (doc/design_review.rst), the
 full RTL with the walker carry loop, bucket loop and responder
 restructured, the testbench with mutants and coverage, the constraints for
-both modes, the flow through detailed placement with scan insertion, the
-floorplan target script and the early sign-off on the placed database.
+both modes, the flow from synthesis to GDS, scan
+insertion with the chain flush check, and a routed design that passes
+routing, DRC and LVS at sign-off (run 6).
 
 Open, in the order of the work:
 
-* Sign-off misses on run 5 (signoff/pending): setup at SS (-153.5 ps),
-  clock slew on one gated leaf, data slew and port buffers, routing rule
-  misses that the router did not report, DRC and LVS of the streamed GDS,
-  the netlist-to-RTL comparison (gate-level simulation and the equivalence
-  to the synthesized netlist pass), unread inputs without a listed reason,
-  and crossing entries whose names were corrected after the run.
-* Timing. Run 6 clocks the SRAMs from the register tree, which took the
-  query buffer's read address from -191 ps to -47 ps at global route, but
-  the responder's precompute and record sum and the walker outputs miss by
-  about 100 ps there (runs/run06_register_tree_srams.rst). The repair stage
-  on the routed database (`make eco`) has not run yet.
-* Walker carry loop reserve. The loop meets at placement with no margin
-  and misses by 29 ps at global route, where the specification reserves
-  100 ps after routing for the functional ECO. A shorter loop, in which
-  the carry selects among outcomes computed for every start lane, is being
-  measured in a module flow.
-* Clock tree skew. The ``clk`` insertion delay spans 224 to 512 ps over the
-  register clock pins after the tree (run 5); clock-gated branches are
-  clocked last, which costs hold buffers on scan paths.
+* Timing on a routed database. Run 6 misses setup by 134 ps (the
+  responder's precompute and record sum, the walker outputs) and hold by
+  10 ps. The repair stage's setup repair took it to -70 ps on extracted
+  parasitics, but its incremental global route did not finish in
+  35 minutes and was stopped (runs/run06_register_tree_srams.rst). Run 8
+  adds setup and slew repair at global routing, which ran 30 minutes
+  without finishing in run 7.
+* Clock slew. Leaves of gated clocks spread along the macro row reach
+  157.6 ps at TT (limit 60 ps). Runs 7 and 8 split leaves wider than
+  40 um by copies of their buffer; not yet measured after routing.
+* Data slew and port buffers. Run 6 has 90 pins over 320 ps at SS and
+  11 ports without a buffer; run 8 buffers every port at placement and
+  repairs slew at global routing.
+* Walker carry loop reserve. The loop of 060fb38 (one decode and two
+  32-way selects) kept +133 ps in a module flow; run 8 is the first layout
+  with it.
+* Clock tree skew. Scan paths across gated and free branches need about
+  10,000 hold buffers (run 8's tree: 90,213 cells against 77,643 placed).
 * `make ci` runs the function checks beside the flow through detailed
-  placement, about 35 minutes at 8 threads against an aim of 20; global
-  placement alone takes 15 minutes.
-* Size: 68,555 synthesized and about 85,000 routed cells against the
-  requirement's "about 50,000". The specification's limits file plans
-  100,000 cells, so the size check does not show the overshoot.
+  placement: 1,353 s on the last landing, against an aim of 20 minutes.
+* Size: 72,485 synthesized cells against the requirement's "about
+  50,000". The specification's limits file plans 100,000 cells, so the
+  size check does not show the overshoot.
 * Answers that arrive at line rate right behind another query lose two
   cycles each, because the responder's precompute waits for the head's
   walker fields. Forwarded traffic keeps the full rate.
-* Four mutants survive (a clock gate held on, an info gate, a bank enable
-  and the clk side of a cfg_clk reset); the first three cannot change any
-  port, the fourth needs synchronizer latencies that the specification
-  does not give.
+* Five mutants survive. A clock gate held on, an info gate and a bank
+  enable cannot change any port. The clk side of a cfg_clk reset needs
+  synchronizer latencies that the specification does not give. In the
+  walker, `~lane_limit` stuck at 1 in `group_named` adds a name end only
+  where the length limit is reached, so the beat's record is too long or
+  malformed and that name end loads only the fields of an error record,
+  which never takes a lookup slot; bounded proofs of the walker, hash
+  unit and lookup unit against the mutant and 13 simulated runs show no
+  port difference.
 * The walker region's placement density (at most about 60% in the
   specification) is not measured yet.
-* RTL freeze is not declared. From the synthesized area (8,730 um2 of
-  cells by Liberty, 8,146 um2 of macros by LEF), 50% utilization at 4:1
-  gives a core of 367.4 x 91.9 um and a die of 371.8 x 96.2 um
-  (35,755 um2). The macro row needs 347.9 um of the core's length and
-  67.2 um of its height, so it fits.
 * The functional ECO.
+
+## RTL freeze
+
+The RTL is frozen at 060fb38. Later changes need a reason from a report, a
+review or a failing test.
+
+| Figure | Value | Source |
+|---|---|---|
+| synthesized cells | 72,485 cells, 9,175.5 um2 (Liberty) | run 8 |
+| macros | 14, 8,146.0 um2 (LEF), 7,980.5 um2 (Liberty) | run 8 |
+| placed cells | 77,643 cells, 10,497.3 um2, and 4,657 taps | run 8 |
+| outline at 50% and 4:1 | core 372.3 x 93.1 um, die 376.6 x 97.4 um, 36,677 um2 | from the synthesized area |
+| macro row | 347.9 um of the core length and 67.2 um of its height | floorplan |
+| implemented outline | die 364.3 x 94.2 um, 34,332 um2 | runs 5 to 8 |
+
+The macro row fits the outline. The implemented die lies inside it.
 
 ## Layout of the repository
 
@@ -125,6 +150,6 @@ KLayout and tcllib. The ASAP7 platform is read from
 | `make signoff` | everything from a clean checkout to the views, then `signoff run` in full and the project's own checks (layout targets, scan shift, four-state reset) |
 | `make prove-walker` | the equivalence proof of the walker's W2 against the trial RTL (hours) |
 | `make port-traces` | compares the port traces of the checkout with the trial RTL (revision d69f656) over every bench run |
-| `make picture` | the layout picture of a stage (`PICTURE_STAGE=3_place`) |
+| `make picture` | the layout picture of a stage (`PICTURE_STAGE=3_place`; `PICTURE_OUTLINES=0` for a routed stage) |
 
 Build results go to `build/`, which may be a link to a cache folder.
