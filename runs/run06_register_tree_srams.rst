@@ -79,3 +79,15 @@ its maze routing after 35 minutes, reporting GRT-0273 on clock nets. It
 was stopped, so the repair stage has no result on this run. The threshold
 swaps no longer count as touched since 9f6a37b.
 
+
+The project's own checks ran on the streamed database and its netlist
+(``make signoff`` runs them after the sign-off): the layout targets
+(SLVT 4.4%, die 364.34 x 94.23 um at 3.87:1, 59.5% utilization, 857 of
+857 pins on their edge, ``clk`` insertion 348.8 to 490.9 ps at the slow
+corner on placement parasitics), the scan shift (8 chains flush, 9,824 of
+9,824 registers) and the four-state reset simulation on the synthesized
+and final netlists all pass. The hand-off views were written from it
+with ``flow/lib/views.tcl``, one corner a session (76 s at slow, 74 s at
+fast): GDS, abstract LEF, netlist, SDC, and Liberty and SPEF at both
+corners. The slow view gives 145.6 ps and the fast one 78.9 ps for the
+same clock-to-output arc at the smallest load.

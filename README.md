@@ -146,7 +146,7 @@ KLayout and tcllib. The ASAP7 platform is read from
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through detailed placement, then the floorplan target script and `signoff run --early` on the placed database |
 | `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow up to each stage; each stage is redone only when the content of its inputs changes |
-| `make views` | the hand-off views: GDS, LEF, netlist and SDC, Liberty and SPEF for the slow and fast corners |
+| `make views` | the hand-off views: GDS, LEF, netlist and SDC, Liberty and SPEF for the slow and fast corners (written for run 6 in 76 s a corner) |
 | `make signoff` | everything from a clean checkout to the views, then `signoff run` in full and the project's own checks (layout targets, scan shift, four-state reset) |
 | `make prove-walker` | the equivalence proof of the walker's W2 against the trial RTL (hours) |
 | `make port-traces` | compares the port traces of the checkout with the trial RTL (revision d69f656) over every bench run |
