@@ -101,12 +101,12 @@ without macros, taps and fill.
      - run07_ports_leaves.rst
    * - 8
      - e572df1, detailed routing at 9f6a37b
-     - global routing, repair running
-     - -137.7 (before repair)
-     - -9.05 (before repair)
-     - -18.4 (before repair)
+     - global routing; detailed routing started, no result
+     - -94.2
+     - -1.24
+     - -2.9
      - 0
      - not routed
-     - 90,213 (tree)
-     - 11,565 (tree)
+     - 91,988
+     - 11,719
      - run08_register_names.rst

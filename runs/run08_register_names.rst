@@ -41,3 +41,13 @@ Global routing ended with no overflow at 31.4% usage and 959,398 um of
 wire. The last column is before repair. Setup read -137.7 ps at 294 endpoints, led by the
 responder's precompute from its head index (a weak gate on a long net
 took 216 ps), and hold -18.4 ps.
+
+Repair at global routing took 68 minutes at 6 threads beside two other
+runs: setup from -137.7 to -73.0 ps (1,927 cells resized, 322 buffers
+inserted, 11 cloned), then 1,343 hold buffers. After the incremental
+reroute and antenna repair the stage reports setup -94.2 ps (TNS
+-1.24 ns) and hold -2.9 ps (TNS -0.02 ns), 91,988 cells, 11,719 um2 and
+6.6% SLVT. The worst endpoints are the responder's record sum
+(``r1_record_sum``, -94.2 to -78.4 ps). Detailed routing started at
+9f6a37b and was still running when this record was written; it has no
+result yet.

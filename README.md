@@ -70,8 +70,9 @@ Open, in the order of the work:
   10 ps. The repair stage's setup repair took it to -70 ps on extracted
   parasitics, but its incremental global route did not finish in
   35 minutes and was stopped (runs/run06_register_tree_srams.rst). Run 8
-  adds setup and slew repair at global routing, which ran 30 minutes
-  without finishing in run 7.
+  adds setup and slew repair at global routing, which took its global-route
+  timing from -137.7 to -94.2 ps (hold -2.9 ps), led by the responder's
+  record sum; its detailed routing has no result yet.
 * Clock slew. Leaves of gated clocks spread along the macro row reach
   157.6 ps at TT (limit 60 ps). Runs 7 and 8 split leaves wider than
   40 um by copies of their buffer; not yet measured after routing.
