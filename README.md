@@ -21,8 +21,9 @@ IR drop, crossings and structure. Three stay open in signoff/pending:
 setup misses by 134 ps at the slow corner and hold by 10 ps at the fast
 corner (the repair stage did not run on this database), clock slew on
 leaves of one gated clock, and data slew with 11 unbuffered ports. Run 8,
-which carries the fixes for all three, is in detailed routing. The
-functional ECO has not started.
+which carries the fixes for all three, reached global routing; its
+detailed routing had not finished at this revision. The functional ECO
+has not started.
 
 ## Targets and results
 
