@@ -77,7 +77,13 @@ RSZ-0075). Hold repair added 1,142 buffers. The stage then destroyed the
 wires of 11,256 nets, and ``global_route -end_incremental`` was still in
 its maze routing after 35 minutes, reporting GRT-0273 on clock nets. It
 was stopped, so the repair stage has no result on this run. The threshold
-swaps no longer count as touched since 9f6a37b.
+swaps no longer count as touched since 9f6a37b. The incremental router
+had counted the destroyed wires as used tracks, so every rerouted net had
+to pass beside its own old wire. With a plain ``global_route`` of the
+unwired nets instead, the stage ran on a copy of this database up to the
+end of global routing: the same repair figures, 9,178 nets routed in 52 s
+with no overflow, 78,509 nets kept on their wires. Detailed routing of
+that result was not run.
 
 
 The project's own checks ran on the streamed database and its netlist

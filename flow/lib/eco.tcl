@@ -30,7 +30,6 @@ foreach net [$block getNets] {
 
 # repair on extracted parasitics
 remove_fillers
-global_route -start_incremental
 source $design_dir/eco.tcl
 buffer_unbuffered_ports $port_buffer
 split_long_leaves $clock_leaf_span_um
@@ -77,7 +76,13 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+
+# global route of the nets without wires
+# global_route on a routed database plans only the nets without wires and counts the wires of the
+# others as used tracks. -start_incremental is not used, because it kept counting the wires destroyed
+# above, so the rerouted nets overflowed for more than half an hour, and it stripped the wires of
+# every threshold swap
+global_route -congestion_report_file $stage_dir/reports/eco_congestion.rpt -verbose
 route_and_fill eco
 save_stage 5_eco
 extract_after_save 5_eco

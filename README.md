@@ -73,10 +73,12 @@ Open, in the order of the work:
   35 minutes and was stopped (runs/run06_register_tree_srams.rst). Run 8
   adds setup and slew repair at global routing, which took its global-route
   timing from -137.7 to -94.2 ps (hold -2.9 ps), led by the responder's
-  record sum; its detailed routing has no result yet. A probe of the
-  repair stage points at ``global_route -start_incremental``, which kept
-  counting the destroyed wires as used; a plain ``global_route`` of the
-  unwired nets is the candidate, not yet measured end to end.
+  record sum; its detailed routing has no result yet. The repair stage's
+  global route no longer starts in incremental mode, which kept counting
+  the destroyed wires as used: on run 6's database a plain
+  ``global_route`` of the 9,178 unwired nets took 52 s with no overflow,
+  after the same setup and hold repair (48 minutes at 3 threads). Its
+  detailed routing is not yet run.
 * Clock slew. Leaves of gated clocks spread along the macro row reach
   157.6 ps at TT (limit 60 ps). Runs 7 and 8 split leaves wider than
   40 um by copies of their buffer; not yet measured after routing.
