@@ -90,3 +90,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline at RTL freeze: 50% starting utilization of the synthesized cell and macro area, about 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 36700

@@ -50,7 +50,9 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set min_buffer {BUFx2_ASAP7_75t_L A Y}
 
 # floorplan
-set design_area_um2 16200
+# outline of the RTL freeze: run 8's synthesis gave 9,175.5 um2 of cells (Liberty) and
+# 8,146.0 um2 of macros (LEF), so 50% utilization at 4:1 gives a core of 372.3 x 93.1 um
+set design_area_um2 [expr {9175.5 + 8146.0}]
 set utilization 0.50
 set aspect_ratio 4.0
 set core_width_um [expr {sqrt($design_area_um2 / $utilization * $aspect_ratio)}]
@@ -79,6 +81,7 @@ set port_buffer BUFx4_ASAP7_75t_L
 set resize_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 set setup_margin_ps 0
 set hold_margin_ps 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set max_slvt_share 0.28
 set scan_chains 8
 set scan_cfg_chain 7
@@ -88,3 +91,4 @@ set sdc_file constraints/dunleer_rrl.sdc
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set clock_leaf_span_um 40
+set clock_gate_region_um 60

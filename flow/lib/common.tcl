@@ -45,3 +45,12 @@ proc save_stage {name} {
   write_db $::stage_dir/$name.odb
   write_sdc -no_timestamp $::stage_dir/$name.sdc
 }
+
+# hold repair may use the kit's delay cells, which the platform's dont-use list bars with the
+# other xp cells
+proc repair_hold {} {
+  set cells [get_lib_cells $::hold_cells]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $::hold_margin_ps
+  set_dont_use $cells
+}

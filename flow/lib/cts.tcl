@@ -2,6 +2,8 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/leaves.tcl
+source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/gates.tcl
 
 load_stage $::env(INPUT)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -18,7 +20,9 @@ foreach inst [find_macros] {
   }
 }
 
-# clock tree
+# gates at their registers, then the tree
+place_clock_gates $clock_gate_region_um
+detailed_placement
 clock_tree_synthesis {*}$cts_options
 
 # each macro is clocked by a copy of the nearest leaf buffer of its clock, driven from the same
@@ -96,11 +100,13 @@ set ::clock_tree_built 1
 read_constraints
 source $design_dir/clock.tcl
 
-# timing repair
+# chains again by leaf, then timing repair
+estimate_parasitics -placement
+scan_restitch clk [expr {$scan_chains - 1}] cfg_clk $scan_cfg_chain {rst_n cfg_rst_n}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold
 detailed_placement
 global_connect
 check_placement -verbose

@@ -35,7 +35,7 @@ buffer_unbuffered_ports $port_buffer
 split_long_leaves $clock_leaf_span_um
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold
 detailed_placement
 
 # nets of new, resized or moved cells, and nets whose pins changed, lose their wires and are routed again

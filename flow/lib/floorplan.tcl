@@ -17,8 +17,8 @@ set row_height 0.27
 set site_width 0.054
 set core_x0 $core_margin_um
 set core_y0 $core_margin_um
-set core_x1 [expr {$core_x0 + round($core_width_um / $site_width) * $site_width}]
-set core_y1 [expr {$core_y0 + round($core_height_um / $row_height) * $row_height}]
+set core_x1 [expr {$core_x0 + floor($core_width_um / $site_width) * $site_width}]
+set core_y1 [expr {$core_y0 + floor($core_height_um / $row_height) * $row_height}]
 set die_x1 [expr {$core_x1 + $core_margin_um}]
 set die_y1 [expr {$core_y1 + $core_margin_um}]
 initialize_floorplan -site $site_name -die_area "0 0 $die_x1 $die_y1" -core_area "$core_x0 $core_y0 $core_x1 $core_y1"

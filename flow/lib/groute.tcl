@@ -18,7 +18,7 @@ report_timing_summary global_route
 global_route -start_incremental
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -177,7 +177,7 @@ proc split_points {points parts} {
   }
   set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
   set points [lsort -integer -index $axis $points]
-  set half [expr {[llength $points] / 2}]
+  set half [expr {[llength $points] * ($parts / 2) / $parts}]
   return [concat [split_points [lrange $points 0 [expr {$half - 1}]] [expr {$parts / 2}]] [split_points [lrange $points $half end] [expr {$parts - $parts / 2}]]]
 }
 
@@ -221,11 +221,9 @@ proc buffer_tree {net fanout leaf_master upper_master} {
   puts "scan: [$net getName] buffered in $level levels"
 }
 
-proc scan_stitch {main_clock main_chains other_clock other_chain async_ports} {
-  set db [ord::get_db]
+# registers by clock domain, and the stage that follows each first synchronizer stage
+proc scan_registers {main_clock other_clock async_ports} {
   set block [ord::get_db_block]
-
-  # registers by clock domain
   set domains [dict create $main_clock {} $other_clock {}]
   set domain_of [dict create]
   foreach inst [$block getInsts] {
@@ -238,7 +236,6 @@ proc scan_stitch {main_clock main_chains other_clock other_chain async_ports} {
     dict set domain_of $inst $source
   }
 
-  # first synchronizer stages and the stage that follows each
   set follower [dict create]
   dict for {inst domain} $domain_of {
     set source [data_source [[$inst findITerm D] getNet]]
@@ -253,7 +250,27 @@ proc scan_stitch {main_clock main_chains other_clock other_chain async_ports} {
     }
     dict set follower $inst [lindex $sinks 0]
   }
+  return [list $domains $domain_of $follower]
+}
+
+# synchronizer stages kept together
+proc pair_stages {chain follower} {
   set followers [dict values $follower]
+  set order {}
+  foreach inst $chain {
+    if {$inst in $followers} continue
+    lappend order $inst
+    if {[dict exists $follower $inst]} {
+      lappend order [dict get $follower $inst]
+    }
+  }
+  return $order
+}
+
+proc scan_stitch {main_clock main_chains other_clock other_chain async_ports} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  lassign [scan_registers $main_clock $other_clock $async_ports] domains domain_of follower
 
   # chains by location, synchronizer stages kept together
   set chains {}
@@ -267,15 +284,7 @@ proc scan_stitch {main_clock main_chains other_clock other_chain async_ports} {
   lappend chains [band_order [dict get $domains $other_clock]]
   set ordered {}
   foreach chain $chains {
-    set order {}
-    foreach inst $chain {
-      if {$inst in $followers} continue
-      lappend order $inst
-      if {[dict exists $follower $inst]} {
-        lappend order [dict get $follower $inst]
-      }
-    }
-    lappend ordered $order
+    lappend ordered [pair_stages $chain $follower]
   }
 
   # scan enable, joined only now so that placement does not buffer it as a chain
@@ -339,4 +348,216 @@ proc scan_stitch {main_clock main_chains other_clock other_chain async_ports} {
   puts $report "synchronizer_pairs [dict size $follower]"
   close $report
   puts [exec cat $::stage_dir/reports/scan_chains.rpt]
+}
+
+# first clock gate above a register, or free
+proc gate_group {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [output_iterm [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      return free
+    }
+    set gate [$driver getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      return [regsub {_region[0-9]+$} [$gate getName] {}]
+    }
+    set iterm [single_input $gate]
+    if {$iterm eq "NULL"} {
+      return free
+    }
+  }
+  return free
+}
+
+# net that a chain's first register shifts from, past the port buffer
+proc chain_head {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      set inst [$iterm getInst]
+      if {[single_input $inst] ne "NULL"} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq "NULL"} break
+    set net $next
+  }
+  error "no register shifts from $port"
+}
+
+# buffers left without loads once a shift net lost its register
+proc remove_dangling {nets} {
+  set block [ord::get_db_block]
+  set removed 0
+  set names [lsort -unique [lmap net $nets {$net getName}]]
+  while {[llength $names]} {
+    set names [lassign $names name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$loads} continue
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set input [single_input $inst]
+      if {$input eq "NULL" || [is_register $inst]} continue
+      set upstream [$input getNet]
+      odb::dbInst_destroy $inst
+      incr removed
+      if {$upstream ne "NULL"} {
+        lappend names [$upstream getName]
+      }
+    }
+    if {![llength [$net getITerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return $removed
+}
+
+# Once the tree is built, the chains are stitched again leaf by leaf. The clock leaves are cut
+# into chains of equal length along x, and within a chain the leaves follow in falling clock
+# arrival, so that each hop from one leaf to the next is captured no later than it is launched
+# and needs no hold buffer.
+proc scan_restitch {main_clock main_chains other_clock other_chain async_ports} {
+  set block [ord::get_db_block]
+  lassign [scan_registers $main_clock $other_clock $async_ports] domains domain_of follower
+  set followers [dict values $follower]
+
+  # clock arrival of every register
+  set arrival [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction==input"] {
+    if {![get_property $pin is_clock]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    dict set arrival $inst [get_property $pin arrival_max_rise]
+  }
+
+  # heads and tails of the present chains
+  set heads {}
+  set gates {}
+  for {set chain 0} {$chain < $main_chains + 1} {incr chain} {
+    lappend heads [chain_head "scan_in\[$chain\]"]
+    set gate [$block findInst "scan_out_gate_$chain"]
+    if {$gate eq "NULL"} {
+      error "scan_out_gate_$chain is missing"
+    }
+    lappend gates $gate
+  }
+
+  # leaves by domain
+  set chains {}
+  foreach {clock count} [list $main_clock $main_chains $other_clock 1] {
+    set leaves [dict create]
+    foreach inst [dict get $domains $clock] {
+      if {$inst in $followers} continue
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set records {}
+    dict for {leaf insts} $leaves {
+      set sum_x 0
+      set sum_arrival 0.0
+      set size 0
+      foreach inst $insts {
+        incr sum_x [lindex [$inst getLocation] 0]
+        set sum_arrival [expr {$sum_arrival + [dict get $arrival $inst]}]
+        incr size
+        if {[dict exists $follower $inst]} {
+          incr size
+        }
+      }
+      lappend records [list $insts [expr {$sum_x / [llength $insts]}] [expr {$sum_arrival / [llength $insts]}] $size]
+    }
+    set records [lsort -integer -index 1 $records]
+    set total 0
+    foreach record $records {
+      incr total [lindex $record 3]
+    }
+
+    # equal lengths along x, cut at leaf boundaries
+    set part {}
+    set taken 0
+    set index 0
+    foreach record $records {
+      lappend part $record
+      incr taken [lindex $record 3]
+      if {$index < $count - 1 && $taken >= ($index + 1) * $total / $count} {
+        lappend chains $part
+        set part {}
+        incr index
+      }
+    }
+    lappend chains $part
+  }
+  if {[llength $chains] != $main_chains + 1} {
+    error "restitch made [llength $chains] chains, expected [expr {$main_chains + 1}]"
+  }
+
+  # old shift nets, then the new order
+  set old_nets {}
+  dict for {inst domain} $domain_of {
+    set iterm [$inst findITerm SI]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend old_nets [$iterm getNet]
+    }
+    $iterm disconnect
+  }
+  set report [open $::stage_dir/reports/scan_chains_cts.rpt w]
+  set all_hops 0
+  set leaf_hops 0
+  set group_hops 0
+  set late_hops 0
+  set chain 0
+  foreach part $chains {
+    set order {}
+    foreach record [lsort -real -decreasing -index 2 $part] {
+      lappend order {*}[pair_stages [band_order [lindex $record 0]] $follower]
+    }
+    set net [lindex $heads $chain]
+    set previous ""
+    set crossings 0
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      if {$previous ne ""} {
+        incr all_hops
+        if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+          incr leaf_hops
+        }
+        if {[gate_group $previous] ne [gate_group $inst]} {
+          incr group_hops
+          incr crossings
+        }
+        if {[dict get $arrival $inst] > [dict get $arrival $previous] + 5.0} {
+          incr late_hops
+        }
+      }
+      set net [[$inst findITerm QN] getNet]
+      set previous $inst
+    }
+    set gate [lindex $gates $chain]
+    [$gate findITerm A] disconnect
+    [$gate findITerm A] connect $net
+    $gate setLocation {*}[$previous getLocation]
+    $gate setPlacementStatus PLACED
+    puts $report "chain $chain registers [llength $order] leaves [llength $part] group_crossings $crossings first [[lindex $order 0] getName] last [$previous getName]"
+    incr chain
+  }
+  set removed [remove_dangling $old_nets]
+  puts $report "hops $all_hops leaf_crossings $leaf_hops group_crossings $group_hops captured_over_5ps_later $late_hops"
+  puts $report "buffers_removed $removed"
+  close $report
+  puts [exec cat $::stage_dir/reports/scan_chains_cts.rpt]
 }
