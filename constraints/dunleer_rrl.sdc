@@ -105,16 +105,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
-# scan enable into cfg_clk registers
-# the flow leaves scan_en free, so its paths into the cfg_clk domain are bounded as shift mode
-# bounds them, since func holds it at 0
+# scan enable
+# func and shift hold scan_en constant, so sign-off times no path from it. The flow leaves it
+# free so that shift paths get hold repair, and bounds its paths at the shift period. At the clk
+# period its paths into the clock gates' test enables set the worst slack after the tree
+# (-335 ps) and took repair effort from the functional paths.
 if {$mode eq "flow"} {
-  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks cfg_clk]
-}
-
-# scan enable through the scan output gates
-# func holds the gates closed and shift runs at 10 ns, so the flow bounds this feedthrough
-# as shift mode does instead of at the clk port budgets
-if {$mode eq "flow"} {
-  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
 }
