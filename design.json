@@ -44,6 +44,7 @@
       "+test=random +seed=2",
       "+test=buckets",
       "+test=answers",
+      "+test=answer_rate",
       "+test=malformed",
       "+test=backpressure",
       "+test=tables",

@@ -181,6 +181,8 @@ module dunleer_rrl_tb;
   int           window_latency = 0;
   int           window_forwarded = 0;
   int           window_passes = 0;
+  int           window_answers = 0;
+  int           window_in_stalls = 0;
 
   // bucket value history of one index, for reads that race with queries
   int           history_index = -1;
@@ -298,6 +300,9 @@ module dunleer_rrl_tb;
   // ingress
   function automatic void ingress_edge();
     bit tick_now;
+    if (s_axis_tvalid && !s_axis_tready && window_in_first >= 0 && current_number >= window_first &&
+        current_number <= window_last)
+      window_in_stalls++;
     if (s_axis_tvalid && s_axis_tready) begin
       if (!reset_has_acted)
         fail("ingress beat accepted before reset acted");
@@ -400,6 +405,8 @@ module dunleer_rrl_tb;
         window_forwarded++;
       if (decision.bucket_written && !decision.over_limit)
         window_passes++;
+      if (decision.verdict == VERDICT_ANSWER_A || decision.verdict == VERDICT_ANSWER_AAAA)
+        window_answers++;
     end
     if (decision.bucket_written && decision.bucket_index == history_index)
       bucket_history.push_back(model.get_bucket(history_index));
@@ -1156,6 +1163,8 @@ module dunleer_rrl_tb;
       window_latency = 0;
       window_forwarded = 0;
       window_passes = 0;
+      window_answers = 0;
+      window_in_stalls = 0;
     endtask
 
     task clear_window();
@@ -1250,6 +1259,84 @@ module dunleer_rrl_tb;
         tick_requests++;
       end
       wait_idle();
+    endtask
+
+    task test_answer_rate();
+      query_spec spec;
+      octets_t names[$];
+      octets_t name;
+      logic [39:0] fingerprint;
+      bit fresh;
+      int kind;
+      int kind_count [4] = '{0, 0, 0, 0};
+      int warmup;
+      int measured;
+      int tail;
+      int answers;
+      int in_cycles;
+      int out_cycles;
+      int in_idle;
+
+      set_rate_class(0, 7, 15, 63);
+      reg_write(REG_ANSWER_TTL, content_rng.word32());
+      random_sinkholes();
+
+      // short sinkhole names, each in a policy slot of its own
+      while (names.size() < 8) begin
+        name = content_rng.name(content_rng.range(3, 6), 63, 30);
+        fingerprint = name_fingerprint(name);
+        fresh = !model.policy_mem[0][fingerprint[7:0]][63] || !model.policy_mem[1][fingerprint[15:8]][63];
+        foreach (names[i])
+          if (name_fingerprint(names[i]) == fingerprint)
+            fresh = 1'b0;
+        if (fresh) begin
+          install_name(name, ACTION_SINKHOLE, 0, names.size());
+          names.push_back(name);
+        end
+      end
+
+      // back-to-back A and AAAA questions over both families, two beats over IPv4 and three over IPv6
+      ready_percent = 100;
+      valid_gap_percent = 0;
+      warmup = 16;
+      measured = 320;
+      tail = 16;
+      set_window(frames_queued + warmup, measured);
+      for (int i = 0; i < warmup + measured + tail; i++) begin
+        kind = content_rng.below(4);
+        spec = minimum_spec(names[content_rng.below(names.size())], {96'h0, content_rng.word32()});
+        spec.ipv6 = kind[1];
+        spec.qtype = kind[0] ? 16'd28 : 16'd1;
+        if (spec.ipv6) begin
+          spec.client_addr = {content_rng.next(), content_rng.next()};
+          spec.server_addr = {content_rng.next(), content_rng.next()};
+        end
+        if (i >= warmup && i < warmup + measured)
+          kind_count[kind]++;
+        void'(queue_spec(spec));
+      end
+      wait_idle();
+
+      answers = window_answers;
+      in_cycles = window_in_last - window_in_first + 1;
+      out_cycles = window_out_last - window_out_first + 1;
+      in_idle = in_cycles - window_in_beats - window_in_stalls;
+      checks++;
+      if (window_verdicts != measured || answers != measured)
+        fail($sformatf("answer phase: %0d verdicts, %0d answers of %0d queries", window_verdicts, answers, measured));
+      foreach (kind_count[i])
+        if (kind_count[i] == 0)
+          fail("answer phase has no query of one family and question type");
+      $display("answer phase: %0d answers (IPv4 A %0d, IPv4 AAAA %0d, IPv6 A %0d, IPv6 AAAA %0d)",
+               answers, kind_count[0], kind_count[1], kind_count[2], kind_count[3]);
+      $display("answer phase: %0d beats in over %0d cycles (%0d waiting, %0d idle), %0d beats out over %0d cycles",
+               window_in_beats, in_cycles, window_in_stalls, in_idle, window_out_beats, out_cycles);
+      $display("FIGURE answer_egress_beats_per_cycle %0.4f", real'(window_out_beats) / real'(out_cycles));
+      $display("FIGURE answer_ingress_stall_share %0.4f", real'(window_in_stalls) / real'(in_cycles));
+      $display("FIGURE answer_ingress_beats_per_cycle %0.4f", real'(window_in_beats) / real'(in_cycles));
+      $display("FIGURE answer_cycles_per_answer %0.4f", real'(out_cycles) / real'(answers));
+      $display("FIGURE answer_egress_beats_per_answer %0.4f", real'(window_out_beats) / real'(answers));
+      clear_window();
     endtask
 
     task test_random();
@@ -2325,6 +2412,7 @@ module dunleer_rrl_tb;
       "random":       runner.test_random();
       "buckets":      runner.test_buckets();
       "answers":      runner.test_answers();
+      "answer_rate":  runner.test_answer_rate();
       "malformed":    runner.test_malformed();
       "backpressure": runner.test_backpressure();
       "tables":       runner.test_tables();
