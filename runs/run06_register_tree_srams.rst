@@ -60,13 +60,15 @@ passed all three checks (build/run6r)::
   PASS  drc          3 of 3 items passed, 1524 s
         note: the deck ran on 74 of the die's 370 windows; --seed draws others
 
-The routing stage's own extraction read setup +54.6 ps and hold
--88.1 ps. Extraction had no via resistance (the technology LEF has none),
-which made the clock tree about 200 ps faster than sign-off's extraction
-reads it (293 against 492 ps of latency on the walker's launch register).
-With the platform's via resistances (3c2afbc) the same database reads
-setup -133.9 ps (TNS -5.75 ns) at SS and hold -17.3 ps (TNS -0.12 ns) at
-FF.
+The routing stage's own report read setup +54.6 ps and hold -88.1 ps.
+This record first gave missing via resistance as the cause. A later
+measurement with ``scripts/endpoint_slack.tcl`` showed that the report had
+no wire parasitics at all: ``extract_parasitics`` writes its result but does
+not annotate the timer (86,308 drivers without parasitics before and after
+it), and the stage reported before reading the SPEF back. With the SPEF
+read, the same database reads setup -133.9 ps (TNS -5.75 ns) at SS and
+hold -17.3 ps (TNS -0.12 ns) at FF, with or without the platform's via
+resistances. The routing stage and the views now read the SPEF back.
 
 The repair stage then ran on it at 3c2afbc. Setup repair on the extracted
 parasitics took the slow corner from -133.9 to -69.7 ps (endpoint TNS

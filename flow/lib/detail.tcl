@@ -19,9 +19,11 @@ proc route_and_fill {name} {
 
 # extraction after the database is written: extract_parasitics drops the router's patch wires
 # (minimum-area and via-enclosure patches), and a database saved after it breaks the rules
-# that the router met; the SPEF serves the next stage's timing
+# that the router met. extract_parasitics does not annotate the timer, so the SPEF is read
+# back before the stage reports timing.
 proc extract_after_save {name} {
   set_cut_resistance
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::stage_dir/$name.spef
+  read_spef $::stage_dir/$name.spef
 }

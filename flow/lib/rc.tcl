@@ -1,6 +1,6 @@
 # via resistance for extraction, from the platform's correlation values (in kohm)
-# the technology LEF gives the cut layers none, and extraction without them made the clock tree
-# about 200 ps faster than sign-off's extraction, so setup read too good and hold too bad
+# The technology LEF gives the cut layers none. On run 6's routed database the extracted timing
+# was the same with and without them, since the extraction rules carry the vias.
 proc set_cut_resistance {} {
   set handle [open $::platform_dir/setRC.tcl]
   set text [read $handle]

@@ -21,6 +21,8 @@ source [file dirname [info script]]/rc.tcl
 set_cut_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/${design_name}_$corner.spef
+# extraction does not annotate the timer, so the model would have no wire delays
+read_spef $stage_dir/${design_name}_$corner.spef
 write_timing_model -library_name ${design_name}_$corner $stage_dir/${design_name}_$corner.lib
 
 if {$corner eq "slow"} {
