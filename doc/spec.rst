@@ -387,16 +387,36 @@ AND of the last register of their chain and ``scan_en``, so they are low
 outside shift.
 
 The clock tree of ``clk`` is built for the registers and clock gates with
-balanced levels. The SRAM clock pins are held out of the tree builder, and
-each SRAM is then clocked by its own copy of the nearest leaf buffer, driven
-from that leaf's input net, so that it is clocked with the registers around
-it and adds no load to their leaf.
+balanced levels. Before the tree is built, a clock gate whose registers
+span more than 60 um is cloned once a region, and every gate is placed at
+the centroid of its registers, so that a gated branch below its gate is no
+longer than a free leaf. The SRAM clock pins are held out of the tree
+builder, and each SRAM is then clocked by its own copy of the nearest leaf
+buffer, driven from that leaf's input net, so that it is clocked with the
+registers around it and adds no load to their leaf.
+
+Once the tree is built, the chains are stitched again leaf by leaf. The
+leaves are cut into seven chains of equal length along x, and within a
+chain they follow in falling clock arrival, so that a scan hop is never
+captured later than it is launched.
+
+The skew budget of ``clk`` over every register and macro clock pin is
+60 ps at SS and 40 ps at FF. A scan hop without logic tolerates about
+14 ps of capture-late skew at FF (29.0 ps minimum clock-to-output of
+``SDFHx1`` less 6.8 ps of scan input hold and 8 ps of uncertainty), which
+the chain order provides locally. The budget bounds the spread between
+branches instead. At FF, 40 ps is the capture-late skew that a functional
+path of two cells (about 30 ps) and the clock-to-output absorb without hold
+cells. At SS, 60 ps is the share of the 1,111 ps period that the worst
+paths can lose to skew beside the 30 ps of uncertainty.
 
 Floorplan, power and routing
 ----------------------------
 
-The outline is a strip about four times as long as it is wide, first set at
-360 x 90 um. Sister slices abut the long north and south edges, which
+The outline is a strip about four times as long as it is wide. It was set
+at RTL freeze to 50% utilization of the synthesized cell and macro area
+(9,175.5 and 8,146.0 um2), which gives a core of 372.2 x 92.9 um on the
+site and row grid and a die of 376.5 x 97.2 um (36,600 um2). Sister slices abut the long north and south edges, which
 therefore carry no pins.
 
 ========  ============  =============================================================
@@ -407,7 +427,7 @@ west      0 to 60       ingress pins and registers, walker, hash unit, register 
 middle    60 to 300     macro row on the south edge: B0 to B7 as four facing pairs,
                         then P0 and P1 as one pair; bucket engine, policy compare,
                         descriptor queue and register block in the band above
-east      300 to 360    Q0 to Q3 as a two-by-two stack on the south edge, responder,
+east      300 to 376    Q0 to Q3 as a two-by-two stack on the south edge, responder,
                         egress registers and egress pins
 ========  ============  =============================================================
 
@@ -418,7 +438,8 @@ tapped. A ``fakeram_256x64`` is 16.72 x 42.0 um, so a pair with its channel is
 47.44 um wide and the five pairs take 237.2 um. The query buffer stacks Q0
 over Q1 and Q2 over Q3 (8.36 x 33.6 um each) about one channel, 30.72 um wide
 and 67.2 um tall. The row from the west zone to the end of the buffer is
-therefore 60 + 237.2 + 30.72 = 327.9 um, which leaves 32 um at the east end.
+therefore 60 + 237.2 + 30.72 = 327.9 um of the core, which leaves 44.3 um at
+the east end.
 The floorplan script derives every position from the LEF sizes and stops when
 the outline is too short. The bucket engine sits above the centre of the
 bucket pairs, about 95 um from the farthest bank.
@@ -438,8 +459,8 @@ Sizes and margins
 Item                           Derivation
 =============================  =============================================
 macro area                     10 x 702.2 + 4 x 280.9 = 8,146 um2
-outline at 50% utilization     set at RTL freeze from the synthesized area;
-                               the first estimate 360 x 90 um gives 32,400 um2
+outline at 50% utilization     (9,175.5 + 8,146.0) / 0.5 = 34,643 um2 of core
+                               at 4:1, die 36,600 um2 with its 2.16 um margin
 west edge pins                 about 565 on 90 um, within the M4 and M6
                                tracks of the west edge
 east edge pins                 292

@@ -101,7 +101,7 @@ without macros, taps and fill.
      - run07_ports_leaves.rst
    * - 8
      - e572df1, detailed routing at 9f6a37b
-     - global routing; detailed routing started, no result
+     - global routing; detailed routing restarted at 5eebde5, in its last passes
      - -94.2
      - -1.24
      - -2.9
@@ -110,3 +110,28 @@ without macros, taps and fill.
      - 91,988
      - 11,719
      - run08_register_names.rst
+   * - 9
+     - 38b3b70
+     - clock tree, stopped in its repair
+     - -334.7 (tree, before repair)
+     - -153.2 (tree, before repair)
+     - not reached
+     - not routed
+     - not routed
+     - not reached
+     - not reached
+     - run10_clock_gates_chains.rst
+   * - 10
+     - 41d03a2 (synthesis of run 9)
+     - global routing, running
+     - -90.2 (global route, before repair)
+     - -14.97 (global route, before repair)
+     - -28.2 (global route, before repair)
+     - not reached
+     - not routed
+     - 81,562 (tree)
+     - 11,033 (tree)
+     - run10_clock_gates_chains.rst
+
+The stage-to-stage slack of run 6's worst endpoints is in
+correlation_run06.rst.

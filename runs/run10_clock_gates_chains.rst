@@ -1,0 +1,72 @@
+Runs 9 and 10: clock gates at their registers, chains by leaf
+=============================================================
+
+Run 8's tree needed 11,179 hold buffers for 5,147 endpoints, 3,948 of them
+scan inputs. Two causes were read from its database. The chains had been
+stitched by location before the tree, so consecutive registers sat on
+different leaves and clock gate groups, and at FF a hop without logic
+tolerates only about 14 ps of capture-late skew (29.0 ps minimum
+clock-to-output of ``SDFHx1`` less 6.8 ps of scan input hold and 8 ps of
+uncertainty). And the gated branches were long: the ingress bus stages
+behind ``u_gate_p1`` and ``u_gate_p2`` spread over most of the die, and
+their registers ranged from 440 to 550 ps at SS.
+
+Both runs start from the outline of the RTL freeze (core 372.2 x 92.9 um,
+die 376.5 x 97.2 um, 36,600 um2) and bring three changes at 38b3b70:
+
+* Before the tree, a clock gate whose registers span more than 60 um is
+  cloned once a region, and every gate is placed at the centroid of its
+  registers (38 gates, 48 clones).
+* After the tree, the chains are stitched again leaf by leaf. The leaves
+  are cut into seven chains of equal length along x, and in each chain
+  they follow in falling clock arrival, so that a hop from one leaf to the
+  next is captured no later than it is launched.
+* Hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``).
+
+Run 9 was stopped in the repair after the tree. Its worst path ran from
+``scan_en`` into a clock gate's test enable at the clk period (-334.7 ps,
+3,598 endpoints), a path that sign-off never times since both modes hold
+``scan_en`` constant. Run 10 repeats it at 41d03a2, where the flow bounds
+every path from ``scan_en`` at the shift period. Its synthesis is run 9's,
+since the constraints are not an input of synthesis.
+
+=========================  ==========  ==========  ==========  ==========
+Figure                     Run 8       Run 10      Run 8       Run 10
+                           tree        tree        global rt.  global rt.
+=========================  ==========  ==========  ==========  ==========
+setup WNS (ps)             -34.7       -38.0       -137.7      -90.2
+setup TNS (ns)             -0.24       -0.94       -9.05       -14.97
+hold WNS (ps)              +7.9        +9.8        -18.4       -28.2
+cells                      90,213      81,562
+cell area (um2)            11,565      11,033
+hold cells after the tree  11,179      2,078
+=========================  ==========  ==========  ==========  ==========
+
+The global-route columns are before that stage's repair. Run 10 placed at
+-38.8 ps (TNS -1.12 ns) with 77,683 cells and 10,485 um2, so the tree and
+its repair added 3,879 cells, of which 2,074 are ``HB4xp67`` and 4
+``BUFx2`` for hold. The chain report after the tree:
+
+::
+
+  hops 9808 leaf_crossings 793 group_crossings 447 captured_over_5ps_later 23
+  buffers_removed 33
+
+Hold repair then found 1,396 endpoints, and its cells drive 385 data
+inputs and 96 scan inputs. Scan hops no longer set the hold count.
+
+``scripts/check_clock_skew.tcl`` on run 10's tree (placement estimate)
+reads 109.3 ps of skew at SS (371.5 to 480.9 ps) and 68.2 ps at FF, over
+the specification's 60 and 40 ps. The earliest pin is a register behind a
+``u_gate_w1`` clone and the latest is ``u_qbuf2.u_ram/wclk``. The free
+registers span 404.8 to 456.8 ps at SS, the SRAM copies 412.7 to 480.9 ps
+and ``u_gate_p2``'s registers 399.5 to 475.6 ps. The SRAM copies and the
+longest gated leaves are next. Run 8's tree read 105.0 and 79.3 ps with
+the same script.
+
+``scripts/check_density.tcl`` reads 0.549 for the walker region on run
+10's placement (limit 0.60). Run 6's final database reads 0.616.
+
+Stage times at 6 threads: floorplan 71 s, global placement 718 s,
+placement 372 s, tree 2,920 s. Global routing of run 10 was running at
+this record, with no figure after its repair.

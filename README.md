@@ -19,11 +19,14 @@ routed database and GDS passes 24 checks, among them routing, DRC, LVS,
 equivalence, the comparison with the RTL, gate-level simulation, power,
 IR drop, crossings and structure. Three stay open in signoff/pending:
 setup misses by 134 ps at the slow corner and hold by 10 ps at the fast
-corner (the repair stage did not run on this database), clock slew on
-leaves of one gated clock, and data slew with 11 unbuffered ports. Run 8,
-which carries the fixes for all three, reached global routing; its
-detailed routing had not finished at this revision. The functional ECO
-has not started.
+corner, clock slew on leaves of one gated clock, and data slew with 11
+unbuffered ports. Run 10 (41d03a2) implements the outline of the RTL
+freeze with clock gates placed at their registers and chains stitched by
+leaf after the tree: hold repair after the tree added 2,078 cells against
+run 8's 11,179, and global routing starts at -90.2 ps against run 8's
+-137.7 ps. Its global routing was running at this revision. Run 8's
+detailed routing was still in its last passes (3 violations). The
+functional ECO has its patches in preparation and nothing on a database.
 
 ## Targets and results
 
@@ -37,9 +40,9 @@ runs/signoff.csv.
 | clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -133.9 ps at sign-off (221 endpoints, TNS -5.75 ns); -8.4 ps placed in run 8 | signoff run, run 6; run 8 |
 | walker carry loop reserve | at least 100 ps after routing | old loop: +30 ps after the repair stage's setup repair on run 6 (stage stopped); new loop in run 8, not yet routed | runs 6 and 8 |
 | hold at FF, 8 ps uncertainty | slack >= 0 | -10.4 ps at FF (15 endpoints), +10.4 ps at TT, both modes | signoff run, run 6 |
-| size | about 50,000 cells, 14 SRAMs | 72,485 synthesized, 77,643 placed, 90,213 after the tree (run 8); 84,888 routed (run 6); 14 macros | runs 6 and 8 |
+| size | about 50,000 cells, 14 SRAMs | 72,485 synthesized; 77,683 placed and 81,562 after the tree (run 10); 84,888 routed (run 6); 14 macros | runs 6 and 10 |
 | SLVT share | at most 28% of cells | 4.4% routed (run 6), 5.1% after the tree (run 8) | runs 6 and 8 |
-| outline | strip about 4:1, 50% starting utilization | 364.3 x 94.2 um die (3.87:1), 59.5% utilization routed | signoff run, run 6 |
+| outline | strip about 4:1, 50% starting utilization; die at most 36,700 um2 | 376.5 x 97.2 um die, 36,600 um2 (run 10, the freeze outline); run 6 routed on 364.3 x 94.2 um | run 10; signoff run, run 6 |
 | pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 6 |
 | scan | eight chains by location, each flushing | 8 chains flush, 9,824 of 9,824 scan registers (1,390 or 1,391 on clk, 90 on cfg_clk) | scripts/check_scan_shift.tcl, run 6 |
 | reset | no control output unknown after reset | none in 2,492 clk and 278 cfg_clk samples, synthesized and final netlists | scripts/check_x_reset.tcl, run 6 |
@@ -47,7 +50,11 @@ runs/signoff.csv.
 | static IR drop | at most 3% per rail | 2.0% (14 mV), 80.1 mW on the workload at TT | signoff run, run 6 |
 | latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff run, run 6 |
 | throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run |
-| testbench | bench passes on the RTL | 10 of 10 runs, 14 of 14 items | same run |
+| answer rate | 32 bytes per cycle out while queries wait | 0.874 egress beats per cycle on back-to-back answered minimum-size queries, 36.6% of cycles with a query beat waiting (answer_rate) | signoff run --only bench, b4377da |
+| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 109.3 ps at SS, 68.2 ps at FF after the tree (run 10, placement estimate); 99.3 and 93.3 ps routed (run 6) | scripts/check_clock_skew.tcl |
+| hold cells after the tree | about 2,000 | 2,078 (2,074 HB4xp67), against 11,179 in run 8 | run 10 |
+| walker region density | at most 60% | 54.9% placed (run 10); 61.6% in run 6's final database | scripts/check_density.tcl |
+| testbench | bench passes on the RTL | 10 of 10 runs, 14 of 14 items (run 6); 11 of 11 with answer_rate at b4377da | same run |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) | same run |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | same run |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the loop of 060fb38 (93 minutes at 2 jobs) and for the group form of b9d22dc (41 minutes); fails on a changed copy | make prove-walker |
@@ -88,16 +95,26 @@ Open, in the order of the work:
 * Walker carry loop reserve. The loop of 060fb38 (one decode and two
   32-way selects) kept +133 ps in a module flow; run 8 is the first layout
   with it.
-* Clock tree skew. Scan paths across gated and free branches need about
-  10,000 hold buffers (run 8's tree: 90,213 cells against 77,643 placed).
+* Clock tree skew. Run 10's tree reads 109.3 ps at SS and 68.2 ps at
+  FF, over the budget of 60 and 40 ps. The latest pins are the SRAM
+  clock copies and the ingress bus stages behind ``u_gate_p2``, the
+  earliest a walker gate clone.
+* Correlation of estimates. On run 6, setup of the worst 200 endpoints
+  fell by 21 ps on average from placement to the tree (skew) and by 54 ps
+  from the tree to global routing (44 ps of it wire RC); routing gave back
+  7 ps (runs/correlation_run06.rst). The repair margins are not yet set
+  from it.
 * `make ci` runs the function checks beside the flow through detailed
-  placement: 1,353 s on the last landing, against an aim of 20 minutes.
+  placement: 1,855 s on the last landing, against an aim of 20 minutes.
 * Size: 72,485 synthesized cells against the requirement's "about
   50,000". The specification's limits file plans 100,000 cells, so the
   size check does not show the overshoot.
-* Answers that arrive at line rate right behind another query lose two
-  cycles each, because the responder's precompute waits for the head's
-  walker fields. Forwarded traffic keeps the full rate.
+* Answer rate. Back-to-back answered minimum-size queries leave at
+  0.874 egress beats per cycle while queries wait: each answer starts
+  four cycles after the one before, because the responder's precompute
+  starts only once the next descriptor is the queue's head. A 3-beat
+  IPv4 answer therefore loses one cycle and a 4-beat IPv6 answer none.
+  The fix, a precompute one descriptor ahead, is being designed.
 * Five mutants survive. A clock gate held on, an info gate and a bank
   enable cannot change any port. The clk side of a cfg_clk reset needs
   synchronizer latencies that the specification does not give. In the
@@ -107,8 +124,8 @@ Open, in the order of the work:
   which never takes a lookup slot; bounded proofs of the walker, hash
   unit and lookup unit against the mutant and 13 simulated runs show no
   port difference.
-* The walker region's placement density (at most about 60% in the
-  specification) is not measured yet.
+* The walker region's density was 61.6% in run 6's final database
+  (limit 60%); run 10 reads 54.9% at placement, not yet routed.
 * The functional ECO.
 
 ## RTL freeze
@@ -123,9 +140,9 @@ review or a failing test.
 | placed cells | 77,643 cells, 10,497.3 um2, and 4,657 taps | run 8 |
 | outline at 50% and 4:1 | core 372.3 x 93.1 um, die 376.6 x 97.4 um, 36,677 um2 | from the synthesized area |
 | macro row | 347.9 um of the core length and 67.2 um of its height | floorplan |
-| implemented outline | die 364.3 x 94.2 um, 34,332 um2 | runs 5 to 8 |
+| implemented outline | die 364.3 x 94.2 um, 34,332 um2 in runs 5 to 8; die 376.5 x 97.2 um, 36,600 um2 from run 9 on | runs 5 to 10 |
 
-The macro row fits the outline. The implemented die lies inside it.
+The macro row fits the outline. From run 9 on the die is the freeze outline on the site and row grid.
 
 ## Layout of the repository
 
