@@ -13,16 +13,6 @@ COMMON := $(SETUP) $(SDC) $(LIB)/common.tcl $(LIB)/report.tcl $(LIB)/checks.tcl
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-# stage-to-stage setup and hold of one run: make slack-table RUN=build/run8
-RUN ?= $(OUT)
-slack-table:
-	@for stage in 3_place 4_cts 5_groute; do \
-	  mode=placement; [ $$stage = 5_groute ] && mode=global_route; \
-	  ODB=$(RUN)/$$stage/$$stage.odb CSV=$(RUN)/slack/$$stage.csv PARASITICS=$$mode STAGE_DIR=$(RUN)/slack/$$stage $(OPENROAD) scripts/endpoint_slack.tcl || exit 1; \
-	 done; \
-	 ODB=$(RUN)/5_route/5_route.odb CSV=$(RUN)/slack/5_route.csv PARASITICS=extract STAGE_DIR=$(RUN)/slack/5_route $(OPENROAD) scripts/endpoint_slack.tcl || exit 1; \
-	 python3 scripts/slack_table.py place=$(RUN)/slack/3_place.csv cts=$(RUN)/slack/4_cts.csv groute=$(RUN)/slack/5_groute.csv route=$(RUN)/slack/5_route.csv
-
 .PHONY: slack-table all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
 
 all: cts
@@ -112,3 +102,13 @@ signoff: views
 	ODB=$(OUT)/3_place/3_place.odb STAGE_DIR=$(OUT)/checks/density_placed $(OPENROAD) scripts/check_density.tcl || status=1; \
 	ODB=$(OUT)/6_finish/6_final.odb STAGE_DIR=$(OUT)/checks/density_final $(OPENROAD) scripts/check_density.tcl || status=1; \
 	exit $$status
+
+# stage-to-stage setup and hold of one run: make slack-table RUN=build/run8
+RUN ?= $(OUT)
+slack-table:
+	@for stage in 3_place 4_cts 5_groute; do \
+	  mode=placement; [ $$stage = 5_groute ] && mode=global_route; \
+	  ODB=$(RUN)/$$stage/$$stage.odb CSV=$(RUN)/slack/$$stage.csv PARASITICS=$$mode STAGE_DIR=$(RUN)/slack/$$stage $(OPENROAD) scripts/endpoint_slack.tcl || exit 1; \
+	 done; \
+	 ODB=$(RUN)/5_route/5_route.odb CSV=$(RUN)/slack/5_route.csv PARASITICS=extract STAGE_DIR=$(RUN)/slack/5_route $(OPENROAD) scripts/endpoint_slack.tcl || exit 1; \
+	 python3 scripts/slack_table.py place=$(RUN)/slack/3_place.csv cts=$(RUN)/slack/4_cts.csv groute=$(RUN)/slack/5_groute.csv route=$(RUN)/slack/5_route.csv
