@@ -110,11 +110,17 @@ Open, in the order of the work:
   50,000". The specification's limits file plans 100,000 cells, so the
   size check does not show the overshoot.
 * Answer rate. Back-to-back answered minimum-size queries leave at
-  0.874 egress beats per cycle while queries wait: each answer starts
-  four cycles after the one before, because the responder's precompute
-  starts only once the next descriptor is the queue's head. A 3-beat
-  IPv4 answer therefore loses one cycle and a 4-beat IPv6 answer none.
-  The fix, a precompute one descriptor ahead, is being designed.
+  0.874 egress beats per cycle while queries wait (answer_rate): each
+  answer starts four cycles after the one before, because the next
+  query's second beat reaches the staging and the next descriptor becomes
+  the queue's head only two cycles after an answer starts, and the
+  precompute takes two more. A 3-beat IPv4 answer loses one cycle, a
+  2-beat NODATA answer two and a 4-beat IPv6 answer none; an answer right
+  behind a forwarded frame loses three, because the lookup's lookahead
+  overwrites the head's sinkhole select (traced in a copy of the bench,
+  not yet a bench figure). A fix with two staging banks and a precompute
+  one descriptor ahead (about 800 flops) is designed and under review; the
+  RTL is not changed.
 * Five mutants survive. A clock gate held on, an info gate and a bank
   enable cannot change any port. The clk side of a cfg_clk reset needs
   synchronizer latencies that the specification does not give. In the
