@@ -101,7 +101,7 @@ without macros, taps and fill.
      - run07_ports_leaves.rst
    * - 8
      - e572df1, detailed routing at 9f6a37b
-     - global routing; detailed routing restarted at 5eebde5, in its last passes
+     - global routing; detailed routing restarted at 5eebde5, stopped in its 49th pass with 3 violations
      - -94.2
      - -1.24
      - -2.9
@@ -123,14 +123,14 @@ without macros, taps and fill.
      - run10_clock_gates_chains.rst
    * - 10
      - 41d03a2 (synthesis of run 9)
-     - global routing, running
-     - -90.2 (global route, before repair)
-     - -14.97 (global route, before repair)
-     - -28.2 (global route, before repair)
-     - not reached
+     - global routing; detailed routing running
+     - -50.9
+     - -1.60
+     - +10.0
+     - 0
      - not routed
-     - 81,562 (tree)
-     - 11,033 (tree)
+     - 82,062
+     - 11,089
      - run10_clock_gates_chains.rst
 
 The stage-to-stage slack of run 6's worst endpoints is in

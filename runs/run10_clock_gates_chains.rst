@@ -34,15 +34,16 @@ since the constraints are not an input of synthesis.
 Figure                     Run 8       Run 10      Run 8       Run 10
                            tree        tree        global rt.  global rt.
 =========================  ==========  ==========  ==========  ==========
-setup WNS (ps)             -34.7       -38.0       -137.7      -90.2
-setup TNS (ns)             -0.24       -0.94       -9.05       -14.97
-hold WNS (ps)              +7.9        +9.8        -18.4       -28.2
-cells                      90,213      81,562
-cell area (um2)            11,565      11,033
+setup WNS (ps)             -34.7       -38.0       -94.2       -50.9
+setup TNS (ns)             -0.24       -0.94       -1.24       -1.60
+hold WNS (ps)              +7.9        +9.8        -2.9        +10.0
+cells                      90,213      81,562      91,988      82,062
+cell area (um2)            11,565      11,033      11,719      11,089
 hold cells after the tree  11,179      2,078
 =========================  ==========  ==========  ==========  ==========
 
-The global-route columns are before that stage's repair. Run 10 placed at
+The global-route columns are after that stage's repair (before it, run 8
+read -137.7 ps and run 10 -90.2 ps). Run 10 placed at
 -38.8 ps (TNS -1.12 ns) with 77,683 cells and 10,485 um2, so the tree and
 its repair added 3,879 cells, of which 2,074 are ``HB4xp67`` and 4
 ``BUFx2`` for hold. The chain report after the tree:
@@ -67,6 +68,17 @@ the same script.
 ``scripts/check_density.tcl`` reads 0.549 for the walker region on run
 10's placement (limit 0.60). Run 6's final database reads 0.616.
 
+Global routing ended with no overflow at 27.4% usage and 900,817 um of
+wire. Its repair (slew, setup, then hold with the delay cells) took setup
+from -90.2 to -50.9 ps (TNS -1.60 ns, 89 endpoints at the end of setup
+repair, the worst ``u_front.u_hash.walk_name_length[6]`` from the walker)
+and hold from -28.2 to +10.0 ps, with 237 hold cells and 82,062 cells of
+11,089 um2 in all (7.8% SLVT). Run 8's global routing ended at -94.2 ps
+and -2.9 ps after its repair, which took 68 minutes against run 10's 20.
+
 Stage times at 6 threads: floorplan 71 s, global placement 718 s,
-placement 372 s, tree 2,920 s. Global routing of run 10 was running at
-this record, with no figure after its repair.
+placement 372 s, tree 2,920 s, global routing 1,228 s. Detailed routing of
+run 10 started at 8 threads from the stage scripts of 025c1cc, which read
+the routed SPEF back before reporting; it had no result at this record.
+Run 8's detailed routing was stopped in its 49th pass with 3 violations
+left, at 18 minutes a pass, to free the memory for run 10's.

@@ -23,10 +23,10 @@ corner, clock slew on leaves of one gated clock, and data slew with 11
 unbuffered ports. Run 10 (41d03a2) implements the outline of the RTL
 freeze with clock gates placed at their registers and chains stitched by
 leaf after the tree: hold repair after the tree added 2,078 cells against
-run 8's 11,179, and global routing starts at -90.2 ps against run 8's
--137.7 ps. Its global routing was running at this revision. Run 8's
-detailed routing was still in its last passes (3 violations). The
-functional ECO has its patches in preparation and nothing on a database.
+run 8's 11,179, and after global routing and its repair it reads setup
+-50.9 ps and hold +10.0 ps with no overflow (run 8: -94.2 and -2.9 ps).
+Its detailed routing was running at this revision. The functional ECO
+has its patches in preparation and nothing on a database.
 
 ## Targets and results
 
@@ -37,9 +37,9 @@ runs/signoff.csv.
 
 | Target | Specification | Measured | Run, revision |
 |---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -133.9 ps at sign-off (221 endpoints, TNS -5.75 ns); -8.4 ps placed in run 8 | signoff run, run 6; run 8 |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -133.9 ps at sign-off (221 endpoints, TNS -5.75 ns, run 6); -38.8 ps placed and -50.9 ps after global routing and repair (run 10) | signoff run, run 6; run 10 |
 | walker carry loop reserve | at least 100 ps after routing | old loop: +30 ps after the repair stage's setup repair on run 6 (stage stopped); new loop in run 8, not yet routed | runs 6 and 8 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | -10.4 ps at FF (15 endpoints), +10.4 ps at TT, both modes | signoff run, run 6 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | -10.4 ps at FF (15 endpoints), +10.4 ps at TT, both modes (run 6); +10.0 ps after global routing and repair (run 10) | signoff run, run 6; run 10 |
 | size | about 50,000 cells, 14 SRAMs | 72,485 synthesized; 77,683 placed and 81,562 after the tree (run 10); 84,888 routed (run 6); 14 macros | runs 6 and 10 |
 | SLVT share | at most 28% of cells | 4.4% routed (run 6), 5.1% after the tree (run 8) | runs 6 and 8 |
 | outline | strip about 4:1, 50% starting utilization; die at most 36,700 um2 | 376.5 x 97.2 um die, 36,600 um2 (run 10, the freeze outline); run 6 routed on 364.3 x 94.2 um | run 10; signoff run, run 6 |
