@@ -75,17 +75,13 @@ Open, in the order of the work:
 
 * Timing on a routed database. Run 6 misses setup by 134 ps (the
   responder's precompute and record sum, the walker outputs) and hold by
-  10 ps. The repair stage's setup repair took it to -70 ps on extracted
-  parasitics, but its incremental global route did not finish in
-  35 minutes and was stopped (runs/run06_register_tree_srams.rst). Run 8
-  adds setup and slew repair at global routing, which took its global-route
-  timing from -137.7 to -94.2 ps (hold -2.9 ps), led by the responder's
-  record sum; its detailed routing has no result yet. The repair stage's
-  global route no longer starts in incremental mode, which kept counting
-  the destroyed wires as used: on run 6's database a plain
-  ``global_route`` of the 9,178 unwired nets took 52 s with no overflow,
-  after the same setup and hold repair (48 minutes at 3 threads). Its
-  detailed routing is not yet run.
+  10 ps at sign-off. Run 10 reads -50.9 ps setup and +10.0 ps hold after
+  global routing and its repair (worst from the walker into the hash
+  unit), and its detailed routing and the repair stage on it were running
+  at this revision. The repair stage has not yet run end to end on a
+  routed database: its global route now routes only the unwired nets
+  (52 s with no overflow on a copy of run 6), and its detailed routing is
+  not yet shown.
 * Clock slew. Leaves of gated clocks spread along the macro row reach
   157.6 ps at TT (limit 60 ps). Runs 7 and 8 split leaves wider than
   40 um by copies of their buffer; not yet measured after routing.
