@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) $(LIB)/common.tcl $(LIB)/report.tcl $(LIB)/checks.tcl
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: slack-table all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
+.PHONY: slack-table unit-sizes all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -112,3 +112,7 @@ slack-table:
 	 done; \
 	 ODB=$(RUN)/5_route/5_route.odb CSV=$(RUN)/slack/5_route.csv PARASITICS=extract STAGE_DIR=$(RUN)/slack/5_route $(OPENROAD) scripts/endpoint_slack.tcl || exit 1; \
 	 python3 scripts/slack_table.py place=$(RUN)/slack/3_place.csv cts=$(RUN)/slack/4_cts.csv groute=$(RUN)/slack/5_groute.csv route=$(RUN)/slack/5_route.csv
+
+# synthesized cells by unit, for the specification's size table
+unit-sizes:
+	STAGE_DIR=$(OUT)/unit_sizes yosys -c scripts/unit_sizes.tcl
