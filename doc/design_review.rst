@@ -124,3 +124,68 @@ covers the finding.
        the record and the checksum.
      - ``answers``: sinkhole rewrites under traffic, each answer whole and
        with a valid checksum
+
+Responder at line rate
+----------------------
+
+The ``answer_rate`` bench run gives 0.874 egress beats per cycle on
+back-to-back answered minimum-size queries, because each answer starts four
+cycles after the one before. A change was designed before any RTL: beats 0
+and 1 of the next two frames in two staging banks chosen by a toggle, a
+precompute with its own pointer and a result for each bank, the sinkhole
+select held for the frame that starts next, and the UDP checksum kept as a
+carry-save pair until the beat that carries it (about 800 flops). A cycle
+model of the design gives 3 cycles per minimum A answer and 2 per NODATA
+answer. The design was then reviewed against the requirements, this
+specification and the RTL by a reviewer who had no part in it. Its five
+findings that must be fixed before RTL are below. Eight more should be
+fixed (among them the IPv4 checksum endpoints missing from the design's
+path table, and a mux count of about 1,220 bits rather than 900) and two
+are notes. The design document and the full review are not yet in the
+repository, and the RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 40
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+   * - R-1
+     - The head bank toggles when the head is released, which happens once
+       its fetches are issued, not once its beats are sent. With
+       ``m_axis_tready`` low in the cycle after a start, beat 1 is built from
+       the next frame's bank or the responder stalls.
+     - must fix
+     - Capture the bank at the start and take later beats from it. Free a
+       started frame's slots on their last use, never on the head release.
+       The bench adds back-pressure in the cycle after a start.
+   * - R-2
+     - The design frees a dropped query's slots one cycle after the
+       decision, where the RTL does so in the decision cycle. NODATA and
+       drops alternating then run at 2.244 cycles per query against 2.000.
+     - must fix
+     - Free the slots and the result of a dropped head in the decision
+       cycle.
+   * - R-3
+     - Mixes with a drop behind a two-beat frame stay below the ingress rate
+       in the design's own model (2.256 to 2.511 cycles per query).
+     - must fix
+     - Decide between a third bank (about 700 more flops) and stating the
+       rate reached for each mix, with the shortfall listed as a miss and
+       one such mix in the bench.
+   * - R-4
+     - The port traces compare every bench run with the trial RTL, and the
+       change alters answer timing by design.
+     - must fix
+     - Build the reference from the trial RTL with only the new response
+       path substituted, compare the whole bench with it, and compare frame
+       bytes and order between the present and the changed RTL.
+   * - R-5
+     - The buffer read address (-47.2 ps at run 6's global routing) gains
+       candidates, and a registered target loses the rate.
+     - must fix
+     - Form two complete read decisions from registered state and let the
+       start signal drive only the final select. Measure the address in a
+       module flow before the rest of the RTL.
