@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) $(LIB)/common.tcl $(LIB)/report.tcl $(LIB)/checks.tcl
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: slack-table unit-sizes all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
+.PHONY: slack-table unit-sizes eco-rtl all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -116,3 +116,12 @@ slack-table:
 # synthesized cells by unit, for the specification's size table
 unit-sizes:
 	STAGE_DIR=$(OUT)/unit_sizes yosys -c scripts/unit_sizes.tcl
+
+# functional ECO: a copy of the RTL with the customer's revision applied
+ECO_SRC ?= $(OUT)_eco/eco_src
+eco-rtl:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -R rtl $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch < eco/label_type_rtl.patch
+	sed 's|"rtl/|"$(ECO_SRC)/rtl/|' design.json > $(ECO_SRC)/design.json

@@ -59,7 +59,7 @@ runs/signoff.csv.
 | coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | same run |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the loop of 060fb38 (93 minutes at 2 jobs) and for the group form of b9d22dc (41 minutes); fails on a changed copy | make prove-walker |
 | port traces after restructuring | equal to the trial RTL, cycle for cycle | 10 of 10 runs equal | make port-traces, 060fb38 |
-| functional ECO | at most 200 cells, proved equivalent | not started | |
+| functional ECO | at most 200 cells, proved equivalent | RTL patch only; 10 flops and about 165 to 170 cells estimated from synthesis | eco/label_type_rtl.patch |
 
 ## What is closed and what is open
 
@@ -128,7 +128,20 @@ Open, in the order of the work:
   port difference.
 * The walker region's density was 61.6% in run 6's final database
   (limit 60%); run 10 reads 54.9% at placement, not yet routed.
-* The functional ECO.
+* The functional ECO. The RTL change of the customer's revision is a
+  patch (eco/label_type_rtl.patch, applied to a copy by `make eco-rtl`);
+  its model and bench patch with the directed tests has not landed, and
+  nothing has run on a database. The patched RTL synthesizes with 10 more
+  flops, not one: the walker's 3-bit status code already reaches the
+  verdict, but its bit 2 is always 0 in the base revision, so synthesis
+  removed its 9 registers, which the ECO must add back. The added logic is
+  estimated at 165 to 170 cells before buffering, within the 200-cell
+  limit with little room.
+* Status of an over-long name in a frame that is then cut or grows past
+  16 beats. The walker sends its too-long record as soon as it finds it,
+  so such a frame reads STATUS 0x09 where the model expects 0x0A (cut by a
+  new start of frame), and 0x01 where it expects 0x04 (17 beats). This was
+  found with a scratch test outside the bench; no bench run covers it.
 
 ## RTL freeze
 
