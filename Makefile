@@ -117,11 +117,13 @@ slack-table:
 unit-sizes:
 	STAGE_DIR=$(OUT)/unit_sizes yosys -c scripts/unit_sizes.tcl
 
-# functional ECO: a copy of the RTL with the customer's revision applied
+# functional ECO: a copy of the RTL, model and bench with the customer's revision applied;
+# its design.json names the copies from the repository root
 ECO_SRC ?= $(OUT)_eco/eco_src
 eco-rtl:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -R rtl $(ECO_SRC)/
+	cp -R rtl model tb tests design.json $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch < eco/label_type_rtl.patch
-	sed 's|"rtl/|"$(ECO_SRC)/rtl/|' design.json > $(ECO_SRC)/design.json
+	patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch < eco/label_type_bench.patch
+	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"model/|"$(ECO_SRC)/model/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' -e 's|"tests/cases"|"$(ECO_SRC)/tests/cases"|g' $(ECO_SRC)/design.json

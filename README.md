@@ -59,7 +59,7 @@ runs/signoff.csv.
 | coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | same run |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the loop of 060fb38 (93 minutes at 2 jobs) and for the group form of b9d22dc (41 minutes); fails on a changed copy | make prove-walker |
 | port traces after restructuring | equal to the trial RTL, cycle for cycle | 10 of 10 runs equal | make port-traces, 060fb38 |
-| functional ECO | at most 200 cells, proved equivalent | RTL patch only; 10 flops and about 165 to 170 cells estimated from synthesis | eco/label_type_rtl.patch |
+| functional ECO | at most 200 cells, proved equivalent | patches only; bench 12 of 12 runs on the patched RTL; 10 flops and about 165 to 170 cells estimated from synthesis | make eco-rtl, signoff run --only design,bench |
 
 ## What is closed and what is open
 
@@ -128,9 +128,14 @@ Open, in the order of the work:
   port difference.
 * The walker region's density was 61.6% in run 6's final database
   (limit 60%); run 10 reads 54.9% at placement, not yet routed.
-* The functional ECO. The RTL change of the customer's revision is a
-  patch (eco/label_type_rtl.patch, applied to a copy by `make eco-rtl`);
-  its model and bench patch with the directed tests has not landed, and
+* The functional ECO. The customer's revision is two patches, the RTL
+  (eco/label_type_rtl.patch) and the model and bench with the directed
+  `label_type` run (eco/label_type_bench.patch), applied to a copy by
+  `make eco-rtl`. With both, `signoff run --only design,bench` passed
+  (16 of 16 bench items, 12 runs); the patched bench fails 8 of 12 runs on
+  the base RTL, and the base bench passes on the base RTL. Coverage,
+  mutants and the ECO's own sign-off configuration have not run, the
+  specification and interface text of the revision has not landed, and
   nothing has run on a database. The patched RTL synthesizes with 10 more
   flops, not one: the walker's 3-bit status code already reaches the
   verdict, but its bit 2 is always 0 in the base revision, so synthesis
