@@ -103,7 +103,8 @@ Address         Register        Access     Reset        Content
 0x0001          CONFIG          RW         0            [2:0] default class for policy misses
 0x0002          STATUS          W1C        0            sticky: [0] name too long, [1] malformed,
                                                         [2] frame length, [3] start of frame,
-                                                        [4] reserved
+                                                        [4] label type (customer's revision,
+                                                        reserved in the base revision)
 0x0003          MS_COUNT        RO         0            [10:0] millisecond count
 0x0004          ANSWER_TTL      RW         0x0000003C   TTL of answer records
 0x0008          RECEIVED        counter    0            queries that got a verdict
@@ -124,6 +125,17 @@ Every verdict increments ``RECEIVED`` and exactly one of ``FORWARDED``,
 ``ANSWERED``, ``TRUNCATED`` and ``DROPPED``. ``OVER_LIMIT`` counts the
 over-limit queries, which are either dropped or truncated. A ``STATUS`` bit
 is cleared by writing 1 to it.
+
+``STATUS[4]`` (``label_type``) exists in the customer's revision only. It is
+set when a query is dropped because a question length byte has a top bit
+set, in the cycle in which that query's verdict increments ``RECEIVED`` and
+``DROPPED``. The query sends nothing on ``m_axis``, and the frames after it
+leave in order as usual. The bit is in the ``clk`` domain and reads 0 after
+reset. It is cleared by ``rst_n`` and by a write with bit 4 set, and a write
+with bit 4 clear leaves it as it is. ``cfg_rst_n`` alone does not clear it,
+because traffic and the ``clk`` side go on through that reset. In the base
+revision bit 4 is reserved, reads 0 and ignores writes, and a length byte
+with a top bit set is an ordinary label length.
 
 Sinkhole IPv6 entries are written as four words. Writes to words 0 to 2 go
 to a single 96-bit shadow register, and a write to word 3 of entry *i*

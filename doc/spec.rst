@@ -55,6 +55,8 @@ Outcome                   Condition                                             
 ========================  ========================================================  ==================
 name                      zero byte found, QTYPE and QCLASS inside the frame        looked up
 name too long             the walk passes 255 bytes without a zero byte             drop
+label type                customer's revision only, a length byte from 0x40 to      drop
+                          0xFF reached within the first 255 bytes of the name
 malformed                 no zero byte in the frame, or QTYPE or QCLASS past the    drop
                           frame end, or the frame is cut by a new start of frame
 frame length              1 beat, or more than 16 beats                             drop
@@ -66,6 +68,36 @@ is the beat with the last question byte, from which latency is counted.
 For hashing only, label bytes from 0x41 to 0x5A are folded to lower case by
 adding 0x20. Length bytes are never folded. Forwarded and answered frames
 carry the original bytes.
+
+Label types
+~~~~~~~~~~~
+
+The slice ships in two revisions, which differ only in how the walk treats a
+length byte that has either of its two top bits set (0x40 to 0xFF). In the
+base revision such a byte is an ordinary label length, as described above.
+In the customer's revision the walk ends at that byte, and the query is
+dropped with the outcome label type.
+
+The test applies to every length byte that the walk reaches, so a first
+label, a middle label and the last label before the root are treated alike.
+It is made in every lane of a beat, and also where the carry from the
+previous beat brings the length byte into a new beat. The bytes after the
+byte are not walked, so a zero byte, QTYPE and QCLASS behind it have no
+effect. A zero byte ends the name as before.
+
+The length limit is checked first. A length byte at 255 or more bytes from
+the first length byte is never reached, because the walk has already passed
+the limit there, so that name is too long. A byte with a top bit set that is
+reached before the limit gives label type, even when its length would carry
+the walk past the limit (a first label of 0xFF, for example).
+
+The verdict is given when the last beat of the frame has been walked, as for
+a malformed name. A frame that a new start of frame cuts is therefore
+dropped as malformed, and a frame of more than 16 beats is dropped for its
+frame length, whatever its labels hold. A query dropped for its label type
+is counted in ``RECEIVED`` and ``DROPPED`` and sets ``STATUS.label_type``.
+Like every walker drop it sends nothing on ``m_axis``, takes no lookup slot,
+and leaves the buckets and the slip toggle unchanged.
 
 Hash and fingerprint
 ~~~~~~~~~~~~~~~~~~~~
@@ -573,11 +605,24 @@ at FF with 8 ps of uncertainty, including about 50 ps at the macro inputs.
 Functional ECO provisions
 -------------------------
 
-The customer's revision makes a question length byte with either top bit set
-end the walk. The query is then dropped, counted in ``DROPPED``, and the sticky
-bit ``STATUS.label_type`` is set. The base design provides for it. The walker
-already drops over-long names through the same counter, the raw length bytes
-reach W2, ``STATUS`` keeps bit 4 reserved, the walker region is placed at no
-more than about 60% density, and the carry loop keeps 100 ps of slack. The
-ECO starts from the routed base database and adds or moves at most 200 cells.
-Macros, pins, the power grid and the clock tree stay as they are.
+The customer's revision is built from the routed base database by an ECO,
+with the RTL change kept as a patch in ``eco/``. The base design provides for
+it. The walker already drops over-long names through ``DROPPED``, the raw
+length bytes reach W2, the walker record carries a three-bit status code,
+``STATUS`` keeps bit 4 reserved, the walker region is placed at no more than
+about 60% density, and the carry loop keeps 100 ps of slack.
+
+In W2 the top bits of every lane are tested beside the registered targets.
+A lane with a top bit set counts against the length limit by its own
+position instead of its jump target, which changes only the lane outcomes
+that are computed independently of the carry. The chase's reached lanes then
+give one flag, which moves the walker phase to a fourth state that waits for
+the end of the frame and gives the record status 4. The register block sets
+``STATUS[4]`` from that status. The carry and its select are not changed.
+
+Bit 2 of the record status is always 0 in the base revision, so base
+synthesis removes its nine registers between W2 and the verdict register.
+The ECO adds them back under their RTL names, together with the sticky flag
+``status[4]``. The ECO starts from the routed base database, adds or moves at
+most 200 cells, and leaves macros, pins, the power grid and the clock tree
+as they are.
