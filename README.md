@@ -134,9 +134,9 @@ Open, in the order of the work:
   `make eco-rtl`. With both, `signoff run --only design,bench` passed
   (16 of 16 bench items, 12 runs); the patched bench fails 8 of 12 runs on
   the base RTL, and the base bench passes on the base RTL. Coverage,
-  mutants and the ECO's own sign-off configuration have not run, the
-  specification and interface text of the revision has not landed, and
-  nothing has run on a database. The patched RTL synthesizes with 10 more
+  mutants and the ECO's own sign-off configuration have not run, and
+  nothing has run on a database. The specification and the interface
+  description give both revisions. The patched RTL synthesizes with 10 more
   flops, not one: the walker's 3-bit status code already reaches the
   verdict, but its bit 2 is always 0 in the base revision, so synthesis
   removed its 9 registers, which the ECO must add back. The added logic is
