@@ -31,10 +31,10 @@ place: global
 	@INPUT=$(OUT)/3_global/3_global.odb $(STAGE) $(OUT)/3_place 3_place.odb $(OUT)/3_global/stamp $(COMMON) $(LIB)/ports.tcl $(LIB)/place.tcl -- $(OPENROAD) $(LIB)/place.tcl
 
 cts: place
-	@INPUT=$(OUT)/3_place/3_place.odb $(STAGE) $(OUT)/4_cts 4_cts.odb $(OUT)/3_place/stamp $(COMMON) $(LIB)/scan.tcl $(LIB)/gates.tcl $(LIB)/leaves.tcl $(LIB)/cts.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/cts.tcl
+	@INPUT=$(OUT)/3_place/3_place.odb $(STAGE) $(OUT)/4_cts 4_cts.odb $(OUT)/3_place/stamp $(COMMON) $(LIB)/scan.tcl $(LIB)/gates.tcl $(LIB)/balance.tcl $(LIB)/leaves.tcl $(LIB)/cts.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/cts.tcl
 
 groute: cts
-	@INPUT=$(OUT)/4_cts/4_cts.odb $(STAGE) $(OUT)/5_groute 5_groute.odb $(OUT)/4_cts/stamp $(COMMON) $(LIB)/groute.tcl -- $(OPENROAD) $(LIB)/groute.tcl
+	@INPUT=$(OUT)/4_cts/4_cts.odb $(STAGE) $(OUT)/5_groute 5_groute.odb $(OUT)/4_cts/stamp $(COMMON) $(LIB)/balance.tcl $(LIB)/groute.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/groute.tcl
 
 route: groute
 	@INPUT=$(OUT)/5_groute/5_groute.odb $(STAGE) $(OUT)/5_route 5_route.odb $(OUT)/5_groute/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/detail.tcl $(LIB)/route.tcl -- $(OPENROAD) $(LIB)/route.tcl

@@ -2,3 +2,12 @@
 set_wire_rc -clock -layer M5
 
 set cts_options [list -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -balance_levels -repair_clock_nets]
+
+# gated branches, macro copies and leaves are brought within half the window of the free
+# registers' mean arrival, leaving half of the 60 ps skew budget to the spread along a leaf
+set clock_balance_window_ps 30
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_copy_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# repair after the tree keeps the 40 ps that run 6 lost to wire RC from the tree to global routing
+set cts_setup_margin_ps 40

@@ -4,6 +4,7 @@ source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/leaves.tcl
 source [file dirname [info script]]/scan.tcl
 source [file dirname [info script]]/gates.tcl
+source [file dirname [info script]]/balance.tcl
 
 load_stage $::env(INPUT)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -100,12 +101,13 @@ set ::clock_tree_built 1
 read_constraints
 source $design_dir/clock.tcl
 
-# chains again by leaf, then timing repair
+# branches and leaves to the free registers' latency, then chains again by leaf, then timing repair
+balance_clock_branches clk $clock_balance_window_ps $clock_delay_buffer 5 2
 estimate_parasitics -placement
 scan_restitch clk [expr {$scan_chains - 1}] cfg_clk $scan_cfg_chain {rst_n cfg_rst_n}
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100
 repair_hold
 detailed_placement
 global_connect

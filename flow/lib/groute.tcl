@@ -1,11 +1,13 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/balance.tcl
 
 load_stage $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source $design_dir/clock.tcl
 
 # global route
 # at 0.25 run 4 kept 5 overflows after 50 extra iterations (25 minutes), at 31% usage
@@ -16,6 +18,7 @@ report_timing_summary global_route
 
 # electrical, setup and hold repair on global-route parasitics
 global_route -start_incremental
+balance_clock_branches clk $clock_balance_window_ps $clock_delay_buffer 3 1 global_routing
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_hold
