@@ -19,7 +19,8 @@ all: cts
 
 # stages are redone when the content of their inputs changes, not their dates
 synth:
-	@$(STAGE) $(OUT)/1_synth $(DESIGN).v $(DESIGN_JSON) $(RTL) $(SETUP) $(LIB)/synth.tcl -- yosys -c $(LIB)/synth.tcl
+	@mkdir -p $(OUT) && tclsh $(LIB)/design_files.tcl $(DESIGN_JSON) synth > $(OUT)/synth_design.txt
+	@$(STAGE) $(OUT)/1_synth $(DESIGN).v $(OUT)/synth_design.txt $(LIB)/design_files.tcl $(RTL) $(SETUP) $(LIB)/synth.tcl -- yosys -c $(LIB)/synth.tcl
 
 floorplan: synth
 	@INPUT=$(OUT)/1_synth/$(DESIGN).v $(STAGE) $(OUT)/2_floorplan 2_floorplan.odb $(OUT)/1_synth/stamp $(COMMON) $(LIB)/scan.tcl $(LIB)/pdn.tcl $(LIB)/floorplan.tcl flow/$(DESIGN)/floorplan.tcl -- $(OPENROAD) $(LIB)/floorplan.tcl
