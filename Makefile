@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) $(LIB)/common.tcl $(LIB)/report.tcl $(LIB)/checks.tcl
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: slack-table unit-sizes eco-rtl all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
+.PHONY: slack-table unit-sizes workload-sizes eco-rtl all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -118,6 +118,32 @@ slack-table:
 unit-sizes:
 	STAGE_DIR=$(OUT)/unit_sizes yosys -c scripts/unit_sizes.tcl
 
+# rate runs at each accepted size of the descriptor queue: make workload-sizes THREADS=2
+# the bench may not override a parameter, so each size builds a copy of the top with its default changed
+SIZES ?= 16 24 32
+SIZE_RUNS ?= workload answer_rate
+SIZE_RTL = $(filter-out rtl/$(DESIGN).sv,$(RTL))
+SIZE_BENCH = model/rrl_model_pkg.sv tb/rrl_frame_pkg.sv tb/dunleer_rrl_tb.sv
+workload-sizes:
+	@for size in $(SIZES); do \
+	  dir=$(OUT)/workload_sizes/$$size; \
+	  rm -rf $$dir; \
+	  mkdir -p $$dir; \
+	  sed 's/parameter int QUERIES_IN_FLIGHT = [0-9]*$$/parameter int QUERIES_IN_FLIGHT = '$$size'/' rtl/$(DESIGN).sv > $$dir/$(DESIGN).sv; \
+	  grep -q "parameter int QUERIES_IN_FLIGHT = $$size$$" $$dir/$(DESIGN).sv || { echo "no QUERIES_IN_FLIGHT default in rtl/$(DESIGN).sv"; exit 1; }; \
+	  printf '%s\n' 'module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);' '  reg enable_latch;' \
+	    '  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;' '  assign GCLK = CLK & enable_latch;' 'endmodule' > $$dir/cells.v; \
+	  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	    -j $(THREADS) --top-module dunleer_rrl_tb -Mdir $$dir/obj -o bench -Itests/cases \
+	    sim/fakeram_256x64.v sim/fakeregfile_128x64.v $$dir/cells.v $(SIZE_RTL) $$dir/$(DESIGN).sv $(SIZE_BENCH) > $$dir/build.log 2>&1 \
+	    || { echo "verilator failed at $$size, see $$dir/build.log"; exit 1; }; \
+	  for run in $(SIZE_RUNS); do \
+	    $$dir/obj/bench +verilator+seed+1 +test=$$run > $$dir/$$run.log 2>&1; \
+	    grep -q '^BENCH PASS$$' $$dir/$$run.log || { echo "$$run failed at $$size, see $$dir/$$run.log"; exit 1; }; \
+	    grep '^FIGURE' $$dir/$$run.log | sed "s/^/QUERIES_IN_FLIGHT $$size $$run: /"; \
+	  done; \
+	done
+
 # functional ECO: a copy of the RTL, model and bench with the customer's revision applied;
 # its design.json names the copies from the repository root
 ECO_SRC ?= $(OUT)_eco/eco_src
@@ -127,4 +153,4 @@ eco-rtl:
 	cp -R rtl model tb tests design.json $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch < eco/label_type_rtl.patch
 	patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch < eco/label_type_bench.patch
-	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"model/|"$(ECO_SRC)/model/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' -e 's|"tests/cases"|"$(ECO_SRC)/tests/cases"|g' $(ECO_SRC)/design.json
+	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|g' -e 's|"model/|"$(ECO_SRC)/model/|g' -e 's|"tb/|"$(ECO_SRC)/tb/|g' -e 's|"tests/cases"|"$(ECO_SRC)/tests/cases"|g' $(ECO_SRC)/design.json

@@ -36,6 +36,8 @@ covers the finding.
        request taken while ``cfg_clk`` is in reset, a held request served once.
      - ``resets``: each reset alone at 50 ns in each cycle of a register
        transfer, both together, an access in the first cycle after each reset
+       ends. ``cfg_reset``: a request abandoned in ``cfg_rst_n`` with the
+       reset reaching the ``clk`` side before and after the end of init.
    * - 3
      - Two flows sharing an index but not a tag, alternating over the limit,
        each found the other's tag, started at full burst and passed every

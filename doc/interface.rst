@@ -218,6 +218,7 @@ Reset           Effect
 ``cfg_rst_n``   Only the ``cfg_clk`` side resets, and traffic goes on. ``cfg_ack`` is low.
                 The ``clk`` side takes no request while the ``cfg_clk`` side is in reset, and
                 an access already in progress completes there, with its result discarded.
+                The bounds follow below.
 both            As both of the above. ``cfg_ack`` is low until both resets are released
                 and init has ended.
 ==============  ===========================================================================
@@ -225,6 +226,55 @@ both            As both of the above. ``cfg_ack`` is low until both resets are r
 A request that is still held when a reset ends is served once, even if it
 had been acknowledged before the reset. A frame that was leaving on
 ``m_axis`` when ``rst_n`` was asserted ends without ``tlast``.
+
+Register port in a ``cfg_rst_n`` reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_rst_n`` reaches the ``cfg_clk`` side through a two-flop synchronizer,
+and the reset state of that side reaches the ``clk`` side through two more
+flops clocked by ``clk``. A synchronizer passes a change on after two edges
+of its clock, or three when its first flop goes metastable. The ``cfg_clk``
+side therefore enters reset at the second or third rising ``cfg_clk`` edge
+after ``cfg_rst_n`` falls (edge A), and leaves it at the second or third
+rising edge after ``cfg_rst_n`` rises (edge B).
+
+==================  ============================================  ============================================
+Item                From edge A to edge B                         After edge B
+==================  ============================================  ============================================
+``cfg_ack``         low from the first rising ``cfg_clk`` edge     low until the next request is served
+                    after edge A
+``cfg_req``         not sampled                                   sampled from the first rising ``cfg_clk``
+                                                                  edge after edge B, so a request still held
+                                                                  is served once
+``clk`` side        takes no request from the fourth rising       takes requests again from the fourth rising
+                    ``clk`` edge after edge A. An access taken    ``clk`` edge after edge B at the latest,
+                    before then completes, so its write takes     before a request sampled after edge B can
+                    effect, and ``cfg_ack`` falls or stays low    reach it
+traffic, tables     unchanged, and traffic goes on                unchanged
+and registers
+==================  ============================================  ============================================
+
+A requester may lower ``cfg_req`` while ``cfg_rst_n`` is asserted, without
+waiting for ``cfg_ack``, which abandons its request. With the ``clk`` domain
+out of reset and init, an abandoned request is performed when ``cfg_req`` was
+first sampled high two or more rising ``cfg_clk`` edges before edge A. It is
+not performed when ``cfg_req`` was first sampled high at edge A or later.
+Either can happen when it was first sampled at the edge just before edge A,
+because the request and the reset state then cross into the ``clk`` domain in
+the same cycles.
+
+A request raised while the ``clk`` domain is in reset or init waits, and is
+taken at the rising ``clk`` edge at which ``s_axis_tready`` rises at the end of
+init. If it is abandoned, the outcome depends on that edge.
+
+===============================================  ===============================
+Rising ``clk`` edge at which ``s_axis_tready``   Abandoned request
+rises
+===============================================  ===============================
+before edge A                                    performed
+first to third after edge A                      either
+fourth after edge A or later                     not performed
+===============================================  ===============================
 
 Integration notes
 -----------------

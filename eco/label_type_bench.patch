@@ -1,5 +1,3 @@
-diff --git a/design.json b/design.json
-index 2efa708..c74a180 100644
 --- a/design.json
 +++ b/design.json
 @@ -49,6 +49,7 @@
@@ -10,11 +8,9 @@ index 2efa708..c74a180 100644
        "+test=random +seed=3 +trace"
      ]
    },
-diff --git a/model/rrl_model_pkg.sv b/model/rrl_model_pkg.sv
-index 285a2ef..417504d 100644
 --- a/model/rrl_model_pkg.sv
 +++ b/model/rrl_model_pkg.sv
-@@ -415,7 +415,7 @@ package rrl_model_pkg;
+@@ -415,7 +415,7 @@
      rrl_query     open_frame;
  
      function new();
@@ -23,11 +19,9 @@ index 285a2ef..417504d 100644
        reset();
      endfunction
  
-diff --git a/tb/dunleer_rrl_tb.sv b/tb/dunleer_rrl_tb.sv
-index 2b082f0..9fc412d 100644
 --- a/tb/dunleer_rrl_tb.sv
 +++ b/tb/dunleer_rrl_tb.sv
-@@ -126,6 +126,7 @@ module dunleer_rrl_tb;
+@@ -130,6 +130,7 @@
    int           checks = 0;
    int           verdict_count [6] = '{0, 0, 0, 0, 0, 0};
    int           last_progress = 0;
@@ -35,7 +29,7 @@ index 2b082f0..9fc412d 100644
  
    // reset tracking
    int           reset_low_edges = 0;
-@@ -398,6 +399,8 @@ module dunleer_rrl_tb;
+@@ -413,6 +414,8 @@
      end else begin
        decision = model.decide(query, model.ms_count);
      end
@@ -44,7 +38,7 @@ index 2b082f0..9fc412d 100644
      verdict_count[int'(decision.verdict)]++;
      if (number >= window_first && number <= window_last) begin
        window_verdicts++;
-@@ -894,10 +897,12 @@ module dunleer_rrl_tb;
+@@ -942,10 +945,12 @@
        query_spec spec;
        octets_t frame;
        int cut_beats;
@@ -58,7 +52,7 @@ index 2b082f0..9fc412d 100644
          0: begin
            frame = spec.frame();
            cut_beats = (frame.size() + 31) / 32;
-@@ -914,6 +919,16 @@ module dunleer_rrl_tb;
+@@ -962,6 +967,16 @@
          end
          3: spec.cut_length = spec.full_length() - spec.trailer.size() - content_rng.range(1, 4);
          4: spec.cut_length = content_rng.range(8, 32);
@@ -75,7 +69,7 @@ index 2b082f0..9fc412d 100644
          default: begin
            spec.trailer = {};
            repeat (content_rng.range(513, 600) - spec.full_length())
-@@ -1049,6 +1064,7 @@ module dunleer_rrl_tb;
+@@ -1097,6 +1112,7 @@
        $display("verdicts: forward %0d, drop %0d, truncated %0d, A %0d, AAAA %0d, NODATA %0d",
                 verdict_count[VERDICT_FORWARD], verdict_count[VERDICT_DROP], verdict_count[VERDICT_TRUNCATED],
                 verdict_count[VERDICT_ANSWER_A], verdict_count[VERDICT_ANSWER_AAAA], verdict_count[VERDICT_ANSWER_NODATA]);
@@ -83,7 +77,7 @@ index 2b082f0..9fc412d 100644
        $display("BENCH PASS");
        $finish;
      endtask
-@@ -1097,6 +1113,20 @@ module dunleer_rrl_tb;
+@@ -1145,6 +1161,20 @@
          checks += 4;
        end
  
@@ -104,7 +98,7 @@ index 2b082f0..9fc412d 100644
        // checksums against worked examples
        header = '{8'h45, 8'h00, 8'h00, 8'h73, 8'h00, 8'h00, 8'h40, 8'h00, 8'h40, 8'h11,
                   8'h00, 8'h00, 8'hC0, 8'hA8, 8'h00, 8'h01, 8'hC0, 8'hA8, 8'h00, 8'hC7};
-@@ -1375,6 +1405,9 @@ module dunleer_rrl_tb;
+@@ -1553,6 +1583,9 @@
        end
        ready_percent = 100;
        wait_idle();
@@ -114,7 +108,7 @@ index 2b082f0..9fc412d 100644
  
        // table contents after the traffic
        for (int index = 0; index < 4096; index++) begin
-@@ -1858,7 +1891,7 @@ module dunleer_rrl_tb;
+@@ -2036,7 +2069,7 @@
        reg_expect(REG_STATUS);
        check_counters();
  
@@ -123,7 +117,7 @@ index 2b082f0..9fc412d 100644
        clear_status();
        spec = plain_spec(16);
        spec.name = case_names[25];
-@@ -1898,6 +1931,492 @@ module dunleer_rrl_tb;
+@@ -2076,6 +2109,492 @@
        reg_expect(REG_STATUS);
      endtask
  
@@ -616,10 +610,10 @@ index 2b082f0..9fc412d 100644
      task test_backpressure();
        query_spec spec;
        int started_before;
-@@ -2417,6 +2936,7 @@ module dunleer_rrl_tb;
-       "backpressure": runner.test_backpressure();
-       "tables":       runner.test_tables();
-       "resets":       runner.test_resets();
+@@ -2715,6 +3234,7 @@
+         runner.test_cfg_reset();
+       end
+       "cfg_reset":    runner.test_cfg_reset();
 +      "label_type":   runner.test_label_type();
        default:        fail({"unknown test ", test_name});
      endcase

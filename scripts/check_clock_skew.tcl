@@ -2,25 +2,12 @@
 # ODB defaults to the final database, STAGE_DIR (report) to build/checks/clock_skew
 # limits in ps from CLK_SKEW_LIMIT_SS_PS and CLK_SKEW_LIMIT_FF_PS
 set name check_clock_skew
-proc fail {reason} {
-  puts "$::name FAIL: $reason"
-  exit 1
-}
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set script [file normalize [info script]]
 cd $root
-set defaults [list ODB build/dunleer_rrl/6_finish/6_final.odb SETUP flow/dunleer_rrl/setup.tcl STAGE_DIR build/checks/clock_skew THREADS 4 CLK_SKEW_LIMIT_SS_PS 60 CLK_SKEW_LIMIT_FF_PS 40]
-foreach {variable value} $defaults {
-  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
-    set ::env($variable) $value
-  }
-}
-foreach variable {ODB SETUP} {
-  if {![file isfile $::env($variable)]} {
-    fail "$variable $::env($variable) is missing"
-  }
-}
+source scripts/check_common.tcl
+environment_defaults [list ODB build/dunleer_rrl/6_finish/6_final.odb SETUP flow/dunleer_rrl/setup.tcl STAGE_DIR build/checks/clock_skew THREADS 4 CLK_SKEW_LIMIT_SS_PS 60 CLK_SKEW_LIMIT_FF_PS 40] {ODB SETUP}
 set limits [dict create slow $::env(CLK_SKEW_LIMIT_SS_PS) fast $::env(CLK_SKEW_LIMIT_FF_PS)]
 dict for {corner limit} $limits {
   if {![string is double -strict $limit] || $limit <= 0} {
@@ -205,11 +192,7 @@ if {[info exists ::env(CORNER)]} {
 }
 
 # parasitics, extracted once for both corners when the database is routed
-read_db $odb
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  fail "$odb holds no block"
-}
+set block [read_block $odb]
 set clock_nets 0
 set wired 0
 foreach net [$block getNets] {

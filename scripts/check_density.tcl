@@ -1,10 +1,7 @@
 # usage: ODB=placed.odb openroad -no_init -exit scripts/check_density.tcl
 # limit from WALKER_DENSITY_LIMIT, 0.60 unless set
 set name check_density
-proc fail {reason} {
-  puts "$::name FAIL: $reason"
-  exit 1
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 set limit 0.60
 if {[info exists ::env(WALKER_DENSITY_LIMIT)] && $::env(WALKER_DENSITY_LIMIT) ne ""} {
@@ -17,16 +14,7 @@ if {![info exists ::env(ODB)] || ![file isfile $::env(ODB)]} {
   fail "ODB does not name a readable file"
 }
 set odb $::env(ODB)
-if {[catch {read_db $odb} message]} {
-  fail "cannot read $odb: $message"
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  fail "$odb holds no block"
-}
-proc um {value} {
-  return [ord::dbu_to_microns $value]
-}
+set block [read_block $odb]
 
 # walker region
 # synthesis flattens the design, so only the walker's registers and clock gates keep the

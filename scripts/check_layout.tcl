@@ -10,24 +10,11 @@ proc verdict {item ok detail} {
     puts "$::name FAIL: $item, $detail"
   }
 }
-proc fail {reason} {
-  puts "$::name FAIL: $reason"
-  exit 1
-}
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
-set defaults [list ODB build/dunleer_rrl/6_finish/6_final.odb SETUP flow/dunleer_rrl/setup.tcl STAGE_DIR build/checks/layout THREADS 4]
-foreach {variable value} $defaults {
-  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
-    set ::env($variable) $value
-  }
-}
-foreach variable {ODB SETUP} {
-  if {![file isfile $::env($variable)]} {
-    fail "$variable $::env($variable) is missing"
-  }
-}
+source scripts/check_common.tcl
+environment_defaults [list ODB build/dunleer_rrl/6_finish/6_final.odb SETUP flow/dunleer_rrl/setup.tcl STAGE_DIR build/checks/layout THREADS 4] {ODB SETUP}
 set odb $::env(ODB)
 
 # a tree is expected from the clock tree stage on, unless CLOCK_TREE says otherwise
@@ -37,16 +24,10 @@ if {[info exists ::env(CLOCK_TREE)]} {
 }
 
 source flow/lib/common.tcl
-if {[catch {load_liberty; read_db $odb} message]} {
-  fail "cannot read $odb: $message"
+if {[catch load_liberty message]} {
+  fail "cannot read the Liberty files: $message"
 }
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  fail "$odb holds no block"
-}
-proc um {value} {
-  return [ord::dbu_to_microns $value]
-}
+set block [read_block $odb]
 
 # threshold voltage mix
 # macros, taps, fill and decaps are not counted, as in the flow's cell report

@@ -4,12 +4,15 @@ module dunleer_rrl_tb;
   import rrl_frame_pkg::*;
 
 `include "rrl_cases.svh"
+`include "rrl_mix_cases.svh"
 
   // clk edges between a query and a guarded tick on either side
   localparam int GUARD_CYCLES     = 12;
   // clk edges after rst_n falls before the ports must be quiet (two-flop synchronizer and output flop)
   localparam int RESET_LAG        = 4;
   localparam int INIT_CYCLES      = 256;
+  // rising clk edge after rst_n rises at which s_axis_tready rises (synchronizer, init, ready register)
+  localparam int READY_EDGE       = 259;
   // cfg_clk edges after cfg_rst_n falls before cfg_ack must be low (synchronizer and output flop)
   localparam int CFG_RESET_LAG    = 4;
   // clk edges before a clk reset must have reached cfg_ack
@@ -102,6 +105,7 @@ module dunleer_rrl_tb;
   string        test_name = "random";
   int           seed = 1;
   bit           trace_enabled = 1'b0;
+  bit           frames_enabled = 1'b0;
   real          clk_period_ns = 1.111;
   int           clk_high_ps = 555;
   int           clk_low_ps = 556;
@@ -167,6 +171,11 @@ module dunleer_rrl_tb;
   logic [290:0] stall_value = '0;
   int           last_out_number = -1;
   int           beats_out = 0;
+  octets_t      out_bytes;
+  int           start_stall_step = -1;
+  int           stall_low_first = -1;
+  int           stall_low_last = -1;
+  int           stall_windows = 0;
 
   // measurement window over frame numbers
   int           window_first = -1;
@@ -183,6 +192,7 @@ module dunleer_rrl_tb;
   int           window_passes = 0;
   int           window_answers = 0;
   int           window_in_stalls = 0;
+  int           window_kinds [6] = '{0, 0, 0, 0, 0, 0};
 
   // bucket value history of one index, for reads that race with queries
   int           history_index = -1;
@@ -211,6 +221,8 @@ module dunleer_rrl_tb;
   logic [31:0]  trace_table [256];
 
   function automatic void fail(string message);
+    if (frames_enabled && out_bytes.size() > 0)
+      print_frame("failed");
     $display("BENCH FAIL %s (cycle %0d, test %s)", message, cycle, test_name);
     $finish;
   endfunction
@@ -284,6 +296,9 @@ module dunleer_rrl_tb;
   endfunction
 
   function automatic void flush_for_reset();
+    if (frames_enabled && out_bytes.size() > 0)
+      print_frame("cut");
+    out_bytes.delete();
     model_at_reset = model.copy();
     model.reset();
     model_epoch++;
@@ -401,6 +416,7 @@ module dunleer_rrl_tb;
     verdict_count[int'(decision.verdict)]++;
     if (number >= window_first && number <= window_last) begin
       window_verdicts++;
+      window_kinds[int'(decision.verdict)]++;
       if (decision.verdict == VERDICT_FORWARD)
         window_forwarded++;
       if (decision.bucket_written && !decision.over_limit)
@@ -473,6 +489,8 @@ module dunleer_rrl_tb;
     if (m_axis_tvalid && out_beat == 0 && !first_valid_seen && expected_q.size() > 0) begin
       first_valid_seen = 1'b1;
       note_first_valid(expected_q[0]);
+      if (start_stall_step >= 0 && cycle >= stall_low_last)
+        place_start_stall();
     end
     if (m_axis_tvalid && m_axis_tready)
       take_beat();
@@ -483,7 +501,28 @@ module dunleer_rrl_tb;
       ready_next = 1'b0;
     else
       ready_next = ready_rng.chance(ready_percent);
+    if (cycle + 1 >= stall_low_first && cycle + 1 <= stall_low_last)
+      ready_next = 1'b0;
     m_axis_tready <= ready_next;
+  endfunction
+
+  // m_axis_tready low for a window placed after the cycle in which a frame's first beat is seen
+  function automatic void place_start_stall();
+    int choice;
+    choice = start_stall_step % CASE_STALL_COUNT;
+    stall_low_first = cycle + 1 + case_stall_delay[choice];
+    stall_low_last = stall_low_first + case_stall_length[choice] - 1;
+    start_stall_step++;
+    stall_windows++;
+  endfunction
+
+  function automatic void print_frame(string ending);
+    string text;
+    text = "";
+    foreach (out_bytes[i])
+      text = {text, $sformatf("%02h", out_bytes[i])};
+    $display("FRAME %0d %0d %0d %s %s", frames_out, out_frame == null ? -1 : out_frame.frame_number, out_bytes.size(),
+             ending, text);
   endfunction
 
   function automatic void note_first_valid(expected_frame entry);
@@ -525,6 +564,12 @@ module dunleer_rrl_tb;
       window_out_beats++;
     end
 
+    if (out_beat == 0)
+      out_bytes.delete();
+    for (int lane = 0; lane < 32; lane++)
+      if (m_axis_tkeep[lane])
+        out_bytes.push_back(m_axis_tdata[8 * lane +: 8]);
+
     base = 32 * out_beat;
     any_alive = 1'b0;
     foreach (out_frame.options[option]) begin
@@ -545,6 +590,9 @@ module dunleer_rrl_tb;
       report_mismatch();
 
     if (m_axis_tlast) begin
+      if (frames_enabled)
+        print_frame("last");
+      out_bytes.delete();
       void'(expected_q.pop_front());
       for (int option = 0; option < out_alive.size(); option++) begin
         if (out_alive[option]) begin
@@ -1165,6 +1213,8 @@ module dunleer_rrl_tb;
       window_passes = 0;
       window_answers = 0;
       window_in_stalls = 0;
+      foreach (window_kinds[i])
+        window_kinds[i] = 0;
     endtask
 
     task clear_window();
@@ -1337,6 +1387,134 @@ module dunleer_rrl_tb;
       $display("FIGURE answer_cycles_per_answer %0.4f", real'(out_cycles) / real'(answers));
       $display("FIGURE answer_egress_beats_per_answer %0.4f", real'(window_out_beats) / real'(answers));
       clear_window();
+    endtask
+
+    // a short name whose fingerprint has a free policy slot and differs from every name in taken
+    task install_short_name(int action, int rate_class, int sinkhole, ref octets_t taken[$], output octets_t name);
+      logic [39:0] fingerprint;
+      bit fresh;
+      do begin
+        name = content_rng.name(content_rng.range(3, 6), 63, 30);
+        fingerprint = name_fingerprint(name);
+        fresh = !model.policy_mem[0][fingerprint[7:0]][63] || !model.policy_mem[1][fingerprint[15:8]][63];
+        foreach (taken[i])
+          if (name_fingerprint(taken[i]) == fingerprint)
+            fresh = 1'b0;
+      end while (!fresh);
+      install_name(name, action, rate_class, sinkhole);
+      taken.push_back(name);
+    endtask
+
+    task test_response_rate();
+      query_spec spec;
+      octets_t taken[$];
+      octets_t sinkhole_names[4];
+      octets_t forward_name;
+      octets_t drop_name;
+      octets_t over_name;
+      string pattern;
+      int expected_kinds [6];
+      verdict_e verdict;
+      int warmup;
+      int measured;
+      int tail;
+      int repeats;
+      int in_cycles;
+      int out_cycles;
+
+      set_rate_class(0, 7, 15, 63);
+      set_rate_class(1, 0, 0, 0);
+      reg_write(REG_ANSWER_TTL, content_rng.word32());
+      random_sinkholes();
+      foreach (sinkhole_names[i])
+        install_short_name(ACTION_SINKHOLE, 0, i, taken, sinkhole_names[i]);
+      install_short_name(ACTION_ALLOW, 0, 0, taken, forward_name);
+      install_short_name(ACTION_DROP, 0, 0, taken, drop_name);
+      install_short_name(ACTION_RATE_LIMIT, 1, 0, taken, over_name);
+      ready_percent = 100;
+      valid_gap_percent = 0;
+
+      // back-to-back answers with m_axis_tready low around each start, over IPv4, IPv6 and both
+      set_window(frames_queued, 480);
+      stall_windows = 0;
+      for (int family = 0; family < 3; family++) begin
+        start_stall_step = 0;
+        for (int i = 0; i < 160; i++) begin
+          spec = minimum_spec(sinkhole_names[content_rng.below(4)], {96'h0, content_rng.word32()});
+          spec.ipv6 = (family == 2) ? content_rng.chance(50) : family == 1;
+          spec.qtype = content_rng.chance(50) ? 16'd28 : 16'd1;
+          if (spec.ipv6) begin
+            spec.client_addr = {content_rng.next(), content_rng.next()};
+            spec.server_addr = {content_rng.next(), content_rng.next()};
+          end
+          void'(queue_spec(spec));
+        end
+        wait_idle();
+        start_stall_step = -1;
+      end
+      checks++;
+      if (window_answers != 480 || stall_windows < 240)
+        fail($sformatf("start back-pressure: %0d answers of 480, %0d stall windows", window_answers, stall_windows));
+      $display("start back-pressure: %0d answers, %0d windows of m_axis_tready low", window_answers, stall_windows);
+      clear_window();
+
+      // repeated mixes at line rate, each measured over a whole number of patterns
+      foreach (case_mix_pattern[mix]) begin
+        pattern = case_mix_pattern[mix];
+        warmup = 192;
+        measured = 384;
+        tail = 24;
+        repeats = measured / pattern.len();
+        foreach (expected_kinds[kind])
+          expected_kinds[kind] = 0;
+        for (int i = 0; i < pattern.len(); i++) begin
+          case (pattern.substr(i, i))
+            "A": expected_kinds[VERDICT_ANSWER_A] += repeats;
+            "N": expected_kinds[VERDICT_ANSWER_NODATA] += repeats;
+            "F": expected_kinds[VERDICT_FORWARD] += repeats;
+            "D": expected_kinds[VERDICT_DROP] += repeats;
+            default: begin
+              expected_kinds[VERDICT_DROP] += repeats / 2;
+              expected_kinds[VERDICT_TRUNCATED] += repeats / 2;
+            end
+          endcase
+        end
+        set_window(frames_queued + warmup, measured);
+        for (int i = 0; i < warmup + measured + tail; i++) begin
+          case (pattern.substr(i % pattern.len(), i % pattern.len()))
+            "A": spec = minimum_spec(sinkhole_names[content_rng.below(4)], {96'h0, content_rng.word32()});
+            "N": begin
+              spec = minimum_spec(sinkhole_names[content_rng.below(4)], {96'h0, content_rng.word32()});
+              spec.qtype = 16'd15;
+            end
+            "F": spec = minimum_spec(forward_name, {96'h0, content_rng.word32()});
+            "D": spec = minimum_spec(drop_name, {96'h0, content_rng.word32()});
+            default: spec = minimum_spec(over_name, {96'h0, content_rng.word32()});
+          endcase
+          void'(queue_spec(spec));
+        end
+        wait_idle();
+
+        checks++;
+        if (window_verdicts != measured)
+          fail($sformatf("mix %s: %0d verdicts of %0d queries", case_mix_name[mix], window_verdicts, measured));
+        foreach (expected_kinds[kind]) begin
+          checks++;
+          verdict = verdict_e'(kind);
+          if (window_kinds[kind] != expected_kinds[kind])
+            fail($sformatf("mix %s: %0d verdicts %s, %0d expected", case_mix_name[mix], window_kinds[kind],
+                           verdict.name(), expected_kinds[kind]));
+        end
+
+        in_cycles = window_in_last - window_in_first + 1;
+        out_cycles = window_out_last - window_out_first + 1;
+        $display("mix %s: %0d queries, %0d beats in over %0d cycles (%0d waiting), %0d beats out over %0d cycles",
+                 case_mix_name[mix], measured, window_in_beats, in_cycles, window_in_stalls, window_out_beats, out_cycles);
+        $display("FIGURE %s_ingress_beats_per_cycle %0.4f", case_mix_name[mix], real'(window_in_beats) / real'(in_cycles));
+        $display("FIGURE %s_egress_beats_per_cycle %0.4f", case_mix_name[mix], real'(window_out_beats) / real'(out_cycles));
+        $display("FIGURE %s_cycles_per_query %0.4f", case_mix_name[mix], real'(in_cycles) / real'(measured));
+        clear_window();
+      end
     endtask
 
     task test_random();
@@ -2369,6 +2547,116 @@ module dunleer_rrl_tb;
       end
     endtask
 
+    // a request waits through rst_n and init and is abandoned in a cfg_rst_n whose edge A
+    // falls before or after the end of init. cfg_rst_n falls at a falling cfg_clk edge, so
+    // edge A is the second rising edge after it.
+    task test_cfg_reset();
+      logic [15:0] addresses [4];
+      logic [15:0] address;
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [31:0] unchanged;
+      logic [31:0] changed;
+      rrl_model probe;
+      bit before_init_end;
+      bit performed;
+      string outcome;
+      longint clk_period;
+      longint cfg_period;
+      longint release_ps;
+      longint ready_predicted;
+      longint ready_ps;
+      longint edge_a;
+      int edges_after;
+      int taken_before = 0;
+      int dropped_after = 0;
+      int open_window = 0;
+
+      clk_period = longint'(clk_low_ps + clk_high_ps);
+      cfg_period = longint'(cfg_low_ps + cfg_high_ps);
+      addresses = '{REG_ANSWER_TTL, REG_RATE_CLASS + 16'd7, REG_BUCKET + 16'(content_rng.below(4096)),
+                    REG_POLICY + 16'(2 * content_rng.below(512))};
+
+      for (int round = 0; round < 18; round++) begin
+        before_init_end = round < 9;
+        address = addresses[round % 4];
+
+        // clk reset with a write raised behind it
+        reset_point(content_rng.below(520));
+        rst_n = 1'b0;
+        wait_cycles(RESET_LAG + 2);
+        @(negedge cfg_clk);
+        cfg_req = 1'b1;
+        cfg_we = 1'b1;
+        cfg_addr = address;
+        cfg_wdata = content_rng.word32();
+        value = cfg_wdata;
+        unchanged = model.reg_read(address);
+        probe = model.copy();
+        probe.reg_write(address, value);
+        changed = probe.reg_read(address);
+        if (changed === unchanged)
+          fail($sformatf("write of %h to %h changes nothing", value, address));
+
+        // init ends a different number of clk cycles into the cfg_clk period in each round
+        hold_reset(int'((round % 9) * clk_period));
+        rst_n = 1'b1;
+        release_ps = now_ps();
+        ready_predicted = ((release_ps - longint'(clk_low_ps)) / clk_period + READY_EDGE) * clk_period + longint'(clk_low_ps);
+
+        fork
+          begin
+            do
+              @(negedge clk);
+            while (s_axis_tready !== 1'b1);
+            ready_ps = now_ps() - longint'(clk_high_ps);
+          end
+          begin
+            // the last edge A before the predicted end of init, or the first after it
+            forever begin
+              @(negedge cfg_clk);
+              edge_a = now_ps() + longint'(cfg_low_ps) + cfg_period;
+              if (before_init_end ? edge_a + cfg_period >= ready_predicted : edge_a > ready_predicted)
+                break;
+            end
+            cfg_rst_n = 1'b0;
+            cfg_req = 1'b0;
+            hold_reset(0);
+            cfg_rst_n = 1'b1;
+          end
+        join
+
+        // read back in the first cfg_clk cycle after the reset
+        reg_read(address, data);
+        performed = data === changed;
+        if (!performed && data !== unchanged)
+          fail($sformatf("register %h reads %h after an abandoned write of %h, model %h", address, data, value, unchanged));
+        edges_after = ready_ps > edge_a ? int'((ready_ps - edge_a + clk_period - 1) / clk_period) : 0;
+        outcome = performed ? "performed" : "dropped";
+        $display("cfg_rst_n round %0d: address %h, init ends %0d clk edges after edge A, write %s",
+                 round, address, edges_after, outcome);
+        checks++;
+        if (edges_after == 0 && !performed)
+          fail($sformatf("a write taken at the end of init %0d ps before edge A was lost", edge_a - ready_ps));
+        if (edges_after >= 4 && performed)
+          fail($sformatf("a write abandoned in cfg_rst_n was performed when init ended %0d clk edges after edge A", edges_after));
+        if (edges_after == 0)
+          taken_before++;
+        else if (edges_after >= 4)
+          dropped_after++;
+        else
+          open_window++;
+        if (performed)
+          model.reg_write(address, value);
+        wait_cycles(20);
+      end
+
+      $display("cfg_rst_n rounds: %0d taken before edge A, %0d dropped, %0d within three clk edges of it", taken_before, dropped_after, open_window);
+      checks++;
+      if (taken_before < 6 || dropped_after < 5)
+        fail("the rounds missed the cases either side of edge A");
+    endtask
+
   endclass
 
   initial begin : main
@@ -2379,6 +2667,7 @@ module dunleer_rrl_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace_enabled = $test$plusargs("trace");
+    frames_enabled = $test$plusargs("frames");
     if ($value$plusargs("period_ns=%f", clk_period_ns))
       period_ps = int'(clk_period_ns * 1000.0);
     else
@@ -2412,11 +2701,20 @@ module dunleer_rrl_tb;
       "random":       runner.test_random();
       "buckets":      runner.test_buckets();
       "answers":      runner.test_answers();
-      "answer_rate":  runner.test_answer_rate();
+      // the bench takes at most 12 runs, so the mixes and the cfg_rst_n rounds follow other runs
+      "answer_rate":  begin
+        runner.test_answer_rate();
+        runner.test_response_rate();
+      end
+      "response_rate": runner.test_response_rate();
       "malformed":    runner.test_malformed();
       "backpressure": runner.test_backpressure();
       "tables":       runner.test_tables();
-      "resets":       runner.test_resets();
+      "resets":       begin
+        runner.test_resets();
+        runner.test_cfg_reset();
+      end
+      "cfg_reset":    runner.test_cfg_reset();
       default:        fail({"unknown test ", test_name});
     endcase
     runner.finish_run();

@@ -54,12 +54,31 @@ runs/signoff.csv.
 | clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 109.3 ps at SS, 68.2 ps at FF after the tree (run 10, placement estimate); 99.3 and 93.3 ps routed (run 6) | scripts/check_clock_skew.tcl |
 | hold cells after the tree | about 2,000 | 2,078 (2,074 HB4xp67), against 11,179 in run 8 | run 10 |
 | walker region density | at most 60% | 54.9% placed (run 10); 61.6% in run 6's final database | scripts/check_density.tcl |
-| testbench | bench passes on the RTL | 10 of 10 runs, 14 of 14 items (run 6); 11 of 11 with answer_rate at b4377da | same run |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) | same run |
+| testbench | bench passes on the RTL | 10 of 10 runs, 14 of 14 items (run 6); 11 of 11 runs, 15 of 15 items, with the traffic mixes inside answer_rate and the cfg_rst_n rounds inside resets (the bench takes at most 12 runs) | signoff run --only design,bench at this commit |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%), also with the cfg_rst_n rounds (as a run of their own) | same run; signoff run --only mutants |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | same run |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the loop of 060fb38 (93 minutes at 2 jobs) and for the group form of b9d22dc (41 minutes); fails on a changed copy | make prove-walker |
 | port traces after restructuring | equal to the trial RTL, cycle for cycle | 10 of 10 runs equal | make port-traces, 060fb38 |
 | functional ECO | at most 200 cells, proved equivalent | patches only; bench 12 of 12 runs on the patched RTL; 10 flops and about 165 to 170 cells estimated from synthesis | make eco-rtl, signoff run --only design,bench |
+
+### Rate across the descriptor queue size
+
+The requirements accept `QUERIES_IN_FLIGHT` from 16 to 32, and the RTL sets
+16. `make workload-sizes` builds the testbench on a copy of the top whose
+default is changed (the bench may not override a parameter) and runs
+`workload` and `answer_rate` at 16, 24 and 32. The rates do not change with
+the size. Only the share of ingress cycles stalled behind waiting answers
+falls as the queue grows.
+
+| `QUERIES_IN_FLIGHT` | cycles per verdict | ingress beats per cycle | egress beats per cycle | latency (cycles) | answer egress beats per cycle | answer ingress stall share |
+|---|---|---|---|---|---|---|
+| 16 | 2.0 | 1.0 | 1.0 | 10 | 0.874 | 36.6% |
+| 24 | 2.0 | 1.0 | 1.0 | 10 | 0.874 | 35.0% |
+| 32 | 2.0 | 1.0 | 1.0 | 10 | 0.874 | 33.2% |
+
+At 24 and 32 every bench run also passes on the same builds, run by hand.
+With the egress stopped, 25 and 33 two-beat frames are taken in, against
+the bench's limit of 34.
 
 ## What is closed and what is open
 
@@ -118,8 +137,16 @@ Open, in the order of the work:
   one descriptor ahead (about 800 flops) is designed and under review; the
   RTL is not changed.
 * Five mutants survive. A clock gate held on, an info gate and a bank
-  enable cannot change any port. The clk side of a cfg_clk reset needs
-  synchronizer latencies that the specification does not give. In the
+  enable cannot change any port. `cfg_reset_in_clk` stuck at 0 is drawn
+  only where the clk side discards an access that a `cfg_rst_n` reset
+  overtakes, because synthesis folds the test that takes a request onto
+  the synchronizer output. A table access ended within 13 clk cycles of
+  being taken in six bench runs measured with a probe in a copy of the
+  RTL, and a 50 ns reset keeps the cfg_clk side in reset for at least
+  three cfg_clk cycles (27 clk cycles), so the discarded acknowledge
+  never reaches a port. The interface description gives the synchronizer
+  bounds, and the `cfg_reset` rounds of the `resets` run check the take at the end of init,
+  where it fails on a copy of the RTL with the signal tied to 0. In the
   walker, `~lane_limit` stuck at 1 in `group_named` adds a name end only
   where the length limit is reached, so the beat's record is too long or
   malformed and that name end loads only the fields of an error record,
@@ -194,6 +221,7 @@ KLayout and tcllib. The ASAP7 platform is read from
 | `make signoff` | everything from a clean checkout to the views, then `signoff run` in full and the project's own checks (layout targets, scan shift, four-state reset) |
 | `make prove-walker` | the equivalence proof of the walker's W2 against the trial RTL (hours) |
 | `make port-traces` | compares the port traces of the checkout with the trial RTL (revision d69f656) over every bench run |
+| `make workload-sizes` | the `workload` and `answer_rate` runs at `QUERIES_IN_FLIGHT` 16, 24 and 32 (`SIZES`, `SIZE_RUNS`) |
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE=3_place`; `PICTURE_OUTLINES=0` for a routed stage) |
 
 Build results go to `build/`, which may be a link to a cache folder.
