@@ -81,7 +81,7 @@ picture:
 # hand-off views: GDS, LEF, netlist and SDC with the slow corner, Liberty and SPEF for each corner
 views: finish
 	@for corner in slow fast; do \
-	  INPUT=$(OUT)/6_finish/6_final.odb CORNER=$$corner $(STAGE) $(OUT)/7_views_$$corner $(DESIGN)_$$corner.lib $(OUT)/6_finish/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/views.tcl -- $(OPENROAD) $(LIB)/views.tcl || exit 1; \
+	  INPUT=$(OUT)/6_finish/6_final.odb CORNER=$$corner $(STAGE) $(OUT)/7_views_$$corner $(DESIGN)_$$corner.lib $(OUT)/6_finish/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/views.tcl $(LIB)/views_sdc.tcl -- $(OPENROAD) $(LIB)/views.tcl || exit 1; \
 	done
 
 # restructuring checks against the trial RTL: W2 equivalence (hours) and port traces over the bench

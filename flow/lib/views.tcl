@@ -12,6 +12,8 @@ foreach lib [dict get $corner_libs $corner] {
 }
 read_db $::env(INPUT)
 set ::clock_tree_built 1
+# the timing models are written in the functional mode, not the flow's
+set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 # the clock ports take an ideal edge, because the model would count their driving cell into every arc
@@ -28,6 +30,9 @@ write_timing_model -library_name ${design_name}_$corner $stage_dir/${design_name
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $stage_dir/$design_name.lef
   write_verilog $stage_dir/$design_name.v
-  write_sdc -no_timestamp $stage_dir/$design_name.sdc
+  # one SDC a mode, each written with its mode's constraints resolved, so that it reads without the
+  # port budget procedures that the source SDC takes from the sign-off installation
+  write_sdc -no_timestamp $stage_dir/${design_name}_func.sdc
+  exec env SIGNOFF_MODE=shift CORNER=$corner OUTPUT=$stage_dir/${design_name}_shift.sdc openroad -no_init -exit [file dirname [info script]]/views_sdc.tcl >@ stdout 2>@ stderr
   file copy -force [file join [file dirname $::env(INPUT)] 6_final.gds] $stage_dir/$design_name.gds
 }
