@@ -9,5 +9,6 @@ set clock_balance_window_ps 30
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_copy_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
-# repair after the tree keeps the 40 ps that run 6 lost to wire RC from the tree to global routing
-set cts_setup_margin_ps 40
+# repair after the tree keeps part of the 44 ps that run 6 lost to wire RC from the tree to global
+# routing; with 40 ps its first pass had not ended after 35 minutes (run 11)
+set cts_setup_margin_ps 20
