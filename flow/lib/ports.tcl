@@ -10,7 +10,8 @@ proc unbuffered_ports {} {
       continue
     }
     foreach iterm [[$bterm getNet] getITerms] {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      # hold repair may put a delay cell at an input port, which buffers it as well
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
         lappend found $bterm
         break
       }
@@ -27,6 +28,12 @@ proc buffer_unbuffered_ports {master_name} {
   set master [[ord::get_db] findMaster $master_name]
   foreach bterm [unbuffered_ports] {
     set name port_[regsub -all {[][]} [$bterm getName] _]
+    # a later stage may buffer the same port again, after repair removed its buffer
+    set suffix ""
+    while {[$block findNet ${name}${suffix}_net] ne "NULL" || [$block findInst ${name}${suffix}_buffer] ne "NULL"} {
+      set suffix [expr {$suffix eq "" ? 1 : $suffix + 1}]
+    }
+    set name $name$suffix
     set port_net [$bterm getNet]
     set inner_net [odb::dbNet_create $block ${name}_net]
     foreach iterm [$port_net getITerms] {
