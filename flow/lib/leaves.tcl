@@ -53,7 +53,12 @@ proc split_long_leaves {max_span_um} {
         set copy $driver
         set part_net $net
       } else {
-        set name [$net getName]_part$part
+        # a leaf split at the tree may be split again after routing, under fresh names
+        set index $part
+        while {[$block findNet [$net getName]_part$index] ne "NULL"} {
+          incr index $parts
+        }
+        set name [$net getName]_part$index
         set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_[string map {clknet_ {}} $name]]
         set part_net [odb::dbNet_create $block $name]
         $part_net setSigType CLOCK
