@@ -35,25 +35,30 @@ module descriptor_queue #(
   input  logic [1:0]    verdict_action,
   input  logic [2:0]    verdict_sinkhole,
 
-  output logic          head_valid,
-  output logic [7:0]    head_buf_start,
-  output logic          head_frame_done,
-  output logic [4:0]    head_beat_count,
-  output logic [31:0]   head_last_keep,
-  output logic          head_info_valid,
-  output logic [6:0]    head_dns_offset,
-  output logic          head_ipv6,
-  output logic [8:0]    head_question_end,
-  output logic [15:0]   head_qtype,
-  output logic [15:0]   head_qclass,
-  output logic [15:0]   head_dns_flags,
-  output logic [15:0]   head_question_sum,
-  output logic          head_verdict_valid,
-  output logic [1:0]    head_verdict_action,
-  output logic [2:0]    head_verdict_sinkhole,
-  output logic          next_valid,
-  output logic [7:0]    next_buf_start,
-  input  logic          head_pop
+  output logic            head_frame_done,
+  output logic [4:0]      head_beat_count,
+  output logic [31:0]     head_last_keep,
+  output logic            head_verdict_valid,
+  output logic [1:0]      head_verdict_action,
+  output logic [2:0]      head_verdict_sinkhole,
+  output logic            next_verdict_valid,
+  output logic [2:0]      next_verdict_sinkhole,
+  output logic [2:0]      view_valid,
+  output logic [2:0]      view_done,
+  output logic [2:0][7:0] view_start,
+  output logic [2:0][4:0] view_beats,
+  input  logic            head_pop,
+
+  output logic [IW-1:0]   pointer_index,
+  output logic            pointer_info_valid,
+  output logic [6:0]      pointer_dns_offset,
+  output logic            pointer_ipv6,
+  output logic [8:0]      pointer_question_end,
+  output logic [15:0]     pointer_qtype,
+  output logic [15:0]     pointer_qclass,
+  output logic [15:0]     pointer_dns_flags,
+  output logic [15:0]     pointer_question_sum,
+  input  logic            pointer_step
 );
 
   localparam int ENTRIES = QUERIES_IN_FLIGHT;
@@ -85,10 +90,13 @@ module descriptor_queue #(
   logic [2:0]         sinkhole [ENTRIES];
 
   info_t              info_in;
-  info_t              head_info;
+  info_t              pointer_info;
   logic [ENTRIES-1:0] info_clk;
   logic               head_verdict_bypass;
+  logic               next_verdict_bypass;
+  logic               pointer_bypass;
   logic [4:0]         head_last_lane;
+  logic [IW-1:0]      pointer;
 
   function automatic logic [IW-1:0] increment(input logic [IW-1:0] index);
     return (index == IW'(ENTRIES - 1)) ? '0 : index + 1'b1;
@@ -100,12 +108,16 @@ module descriptor_queue #(
       tail <= '0;
       head <= '0;
       used <= '0;
+      pointer <= '0;
     end else begin
       if (alloc_valid) begin
         tail <= increment(tail);
       end
       if (head_pop) begin
         head <= increment(head);
+      end
+      if (pointer_step) begin
+        pointer <= increment(pointer);
       end
       used <= used + CW'(alloc_valid) - CW'(head_pop);
     end
@@ -200,28 +212,107 @@ module descriptor_queue #(
     end
   end
 
-  // head and next views
+  // head views
   assign head_verdict_bypass = verdict_valid & (verdict_index == head);
+  assign next_verdict_bypass = verdict_valid & (verdict_index == next);
 
-  assign head_valid            = allocated[head];
-  assign head_buf_start        = buf_start[head];
   assign head_frame_done       = frame_done[head];
   assign head_beat_count       = beat_count[head];
   assign head_last_lane        = last_lane[head];
-  assign head_info             = info[head];
-  assign head_info_valid       = info_written[head];
-  assign head_dns_offset       = head_info.dns_offset;
-  assign head_ipv6             = head_info.ipv6;
-  assign head_question_end     = head_info.question_end;
-  assign head_qtype            = head_info.qtype;
-  assign head_qclass           = head_info.qclass;
-  assign head_dns_flags        = head_info.dns_flags;
-  assign head_question_sum     = head_info.question_sum;
   assign head_verdict_valid    = verdict_written[head] | head_verdict_bypass;
   assign head_verdict_action   = head_verdict_bypass ? verdict_action : action[head];
   assign head_verdict_sinkhole = head_verdict_bypass ? verdict_sinkhole : sinkhole[head];
-  assign next_valid            = allocated[next];
-  assign next_buf_start        = buf_start[next];
+  assign next_verdict_valid    = verdict_written[next] | next_verdict_bypass;
+  assign next_verdict_sinkhole = next_verdict_bypass ? verdict_sinkhole : sinkhole[next];
+
+  // Registered copies of the head and the two entries behind it, for the buffer read
+  // address. Each copy takes this cycle's writes to its entry and moves up on a pop.
+  typedef struct packed {
+    logic       valid;
+    logic       done;
+    logic [7:0] start;
+    logic [4:0] beats;
+  } view_t;
+
+  logic [3:0][IW-1:0] view_entry;
+  view_t [3:0]        view_now;
+  view_t [3:0]        view_after;
+  view_t [2:0]        view;
+
+  always_comb begin
+    view_entry[0] = head;
+    for (int k = 1; k < 4; k++) begin
+      view_entry[k] = increment(view_entry[k - 1]);
+    end
+
+    for (int k = 0; k < 3; k++) begin
+      view_now[k] = view[k];
+    end
+    view_now[3].valid = allocated[view_entry[3]];
+    view_now[3].done = frame_done[view_entry[3]];
+    view_now[3].start = buf_start[view_entry[3]];
+    view_now[3].beats = beat_count[view_entry[3]];
+
+    for (int k = 0; k < 4; k++) begin
+      view_after[k] = view_now[k];
+      if (alloc_valid && tail == view_entry[k]) begin
+        view_after[k].valid = 1'b1;
+        view_after[k].done = alloc_last;
+        view_after[k].start = alloc_buf_start;
+        view_after[k].beats = 5'd1;
+      end else begin
+        if (extend_valid && extend_index == view_entry[k]) begin
+          view_after[k].beats = view_now[k].beats + 5'd1;
+          view_after[k].done = view_now[k].done || extend_last;
+        end
+        if (close_valid && close_index == view_entry[k]) begin
+          view_after[k].done = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      view <= '0;
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        view[k] <= head_pop ? view_after[k + 1] : view_after[k];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      view_valid[k] = view[k].valid;
+      view_done[k] = view[k].done;
+      view_start[k] = view[k].start;
+      view_beats[k] = view[k].beats;
+    end
+  end
+
+  // walker fields at the precompute pointer, with the entry write of this cycle
+  assign pointer_bypass = info_valid && (info_index == pointer);
+  assign pointer_info = pointer_bypass ? info_in : info[pointer];
+
+  assign pointer_index        = pointer;
+  assign pointer_info_valid   = info_written[pointer] || pointer_bypass;
+  assign pointer_dns_offset   = pointer_info.dns_offset;
+  assign pointer_ipv6         = pointer_info.ipv6;
+  assign pointer_question_end = pointer_info.question_end;
+  assign pointer_qtype        = pointer_info.qtype;
+  assign pointer_qclass       = pointer_info.qclass;
+  assign pointer_dns_flags    = pointer_info.dns_flags;
+  assign pointer_question_sum = pointer_info.question_sum;
+
+  // every view equals its entry
+  for (genvar k = 0; k < 3; k++) begin : g_view_check
+    view_entry_equal: assert property (@(posedge clk) disable iff (rst)
+      view[k].valid == allocated[view_entry[k]]
+      && (!view[k].valid || (view[k].done == frame_done[view_entry[k]]
+                              && view[k].start == buf_start[view_entry[k]]
+                              && view[k].beats == beat_count[view_entry[k]])));
+  end
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin

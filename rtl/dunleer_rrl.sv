@@ -55,25 +55,29 @@ module dunleer_rrl #(
   logic [4:0]    request_tag;
   logic [39:0]   request_fingerprint;
   logic          event_start_of_frame;
-  logic          head_valid;
-  logic [7:0]    head_buf_start;
   logic          head_frame_done;
   logic [4:0]    head_beat_count;
   logic [31:0]   head_last_keep;
-  logic          head_info_valid;
-  logic [6:0]    head_dns_offset;
-  logic          head_ipv6;
-  logic [8:0]    head_question_end;
-  logic [15:0]   head_qtype;
-  logic [15:0]   head_qclass;
-  logic [15:0]   head_dns_flags;
-  logic [15:0]   head_question_sum;
   logic          head_verdict_valid;
   logic [1:0]    head_verdict_action;
   logic [2:0]    head_verdict_sinkhole;
-  logic          next_valid;
-  logic [7:0]    next_buf_start;
+  logic          next_verdict_valid;
+  logic [2:0]    next_verdict_sinkhole;
+  logic [2:0]    view_valid;
+  logic [2:0]    view_done;
+  logic [2:0][7:0] view_start;
+  logic [2:0][4:0] view_beats;
   logic          head_pop;
+  logic [IW-1:0] pointer_index;
+  logic          pointer_info_valid;
+  logic [6:0]    pointer_dns_offset;
+  logic          pointer_ipv6;
+  logic [8:0]    pointer_question_end;
+  logic [15:0]   pointer_qtype;
+  logic [15:0]   pointer_qclass;
+  logic [15:0]   pointer_dns_flags;
+  logic [15:0]   pointer_question_sum;
+  logic          pointer_step;
 
   // lookup
   logic          verdict_valid;
@@ -165,25 +169,29 @@ module dunleer_rrl #(
     .verdict_index         (verdict_index),
     .verdict_action        (verdict_action),
     .verdict_sinkhole      (verdict_sinkhole),
-    .head_valid            (head_valid),
-    .head_buf_start        (head_buf_start),
     .head_frame_done       (head_frame_done),
     .head_beat_count       (head_beat_count),
     .head_last_keep        (head_last_keep),
-    .head_info_valid       (head_info_valid),
-    .head_dns_offset       (head_dns_offset),
-    .head_ipv6             (head_ipv6),
-    .head_question_end     (head_question_end),
-    .head_qtype            (head_qtype),
-    .head_qclass           (head_qclass),
-    .head_dns_flags        (head_dns_flags),
-    .head_question_sum     (head_question_sum),
     .head_verdict_valid    (head_verdict_valid),
     .head_verdict_action   (head_verdict_action),
     .head_verdict_sinkhole (head_verdict_sinkhole),
-    .next_valid            (next_valid),
-    .next_buf_start        (next_buf_start),
-    .head_pop              (head_pop)
+    .next_verdict_valid    (next_verdict_valid),
+    .next_verdict_sinkhole (next_verdict_sinkhole),
+    .view_valid            (view_valid),
+    .view_done             (view_done),
+    .view_start            (view_start),
+    .view_beats            (view_beats),
+    .head_pop              (head_pop),
+    .pointer_index         (pointer_index),
+    .pointer_info_valid    (pointer_info_valid),
+    .pointer_dns_offset    (pointer_dns_offset),
+    .pointer_ipv6          (pointer_ipv6),
+    .pointer_question_end  (pointer_question_end),
+    .pointer_qtype         (pointer_qtype),
+    .pointer_qclass        (pointer_qclass),
+    .pointer_dns_flags     (pointer_dns_flags),
+    .pointer_question_sum  (pointer_question_sum),
+    .pointer_step          (pointer_step)
   );
 
   lookup_unit #(
@@ -289,25 +297,29 @@ module dunleer_rrl #(
     .rst                   (rst),
     .scan_en               (scan_en),
     .buffer_landed         (buffer_landed),
-    .head_valid            (head_valid),
-    .head_buf_start        (head_buf_start),
     .head_frame_done       (head_frame_done),
     .head_beat_count       (head_beat_count),
     .head_last_keep        (head_last_keep),
-    .head_info_valid       (head_info_valid),
-    .head_dns_offset       (head_dns_offset),
-    .head_ipv6             (head_ipv6),
-    .head_question_end     (head_question_end),
-    .head_qtype            (head_qtype),
-    .head_qclass           (head_qclass),
-    .head_dns_flags        (head_dns_flags),
-    .head_question_sum     (head_question_sum),
     .head_verdict_valid    (head_verdict_valid),
     .head_verdict_action   (head_verdict_action),
     .head_verdict_sinkhole (head_verdict_sinkhole),
-    .next_valid            (next_valid),
-    .next_buf_start        (next_buf_start),
+    .next_verdict_valid    (next_verdict_valid),
+    .next_verdict_sinkhole (next_verdict_sinkhole),
+    .view_valid            (view_valid),
+    .view_done             (view_done),
+    .view_start            (view_start),
+    .view_beats            (view_beats),
     .head_pop              (head_pop),
+    .pointer_index         (pointer_index),
+    .pointer_info_valid    (pointer_info_valid),
+    .pointer_dns_offset    (pointer_dns_offset),
+    .pointer_ipv6          (pointer_ipv6),
+    .pointer_question_end  (pointer_question_end),
+    .pointer_qtype         (pointer_qtype),
+    .pointer_qclass        (pointer_qclass),
+    .pointer_dns_flags     (pointer_dns_flags),
+    .pointer_question_sum  (pointer_question_sum),
+    .pointer_step          (pointer_step),
     .qbuf_read_enable      (qbuf_read_enable),
     .qbuf_read_addr        (qbuf_read_addr),
     .qbuf_read_data        (qbuf_read_data),

@@ -2,49 +2,56 @@ module responder #(
   parameter int QUERIES_IN_FLIGHT = 24,
   localparam int IW = $clog2(QUERIES_IN_FLIGHT)
 ) (
-  input  logic          clk,
-  input  logic          rst,
-  input  logic          scan_en,
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            scan_en,
 
-  input  logic [7:0]    buffer_landed,
-  input  logic          head_valid,
-  input  logic [7:0]    head_buf_start,
-  input  logic          head_frame_done,
-  input  logic [4:0]    head_beat_count,
-  input  logic [31:0]   head_last_keep,
-  input  logic          head_info_valid,
-  input  logic [6:0]    head_dns_offset,
-  input  logic          head_ipv6,
-  input  logic [8:0]    head_question_end,
-  input  logic [15:0]   head_qtype,
-  input  logic [15:0]   head_qclass,
-  input  logic [15:0]   head_dns_flags,
-  input  logic [15:0]   head_question_sum,
-  input  logic          head_verdict_valid,
-  input  logic [1:0]    head_verdict_action,
-  input  logic [2:0]    head_verdict_sinkhole,
-  input  logic          next_valid,
-  input  logic [7:0]    next_buf_start,
-  output logic          head_pop,
+  input  logic [7:0]      buffer_landed,
+  input  logic            head_frame_done,
+  input  logic [4:0]      head_beat_count,
+  input  logic [31:0]     head_last_keep,
+  input  logic            head_verdict_valid,
+  input  logic [1:0]      head_verdict_action,
+  input  logic [2:0]      head_verdict_sinkhole,
+  input  logic            next_verdict_valid,
+  input  logic [2:0]      next_verdict_sinkhole,
+  input  logic [2:0]      view_valid,
+  input  logic [2:0]      view_done,
+  input  logic [2:0][7:0] view_start,
+  input  logic [2:0][4:0] view_beats,
+  output logic            head_pop,
 
-  output logic          qbuf_read_enable,
-  output logic [6:0]    qbuf_read_addr,
-  input  logic [255:0]  qbuf_read_data,
+  input  logic [IW-1:0]   pointer_index,
+  input  logic            pointer_info_valid,
+  input  logic [6:0]      pointer_dns_offset,
+  input  logic            pointer_ipv6,
+  input  logic [8:0]      pointer_question_end,
+  input  logic [15:0]     pointer_qtype,
+  input  logic [15:0]     pointer_qclass,
+  input  logic [15:0]     pointer_dns_flags,
+  input  logic [15:0]     pointer_question_sum,
+  output logic            pointer_step,
 
-  input  logic          lookahead_valid,
-  input  logic [IW-1:0] lookahead_index,
-  input  logic [2:0]    lookahead_sinkhole,
-  output logic [2:0]    sinkhole_select,
-  input  logic [31:0]   sinkhole_ipv4,
-  input  logic [127:0]  sinkhole_ipv6,
-  input  logic [31:0]   answer_ttl,
+  output logic            qbuf_read_enable,
+  output logic [6:0]      qbuf_read_addr,
+  input  logic [255:0]    qbuf_read_data,
 
-  input  logic          beat_ready,
-  output logic          beat_valid,
-  output logic [255:0]  beat_data,
-  output logic [31:0]   beat_keep,
-  output logic          beat_last,
-  output logic          beat_user
+  input  logic            lookahead_valid,
+  input  logic [IW-1:0]   lookahead_index,
+  input  logic [2:0]      lookahead_sinkhole,
+  output logic [2:0]      sinkhole_select,
+  input  logic [31:0]     sinkhole_ipv4,
+  input  logic [127:0]    sinkhole_ipv6,
+  input  logic [31:0]     answer_ttl,
+
+  input  logic            beat_ready,
+  output logic            beat_valid,
+  output logic [255:0]    beat_data,
+  output logic [31:0]     beat_keep,
+  output logic            beat_last,
+  output logic            beat_user,
+  output logic [15:0]     beat_checksum,
+  output logic [3:0]      beat_checksum_lanes
 );
 
   localparam logic [1:0] ACTION_FORWARD = 2'd0;
@@ -79,17 +86,30 @@ module responder #(
     return partial[16] ? partial_plus : partial[15:0];
   endfunction
 
-  // descriptor tracking
-  logic [IW-1:0] head_index;
-  logic [IW-1:0] next_index;
-  logic          head_taken;
-  logic          head_dropped;
+  function automatic logic [IW-1:0] increment(input logic [IW-1:0] index);
+    return (index == IW'(QUERIES_IN_FLIGHT - 1)) ? '0 : index + 1'b1;
+  endfunction
 
-  assign next_index = (head_index == IW'(QUERIES_IN_FLIGHT - 1)) ? '0 : head_index + 1'b1;
+  // descriptor tracking; consecutive descriptors use alternate staging banks
+  logic [IW-1:0]      head_index;
+  logic [IW-1:0]      next_index;
+  logic [2:0][IW-1:0] view_index;
+  logic               head_bank;
+  logic               head_first_bank;
+  logic               head_second_bank;
+  logic               head_result_bank;
+  logic               head_taken;
+  logic               head_dropped;
+  logic               head_valid;
+
+  assign next_index = increment(head_index);
+  assign view_index = {increment(next_index), next_index, head_index};
+  assign head_valid = view_valid[0];
 
   // frame being sent
   logic          r1_active;
   logic [IW-1:0] r1_index;
+  logic          r1_bank;
   logic          r1_forward;
   logic [3:0]    r1_beat;
   logic [1:0]    r1_prefix;
@@ -103,39 +123,47 @@ module responder #(
   logic [15:0]   r1_ip_length;
   logic [15:0]   r1_ip_checksum;
   logic [15:0]   r1_udp_length;
-  logic [15:0]   r1_udp_base;
+  logic [15:0]   r1_udp_save;
+  logic [15:0]   r1_udp_carry;
   logic [15:0]   r1_dns_flags;
   logic          r1_has_record;
-  logic [15:0]   r1_record_sum;
   logic [3:0]    r1_output_last_beat;
   logic [4:0]    r1_output_last_lane;
   logic [27:0][7:0] r1_record;
   logic [79:0]   r1_carry;
 
   // staging
-  logic [2:0][255:0] slot_data;
-  logic [2:0]        slot_head;
-  logic [2:1]        slot_head_pending;
-  logic              slot_head_arrival;
-  logic [2:0]        slot_owned;
-  logic [255:0]      stream_data;
-  logic              stream_valid;
-  logic [4:0]        stream_next;
-  logic [2:0]        consume;
-  logic              stream_pop;
-  logic              stage_next;
-  logic              owner_release;
-  logic              start_frame;
-  logic              start_drop;
-  logic [1:0]        start_prefix;
-  logic              on_head;
-  logic              stream_limit_valid;
-  logic [4:0]        stream_limit;
+  logic [1:0][1:0][255:0] slot_data;
+  logic [255:0]           slot2_data;
+  logic                   head_first;
+  logic                   head_second;
+  logic                   head_third;
+  logic                   owner_second;
+  logic                   owner_third;
+  logic                   pointer_first;
+  logic                   pointer_second;
+  logic                   pointer_arrival;
+  logic                   pointer_bank;
+  logic                   pointer_first_bank;
+  logic                   pointer_second_bank;
+  logic [255:0]           stream_data;
+  logic                   stream_valid;
+  logic [4:0]             stream_next;
+  logic [2:1]             consume;
+  logic                   stream_pop;
+  logic                   owner_release;
+  logic                   start_frame;
+  logic                   start_drop;
+  logic                   take;
+  logic [1:0]             start_prefix;
+  logic                   on_head;
+  logic                   stream_limit_valid;
+  logic [4:0]             stream_limit;
 
   assign on_head = r1_active && head_valid && head_taken && (r1_index == head_index);
-  assign stage_next = head_taken || start_frame;
-  assign stream_limit_valid = !r1_forward || head_frame_done;
-  assign stream_limit = r1_forward ? head_beat_count : {1'b0, r1_source_beats};
+  assign take = start_frame || start_drop;
+  assign stream_limit_valid = !r1_forward || view_done[0];
+  assign stream_limit = r1_forward ? view_beats[0] : {1'b0, r1_source_beats};
 
   response_staging #(
     .QUERIES_IN_FLIGHT (QUERIES_IN_FLIGHT)
@@ -144,168 +172,185 @@ module responder #(
     .rst                (rst),
     .scan_en            (scan_en),
     .buffer_landed      (buffer_landed),
-    .head_valid         (head_valid),
-    .head_index         (head_index),
+    .view_valid         (view_valid),
+    .view_start         (view_start),
+    .view_beats         (view_beats),
+    .view_index         (view_index),
+    .head_bank          (head_bank),
     .head_taken         (head_taken),
-    .head_buf_start     (head_buf_start),
-    .head_frame_done    (head_frame_done),
-    .head_beat_count    (head_beat_count),
-    .next_valid         (next_valid),
-    .next_index         (next_index),
-    .next_buf_start     (next_buf_start),
-    .stage_next         (stage_next),
+    .take               (take),
+    .drop               (start_drop),
     .owner_active       (r1_active),
     .owner_index        (r1_index),
+    .owner_bank         (r1_bank),
     .consume            (consume),
     .owner_release      (owner_release),
-    .drop_release       (start_drop),
     .stream_restart     (start_frame),
     .stream_first       (start_prefix),
     .stream_active      (on_head),
     .stream_limit_valid (stream_limit_valid),
     .stream_limit       (stream_limit),
     .stream_pop         (stream_pop),
+    .pointer_index      (pointer_index),
+    .pointer_bank       (pointer_bank),
     .qbuf_read_enable   (qbuf_read_enable),
     .qbuf_read_addr     (qbuf_read_addr),
     .qbuf_read_data     (qbuf_read_data),
     .slot_data          (slot_data),
-    .slot_head          (slot_head),
-    .slot_head_pending  (slot_head_pending),
-    .slot_head_arrival  (slot_head_arrival),
-    .slot_owned         (slot_owned),
+    .slot2_data         (slot2_data),
+    .head_first         (head_first),
+    .head_second        (head_second),
+    .head_third         (head_third),
+    .owner_second       (owner_second),
+    .owner_third        (owner_third),
+    .pointer_first      (pointer_first),
+    .pointer_second     (pointer_second),
+    .pointer_arrival    (pointer_arrival),
     .stream_data        (stream_data),
     .stream_valid       (stream_valid),
     .stream_next        (stream_next)
   );
 
-  // lengths and checksums ahead of the verdict
-  logic          pre_valid;
-  logic [IW-1:0] pre_index;
+  // lengths and checksums one descriptor ahead, a result for each bank
+  logic          pre_ready;
   logic          pre_ipv6;
   logic          pre_tagged;
   logic [8:0]    pre_question_end;
   logic [3:0]    pre_source_beats;
   logic [1:0]    pre_record_kind;
-  logic [9:0]    pre_answer_length;
+  logic [3:0]    pre_answer_last_beat;
+  logic [4:0]    pre_answer_last_lane;
+  logic [3:0]    pre_truncated_last_beat;
+  logic [4:0]    pre_truncated_last_lane;
   logic [15:0]   pre_ip_length_truncated;
   logic [15:0]   pre_ip_length_answer;
   logic [15:0]   pre_ip_checksum_truncated;
   logic [15:0]   pre_ip_checksum_answer;
   logic [15:0]   pre_udp_length_truncated;
   logic [15:0]   pre_udp_length_answer;
-  logic [15:0]   pre_udp_base_truncated;
-  logic [15:0]   pre_udp_base_answer;
+  logic [31:0]   pre_udp_base_truncated;
+  logic [31:0]   pre_udp_base_answer;
   logic [15:0]   pre_dns_flags_truncated;
   logic [15:0]   pre_dns_flags_answer;
 
-  // beat 1 is taken from the read port as it arrives, which saves a cycle behind a busy egress
-  logic         precompute_valid;
+  // beat 1 is taken from the read port as it arrives, which saves a cycle behind a busy egress;
+  // a read for slot 1 is never issued while slot 1 holds the same frame, so the held slot
+  // selects the source
   logic [255:0] precompute_second;
 
-  assign precompute_valid = head_valid && !head_taken && head_info_valid && slot_head[0] && (slot_head[1] || slot_head_arrival);
-
-  // a read for slot 1 is never issued while slot 1 holds the same frame, so the held
-  // slot selects the source, and the late arrival logic stays off the checksum sums
-  assign precompute_second = slot_head[1] ? slot_data[1] : qbuf_read_data;
+  assign precompute_second = pointer_second ? slot_data[pointer_second_bank][1] : qbuf_read_data;
 
   answer_precompute #(
     .QUERIES_IN_FLIGHT (QUERIES_IN_FLIGHT)
   ) u_precompute (
-    .clk                   (clk),
-    .rst                   (rst),
-    .in_valid              (precompute_valid),
-    .in_index              (head_index),
-    .frame                 ({precompute_second, slot_data[0]}),
-    .ipv6                  (head_ipv6),
-    .dns_offset            (head_dns_offset),
-    .question_end          (head_question_end),
-    .qtype                 (head_qtype),
-    .qclass                (head_qclass),
-    .dns_flags             (head_dns_flags),
-    .question_sum          (head_question_sum),
-    .out_valid             (pre_valid),
-    .out_index             (pre_index),
-    .out_ipv6              (pre_ipv6),
-    .out_tagged            (pre_tagged),
-    .out_question_end      (pre_question_end),
-    .out_source_beats      (pre_source_beats),
-    .out_record_kind       (pre_record_kind),
-    .out_answer_length     (pre_answer_length),
-    .ip_length_truncated   (pre_ip_length_truncated),
-    .ip_length_answer      (pre_ip_length_answer),
-    .ip_checksum_truncated (pre_ip_checksum_truncated),
-    .ip_checksum_answer    (pre_ip_checksum_answer),
-    .udp_length_truncated  (pre_udp_length_truncated),
-    .udp_length_answer     (pre_udp_length_answer),
-    .udp_base_truncated    (pre_udp_base_truncated),
-    .udp_base_answer       (pre_udp_base_answer),
-    .dns_flags_truncated   (pre_dns_flags_truncated),
-    .dns_flags_answer      (pre_dns_flags_answer)
+    .clk                        (clk),
+    .rst                        (rst),
+    .pointer_index              (pointer_index),
+    .pointer_info_valid         (pointer_info_valid),
+    .pointer_dns_offset         (pointer_dns_offset),
+    .pointer_ipv6               (pointer_ipv6),
+    .pointer_question_end       (pointer_question_end),
+    .pointer_qtype              (pointer_qtype),
+    .pointer_qclass             (pointer_qclass),
+    .pointer_dns_flags          (pointer_dns_flags),
+    .pointer_question_sum       (pointer_question_sum),
+    .pointer_first              (pointer_first),
+    .pointer_second             (pointer_second),
+    .pointer_arrival            (pointer_arrival),
+    .pointer_step               (pointer_step),
+    .pointer_bank               (pointer_bank),
+    .pointer_first_bank         (pointer_first_bank),
+    .pointer_second_bank        (pointer_second_bank),
+    .frame                      ({precompute_second, slot_data[pointer_first_bank][0]}),
+    .head_index                 (head_index),
+    .head_bank                  (head_bank),
+    .head_result_bank           (head_result_bank),
+    .head_taken                 (head_taken),
+    .take                       (take),
+    .head_ready                 (pre_ready),
+    .head_ipv6                  (pre_ipv6),
+    .head_tagged                (pre_tagged),
+    .head_question_end          (pre_question_end),
+    .head_source_beats          (pre_source_beats),
+    .head_record_kind           (pre_record_kind),
+    .head_answer_last_beat      (pre_answer_last_beat),
+    .head_answer_last_lane      (pre_answer_last_lane),
+    .head_truncated_last_beat   (pre_truncated_last_beat),
+    .head_truncated_last_lane   (pre_truncated_last_lane),
+    .head_ip_length_truncated   (pre_ip_length_truncated),
+    .head_ip_length_answer      (pre_ip_length_answer),
+    .head_ip_checksum_truncated (pre_ip_checksum_truncated),
+    .head_ip_checksum_answer    (pre_ip_checksum_answer),
+    .head_udp_length_truncated  (pre_udp_length_truncated),
+    .head_udp_length_answer     (pre_udp_length_answer),
+    .head_udp_base_truncated    (pre_udp_base_truncated),
+    .head_udp_base_answer       (pre_udp_base_answer),
+    .head_dns_flags_truncated   (pre_dns_flags_truncated),
+    .head_dns_flags_answer      (pre_dns_flags_answer)
   );
-
-  // last output beat and lane for both answer kinds, ahead of the verdict
-  logic [3:0] pre_answer_last_beat;
-  logic [4:0] pre_answer_last_lane;
-  logic [3:0] pre_truncated_last_beat;
-  logic [4:0] pre_truncated_last_lane;
-
-  assign {pre_answer_last_beat, pre_answer_last_lane} = 9'(pre_answer_length - 10'd1);
-  assign {pre_truncated_last_beat, pre_truncated_last_lane} = pre_question_end - 9'd1;
-
-  // sinkhole select, set by the lookahead one cycle before the verdict
-  logic          select_valid;
-  logic [IW-1:0] select_index;
-  logic          select_ready;
-  logic          select_fix;
-
-  assign select_ready = select_valid && (select_index == head_index);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      select_valid <= 1'b0;
-      select_index <= '0;
-      sinkhole_select <= 3'd0;
-    end else if (select_fix) begin
-      select_valid <= 1'b1;
-      select_index <= head_index;
-      sinkhole_select <= head_verdict_sinkhole;
-    end else if (lookahead_valid) begin
-      select_valid <= 1'b1;
-      select_index <= lookahead_index;
-      sinkhole_select <= lookahead_sinkhole;
-    end
-  end
 
   // verdict to action
   logic head_decided;
   logic action_forward;
   logic action_answer;
   logic action_rewrite;
-  logic precompute_ready;
   logic start_allowed;
+  logic select_ready;
 
   assign head_decided = head_valid && !head_taken && head_verdict_valid;
   assign action_forward = head_verdict_action == ACTION_FORWARD;
   assign action_answer = head_verdict_action == ACTION_ANSWER;
   assign action_rewrite = (head_verdict_action == ACTION_TRUNCATE) || action_answer;
-  assign precompute_ready = pre_valid && (pre_index == head_index);
 
-  assign start_allowed = action_forward || (action_rewrite && precompute_ready && (select_ready || !action_answer));
-  assign start_frame = head_decided && start_allowed && !r1_active && beat_ready && slot_head[0];
+  assign start_allowed = action_forward || (action_rewrite && pre_ready && (select_ready || !action_answer));
+  assign start_frame = head_decided && start_allowed && !r1_active && beat_ready && head_first;
   assign start_drop = head_decided && (head_verdict_action == ACTION_DROP);
-  assign select_fix = head_decided && action_answer && !select_ready;
 
-  always_comb begin
-    if (slot_head[1] || slot_head_pending[1]) begin
-      start_prefix = (slot_head[2] || slot_head_pending[2]) ? 2'd3 : 2'd2;
-    end else begin
-      start_prefix = 2'd1;
+  assign start_prefix = head_second ? (head_third ? 2'd3 : 2'd2) : 2'd1;
+
+  // Sinkhole select, held while it names the next frame to start: the head until it is
+  // taken, head + 1 after that. The first matching rule loads it.
+  logic          select_valid;
+  logic [IW-1:0] select_index;
+  logic          select_next;
+  logic          select_fix;
+  logic          select_ahead;
+  logic          select_holds_next;
+  logic          head_leaving;
+
+  assign head_leaving = head_taken || take;
+  assign select_ready = select_valid && (select_index == head_index);
+  assign select_holds_next = select_valid && (select_index == (head_leaving ? next_index : head_index));
+  assign select_next = head_leaving && next_verdict_valid && !(select_valid && (select_index == next_index));
+  assign select_fix = head_decided && action_answer && !select_ready;
+  assign select_ahead = lookahead_valid && !select_holds_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+      select_index <= '0;
+      sinkhole_select <= 3'd0;
+    end else if (select_next) begin
+      select_valid <= 1'b1;
+      select_index <= next_index;
+      sinkhole_select <= next_verdict_sinkhole;
+    end else if (select_fix) begin
+      select_valid <= 1'b1;
+      select_index <= head_index;
+      sinkhole_select <= head_verdict_sinkhole;
+    end else if (select_ahead) begin
+      select_valid <= 1'b1;
+      select_index <= lookahead_index;
+      sinkhole_select <= lookahead_sinkhole;
+    end else if (head_pop && select_ready) begin
+      select_valid <= 1'b0;
     end
   end
 
   // beat selection
   logic [3:0]   beat;
   logic         from_slot;
+  logic         slot_owned;
   logic         source_needed;
   logic         source_ready;
   logic         r1_step;
@@ -322,26 +367,23 @@ module responder #(
   assign from_slot = {2'd0, r1_prefix} > beat;
   assign source_needed = r1_forward || (r1_beat < r1_source_beats);
 
-  always_comb begin
-    source_ready = from_slot ? slot_owned[r1_beat[1:0]] : stream_valid;
+  // the slots of the frame being sent are those of its bank, taken at its start
+  assign slot_owned = (r1_beat == 4'd1) ? owner_second : owner_third;
+  assign source_ready = from_slot ? slot_owned : stream_valid;
 
+  always_comb begin
     case (beat)
-      4'd0: raw_beat = slot_data[0];
-      4'd1: raw_beat = from_slot ? slot_data[1] : stream_data;
-      4'd2: raw_beat = from_slot ? slot_data[2] : stream_data;
+      4'd0: raw_beat = slot_data[head_first_bank][0];
+      4'd1: raw_beat = from_slot ? slot_data[r1_bank][1] : stream_data;
+      4'd2: raw_beat = from_slot ? slot2_data : stream_data;
       default: raw_beat = stream_data;
     endcase
   end
 
   assign r1_step = r1_active && beat_ready && (!source_needed || source_ready);
 
-  always_comb begin
-    consume = 3'b000;
-    consume[0] = start_frame;
-    consume[1] = r1_step && source_needed && from_slot && (r1_beat == 4'd1);
-    consume[2] = r1_step && source_needed && from_slot && (r1_beat == 4'd2);
-  end
-
+  assign consume[1] = r1_step && source_needed && from_slot && (r1_beat == 4'd1);
+  assign consume[2] = r1_step && source_needed && from_slot && (r1_beat == 4'd2);
   assign stream_pop = r1_step && source_needed && !from_slot;
 
   // last beat of a forwarded frame, from the descriptor while it is still the head
@@ -356,14 +398,7 @@ module responder #(
 
   assign owner_release = r1_step && beat_is_last;
 
-  // udp checksum of the answer
-  logic [15:0] udp_sum;
-  logic [15:0] udp_checksum;
-
-  assign udp_sum = add_ones(r1_udp_base, r1_record_sum);
-  assign udp_checksum = (udp_sum == 16'hFFFF) ? 16'hFFFF : ~udp_sum;
-
-  // header rewrite for each frame layout
+  // header rewrite for each frame layout; the udp checksum is inserted at the egress input
   logic [767:0]      rewrite_source;
   logic [3:0][767:0] rewritten;
   logic [767:0]      header;
@@ -388,10 +423,10 @@ module responder #(
     end
   end
 
-  // beat 1 takes the source addresses from the carry, since slot 0 may hold the next frame by then
-  assign rewrite_source[255:0] = r1_active ? {r1_carry, slot_data[0][175:0]} : slot_data[0];
-  assign rewrite_source[511:256] = slot_data[1];
-  assign rewrite_source[767:512] = (r1_prefix == 2'd3) ? slot_data[2] : stream_data;
+  // later beats take the source addresses from the carry, since slot 0 may hold another frame by then
+  assign rewrite_source[255:0] = r1_active ? {r1_carry, slot_data[head_first_bank][0][175:0]} : slot_data[head_first_bank][0];
+  assign rewrite_source[511:256] = r1_active ? slot_data[r1_bank][1] : slot_data[head_second_bank][1];
+  assign rewrite_source[767:512] = (r1_prefix == 2'd3) ? slot2_data : stream_data;
 
   for (genvar layout = 0; layout < 4; layout++) begin : g_layout
     header_rewrite #(
@@ -402,7 +437,7 @@ module responder #(
       .ip_length    (field_ip_length),
       .ip_checksum  (field_ip_checksum),
       .udp_length   (r1_udp_length),
-      .udp_checksum (udp_checksum),
+      .udp_checksum (16'd0),
       .dns_flags    (r1_dns_flags),
       .answer_count (r1_has_record),
       .header       (rewritten[layout])
@@ -499,10 +534,28 @@ module responder #(
     end
   end
 
+  // The udp pair is folded in the cycle that builds the checksum beat (beat 2 for a tagged
+  // IPv6 frame, beat 1 otherwise, never beat 0) and its two bytes are put in at the egress
+  // input, to keep the end-around add off the header rewrite.
+  logic [15:0] udp_sum;
+  logic [15:0] udp_checksum;
+  logic [3:0]  checksum_layout;
+  logic        checksum_beat;
+
+  assign udp_sum = add_ones(r1_udp_save, r1_udp_carry);
+  assign udp_checksum = (udp_sum == 16'hFFFF) ? 16'hFFFF : ~udp_sum;
+  assign checksum_layout = 4'b0001 << {r1_ipv6, r1_tagged};
+  assign checksum_beat = r1_active && !r1_forward && (r1_beat == ((r1_ipv6 && r1_tagged) ? 4'd2 : 4'd1));
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      beat_checksum <= udp_checksum;
+      beat_checksum_lanes <= checksum_beat ? checksum_layout : 4'd0;
+    end
+  end
+
   // record and checksum words from the sinkhole entry, captured once per answer
   logic [27:0][7:0] record_bytes;
-  logic [15:0]      record_sum_folded;
-  logic [15:0]      record_sum;
   logic             record_aaaa;
   logic             record_odd;
 
@@ -530,9 +583,12 @@ module responder #(
     end
   end
 
-  // ttl and address, the fixed words are in the precomputed base
+  // record words of the udp checksum, swapped on an odd offset; a byte swap distributes over
+  // one's complement addition, so the words are swapped before the sum
   logic [9:0][15:0] record_words;
-  logic [7:0][31:0] record_level;
+  logic [11:0][15:0] answer_words;
+  logic [9:0][31:0] answer_level;
+  logic [31:0]      answer_pair;
 
   always_comb begin
     record_words[0] = answer_ttl[31:16];
@@ -545,20 +601,28 @@ module responder #(
       record_words[3] = sinkhole_ipv4[15:0];
     end
 
-    // ten words to two in five carry-save levels
-    record_level[0] = save_ones(record_words[0], record_words[1], record_words[2]);
-    record_level[1] = save_ones(record_words[3], record_words[4], record_words[5]);
-    record_level[2] = save_ones(record_words[6], record_words[7], record_words[8]);
-    record_level[3] = save_ones(record_level[0][31:16], record_level[0][15:0], record_level[1][31:16]);
-    record_level[4] = save_ones(record_level[1][15:0], record_level[2][31:16], record_level[2][15:0]);
-    record_level[5] = save_ones(record_level[3][31:16], record_level[3][15:0], record_level[4][31:16]);
-    record_level[6] = save_ones(record_level[5][31:16], record_level[5][15:0], record_level[4][15:0]);
-    record_level[7] = save_ones(record_level[6][31:16], record_level[6][15:0], record_words[9]);
-    record_sum_folded = add_ones(record_level[7][31:16], record_level[7][15:0]);
-  end
+    for (int i = 0; i < 10; i++) begin
+      answer_words[i] = '0;
+      if (pre_record_kind != RECORD_NONE) begin
+        answer_words[i] = record_odd ? {record_words[i][7:0], record_words[i][15:8]} : record_words[i];
+      end
+    end
+    answer_words[10] = pre_udp_base_answer[31:16];
+    answer_words[11] = pre_udp_base_answer[15:0];
 
-  // a record on an odd offset adds byte-swapped words, and swapping the folded sum is the same
-  assign record_sum = record_odd ? {record_sum_folded[7:0], record_sum_folded[15:8]} : record_sum_folded;
+    // twelve words to two in six carry-save levels, the early base pair entering late
+    answer_level[0] = save_ones(answer_words[0], answer_words[1], answer_words[2]);
+    answer_level[1] = save_ones(answer_words[3], answer_words[4], answer_words[5]);
+    answer_level[2] = save_ones(answer_words[6], answer_words[7], answer_words[8]);
+    answer_level[3] = save_ones(answer_level[0][31:16], answer_level[0][15:0], answer_level[1][31:16]);
+    answer_level[4] = save_ones(answer_level[1][15:0], answer_level[2][31:16], answer_level[2][15:0]);
+    answer_level[5] = save_ones(answer_level[3][31:16], answer_level[3][15:0], answer_words[9]);
+    answer_level[6] = save_ones(answer_level[4][31:16], answer_level[4][15:0], answer_words[10]);
+    answer_level[7] = save_ones(answer_level[5][31:16], answer_level[5][15:0], answer_level[6][31:16]);
+    answer_level[8] = save_ones(answer_level[7][31:16], answer_level[7][15:0], answer_level[6][15:0]);
+    answer_level[9] = save_ones(answer_level[8][31:16], answer_level[8][15:0], answer_words[11]);
+    answer_pair = answer_level[9];
+  end
 
   // context of the frame being sent
   logic start_last;
@@ -568,13 +632,16 @@ module responder #(
   always_ff @(posedge clk) begin
     if (rst) begin
       r1_active <= 1'b0;
+      r1_bank <= 1'b0;
     end else if (start_frame) begin
       r1_active <= !start_last;
+      r1_bank <= head_bank;
     end else if (r1_step && beat_is_last) begin
       r1_active <= 1'b0;
     end
   end
 
+  // the action arrives late, so it only picks between the two forms at the register inputs
   always_ff @(posedge clk) begin
     if (start_frame) begin
       r1_index <= head_index;
@@ -585,23 +652,24 @@ module responder #(
       r1_tagged <= pre_tagged;
       r1_question_end <= pre_question_end;
       r1_source_beats <= pre_source_beats;
-      r1_carry <= slot_data[0][255:176];
+      r1_carry <= slot_data[head_first_bank][0][255:176];
       r1_ip_length <= field_ip_length;
       r1_ip_checksum <= field_ip_checksum;
       r1_has_record <= action_answer && (pre_record_kind != RECORD_NONE);
       r1_record <= record_bytes;
-      r1_record_sum <= (action_answer && (pre_record_kind != RECORD_NONE)) ? record_sum : 16'd0;
       if (action_answer) begin
         r1_output_last_beat <= pre_answer_last_beat;
         r1_output_last_lane <= pre_answer_last_lane;
         r1_udp_length <= pre_udp_length_answer;
-        r1_udp_base <= pre_udp_base_answer;
+        r1_udp_save <= answer_pair[31:16];
+        r1_udp_carry <= answer_pair[15:0];
         r1_dns_flags <= pre_dns_flags_answer;
       end else begin
         r1_output_last_beat <= pre_truncated_last_beat;
         r1_output_last_lane <= pre_truncated_last_lane;
         r1_udp_length <= pre_udp_length_truncated;
-        r1_udp_base <= pre_udp_base_truncated;
+        r1_udp_save <= pre_udp_base_truncated[31:16];
+        r1_udp_carry <= pre_udp_base_truncated[15:0];
         r1_dns_flags <= pre_dns_flags_truncated;
       end
     end else if (r1_step) begin
@@ -624,7 +692,7 @@ module responder #(
     end
   end
 
-  // descriptor release
+  // descriptor release; a dropped head frees its slots and result in the cycle of its verdict
   logic fetch_done;
 
   assign fetch_done = head_dropped || !on_head || (stream_next >= stream_limit);
@@ -633,10 +701,12 @@ module responder #(
   always_ff @(posedge clk) begin
     if (rst) begin
       head_index <= '0;
+      head_bank <= 1'b0;
       head_taken <= 1'b0;
       head_dropped <= 1'b0;
     end else if (head_pop) begin
       head_index <= next_index;
+      head_bank <= !head_bank;
       head_taken <= 1'b0;
       head_dropped <= 1'b0;
     end else if (start_frame || start_drop) begin
@@ -644,5 +714,37 @@ module responder #(
       head_dropped <= start_drop;
     end
   end
+
+  // Copies of the head bank, each toggling on its own output, drive the slot and result
+  // multiplexers of the first beat. One register would fan out to about 700 selects.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_first_bank <= 1'b0;
+      head_second_bank <= 1'b0;
+      head_result_bank <= 1'b0;
+    end else if (head_pop) begin
+      head_first_bank <= !head_first_bank;
+      head_second_bank <= !head_second_bank;
+      head_result_bank <= !head_result_bank;
+    end
+  end
+
+  bank_copies: assert property (@(posedge clk) disable iff (rst)
+    head_first_bank == head_bank && head_second_bank == head_bank && head_result_bank == head_bank);
+
+  // the precompute pointer stays within three descriptors of the head, and its bank follows
+  // from the head's bank and that distance
+  logic [IW:0] pointer_distance;
+
+  assign pointer_distance = (pointer_index >= head_index)
+                          ? {1'b0, pointer_index} - {1'b0, head_index}
+                          : {1'b0, pointer_index} + (IW + 1)'(QUERIES_IN_FLIGHT) - {1'b0, head_index};
+
+  pointer_bound: assert property (@(posedge clk) disable iff (rst)
+    pointer_distance <= (IW + 1)'(3) && pointer_bank == (head_bank ^ pointer_distance[0]));
+
+  // a staged beat is there by the time the frame being sent needs it
+  slot_held: assert property (@(posedge clk) disable iff (rst)
+    (r1_active && source_needed && from_slot) |-> slot_owned);
 
 endmodule

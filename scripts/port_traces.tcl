@@ -1,15 +1,22 @@
 #!/usr/bin/env tclsh
 # Compares the port traces of the current checkout with those of a reference
 # revision (the trial RTL), run by run over the whole testbench.
-#   tclsh scripts/port_traces.tcl ?REVISION?        default: the trial RTL, d69f656 (tag trial-rtl)
-# The RTL of each revision is built with the current bench, as the bench is
-# built for sign-off, every run of design.json is run with +trace from the
-# repository root, and the PORTS lines must be equal.
+#   tclsh scripts/port_traces.tcl ?REVISION? ?FILE ...?   default: the trial RTL, d69f656 (tag trial-rtl)
+# Each FILE is copied from the current checkout into the reference tree before
+# it is built, so that a unit that changed on purpose can be left out of the
+# comparison. The RTL of each revision is built with the current bench, as the
+# bench is built for sign-off, every run of design.json is run with +trace from
+# the repository root, and the PORTS lines must be equal.
 
 package require json
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set revision [expr {[llength $argv] > 0 ? [lindex $argv 0] : "d69f656"}]
+set substituted [lrange $argv 1 end]
+set label $revision
+if {[llength $substituted] > 0} {
+    append label " with [llength $substituted] files from the checkout"
+}
 set work [file join $root build port_traces]
 set threads 4
 
@@ -83,7 +90,16 @@ proc traces {program plusargs period} {
 file delete -force $work
 file mkdir $work
 set reference_tree [file join $work reference]
+foreach name $substituted {
+    if {![file isfile [file join $root $name]]} {
+        fail "no file $name in the checkout"
+    }
+}
 run git -C $root worktree add --force --detach $reference_tree $revision
+foreach name $substituted {
+    file copy -force [file join $root $name] [file join $reference_tree $name]
+    puts "reference: $name from the checkout"
+}
 
 set current [build $root [file join $work current_build]]
 set reference [build $reference_tree [file join $work reference_build]]
@@ -112,6 +128,6 @@ dict for {entry lines} $now {
     }
 }
 if {$differing > 0} {
-    fail "$differing runs differ from $revision"
+    fail "$differing runs differ from $label"
 }
-puts "PORT TRACES PASS: [dict size $now] runs equal to $revision"
+puts "PORT TRACES PASS: [dict size $now] runs equal to $label"
