@@ -9,8 +9,8 @@ second 256-bit stream. It is built in ASAP7 at 900 MHz as one flat level,
 ``dunleer_rrl``, with about 72,500 synthesized cells and 14 SRAM macros.
 
 The ports, registers and the outcome of every conflict are given in the
-interface description (doc/interface.rst). This document gives the function,
-the pipeline, the memories, the clocks and the physical plan.
+interface description. This document gives the function, the pipeline, the
+memories, the clocks and the physical plan.
 
 Function
 --------
@@ -283,8 +283,9 @@ label walker    W1, W2  jump targets and case folding, label chase, name length,
 hash unit       H1, H2  CRC of the folded name, partial-beat correction, client
                         prefix, bucket index, tag and fingerprint
 lookup          L1, L2  request queue, slots, bucket engine, policy compare, verdict
-responder       R0, R1  staging of the next query's first three beats, header
-                        rewrite, record insertion, checksums
+responder       R0, R1  staging of beats 0 and 1 of the next two frames in two
+                        banks, lengths and checksums one descriptor ahead,
+                        header rewrite, record insertion, UDP checksum fold
 egress          E0      output registers and a two-entry skid buffer
 ==============  ======  ===========================================================
 
@@ -323,10 +324,11 @@ E0              9 or 10     output register
 ==============  ==========  ========================================================
 
 The first beat is valid on ``m_axis`` in cycle 10, or 11 when the query waits
-one cycle for its slot, against a limit of 12. The responder reads the first
-three beats of the next query into staging registers before its verdict,
-because the answer's first beat needs bytes of beats 1 and 2 (the server
-address of IPv6, the UDP checksum and the DNS flags behind a tag).
+one cycle for its slot, against a limit of 12. The responder stages beats 0
+and 1 of a query and computes its lengths and checksums before the verdict
+arrives, because the first beat of an answer carries the rebuilt IPv4 header
+checksum, which covers both addresses, and over IPv6 the old destination
+address from beat 1.
 
 Lookup slots and the bucket loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,6 +367,121 @@ start lane. The loop then holds one decode of the carry into a start lane, a
 W1's registers stay as they are, so the rewrite is proved by a combinational
 equivalence check, and port traces must match the first version over the
 whole testbench.
+
+Responder
+~~~~~~~~~
+
+The responder sends the frames of the descriptor queue in order, at up to
+one beat per cycle. It works on the head of the queue, which is the oldest
+query in flight, and on the two descriptors behind it. The first beats of
+every frame are staged, and its lengths and checksums computed, while it
+waits for its verdict, so a truncated or answered frame can follow the
+previous frame without a gap.
+
+================  =======  ==================================================
+Store             Beats    Holds
+================  =======  ==================================================
+bank 0, bank 1    2 each   beats 0 and 1 of one frame (consecutive
+                           descriptors use alternate banks)
+beat 2 slot       1        beat 2 of one of these frames
+stream queue      2        later beats of the frame being sent
+result 0, 1       none     lengths, checksums and layout of the frame staged
+                           in the bank of the same number
+================  =======  ==================================================
+
+The query buffer has one read port. Its address is chosen from registered
+copies of the head and the two descriptors behind it (start position, beat
+count and frame end), which the descriptor queue keeps beside its entries.
+Two complete read decisions are formed in every cycle. One assumes that the
+head is still waiting and fills the slots of the head and the descriptor
+behind it. The other assumes that the head is taken, in this cycle or
+before, and serves the stream of the frame being sent, then the slots of
+the next two descriptors. The start or drop of the head arrives late in the
+cycle and only selects between the two. Within a decision the older frame's
+beats come first, and a beat is read only once it has landed in the buffer.
+
+A precompute pointer walks the descriptor queue ahead of the head, at most
+three entries ahead. Once the walker fields of its descriptor are written,
+beats 0 and 1 are staged (beat 1 may be used as it leaves the read port) and
+the result register of its bank is free, the precompute takes two cycles.
+The first cycle sums the address and port words of beats 0 and 1 for each
+of the four frame layouts (IPv4 or IPv6, with or without a tag) in
+carry-save form. The second computes the truncated and the answered form of
+the response, because the verdict is not yet known. Each form has its IP
+and UDP lengths, IPv4 header checksum, UDP checksum terms as a carry-save
+pair, DNS flags, and last beat and lane. The result is
+written to the register of the descriptor's bank and names its descriptor.
+When the pointer's descriptor is forwarded or dropped before it is computed,
+the pointer moves on without a result.
+
+A frame starts when the head has its verdict, no frame is being sent, the
+egress can take a beat and beat 0 of the head is staged. A truncated or
+answered frame also needs its result, and an answer needs the sinkhole
+entry selected for it. The sinkhole select names the frame that starts
+next, the head until it is taken and the descriptor behind it after that.
+It is loaded from the verdict of that frame, or earlier from the lookup's
+L1 stage. At the start the responder registers beat 0, which for an answer
+is the whole rewritten header, and captures the head's bank, the result
+and the sinkhole address and TTL. The verdict's action only selects between
+the two precomputed forms at the register inputs. Later beats are taken
+from the captured bank, the beat 2 slot and the stream queue, so the head
+can move on to the next descriptor while the frame is still being sent.
+
+Staged beats are freed on their last use, never on the release of the head.
+The slot of beat 0 is freed when its frame starts, and the bytes of beat 0
+that later beats still need are kept with the frame. The slots of beats 1
+and 2 are freed when those beats are sent, or when the frame's last beat is
+sent. A dropped head frees its slots, a read still in flight to them and its
+result in the cycle in which its drop is decided, so that its bank can be
+filled for another frame from the next cycle. The head leaves the queue once
+it is taken, its frame has ended at the ingress and, for a forwarded frame,
+every stream read has been issued.
+
+The UDP checksum is kept as a carry-save pair until the beat that carries
+it. At the start the TTL and address words of the sinkhole entry are added
+to the precomputed pair, swapped by byte when the record starts at an odd
+offset. The end-around add and the complement are done in the cycle that
+builds the checksum beat, and the two bytes are put into that beat at the
+egress input. A sum of zero is sent as 0xFFFF.
+
+======================  =============  ==========
+Layout                  Frame bytes    Beat, lane
+======================  =============  ==========
+IPv4                    40, 41         1, 8
+IPv4 with a tag         44, 45         1, 12
+IPv6                    60, 61         1, 28
+IPv6 with a tag         64, 65         2, 0
+======================  =============  ==========
+
+The ``workload`` and ``answer_rate`` bench runs measure the rate of
+minimum-size queries sent back to back with ``m_axis_tready`` high. The
+mixes are IPv4 queries in a repeated pattern.
+
+=====================================  ==========  ===========  ===========
+Traffic                                Cycles per  Ingress      Egress
+                                       query       beats per    beats per
+                                                   cycle        cycle
+=====================================  ==========  ===========  ===========
+all forwarded                          2.000       1.000        1.000
+A and AAAA answers, IPv4 and IPv6      3.494 [#]_  0.727        1.000
+A answer, NODATA answer, drop          2.333       0.857        0.716
+A answer, forwarded, drop              2.333       0.857        0.716
+NODATA answer, drop                    2.000       1.000        0.501
+over limit (drop, truncated answer)    2.000       1.000        0.501
+=====================================  ==========  ===========  ===========
+
+.. [#] Egress cycles per answer, as the bench gives it for this run.
+
+Answers leave at one beat per cycle. Each answer of the answer run is one
+beat longer than its query (1,118 beats out for 798 in), so the egress
+limits that traffic, and ``s_axis_tready`` is low in 27.3% of its cycles.
+Forwarded traffic, over-limit traffic and NODATA answers mixed with drops
+are taken at the ingress rate of one query every two cycles.
+
+The two mixes of an A answer, a two-beat frame and a drop reach 7 cycles
+per three queries, 2.333 cycles per query against the ingress rate of
+2.000. This is a known shortfall of the responder, and these rates are the
+rates reached.
 
 Memories
 --------
