@@ -3,8 +3,7 @@ DUNLEER-RRL interface
 
 This is what is seen at the ports and registers of ``dunleer_rrl``. It is
 complete enough to verify the slice from. The function behind it (walk,
-hash, buckets, policy and answers) is given in the specification
-(doc/spec.rst).
+hash, buckets, policy and answers) is given in the specification.
 
 Ports
 -----
@@ -68,11 +67,24 @@ its last beat has arrived.
 Throughput and latency
 ----------------------
 
-The slice takes and sends one beat per cycle and gives one verdict every two
-cycles, the rate of back-to-back two-beat queries. Each register-port access
-to the bucket or policy table costs one query time (two ingress cycles) at
-line rate, and so does each sweep visit (two per millisecond, a loss of
+The slice takes one beat per cycle and gives one verdict every two cycles,
+the rate of back-to-back two-beat queries. Each register-port access to the
+bucket or policy table costs one query time (two ingress cycles) at line
+rate, and so does each sweep visit (two per millisecond, a loss of
 4 x 10^-6).
+
+With ``m_axis_tready`` high, forwarded frames and answers leave at one beat
+per cycle, and back-to-back answers leave with no idle cycle between them.
+An answer is longer than its query, so a stream of answers is limited by
+the egress, and ``s_axis_tready`` is low for the extra beats. For
+back-to-back minimum-size A and AAAA answers over IPv4 and IPv6, which are
+one beat longer than their queries, it is low in 27.3% of cycles. In the
+measured mixes, forwarded traffic, over-limit traffic (drops and truncated
+answers) and NODATA answers alternating with drops are taken at one query
+every two cycles. A repeated pattern of an A answer, a two-beat frame (a
+NODATA answer or a forwarded query) and a drop is taken at 7 cycles per
+three queries, 2.333 cycles per query, which is below the ingress rate. The
+rate of each measured mix is given in the specification, section Responder.
 
 Without contention (empty queues and ``m_axis_tready`` high) the first beat
 of a forwarded or answered frame is valid 10 or 11 cycles after the cycle in
