@@ -130,30 +130,46 @@ covers the finding.
 Responder at line rate
 ----------------------
 
-The ``answer_rate`` bench run gives 0.874 egress beats per cycle on
-back-to-back answered minimum-size queries, because each answer starts four
-cycles after the one before. A change was designed before any RTL: beats 0
-and 1 of the next two frames in two staging banks chosen by a toggle, a
-precompute with its own pointer and a result for each bank, the sinkhole
-select held for the frame that starts next, and the UDP checksum kept as a
-carry-save pair until the beat that carries it (about 800 flops). A cycle
-model of the design gives 3 cycles per minimum A answer and 2 per NODATA
-answer. The design was then reviewed against the requirements, this
-specification and the RTL by a reviewer who had no part in it. Its five
-findings that must be fixed before RTL are below. Eight more should be
-fixed (among them the IPv4 checksum endpoints missing from the design's
-path table, and a mux count of about 1,220 bits rather than 900) and two
-are notes. The design document and the full review are not yet in the
-repository, and the RTL is unchanged.
+Before this change the ``answer_rate`` bench run gave 0.874 egress beats per
+cycle on back-to-back answered minimum-size queries, because each answer
+started four cycles after the one before. The change was designed before
+its RTL: beats 0 and 1 of the next two frames in two staging banks chosen by
+a toggle, a precompute with its own pointer and a result for each bank, the
+sinkhole select held for the frame that starts next, and the UDP checksum
+kept as a carry-save pair until the beat that carries it. A cycle model of
+the design gave 3 cycles per minimum A answer and 2 per NODATA answer. The
+design was then reviewed against the requirements, this specification and
+the RTL by a reviewer who had no part in it. Its five findings that had to
+be fixed before RTL are in the table below.
+
+The RTL change has landed in commit 90e281e, in the descriptor queue,
+response staging, answer precompute, responder, response path, query front
+and top modules. The specification describes it in section Responder. On
+the same bench the ``answer_rate`` run gives 1.000 egress beats per cycle
+and 3.494 cycles per answer, against 0.874 and 3.997 before.
+
+The review also gave eight findings that should be fixed and two notes.
+Two of them are known by their subject only, the IPv4 checksum endpoints
+missing from the design's path table and a mux count of about 1,220 bits
+rather than 900. The text of these ten findings, like the design document,
+is not in the repository, so they are not listed here, and no claim is made
+about whether each is met. The commit of the change names R-6 to R-10
+beside R-1, R-2 and R-5, and the text of R-6 to R-10 is not in the
+repository either. The RTL computes the IPv4 header checksum in the second
+precompute stage into the result registers, folds the UDP checksum in the
+beat that carries it, and drives the bank selects of the first beat and of
+the precompute from copies of the bank registers, each toggling on its own
+output, to split their fanout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 38 8 40
+   :widths: 4 26 7 24 39
 
    * - No.
      - Failing case
      - Severity
      - Fix
+     - Where and how it is met
    * - R-1
      - The head bank toggles when the head is released, which happens once
        its fetches are issued, not once its beats are sent. With
@@ -163,6 +179,15 @@ repository, and the RTL is unchanged.
      - Capture the bank at the start and take later beats from it. Free a
        started frame's slots on their last use, never on the head release.
        The bench adds back-pressure in the cycle after a start.
+     - ``responder`` registers the head's bank at the start and takes beats
+       1 and 2 from that bank and the beat 2 slot. ``response_staging``
+       frees the beat 0 slot at the start, the beat 1 and beat 2 slots when
+       their beat is sent or the frame's last beat is sent, and never on the
+       head release. An assertion (``slot_held``) requires a staged beat to
+       be present whenever the frame being sent needs it. Covered by
+       ``answer_rate``: 480 back-to-back answers over IPv4, IPv6 and both,
+       with ``m_axis_tready`` low in 345 windows of 1 to 4 cycles, starting
+       0 to 4 cycles after a frame's first beat is seen.
    * - R-2
      - The design frees a dropped query's slots one cycle after the
        decision, where the RTL does so in the decision cycle. NODATA and
@@ -170,6 +195,11 @@ repository, and the RTL is unchanged.
      - must fix
      - Free the slots and the result of a dropped head in the decision
        cycle.
+     - A dropped head clears its staged slots, marks a read still in flight
+       to them as released (``response_staging``) and frees its result
+       register (``answer_precompute``) in the cycle in which the drop is
+       decided. Covered by ``answer_rate``: the NODATA and drop mix runs at
+       2.000 cycles per query, against 4.000 before the change.
    * - R-3
      - Mixes with a drop behind a two-beat frame stay below the ingress rate
        in the design's own model (2.256 to 2.511 cycles per query).
@@ -177,6 +207,13 @@ repository, and the RTL is unchanged.
      - Decide between a third bank (about 700 more flops) and stating the
        rate reached for each mix, with the shortfall listed as a miss and
        one such mix in the bench.
+     - The rate reached is stated for each mix, and no third bank was added.
+       The specification (section Responder) and the interface description
+       (section Throughput and latency) give the rates and state the
+       shortfall. Covered by ``answer_rate``: the mixes of an A answer, a
+       NODATA answer and a drop, and of an A answer, a forwarded query and
+       a drop, both run at 2.333 cycles per query. The NODATA and drop mix
+       and the over-limit mix run at 2.000.
    * - R-4
      - The port traces compare every bench run with the trial RTL, and the
        change alters answer timing by design.
@@ -184,6 +221,19 @@ repository, and the RTL is unchanged.
      - Build the reference from the trial RTL with only the new response
        path substituted, compare the whole bench with it, and compare frame
        bytes and order between the present and the changed RTL.
+     - ``scripts/port_traces.tcl`` copies a list of files from the checkout
+       into the reference tree before building it. With the seven changed
+       RTL files copied into the trial RTL (d69f656), all 11 bench runs give
+       port traces equal to those of 90e281e. ``scripts/compare_frames.tcl``
+       compares the egress frames of two RTL trees on the same bench.
+       Between 9bb6f3a and 90e281e it finds 7,276 equal frames in 8 of the
+       11 runs and fails on the other three, although both designs pass
+       every run. In ``answers`` an AAAA answer sent while sinkhole entries
+       are rewritten carries the new address in one design and the old in
+       the other. In ``tables`` and ``resets`` the bench gives the two
+       designs different queries from some point on (4,004 and 4,015
+       frames in, 3,732 and 3,636), so their frames cannot be compared one
+       for one. The frame comparison therefore does not yet pass.
    * - R-5
      - The buffer read address (-47.2 ps at run 6's global routing) gains
        candidates, and a registered target loses the rate.
@@ -191,3 +241,16 @@ repository, and the RTL is unchanged.
      - Form two complete read decisions from registered state and let the
        start signal drive only the final select. Measure the address in a
        module flow before the rest of the RTL.
+     - ``response_staging`` forms one read decision for a head still
+       waiting and one for a head taken, both from registered state: the
+       copies of the head and the two descriptors behind it that
+       ``descriptor_queue`` keeps, and the slot registers. The start or drop
+       of this cycle drives only the final select. No module-flow figure of
+       the read address is in the repository. Run 12 is the first layout of
+       this RTL.
+
+Review of the landed RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The landed RTL is reviewed in the same way as the design, and the findings
+of that review follow.
