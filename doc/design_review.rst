@@ -228,9 +228,10 @@ output, to split their fanout.
        compares the egress frames of two RTL trees on the same bench.
        Between 9bb6f3a and 90e281e it finds 7,276 equal frames in 8 of the
        11 runs and fails on the other three, although both designs pass
-       every run. In ``answers`` an AAAA answer sent while sinkhole entries
-       are rewritten carries the new address in one design and the old in
-       the other. In ``tables`` and ``resets`` the bench gives the two
+       every run. In ``answers`` 74 answers sent while the sinkhole entries
+       are rewritten carry a different address, with its own UDP checksum,
+       in the two designs, because each answer captures the address at its
+       start. In ``tables`` and ``resets`` the bench gives the two
        designs different queries from some point on (4,004 and 4,015
        frames in, 3,732 and 3,636), so their frames cannot be compared one
        for one. The frame comparison therefore does not yet pass.
