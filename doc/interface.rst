@@ -73,8 +73,9 @@ bucket or policy table costs one query time (two ingress cycles) at line
 rate, and so does each sweep visit (two per millisecond, a loss of
 4 x 10^-6).
 
-With ``m_axis_tready`` high, forwarded frames and answers leave at one beat
-per cycle, and back-to-back answers leave with no idle cycle between them.
+With ``m_axis_tready`` high, frames leave at up to one beat per cycle, and
+back-to-back answers and back-to-back forwarded frames leave with no idle
+cycle between them.
 An answer is longer than its query, so a stream of answers is limited by
 the egress, and ``s_axis_tready`` is low for the extra beats. For
 back-to-back minimum-size A and AAAA answers over IPv4 and IPv6, which are
