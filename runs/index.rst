@@ -122,16 +122,38 @@ without macros, taps and fill.
      - not reached
      - run10_clock_gates_chains.rst
    * - 10
-     - 41d03a2 (synthesis of run 9)
-     - global routing; detailed routing running
-     - -50.9
-     - -1.60
-     - +10.0
+     - 41d03a2 (synthesis of run 9), detailed routing at 025c1cc
+     - detailed routing; repair stage stopped
+     - -58.6
+     - -1.37
+     - +1.1
      - 0
-     - not routed
-     - 82,062
-     - 11,089
+     - 0
+     - 82,062 (global routing)
+     - 11,089 (global routing)
      - run10_clock_gates_chains.rst
+   * - 11
+     - 060fb38 with the branch balancing of 3b7e6d9, from run 10's placement
+     - clock tree, stopped in its repair
+     - -132.6 (tree, before repair)
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - not reached
+     - not reached
+     - run11_balance.rst
+   * - 12
+     - 90e281e (responder at line rate)
+     - in progress
+     - -33.0 (placement)
+     - -0.19 (placement)
+     - -9.5 (placement)
+     - not reached
+     - not routed
+     - 80,703 (placement)
+     - 10,999 (placement)
+     - run12_line_rate_layout.rst
 
 The stage-to-stage slack of run 6's worst endpoints is in
 correlation_run06.rst.

@@ -82,3 +82,32 @@ run 10 started at 8 threads from the stage scripts of 025c1cc, which read
 the routed SPEF back before reporting; it had no result at this record.
 Run 8's detailed routing was stopped in its 49th pass with 3 violations
 left, at 18 minutes a pass, to free the memory for run 10's.
+
+Detailed routing
+----------------
+
+Detailed routing took 8,163 s at 8 threads and ended with no violation.
+The stage's report on the routed SPEF read:
+
+=========================  ==========================================
+Figure                     Run 10 routed
+=========================  ==========================================
+setup WNS at SS            -58.6 ps (TNS -1.37 ns)
+worst endpoints            ``u_response.u_responder.r1_record_sum[7]``,
+                           ``u_front.u_hash.walk_name_length[6]`` (-56.7)
+hold WNS at FF             +1.1 ps
+max slew                   4 pins over 320 ps (worst 362 ps)
+DRC                        0
+=========================  ==========================================
+
+``scripts/check_clock_skew.tcl`` on the routed database read 115.2 ps of
+``clk`` skew at SS (latest pin ``u_qbuf2.u_ram/wclk`` at 489 ps) and
+70.6 ps at FF, and 41.8 and 31.8 ps on ``cfg_clk``.
+
+The repair stage stopped twice on this database. Port buffering took 381
+ports that already had a hold delay cell for unbuffered and then met a
+name it had given before (fixed in b47f6e1), and the clock leaf split met
+a name of the tree stage's split (fixed in 9bb6f3a). Its third attempt
+was stopped before it ended, and the routed database was lost with the
+build cache of that machine, so run 10 has no repaired database and no
+sign-off figures. Run 12 repeats the flow on the line-rate responder.
