@@ -18,15 +18,15 @@ buffer stacked at the east end, signal routing on M2 to M7.*
 routed database and GDS passes 24 checks, among them routing, DRC, LVS,
 equivalence, the comparison with the RTL, gate-level simulation, power,
 IR drop, crossings and structure. Three stay open in signoff/pending:
-setup misses by 134 ps at the slow corner and hold by 10 ps at the fast
-corner, clock slew on leaves of one gated clock, and data slew with 11
-unbuffered ports. Run 10 (41d03a2) implements the outline of the RTL
-freeze with clock gates placed at their registers and chains stitched by
-leaf after the tree: hold repair after the tree added 2,078 cells against
-run 8's 11,179, and after global routing and its repair it reads setup
--50.9 ps and hold +10.0 ps with no overflow (run 8: -94.2 and -2.9 ps).
-Its detailed routing was running at this revision. The functional ECO
-has its patches in preparation and nothing on a database.
+setup, hold and clock slew, and data slew with unbuffered ports. Run 10
+(41d03a2) routed the freeze outline with no violation at -58.6 ps setup
+and +1.1 ps hold (flow report on the routed SPEF), but its repair stage did
+not end and its database was lost with the build cache of its machine.
+The responder now sends answers at one egress beat per cycle (90e281e,
+answer_rate 0.874 to 1.000), and run 12 lays out that RTL: placed at
+-33.0 ps with 80,703 cells, its clock tree was being built at this
+revision. The functional ECO has its patches and bench, and nothing on a
+database.
 
 ## Targets and results
 
@@ -40,7 +40,7 @@ runs/signoff.csv.
 | clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -133.9 ps at sign-off (221 endpoints, TNS -5.75 ns, run 6); -38.8 ps placed and -50.9 ps after global routing and repair (run 10) | signoff run, run 6; run 10 |
 | walker carry loop reserve | at least 100 ps after routing | old loop: +30 ps after the repair stage's setup repair on run 6 (stage stopped); new loop in run 8, not yet routed | runs 6 and 8 |
 | hold at FF, 8 ps uncertainty | slack >= 0 | -10.4 ps at FF (15 endpoints), +10.4 ps at TT, both modes (run 6); +10.0 ps after global routing and repair (run 10) | signoff run, run 6; run 10 |
-| size | about 50,000 cells, 14 SRAMs | 72,485 synthesized; 77,683 placed and 81,562 after the tree (run 10); 84,888 routed (run 6); 14 macros | runs 6 and 10 |
+| size | about 50,000 cells, 14 SRAMs | 76,691 synthesized and 80,703 placed at 90e281e (run 12); 72,485 synthesized at 060fb38; 77,683 placed and 81,562 after the tree (run 10); 84,888 routed (run 6); 14 macros | runs 6 and 10 |
 | SLVT share | at most 28% of cells | 4.4% routed (run 6), 5.1% after the tree (run 8) | runs 6 and 8 |
 | outline | strip about 4:1, 50% starting utilization; die at most 36,700 um2 | 376.5 x 97.2 um die, 36,600 um2 (run 10, the freeze outline); run 6 routed on 364.3 x 94.2 um | run 10; signoff run, run 6 |
 | pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 6 |
@@ -50,8 +50,8 @@ runs/signoff.csv.
 | static IR drop | at most 3% per rail | 2.0% (14 mV), 80.1 mW on the workload at TT | signoff run, run 6 |
 | latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff run, run 6 |
 | throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run |
-| answer rate | 32 bytes per cycle out while queries wait | 0.874 egress beats per cycle on back-to-back answered minimum-size queries, 36.6% of cycles with a query beat waiting (answer_rate) | signoff run --only bench, b4377da |
-| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 109.3 ps at SS, 68.2 ps at FF after the tree (run 10, placement estimate); 99.3 and 93.3 ps routed (run 6) | scripts/check_clock_skew.tcl |
+| answer rate | 32 bytes per cycle out while queries wait | 1.000 egress beats per cycle on back-to-back answered minimum-size queries (0.874 before 90e281e); mixes of answers with drops 2.0 cycles per query, with a NODATA answer or a forwarded frame and a drop 2.333 (listed miss) | signoff run --only design,bench, 90e281e |
+| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 115.2 ps at SS, 70.6 ps at FF routed (run 10); branch balancing took run 10's tree from 109.3 to 67.2 ps at SS and 68.2 to 52.8 ps at FF (placement estimate, run 11) | scripts/check_clock_skew.tcl |
 | hold cells after the tree | about 2,000 | 2,078 (2,074 HB4xp67), against 11,179 in run 8 | run 10 |
 | walker region density | at most 60% | 54.9% placed (run 10); 61.6% in run 6's final database | scripts/check_density.tcl |
 | testbench | bench passes on the RTL | 10 of 10 runs, 14 of 14 items (run 6); 11 of 11 runs, 15 of 15 items, with the traffic mixes inside answer_rate and the cfg_rst_n rounds inside resets (the bench takes at most 12 runs) | signoff run --only design,bench at this commit |
@@ -124,18 +124,21 @@ Open, in the order of the work:
 * Size: 72,485 synthesized cells against the requirement's "about
   50,000". The specification's limits file plans 100,000 cells, so the
   size check does not show the overshoot.
-* Answer rate. Back-to-back answered minimum-size queries leave at
-  0.874 egress beats per cycle while queries wait (answer_rate): each
-  answer starts four cycles after the one before, because the next
-  query's second beat reaches the staging and the next descriptor becomes
-  the queue's head only two cycles after an answer starts, and the
-  precompute takes two more. A 3-beat IPv4 answer loses one cycle, a
-  2-beat NODATA answer two and a 4-beat IPv6 answer none; an answer right
-  behind a forwarded frame loses three, because the lookup's lookahead
-  overwrites the head's sinkhole select (traced in a copy of the bench,
-  not yet a bench figure). A fix with two staging banks and a precompute
-  one descriptor ahead (about 800 flops) is designed and under review; the
-  RTL is not changed.
+* Answer rate in two mixes (listed miss). Since 90e281e answers leave at
+  one egress beat per cycle behind each other, behind drops and behind
+  forwarded frames. A minimum A answer, a NODATA answer and a drop in turn,
+  or an A answer, a forwarded frame and a drop, run at 2.333 cycles per
+  query against the ingress's 2.0 (answer_rate mixes). The cause has not
+  been traced.
+* The frame comparison between the freeze RTL and 90e281e
+  (scripts/compare_frames.tcl) passes 8 of 11 bench runs. In `answers`
+  74 of 765 frames differ only in the sinkhole address and the UDP
+  checksum of answers sent while the bench rewrites the sinkhole entries,
+  and in `tables` and `resets` the bench's traffic depends on the answer
+  timing. The port traces against the trial RTL with the new response
+  path substituted are equal in 11 of 11 runs.
+* Gate-level simulation, equivalence and the comparison with the RTL have
+  not run on 90e281e; run 12 is its first layout.
 * Five mutants survive. A clock gate held on, an info gate and a bank
   enable cannot change any port. `cfg_reset_in_clk` stuck at 0 is drawn
   only where the clk side discards an access that a `cfg_rst_n` reset
