@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) $(LIB)/common.tcl $(LIB)/report.tcl $(LIB)/checks.tcl
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: slack-table unit-sizes workload-sizes eco-rtl all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
+.PHONY: legal legal-check slack-table unit-sizes workload-sizes eco-rtl all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -47,24 +47,31 @@ eco: route
 finish: eco
 	@INPUT=$(OUT)/5_eco/5_eco.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_eco/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl
 
-# continuous integration: through global placement, then the floorplan targets and the early sign-off
+# continuous integration: through global placement, made legal without repair, then the floorplan targets and the early sign-off
+legal: global
+	@INPUT=$(OUT)/3_global/3_global.odb $(STAGE) $(OUT)/3_legal 3_legal.odb $(OUT)/3_global/stamp $(COMMON) $(LIB)/ports.tcl $(LIB)/legalize.tcl -- $(OPENROAD) $(LIB)/legalize.tcl
+
+CHECK_STAGE ?= 3_legal
 check-floorplan:
-	ODB=$(OUT)/3_place/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	ODB=$(OUT)/$(CHECK_STAGE)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl
 
 signoff-early:
-	signoff run signoff/$(DESIGN).toml --early $(OUT)/3_place/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(OUT)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
+
+legal-check: legal
+	$(MAKE) -j2 --output-sync=target check-floorplan signoff-early
 
 place-check: place
-	$(MAKE) check-floorplan
-	$(MAKE) signoff-early
+	$(MAKE) check-floorplan CHECK_STAGE=3_place
+	$(MAKE) signoff-early CHECK_STAGE=3_place
 
 clean-flow:
 	rm -rf $(OUT)
 
-# the test command of the README: function checks with coverage and mutants, the flow through placement and the early sign-off
+# the test command of the README: function checks with coverage and mutants, the flow through global placement made legal, and the early sign-off
 # the function checks (4 threads) run beside the flow (THREADS)
 ci:
-	$(MAKE) -j2 --output-sync=target ci-function place-check
+	$(MAKE) -j2 --output-sync=target ci-function legal-check
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff

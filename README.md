@@ -218,7 +218,7 @@ KLayout and tcllib. The ASAP7 platform is read from
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through detailed placement, then the floorplan target script and `signoff run --early` on the placed database |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement, made legal by `detailed_placement` without the placement stage's repair (`make legal`, 134 s on run 12's global placement at 2 threads), then the floorplan target script (72 of 72 items) and `signoff run --early` (5 of 5 groups, 136 s) on that database |
 | `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow up to each stage; each stage is redone only when the content of its inputs changes |
 | `make views` | the hand-off views: GDS, LEF, netlist and SDC, Liberty and SPEF for the slow and fast corners (written for run 6 in 76 s a corner) |
 | `make signoff` | everything from a clean checkout to the views, then `signoff run` in full and the project's own checks (layout targets, scan shift, four-state reset) |
