@@ -253,5 +253,93 @@ output, to split their fanout.
 Review of the landed RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The landed RTL is reviewed in the same way as the design, and the findings
-of that review follow.
+The landed RTL of 90e281e was reviewed against the requirements, this
+specification and the interface description by a reviewer who had no part
+in it. The reviewer ran the eleven bench runs, 150 more seeded runs and a
+scratch mix of every answer kind with forwards and drops under changing
+back-pressure, at ``QUERIES_IN_FLIGHT`` 16 and 24, with the RTL's own
+assertions enabled, and a module flow of the descriptor queue and response
+path with ideal wires. No functional fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 40
+
+   * - No.
+     - Failing case or risk
+     - Severity
+     - Status
+   * - RR-1
+     - R-3 stays open. The mixes of an A answer, a NODATA answer and a drop,
+       and of an A answer, a forwarded frame and a drop, take 2.333 cycles
+       per query. The next answer is the bank-mate of the frame two ahead of
+       it, so its beat 0 can be read only from that frame's start, its beat 1
+       one cycle later through the one read port, and the precompute adds
+       two cycles. It starts one cycle late and the egress idles for two.
+       Popping a dropped head at once, or holding beat 1 of a started frame
+       in a register of its own, did not remove the loss (scratch copies).
+     - must fix
+     - Open. The rate of each mix is given in the interface description and
+       the shortfall is a listed miss. A third bank, or a precompute result
+       usable one cycle after issue, would remove it.
+   * - RR-2
+     - The specification, this review and the README described the old
+       staging.
+     - should fix
+     - Fixed in the specification's Responder section, this section and the
+       README.
+   * - RR-3
+     - No module-flow record of the new read address. The reviewer's module
+       flow (ideal wires, LVT at SS) gives the read address +423 ps and the
+       precompute's first-stage sum +388 ps, the worst endpoint.
+     - should fix
+     - Open. Run 12 reports the group at placement and after routing.
+   * - RR-4
+     - ``start_frame`` and ``start_drop`` depend on the lookup unit's verdict
+       register about 150 um west of the responder and enable about 1,000
+       flops.
+     - note
+     - Watched in run 12. A copy of the verdict register next to the
+       responder is the fix if it misses.
+   * - RR-5
+     - The sinkhole address crosses the register block's band twice before
+       the answer's checksum tree.
+     - note
+     - Watched in run 12. Registering the selected address and TTL next to
+       the responder (192 flops) is the fix if it misses.
+   * - RR-6
+     - The deepest arm of the read address is two subtracts in series in the
+       stream request.
+     - note
+     - Watched in run 12.
+   * - RR-7
+     - Beat 2 of a frame can be staged before its beat 1, and its slot is then
+       held until the frame's last beat.
+     - note
+     - Performance only. Not changed.
+   * - RR-8
+     - No bench run fails when a rate falls. The answer and mix rates are
+       printed as figures only.
+     - should fix
+     - Open, listed in the README.
+   * - RR-9
+     - R-1 and R-2 are met (bank captured at the start, a dropped head's
+       slots and result freed in its decision cycle), and the checksum,
+       ``tkeep``, ``tlast`` and reset of every new control register are
+       correct.
+     - note
+     - None needed.
+   * - RR-10
+     - The outputs of the port-trace and frame comparisons of R-4 were not
+       recorded.
+     - should fix
+     - Fixed in the run record of the change (runs/responder_line_rate.rst).
+   * - RR-11
+     - ``+test=resets +seed=8`` fails on 90e281e and on 9bb6f3a alike. The
+       bench can leave a cut frame uncut, so a beat with partial ``tkeep``
+       and no ``tlast`` is followed by more of the frame. The specification
+       gives no outcome for partial ``tkeep`` before the last beat, the model
+       packs the kept bytes, and the RTL keeps whole beats.
+     - should fix
+     - Open, listed in the README. The bench runs of the sign-off use seed 1.
+

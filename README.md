@@ -139,6 +139,14 @@ Open, in the order of the work:
   path substituted are equal in 11 of 11 runs.
 * Gate-level simulation, equivalence and the comparison with the RTL have
   not run on 90e281e; run 12 is its first layout.
+* No bench run fails when a rate falls (review finding RR-8). The answer
+  and mix rates are printed as FIGURE lines, and only the workload figures
+  are sign-off goals.
+* `+test=resets +seed=8` fails on the RTL of 90e281e and of the freeze
+  alike (review finding RR-11, listed miss). The bench can leave a cut
+  frame uncut, so a beat with partial `tkeep` and no `tlast` is followed by
+  more of the frame, and the specification gives no outcome for it. The
+  sign-off's bench runs use seed 1 and pass.
 * Five mutants survive. A clock gate held on, an info gate and a bank
   enable cannot change any port. `cfg_reset_in_clk` stuck at 0 is drawn
   only where the clk side discards an access that a `cfg_rst_n` reset
