@@ -131,8 +131,7 @@ workload-sizes:
 	  mkdir -p $$dir; \
 	  sed 's/parameter int QUERIES_IN_FLIGHT = [0-9]*$$/parameter int QUERIES_IN_FLIGHT = '$$size'/' rtl/$(DESIGN).sv > $$dir/$(DESIGN).sv; \
 	  grep -q "parameter int QUERIES_IN_FLIGHT = $$size$$" $$dir/$(DESIGN).sv || { echo "no QUERIES_IN_FLIGHT default in rtl/$(DESIGN).sv"; exit 1; }; \
-	  printf '%s\n' 'module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);' '  reg enable_latch;' \
-	    '  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;' '  assign GCLK = CLK & enable_latch;' 'endmodule' > $$dir/cells.v; \
+	  tclsh scripts/simulation.tcl cells $$dir || exit 1; \
 	  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
 	    -j $(THREADS) --top-module dunleer_rrl_tb -Mdir $$dir/obj -o bench -Itests/cases \
 	    sim/fakeram_256x64.v sim/fakeregfile_128x64.v $$dir/cells.v $(SIZE_RTL) $$dir/$(DESIGN).sv $(SIZE_BENCH) > $$dir/build.log 2>&1 \

@@ -1,8 +1,6 @@
 #!/usr/bin/env tclsh
 # usage: tclsh scripts/compare_frames.tcl TREE TREE   (RTL of each tree, bench of this checkout)
 
-package require json
-
 set root [file normalize [file join [file dirname [info script]] ..]]
 set work [file join $root build compare_frames]
 set threads [expr {[info exists env(THREADS)] ? $env(THREADS) : 2}]
@@ -12,12 +10,7 @@ proc fail {message} {
     exit 1
 }
 
-proc run {args} {
-    if {[catch {exec {*}$args 2>@1} output]} {
-        fail "[lindex $args 0] failed: [string range $output end-2000 end]"
-    }
-    return $output
-}
+source [file join $root scripts simulation.tcl]
 
 if {[llength $argv] != 2} {
     fail "two RTL trees are needed, got '$argv'"
@@ -29,43 +22,6 @@ foreach tree $argv {
         fail "$tree has no design.json"
     }
     lappend trees $tree
-}
-
-# behavioural stand-in for the one kit cell that the RTL instantiates
-proc write_cell_models {folder} {
-    set file [open [file join $folder cells.v] w]
-    puts $file "module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);"
-    puts $file "  reg enable_latch;"
-    puts $file "  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;"
-    puts $file "  assign GCLK = CLK & enable_latch;"
-    puts $file "endmodule"
-    close $file
-    return [file join $folder cells.v]
-}
-
-proc build {tree folder bench} {
-    global threads root
-    file mkdir $folder
-    set design [json::json2dict [run cat [file join $tree design.json]]]
-    set sources {}
-    foreach name [concat [dict get $design files] [glob -directory [file join $tree sim] *.v]] {
-        lappend sources [file join $tree $name]
-    }
-    lappend sources [write_cell_models $folder]
-    foreach name [dict get $bench files] {
-        lappend sources [file join $root $name]
-    }
-    set includes {}
-    foreach name [dict get $design inc] {
-        lappend includes "-I[file join $tree $name]"
-    }
-    foreach name [dict get $bench inc] {
-        lappend includes "-I[file join $root $name]"
-    }
-    run verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-        -j $threads --top-module [dict get $bench top] -Mdir [file join $folder obj] -o bench \
-        {*}$includes {*}$sources
-    return [file join $folder obj bench]
 }
 
 # a crashed or failed run still gives the frames that it sent

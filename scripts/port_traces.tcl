@@ -8,8 +8,6 @@
 # bench is built for sign-off, every run of design.json is run with +trace from
 # the repository root, and the PORTS lines must be equal.
 
-package require json
-
 set root [file normalize [file join [file dirname [info script]] ..]]
 set revision [expr {[llength $argv] > 0 ? [lindex $argv 0] : "d69f656"}]
 set substituted [lrange $argv 1 end]
@@ -25,50 +23,7 @@ proc fail {message} {
     exit 1
 }
 
-proc run {args} {
-    if {[catch {exec {*}$args 2>@1} output]} {
-        fail "[lindex $args 0] failed: [string range $output end-2000 end]"
-    }
-    return $output
-}
-
-# behavioural stand-in for the one kit cell that the RTL instantiates
-proc write_cell_models {folder} {
-    set file [open [file join $folder cells.v] w]
-    puts $file "module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);"
-    puts $file "  reg enable_latch;"
-    puts $file "  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;"
-    puts $file "  assign GCLK = CLK & enable_latch;"
-    puts $file "endmodule"
-    close $file
-    return [file join $folder cells.v]
-}
-
-proc build {tree folder} {
-    global threads root
-    file mkdir $folder
-    set design [json::json2dict [run cat [file join $tree design.json]]]
-    set bench [dict get [json::json2dict [run cat [file join $root design.json]]] bench]
-    set sources {}
-    foreach name [concat [dict get $design files] [glob -directory [file join $tree sim] *.v]] {
-        lappend sources [file join $tree $name]
-    }
-    lappend sources [write_cell_models $folder]
-    foreach name [dict get $bench files] {
-        lappend sources [file join $root $name]
-    }
-    set includes {}
-    foreach folder_name [dict get $design inc] {
-        lappend includes "-I[file join $tree $folder_name]"
-    }
-    foreach folder_name [dict get $bench inc] {
-        lappend includes "-I[file join $root $folder_name]"
-    }
-    run verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-        -j $threads --top-module [dict get $bench top] -Mdir [file join $folder obj] -o bench \
-        {*}$includes {*}$sources
-    return [list [file join $folder obj bench] [dict get $bench plusargs] $design]
-}
+source [file join $root scripts simulation.tcl]
 
 proc traces {program plusargs period} {
     global root
@@ -101,12 +56,14 @@ foreach name $substituted {
     puts "reference: $name from the checkout"
 }
 
-set current [build $root [file join $work current_build]]
-set reference [build $reference_tree [file join $work reference_build]]
-set period [dict get [lindex [dict get [lindex $current 2] clocks] 0] period_ns]
+set design [json::json2dict [run cat [file join $root design.json]]]
+set bench [dict get $design bench]
+set current [build $root [file join $work current_build] $bench]
+set reference [build $reference_tree [file join $work reference_build] $bench]
+set period [dict get [lindex [dict get $design clocks] 0] period_ns]
 
-set now [traces [lindex $current 0] [lindex $current 1] $period]
-set then [traces [lindex $reference 0] [lindex $current 1] $period]
+set now [traces $current [dict get $bench plusargs] $period]
+set then [traces $reference [dict get $bench plusargs] $period]
 run git -C $root worktree remove --force $reference_tree
 
 set differing 0
