@@ -117,7 +117,7 @@
        clear_status();
        spec = plain_spec(16);
        spec.name = case_names[25];
-@@ -2076,6 +2109,492 @@
+@@ -2076,6 +2109,527 @@
        reg_expect(REG_STATUS);
      endtask
  
@@ -492,6 +492,7 @@
 +      expect_counts(96, dropped, "back to back");
 +
 +      // held over later queries and other errors, and cleared only by a write of bit 4
++      mark_counts();
 +      void'(queue_spec(minimum_spec(case_names[11], client_of(1, 1'b0))));
 +      repeat (16)
 +        void'(queue_spec(minimum_spec(content_rng.name(content_rng.range(1, 6), 63, 30), {96'h0, content_rng.word32()})));
@@ -500,6 +501,7 @@
 +      void'(queue_spec(spec));
 +      wait_idle();
 +      expect_label_type(1'b1, "held over later queries");
++      expect_counts(18, 1, "held over later queries");
 +      reg_write(REG_STATUS, 32'h0000_000F);
 +      expect_label_type(1'b1, "write of bits 3 to 0");
 +      reg_write(REG_STATUS, 32'hFFFF_FFEF);
@@ -515,16 +517,39 @@
 +      reg_write(REG_STATUS, 32'h0000_0010);
 +      expect_label_type(1'b0, "second write of bit 4");
 +
++      // DROPPED cleared by a write of any value, apart from the sticky bit
++      spec = header_spec(3);
++      spec.name = label_type_name(-1, 0, 8'hFF, 0);
++      void'(queue_label_type(spec, 0));
++      wait_idle();
++      mark_counts();
++      reg_write(REG_DROPPED, content_rng.word32());
++      dropped_mark = 0;
++      expect_counts(0, 0, "write of DROPPED");
++      expect_label_type(1'b1, "write of DROPPED");
++      for (int pick = 0; pick < 2; pick++) begin
++        spec = header_spec(pick);
++        spec.name = label_type_name(-1, 0, label_type_value(pick + 1), pick);
++        void'(queue_label_type(spec, 0));
++      end
++      wait_idle();
++      expect_counts(2, 2, "drops after the write of DROPPED");
++      reg_write(REG_STATUS, 32'h0000_0010);
++      expect_label_type(1'b0, "write of bit 4 after drops");
++      expect_counts(2, 2, "write of bit 4 after drops");
++
 +      // cfg_rst_n alone keeps it, and traffic during that reset still sets it
 +      spec = header_spec(2);
 +      spec.name = label_type_name(-1, 0, 8'h80, 1);
 +      void'(queue_label_type(spec, 0));
 +      wait_idle();
++      mark_counts();
 +      reset_point(content_rng.below(520));
 +      cfg_rst_n = 1'b0;
 +      hold_reset(0);
 +      cfg_rst_n = 1'b1;
 +      expect_label_type(1'b1, "after cfg_rst_n alone");
++      expect_counts(0, 0, "after cfg_rst_n alone");
 +      clear_status();
 +      mark_counts();
 +      reset_point(content_rng.below(520));
@@ -539,13 +564,16 @@
 +      expect_label_type(1'b1, "query during cfg_rst_n");
 +      expect_counts(2, 1, "query during cfg_rst_n");
 +
-+      // rst_n alone clears it
++      // rst_n alone clears it and the counters, read from the first cycle after the release
 +      reset_point(content_rng.below(520));
 +      rst_n = 1'b0;
 +      hold_reset(0);
 +      rst_n = 1'b1;
-+      wait_domain_ready();
 +      expect_label_type(1'b0, "after rst_n alone");
++      received_mark = 0;
++      dropped_mark = 0;
++      expect_counts(0, 0, "after rst_n alone");
++      wait_domain_ready();
 +      check_registers();
 +
 +      // both resets together clear it
@@ -593,6 +621,13 @@
 +        wait_idle();
 +        expect_label_type(1'b0, $sformatf("reset round %0d", round));
 +        check_registers();
++        configure_label_type();
++        received_mark = 0;
++        dropped_mark = 0;
++        void'(queue_spec(minimum_spec(case_names[11], client_of(round, 1'b0))));
++        wait_idle();
++        expect_label_type(1'b0, $sformatf("ordinary query after reset round %0d", round));
++        expect_counts(1, 0, $sformatf("ordinary query after reset round %0d", round));
 +      end
 +
 +      // ordinary and such queries after the resets
@@ -610,7 +645,7 @@
      task test_backpressure();
        query_spec spec;
        int started_before;
-@@ -2715,6 +3234,7 @@
+@@ -2715,6 +3269,7 @@
          runner.test_cfg_reset();
        end
        "cfg_reset":    runner.test_cfg_reset();
