@@ -95,8 +95,10 @@ views: finish
 prove-walker:
 	yosys -q -c scripts/prove_walker.tcl
 
+# the line-rate response path changes answer timing by design, so the trial RTL is run with it substituted
+RESPONSE_PATH = rtl/descriptor_queue.sv rtl/response_staging.sv rtl/answer_precompute.sv rtl/responder.sv rtl/response_path.sv rtl/query_front.sv rtl/dunleer_rrl.sv
 port-traces:
-	tclsh scripts/port_traces.tcl
+	tclsh scripts/port_traces.tcl d69f656 $(RESPONSE_PATH)
 
 # full sign-off from a clean checkout to GDS, then the project's own checks
 signoff: views

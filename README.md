@@ -58,8 +58,8 @@ runs/signoff.csv.
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%), also with the cfg_rst_n rounds (as a run of their own) | same run; signoff run --only mutants |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | same run |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the loop of 060fb38 (93 minutes at 2 jobs) and for the group form of b9d22dc (41 minutes); fails on a changed copy | make prove-walker |
-| port traces after restructuring | equal to the trial RTL, cycle for cycle | 10 of 10 runs equal | make port-traces, 060fb38 |
-| functional ECO | at most 200 cells, proved equivalent | patches only; bench 12 of 12 runs on the patched RTL; 10 flops and about 165 to 170 cells estimated from synthesis | make eco-rtl, signoff run --only design,bench |
+| port traces after restructuring | equal to the trial RTL, cycle for cycle | 10 of 10 runs equal at 060fb38; 11 of 11 at 90e281e with the response path substituted | make port-traces |
+| functional ECO | at most 200 cells, proved equivalent | patches only; on 90e281e the patched bench passes 12 of 12 runs (16 items) with coverage of 99.29% of lines and 99.14% of branches, mutants 28 of 30 and 18 of 20, and fails 8 of 16 items on the base RTL; 10 flops and about 165 to 170 cells estimated from synthesis | make eco-rtl, signoff run --only design,bench |
 
 ### Rate across the descriptor queue size
 
@@ -231,7 +231,7 @@ KLayout and tcllib. The ASAP7 platform is read from
 | `make views` | the hand-off views: GDS, LEF, netlist and SDC, Liberty and SPEF for the slow and fast corners (written for run 6 in 76 s a corner) |
 | `make signoff` | everything from a clean checkout to the views, then `signoff run` in full and the project's own checks (layout targets, scan shift, four-state reset) |
 | `make prove-walker` | the equivalence proof of the walker's W2 against the trial RTL (hours) |
-| `make port-traces` | compares the port traces of the checkout with the trial RTL (revision d69f656) over every bench run |
+| `make port-traces` | compares the port traces of the checkout with the trial RTL (revision d69f656) over every bench run, with the trial RTL's response path replaced by the checkout's seven files of the line-rate responder (11 of 11 runs equal at 90e281e) |
 | `make workload-sizes` | the `workload` and `answer_rate` runs at `QUERIES_IN_FLIGHT` 16, 24 and 32 (`SIZES`, `SIZE_RUNS`) |
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE=3_place`; `PICTURE_OUTLINES=0` for a routed stage) |
 
