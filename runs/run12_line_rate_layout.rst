@@ -23,3 +23,39 @@ SLVT share                             4.8%
 
 Stage times at 8 threads, with other work on the machine: synthesis
 453 s, floorplan 116 s, global placement 1,374 s, placement 1,213 s.
+
+Repair after the tree
+---------------------
+
+The tree and the branch balancing took about 8 minutes (73 branches
+delayed, 71 copies or leaves resized and 12 lifted), and the repair after
+the tree started from:
+
+::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -128.347 |   -88796.4 |   -14698.9 |    303 | u_front.u_hash.walk_name_length\[7\]$_DFF_P_/D
+
+It printed no further row in 80 minutes and was stopped. Three runs then
+started from run 12's placement, side by side at 8 threads each, to find
+the cause:
+
+======  ===========================================  ==========  ==========
+Run     Tree stage                                   WNS before  Endpoints
+                                                     repair      to repair
+======  ===========================================  ==========  ==========
+12      balanced, setup margin 20 ps                 -128.3 ps   303
+13      balanced, setup margin 0                     -128.3 ps   228
+14      not balanced, setup margin 0                 -120.1 ps   220
+15      not balanced, margin 0, worst endpoints      -120.1 ps   220
+        only (``-repair_tns 0``)
+======  ===========================================  ==========  ==========
+
+None of them printed a second row within 10 to 70 minutes. Stack samples
+of the running repairs (gdb) showed each in
+``rsz::RepairSetup::repairSetup_Legacy`` with the timer in
+``sta::Search::findRequireds`` or ``findArrivals1``, so each move is
+followed by a timing update that takes seconds. The same flow on the
+freeze RTL (run 10) finished the whole tree stage in 49 minutes at 6
+threads, and its placement repair took a third of run 12's (372 s against
+1,213 s), so the line-rate RTL, not the balancing or the margin, slows the
+repair. Run 15 was stopped to leave the cores to runs 13 and 14.
