@@ -9,6 +9,6 @@ set clock_balance_window_ps 30
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_copy_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
-# repair after the tree keeps part of the 44 ps that run 6 lost to wire RC from the tree to global
-# routing; with 40 ps its first pass had not ended after 35 minutes (run 11)
-set cts_setup_margin_ps 20
+# no setup margin after the tree: on the line-rate RTL each repair move costs a full timing update,
+# and the repair took 80 minutes at 0 ps (run 13) while 20 ps had not ended its first pass in 80 (run 12)
+set cts_setup_margin_ps 0
