@@ -145,14 +145,47 @@ without macros, taps and fill.
      - run11_balance.rst
    * - 12
      - 90e281e (responder at line rate)
-     - in progress
+     - clock tree, stopped in its repair
      - -33.0 (placement)
      - -0.19 (placement)
      - -9.5 (placement)
-     - not reached
+     - not routed
      - not routed
      - 80,703 (placement)
      - 10,999 (placement)
+     - run12_line_rate_layout.rst
+   * - 13
+     - 90e281e, run 12's placement, tree repair at 0 ps margin (flow settings of 041fe09)
+     - clock tree
+     - -69.4
+     - -0.79
+     - +9.9
+     - not routed
+     - not routed
+     - 84,289
+     - 11,529
+     - run12_line_rate_layout.rst
+   * - 14
+     - as run 13 without balancing
+     - clock tree, stopped in its repair
+     - -120.1 (tree, before repair)
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - not reached
+     - not reached
+     - run12_line_rate_layout.rst
+   * - 15
+     - as run 14, worst endpoints only
+     - clock tree, stopped in its repair
+     - -120.1 (tree, before repair)
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - not reached
+     - not reached
      - run12_line_rate_layout.rst
 
 The stage-to-stage slack of run 6's worst endpoints is in

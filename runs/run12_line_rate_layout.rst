@@ -59,3 +59,35 @@ freeze RTL (run 10) finished the whole tree stage in 49 minutes at 6
 threads, and its placement repair took a third of run 12's (372 s against
 1,213 s), so the line-rate RTL, not the balancing or the margin, slows the
 repair. Run 15 was stopped to leave the cores to runs 13 and 14.
+
+Run 13's repair ended after 80 minutes at 8 threads, beside runs 14 and
+15. Runs 14 and 15 were then stopped in their repair, so whether the
+balancing costs repair time was not settled.
+
+::
+
+    final |      43 |    1064 |      283 |      6 |   528 |    +0.1% |  -68.037 |   -81566.3 |     -762.3 |     21 | u_front.u_hash.walk_name_length\[7\]$_DFF_P_/D
+  [INFO RSZ-0046] Found 1223 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 1613 hold buffers.
+
+=========================  ==========  ==========
+Figure                     Run 10      Run 13
+                           tree        tree
+=========================  ==========  ==========
+setup WNS (ps)             -38.0       -69.4
+setup TNS (ns)             -0.94       -0.79
+hold WNS (ps)              +9.8        +9.9
+cells                      81,562      84,289
+cell area (um2)            11,033      11,529
+hold cells after the tree  2,078       1,613
+clk skew at SS (ps)        109.3       62.6
+clk skew at FF (ps)        68.2        57.9
+SLVT share                 5.1%        5.7%
+=========================  ==========  ==========
+
+Skew is from ``scripts/check_clock_skew.tcl`` on placement parasitics.
+At SS the clock pins span 401.8 to 464.4 ps and at FF 242.8 to 300.7 ps,
+against the specification's 60 and 40 ps. At FF the earliest pin is a
+register behind a register block entry gate and the latest a free
+``u_response.beat_data`` register. The stage took 5,613 s in all, and
+run 13's global routing starts at 12 threads.
