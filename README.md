@@ -41,7 +41,7 @@ runs/signoff.csv.
 | walker carry loop reserve | at least 100 ps after routing | old loop: +30 ps after the repair stage's setup repair on run 6 (stage stopped); new loop in run 8, not yet routed | runs 6 and 8 |
 | hold at FF, 8 ps uncertainty | slack >= 0 | -10.4 ps at FF (15 endpoints), +10.4 ps at TT, both modes (run 6); +10.0 ps after global routing and repair (run 10) | signoff run, run 6; run 10 |
 | size | about 50,000 cells, 14 SRAMs | 76,691 synthesized and 80,703 placed at 90e281e (run 12); 72,485 synthesized at 060fb38; 77,683 placed and 81,562 after the tree (run 10); 84,888 routed (run 6); 14 macros | runs 6 and 10 |
-| SLVT share | at most 28% of cells | 4.4% routed (run 6), 5.1% after the tree (run 8) | runs 6 and 8 |
+| SLVT share | at most 28% of cells | 4.4% routed (run 6), 5.7% after the tree (run 13) | runs 6 and 13 |
 | outline | strip about 4:1, 50% starting utilization; die at most 36,700 um2 | 376.5 x 97.2 um die, 36,600 um2 (run 10, the freeze outline); run 6 routed on 364.3 x 94.2 um | run 10; signoff run, run 6 |
 | pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 6 |
 | scan | eight chains by location, each flushing | 8 chains flush, 9,824 of 9,824 scan registers (1,390 or 1,391 on clk, 90 on cfg_clk) | scripts/check_scan_shift.tcl, run 6 |
@@ -51,9 +51,9 @@ runs/signoff.csv.
 | latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff run, run 6 |
 | throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run |
 | answer rate | 32 bytes per cycle out while queries wait | 1.000 egress beats per cycle on back-to-back answered minimum-size queries (0.874 before 90e281e); mixes of answers with drops 2.0 cycles per query, with a NODATA answer or a forwarded frame and a drop 2.333 (listed miss) | signoff run --only design,bench, 90e281e |
-| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 115.2 ps at SS, 70.6 ps at FF routed (run 10); branch balancing took run 10's tree from 109.3 to 67.2 ps at SS and 68.2 to 52.8 ps at FF (placement estimate, run 11) | scripts/check_clock_skew.tcl |
-| hold cells after the tree | about 2,000 | 2,078 (2,074 HB4xp67), against 11,179 in run 8 | run 10 |
-| walker region density | at most 60% | 54.9% placed (run 10); 61.6% in run 6's final database | scripts/check_density.tcl |
+| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 62.6 ps at SS and 57.9 ps at FF after the balanced tree (run 13, placement estimate); 115.2 and 70.6 ps routed without balancing (run 10) | scripts/check_clock_skew.tcl |
+| hold cells after the tree | about 2,000 | 1,613 (run 13); 2,078 in run 10, 11,179 in run 8 | runs 13 and 10 |
+| walker region density | at most 60% | 55.7% placed (run 12); 54.9% placed (run 10); 61.6% in run 6's final database | scripts/check_density.tcl |
 | testbench | bench passes on the RTL | 10 of 10 runs, 14 of 14 items (run 6); 11 of 11 runs, 15 of 15 items, with the traffic mixes inside answer_rate and the cfg_rst_n rounds inside resets (the bench takes at most 12 runs) | signoff run --only design,bench at this commit |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%), also with the cfg_rst_n rounds (as a run of their own) | same run; signoff run --only mutants |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | same run |
