@@ -102,7 +102,7 @@ read_constraints
 source $design_dir/clock.tcl
 
 # branches and leaves to the free registers' latency, then chains again by leaf, then timing repair
-balance_clock_branches clk $clock_balance_window_ps $clock_delay_buffer 5 2
+balance_clock_branches clk $clock_balance_window_ps $clock_delay_buffer {*}$clock_balance_passes_tree
 estimate_parasitics -placement
 scan_restitch clk [expr {$scan_chains - 1}] cfg_clk $scan_cfg_chain {rst_n cfg_rst_n}
 estimate_parasitics -placement

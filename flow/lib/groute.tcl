@@ -18,7 +18,7 @@ report_timing_summary global_route
 
 # electrical, setup and hold repair on global-route parasitics
 global_route -start_incremental
-balance_clock_branches clk $clock_balance_window_ps $clock_delay_buffer 3 1 global_routing
+balance_clock_branches clk $clock_balance_window_ps $clock_delay_buffer {*}$clock_balance_passes_groute global_routing
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_hold
