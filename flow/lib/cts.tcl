@@ -106,9 +106,14 @@ balance_clock_branches clk $clock_balance_window_ps $clock_delay_buffer {*}$cloc
 estimate_parasitics -placement
 scan_restitch clk [expr {$scan_chains - 1}] cfg_clk $scan_cfg_chain {rst_n cfg_rst_n}
 estimate_parasitics -placement
+# clock reconvergence pessimism removal is off during repair: with it each move's timing update took
+# 0.2 to 4.6 s on run 13's tree, 25 to 40 times longer than without, and the repair then over-fixes
+# by the removed pessimism only
+set ::sta_crpr_enabled 0
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100
 repair_hold
+set ::sta_crpr_enabled 1
 detailed_placement
 global_connect
 check_placement -verbose
