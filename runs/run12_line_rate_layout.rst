@@ -91,3 +91,40 @@ against the specification's 60 and 40 ps. At FF the earliest pin is a
 register behind a register block entry gate and the latest a free
 ``u_response.beat_data`` register. The stage took 5,613 s in all, and
 run 13's global routing starts at 12 threads.
+
+Cause of the slow repair
+------------------------
+
+On run 13's tree database (2 threads, placement parasitics), five single
+cells of the walker's carry logic were swapped to SLVT one at a time and
+the worst slack read after each swap:
+
+=====================================  ===========  =======================
+Timer setting                          full update  one-cell update
+=====================================  ===========  =======================
+as the flow runs                       42.9 s       0.24 to 4.6 s
+port budgets from the clock alone      43.3 s       0.18 to 3.0 s
+``func`` mode (``scan_en`` at 0)       37.5 s       0.19 to 3.4 s
+clock-to-clock bounds removed          48.3 s       0.21 to 3.1 s
+no clock reconvergence pessimism       18.9 s       0.03 to 0.12 s
+removal (``sta_crpr_enabled 0``)
+=====================================  ===========  =======================
+
+Clock reconvergence pessimism removal makes each update 25 to 40 times
+longer on this tree, so the repairs after the tree, at global routing and
+on the routed database now run without it and switch it on again for
+their reports (commit "Repairs after the tree ..."). They over-fix by the
+pessimism removed, which was 10 to 14 ps on the worst paths. Run 13's
+global routing stage was restarted with this setting.
+
+Run 13's global routing had first stopped in its repair (EST-0104,
+inconsistent parasitics) after the second balancing inserted 57 delay
+buffers and lifted 5 branches inside the incremental global route. That
+balancing is now off. Global routing itself ended with no overflow at
+29.0% usage and 949,053 um of wire, and setup read -118.3 ps and hold
+-8.2 ps before repair.
+
+On the tree, the walker carry loop read -36.3 ps at SS, launched from
+``u_front.u_walker.done_at[3]`` at 514.1 ps of clock latency and captured
+at ``carry[5]`` at 423.9 ps, so 90 ps of the loop's budget goes to skew
+between two walker branches.
