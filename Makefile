@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) $(LIB)/common.tcl $(LIB)/report.tcl $(LIB)/checks.tcl
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: slack-table unit-sizes workload-sizes eco-rtl all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
+.PHONY: slack-table unit-sizes workload-sizes eco-rtl eco-synth all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -154,3 +154,10 @@ eco-rtl:
 	patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch < eco/label_type_rtl.patch
 	patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch < eco/label_type_bench.patch
 	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|g' -e 's|"model/|"$(ECO_SRC)/model/|g' -e 's|"tb/|"$(ECO_SRC)/tb/|g' -e 's|"tests/cases"|"$(ECO_SRC)/tests/cases"|g' $(ECO_SRC)/design.json
+
+# the customer's revision synthesized from the patched copy, for the comparison and for equivalence
+ECO_OUT ?= $(OUT)_eco
+ECO_RTL = $(shell tclsh $(LIB)/design_files.tcl $(ECO_SRC)/design.json)
+eco-synth: eco-rtl
+	@tclsh $(LIB)/design_files.tcl $(ECO_SRC)/design.json synth > $(ECO_OUT)/synth_design.txt
+	@DESIGN_JSON=$(ECO_SRC)/design.json $(STAGE) $(ECO_OUT)/1_synth $(DESIGN).v $(ECO_OUT)/synth_design.txt $(LIB)/design_files.tcl $(ECO_RTL) $(SETUP) $(LIB)/synth.tcl -- yosys -c $(LIB)/synth.tcl

@@ -1,0 +1,978 @@
+#!/usr/bin/env python3
+"""Functional patch from the base layout's netlist to a resynthesized netlist.
+
+Both netlists are simulated from the same register states, port values and
+macro outputs, so every net gets a signature of its function over those cut
+points. An endpoint of the new netlist (register input, clock gate enable,
+output port, macro input) whose function differs from the same endpoint of the
+base is rebuilt from the new netlist's gates, back to nets whose function the
+base already has.
+"""
+
+import argparse
+import gzip
+import random
+import re
+import sys
+import zlib
+from collections import defaultdict
+
+sys.setrecursionlimit(100000)
+
+
+# liberty
+
+def liberty_text(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        return handle.read()
+
+
+def read_liberty(paths):
+    cells = {}
+    group_re = re.compile(r"^\s*(cell|pin|bus|ff|latch|statetable)\s*\(\s*\"?([^\")]*)\"?[^)]*\)\s*\{")
+    attr_re = re.compile(r"^\s*(direction|function|next_state|clock_gating_integrated_cell|clock_gate_enable_pin)\s*:\s*\"?([^\";]*)\"?\s*;")
+    for path in paths:
+        depth = 0
+        cell = None
+        cell_depth = 0
+        pin = None
+        pin_depth = 0
+        for line in liberty_text(path).splitlines():
+            match = group_re.match(line)
+            if match:
+                kind, name = match.group(1), match.group(2).strip()
+                if kind == "cell":
+                    cell = cells.setdefault(name, {"pins": {}, "ff": None, "icg": False, "enable": None})
+                    cell_depth = depth
+                elif cell is not None and kind in ("pin", "bus"):
+                    pin = cell["pins"].setdefault(name, {"direction": None, "function": None})
+                    pin_depth = depth
+                elif cell is not None and kind == "ff":
+                    state = [part.strip() for part in name.split(",")]
+                    cell["ff"] = {"state": state, "next": None}
+                elif cell is not None and kind in ("latch", "statetable"):
+                    cell["latch"] = True
+            attr = attr_re.match(line)
+            if attr and cell is not None:
+                key, value = attr.group(1), attr.group(2).strip()
+                if key == "next_state" and cell["ff"] is not None:
+                    cell["ff"]["next"] = value
+                elif key == "clock_gating_integrated_cell":
+                    cell["icg"] = True
+                elif key == "clock_gate_enable_pin" and value == "true" and pin is not None:
+                    cell["enable"] = pin
+                elif pin is not None and key in ("direction", "function"):
+                    pin[key] = value
+            depth += line.count("{") - line.count("}")
+            if pin is not None and depth <= pin_depth:
+                pin = None
+            if cell is not None and depth <= cell_depth:
+                cell = None
+    for cell in cells.values():
+        for name, pin in cell["pins"].items():
+            if pin is cell.get("enable"):
+                cell["enable"] = name
+    return cells
+
+
+CODE = {}
+
+
+def function_code(text):
+    if text not in CODE:
+        CODE[text] = compile(compile_function(text, set()), text, "eval")
+    return CODE[text]
+
+
+def compile_function(text, names):
+    """liberty boolean expression to a python expression over masked ints"""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!*+^()&|']|[01]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return "(M^%s)" % primary()
+        if token == "(":
+            inner = expression()
+            take()
+            value = "(%s)" % inner
+        elif token == "1":
+            value = "M"
+        elif token == "0":
+            value = "0"
+        else:
+            names.add(token)
+            value = "v['%s']" % token
+        while peek() == "'":
+            take()
+            value = "(M^%s)" % value
+        return value
+
+    def product():
+        terms = [primary()]
+        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", "^", ")")):
+            if peek() in ("*", "&"):
+                take()
+            terms.append(primary())
+        return "&".join(terms)
+
+    def xor():
+        terms = [product()]
+        while peek() == "^":
+            take()
+            terms.append(product())
+        return "^".join(terms)
+
+    def expression():
+        terms = [xor()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(xor())
+        return "|".join(terms)
+
+    return expression()
+
+
+# netlists
+
+TOKEN_RE = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=#]")
+
+
+class LoopError(Exception):
+    pass
+
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    return re.sub(r"//[^\n]*", " ", text)
+
+
+class Netlist:
+    def __init__(self, path, liberty):
+        self.liberty = liberty
+        self.inputs = []
+        self.outputs = []
+        self.widths = {}
+        self.insts = {}
+        self.assigns = []
+        with open(path) as handle:
+            self.tokens = TOKEN_RE.findall(strip_comments(handle.read()))
+        self.position = 0
+        self.parse()
+        del self.tokens
+
+    def take(self):
+        self.position += 1
+        return self.tokens[self.position - 1]
+
+    def peek(self):
+        return self.tokens[self.position]
+
+    def name(self, token):
+        return token[1:] if token.startswith("\\") else token
+
+    def reference(self):
+        """one net expression as a list of bit names, most significant first"""
+        token = self.take()
+        if token == "{":
+            bits = []
+            while True:
+                bits.extend(self.reference())
+                token = self.take()
+                if token == "}":
+                    return bits
+        if re.match(r"\d+'", token):
+            base = token.split("'")[1][0].lower()
+            digits = token.split("'")[1][1:].replace("_", "")
+            width = int(token.split("'")[0])
+            value = int(digits, {"b": 2, "h": 16, "d": 10}[base])
+            return ["1'b%d" % ((value >> bit) & 1) for bit in reversed(range(width))]
+        name = self.name(token)
+        if self.position < len(self.tokens) and self.peek() == "[" and not token.startswith("\\"):
+            self.take()
+            high = int(self.take())
+            low = high
+            if self.peek() == ":":
+                self.take()
+                low = int(self.take())
+            self.take()
+            step = -1 if high >= low else 1
+            return ["%s[%d]" % (name, bit) for bit in range(high, low + step, step)]
+        if name in self.widths:
+            high, low = self.widths[name]
+            step = -1 if high >= low else 1
+            return ["%s[%d]" % (name, bit) for bit in range(high, low + step, step)]
+        return [name]
+
+    def declaration(self, kind):
+        width = None
+        if self.peek() == "[":
+            self.take()
+            high = int(self.take())
+            self.take()
+            low = int(self.take())
+            self.take()
+            width = (high, low)
+        names = []
+        while True:
+            names.append(self.name(self.take()))
+            token = self.take()
+            if token == ";":
+                break
+        for name in names:
+            if width is not None:
+                self.widths[name] = width
+                high, low = width
+                step = -1 if high >= low else 1
+                bits = ["%s[%d]" % (name, bit) for bit in range(high, low + step, step)]
+            else:
+                bits = [name]
+            if kind == "input":
+                self.inputs.extend(bits)
+            elif kind == "output":
+                self.outputs.extend(bits)
+
+    def parse(self):
+        while self.take() != "module":
+            pass
+        self.module = self.name(self.take())
+        while self.take() != ";":
+            pass
+        while True:
+            token = self.take()
+            if token == "endmodule":
+                return
+            if token in ("input", "output", "wire", "inout"):
+                self.declaration(token)
+            elif token == "assign":
+                left = self.reference()
+                self.take()
+                right = self.reference()
+                self.take()
+                self.assigns.extend(zip(left, right))
+            else:
+                master = token
+                instance = self.name(self.take())
+                self.take()
+                pins = {}
+                while True:
+                    token = self.take()
+                    if token == ")":
+                        break
+                    if token == ".":
+                        pin = self.take()
+                        self.take()
+                        if self.peek() == ")":
+                            bits = []
+                        else:
+                            bits = self.reference()
+                        self.take()
+                        pins[pin] = bits
+                self.take()
+                self.insts[instance] = (master, pins)
+
+
+def register_name(instance):
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", instance)
+
+
+def gate_name(instance):
+    return re.sub(r"_region[0-9]+$", "", instance)
+
+
+class Circuit:
+    """cut points, endpoints and combinational gates of one netlist"""
+
+    def __init__(self, netlist, liberty):
+        self.netlist = netlist
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.gates = []
+        self.cuts = {}
+        self.endpoints = {}
+        self.registers = {}
+        self.clock_gates = {}
+        for port in netlist.inputs:
+            self.cuts[port] = ("port", port)
+            self.driver[port] = ("port", port)
+        for port in netlist.outputs:
+            self.endpoints["port:" + port] = ("net", port)
+        for left, right in netlist.assigns:
+            self.gates.append(("assign:" + left, None, {"A": right}, {"Y": left}, {"Y": function_code("A")}))
+            self.driver[left] = ("assign", left)
+        for instance, (master, pins) in netlist.insts.items():
+            cell = liberty.get(master)
+            if cell is None and not any(pins.values()):
+                continue
+            if cell is None:
+                raise SystemExit("cell %s of %s has no liberty view" % (master, instance))
+            inputs = {}
+            outputs = {}
+            for pin, bits in pins.items():
+                if pin not in cell["pins"]:
+                    raise SystemExit("pin %s of %s is not in liberty" % (pin, master))
+                direction = cell["pins"][pin]["direction"]
+                for index, bit in enumerate(reversed(bits)):
+                    key = pin if len(bits) == 1 else "%s#%d" % (pin, index)
+                    if direction == "output":
+                        outputs[key] = bit
+                    else:
+                        inputs[key] = bit
+            if not inputs and not outputs:
+                continue
+            for pin, net in outputs.items():
+                if net in self.driver:
+                    raise SystemExit("net %s has two drivers" % net)
+                self.driver[net] = (instance, pin)
+            for pin, net in inputs.items():
+                self.loads[net].append((instance, pin))
+            if cell["ff"] is not None:
+                register = register_name(instance)
+                self.registers[register] = instance
+                state = cell["ff"]["state"]
+                for pin, net in outputs.items():
+                    function = cell["pins"][pin]["function"]
+                    self.cuts[net] = ("register", register, state, function)
+                self.endpoints["register:" + register] = ("function", instance, inputs, function_code(cell["ff"]["next"]))
+            elif cell["icg"]:
+                gate = gate_name(instance)
+                self.clock_gates.setdefault(gate, []).append(instance)
+                for pin, net in outputs.items():
+                    self.cuts[net] = ("clock", gate)
+                self.endpoints["gate:" + instance] = ("function", instance, inputs, function_code("ENA + SE"))
+            elif all(cell["pins"][pin.split("#")[0]]["function"] for pin in outputs) and outputs:
+                functions = {}
+                for pin in outputs:
+                    functions[pin] = function_code(cell["pins"][pin]["function"])
+                self.gates.append((instance, master, inputs, outputs, functions))
+            else:
+                for pin, net in outputs.items():
+                    self.cuts[net] = ("macro", instance, pin)
+                for pin, net in inputs.items():
+                    self.endpoints["macro:%s/%s" % (instance, pin)] = ("net", net)
+        self.order_gates()
+
+    def order_gates(self):
+        produced = set(self.cuts) | {"1'b0", "1'b1"}
+        waiting = defaultdict(list)
+        missing = {}
+        ready = []
+        for index, gate in enumerate(self.gates):
+            count = 0
+            for net in set(gate[2].values()):
+                if net not in produced and net in self.driver:
+                    waiting[net].append(index)
+                    count += 1
+            missing[index] = count
+            if count == 0:
+                ready.append(index)
+        order = []
+        while ready:
+            index = ready.pop()
+            order.append(self.gates[index])
+            for net in self.gates[index][3].values():
+                for other in waiting.pop(net, []):
+                    missing[other] -= 1
+                    if missing[other] == 0:
+                        ready.append(other)
+        if len(order) != len(self.gates):
+            self.unordered = [gate[0] for index, gate in enumerate(self.gates) if missing[index] > 0]
+            raise LoopError("combinational loop: %d gates not ordered" % (len(self.gates) - len(order)))
+        self.gates = order
+
+
+def random_word(name, round_index, bits, bias_kind):
+    seed = zlib.crc32(("%d:%s" % (round_index, name)).encode())
+    generator = random.Random(seed)
+    if bias_kind == "mixed":
+        level = generator.choice([-4, -3, -2, -1, 0, 0, 1, 2, 3, 4])
+    else:
+        level = bias_kind
+    word = generator.getrandbits(bits)
+    for _ in range(abs(level)):
+        if level > 0:
+            word |= generator.getrandbits(bits)
+        else:
+            word &= generator.getrandbits(bits)
+    return word
+
+
+def simulate(circuit, round_index, bits, bias_kind, held, cleared=()):
+    mask = (1 << bits) - 1
+    values = {"1'b0": 0, "1'b1": mask}
+    for net, cut in circuit.cuts.items():
+        kind = cut[0]
+        if kind == "port":
+            if cut[1] in held:
+                values[net] = mask if held[cut[1]] else 0
+            else:
+                values[net] = random_word("port:" + cut[1], round_index, bits, bias_kind)
+        elif kind == "register":
+            state = random_word("register:" + cut[1], round_index, bits, bias_kind)
+            # the stored bit is the inverse of D, so a register held at 0 stores ones
+            if cut[1] in cleared:
+                state = mask
+            variables = {cut[2][0]: state, cut[2][1]: mask ^ state}
+            values[net] = eval(function_code(cut[3]), {"M": mask, "v": variables})
+        elif kind == "clock":
+            values[net] = random_word("clock:" + cut[1], round_index, bits, bias_kind)
+        else:
+            values[net] = random_word("macro:%s/%s" % (cut[1], cut[2]), round_index, bits, bias_kind)
+    environment = {"M": mask}
+    for instance, master, inputs, outputs, functions in circuit.gates:
+        variables = {pin: values.get(net, 0) for pin, net in inputs.items()}
+        environment["v"] = variables
+        for pin, net in outputs.items():
+            values[net] = eval(functions[pin], environment)
+    endpoint_values = {}
+    for key, endpoint in circuit.endpoints.items():
+        if endpoint[0] == "net":
+            endpoint_values[key] = values.get(endpoint[1], 0)
+        else:
+            variables = {pin: values.get(net, 0) for pin, net in endpoint[2].items()}
+            for pin in ("SE", "SI", "ENA", "D"):
+                variables.setdefault(pin, 0)
+            endpoint_values[key] = eval(endpoint[3], {"M": mask, "v": variables})
+    return values, endpoint_values
+
+
+ROUNDS = [0, 0, -1, 1, -2, 2, -3, 3, -4, 4, "mixed", "mixed", "mixed", "mixed"]
+
+
+def signatures(circuit, bits, held, cleared=()):
+    """per net: hash of its values over all rounds, and of their complements, and whether it stayed constant"""
+    mask = (1 << bits) - 1
+    plain = defaultdict(int)
+    inverse = defaultdict(int)
+    ones = defaultdict(int)
+    endpoint_plain = defaultdict(int)
+    for round_index, bias in enumerate(ROUNDS):
+        values, endpoint_values = simulate(circuit, round_index, bits, bias, held, cleared)
+        # an int hashes modulo a Mersenne prime, so sparse words collide; their bytes do not
+        size = bits // 8
+        for net, word in values.items():
+            plain[net] = hash((plain[net], word.to_bytes(size, "little")))
+            inverse[net] = hash((inverse[net], (mask ^ word).to_bytes(size, "little")))
+            ones[net] |= (1 if word else 0) | (2 if word != mask else 0)
+        for key, word in endpoint_values.items():
+            endpoint_plain[key] = hash((endpoint_plain[key], word.to_bytes(size, "little")))
+        del values
+    constant = {net: ones[net] != 3 for net in plain}
+    return plain, inverse, constant, endpoint_plain
+
+
+def cell_shape(liberty, master, cache={}):
+    if master not in cache:
+        if master is None:
+            cache[master] = (("A",), (("Y", "A"),))
+        else:
+            pins = liberty[master]["pins"]
+            inputs = tuple(sorted(pin for pin, data in pins.items() if data["direction"] == "input"))
+            outputs = tuple(sorted((pin, data["function"]) for pin, data in pins.items() if data["direction"] == "output"))
+            cache[master] = (inputs, outputs)
+    return cache[master]
+
+
+def is_buffer(liberty, master):
+    inputs, outputs = cell_shape(liberty, master)
+    return len(inputs) == 1 and len(outputs) == 1 and outputs[0][1] == inputs[0]
+
+
+def net_in(nets, net):
+    return net in nets
+
+
+class Patch:
+    def __init__(self, base, revised, liberty, locations):
+        self.base = base
+        self.revised = revised
+        self.liberty = liberty
+        self.locations = locations
+        self.edits = []
+        self.counter = 0
+        self.carries = {}
+        self.built = {}
+        self.base.gate_of = {gate[0]: gate for gate in base.gates}
+        self.revised.gate_of = {gate[0]: gate for gate in revised.gates}
+        self.base.pins_of = dict(self.base.gate_of)
+        for key, endpoint in base.endpoints.items():
+            if endpoint[0] == "function":
+                self.base.pins_of[endpoint[1]] = (endpoint[1], None, endpoint[2], {}, None)
+        self.near = None
+
+    def set_signatures(self, base_plain, base_inverse, base_constant, revised_plain, revised_constant, revised_cleared):
+        self.base_plain = base_plain
+        self.revised_plain = revised_plain
+        self.revised_constant = revised_constant
+        self.revised_cleared = revised_cleared
+        self.by_function = defaultdict(list)
+        self.by_inverse = defaultdict(list)
+        for net, key in base_plain.items():
+            if net.startswith("1'b") or net.startswith("eco_dead"):
+                continue
+            if base_constant[net] and not self.tied(net):
+                continue
+            self.by_function[key].append(net)
+            self.by_inverse[base_inverse[net]].append(net)
+        self.carries = {}
+        self.built = {}
+
+    def tied(self, net):
+        driver = self.base.driver.get(net)
+        gate = self.base.gate_of.get(driver[0]) if driver else None
+        return gate is not None and gate[1] is not None and gate[1].startswith("TIE")
+
+    def fresh(self, prefix):
+        self.counter += 1
+        return "eco_%s%d" % (prefix, self.counter)
+
+    def distance(self, net):
+        driver = self.base.driver.get(net)
+        if self.near is None or driver is None or driver[0] not in self.locations:
+            return 0.0
+        x, y = self.locations[driver[0]]
+        return abs(x - self.near[0]) + abs(y - self.near[1])
+
+    def best(self, candidates):
+        return min(candidates, key=lambda net: (self.distance(net), net))
+
+    def gate(self, circuit, net):
+        driver = circuit.driver.get(net)
+        if driver is None:
+            return None
+        return circuit.gate_of.get(driver[0])
+
+    def same(self, net):
+        candidates = self.by_function.get(self.revised_plain[net])
+        if not candidates:
+            return None
+        if self.revised_constant[net]:
+            candidates = [candidate for candidate in candidates if self.tied(candidate)]
+            if not candidates:
+                return None
+        return self.best(candidates)
+
+    # edits, applied to the base model as they are made
+    def add_cell(self, master, inputs, outputs, origin):
+        name = self.fresh("cell")
+        functions = {pin: function_code(self.liberty[master]["pins"][pin]["function"]) for pin in outputs}
+        gate = (name, master, dict(inputs), dict(outputs), functions)
+        self.base.gates.append(gate)
+        self.base.gate_of[name] = gate
+        self.base.pins_of[name] = gate
+        for pin, net in outputs.items():
+            self.base.driver[net] = (name, pin)
+        self.edits.append(("cell", name, master, {**inputs, **outputs}, origin))
+        return name
+
+    def redrive(self, net):
+        """move the present driver of a base net onto a net of its own, which keeps the old function"""
+        instance, pin = self.base.driver[net]
+        moved = self.fresh("net")
+        self.base.pins_of[instance][3][pin] = moved
+        self.base.driver[moved] = (instance, pin)
+        del self.base.driver[net]
+        key = self.base_plain.get(net)
+        self.base_plain[moved] = key
+        if net in self.by_function.get(key, []):
+            self.by_function[key].remove(net)
+            self.by_function[key].append(moved)
+        self.edits.append(("move", instance, pin, moved))
+        return moved
+
+    def now_carries(self, base_net, revised_net):
+        key = self.base_plain.get(base_net)
+        if net_in(self.by_function.get(key, []), base_net):
+            self.by_function[key].remove(base_net)
+        self.base_plain[base_net] = self.revised_plain[revised_net]
+        self.by_function[self.revised_plain[revised_net]].append(base_net)
+
+    def reconnect(self, instance, pin, net):
+        pins = self.base.pins_of[instance][2]
+        if pins.get(pin) == net:
+            return
+        self.edits.append(("reconnect", instance, pin, net, pins.get(pin)))
+        pins[pin] = net
+
+    def pairs(self, base_gate, revised_gate):
+        base_inputs = dict(base_gate[2])
+        revised_inputs = dict(revised_gate[2])
+        result = []
+        for revised_pin, revised_net in list(revised_inputs.items()):
+            for base_pin, base_net in list(base_inputs.items()):
+                if self.base_plain.get(base_net) == self.revised_plain.get(revised_net):
+                    result.append((base_pin, base_net, revised_net))
+                    del base_inputs[base_pin]
+                    del revised_inputs[revised_pin]
+                    break
+        for revised_pin, revised_net in revised_inputs.items():
+            if revised_pin in base_inputs:
+                result.append((revised_pin, base_inputs[revised_pin], revised_net))
+        return result
+
+    def rectify_copy(self, base_net, revised_net):
+        revised_gate = self.gate(self.revised, revised_net)
+        if revised_gate is None or revised_gate[1] is None or self.base.driver.get(base_net, ("port",))[0] == "port":
+            return False
+        self.redrive(base_net)
+        inputs = {pin: self.build(net) for pin, net in revised_gate[2].items()}
+        output_pin = [pin for pin, net in revised_gate[3].items() if net == revised_net][0]
+        self.add_cell(revised_gate[1], inputs, {output_pin: base_net}, revised_gate[0])
+        self.now_carries(base_net, revised_net)
+        return True
+
+    def build(self, net):
+        """a base net with the function of a revised net, made if need be"""
+        if net in self.built:
+            return self.built[net]
+        if net in ("1'b0", "1'b1"):
+            raise SystemExit("a constant input is needed, and the patch adds no tie cells")
+        found = self.same(net)
+        if found is not None:
+            self.built[net] = found
+            return found
+        candidates = self.by_inverse.get(self.revised_plain[net])
+        if candidates and not self.revised_constant[net]:
+            name = self.fresh("net")
+            self.built[net] = name
+            self.add_cell("INVx1_ASAP7_75t_L", {"A": self.best(candidates)}, {"Y": name}, "inverter")
+            return name
+        driver = self.revised.driver.get(net)
+        if driver is None or driver[0] in ("port",):
+            raise SystemExit("revised net %s has no driver and no match in the base" % net)
+        instance = driver[0]
+        name = self.fresh("net")
+        self.built[net] = name
+        if instance in self.revised.gate_of:
+            gate = self.revised.gate_of[instance]
+            if gate[1] is None:
+                self.built[net] = self.build(gate[2]["A"])
+                return self.built[net]
+            outputs = {pin: (name if other == net else self.fresh("net")) for pin, other in gate[3].items()}
+            inputs = {pin: self.build(other) for pin, other in gate[2].items()}
+            self.add_cell(gate[1], inputs, outputs, instance)
+            return name
+        master, pins = self.revised.netlist.insts[instance]
+        cell = self.liberty[master]
+        if cell["ff"] is None:
+            raise SystemExit("revised net %s is driven by %s (%s), which the patch cannot copy" % (net, instance, master))
+        register = register_name(instance)
+        if register in self.base.registers:
+            raise SystemExit("register %s exists in the base but its output did not match" % register)
+        clock = pins["CLK"][0]
+        source = self.revised.driver.get(clock)
+        clock_group = "free" if source is None or source[0] == "port" else gate_name(source[0])
+        output_pin = [pin for pin, bits in pins.items() if cell["pins"][pin]["direction"] == "output"][0]
+        # the register joins the model as a cut point and an endpoint
+        self.base.cuts[name] = ("register", register, cell["ff"]["state"], cell["pins"][output_pin]["function"])
+        self.base.driver[name] = (instance, output_pin)
+        self.base.registers[register] = instance
+        inputs = {}
+        self.base.endpoints["register:" + register] = ("function", instance, inputs, function_code(cell["ff"]["next"]))
+        self.base.pins_of[instance] = (instance, master, inputs, {output_pin: name}, None)
+        # inputs are joined like those of any changed register, once the base gives their nets
+        self.edits.append(("register", instance, master, clock_group, inputs, output_pin, name))
+        return name
+
+    def available(self, net):
+        return net in self.ready
+
+    def forward(self, new_outputs):
+        """one pass over the revised logic in order; returns the number of base nets changed"""
+        self.ready = set(new_outputs)
+        for net in self.revised.cuts:
+            if self.same(net) is not None:
+                self.ready.add(net)
+        deferred = set()
+        changes = 0
+        for instance, master, inputs, outputs, functions in self.revised.gates:
+            for pin, net in outputs.items():
+                if self.revised_plain[net] in self.by_function and not self.revised_constant[net]:
+                    self.ready.add(net)
+                    continue
+                if self.same(net) is not None:
+                    self.ready.add(net)
+                    continue
+                if any(other in deferred or (other not in self.ready and other not in ("1'b0", "1'b1")) for other in inputs.values()):
+                    deferred.add(net)
+                    continue
+                target = self.front_counterpart(net)
+                if target is None:
+                    self.ready.add(net)
+                    continue
+                self.rectify_point(target, net)
+                changes += 1
+                deferred.add(net)
+        return changes
+
+    def front_counterpart(self, net):
+        key = self.revised_cleared.get(net)
+        if key is None or key == self.revised_plain[net]:
+            return None
+        candidates = [candidate for candidate in self.by_function.get(key, []) if candidate in self.original and candidate not in self.carries]
+        usable = []
+        for candidate in candidates:
+            gate = self.gate(self.base, candidate)
+            if gate is None or gate[1] is None or gate[1].startswith("TIE"):
+                continue
+            usable.append(candidate)
+        if not usable:
+            return None
+
+        def rank(candidate):
+            gate = self.gate(self.base, candidate)
+            return (is_buffer(self.liberty, gate[1]), -self.load_count.get(candidate, 0), self.distance(candidate), candidate)
+
+        return min(usable, key=rank)
+
+    def rectify_point(self, base_net, revised_net):
+        self.carries[base_net] = revised_net
+        base_gate = self.gate(self.base, base_net)
+        revised_gate = self.gate(self.revised, revised_net)
+        if cell_shape(self.liberty, base_gate[1]) == cell_shape(self.liberty, revised_gate[1]):
+            pairs = self.pairs(base_gate, revised_gate)
+            if len(pairs) == len(revised_gate[2]):
+                for pin, base_input, revised_input in pairs:
+                    if self.base_plain.get(base_input) != self.revised_plain[revised_input]:
+                        self.reconnect(base_gate[0], pin, self.build(revised_input))
+                return
+        self.redrive(base_net)
+        inputs = {pin: self.build(net) for pin, net in revised_gate[2].items()}
+        output_pin = [pin for pin, net in revised_gate[3].items() if net == revised_net][0]
+        self.add_cell(revised_gate[1], inputs, {output_pin: base_net}, revised_gate[0])
+
+    def mend_available(self, key, base_key):
+        revised_endpoint = self.revised.endpoints[key]
+        base_endpoint = self.base.endpoints[base_key]
+        if revised_endpoint[0] == "net":
+            revised_net = revised_endpoint[1]
+            if revised_net in self.ready and self.base_plain.get(base_endpoint[1]) != self.revised_plain[revised_net]:
+                if not self.rectify_copy(base_endpoint[1], revised_net):
+                    raise SystemExit("endpoint %s changed and could not be mended in place" % key)
+            return
+        for pin, revised_net in sorted(revised_endpoint[2].items()):
+            if pin in ("SE", "SI", "CLK"):
+                continue
+            base_net = base_endpoint[2].get(pin)
+            if self.base_plain.get(base_net) == self.revised_plain[revised_net]:
+                continue
+            if revised_net in self.ready:
+                self.reconnect(base_endpoint[1], pin, self.build(revised_net))
+
+def compare_endpoints(base, revised, base_endpoints, revised_endpoints):
+    changed = []
+    missing = []
+    for key, signature in revised_endpoints.items():
+        kind, name = key.split(":", 1)
+        if kind == "gate":
+            base_keys = ["gate:" + instance for instance in base.clock_gates.get(gate_name(name), [])]
+        else:
+            base_keys = [key] if key in base_endpoints else []
+        if not base_keys:
+            missing.append(key)
+            continue
+        for base_key in base_keys:
+            if base_endpoints[base_key] != signature:
+                changed.append((key, base_key))
+    return changed, missing
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True)
+    parser.add_argument("--revised", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--locations")
+    parser.add_argument("--hold", nargs="*", default=[])
+    parser.add_argument("--bits", type=int, default=1024)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--script", required=True)
+    arguments = parser.parse_args()
+
+    liberty = read_liberty(arguments.liberty)
+    held = {}
+    for item in arguments.hold:
+        name, value = item.split("=")
+        held[name] = int(value)
+
+    base = Circuit(Netlist(arguments.base, liberty), liberty)
+    revised = Circuit(Netlist(arguments.revised, liberty), liberty)
+    print("base: %d gates, %d registers; revised: %d gates, %d registers" % (
+        len(base.gates), len(base.registers), len(revised.gates), len(revised.registers)), flush=True)
+    new_registers = sorted(set(revised.registers) - set(base.registers))
+    unused_registers = sorted(set(base.registers) - set(revised.registers))
+
+    locations = {}
+    if arguments.locations:
+        with open(arguments.locations) as handle:
+            for line in handle:
+                instance, x, y = line.rsplit(None, 2)
+                locations[instance] = (float(x), float(y))
+
+    base_plain, base_inverse, base_constant, base_endpoints = signatures(base, arguments.bits, held)
+    revised_plain, _, revised_constant, revised_endpoints = signatures(revised, arguments.bits, held)
+    revised_cleared, _, cleared_constant, _ = signatures(revised, arguments.bits, held, set(new_registers))
+    revised_cleared = {net: key for net, key in revised_cleared.items() if not cleared_constant[net]}
+    print("simulated %d rounds of %d patterns" % (len(ROUNDS), arguments.bits), flush=True)
+
+    changed, missing = compare_endpoints(base, revised, base_endpoints, revised_endpoints)
+    first_changed = list(changed)
+    print("endpoints changed %d, new %d" % (len(changed), len(missing)), flush=True)
+
+    patch = Patch(base, revised, liberty, locations)
+    points = [locations[base.endpoints[base_key][1]] for key, base_key in changed
+              if base.endpoints[base_key][0] == "function" and base.endpoints[base_key][1] in locations]
+    if points:
+        patch.near = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    # Forward passes: in the order of the revised logic, a changed net whose inputs the base
+    # already has and whose function with the new registers cleared is a base net replaces that
+    # net's driver, so the base logic behind it follows. Nets that depend on such a change wait
+    # for the next pass, in which the base may already give them.
+    passes = []
+    new_outputs = set()
+    for name in new_registers:
+        instance = revised.registers[name]
+        master, pins = revised.netlist.insts[instance]
+        for pin, bits in pins.items():
+            if liberty[master]["pins"][pin]["direction"] == "output":
+                new_outputs.add(bits[0])
+    load_count = defaultdict(int)
+    for gate in base.gates:
+        for net in gate[2].values():
+            load_count[net] += 1
+    original = set(base.driver)
+    patch.load_count = load_count
+    patch.original = original
+    for attempt in range(40):
+        patch.set_signatures(base_plain, base_inverse, base_constant, revised_plain, revised_constant, revised_cleared)
+        edits_before = len(patch.edits)
+        changes = patch.forward(new_outputs)
+        if changes == 0:
+            for key, base_key in changed:
+                patch.mend_available(key, base_key)
+        for key in missing:
+            instance = revised.registers[key.split(":", 1)[1]]
+            master, pins = revised.netlist.insts[instance]
+            for pin, bits in pins.items():
+                if liberty[master]["pins"][pin]["direction"] == "output":
+                    patch.build(bits[0])
+        try:
+            base.order_gates()
+        except LoopError:
+            involved = set(base.unordered)
+            for edit in patch.edits:
+                if edit[1] in involved:
+                    print("  in loop: %s" % (edit[:4],))
+            raise SystemExit("the patch made a combinational loop")
+        base_plain, base_inverse, base_constant, base_endpoints = signatures(base, arguments.bits, held)
+        changed, missing = compare_endpoints(base, revised, base_endpoints, revised_endpoints)
+        passes.append((len(changed), len(missing), len(patch.edits)))
+        print("pass %d: %d changes at the front, %d edits, %d endpoints still differ, %d missing" % (attempt + 1, changes, len(patch.edits), len(changed), len(missing)), flush=True)
+        if not changed and not missing:
+            break
+        if len(patch.edits) == edits_before:
+            break
+    if changed or missing:
+        for key, base_key in changed[:20]:
+            print("  still differs: %s" % key)
+        raise SystemExit("the patch does not reproduce the revised netlist")
+
+    write_outputs(arguments, patch, first_changed, missing, new_registers, unused_registers, passes)
+
+
+def write_outputs(arguments, patch, changed, missing, new_registers, unused_registers, passes):
+    cells = [edit for edit in patch.edits if edit[0] == "cell"]
+    registers = [edit for edit in patch.edits if edit[0] == "register"]
+    reconnections = [edit for edit in patch.edits if edit[0] == "reconnect"]
+    used = set()
+    for edit in cells:
+        used.update(edit[3].values())
+    for edit in registers:
+        used.update(edit[4].values())
+    for edit in reconnections:
+        used.add(edit[3])
+    moves = [edit for edit in patch.edits if edit[0] == "move"]
+    disconnections = [edit for edit in moves if edit[3] not in used]
+    kept = [edit for edit in moves if edit[3] in used]
+    added = defaultdict(int)
+    for edit in cells + registers:
+        added[edit[2]] += 1
+    nets = set(used)
+    for edit in cells:
+        nets.update(edit[3].values())
+    for edit in registers:
+        nets.add(edit[6])
+    for edit in reconnections:
+        if edit[4]:
+            nets.add(edit[4])
+    with open(arguments.report, "w") as handle:
+        handle.write("endpoints_changed %d\n" % len(changed))
+        handle.write("registers_added %d\n" % len(registers))
+        handle.write("logic_cells_added %d\n" % len(cells))
+        handle.write("cells_added %d\n" % (len(cells) + len(registers)))
+        handle.write("pins_reconnected %d\n" % len(reconnections))
+        handle.write("drivers_replaced %d\n" % len(moves))
+        handle.write("old_drivers_still_used %d\n" % len(kept))
+        handle.write("nets_touched %d\n" % len(nets))
+        handle.write("passes %s\n" % " ".join("%d/%d/%d" % item for item in passes))
+        handle.write("base_registers_unused %d\n" % len(unused_registers))
+        handle.write("\ncells added by type\n")
+        for master, count in sorted(added.items(), key=lambda item: (-item[1], item[0])):
+            handle.write("  %-28s %d\n" % (master, count))
+        handle.write("\nregisters added\n")
+        for edit in registers:
+            handle.write("  %s %s clock %s\n" % (edit[1], edit[2], edit[3]))
+        handle.write("\nchanged endpoints\n")
+        for key, base_key in sorted(changed):
+            handle.write("  %s\n" % (key if key == base_key else "%s (%s)" % (key, base_key)))
+        handle.write("\ndrivers replaced\n")
+        for edit in moves:
+            handle.write("  %s/%s%s\n" % (edit[1], edit[2], " kept on " + edit[3] if edit in kept else ""))
+        handle.write("\npins reconnected\n")
+        for edit in reconnections:
+            handle.write("  %s/%s from %s to %s\n" % (edit[1], edit[2], edit[4], edit[3]))
+        handle.write("\nnets touched\n")
+        for net in sorted(nets):
+            handle.write("  %s\n" % net)
+        handle.write("\nbase registers the revision does not have\n")
+        for name in unused_registers:
+            handle.write("  %s\n" % name)
+
+    def braces(text):
+        return "{%s}" % text
+
+    def pin_list(pins):
+        return braces(" ".join("%s %s" % (pin, braces(net)) for pin, net in sorted(pins.items())))
+
+    with open(arguments.script, "w") as handle:
+        new_nets = sorted(net for net in nets if net.startswith("eco_net"))
+        for net in new_nets:
+            handle.write("eco_net %s\n" % net)
+        for edit in disconnections:
+            handle.write("eco_disconnect %s %s\n" % (braces(edit[1]), edit[2]))
+        for edit in kept:
+            handle.write("eco_move %s %s %s\n" % (braces(edit[1]), edit[2], braces(edit[3])))
+        for edit in registers:
+            handle.write("eco_register %s %s %s %s\n" % (braces(edit[1]), edit[2], braces(edit[3]), pin_list({**edit[4], edit[5]: edit[6]})))
+        for edit in cells:
+            handle.write("eco_cell %s %s %s\n" % (edit[1], edit[2], pin_list(edit[3])))
+        for edit in reconnections:
+            handle.write("eco_reconnect %s %s %s\n" % (braces(edit[1]), edit[2], braces(edit[3])))
+
+    with open(arguments.report) as handle:
+        print(handle.read().split("\ncells added by type")[0])
+
+
+if __name__ == "__main__":
+    main()
