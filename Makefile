@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) $(LIB)/common.tcl $(LIB)/report.tcl $(LIB)/checks.tcl
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: slack-table unit-sizes workload-sizes eco-rtl eco-synth all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
+.PHONY: slack-table unit-sizes workload-sizes eco-rtl eco-synth eco-compare func-eco eco-finish eco-views eco-signoff all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -159,5 +159,25 @@ eco-rtl:
 ECO_OUT ?= $(OUT)_eco
 ECO_RTL = $(shell tclsh $(LIB)/design_files.tcl $(ECO_SRC)/design.json)
 eco-synth: eco-rtl
-	@tclsh $(LIB)/design_files.tcl $(ECO_SRC)/design.json synth > $(ECO_OUT)/synth_design.txt
+	@mkdir -p $(ECO_OUT) && tclsh $(LIB)/design_files.tcl $(ECO_SRC)/design.json synth > $(ECO_OUT)/synth_design.txt
 	@DESIGN_JSON=$(ECO_SRC)/design.json $(STAGE) $(ECO_OUT)/1_synth $(DESIGN).v $(ECO_OUT)/synth_design.txt $(LIB)/design_files.tcl $(ECO_RTL) $(SETUP) $(LIB)/synth.tcl -- yosys -c $(LIB)/synth.tcl
+
+# functional ECO on the routed base: the comparison writes the edit script, the ECO stage applies,
+# places and routes it, then the finish and views of the base are made from its database
+ECO_BASE ?= $(OUT)/6_finish/6_final.odb
+eco-compare: eco-synth
+	@INPUT=$(ECO_BASE) REVISED=$(ECO_OUT)/1_synth/$(DESIGN).v $(STAGE) $(ECO_OUT)/5_compare func_eco_edits.tcl $(ECO_BASE) $(ECO_OUT)/1_synth/stamp $(SETUP) $(LIB)/func_eco_compare.tcl $(LIB)/func_eco_compare.py -- $(OPENROAD) $(LIB)/func_eco_compare.tcl
+
+func-eco: eco-compare
+	@INPUT=$(ECO_BASE) EDITS=$(ECO_OUT)/5_compare/func_eco_edits.tcl $(STAGE) $(ECO_OUT)/5_func_eco 5_func_eco.odb $(ECO_BASE) $(ECO_OUT)/5_compare/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/extract.tcl $(LIB)/detail.tcl $(LIB)/scan.tcl $(LIB)/func_eco.tcl flow/$(DESIGN)/func_eco.tcl -- $(OPENROAD) $(LIB)/func_eco.tcl
+
+eco-finish: func-eco
+	@INPUT=$(ECO_OUT)/5_func_eco/5_func_eco.odb $(STAGE) $(ECO_OUT)/6_finish 6_final.gds $(ECO_OUT)/5_func_eco/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl
+
+eco-views: eco-finish
+	@for corner in slow fast; do \
+	  INPUT=$(ECO_OUT)/6_finish/6_final.odb CORNER=$$corner $(STAGE) $(ECO_OUT)/7_views_$$corner $(DESIGN)_$$corner.lib $(ECO_OUT)/6_finish/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/views.tcl $(LIB)/views_sdc.tcl -- $(OPENROAD) $(LIB)/views.tcl || exit 1; \
+	done
+
+eco-signoff: eco-views
+	signoff run signoff/$(DESIGN)_eco.toml

@@ -179,7 +179,10 @@ class Netlist:
         return self.tokens[self.position]
 
     def name(self, token):
-        return token[1:] if token.startswith("\\") else token
+        # the database keeps the brackets of an escaped name escaped, and those of a bus bit plain
+        if token.startswith("\\"):
+            return token[1:].replace("[", "\\[").replace("]", "\\]")
+        return token
 
     def reference(self):
         """one net expression as a list of bit names, most significant first"""
@@ -283,7 +286,7 @@ class Netlist:
 
 
 def register_name(instance):
-    return re.sub(r"\$_[A-Z0-9_]+_$", "", instance)
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", instance).replace("\\", "")
 
 
 def gate_name(instance):
@@ -671,7 +674,12 @@ class Patch:
             raise SystemExit("register %s exists in the base but its output did not match" % register)
         clock = pins["CLK"][0]
         source = self.revised.driver.get(clock)
-        clock_group = "free" if source is None or source[0] == "port" else gate_name(source[0])
+        if source is not None and source[0] == "port":
+            clock_group = "port:" + clock
+        elif source is not None and self.liberty[self.revised.netlist.insts[source[0]][0]]["icg"]:
+            clock_group = gate_name(source[0])
+        else:
+            raise SystemExit("register %s is clocked from %s, neither a port nor a clock gate" % (instance, clock))
         output_pin = [pin for pin, bits in pins.items() if cell["pins"][pin]["direction"] == "output"][0]
         # the register joins the model as a cut point and an endpoint
         self.base.cuts[name] = ("register", register, cell["ff"]["state"], cell["pins"][output_pin]["function"])
@@ -706,34 +714,104 @@ class Patch:
                 if any(other in deferred or (other not in self.ready and other not in ("1'b0", "1'b1")) for other in inputs.values()):
                     deferred.add(net)
                     continue
-                target = self.front_counterpart(net)
-                if target is None:
+                targets = self.front_counterparts(net)
+                if not targets:
                     self.ready.add(net)
                     continue
-                self.rectify_point(target, net)
-                changes += 1
-                deferred.add(net)
+                for target in targets:
+                    if self.trial(target, net):
+                        self.rectify_point(target, net)
+                        changes += 1
+                        deferred.add(net)
+                        break
+                else:
+                    self.ready.add(net)
         return changes
 
-    def front_counterpart(self, net):
+    def prepare_trials(self, base_values, revised_values):
+        """values of one pattern set, and the fanout of every base net, for trial changes"""
+        self.base_values = base_values
+        self.revised_values = revised_values
+        self.position = {}
+        self.fanout = defaultdict(list)
+        for index, gate in enumerate(self.base.gates):
+            self.position[gate[0]] = index
+            for net in gate[2].values():
+                self.fanout[net].append(index)
+        self.endpoint_nets = {}
+        self.watchers = defaultdict(list)
+        for key, endpoint in self.revised.endpoints.items():
+            base_keys = self.base_keys(key)
+            for base_key in base_keys:
+                base_endpoint = self.base.endpoints[base_key]
+                if endpoint[0] == "net":
+                    pairs = [(base_endpoint[1], endpoint[1])]
+                else:
+                    pairs = [(base_endpoint[2].get(pin), net) for pin, net in endpoint[2].items() if pin not in ("CLK", "SE", "SI")]
+                for base_net, revised_net in pairs:
+                    if base_net is not None:
+                        self.watchers[base_net].append((base_key, revised_net))
+
+    def base_keys(self, key):
+        kind, name = key.split(":", 1)
+        if kind == "gate":
+            return ["gate:" + instance for instance in self.base.clock_gates.get(gate_name(name), [])]
+        return [key] if key in self.base.endpoints else []
+
+    def trial(self, base_net, revised_net):
+        """whether carrying the revised function on this base net brings the endpoints closer"""
+        overlay = {base_net: self.revised_values[revised_net]}
+        pending = sorted(set(self.fanout.get(base_net, [])))
+        queued = set(pending)
+        import heapq
+        heapq.heapify(pending)
+        mask = self.search_mask
+        while pending:
+            index = heapq.heappop(pending)
+            instance, master, inputs, outputs, functions = self.base.gates[index]
+            variables = {pin: overlay.get(net, self.base_values.get(net, 0)) for pin, net in inputs.items()}
+            for pin, net in outputs.items():
+                value = eval(functions[pin], {"M": mask, "v": variables})
+                if value != self.base_values.get(net, 0):
+                    overlay[net] = value
+                    for other in self.fanout.get(net, []):
+                        if other not in queued:
+                            queued.add(other)
+                            heapq.heappush(pending, other)
+        before = 0
+        after = 0
+        for net, value in overlay.items():
+            for base_key, watched in self.watchers.get(net, []):
+                target = self.revised_values.get(watched, 0)
+                old = bin(self.base_values.get(net, 0) ^ target).count("1")
+                new = bin(value ^ target).count("1")
+                if old == 0 and new > 0:
+                    return False
+                before += old
+                after += new
+        if after >= before:
+            return False
+        self.base_values.update(overlay)
+        return True
+
+    def front_counterparts(self, net):
         key = self.revised_cleared.get(net)
         if key is None or key == self.revised_plain[net]:
-            return None
-        candidates = [candidate for candidate in self.by_function.get(key, []) if candidate in self.original and candidate not in self.carries]
+            return []
         usable = []
-        for candidate in candidates:
+        for candidate in self.by_function.get(key, []):
+            if candidate not in self.original or candidate in self.carries:
+                continue
             gate = self.gate(self.base, candidate)
             if gate is None or gate[1] is None or gate[1].startswith("TIE"):
                 continue
             usable.append(candidate)
-        if not usable:
-            return None
 
         def rank(candidate):
             gate = self.gate(self.base, candidate)
             return (is_buffer(self.liberty, gate[1]), -self.load_count.get(candidate, 0), self.distance(candidate), candidate)
 
-        return min(usable, key=rank)
+        return sorted(usable, key=rank)[:8]
 
     def rectify_point(self, base_net, revised_net):
         self.carries[base_net] = revised_net
@@ -767,7 +845,37 @@ class Patch:
             if self.base_plain.get(base_net) == self.revised_plain[revised_net]:
                 continue
             if revised_net in self.ready:
+                if base_net is not None and self.local(base_net, revised_net):
+                    continue
                 self.reconnect(base_endpoint[1], pin, self.build(revised_net))
+
+    def local(self, base_net, revised_net):
+        """mend a base net inside the fanout-free cone of one endpoint, pin by pin"""
+        if self.base_plain.get(base_net) == self.revised_plain[revised_net]:
+            return True
+        if self.load_count.get(base_net, 0) > 1 or base_net in self.carries:
+            return False
+        base_gate = self.gate(self.base, base_net)
+        revised_gate = self.gate(self.revised, revised_net)
+        if base_gate is None or revised_gate is None or base_gate[1] is None or base_gate[1].startswith("TIE"):
+            return False
+        if is_buffer(self.liberty, revised_gate[1]):
+            return self.local(base_net, list(revised_gate[2].values())[0])
+        if is_buffer(self.liberty, base_gate[1]):
+            return self.local(list(base_gate[2].values())[0], revised_net)
+        if cell_shape(self.liberty, base_gate[1]) != cell_shape(self.liberty, revised_gate[1]):
+            return False
+        if len(base_gate[3]) != 1:
+            return False
+        self.carries[base_net] = revised_net
+        for pin, revised_input in sorted(revised_gate[2].items()):
+            base_input = base_gate[2].get(pin)
+            if self.base_plain.get(base_input) == self.revised_plain[revised_input]:
+                continue
+            if base_input is not None and self.local(base_input, revised_input):
+                continue
+            self.reconnect(base_gate[0], pin, self.build(revised_input))
+        return True
 
 def compare_endpoints(base, revised, base_endpoints, revised_endpoints):
     changed = []
@@ -847,16 +955,26 @@ def main():
         for pin, bits in pins.items():
             if liberty[master]["pins"][pin]["direction"] == "output":
                 new_outputs.add(bits[0])
-    load_count = defaultdict(int)
-    for gate in base.gates:
-        for net in gate[2].values():
-            load_count[net] += 1
-    original = set(base.driver)
-    patch.load_count = load_count
-    patch.original = original
-    for attempt in range(40):
+    patch.original = set(base.driver)
+    for attempt in range(12):
         patch.set_signatures(base_plain, base_inverse, base_constant, revised_plain, revised_constant, revised_cleared)
+        load_count = defaultdict(int)
+        for gate in base.gates:
+            for net in gate[2].values():
+                load_count[net] += 1
+        for endpoint in base.endpoints.values():
+            if endpoint[0] == "net":
+                load_count[endpoint[1]] += 1
+            else:
+                for net in endpoint[2].values():
+                    load_count[net] += 1
+        patch.load_count = load_count
         edits_before = len(patch.edits)
+        search_bits = 2048
+        patch.search_mask = (1 << search_bits) - 1
+        base_values = simulate(base, 100, search_bits, "mixed", held)[0]
+        revised_values = simulate(revised, 100, search_bits, "mixed", held)[0]
+        patch.prepare_trials(base_values, revised_values)
         changes = patch.forward(new_outputs)
         if changes == 0:
             for key, base_key in changed:
