@@ -452,15 +452,19 @@ def simulate(circuit, round_index, bits, bias_kind, held, cleared=()):
 ROUNDS = [0, 0, -1, 1, -2, 2, -3, 3, -4, 4, "mixed", "mixed", "mixed", "mixed"]
 
 
-def signatures(circuit, bits, held, cleared=()):
+def signatures(circuit, bits, held, cleared=(), keep=False):
     """per net: hash of its values over all rounds, and of their complements, and whether it stayed constant"""
     mask = (1 << bits) - 1
     plain = defaultdict(int)
     inverse = defaultdict(int)
     ones = defaultdict(int)
     endpoint_plain = defaultdict(int)
+    joined = defaultdict(int)
     for round_index, bias in enumerate(ROUNDS):
         values, endpoint_values = simulate(circuit, round_index, bits, bias, held, cleared)
+        if keep:
+            for net, word in values.items():
+                joined[net] |= word << (round_index * bits)
         # an int hashes modulo a Mersenne prime, so sparse words collide; their bytes do not
         size = bits // 8
         for net, word in values.items():
@@ -471,6 +475,8 @@ def signatures(circuit, bits, held, cleared=()):
             endpoint_plain[key] = hash((endpoint_plain[key], word.to_bytes(size, "little")))
         del values
     constant = {net: ones[net] != 3 for net in plain}
+    if keep:
+        return plain, inverse, constant, endpoint_plain, joined
     return plain, inverse, constant, endpoint_plain
 
 
@@ -502,6 +508,11 @@ class Patch:
         self.liberty = liberty
         self.locations = locations
         self.edits = []
+        self.served = {}
+        self.resubstitute = False
+        self.limit = float("inf")
+        self.resubstitutions = 0
+        self.current = "front"
         self.counter = 0
         self.carries = {}
         self.built = {}
@@ -575,7 +586,10 @@ class Patch:
         self.base.pins_of[name] = gate
         for pin, net in outputs.items():
             self.base.driver[net] = (name, pin)
+        for net in inputs.values():
+            self.load_count[net] += 1
         self.edits.append(("cell", name, master, {**inputs, **outputs}, origin))
+        self.served[name] = self.current
         return name
 
     def redrive(self, net):
@@ -605,6 +619,8 @@ class Patch:
         if pins.get(pin) == net:
             return
         self.edits.append(("reconnect", instance, pin, net, pins.get(pin)))
+        self.load_count[pins.get(pin)] -= 1
+        self.load_count[net] += 1
         pins[pin] = net
 
     def pairs(self, base_gate, revised_gate):
@@ -627,12 +643,109 @@ class Patch:
         revised_gate = self.gate(self.revised, revised_net)
         if revised_gate is None or revised_gate[1] is None or self.base.driver.get(base_net, ("port",))[0] == "port":
             return False
+        driver = self.base.driver[base_net][0]
+        self.limit = min(self.limit, self.position.get(driver, self.limit))
         self.redrive(base_net)
         inputs = {pin: self.build(net) for pin, net in revised_gate[2].items()}
         output_pin = [pin for pin, net in revised_gate[3].items() if net == revised_net][0]
         self.add_cell(revised_gate[1], inputs, {output_pin: base_net}, revised_gate[0])
         self.now_carries(base_net, revised_net)
+        self.limit = float("inf")
         return True
+
+    def cost(self, net, limit=24):
+        """revised gates that a copy of a net would take, up to a limit"""
+        seen = set()
+        stack = [net]
+        while stack and len(seen) < limit:
+            other = stack.pop()
+            if other in seen or other in self.built or other in ("1'b0", "1'b1") or self.same(other) is not None:
+                continue
+            seen.add(other)
+            gate = self.gate(self.revised, other)
+            if gate is not None:
+                stack.extend(gate[2].values())
+        return len(seen)
+
+    def fanin(self, circuit, net, depth):
+        found = set()
+        level = {net}
+        for _ in range(depth):
+            following = set()
+            for other in level:
+                gate = self.gate(circuit, other)
+                if gate is not None:
+                    following.update(gate[2].values())
+            following -= found
+            found |= following
+            level = following
+        return found
+
+    def resubstitution(self, net):
+        """a two-input gate over a base net close to the revised function and one other net"""
+        mask = self.search_mask
+        target = self.revised_values.get(net)
+        if target is None:
+            return None
+        usable = [other for other in self.base_values if other in self.original and other not in self.carries
+                  and not other.startswith("1'b") and self.base_driven(other)]
+        close = sorted(usable, key=lambda other: min((self.base_values[other] ^ target).bit_count(),
+                                                    (self.base_values[other] ^ target ^ mask).bit_count()))[:6]
+        divisors = {}
+        for first in close:
+            for other in self.fanin(self.base, first, 5):
+                if other in self.base_values and other in self.original and other not in self.carries and (self.base_driven(other) or other in self.base.cuts):
+                    divisors[other] = ("base", self.base_values[other])
+        for other in self.fanin(self.revised, net, 5):
+            found = self.same(other)
+            if found is not None and found in self.base_values and (self.base_driven(found) or found in self.base.cuts):
+                divisors[found] = ("base", self.base_values[found])
+            elif other in self.revised_values and self.revised_cleared.get(other) != self.revised_plain.get(other) and self.cost(other, 6) <= 4:
+                divisors[other] = ("revised", self.revised_values[other])
+        best = None
+        for first in close:
+            first_value = self.base_values[first]
+            for first_inverted in (False, True):
+                a = first_value ^ mask if first_inverted else first_value
+                for kind, other_kind, b in [(k, d, v) for k, (d, v) in divisors.items()]:
+                    for second_inverted in (False, True):
+                        value = b ^ mask if second_inverted else b
+                        for function, master in (("and", "AND2x2_ASAP7_75t_L"), ("or", "OR2x2_ASAP7_75t_L"), ("xor", "XOR2x2_ASAP7_75t_L")):
+                            if function == "and":
+                                result = a & value
+                            elif function == "or":
+                                result = a | value
+                            else:
+                                result = a ^ value
+                            if result != target:
+                                continue
+                            extra = int(first_inverted) + int(second_inverted) + (self.cost(kind, 6) if other_kind == "revised" else 0)
+                            if best is None or extra < best[0]:
+                                best = (extra, first, first_inverted, kind, other_kind, second_inverted, master)
+        if best is None or best[0] + 1 >= self.cost(net):
+            return None
+        extra, first, first_inverted, second, second_kind, second_inverted, master = best
+        if __import__("os").environ.get("DEBUG"):
+            print("resub", net, "first", first, self.gate(self.base, first)[0], self.position.get(self.gate(self.base, first)[0]), "second", second, second_kind, "limit", self.limit, "current", self.current)
+        first_net = first
+        if first_inverted:
+            first_net = self.fresh("net")
+            self.add_cell("INVx1_ASAP7_75t_L", {"A": first}, {"Y": first_net}, "resubstitution")
+        second_net = self.build(second) if second_kind == "revised" else second
+        if second_inverted:
+            inverted = self.fresh("net")
+            self.add_cell("INVx1_ASAP7_75t_L", {"A": second_net}, {"Y": inverted}, "resubstitution")
+            second_net = inverted
+        name = self.fresh("net")
+        self.add_cell(master, {"A": first_net, "B": second_net}, {"Y": name}, "resubstitution")
+        self.resubstitutions += 1
+        return name
+
+    def base_driven(self, net):
+        gate = self.gate(self.base, net)
+        if gate is None or gate[1] is None or gate[1].startswith("TIE"):
+            return False
+        return self.position.get(gate[0], float("inf")) < self.limit
 
     def build(self, net):
         """a base net with the function of a revised net, made if need be"""
@@ -654,6 +767,11 @@ class Patch:
         if driver is None or driver[0] in ("port",):
             raise SystemExit("revised net %s has no driver and no match in the base" % net)
         instance = driver[0]
+        if self.resubstitute and instance in self.revised.gate_of and self.cost(net) >= 3:
+            found = self.resubstitution(net)
+            if found is not None:
+                self.built[net] = found
+                return found
         name = self.fresh("net")
         self.built[net] = name
         if instance in self.revised.gate_of:
@@ -814,6 +932,14 @@ class Patch:
         return sorted(usable, key=rank)[:8]
 
     def rectify_point(self, base_net, revised_net):
+        previous = self.limit
+        self.limit = min(previous, self.position.get(self.gate(self.base, base_net)[0], previous))
+        try:
+            self.rectify_point_below(base_net, revised_net)
+        finally:
+            self.limit = previous
+
+    def rectify_point_below(self, base_net, revised_net):
         self.carries[base_net] = revised_net
         base_gate = self.gate(self.base, base_net)
         revised_gate = self.gate(self.revised, revised_net)
@@ -830,6 +956,7 @@ class Patch:
         self.add_cell(revised_gate[1], inputs, {output_pin: base_net}, revised_gate[0])
 
     def mend_available(self, key, base_key):
+        self.current = re.sub(r"(\\\[[0-9]+\\\])+|#[0-9]+|\[[0-9]+\]", "", key)
         revised_endpoint = self.revised.endpoints[key]
         base_endpoint = self.base.endpoints[base_key]
         if revised_endpoint[0] == "net":
@@ -874,7 +1001,12 @@ class Patch:
                 continue
             if base_input is not None and self.local(base_input, revised_input):
                 continue
-            self.reconnect(base_gate[0], pin, self.build(revised_input))
+            # the new input must not come from behind the gate it feeds
+            previous = self.limit
+            self.limit = min(previous, self.position.get(base_gate[0], previous))
+            source = self.build(revised_input)
+            self.limit = previous
+            self.reconnect(base_gate[0], pin, source)
         return True
 
 def compare_endpoints(base, revised, base_endpoints, revised_endpoints):
@@ -927,8 +1059,8 @@ def main():
                 instance, x, y = line.rsplit(None, 2)
                 locations[instance] = (float(x), float(y))
 
-    base_plain, base_inverse, base_constant, base_endpoints = signatures(base, arguments.bits, held)
-    revised_plain, _, revised_constant, revised_endpoints = signatures(revised, arguments.bits, held)
+    base_plain, base_inverse, base_constant, base_endpoints, base_joined = signatures(base, arguments.bits, held, keep=True)
+    revised_plain, _, revised_constant, revised_endpoints, revised_joined = signatures(revised, arguments.bits, held, keep=True)
     revised_cleared, _, cleared_constant, _ = signatures(revised, arguments.bits, held, set(new_registers))
     revised_cleared = {net: key for net, key in revised_cleared.items() if not cleared_constant[net]}
     print("simulated %d rounds of %d patterns" % (len(ROUNDS), arguments.bits), flush=True)
@@ -970,11 +1102,8 @@ def main():
                     load_count[net] += 1
         patch.load_count = load_count
         edits_before = len(patch.edits)
-        search_bits = 2048
-        patch.search_mask = (1 << search_bits) - 1
-        base_values = simulate(base, 100, search_bits, "mixed", held)[0]
-        revised_values = simulate(revised, 100, search_bits, "mixed", held)[0]
-        patch.prepare_trials(base_values, revised_values)
+        patch.search_mask = (1 << (arguments.bits * len(ROUNDS))) - 1
+        patch.prepare_trials(base_joined, revised_joined)
         changes = patch.forward(new_outputs)
         if changes == 0:
             for key, base_key in changed:
@@ -993,9 +1122,10 @@ def main():
                 if edit[1] in involved:
                     print("  in loop: %s" % (edit[:4],))
             raise SystemExit("the patch made a combinational loop")
-        base_plain, base_inverse, base_constant, base_endpoints = signatures(base, arguments.bits, held)
+        base_plain, base_inverse, base_constant, base_endpoints, base_joined = signatures(base, arguments.bits, held, keep=True)
         changed, missing = compare_endpoints(base, revised, base_endpoints, revised_endpoints)
         passes.append((len(changed), len(missing), len(patch.edits)))
+        print("resubstitutions so far %d" % patch.resubstitutions)
         print("pass %d: %d changes at the front, %d edits, %d endpoints still differ, %d missing" % (attempt + 1, changes, len(patch.edits), len(changed), len(missing)), flush=True)
         if not changed and not missing:
             break
@@ -1048,6 +1178,12 @@ def write_outputs(arguments, patch, changed, missing, new_registers, unused_regi
         handle.write("\ncells added by type\n")
         for master, count in sorted(added.items(), key=lambda item: (-item[1], item[0])):
             handle.write("  %-28s %d\n" % (master, count))
+        handle.write("\ncells added by the endpoints that first needed them\n")
+        groups = defaultdict(int)
+        for edit in cells:
+            groups[patch.served.get(edit[1], "front")] += 1
+        for group, count in sorted(groups.items(), key=lambda item: -item[1]):
+            handle.write("  %-40s %d\n" % (group, count))
         handle.write("\nregisters added\n")
         for edit in registers:
             handle.write("  %s %s clock %s\n" % (edit[1], edit[2], edit[3]))
