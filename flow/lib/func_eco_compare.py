@@ -1104,8 +1104,10 @@ def main():
         edits_before = len(patch.edits)
         patch.search_mask = (1 << (arguments.bits * len(ROUNDS))) - 1
         patch.prepare_trials(base_joined, revised_joined)
+        patch.resubstitute = False
         changes = patch.forward(new_outputs)
         if changes == 0:
+            patch.resubstitute = True
             for key, base_key in changed:
                 patch.mend_available(key, base_key)
         for key in missing:
