@@ -690,17 +690,17 @@ class Patch:
         usable = [other for other in self.base_values if other in self.original and other not in self.carries
                   and not other.startswith("1'b") and self.base_driven(other)]
         close = sorted(usable, key=lambda other: min((self.base_values[other] ^ target).bit_count(),
-                                                    (self.base_values[other] ^ target ^ mask).bit_count()))[:6]
+                                                    (self.base_values[other] ^ target ^ mask).bit_count()))[:12]
         divisors = {}
         for first in close:
-            for other in self.fanin(self.base, first, 5):
+            for other in self.fanin(self.base, first, 6):
                 if other in self.base_values and other in self.original and other not in self.carries and (self.base_driven(other) or other in self.base.cuts):
                     divisors[other] = ("base", self.base_values[other])
-        for other in self.fanin(self.revised, net, 5):
+        for other in self.fanin(self.revised, net, 6):
             found = self.same(other)
             if found is not None and found in self.base_values and (self.base_driven(found) or found in self.base.cuts):
                 divisors[found] = ("base", self.base_values[found])
-            elif other in self.revised_values and self.revised_cleared.get(other) != self.revised_plain.get(other) and self.cost(other, 6) <= 4:
+            elif other in self.revised_values and self.cost(other, 10) <= 8:
                 divisors[other] = ("revised", self.revised_values[other])
         best = None
         for first in close:
