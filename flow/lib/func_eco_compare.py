@@ -723,7 +723,7 @@ class Patch:
                             if best is None or extra < best[0]:
                                 best = (extra, first, first_inverted, kind, other_kind, second_inverted, master)
         if best is None or best[0] + 1 >= self.cost(net):
-            return None
+            return self.resubstitution_three(net, target, close, divisors)
         extra, first, first_inverted, second, second_kind, second_inverted, master = best
         if __import__("os").environ.get("DEBUG"):
             print("resub", net, "first", first, self.gate(self.base, first)[0], self.position.get(self.gate(self.base, first)[0]), "second", second, second_kind, "limit", self.limit, "current", self.current)
@@ -738,6 +738,59 @@ class Patch:
             second_net = inverted
         name = self.fresh("net")
         self.add_cell(master, {"A": first_net, "B": second_net}, {"Y": name}, "resubstitution")
+        self.resubstitutions += 1
+        return name
+
+    def resubstitution_three(self, net, target, close, divisors):
+        """a gate over two base nets close to the revised function and a divisor: AND3, OR3, AO21 or OA21"""
+        mask = self.search_mask
+        limit = self.cost(net)
+        best = None
+        options = []
+        for first in close:
+            for inverted in (False, True):
+                options.append((first, inverted, self.base_values[first] ^ (mask if inverted else 0)))
+        third_options = []
+        for kind, (other_kind, value) in divisors.items():
+            for inverted in (False, True):
+                third_options.append((kind, other_kind, inverted, value ^ (mask if inverted else 0)))
+        for index, (first, first_inverted, a) in enumerate(options):
+            for second, second_inverted, b in options[index + 1:]:
+                if second == first:
+                    continue
+                for inner, outer, master in (("and", "and", "AND3x1_ASAP7_75t_L"), ("or", "or", "OR3x1_ASAP7_75t_L"),
+                                             ("and", "or", "AO21x1_ASAP7_75t_L"), ("or", "and", "OA21x2_ASAP7_75t_L")):
+                    part = a & b if inner == "and" else a | b
+                    if outer == "and":
+                        if target & ~part & mask:
+                            continue
+                        wanted = target & part
+                    else:
+                        if part & ~target & mask:
+                            continue
+                        wanted = target & ~part & mask
+                    care = part if outer == "and" else ~part & mask
+                    for third, third_kind, third_inverted, c in third_options:
+                        if c & care != wanted:
+                            continue
+                        extra = int(first_inverted) + int(second_inverted) + int(third_inverted) + (self.cost(third, 10) if third_kind == "revised" else 0)
+                        if best is None or extra < best[0]:
+                            best = (extra, master, [(first, "base", first_inverted), (second, "base", second_inverted), (third, third_kind, third_inverted)])
+        if best is None or best[0] + 1 >= limit:
+            return None
+        extra, master, parts = best
+        nets = []
+        for other, kind, inverted in parts:
+            source = self.build(other) if kind == "revised" else other
+            if inverted:
+                flipped = self.fresh("net")
+                self.add_cell("INVx1_ASAP7_75t_L", {"A": source}, {"Y": flipped}, "resubstitution")
+                source = flipped
+            nets.append(source)
+        pins = {"AND3x1_ASAP7_75t_L": ("A", "B", "C"), "OR3x1_ASAP7_75t_L": ("A", "B", "C"),
+                "AO21x1_ASAP7_75t_L": ("A1", "A2", "B"), "OA21x2_ASAP7_75t_L": ("A1", "A2", "B")}[master]
+        name = self.fresh("net")
+        self.add_cell(master, dict(zip(pins, nets)), {"Y": name}, "resubstitution")
         self.resubstitutions += 1
         return name
 
