@@ -722,11 +722,32 @@ class Patch:
                             extra = int(first_inverted) + int(second_inverted) + (self.cost(kind, 6) if other_kind == "revised" else 0)
                             if best is None or extra < best[0]:
                                 best = (extra, first, first_inverted, kind, other_kind, second_inverted, master)
+        # the closest nets are also tried against every usable base net
+        if best is None or best[0] > 0:
+            for first in close[:3]:
+                for first_inverted in (False, True):
+                    a = self.base_values[first] ^ (mask if first_inverted else 0)
+                    for wanted, inverted_output in ((target, False), (target ^ mask, True)):
+                        and_fits = not (wanted & ~a & mask)
+                        or_fits = not (a & ~wanted & mask)
+                        if not and_fits and not or_fits:
+                            continue
+                        for other in usable:
+                            b = self.base_values[other]
+                            for second_inverted in (False, True):
+                                value = b ^ mask if second_inverted else b
+                                if and_fits and value & a == wanted:
+                                    master = "NAND2x1_ASAP7_75t_L" if inverted_output else "AND2x2_ASAP7_75t_L"
+                                elif or_fits and value | a == wanted:
+                                    master = "NOR2x1_ASAP7_75t_L" if inverted_output else "OR2x2_ASAP7_75t_L"
+                                else:
+                                    continue
+                                extra = int(first_inverted) + int(second_inverted)
+                                if best is None or extra < best[0]:
+                                    best = (extra, first, first_inverted, other, "base", second_inverted, master)
         if best is None or best[0] + 1 >= self.cost(net):
             return self.resubstitution_three(net, target, close, divisors)
         extra, first, first_inverted, second, second_kind, second_inverted, master = best
-        if __import__("os").environ.get("DEBUG"):
-            print("resub", net, "first", first, self.gate(self.base, first)[0], self.position.get(self.gate(self.base, first)[0]), "second", second, second_kind, "limit", self.limit, "current", self.current)
         first_net = first
         if first_inverted:
             first_net = self.fresh("net")
