@@ -1,16 +1,8 @@
 #!/usr/bin/env python3
-"""Functional patch from the base layout's netlist to a resynthesized netlist.
-
-Both netlists are simulated from the same register states, port values and
-macro outputs, so every net gets a signature of its function over those cut
-points. An endpoint of the new netlist (register input, clock gate enable,
-output port, macro input) whose function differs from the same endpoint of the
-base is rebuilt from the new netlist's gates, back to nets whose function the
-base already has.
-"""
 
 import argparse
 import gzip
+import heapq
 import random
 import re
 import sys
@@ -86,7 +78,6 @@ def function_code(text):
 
 
 def compile_function(text, names):
-    """liberty boolean expression to a python expression over masked ints"""
     tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!*+^()&|']|[01]", text)
     position = 0
 
@@ -185,7 +176,6 @@ class Netlist:
         return token
 
     def reference(self):
-        """one net expression as a list of bit names, most significant first"""
         token = self.take()
         if token == "{":
             bits = []
@@ -294,7 +284,6 @@ def gate_name(instance):
 
 
 class Circuit:
-    """cut points, endpoints and combinational gates of one netlist"""
 
     def __init__(self, netlist, liberty):
         self.netlist = netlist
@@ -453,7 +442,6 @@ ROUNDS = [0, 0, -1, 1, -2, 2, -3, 3, -4, 4, "mixed", "mixed", "mixed", "mixed"]
 
 
 def signatures(circuit, bits, held, cleared=(), keep=False):
-    """per net: hash of its values over all rounds, and of their complements, and whether it stayed constant"""
     mask = (1 << bits) - 1
     plain = defaultdict(int)
     inverse = defaultdict(int)
@@ -495,10 +483,6 @@ def cell_shape(liberty, master, cache={}):
 def is_buffer(liberty, master):
     inputs, outputs = cell_shape(liberty, master)
     return len(inputs) == 1 and len(outputs) == 1 and outputs[0][1] == inputs[0]
-
-
-def net_in(nets, net):
-    return net in nets
 
 
 class Patch:
@@ -593,7 +577,6 @@ class Patch:
         return name
 
     def redrive(self, net):
-        """move the present driver of a base net onto a net of its own, which keeps the old function"""
         instance, pin = self.base.driver[net]
         moved = self.fresh("net")
         self.base.pins_of[instance][3][pin] = moved
@@ -609,7 +592,7 @@ class Patch:
 
     def now_carries(self, base_net, revised_net):
         key = self.base_plain.get(base_net)
-        if net_in(self.by_function.get(key, []), base_net):
+        if base_net in self.by_function.get(key, []):
             self.by_function[key].remove(base_net)
         self.base_plain[base_net] = self.revised_plain[revised_net]
         self.by_function[self.revised_plain[revised_net]].append(base_net)
@@ -654,7 +637,6 @@ class Patch:
         return True
 
     def cost(self, net, limit=24):
-        """revised gates that a copy of a net would take, up to a limit"""
         seen = set()
         stack = [net]
         while stack and len(seen) < limit:
@@ -682,7 +664,6 @@ class Patch:
         return found
 
     def resubstitution(self, net):
-        """a two-input gate over a base net close to the revised function and one other net"""
         mask = self.search_mask
         target = self.revised_values.get(net)
         if target is None:
@@ -763,7 +744,6 @@ class Patch:
         return name
 
     def resubstitution_three(self, net, target, close, divisors):
-        """a gate over two base nets close to the revised function and a divisor: AND3, OR3, AO21 or OA21"""
         mask = self.search_mask
         limit = self.cost(net)
         best = None
@@ -822,7 +802,6 @@ class Patch:
         return self.position.get(gate[0], float("inf")) < self.limit
 
     def build(self, net):
-        """a base net with the function of a revised net, made if need be"""
         if net in self.built:
             return self.built[net]
         if net in ("1'b0", "1'b1"):
@@ -884,11 +863,7 @@ class Patch:
         self.edits.append(("register", instance, master, clock_group, inputs, output_pin, name))
         return name
 
-    def available(self, net):
-        return net in self.ready
-
     def forward(self, new_outputs):
-        """one pass over the revised logic in order; returns the number of base nets changed"""
         self.ready = set(new_outputs)
         for net in self.revised.cuts:
             if self.same(net) is not None:
@@ -921,7 +896,6 @@ class Patch:
         return changes
 
     def prepare_trials(self, base_values, revised_values):
-        """values of one pattern set, and the fanout of every base net, for trial changes"""
         self.base_values = base_values
         self.revised_values = revised_values
         self.position = {}
@@ -951,11 +925,9 @@ class Patch:
         return [key] if key in self.base.endpoints else []
 
     def trial(self, base_net, revised_net):
-        """whether carrying the revised function on this base net brings the endpoints closer"""
         overlay = {base_net: self.revised_values[revised_net]}
         pending = sorted(set(self.fanout.get(base_net, [])))
         queued = set(pending)
-        import heapq
         heapq.heapify(pending)
         mask = self.search_mask
         while pending:
@@ -1051,7 +1023,6 @@ class Patch:
                 self.reconnect(base_endpoint[1], pin, self.build(revised_net))
 
     def local(self, base_net, revised_net):
-        """mend a base net inside the fanout-free cone of one endpoint, pin by pin"""
         if self.base_plain.get(base_net) == self.revised_plain[revised_net]:
             return True
         if self.load_count.get(base_net, 0) > 1 or base_net in self.carries:
