@@ -66,8 +66,12 @@ reason = "the bucket hash takes only the client prefix (an IPv4 /24 or an IPv6 /
 start = "build/dunleer_rrl/6_finish/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V8"]
-except = ["u_registers.status[4]*"]
-reason = "the ECO adds cells in free sites and moves no base cell; its new registers are added clock sinks on existing leaves and enter the scan chain after their neighbour"
+except = [
+  "request_status[2]*", "u_front.u_hash.walk_record_status[2]*", "u_front.u_hash.h1_record_status[2]*",
+  "u_front.u_hash.pending[140]*", "u_lookup.queue_entry[*][59]*", "u_lookup.verdict_status[2]*",
+  "u_registers.status[4]*",
+]
+reason = "the ten registers of the label type status (bit 2 of the walker status code through the hash unit, the request queue and the verdict, and the sticky STATUS bit 4) are new clock sinks, each on the clock leaf of its nearest register of the same clock gate and after that register in its scan chain; no base cell is moved"
 
 [[goal]]
 figure = "eco_cells_added_and_moved"

@@ -438,7 +438,7 @@ def simulate(circuit, round_index, bits, bias_kind, held, cleared=()):
     return values, endpoint_values
 
 
-ROUNDS = [0, 0, -1, 1, -2, 2, -3, 3, -4, 4, "mixed", "mixed", "mixed", "mixed"]
+ROUNDS = [0, 0, -1, 1, -2, 2, -3, 3, -4, 4, -5, 5, -6, 6, -8, 8, -10, 10, -13, 13, "mixed", "mixed", "mixed", "mixed"]
 
 
 def signatures(circuit, bits, held, cleared=(), keep=False):
