@@ -169,17 +169,22 @@ Open, in the order of the work:
 * The functional ECO. The customer's revision is two patches, the RTL
   (eco/label_type_rtl.patch) and the model and bench with the directed
   `label_type` run (eco/label_type_bench.patch), applied to a copy by
-  `make eco-rtl`. With both, `signoff run --only design,bench` passed
-  (16 of 16 bench items, 12 runs); the patched bench fails 8 of 12 runs on
-  the base RTL, and the base bench passes on the base RTL. Coverage,
-  mutants and the ECO's own sign-off configuration have not run, and
-  nothing has run on a database. The specification and the interface
-  description give both revisions. The patched RTL synthesizes with 10 more
-  flops, not one: the walker's 3-bit status code already reaches the
-  verdict, but its bit 2 is always 0 in the base revision, so synthesis
-  removed its 9 registers, which the ECO must add back. The added logic is
-  estimated at 165 to 170 cells before buffering, within the 200-cell
-  limit with little room.
+  `make eco-rtl`. On 90e281e the patched copy passes design, bench (12 of
+  12 runs) and coverage, mutants catch 28 of 30 and 18 of 20, the patched
+  bench fails 8 of 16 items on the base RTL, and the base bench passes on
+  the base RTL. The patched RTL synthesizes with 10 more registers, not
+  one: the walker's status bit 2 is always 0 in the base revision, so
+  synthesis removed it from the walker, the lookup queue, the verdict and
+  the status register, and 345 endpoints change function. The ECO stage
+  (`make eco-compare func-eco`) finds the change by simulating the base
+  database's netlist and the patched synthesis from shared register states
+  and builds a patch over nearby base nets. Its smallest patch is 339
+  cells against the limit of 200, and on a copy of run 12's placement
+  (396 cells, 10 registers chained, no base cell moved) sign-off's
+  `frozen` passes and `equiv` fails on 10 registers, because simulation
+  missed the register-port clear term of `u_registers.status[0]` and the
+  walker's phase logic. Its routing part has not run, since no routed base
+  of 90e281e exists.
 * Status of an over-long name in a frame that is then cut or grows past
   16 beats. The walker sends its too-long record as soon as it finds it,
   so such a frame reads STATUS 0x09 where the model expects 0x0A (cut by a
