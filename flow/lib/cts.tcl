@@ -106,14 +106,15 @@ balance_clock_branches clk $clock_balance_window_ps $clock_delay_buffer {*}$cloc
 estimate_parasitics -placement
 scan_restitch clk [expr {$scan_chains - 1}] cfg_clk $scan_cfg_chain {rst_n cfg_rst_n}
 estimate_parasitics -placement
-# clock reconvergence pessimism removal is off during repair: with it each move's timing update took
-# 0.2 to 4.6 s on run 13's tree, 25 to 40 times longer than without, and the repair then over-fixes
-# by the removed pessimism only
+# clock reconvergence pessimism removal is off during setup repair: with it each move's timing update
+# took 0.2 to 4.6 s on run 13's tree, 25 to 40 times longer than without, and the repair then over-fixes
+# by the removed pessimism only. Hold repair keeps it: without it run 13 read 13,722 hold misses at
+# global routing (worst -27.6 ps), against a worst of -8.2 ps with it.
 set ::sta_crpr_enabled 0
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100
-repair_hold
 set ::sta_crpr_enabled 1
+repair_hold
 detailed_placement
 global_connect
 check_placement -verbose

@@ -33,12 +33,12 @@ remove_fillers
 source $design_dir/eco.tcl
 buffer_unbuffered_ports $port_buffer
 split_long_leaves $clock_leaf_span_um
-# no clock reconvergence pessimism removal during repair, as in the tree stage
+# no clock reconvergence pessimism removal during setup repair, as in the tree stage
 set ::sta_crpr_enabled 0
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_hold
 set ::sta_crpr_enabled 1
+repair_hold
 detailed_placement
 
 # nets of new, resized or moved cells, and nets whose pins changed, lose their wires and are routed again

@@ -19,12 +19,12 @@ report_timing_summary global_route
 # electrical, setup and hold repair on global-route parasitics
 global_route -start_incremental
 balance_clock_branches clk $clock_balance_window_ps $clock_delay_buffer {*}$clock_balance_passes_groute global_routing
-# no clock reconvergence pessimism removal during repair, as in the tree stage
+# no clock reconvergence pessimism removal during setup repair, as in the tree stage
 set ::sta_crpr_enabled 0
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_hold
 set ::sta_crpr_enabled 1
+repair_hold
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
