@@ -26,7 +26,10 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 set ::sta_crpr_enabled 1
 repair_hold
 detailed_placement
-global_route -end_incremental
+# the incremental route of the repaired nets can end with congestion where a full route has none
+# (run 13: GRT-0116 after the repair), so it is allowed here and the whole design is routed again
+global_route -end_incremental -allow_congestion
+global_route -congestion_report_file $stage_dir/reports/congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 report_timing_summary groute_repair
 
