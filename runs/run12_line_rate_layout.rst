@@ -128,3 +128,21 @@ On the tree, the walker carry loop read -36.3 ps at SS, launched from
 ``u_front.u_walker.done_at[3]`` at 514.1 ps of clock latency and captured
 at ``carry[5]`` at 423.9 ps, so 90 ps of the loop's budget goes to skew
 between two walker branches.
+
+With the pessimism removal off, run 13's setup repair at global routing
+took about 12 minutes at 12 threads. It read the worst slack 36 ps lower
+than with removal (-153.5 against -117.3 ps, 586 endpoints against 269),
+so the removed pessimism is larger than first estimated:
+
+::
+
+    0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -153.495 |  -114072.5 |   -21475.7 |    586 | u_response.u_responder.u_precompute.ip_terms_answer\[37\]$_DFF_P_/D
+ final |      33 |    1959 |      320 |     12 |   745 |    +0.2% | -116.492 |  -106597.1 |    -4856.2 |    112 | u_front.u_hash.walk_name_length\[6\]$_DFF_P_/D
+
+Hold repair without the removal found 13,722 endpoints (worst -27.6 ps)
+and was stopped. With it, hold repair found 127 endpoints (worst
+-8.2 ps) and inserted 129 cells. The incremental global route of the
+repaired nets then stopped the stage with congestion (GRT-0116), although
+the first route had no overflow. The stage now allows congestion at the
+end of the incremental route and routes the whole design again, which
+must end without overflow.
