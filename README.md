@@ -23,10 +23,14 @@ setup, hold and clock slew, and data slew with unbuffered ports. Run 10
 and +1.1 ps hold (flow report on the routed SPEF), but its repair stage did
 not end and its database was lost with the build cache of its machine.
 The responder now sends answers at one egress beat per cycle (90e281e,
-answer_rate 0.874 to 1.000), and run 12 lays out that RTL: placed at
--33.0 ps with 80,703 cells, its clock tree was being built at this
-revision. The functional ECO has its patches and bench, and nothing on a
-database.
+answer_rate 0.874 to 1.000). Run 13 lays out that RTL with the clock
+branches balanced after the tree: 62.6 ps of `clk` skew at SS and 57.9 ps
+at FF after the tree (run 10: 109.3 and 68.2), 1,613 hold cells, and setup
+-69.4 ps. Its repairs had taken over an hour each until clock
+reconvergence pessimism removal was switched off for setup repair, and its
+global routing stage was being repeated at this revision. The functional
+ECO has its patches, tests and an ECO stage whose smallest patch is 339
+cells against 200, and nothing on a routed database.
 
 ## Targets and results
 
