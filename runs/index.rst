@@ -156,14 +156,14 @@ without macros, taps and fill.
      - run12_line_rate_layout.rst
    * - 13
      - 90e281e, run 12's placement, tree repair at 0 ps margin (flow settings of 041fe09)
-     - clock tree
-     - -69.4
-     - -0.79
-     - +9.9
+     - global routing and its repair; detailed routing running
+     - -92.4
+     - -2.55
+     - -20.5
+     - 0
      - not routed
-     - not routed
-     - 84,289
-     - 11,529
+     - 84,818
+     - 11,596
      - run12_line_rate_layout.rst
    * - 14
      - as run 13 without balancing

@@ -146,3 +146,11 @@ repaired nets then stopped the stage with congestion (GRT-0116), although
 the first route had no overflow. The stage now allows congestion at the
 end of the incremental route and routes the whole design again, which
 must end without overflow.
+
+Run 13's global routing stage ended in 1,547 s at 12 threads with no
+overflow (29.06% usage, 951,239 um) after the whole design was routed
+again. It reads setup -92.4 ps (TNS -2.55 ns) and hold -20.5 ps (TNS
+-2.47 ns) with 84,818 cells of 11,596 um2 and 7.4% SLVT. Hold had read
++10.0 ps at the end of its repair, on the incremental route, and the full
+route made the gated branches' clock wires slower (correlation_run13.rst).
+Detailed routing started from it at 12 threads.
