@@ -41,9 +41,9 @@ runs/signoff.csv.
 
 | Target | Specification | Measured | Run, revision |
 |---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -133.9 ps at sign-off (221 endpoints, TNS -5.75 ns, run 6); -38.8 ps placed and -50.9 ps after global routing and repair (run 10) | signoff run, run 6; run 10 |
-| walker carry loop reserve | at least 100 ps after routing | old loop: +30 ps after the repair stage's setup repair on run 6 (stage stopped); new loop in run 8, not yet routed | runs 6 and 8 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | -10.4 ps at FF (15 endpoints), +10.4 ps at TT, both modes (run 6); +10.0 ps after global routing and repair (run 10) | signoff run, run 6; run 10 |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -133.9 ps at sign-off (221 endpoints, TNS -5.75 ns, run 6); -58.6 ps routed before the repair stage (run 10); line-rate RTL: -33.0 ps placed (run 12), -92.4 ps after global routing and repair (run 13) | signoff run, run 6; runs 10, 12, 13 |
+| walker carry loop reserve | at least 100 ps after routing | -36.3 ps on run 13's tree (placement estimate), 90 ps of it skew between the launching and capturing walker branches; not yet routed | run 13 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | -10.4 ps at FF (15 endpoints), +10.4 ps at TT, both modes (run 6); +1.1 ps routed before the repair stage (run 10); -20.5 ps after global routing and repair (run 13) | signoff run, run 6; runs 10, 13 |
 | size | about 50,000 cells, 14 SRAMs | 76,691 synthesized and 80,703 placed at 90e281e (run 12); 72,485 synthesized at 060fb38; 77,683 placed and 81,562 after the tree (run 10); 84,888 routed (run 6); 14 macros | runs 6 and 10 |
 | SLVT share | at most 28% of cells | 4.4% routed (run 6), 5.7% after the tree (run 13) | runs 6 and 13 |
 | outline | strip about 4:1, 50% starting utilization; die at most 36,700 um2 | 376.5 x 97.2 um die, 36,600 um2 (run 10, the freeze outline); run 6 routed on 364.3 x 94.2 um | run 10; signoff run, run 6 |
