@@ -96,38 +96,42 @@ routing, DRC and LVS at sign-off (run 6).
 
 Open, in the order of the work:
 
-* Timing on a routed database. Run 6 misses setup by 134 ps (the
-  responder's precompute and record sum, the walker outputs) and hold by
-  10 ps at sign-off. Run 10 reads -50.9 ps setup and +10.0 ps hold after
-  global routing and its repair (worst from the walker into the hash
-  unit), and its detailed routing and the repair stage on it were running
-  at this revision. The repair stage has not yet run end to end on a
-  routed database: its global route now routes only the unwired nets
-  (52 s with no overflow on a copy of run 6), and its detailed routing is
-  not yet shown.
-* Clock slew. Leaves of gated clocks spread along the macro row reach
-  157.6 ps at TT (limit 60 ps). Runs 7 and 8 split leaves wider than
-  40 um by copies of their buffer; not yet measured after routing.
+* Timing on a routed database. Run 6 misses setup by 134 ps and hold by
+  10 ps at sign-off. Run 10 routed the freeze RTL at -58.6 ps setup and
+  +1.1 ps hold before its repair stage, which did not end. Run 13, the
+  line-rate RTL, reads -92.4 ps setup and -20.5 ps hold after global
+  routing and its repair (worst setup into `u_front.u_hash.walk_name_length`
+  and the precompute's `ip_terms_answer`, worst hold into
+  `u_response.u_egress.skid_second` behind a gated branch whose clock wire
+  came out slower once routed), and its detailed routing was running at
+  this revision. The repair stage has not yet run end to end on a routed
+  database.
+* Clock slew. Leaves of gated clocks spread along the macro row reached
+  157.6 ps at TT (limit 60 ps) in run 6. Leaves wider than 40 um are split
+  from run 7 on; not measured at sign-off since.
 * Data slew and port buffers. Run 6 has 90 pins over 320 ps at SS and
-  11 ports without a buffer; run 8 buffers every port at placement and
-  repairs slew at global routing.
-* Walker carry loop reserve. The loop of 060fb38 (one decode and two
-  32-way selects) kept +133 ps in a module flow; run 8 is the first layout
-  with it.
-* Clock tree skew. Run 10's tree reads 109.3 ps at SS and 68.2 ps at
-  FF, over the budget of 60 and 40 ps. The latest pins are the SRAM
-  clock copies and the ingress bus stages behind ``u_gate_p2``, the
-  earliest a walker gate clone.
-* Correlation of estimates. On run 6, setup of the worst 200 endpoints
-  fell by 21 ps on average from placement to the tree (skew) and by 54 ps
-  from the tree to global routing (44 ps of it wire RC); routing gave back
-  7 ps (runs/correlation_run06.rst). The repair margins are not yet set
-  from it.
-* `make ci` runs the function checks beside the flow through detailed
-  placement: 1,855 s on the last landing, against an aim of 20 minutes.
-* Size: 72,485 synthesized cells against the requirement's "about
-  50,000". The specification's limits file plans 100,000 cells, so the
-  size check does not show the overshoot.
+  11 ports without a buffer. Every port is buffered from run 7 on, and run
+  10 had 4 pins over 320 ps after routing, before its repair stage.
+* Walker carry loop reserve. The loop reads -36.3 ps on run 13's tree
+  against a reserve of +100 ps, because its launching register
+  (`done_at`) is clocked 90 ps later than its capturing `carry` registers.
+* Clock tree skew. Balancing after the tree takes run 13 to 62.6 ps at SS
+  and 57.9 ps at FF (placement estimate; budget 60 and 40 ps). The second
+  balancing on global-route parasitics is off, because its buffers inside
+  the incremental route stopped the repair after it (EST-0104), and the
+  gated branches' routed clock wires then cost hold at global routing.
+* Correlation of estimates. On run 13 the worst 200 setup endpoints lost
+  12.4 ps on average from the tree to global routing (run 6: 54 ps), and
+  hold lost 32.5 ps (runs/correlation_run13.rst). The routed column and
+  repair margins set from it are not yet done.
+* `make ci` now checks the global placement made legal without repair;
+  CI has not run on this revision, and the flow through global placement
+  took 1,943 s in run 12 with other work on the machine, so the aim of
+  20 minutes is still likely missed.
+* Size: 76,691 synthesized cells at 90e281e against the requirement's
+  "about 50,000", given by unit in the specification. The specification's
+  limits file plans 100,000 cells, so the size check does not show the
+  overshoot.
 * Answer rate in two mixes (listed miss). Since 90e281e answers leave at
   one egress beat per cycle behind each other, behind drops and behind
   forwarded frames. A minimum A answer, a NODATA answer and a drop in turn,
@@ -142,7 +146,7 @@ Open, in the order of the work:
   timing. The port traces against the trial RTL with the new response
   path substituted are equal in 11 of 11 runs.
 * Gate-level simulation, equivalence and the comparison with the RTL have
-  not run on 90e281e; run 12 is its first layout.
+  not run on 90e281e; runs 12 and 13 are its first layout.
 * No bench run fails when a rate falls (review finding RR-8). The answer
   and mix rates are printed as FIGURE lines, and only the workload figures
   are sign-off goals.
