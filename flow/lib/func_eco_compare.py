@@ -3,9 +3,12 @@
 import argparse
 import gzip
 import heapq
+import os
 import random
 import re
+import subprocess
 import sys
+import time
 import zlib
 from collections import defaultdict
 
@@ -283,6 +286,224 @@ def gate_name(instance):
     return re.sub(r"_region[0-9]+$", "", instance)
 
 
+# proofs over the shared register state
+
+def cut_key(cut):
+    if cut[0] == "port":
+        return "port:" + cut[1]
+    if cut[0] == "register":
+        return "register:" + cut[1]
+    if cut[0] == "clock":
+        return "clock:" + cut[1]
+    return "macro:%s/%s" % (cut[1], cut[2])
+
+
+class Prover:
+    def __init__(self, folder, held, threads, conflicts=100000, bdd_nodes=4000000, bdd_seconds=300, iprove_seconds=900):
+        self.folder = folder
+        self.held = held
+        self.threads = threads
+        self.conflicts = conflicts
+        self.bdd_nodes = bdd_nodes
+        self.bdd_seconds = bdd_seconds
+        self.iprove_seconds = iprove_seconds
+        self.quick_conflicts = 20000
+        self.tables = {}
+        self.calls = 0
+
+    def rows(self, code, pins):
+        key = (code, pins)
+        if key not in self.tables:
+            rows = []
+            for index in range(1 << len(pins)):
+                variables = {pin: (index >> position) & 1 for position, pin in enumerate(pins)}
+                if eval(code, {"M": 1, "v": variables}) & 1:
+                    rows.append("".join(str((index >> position) & 1) for position in range(len(pins))))
+            self.tables[key] = rows
+        return self.tables[key]
+
+    def emit(self, output, inputs, code, pins):
+        rows = self.rows(code, pins)
+        self.lines.append(".names %s %s" % (" ".join(inputs), output))
+        for row in rows:
+            self.lines.append("%s 1" % row if row else "1")
+
+    def constant(self, value):
+        name = "k%d" % value
+        if name not in self.constants:
+            self.constants.add(name)
+            self.lines.append(".names %s" % name)
+            if value:
+                self.lines.append("1")
+        return name
+
+    def cut_signal(self, key):
+        if key not in self.inputs:
+            self.inputs[key] = "i%d" % len(self.inputs)
+        return self.inputs[key]
+
+    def net(self, side, net):
+        circuit, prefix, names = side
+        if net in names:
+            return names[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in names:
+                stack.pop()
+                continue
+            if current in ("1'b0", "1'b1"):
+                names[current] = self.constant(int(current[-1]))
+                stack.pop()
+                continue
+            cut = circuit.cuts.get(current)
+            if cut is not None:
+                stack.pop()
+                if cut[0] == "port" and cut[1] in self.held:
+                    names[current] = self.constant(self.held[cut[1]])
+                    continue
+                signal = self.cut_signal(cut_key(cut))
+                if cut[0] == "register":
+                    # the state variable is shared, and the pin function may invert it
+                    name = "%s%d" % (prefix, len(names))
+                    inverse = name + "n"
+                    self.lines.append(".names %s %s\n0 1" % (signal, inverse))
+                    self.emit(name, [signal, inverse], function_code(cut[3]), (cut[2][0], cut[2][1]))
+                    names[current] = name
+                else:
+                    names[current] = signal
+                continue
+            driver = circuit.driver.get(current)
+            gate = circuit.gate_of.get(driver[0]) if driver else None
+            if gate is None:
+                names[current] = self.constant(0)
+                stack.pop()
+                continue
+            waiting = [other for other in gate[2].values() if other not in names]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            stack.pop()
+            pins = tuple(sorted(gate[2]))
+            signals = [names[gate[2][pin]] for pin in pins]
+            for pin, other in gate[3].items():
+                if other not in names:
+                    names[other] = "%s%d" % (prefix, len(names))
+                    self.emit(names[other], signals, gate[4][pin], pins)
+            if current not in names:
+                names[current] = self.constant(0)
+        return names[net]
+
+    def endpoint(self, side, endpoint):
+        if endpoint[0] == "net":
+            return self.net(side, endpoint[1])
+        circuit, prefix, names = side
+        inputs = dict(endpoint[2])
+        pins = tuple(sorted(set(inputs) | {"SE", "SI", "ENA", "D"}))
+        signals = [self.net(side, inputs[pin]) if pin in inputs else self.constant(0) for pin in pins]
+        name = "%se%d" % (prefix, len(self.lines))
+        self.emit(name, signals, endpoint[3], pins)
+        return name
+
+    def check(self, base, revised, pairs, tag="proof", quick=False):
+        self.lines = []
+        self.inputs = {}
+        self.constants = set()
+        sides = {"base": (base, "b", {}), "revised": (revised, "r", {})}
+        outputs = []
+        for index, (label, base_item, revised_item, inverted) in enumerate(pairs):
+            signals = []
+            for side, item in (("base", base_item), ("revised", revised_item)):
+                if item[0] == "net":
+                    signals.append(self.net(sides[side], item[1]))
+                else:
+                    signals.append(self.endpoint(sides[side], item[1]))
+            output = "o%d" % index
+            self.lines.append(".names %s %s %s" % (signals[0], signals[1], output))
+            self.lines.append("00 %d\n11 %d" % (int(inverted), int(inverted)) if inverted else "01 1\n10 1")
+            outputs.append(output)
+        self.calls += 1
+        stem = "%s/%s%d" % (self.folder, tag, self.calls)
+        with open(stem + ".blif", "w") as handle:
+            handle.write(".model miter\n.inputs %s\n.outputs %s\n" % (" ".join(self.inputs.values()), " ".join(outputs)))
+            handle.write("\n".join(self.lines))
+            handle.write("\n.end\n")
+        script = "read_blif %s.blif; strash; fraig -C 2000; &get -n; &sat -a -z -C %d; write_cex -a -n %s.cex; &w %s.rest.aig; &put; write_blif %s.out.blif" % (
+            stem, self.quick_conflicts if quick else self.conflicts, stem, stem, stem)
+        with open(stem + ".log", "w") as log:
+            subprocess.run(["yosys-abc", "-c", script], stdout=log, stderr=subprocess.STDOUT, check=True)
+        proved = set()
+        with open(stem + ".out.blif") as handle:
+            lines = handle.read().split("\n")
+        for position, line in enumerate(lines):
+            fields = line.split()
+            if len(fields) == 2 and fields[0] == ".names" and fields[1].startswith("o"):
+                following = lines[position + 1].strip() if position + 1 < len(lines) else ""
+                if not following or following.startswith(".") or following == "0":
+                    proved.add(int(fields[1][1:]))
+        names = {signal: key for key, signal in self.inputs.items()}
+        counterexamples = []
+        failed = set()
+        if os.path.exists(stem + ".cex"):
+            current = None
+            with open(stem + ".cex") as handle:
+                for line in handle:
+                    line = line.strip()
+                    if line.startswith("# FALSIFYING OUTPUTS:"):
+                        current = {}
+                        counterexamples.append(current)
+                        failed.update(int(name[1:]) for name in line.split(":", 1)[1].split())
+                    elif current is not None and "@0=" in line:
+                        signal, value = line.split("@0=")
+                        if signal in names:
+                            current[names[signal]] = int(value)
+        # XOR trees that the two syntheses built differently defeat SAT, while their BDDs stay small
+        undecided = [index for index in range(len(pairs)) if index not in proved and index not in failed]
+        jobs = []
+        for index in undecided:
+            script = "&r %s.rest.aig; &put; cone -O %d; collapse -B %d; write_blif %s.bdd%d.blif" % (stem, index, self.bdd_nodes, stem, index)
+            jobs.append((index, subprocess.Popen(["timeout", str(10 if quick else self.bdd_seconds), "yosys-abc", "-c", script],
+                                                 stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)))
+            while len([job for job in jobs if job[1].poll() is None]) >= self.threads:
+                time.sleep(0.2)
+        for index, job in jobs:
+            job.wait()
+            result = "%s.bdd%d.blif" % (stem, index)
+            if os.path.exists(result):
+                with open(result) as handle:
+                    lines = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+                position = lines.index(".names o%d" % index) if ".names o%d" % index in lines else None
+                if position is not None and lines[position + 1] in ("0", ".end"):
+                    proved.add(index)
+
+        # what the BDDs could not build goes to the iterated rewriting, fraiging and SAT of iprove
+        jobs = []
+        for index in undecided:
+            if index in proved or quick:
+                continue
+            script = "&r %s.rest.aig; &put; cone -O %d; iprove; print_status" % (stem, index)
+            log = open("%s.iprove%d.log" % (stem, index), "w")
+            jobs.append((index, log, subprocess.Popen(["timeout", str(self.iprove_seconds), "yosys-abc", "-c", script],
+                                                      stdout=log, stderr=subprocess.STDOUT)))
+            while len([job for job in jobs if job[2].poll() is None]) >= self.threads:
+                time.sleep(0.2)
+        for index, log, job in jobs:
+            job.wait()
+            log.close()
+            with open(log.name) as handle:
+                if re.search(r"^Status = 1 ", handle.read(), re.M):
+                    proved.add(index)
+        results = {}
+        for index, (label, base_item, revised_item, inverted) in enumerate(pairs):
+            if index in failed:
+                results[label] = "failed"
+            elif index in proved:
+                results[label] = "proved"
+            else:
+                results[label] = "undecided"
+        return results, counterexamples
+
+
 class Circuit:
 
     def __init__(self, netlist, liberty):
@@ -401,6 +622,18 @@ def random_word(name, round_index, bits, bias_kind):
 
 def simulate(circuit, round_index, bits, bias_kind, held, cleared=()):
     mask = (1 << bits) - 1
+    forced = {}
+    if isinstance(bias_kind, dict):
+        forced = bias_kind
+        bias_kind = 0
+
+    def word(key):
+        value = random_word(key, round_index, bits, bias_kind)
+        if key in forced:
+            ones, zeros = forced[key]
+            value = (value | ones) & ~zeros & mask
+        return value
+
     values = {"1'b0": 0, "1'b1": mask}
     for net, cut in circuit.cuts.items():
         kind = cut[0]
@@ -408,18 +641,18 @@ def simulate(circuit, round_index, bits, bias_kind, held, cleared=()):
             if cut[1] in held:
                 values[net] = mask if held[cut[1]] else 0
             else:
-                values[net] = random_word("port:" + cut[1], round_index, bits, bias_kind)
+                values[net] = word("port:" + cut[1])
         elif kind == "register":
-            state = random_word("register:" + cut[1], round_index, bits, bias_kind)
+            state = word("register:" + cut[1])
             # the stored bit is the inverse of D, so a register held at 0 stores ones
             if cut[1] in cleared:
                 state = mask
             variables = {cut[2][0]: state, cut[2][1]: mask ^ state}
             values[net] = eval(function_code(cut[3]), {"M": mask, "v": variables})
         elif kind == "clock":
-            values[net] = random_word("clock:" + cut[1], round_index, bits, bias_kind)
+            values[net] = word("clock:" + cut[1])
         else:
-            values[net] = random_word("macro:%s/%s" % (cut[1], cut[2]), round_index, bits, bias_kind)
+            values[net] = word("macro:%s/%s" % (cut[1], cut[2]))
     environment = {"M": mask}
     for instance, master, inputs, outputs, functions in circuit.gates:
         variables = {pin: values.get(net, 0) for pin, net in inputs.items()}
@@ -440,6 +673,25 @@ def simulate(circuit, round_index, bits, bias_kind, held, cleared=()):
 
 ROUNDS = [0, 0, -1, 1, -2, 2, -3, 3, -4, 4, -5, 5, -6, 6, -8, 8, -10, 10, -13, 13, "mixed", "mixed", "mixed", "mixed"]
 
+# rounds made of the counterexamples that the proofs return, one pattern each
+COUNTEREXAMPLES = []
+
+
+def counterexample_rounds(bits):
+    rounds = []
+    for start in range(0, len(COUNTEREXAMPLES), bits):
+        forced = {}
+        for position, values in enumerate(COUNTEREXAMPLES[start:start + bits]):
+            for key, value in values.items():
+                ones, zeros = forced.get(key, (0, 0))
+                if value:
+                    ones |= 1 << position
+                else:
+                    zeros |= 1 << position
+                forced[key] = (ones, zeros)
+        rounds.append(forced)
+    return rounds
+
 
 def signatures(circuit, bits, held, cleared=(), keep=False):
     mask = (1 << bits) - 1
@@ -448,7 +700,7 @@ def signatures(circuit, bits, held, cleared=(), keep=False):
     ones = defaultdict(int)
     endpoint_plain = defaultdict(int)
     joined = defaultdict(int)
-    for round_index, bias in enumerate(ROUNDS):
+    for round_index, bias in enumerate(ROUNDS + counterexample_rounds(bits)):
         values, endpoint_values = simulate(circuit, round_index, bits, bias, held, cleared)
         if keep:
             for net, word in values.items():
@@ -507,6 +759,10 @@ class Patch:
             if endpoint[0] == "function":
                 self.base.pins_of[endpoint[1]] = (endpoint[1], None, endpoint[2], {}, None)
         self.near = None
+        self.matches = []
+        self.blocked = set()
+        self.prover = None
+        self.proofs = 0
 
     def set_signatures(self, base_plain, base_inverse, base_constant, revised_plain, revised_constant, revised_cleared):
         self.base_plain = base_plain
@@ -550,8 +806,23 @@ class Patch:
             return None
         return circuit.gate_of.get(driver[0])
 
+    def proved(self, base_net, revised_net, inverted, block):
+        if block in self.blocked:
+            return False
+        if self.prover is None:
+            return True
+        self.proofs += 1
+        results, counterexamples = self.prover.check(self.base, self.revised, [(block, ("net", base_net), ("net", revised_net), inverted)], "match", quick=True)
+        if results[block] == "proved":
+            return True
+        self.blocked.add(block)
+        self.refuted.append((results[block], (base_net, revised_net, inverted, block)))
+        COUNTEREXAMPLES.extend(counterexamples)
+        return False
+
     def same(self, net):
-        candidates = self.by_function.get(self.revised_plain[net])
+        candidates = [candidate for candidate in self.by_function.get(self.revised_plain[net], [])
+                      if (candidate, net) not in self.blocked]
         if not candidates:
             return None
         if self.revised_constant[net]:
@@ -612,7 +883,7 @@ class Patch:
         result = []
         for revised_pin, revised_net in list(revised_inputs.items()):
             for base_pin, base_net in list(base_inputs.items()):
-                if self.base_plain.get(base_net) == self.revised_plain.get(revised_net):
+                if self.base_plain.get(base_net) == self.revised_plain.get(revised_net) and (base_net, revised_net) not in self.blocked:
                     result.append((base_pin, base_net, revised_net))
                     del base_inputs[base_pin]
                     del revised_inputs[revised_pin]
@@ -807,23 +1078,35 @@ class Patch:
         if net in ("1'b0", "1'b1"):
             raise SystemExit("a constant input is needed, and the patch adds no tie cells")
         found = self.same(net)
+        while found is not None and not self.proved(found, net, False, (found, net)):
+            found = self.same(net)
         if found is not None:
             self.built[net] = found
+            self.matches.append((found, net, False, (found, net)))
             return found
-        candidates = self.by_inverse.get(self.revised_plain[net])
-        if candidates and not self.revised_constant[net]:
+        candidates = [candidate for candidate in self.by_inverse.get(self.revised_plain[net], [])
+                      if (candidate, net, "inverse") not in self.blocked]
+        source = None
+        if not self.revised_constant[net]:
+            for candidate in sorted(candidates, key=lambda other: (self.distance(other), other)):
+                if self.proved(candidate, net, True, (candidate, net, "inverse")):
+                    source = candidate
+                    break
+        if source is not None:
             name = self.fresh("net")
             self.built[net] = name
-            self.add_cell("INVx1_ASAP7_75t_L", {"A": self.best(candidates)}, {"Y": name}, "inverter")
+            self.add_cell("INVx1_ASAP7_75t_L", {"A": source}, {"Y": name}, "inverter")
+            self.matches.append((source, net, True, (source, net, "inverse")))
             return name
         driver = self.revised.driver.get(net)
         if driver is None or driver[0] in ("port",):
             raise SystemExit("revised net %s has no driver and no match in the base" % net)
         instance = driver[0]
-        if self.resubstitute and instance in self.revised.gate_of and self.cost(net) >= 3:
+        if self.resubstitute and instance in self.revised.gate_of and ("resubstitution", net) not in self.blocked and self.cost(net) >= 3:
             found = self.resubstitution(net)
             if found is not None:
                 self.built[net] = found
+                self.matches.append((found, net, False, ("resubstitution", net)))
                 return found
         name = self.fresh("net")
         self.built[net] = name
@@ -993,7 +1276,9 @@ class Patch:
             pairs = self.pairs(base_gate, revised_gate)
             if len(pairs) == len(revised_gate[2]):
                 for pin, base_input, revised_input in pairs:
-                    if self.base_plain.get(base_input) != self.revised_plain[revised_input]:
+                    if self.equal(base_input, revised_input):
+                        self.matches.append((base_input, revised_input, False, (base_input, revised_input)))
+                    else:
                         self.reconnect(base_gate[0], pin, self.build(revised_input))
                 return
         self.redrive(base_net)
@@ -1022,8 +1307,14 @@ class Patch:
                     continue
                 self.reconnect(base_endpoint[1], pin, self.build(revised_net))
 
+    def equal(self, base_net, revised_net):
+        if self.base_plain.get(base_net) != self.revised_plain[revised_net]:
+            return False
+        return self.proved(base_net, revised_net, False, (base_net, revised_net))
+
     def local(self, base_net, revised_net):
-        if self.base_plain.get(base_net) == self.revised_plain[revised_net]:
+        if self.equal(base_net, revised_net):
+            self.matches.append((base_net, revised_net, False, (base_net, revised_net)))
             return True
         if self.load_count.get(base_net, 0) > 1 or base_net in self.carries:
             return False
@@ -1042,8 +1333,6 @@ class Patch:
         self.carries[base_net] = revised_net
         for pin, revised_input in sorted(revised_gate[2].items()):
             base_input = base_gate[2].get(pin)
-            if self.base_plain.get(base_input) == self.revised_plain[revised_input]:
-                continue
             if base_input is not None and self.local(base_input, revised_input):
                 continue
             # the new input must not come from behind the gate it feeds
@@ -1072,6 +1361,20 @@ def compare_endpoints(base, revised, base_endpoints, revised_endpoints):
     return changed, missing
 
 
+def endpoint_pairs(base, revised, keys=None):
+    pairs = []
+    for key, endpoint in revised.endpoints.items():
+        kind, name = key.split(":", 1)
+        if kind == "gate":
+            base_keys = ["gate:" + instance for instance in base.clock_gates.get(gate_name(name), [])]
+        else:
+            base_keys = [key] if key in base.endpoints else []
+        for base_key in base_keys:
+            if keys is None or (key, base_key) in keys:
+                pairs.append(((key, base_key), ("endpoint", base.endpoints[base_key]), ("endpoint", endpoint), False))
+    return pairs
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
@@ -1080,6 +1383,10 @@ def main():
     parser.add_argument("--locations")
     parser.add_argument("--hold", nargs="*", default=[])
     parser.add_argument("--bits", type=int, default=1024)
+    parser.add_argument("--attempts", type=int, default=6)
+    parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--netlist")
+    parser.add_argument("--proofs", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--script", required=True)
     arguments = parser.parse_args()
@@ -1090,8 +1397,10 @@ def main():
         name, value = item.split("=")
         held[name] = int(value)
 
-    base = Circuit(Netlist(arguments.base, liberty), liberty)
+    base_netlist = Netlist(arguments.base, liberty)
+    base = Circuit(base_netlist, liberty)
     revised = Circuit(Netlist(arguments.revised, liberty), liberty)
+    revised.gate_of = {gate[0]: gate for gate in revised.gates}
     print("base: %d gates, %d registers; revised: %d gates, %d registers" % (
         len(base.gates), len(base.registers), len(revised.gates), len(revised.registers)), flush=True)
     new_registers = sorted(set(revised.registers) - set(base.registers))
@@ -1104,17 +1413,87 @@ def main():
                 instance, x, y = line.rsplit(None, 2)
                 locations[instance] = (float(x), float(y))
 
+    os.makedirs(arguments.proofs, exist_ok=True)
+    prover = Prover(arguments.proofs, held, arguments.threads)
+
+    # Endpoints that simulation finds equal are proved first; the counterexamples of those that
+    # differ join the patterns, so the comparison below sees them as changed.
+    base.gate_of = {gate[0]: gate for gate in base.gates}
+    _, _, _, base_endpoints = signatures(base, arguments.bits, held)
+    _, _, _, revised_endpoints = signatures(revised, arguments.bits, held)
+    changed, missing = compare_endpoints(base, revised, base_endpoints, revised_endpoints)
+    different = set(changed)
+    alike = [pair for pair in endpoint_pairs(base, revised) if pair[0] not in different]
+    results, counterexamples = prover.check(base, revised, alike, "endpoints")
+    hidden = sorted(label for label, result in results.items() if result != "proved")
+    COUNTEREXAMPLES.extend(counterexamples)
+    print("proved %d of %d endpoints that simulation finds equal; %d differ (%d counterexamples), %d undecided" % (
+        len(alike) - len(hidden), len(alike), sum(1 for label in hidden if results[label] == "failed"),
+        len(counterexamples), sum(1 for label in hidden if results[label] == "undecided")), flush=True)
+    for label in hidden:
+        print("  %s %s" % (results[label], label[0]))
+
+    blocked = set()
+    refuted = []
+    for attempt in range(arguments.attempts):
+        base = Circuit(base_netlist, liberty)
+        patch, changed, missing, passes = build_patch(arguments, base, revised, liberty, held, locations, new_registers, blocked, refuted, prover)
+        print("matches proved as taken %d, refuted so far %d" % (patch.proofs, len(refuted)), flush=True)
+        if changed or missing:
+            for key, base_key in changed[:20]:
+                print("  still differs: %s" % key)
+            raise SystemExit("the patch does not reproduce the revised netlist")
+
+        # every endpoint of the patched base and every match that the patch took is proved
+        pairs = endpoint_pairs(base, revised)
+        for base_net, revised_net, inverted, block in patch.matches:
+            pairs.append((block, ("net", base_net), ("net", revised_net), inverted))
+        results, counterexamples = prover.check(base, revised, pairs, "patch")
+        failed_endpoints = [pair[0] for pair in pairs[:len(pairs) - len(patch.matches)] if results[pair[0]] != "proved"]
+        failed_matches = [match for match in patch.matches if results[match[3]] != "proved"]
+        print("attempt %d: %d cells; %d endpoints and %d matches proved, %d endpoints and %d matches not (%d counterexamples)" % (
+            attempt + 1, sum(1 for edit in patch.edits if edit[0] in ("cell", "register")),
+            len(pairs) - len(patch.matches) - len(failed_endpoints), len(patch.matches) - len(failed_matches),
+            len(failed_endpoints), len(failed_matches), len(counterexamples)), flush=True)
+        for label in failed_endpoints[:20]:
+            print("  %s endpoint %s" % (results[label], label[0]))
+        for match in failed_matches[:20]:
+            print("  %s match %s for %s%s" % (results[match[3]], match[0], match[1], " inverted" if match[2] else ""))
+        if not failed_endpoints and not failed_matches:
+            write_outputs(arguments, patch, patch.first_changed, missing, new_registers, unused_registers, passes,
+                          (len(pairs) - len(patch.matches), len(patch.matches), refuted))
+            if arguments.netlist:
+                clock_nets = {"port:" + port: port for port in base.netlist.inputs}
+                for gate, instances in base.clock_gates.items():
+                    clock_nets[gate] = base.netlist.insts[instances[0]][1]["GCLK"][0]
+                write_netlist(arguments.netlist, base, patch, clock_nets)
+            return
+        if not counterexamples and all(match[3] in blocked for match in failed_matches):
+            raise SystemExit("the proofs leave %d endpoints undecided and give no counterexample" % len(failed_endpoints))
+        COUNTEREXAMPLES.extend(counterexamples)
+        for match in failed_matches:
+            blocked.add(match[3])
+            refuted.append((results[match[3]], match))
+    raise SystemExit("no proved patch in %d attempts" % arguments.attempts)
+
+
+def build_patch(arguments, base, revised, liberty, held, locations, new_registers, blocked, refuted, prover):
     base_plain, base_inverse, base_constant, base_endpoints, base_joined = signatures(base, arguments.bits, held, keep=True)
     revised_plain, _, revised_constant, revised_endpoints, revised_joined = signatures(revised, arguments.bits, held, keep=True)
     revised_cleared, _, cleared_constant, _ = signatures(revised, arguments.bits, held, set(new_registers))
     revised_cleared = {net: key for net, key in revised_cleared.items() if not cleared_constant[net]}
-    print("simulated %d rounds of %d patterns" % (len(ROUNDS), arguments.bits), flush=True)
+    rounds = len(ROUNDS) + len(counterexample_rounds(arguments.bits))
+    print("simulated %d rounds of %d patterns" % (rounds, arguments.bits), flush=True)
 
     changed, missing = compare_endpoints(base, revised, base_endpoints, revised_endpoints)
     first_changed = list(changed)
     print("endpoints changed %d, new %d" % (len(changed), len(missing)), flush=True)
 
     patch = Patch(base, revised, liberty, locations)
+    patch.blocked = blocked
+    patch.refuted = refuted
+    patch.prover = prover
+    patch.first_changed = first_changed
     points = [locations[base.endpoints[base_key][1]] for key, base_key in changed
               if base.endpoints[base_key][0] == "function" and base.endpoints[base_key][1] in locations]
     if points:
@@ -1147,7 +1526,7 @@ def main():
                     load_count[net] += 1
         patch.load_count = load_count
         edits_before = len(patch.edits)
-        patch.search_mask = (1 << (arguments.bits * len(ROUNDS))) - 1
+        patch.search_mask = (1 << (arguments.bits * rounds)) - 1
         patch.prepare_trials(base_joined, revised_joined)
         patch.resubstitute = False
         changes = patch.forward(new_outputs)
@@ -1178,15 +1557,90 @@ def main():
             break
         if len(patch.edits) == edits_before:
             break
-    if changed or missing:
-        for key, base_key in changed[:20]:
-            print("  still differs: %s" % key)
-        raise SystemExit("the patch does not reproduce the revised netlist")
-
-    write_outputs(arguments, patch, first_changed, missing, new_registers, unused_registers, passes)
+    return patch, changed, missing, passes
 
 
-def write_outputs(arguments, patch, changed, missing, new_registers, unused_registers, passes):
+def verilog_name(net, widths):
+    if net.startswith("1'b"):
+        return net
+    match = re.match(r"^([A-Za-z_][A-Za-z0-9_$]*)\[(\d+)\]$", net)
+    if match and match.group(1) in widths:
+        return net
+    if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", net):
+        return net
+    return "\\%s " % net.replace("\\[", "[").replace("\\]", "]")
+
+
+def write_netlist(path, base, patch, clock_nets):
+    netlist = base.netlist
+    insts = {name: (master, {pin: list(bits) for pin, bits in pins.items()}) for name, (master, pins) in netlist.insts.items()}
+    for edit in patch.edits:
+        if edit[0] == "cell":
+            insts[edit[1]] = (edit[2], {pin: [net] for pin, net in edit[3].items()})
+        elif edit[0] == "register":
+            pins = {pin: [net] for pin, net in edit[4].items()}
+            pins[edit[5]] = [edit[6]]
+            pins["CLK"] = [clock_nets[edit[3]]]
+            insts[edit[1]] = (edit[2], pins)
+        elif edit[0] == "reconnect" and edit[1] in insts:
+            insts[edit[1]][1][edit[2]] = [edit[3]]
+        elif edit[0] == "move":
+            insts[edit[1]][1][edit[2]] = [edit[3]]
+    for edit in patch.edits:
+        if edit[0] == "register":
+            insts[edit[1]][1].update({pin: [net] for pin, net in edit[4].items()})
+    widths = netlist.widths
+    ports = []
+    for bit in netlist.inputs + netlist.outputs:
+        name = re.sub(r"\[\d+\]$", "", bit) if re.sub(r"\[\d+\]$", "", bit) in widths else bit
+        if name not in ports:
+            ports.append(name)
+    nets = set()
+    for master, pins in insts.values():
+        for bits in pins.values():
+            nets.update(bits)
+    for left, right in netlist.assigns:
+        nets.update((left, right))
+    buses = set()
+    scalars = set()
+    for net in nets:
+        match = re.match(r"^([A-Za-z_][A-Za-z0-9_$]*)\[(\d+)\]$", net)
+        if match and match.group(1) in widths:
+            buses.add(match.group(1))
+        elif not net.startswith("1'b"):
+            scalars.add(net)
+    with open(path, "w") as handle:
+        handle.write("module %s (%s);\n" % (netlist.module, ", ".join(verilog_name(port, widths) for port in ports)))
+        for kind, bits in (("input", netlist.inputs), ("output", netlist.outputs)):
+            declared = set()
+            for bit in bits:
+                name = re.sub(r"\[\d+\]$", "", bit)
+                if name in widths:
+                    if name not in declared:
+                        handle.write("  %s [%d:%d] %s;\n" % (kind, widths[name][0], widths[name][1], name))
+                        declared.add(name)
+                else:
+                    handle.write("  %s %s;\n" % (kind, verilog_name(bit, widths)))
+        for name in sorted(buses - set(ports)):
+            handle.write("  wire [%d:%d] %s;\n" % (widths[name][0], widths[name][1], name))
+        for net in sorted(scalars - set(ports)):
+            handle.write("  wire %s;\n" % verilog_name(net, widths))
+        for left, right in netlist.assigns:
+            handle.write("  assign %s = %s;\n" % (verilog_name(left, widths), verilog_name(right, widths)))
+        for name, (master, pins) in sorted(insts.items()):
+            connections = []
+            for pin, bits in pins.items():
+                if not bits:
+                    connections.append(".%s()" % pin)
+                elif len(bits) == 1:
+                    connections.append(".%s(%s)" % (pin, verilog_name(bits[0], widths)))
+                else:
+                    connections.append(".%s({%s})" % (pin, ", ".join(verilog_name(bit, widths) for bit in bits)))
+            handle.write("  %s %s (%s);\n" % (master, verilog_name(name, widths), ", ".join(connections)))
+        handle.write("endmodule\n")
+
+
+def write_outputs(arguments, patch, changed, missing, new_registers, unused_registers, passes, proofs):
     cells = [edit for edit in patch.edits if edit[0] == "cell"]
     registers = [edit for edit in patch.edits if edit[0] == "register"]
     reconnections = [edit for edit in patch.edits if edit[0] == "reconnect"]
@@ -1222,6 +1676,9 @@ def write_outputs(arguments, patch, changed, missing, new_registers, unused_regi
         handle.write("nets_touched %d\n" % len(nets))
         handle.write("passes %s\n" % " ".join("%d/%d/%d" % item for item in passes))
         handle.write("base_registers_unused %d\n" % len(unused_registers))
+        handle.write("endpoints_proved %d\n" % proofs[0])
+        handle.write("matches_proved %d\n" % proofs[1])
+        handle.write("matches_refuted %d\n" % len(proofs[2]))
         handle.write("\ncells added by type\n")
         for master, count in sorted(added.items(), key=lambda item: (-item[1], item[0])):
             handle.write("  %-28s %d\n" % (master, count))
@@ -1249,6 +1706,9 @@ def write_outputs(arguments, patch, changed, missing, new_registers, unused_regi
         handle.write("\nbase registers the revision does not have\n")
         for name in unused_registers:
             handle.write("  %s\n" % name)
+        handle.write("\nmatches refuted by proof and not taken again\n")
+        for result, (base_net, revised_net, inverted, block) in proofs[2]:
+            handle.write("  %s %s for %s%s\n" % (result, base_net, revised_net, " inverted" if inverted else ""))
 
     def braces(text):
         return "{%s}" % text

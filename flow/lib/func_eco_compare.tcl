@@ -18,4 +18,5 @@ set libs [dict get $corner_libs slow]
 exec python3 [file dirname [info script]]/func_eco_compare.py \
   --base $stage_dir/base.v --revised $::env(REVISED) --liberty {*}$libs \
   --locations $stage_dir/base_places.txt --hold scan_en=0 \
+  --proofs $stage_dir/proofs --threads $::env(THREADS) \
   --report $stage_dir/reports/func_eco_compare.rpt --script $stage_dir/func_eco_edits.tcl >@ stdout 2>@ stderr
