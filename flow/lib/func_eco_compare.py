@@ -674,7 +674,10 @@ def simulate(circuit, round_index, bits, bias_kind, held, cleared=()):
 ROUNDS = [0, 0, -1, 1, -2, 2, -3, 3, -4, 4, -5, 5, -6, 6, -8, 8, -10, 10, -13, 13, "mixed", "mixed", "mixed", "mixed"]
 
 # rounds made of the counterexamples that the proofs return, one pattern each
+# Those of matches refuted while a patch is built wait for the next attempt, because the
+# revised signatures of the attempt must be simulated on the same patterns as the base.
 COUNTEREXAMPLES = []
+WAITING = []
 
 
 def counterexample_rounds(bits):
@@ -817,7 +820,7 @@ class Patch:
             return True
         self.blocked.add(block)
         self.refuted.append((results[block], (base_net, revised_net, inverted, block)))
-        COUNTEREXAMPLES.extend(counterexamples)
+        WAITING.extend(counterexamples)
         return False
 
     def same(self, net):
@@ -1436,6 +1439,8 @@ def main():
     blocked = set()
     refuted = []
     for attempt in range(arguments.attempts):
+        COUNTEREXAMPLES.extend(WAITING)
+        del WAITING[:]
         base = Circuit(base_netlist, liberty)
         patch, changed, missing, passes = build_patch(arguments, base, revised, liberty, held, locations, new_registers, blocked, refuted, prover)
         print("matches proved as taken %d, refuted so far %d" % (patch.proofs, len(refuted)), flush=True)
