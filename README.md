@@ -186,13 +186,19 @@ Open, in the order of the work:
   the status register, and 345 endpoints change function. The ECO stage
   (`make eco-compare func-eco`) finds the change by simulating the base
   database's netlist and the patched synthesis from shared register states
-  and builds a patch over nearby base nets. Its smallest patch is 339
-  cells against the limit of 200, and on a copy of run 12's placement
-  (396 cells, 10 registers chained, no base cell moved) sign-off's
-  `frozen` passes and `equiv` fails on 10 registers, because simulation
-  missed the register-port clear term of `u_registers.status[0]` and the
-  walker's phase logic. Its routing part has not run, since no routed base
-  of 90e281e exists.
+  and builds a patch over nearby base nets. On a copy of run 12's
+  placement a 396-cell patch (10 registers chained, no base cell moved)
+  passed sign-off's `frozen` and failed `equiv` on 10 registers, because
+  simulation missed wide conditions such as the register-port clear term
+  of `u_registers.status[0]`. The comparison now proves every match and
+  endpoint by a miter in ABC (SAT, then BDDs for the CRC trees), and it
+  fails on a wrong match. With proofs, 407 endpoints change, and the best
+  patch so far (426 cells, against 200) still leaves 8 walker registers
+  unproved, because the two syntheses built the walker's group chase
+  differently. Sign-off's equivalence left the CRC trees undecided against
+  the resynthesized reference, so it may not pass even with a correct
+  patch. The stage's routing part has not run, since no routed base of
+  90e281e existed in time.
 * Status of an over-long name in a frame that is then cut or grows past
   16 beats. The walker sends its too-long record as soon as it finds it,
   so such a frame reads STATUS 0x09 where the model expects 0x0A (cut by a
