@@ -58,9 +58,9 @@ runs/signoff.csv.
 | clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 62.6 ps at SS and 57.9 ps at FF after the balanced tree (run 13, placement estimate); 115.2 and 70.6 ps routed without balancing (run 10) | scripts/check_clock_skew.tcl |
 | hold cells after the tree | about 2,000 | 1,613 (run 13); 2,078 in run 10, 11,179 in run 8 | runs 13 and 10 |
 | walker region density | at most 60% | 55.7% placed (run 12); 54.9% placed (run 10); 61.6% in run 6's final database | scripts/check_density.tcl |
-| testbench | bench passes on the RTL | 10 of 10 runs, 14 of 14 items (run 6); 11 of 11 runs, 15 of 15 items, with the traffic mixes inside answer_rate and the cfg_rst_n rounds inside resets (the bench takes at most 12 runs) | signoff run --only design,bench at this commit |
+| testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items, with the traffic mixes inside answer_rate and the cfg_rst_n rounds inside resets (the bench takes at most 12 runs); design 14 of 14 | signoff run --only lock,design,bench,coverage at b24bb59 |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%), also with the cfg_rst_n rounds (as a run of their own) | same run; signoff run --only mutants |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | same run |
+| coverage | 90% of lines and branches | 99.7% of lines (1,541 of 1,545), 99.8% of branches (576 of 577); the uncovered lines are the `select_fix` branch of the responder's sinkhole select, which no bench run reaches | same run |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the loop of 060fb38 (93 minutes at 2 jobs) and for the group form of b9d22dc (41 minutes); fails on a changed copy | make prove-walker |
 | port traces after restructuring | equal to the trial RTL, cycle for cycle | 10 of 10 runs equal at 060fb38; 11 of 11 at 90e281e with the response path substituted | make port-traces |
 | functional ECO | at most 200 cells, proved equivalent | patches only; on 90e281e the patched bench passes 12 of 12 runs (16 items) with coverage of 99.29% of lines and 99.14% of branches, mutants 28 of 30 and 18 of 20, and fails 8 of 16 items on the base RTL; 10 flops and about 165 to 170 cells estimated from synthesis | make eco-rtl, signoff run --only design,bench |
