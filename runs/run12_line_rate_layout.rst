@@ -154,3 +154,7 @@ again. It reads setup -92.4 ps (TNS -2.55 ns) and hold -20.5 ps (TNS
 +10.0 ps at the end of its repair, on the incremental route, and the full
 route made the gated branches' clock wires slower (correlation_run13.rst).
 Detailed routing started from it at 12 threads.
+
+Run 13's detailed routing at 12 threads left 37,367 violations after its
+first pass (40 minutes) and 7,064 after its second (about 50 minutes),
+against run 10's 8,163 s for the whole stage at 8 threads.
