@@ -27,8 +27,10 @@ answer_rate 0.874 to 1.000). Run 13 lays out that RTL with the clock
 branches balanced after the tree: 62.6 ps of `clk` skew at SS and 57.9 ps
 at FF after the tree (run 10: 109.3 and 68.2), 1,613 hold cells, and setup
 -69.4 ps. Its repairs had taken over an hour each until clock
-reconvergence pessimism removal was switched off for setup repair, and its
-global routing stage was being repeated at this revision. The functional
+reconvergence pessimism removal was switched off for setup repair. Its
+global routing ended without overflow at -92.4 ps setup and -20.5 ps hold,
+and its detailed routing was running at this revision (runs/index.rst and
+the run 12 record give its latest figures). The functional
 ECO has its patches, tests and an ECO stage whose smallest patch is 339
 cells against 200, and nothing on a routed database.
 
