@@ -156,7 +156,7 @@ without macros, taps and fill.
      - run12_line_rate_layout.rst
    * - 13
      - 90e281e, run 12's placement, tree repair at 0 ps margin (flow settings of 041fe09)
-     - global routing and its repair; detailed routing running
+     - global routing and its repair; detailed routing stopped in its fourth pass (5,966 violations after the third)
      - -92.4
      - -2.55
      - -20.5

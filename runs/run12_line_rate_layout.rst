@@ -158,3 +158,6 @@ Detailed routing started from it at 12 threads.
 Run 13's detailed routing at 12 threads left 37,367 violations after its
 first pass (40 minutes) and 7,064 after its second (about 50 minutes),
 against run 10's 8,163 s for the whole stage at 8 threads.
+Its third pass left 5,966 violations (about 30 minutes). The stage was in
+its fourth pass when work on this revision stopped, so run 13 has no
+routed database, no routed timing and no repair stage.

@@ -29,8 +29,8 @@ at FF after the tree (run 10: 109.3 and 68.2), 1,613 hold cells, and setup
 -69.4 ps. Its repairs had taken over an hour each until clock
 reconvergence pessimism removal was switched off for setup repair. Its
 global routing ended without overflow at -92.4 ps setup and -20.5 ps hold,
-and its detailed routing was running at this revision (runs/index.rst and
-the run 12 record give its latest figures). The functional
+and its detailed routing had 5,966 violations left after three passes
+when it was stopped (runs/index.rst and the run 12 record). The functional
 ECO has its patches, tests and an ECO stage whose smallest patch is 339
 cells against 200, and nothing on a routed database.
 
@@ -105,8 +105,8 @@ Open, in the order of the work:
   routing and its repair (worst setup into `u_front.u_hash.walk_name_length`
   and the precompute's `ip_terms_answer`, worst hold into
   `u_response.u_egress.skid_second` behind a gated branch whose clock wire
-  came out slower once routed), and its detailed routing was running at
-  this revision. The repair stage has not yet run end to end on a routed
+  came out slower once routed). Its detailed routing did not end (5,966
+  violations after three passes at 12 threads). The repair stage has not yet run end to end on a routed
   database.
 * Clock slew. Leaves of gated clocks spread along the macro row reached
   157.6 ps at TT (limit 60 ps) in run 6. Leaves wider than 40 um are split
