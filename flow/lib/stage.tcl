@@ -17,7 +17,11 @@ foreach input $inputs {
     exit 1
   }
 }
-set digest [exec sha256sum {*}$inputs]
+# content only: the same inputs under another folder (a run copied to another OUT) match
+set digest ""
+foreach input $inputs {
+  append digest [lindex [exec sha256sum $input] 0] "\n"
+}
 append digest "\ncommand $command\nthreads $::env(THREADS)\n"
 set digest [lindex [exec sha256sum << $digest] 0]
 
