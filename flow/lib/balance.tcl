@@ -159,6 +159,11 @@ proc balance_clock_branches {clock_port window_ps delay_buffer passes leaf_passe
         puts $report [format "  %-70s mean %+6.1f low %+6.1f high %+6.1f lifted" [$head getName] $offset $low $high]
         incr lifted
         incr changed
+      } elseif {$offset < -$window_ps / 2.0 && $pass > $passes && [clock_feeds_buffers $head]} {
+        delay_register_loads $head 1 "[$head getName]_$pass"
+        puts $report [format "  %-70s mean %+6.1f low %+6.1f high %+6.1f registers delayed" [$head getName] $offset $low $high]
+        incr added
+        incr changed
       } elseif {$offset < -$window_ps / 2.0} {
         # one buffer at a time, since each one's delay depends on its place in the tree
         lassign [$head getLocation] x y
@@ -221,4 +226,94 @@ proc clock_in_tree {net port_net} {
     }
   }
   return 1
+}
+
+proc clock_feeds_buffers {inst} {
+  set net [clock_output_net $inst]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [clock_loads $net] {
+    if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# a leaf driver that also feeds clock buffers is delayed on its register loads only, because a
+# buffer in front of it delays every leaf below it too
+proc delay_register_loads {head count name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_delay_buffer]
+  set upper [clock_output_net $head]
+  set loads {}
+  foreach iterm [clock_loads $upper] {
+    if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [$head getLocation] x y
+  for {set index 1} {$index <= $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master clkbuf_balance_${name}_$index]
+    set lower [odb::dbNet_create $block clknet_balance_${name}_$index]
+    $lower setSigType CLOCK
+    [clock_input_iterm $buffer] connect $upper
+    [$buffer findITerm Y] connect $lower
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set upper $lower
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $upper
+  }
+}
+
+# delay buffers that a leaf pass put above a driver that also feeds clock buffers move onto the
+# driver's own registers
+# run 13's tree had two above a walker branch head, which made eight of its leaves 45 ps late
+proc move_mixed_leaf_delays {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach head [$block getInsts] {
+    set name [$head getName]
+    if {![string match BUF* [[$head getMaster] getName]] || [string first clkbuf_balance_ $name] == 0 || ![clock_feeds_buffers $head]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [clock_loads [clock_output_net $head]] {
+      if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {!$registers} {
+      continue
+    }
+    set input [clock_input_iterm $head]
+    set net [$input getNet]
+    set chain {}
+    while {1} {
+      set driver [clock_net_driver $net]
+      if {$driver eq "NULL" || [string first clkbuf_balance_${name}_ [$driver getName]] != 0 || [llength [clock_loads $net]] != 1} {
+        break
+      }
+      lappend chain $driver
+      set net [[clock_input_iterm $driver] getNet]
+    }
+    if {![llength $chain]} {
+      continue
+    }
+    $input disconnect
+    $input connect $net
+    foreach driver $chain {
+      set output [clock_output_net $driver]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
+    }
+    delay_register_loads $head [llength $chain] ${name}_leaf
+    puts "clock balance: [llength $chain] delay buffers above $name moved onto its $registers registers"
+    incr moved
+  }
+  return $moved
 }

@@ -14,6 +14,13 @@ proc load_liberty {} {
   }
 }
 
+# one SPEF for each corner: read once, the fast corner's hold read a few ps off sign-off's
+proc read_parasitics {spef} {
+  foreach corner $::corner_names {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc load_stage {odb} {
   load_liberty
   read_db $odb

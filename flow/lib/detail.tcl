@@ -25,5 +25,5 @@ proc extract_after_save {name} {
   set_cut_resistance
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::stage_dir/$name.spef
-  read_spef $::stage_dir/$name.spef
+  read_parasitics $::stage_dir/$name.spef
 }

@@ -4,14 +4,16 @@ source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/detail.tcl
 source [file dirname [info script]]/ports.tcl
 source [file dirname [info script]]/leaves.tcl
+source [file dirname [info script]]/balance.tcl
 
 load_stage $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
+source $design_dir/clock.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 # extraction in a session of its own, because it drops the patch wires of every net
 exec env INPUT=$::env(INPUT) OUTPUT=$stage_dir/eco_start.spef openroad -no_init -exit [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
-read_spef $stage_dir/eco_start.spef
+read_parasitics $stage_dir/eco_start.spef
 report_timing_summary eco_start
 
 # cells and connections as routed
@@ -30,6 +32,8 @@ foreach net [$block getNets] {
 
 # repair on extracted parasitics
 remove_fillers
+move_mixed_leaf_delays
+report_timing_summary eco_clock
 source $design_dir/eco.tcl
 buffer_unbuffered_ports $port_buffer
 split_long_leaves $clock_leaf_span_um
@@ -39,7 +43,20 @@ repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 set ::sta_crpr_enabled 1
 repair_hold
+
+# only new and resized cells are legalized, so the routed cells keep their wires
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # nets of new, resized or moved cells, and nets whose pins changed, lose their wires and are routed again
 set touched [dict create]
