@@ -103,7 +103,28 @@ dict for {name net} $touched {
 # above, so the rerouted nets overflowed for more than half an hour, and it stripped the wires of
 # every threshold swap
 global_route -congestion_report_file $stage_dir/reports/eco_congestion.rpt -verbose
-route_and_fill eco
+
+# a pin that the repair's new neighbors leave without an access point stops the router (DRT-1231),
+# also on a net that was not touched, so that net loses its wires too and the route is run again
+set attempts 0
+while {[catch {tee -variable route_log {route_and_fill eco}} message]} {
+  incr attempts
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $route_log]
+  if {$message ne "DRT-1231" || ![llength $pins] || $attempts > 4} {
+    error $message
+  }
+  foreach {- pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: [$net getName] routed again for $pin"
+  }
+  global_route -congestion_report_file $stage_dir/reports/eco_congestion_$attempts.rpt -verbose
+}
 save_stage 5_eco
 extract_after_save 5_eco
 report_timing_summary eco
