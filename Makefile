@@ -103,7 +103,7 @@ port-traces:
 # full sign-off from a clean checkout to GDS, then the project's own checks
 signoff: views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml -D run=$(patsubst build/%,%,$(OUT)) || status=1; \
 	ODB=$(OUT)/6_finish/6_final.odb STAGE_DIR=$(OUT)/checks/layout $(OPENROAD) scripts/check_layout.tcl || status=1; \
 	NETLIST=$(OUT)/6_finish/6_final.v WORK=$(OUT)/checks/scan_shift tclsh scripts/check_scan_shift.tcl || status=1; \
 	NETLIST=$(OUT)/1_synth/$(DESIGN).v WORK=$(OUT)/checks/x_reset_synth tclsh scripts/check_x_reset.tcl || status=1; \

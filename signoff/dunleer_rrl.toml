@@ -1,10 +1,13 @@
 include = "signoff/dunleer_rrl.limits.toml"
 design = "design.json"
 
+[vars]
+run = "dunleer_rrl"
+
 [files]
-synth = "build/dunleer_rrl/1_synth/dunleer_rrl.v"
-odb = "build/dunleer_rrl/6_finish/6_final.odb"
-gds = "build/dunleer_rrl/6_finish/6_final.gds"
+synth = "build/$run/1_synth/dunleer_rrl.v"
+odb = "build/$run/6_finish/6_final.odb"
+gds = "build/$run/6_finish/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,88 @@
+Run 13: routed layout of the line-rate RTL
+==========================================
+
+Run 13 lays out 90e281e from run 12's placement (run12_line_rate_layout.rst
+gives its tree and global routing). Its detailed routing ran with the flow
+of c0241f7 at 12 threads, and its repair stage with the flow of 33c3878.
+
+Detailed routing
+----------------
+
+The stage ended in 9,840 s with no violation and no antenna violation
+(reports/route.drc.rpt, route.antenna.rpt). An earlier attempt had been
+stopped in its fourth pass, which this attempt shows was about to end the
+large passes.
+
+=====  ==========  ============
+Pass   Violations  Elapsed
+=====  ==========  ============
+0      37,367      30 min
+1      7,064       47 min
+2      5,966       37 min
+3      333         27 min
+4      29          7 min
+5-7    4, 4, 0     4 min
+=====  ==========  ============
+
+Most of the violations left after the third pass were end-of-line
+keep-outs and spacing on M2 and M3 (2,358 M2 keep-outs of 5,966), the two
+layers that global routing filled to 43% and 41%. The peak memory was
+33.7 GB.
+
+On the extracted SPEF the routed database reads:
+
+==================  ==========  ==========
+Figure              Global      Detailed
+                    routing     routing
+==================  ==========  ==========
+setup WNS (ps)      -92.4       -104.5
+setup TNS (ns)      -2.55       -3.06
+hold WNS (ps)       -20.5       -23.8
+hold TNS (ns)       -2.47       -3.32
+cells               84,818      84,818
+==================  ==========  ==========
+
+The table of the worst 200 endpoints through all four stages is in
+correlation_run13.rst.
+
+Late walker leaves
+------------------
+
+The worst setup group at global routing and after routing starts at
+``u_front.u_walker.leave_carry[189]`` (a W1 register), whose clock
+arrives 45 ps after the rest of its gate's leaves. Its branch is:
+
+::
+
+  clkbuf_leaf_11_u_front.u_walker.u_gate_w1.gated_clk                BUFx12   in 425.1
+  clkbuf_1_0__f_u_front.u_walker.u_gate_w1.gated_clk                 BUFx12   in 388.4  fanout 9
+  clkbuf_balance_clkbuf_1_0__f_u_front.u_walker.u_gate_w1.gated_clk_7 BUFx4   in 363.0
+  clkbuf_balance_clkbuf_1_0__f_u_front.u_walker.u_gate_w1.gated_clk_6 BUFx4   in 337.5
+  clkbuf_0_u_front.u_walker.u_gate_w1.gated_clk                      BUFx12   in 308.3
+  u_front.u_walker.u_gate_w1.u_icg                                    ICGx1    in 286.7
+
+``clkbuf_1_0__f`` drives eight leaf buffers and one register. The leaf
+passes of the branch balancing take the driver of each register's clock
+net as a leaf, so they judged this driver by its one early register and
+put two delay buffers in front of it, which delayed its eight leaves
+(160 registers) as well. Six egress region heads (``first_clk_region1``
+and ``second_clk_region1``) had one such buffer each.
+
+A leaf pass now delays only the register loads of a driver that also
+feeds clock buffers, and the repair stage moves delays already placed
+above such a driver onto its registers. On run 13's global-route
+database with placement parasitics this took setup from -76.4 to
+-68.2 ps, and the walker's worst startpoint became ``w1_bytes[137]``,
+whose paths are about 1,000 ps of logic, so the skew fault was only part
+of the walker's miss. Hold on that estimate fell from +10.0 to +0.5 ps on
+the walker carry, because the W1 launch clock came earlier.
+
+Repair stage
+------------
+
+The repair stage read the routed database at -104.5 ps setup and -21.2 ps
+hold on its own extraction, and -95.1 ps once the seven delays were moved
+(the moved clock nets keep their extracted parasitics until they are
+routed again). The setup repair ended at -62.1 ps with pessimism removal
+off (1,642 cells resized, 1,112 of them threshold swaps), and hold repair
+inserted 410 buffers for 568 endpoints. 3,526 nets were routed again.
