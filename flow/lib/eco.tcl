@@ -70,6 +70,7 @@ foreach net [$block getNets] {
   }
 }
 # a swap between threshold flavors keeps the cell's outline and pins, so its wires stay
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -82,6 +83,7 @@ foreach inst [$block getInsts] {
       continue
     }
   }
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -89,6 +91,42 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# a new or moved cell can take the access points of its neighbors' pins, and the router then stops
+# on a net that kept its wires (DRT-1231 on a scan enable pin in run 13), so the nets of cells
+# within four sites of a changed cell in its row are routed again too
+set margin [expr {4 * [[lindex [$block getRows] 0] getSpacing]}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set near [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  dict lappend near [expr {[$box yMin] / $row_height}] [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+}
+set neighbors 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set hit 0
+  if {[dict exists $near $row]} {
+    foreach span [dict get $near $row] {
+      if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+        set hit 1
+        break
+      }
+    }
+  }
+  if {!$hit || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr neighbors
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: [llength $changed] cells changed, $neighbors cells beside them"
 puts "eco: [dict size $touched] nets routed again"
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -107,13 +145,17 @@ global_route -congestion_report_file $stage_dir/reports/eco_congestion.rpt -verb
 # a pin that the repair's new neighbors leave without an access point stops the router (DRT-1231),
 # also on a net that was not touched, so that net loses its wires too and the route is run again
 set attempts 0
-while {[catch {tee -variable route_log {route_and_fill eco}} message]} {
+while {[catch {route_and_fill eco} message]} {
   incr attempts
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $route_log]
+  # the router's message is read back from the stage log, since capturing its output stopped the process
+  set handle [open $stage_dir/[file tail $stage_dir].log]
+  set route_log [read $handle]
+  close $handle
+  set pins [lsort -unique [lmap {- pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $route_log] {set pin}]]
   if {$message ne "DRT-1231" || ![llength $pins] || $attempts > 4} {
     error $message
   }
-  foreach {- pin} $pins {
+  foreach pin $pins {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
