@@ -51,12 +51,16 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    # a site on each side, so that no routed pin loses its access points (DRT-1231 in run 13)
+    dpl::set_padding_inst $inst 1 1
   }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+write_db $stage_dir/5_eco_placed.odb
 
 # nets of new, resized or moved cells, and nets whose pins changed, lose their wires and are routed again
 set touched [dict create]
@@ -92,41 +96,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# a new or moved cell can take the access points of its neighbors' pins, and the router then stops
-# on a net that kept its wires (DRT-1231 on a scan enable pin in run 13), so the nets of cells
-# within four sites of a changed cell in its row are routed again too
-set margin [expr {4 * [[lindex [$block getRows] 0] getSpacing]}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set near [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  dict lappend near [expr {[$box yMin] / $row_height}] [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
-}
-set neighbors 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  set hit 0
-  if {[dict exists $near $row]} {
-    foreach span [dict get $near $row] {
-      if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
-        set hit 1
-        break
-      }
-    }
-  }
-  if {!$hit || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  incr neighbors
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "eco: [llength $changed] cells changed, $neighbors cells beside them"
+puts "eco: [llength $changed] cells changed"
 puts "eco: [dict size $touched] nets routed again"
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -142,31 +112,7 @@ dict for {name net} $touched {
 # every threshold swap
 global_route -congestion_report_file $stage_dir/reports/eco_congestion.rpt -verbose
 
-# a pin that the repair's new neighbors leave without an access point stops the router (DRT-1231),
-# also on a net that was not touched, so that net loses its wires too and the route is run again
-set attempts 0
-while {[catch {route_and_fill eco} message]} {
-  incr attempts
-  # the router's message is read back from the stage log, since capturing its output stopped the process
-  set handle [open $stage_dir/[file tail $stage_dir].log]
-  set route_log [read $handle]
-  close $handle
-  set pins [lsort -unique [lmap {- pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $route_log] {set pin}]]
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempts > 4} {
-    error $message
-  }
-  foreach pin $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: [$net getName] routed again for $pin"
-  }
-  global_route -congestion_report_file $stage_dir/reports/eco_congestion_$attempts.rpt -verbose
-}
+route_and_fill eco
 save_stage 5_eco
 extract_after_save 5_eco
 report_timing_summary eco
