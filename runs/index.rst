@@ -155,16 +155,16 @@ without macros, taps and fill.
      - 10,999 (placement)
      - run12_line_rate_layout.rst
    * - 13
-     - 90e281e, run 12's placement, tree repair at 0 ps margin (flow settings of 041fe09)
-     - global routing and its repair; detailed routing stopped in its fourth pass (5,966 violations after the third)
-     - -92.4
-     - -2.55
-     - -20.5
+     - 90e281e, run 12's placement, tree repair at 0 ps margin (flow settings of 041fe09); detailed routing with the flow of c0241f7, repair stage with 33c3878 and later
+     - detailed routing (9,840 s, no violation) and sign-off; the repair stage stopped in its detailed routing (DRT-1231)
+     - -104.5
+     - -3.06
+     - -21.2 (sign-off)
      - 0
-     - not routed
+     - 0
      - 84,818
      - 11,596
-     - run12_line_rate_layout.rst
+     - run13_routed.rst, run12_line_rate_layout.rst
    * - 14
      - as run 13 without balancing
      - clock tree, stopped in its repair

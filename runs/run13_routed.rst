@@ -86,3 +86,62 @@ hold on its own extraction, and -95.1 ps once the seven delays were moved
 routed again). The setup repair ended at -62.1 ps with pessimism removal
 off (1,642 cells resized, 1,112 of them threshold swaps), and hold repair
 inserted 410 buffers for 568 endpoints. 3,526 nets were routed again.
+
+Sign-off before the repair stage
+--------------------------------
+
+Because the repair stage had not ended, the routed database was streamed
+as it stands (the finish stage on ``5_route.odb``, in ``build/run13n``) and
+signed off in full with ``signoff run signoff/dunleer_rrl.toml -D
+run=run13n --record``: SIGNOFF OPEN, 25 checks passed, slack, clocks and
+electrical open. Routing, DRC, LVS, equivalence (6 of 6), the comparison
+with the RTL, gate-level simulation (22 of 22), bench (15 of 15),
+coverage, mutants, crossings, power and IR drop pass.
+
+::
+
+  fail setup/func/SS: -0.10449 ns (at least 0), u_front.u_walker.leave_carry[189]$_DFF_P_/QN to u_front.u_hash.walk_record_valid$_SDFF_PN0_/D; 88 of 22489 endpoints miss, by 3.061 ns in all
+  fail hold/func/FF: -0.021248 ns (at least 0), u_response.beat_data[213]$_DFFE_PP_/QN to u_response.u_egress.skid_second[213]$_DFF_P_/D; 290 of 22483 endpoints miss, by 2.445 ns in all
+  fail slew/func/TT: 124.21 ps (at most 60), qbuf_write_addr[2]$_DFF_P_/CLK; 45 of 10683 pins over
+  fail port_skew/func/FF/clk: 0.060629 ns (at most 0.05555), qbuf_write_data[210]$_DFF_P_/CLK at 0.323, mean 0.2624; 1 of 971 port registers over
+  fail slew/func/SS: 27 pins over; worst _086206_/A 0.3402 ns (at most 0.32)
+
+The flow's own report of the routed stage (-104.5 ps setup, -23.8 ps
+hold) is within 3 ps of sign-off's. IR drop is 1.99% on VDD and 1.95% on
+VSS, and power 81.8 mW on the workload at TT.
+
+The walker carry loop reads -4.8 ps at sign-off into ``carry[7]``, so
+the 100 ps reserve is missing entirely. The flow constrains the carry
+registers with ``set_max_delay 1011`` for the reserve, yet
+``scripts/endpoint_slack.tcl``, which reads that constraint, gives the
+same -4.81 ps, so the constraint did not take effect and no repair
+worked on the reserve. The cause was not traced in this run.
+
+The clock slew miss is on the leaf ``clknet_2_0_0_u_front.u_ingress.p2_clk_region4``,
+a BUFx16f whose 15 registers lie about 14 um away and which also drives
+a dummy load buffer of the tree (``clkload109``), so the leaf split of the
+flow skips it. The walker region's density is 60.7% in this database
+(``scripts/check_density.tcl``, limit 60%).
+
+Repair stage attempts
+---------------------
+
+Every attempt's repair is the same (setup -62.1 ps with pessimism removal
+off, 1,642 cells resized, 410 hold buffers, +10.0 ps hold on its
+estimate). Its detailed routing then stopped about eight minutes in with
+DRT-1231 on ``u_registers.g_entry[3].ipv6_value[91]$_SDFFE_PN0N_/SE``:
+
+=======  ======================================================  =========================================
+Attempt  Change                                                  Result
+=======  ======================================================  =========================================
+1        3,526 nets of new, resized and moved cells routed again  DRT-1231
+2        retry inside the session with the router's output       the process ended without an error
+         captured (tee)
+3        nets of 2,072 cells beside the 975 changed ones routed  DRT-1231 on the same pin; the retry inside
+         again too (6,089 nets), retry reading the stage log      the session ended the process again
+4        new and resized cells padded by a site on each side      running when this record was written
+=======  ======================================================  =========================================
+
+The third attempt shows that the pin does not lose its access through the
+wires of its neighbors, so the fourth keeps the changed cells off their
+neighbors.

@@ -14,52 +14,52 @@ with an A, AAAA or NODATA record. It is implemented flat in ASAP7 at
 and policy macros as five facing pairs along the south edge, the query
 buffer stacked at the east end, signal routing on M2 to M7.*
 
-**Status: not signed off.** The full `signoff run` in both modes on run 6's
-routed database and GDS passes 24 checks, among them routing, DRC, LVS,
-equivalence, the comparison with the RTL, gate-level simulation, power,
-IR drop, crossings and structure. Three stay open in signoff/pending:
-setup, hold and clock slew, and data slew with unbuffered ports. Run 10
-(41d03a2) routed the freeze outline with no violation at -58.6 ps setup
-and +1.1 ps hold (flow report on the routed SPEF), but its repair stage did
-not end and its database was lost with the build cache of its machine.
-The responder now sends answers at one egress beat per cycle (90e281e,
-answer_rate 0.874 to 1.000). Run 13 lays out that RTL with the clock
-branches balanced after the tree: 62.6 ps of `clk` skew at SS and 57.9 ps
-at FF after the tree (run 10: 109.3 and 68.2), 1,613 hold cells, and setup
--69.4 ps. Its repairs had taken over an hour each until clock
-reconvergence pessimism removal was switched off for setup repair. Its
-global routing ended without overflow at -92.4 ps setup and -20.5 ps hold,
-and its detailed routing had 5,966 violations left after three passes
-when it was stopped (runs/index.rst and the run 12 record). The functional
-ECO has its patches, tests and an ECO stage whose smallest patch is 339
-cells against 200, and nothing on a routed database.
+**Status: not signed off.** Run 13 is the first routed database of the
+line-rate RTL (90e281e, answers at one egress beat per cycle). Its detailed
+routing ended with no violation, and the full `signoff run` on it, before
+its repair stage, passes 25 checks: among them routing, DRC, LVS,
+equivalence, the comparison with the RTL, gate-level simulation, bench,
+coverage, power, IR drop, crossings and structure. Three stay open in
+signoff/pending: setup (-104.5 ps, 88 endpoints) and hold (-21.2 ps at FF,
+290 endpoints), clock slew on one gated leaf (124.2 ps at TT against 60)
+and one port register's skew, and data slew at 27 pins. The repair stage
+on that database reached -62.1 ps and +10.0 ps on its own estimate, and
+its detailed routing has stopped each time on one scan enable pin left
+without an access point (DRT-1231), so no repaired database exists yet.
+The worst setup group was traced to a fault of the flow's clock
+balancing, which made eight walker leaves 45 ps late and is fixed, and to
+about 1,000 ps of logic in the walker's W2 outputs, which needs RTL work.
+The functional ECO has its patches, tests and an ECO stage whose proved
+patch is 146 cells on run 13's netlist (limit 200), not yet applied to a
+routed base.
 
 ## Targets and results
 
-Sign-off figures are from `signoff run signoff/dunleer_rrl.toml --record`
-on run 6 (layout of de6eb05's RTL, detailed routing at 43d64c3, GDS
-streamed at 4f01a8d; function checks on the RTL of 060fb38), written to
-runs/signoff.csv.
+Sign-off figures are from `signoff run signoff/dunleer_rrl.toml -D run=run13n --record`
+on run 13's routed database before its repair stage (RTL of 90e281e,
+layout flow of c0241f7, GDS streamed with the flow of 33c3878), written to
+runs/signoff.csv: SIGNOFF OPEN with 25 checks passed and slack, clocks
+and electrical open. Figures of run 6 are those of the freeze RTL.
 
 | Target | Specification | Measured | Run, revision |
 |---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -133.9 ps at sign-off (221 endpoints, TNS -5.75 ns, run 6); -58.6 ps routed before the repair stage (run 10); line-rate RTL: -33.0 ps placed (run 12), -92.4 ps after global routing and repair (run 13) | signoff run, run 6; runs 10, 12, 13 |
-| walker carry loop reserve | at least 100 ps after routing | -36.3 ps on run 13's tree (placement estimate), 90 ps of it skew between the launching and capturing walker branches; not yet routed | run 13 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | -10.4 ps at FF (15 endpoints), +10.4 ps at TT, both modes (run 6); +1.1 ps routed before the repair stage (run 10); -20.5 ps after global routing and repair (run 13) | signoff run, run 6; runs 10, 13 |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | line-rate RTL: -104.5 ps at sign-off (88 endpoints, TNS -3.06 ns, run 13 routed without its repair stage), -62.1 ps on the repair stage's own estimate before its routing stopped; -33.0 ps placed (run 12); freeze RTL: -133.9 ps at sign-off (run 6), -58.6 ps routed (run 10) | signoff run, run 13; runs 6, 10, 12 |
+| walker carry loop reserve | at least 100 ps after routing | -4.8 ps into `carry[7]` at sign-off on run 13 routed (the whole reserve and 4.8 ps more are missing); the flow's tighter constraint on the carry registers gave the same slack, so it did not take effect | signoff run, run 13 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | -21.2 ps at FF (290 endpoints) and -7.9 ps at TT (25), both modes, at sign-off on run 13 routed without its repair stage; the repair stage reached +10.0 ps on its own estimate with 410 hold buffers; freeze RTL: -10.4 ps (run 6) | signoff run, run 13; run 6 |
 | size | about 50,000 cells, 14 SRAMs | 76,691 synthesized and 80,703 placed at 90e281e (run 12); 72,485 synthesized at 060fb38; 77,683 placed and 81,562 after the tree (run 10); 84,888 routed (run 6); 14 macros | runs 6 and 10 |
-| SLVT share | at most 28% of cells | 4.4% routed (run 6), 5.7% after the tree (run 13) | runs 6 and 13 |
+| SLVT share | at most 28% of cells | 7.4% routed (run 13) | run 13 |
 | outline | strip about 4:1, 50% starting utilization; die at most 36,700 um2 | 376.5 x 97.2 um die, 36,600 um2 (run 10, the freeze outline); run 6 routed on 364.3 x 94.2 um | run 10; signoff run, run 6 |
 | pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 6 |
 | scan | eight chains by location, each flushing | 8 chains flush, 9,824 of 9,824 scan registers (1,390 or 1,391 on clk, 90 on cfg_clk) | scripts/check_scan_shift.tcl, run 6 |
 | reset | no control output unknown after reset | none in 2,492 clk and 278 cfg_clk samples, synthesized and final netlists | scripts/check_x_reset.tcl, run 6 |
-| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9; routing, DRC (74 of 370 windows) and LVS pass | signoff run, run 6 |
-| static IR drop | at most 3% per rail | 2.0% (14 mV), 80.1 mW on the workload at TT | signoff run, run 6 |
+| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9; routing, DRC and LVS pass, detailed routing without violations | signoff run, run 13 |
+| static IR drop | at most 3% per rail | 1.99% on VDD, 1.95% on VSS (14 mV), 81.8 mW on the workload at TT | signoff run, run 13 |
 | latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff run, run 6 |
 | throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run |
 | answer rate | 32 bytes per cycle out while queries wait | 1.000 egress beats per cycle on back-to-back answered minimum-size queries (0.874 before 90e281e); mixes of answers with drops 2.0 cycles per query, with a NODATA answer or a forwarded frame and a drop 2.333 (listed miss) | signoff run --only design,bench, 90e281e |
 | clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 62.6 ps at SS and 57.9 ps at FF after the balanced tree (run 13, placement estimate); 115.2 and 70.6 ps routed without balancing (run 10) | scripts/check_clock_skew.tcl |
 | hold cells after the tree | about 2,000 | 1,613 (run 13); 2,078 in run 10, 11,179 in run 8 | runs 13 and 10 |
-| walker region density | at most 60% | 55.7% placed (run 12); 54.9% placed (run 10); 61.6% in run 6's final database | scripts/check_density.tcl |
+| walker region density | at most 60% | 60.7% in run 13's routed database, 55.7% at its placement (run 12); 61.6% in run 6's final database | scripts/check_density.tcl, run 13 |
 | testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items, with the traffic mixes inside answer_rate and the cfg_rst_n rounds inside resets (the bench takes at most 12 runs); design 14 of 14 | signoff run --only lock,design,bench,coverage at b24bb59 |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%), also with the cfg_rst_n rounds (as a run of their own) | same run; signoff run --only mutants |
 | coverage | 90% of lines and branches | 99.7% of lines (1,541 of 1,545), 99.8% of branches (576 of 577); the uncovered lines are the `select_fix` branch of the responder's sinkhole select, which no bench run reaches | same run |
@@ -93,43 +93,45 @@ Closed: the specification (doc/spec.rst), the interface description
 full RTL with the walker carry loop, bucket loop and responder
 restructured, the testbench with mutants and coverage, the constraints for
 both modes, the flow from synthesis to GDS, scan
-insertion with the chain flush check, and a routed design that passes
-routing, DRC and LVS at sign-off (run 6).
+insertion with the chain flush check, and a routed design of the
+line-rate RTL that passes routing, DRC, LVS, equivalence, the comparison
+with the RTL and gate-level simulation at sign-off (run 13).
 
 Open, in the order of the work:
 
-* Timing on a routed database. Run 6 misses setup by 134 ps and hold by
-  10 ps at sign-off. Run 10 routed the freeze RTL at -58.6 ps setup and
-  +1.1 ps hold before its repair stage, which did not end. Run 13, the
-  line-rate RTL, reads -92.4 ps setup and -20.5 ps hold after global
-  routing and its repair (worst setup into `u_front.u_hash.walk_name_length`
-  and the precompute's `ip_terms_answer`, worst hold into
-  `u_response.u_egress.skid_second` behind a gated branch whose clock wire
-  came out slower once routed). Its detailed routing did not end (5,966
-  violations after three passes at 12 threads). The repair stage has not yet run end to end on a routed
-  database.
-* Clock slew. Leaves of gated clocks spread along the macro row reached
-  157.6 ps at TT (limit 60 ps) in run 6. Leaves wider than 40 um are split
-  from run 7 on; not measured at sign-off since.
-* Data slew and port buffers. Run 6 has 90 pins over 320 ps at SS and
-  11 ports without a buffer. Every port is buffered from run 7 on, and run
-  10 had 4 pins over 320 ps after routing, before its repair stage.
-* Walker carry loop reserve. The loop reads -36.3 ps on run 13's tree
-  against a reserve of +100 ps, because its launching register
-  (`done_at`) is clocked 90 ps later than its capturing `carry` registers.
+* Timing on a routed database. Run 13 misses setup by 104.5 ps and hold
+  by 21.2 ps at sign-off before its repair stage. The worst setup groups
+  run from the walker's W1 registers to its W2 outputs (`walk_record_valid`,
+  `reported`, `walk_name_length`) and into the precompute's
+  `ip_terms_answer`. Two balancing delay buffers above a walker branch
+  head made eight of its leaves 45 ps late (runs/run13_routed.rst). The
+  balancing is fixed, and the repair stage moves such delays onto the
+  registers, but the walker's W2 outputs still need about 1,000 ps of
+  logic, so the walker needs its carry-independent work moved into W1.
+  The worst hold endpoints are `u_response.u_egress.skid_second`, on a
+  gated branch whose clock wires came out slower than the tree's estimate.
+* The repair stage on run 13 reached -62.1 ps setup and +10.0 ps hold on
+  its own estimate (1,642 cells resized, 410 hold buffers), and its
+  detailed routing stopped three times on one scan enable pin left without
+  an access point (DRT-1231 on `u_registers.g_entry[3].ipv6_value[91]`).
+  Its fourth attempt pads new and resized cells by a site on each side.
+* Clock slew. One leaf of the gated ingress p2 clock (region 4) reads
+  124.2 ps at TT against 60 ps at 45 register clock pins, and one port
+  register has 60.6 ps of skew against 55.6 ps at FF (run 13 sign-off).
+* Data slew. 27 pins are over 320 ps at SS, worst 361 ps at FF (run 13
+  sign-off, before the repair stage).
+* Walker carry loop reserve. The loop reads -4.8 ps at sign-off against
+  a reserve of +100 ps. The flow's constraint for the reserve did not take
+  effect (equal slack with and without it), so no stage worked on it.
 * Clock tree skew. Balancing after the tree takes run 13 to 62.6 ps at SS
-  and 57.9 ps at FF (placement estimate; budget 60 and 40 ps). The second
-  balancing on global-route parasitics is off, because its buffers inside
-  the incremental route stopped the repair after it (EST-0104), and the
-  gated branches' routed clock wires then cost hold at global routing.
+  and 57.9 ps at FF (placement estimate; budget 60 and 40 ps).
 * Correlation of estimates. On run 13 the worst 200 setup endpoints lost
-  12.4 ps on average from the tree to global routing (run 6: 54 ps), and
-  hold lost 32.5 ps (runs/correlation_run13.rst). The routed column and
-  repair margins set from it are not yet done.
-* `make ci` now checks the global placement made legal without repair;
-  CI has not run on this revision, and the flow through global placement
-  took 1,943 s in run 12 with other work on the machine, so the aim of
-  20 minutes is still likely missed.
+  12.6 ps on average from the tree to global routing and 15.6 ps more to
+  the extracted database, most of it in the clocks, and hold lost 32.5
+  and 3.5 ps (runs/correlation_run13.rst). The repair margins are not yet
+  set from it.
+* CI passed in 2,137 s at the last landing, against an aim of 20 minutes;
+  the flow through global placement is most of it.
 * Size: 76,691 synthesized cells at 90e281e against the requirement's
   "about 50,000", given by unit in the specification. The specification's
   limits file plans 100,000 cells, so the size check does not show the
@@ -147,8 +149,6 @@ Open, in the order of the work:
   and in `tables` and `resets` the bench's traffic depends on the answer
   timing. The port traces against the trial RTL with the new response
   path substituted are equal in 11 of 11 runs.
-* Gate-level simulation, equivalence and the comparison with the RTL have
-  not run on 90e281e; runs 12 and 13 are its first layout.
 * No bench run fails when a rate falls (review finding RR-8). The answer
   and mix rates are printed as FIGURE lines, and only the workload figures
   are sign-off goals.
@@ -174,8 +174,8 @@ Open, in the order of the work:
   which never takes a lookup slot; bounded proofs of the walker, hash
   unit and lookup unit against the mutant and 13 simulated runs show no
   port difference.
-* The walker region's density was 61.6% in run 6's final database
-  (limit 60%); run 10 reads 54.9% at placement, not yet routed.
+* The walker region's density is 60.7% in run 13's routed database
+  (limit 60%), 55.7% at its placement.
 * The functional ECO. The customer's revision is two patches, the RTL
   (eco/label_type_rtl.patch) and the model and bench with the directed
   `label_type` run (eco/label_type_bench.patch), applied to a copy by
