@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) $(LIB)/common.tcl $(LIB)/report.tcl $(LIB)/checks.tcl
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: legal legal-check slack-table unit-sizes workload-sizes eco-rtl eco-synth eco-compare func-eco eco-finish eco-views eco-signoff all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
+.PHONY: legal legal-check slack-table unit-sizes workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco eco-finish eco-views eco-signoff all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -170,11 +170,16 @@ eco-synth: eco-rtl
 	@mkdir -p $(ECO_OUT) && tclsh $(LIB)/design_files.tcl $(ECO_SRC)/design.json synth > $(ECO_OUT)/synth_design.txt
 	@DESIGN_JSON=$(ECO_SRC)/design.json $(STAGE) $(ECO_OUT)/1_synth $(DESIGN).v $(ECO_OUT)/synth_design.txt $(LIB)/design_files.tcl $(ECO_RTL) $(SETUP) $(LIB)/synth.tcl -- yosys -c $(LIB)/synth.tcl
 
+# the base RTL with the signals that the patch rectifies kept as nets, to find them in the base by function
+eco-probe:
+	@mkdir -p $(ECO_OUT) && tclsh $(LIB)/design_files.tcl $(DESIGN_JSON) synth > $(ECO_OUT)/probe_design.txt
+	@$(STAGE) $(ECO_OUT)/1_probe $(DESIGN).v $(ECO_OUT)/probe_design.txt $(LIB)/design_files.tcl $(RTL) $(SETUP) flow/$(DESIGN)/func_eco.tcl $(LIB)/func_eco_probe.tcl -- yosys -c $(LIB)/func_eco_probe.tcl
+
 # functional ECO on the routed base: the comparison writes the edit script, the ECO stage applies,
 # places and routes it, then the finish and views of the base are made from its database
 ECO_BASE ?= $(OUT)/6_finish/6_final.odb
-eco-compare: eco-synth
-	@INPUT=$(ECO_BASE) REVISED=$(ECO_OUT)/1_synth/$(DESIGN).v $(STAGE) $(ECO_OUT)/5_compare func_eco_edits.tcl $(ECO_BASE) $(ECO_OUT)/1_synth/stamp $(SETUP) $(LIB)/func_eco_compare.tcl $(LIB)/func_eco_compare.py -- $(OPENROAD) $(LIB)/func_eco_compare.tcl
+eco-compare: eco-synth eco-probe
+	@INPUT=$(ECO_BASE) REVISED=$(ECO_OUT)/1_synth/$(DESIGN).v PROBE=$(ECO_OUT)/1_probe/$(DESIGN).v $(STAGE) $(ECO_OUT)/5_compare func_eco_edits.tcl $(ECO_BASE) $(ECO_OUT)/1_synth/stamp $(ECO_OUT)/1_probe/stamp $(SETUP) flow/$(DESIGN)/func_eco.tcl $(LIB)/func_eco_compare.tcl $(LIB)/func_eco_netlist.py $(LIB)/func_eco_rectify.py -- $(OPENROAD) $(LIB)/func_eco_compare.tcl
 
 func-eco: eco-compare
 	@INPUT=$(ECO_BASE) EDITS=$(ECO_OUT)/5_compare/func_eco_edits.tcl $(STAGE) $(ECO_OUT)/5_func_eco 5_func_eco.odb $(ECO_BASE) $(ECO_OUT)/5_compare/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/extract.tcl $(LIB)/detail.tcl $(LIB)/scan.tcl $(LIB)/func_eco.tcl flow/$(DESIGN)/func_eco.tcl -- $(OPENROAD) $(LIB)/func_eco.tcl

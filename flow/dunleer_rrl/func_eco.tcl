@@ -5,3 +5,129 @@ set eco_timing_groups {
   lookup_queue {u_lookup.queue_* u_lookup.read_*}
   status {u_registers.status*}
 }
+
+# base RTL signals kept through the probe synthesis, so that the patch can find their nets
+# A kept wire that only renames a register output would rename the register too, so none is listed.
+set eco_probe_wires {
+  u_front.u_walker {lane_limit leave_limit lane_long ended}
+  u_front.u_hash {hold_valid send_valid}
+  u_lookup {incoming_query drain_error issue_cycle queue_push queue_ready stored}
+  u_registers {register_write status_set}
+}
+
+# The revision's patch, written over base signals: probe: a kept RTL wire, reg: a register's value,
+# d: a register's D net, sig: a signal line, old: the net a rectified point had before.
+set walker u_front.u_walker
+set eco_patch {}
+
+# label byte in a kept lane, per lane, and the lane's length limit held against the byte itself
+lappend eco_patch "group walker_lane_limit"
+for {set lane 0} {$lane < 32} {incr lane} {
+  set byte [expr {8 * (31 - $lane)}]
+  lappend eco_patch "cell label$lane AOI21x1_ASAP7_75t_L A1=!reg:$walker.w1_bytes\[[expr {$byte + 7}]\] A2=!reg:$walker.w1_bytes\[[expr {$byte + 6}]\] B=probe:$walker.lane_stall\[$lane\]"
+  lappend eco_patch "rectify !probe:$walker.lane_long\[$lane\]|!probe:$walker.leave_limit\[$lane\]|probe:$walker.lane_long\[$lane\]|probe:$walker.leave_limit\[$lane\] long$lane"
+  lappend eco_patch "cell long$lane AO21x1_ASAP7_75t_L A1=label$lane A2=!probe:$walker.lane_limit\[$lane\] B=old:long$lane when=long$lane:0,1"
+  lappend eco_patch "cell short$lane NAND2x1_ASAP7_75t_L A=label$lane B=!probe:$walker.lane_limit\[$lane\] when=long$lane:2,3"
+  lappend eco_patch "cell long$lane AND2x2_ASAP7_75t_L A=old:long$lane B=short$lane when=long$lane:2,3"
+}
+
+# a chase that reaches a label byte
+lappend eco_patch "group walker_label_stop"
+for {set group 0} {$group < 11} {incr group} {
+  set pins {}
+  foreach lane [list [expr {3 * $group}] [expr {3 * $group + 1}] [expr {3 * $group + 2}]] letter {A B C} {
+    if {$lane < 32} {
+      lappend pins "${letter}1=label$lane ${letter}2=d:u_front.u_hash.walk_length_lanes\[$lane\]"
+    }
+  }
+  set master [expr {[llength $pins] == 3 ? "AO222x2_ASAP7_75t_L" : "AO22x1_ASAP7_75t_L"}]
+  lappend eco_patch "cell reach_label$group $master [join $pins]"
+}
+lappend eco_patch "cell reach_label_low OR4x1_ASAP7_75t_L A=reach_label0 B=reach_label1 C=reach_label2 D=reach_label3"
+lappend eco_patch "cell reach_label_mid OR4x1_ASAP7_75t_L A=reach_label4 B=reach_label5 C=reach_label6 D=reach_label7"
+lappend eco_patch "cell reach_label_high OR3x1_ASAP7_75t_L A=reach_label8 B=reach_label9 C=reach_label10"
+lappend eco_patch "cell label_stop OR3x1_ASAP7_75t_L A=reach_label_low B=reach_label_mid C=reach_label_high"
+
+# walk phase 3 when the chase stops at a label byte and no name end
+lappend eco_patch "group walker_phase_status"
+lappend eco_patch "cell beat_taken NOR2x1_ASAP7_75t_L A=!reg:u_front.frame_valid B=!reg:u_reset.rst_n_clk"
+foreach bit {0 1} {
+  lappend eco_patch "rectify d:$walker.phase\[$bit\] phase$bit"
+  lappend eco_patch "cell phase$bit AO31x2_ASAP7_75t_L A1=beat_taken A2=label_stop A3=!probe:$walker.ended B=old:phase$bit"
+}
+lappend eco_patch "cell label_phase AO32x1_ASAP7_75t_L A1=!reg:u_front.frame_first A2=reg:$walker.phase\[0\] A3=reg:$walker.phase\[1\] B1=label_stop B2=!probe:$walker.ended"
+
+# walker record status 4 in place of 2
+lappend eco_patch "alias malformed d:u_front.u_hash.walk_record_status\[1\]"
+lappend eco_patch "alias too_long_status !d:u_front.u_hash.walk_record_status\[0\]"
+lappend eco_patch "cell label_status_n NAND3x1_ASAP7_75t_L A=malformed B=too_long_status C=label_phase"
+lappend eco_patch "rectify d:u_front.u_hash.walk_record_status\[1\] malformed_status"
+lappend eco_patch "cell malformed_status AND2x2_ASAP7_75t_L A=old:malformed_status B=label_status_n"
+lappend eco_patch "register u_front.u_hash.walk_record_status\[2\] DFFHQNx1_ASAP7_75t_L u_front.u_hash.walk_record_status\[1\] D=!label_status_n QN=walk_status_n"
+
+# record status bit 2 through H1, the pending and request records
+set hash u_front.u_hash
+lappend eco_patch "group hash_records"
+lappend eco_patch "register $hash.h1_record_status\[2\] DFFHQNx1_ASAP7_75t_L $hash.h1_record_status\[1\] D=!walk_status_n QN=h1_status_n"
+lappend eco_patch "register $hash.pending\[140\] DFFHQNx1_ASAP7_75t_L $hash.pending\[139\] D=pending_status QN=pending_status_n"
+lappend eco_patch "cell hold_status_n AO21x1_ASAP7_75t_L A1=reg:$hash.pending_valid A2=reg:$hash.h1_cut_valid B=h1_status_n"
+lappend eco_patch "cell pending_status AOI22x1_ASAP7_75t_L A1=probe:$hash.hold_valid A2=hold_status_n B1=!probe:$hash.hold_valid B2=pending_status_n"
+lappend eco_patch "register request_status\[2\] DFFHQNx1_ASAP7_75t_L request_status\[1\] D=request_status QN=request_status_n"
+lappend eco_patch "cell send_status_n AO222x2_ASAP7_75t_L A1=reg:$hash.pending_valid A2=pending_status_n B1=!reg:$hash.pending_valid B2=reg:$hash.h1_cut_valid C1=!reg:$hash.pending_valid C2=h1_status_n"
+lappend eco_patch "cell request_status AOI22x1_ASAP7_75t_L A1=probe:$hash.send_valid A2=send_status_n B1=!probe:$hash.send_valid B2=request_status_n"
+
+# lookup queue entries, head status and the verdict
+set lookup u_lookup
+lappend eco_patch "group lookup_queue_verdict"
+foreach entry {0 1 2 3} {
+  set high [expr {$entry >> 1 ? "reg" : "!reg"}]
+  set low [expr {$entry & 1 ? "reg" : "!reg"}]
+  lappend eco_patch "cell write$entry AND3x1_ASAP7_75t_L A=probe:$lookup.queue_push B=$high:$lookup.queue_write\[1\] C=$low:$lookup.queue_write\[0\]"
+  lappend eco_patch "register $lookup.queue_entry\[$entry\]\[59\] DFFHQNx1_ASAP7_75t_L $lookup.queue_entry\[$entry\]\[58\] D=queue_status$entry QN=queue_status${entry}_n"
+  lappend eco_patch "cell queue_status$entry AOI22x1_ASAP7_75t_L A1=write$entry A2=request_status_n B1=!write$entry B2=queue_status${entry}_n"
+}
+lappend eco_patch "cell entry_high_n AO22x1_ASAP7_75t_L A1=reg:$lookup.queue_read\[0\] A2=queue_status3_n B1=!reg:$lookup.queue_read\[0\] B2=queue_status2_n"
+lappend eco_patch "cell entry_low_n AO22x1_ASAP7_75t_L A1=reg:$lookup.queue_read\[0\] A2=queue_status1_n B1=!reg:$lookup.queue_read\[0\] B2=queue_status0_n"
+lappend eco_patch "cell stored_status_n AO22x1_ASAP7_75t_L A1=reg:$lookup.queue_read\[1\] A2=entry_high_n B1=!reg:$lookup.queue_read\[1\] B2=entry_low_n"
+lappend eco_patch "cell head_status_n AO22x1_ASAP7_75t_L A1=probe:$lookup.queue_ready A2=stored_status_n B1=!probe:$lookup.queue_ready B2=request_status_n"
+lappend eco_patch "cell head_error OA211x2_ASAP7_75t_L A1=probe:$lookup.queue_ready A2=reg:request_valid B=!reg:lookahead_valid C=!reg:init_active"
+lappend eco_patch "register $lookup.verdict_status\[2\] DFFHQNx1_ASAP7_75t_L $lookup.verdict_status\[1\] D=verdict_status QN=verdict_status_n"
+lappend eco_patch "cell verdict_status NOR2x1_ASAP7_75t_L A=reg:lookahead_valid B=head_status_n"
+lappend eco_patch "rectify probe:$lookup.incoming_query incoming"
+lappend eco_patch "cell incoming AND2x2_ASAP7_75t_L A=old:incoming B=request_status_n"
+lappend eco_patch "signal stored_open AND3x1_ASAP7_75t_L A=probe:$lookup.issue_cycle B=probe:$lookup.queue_ready C=!probe:$lookup.stored\[57\]"
+lappend eco_patch "rectify !sig:stored_open stored_closed"
+lappend eco_patch "cell stored_closed OR2x2_ASAP7_75t_L A=old:stored_closed B=!stored_status_n"
+lappend eco_patch "rectify probe:$lookup.drain_error drain"
+lappend eco_patch "cell drain AO21x1_ASAP7_75t_L A1=head_error A2=!head_status_n B=old:drain"
+
+# status register bit 4, its clear and read, and no other status bit on a status of 4 to 7
+set registers u_registers
+lappend eco_patch "group status_register"
+set address {u_registers.address_q[15] u_registers.address_q[14] u_registers.address_q[13] u_registers.address_q[12]}
+for {set bit 11} {$bit >= 0} {incr bit -1} {
+  lappend address "table_address\[$bit\]"
+}
+lappend eco_patch "signal upper_high AND3x1_ASAP7_75t_L A=!reg:[lindex $address 0] B=!reg:[lindex $address 1] C=!reg:[lindex $address 2]"
+lappend eco_patch "signal upper_mid AND3x1_ASAP7_75t_L A=!reg:[lindex $address 3] B=!reg:[lindex $address 4] C=!reg:[lindex $address 5]"
+lappend eco_patch "signal upper_low AND3x1_ASAP7_75t_L A=!reg:[lindex $address 6] B=!reg:[lindex $address 7] C=!reg:[lindex $address 8]"
+lappend eco_patch "signal upper AND3x1_ASAP7_75t_L A=sig:upper_high B=sig:upper_mid C=sig:upper_low"
+lappend eco_patch "signal lower_high NOR3x1_ASAP7_75t_L A=reg:[lindex $address 9] B=reg:[lindex $address 10] C=reg:[lindex $address 11]"
+lappend eco_patch "signal lower_low NOR3x1_ASAP7_75t_L A=reg:[lindex $address 12] B=reg:[lindex $address 13] C=reg:[lindex $address 15]"
+lappend eco_patch "signal status_address AND3x1_ASAP7_75t_L A=sig:lower_high B=sig:lower_low C=reg:[lindex $address 14]"
+lappend eco_patch "signal status_write AND2x2_ASAP7_75t_L A=sig:status_address B=probe:$registers.register_write"
+lappend eco_patch "signal decode NOR2x1_ASAP7_75t_L A=reg:$registers.access_state\[1\] B=!reg:$registers.access_state\[0\]"
+lappend eco_patch "rectify probe:$registers.status_set\[0\] set0"
+lappend eco_patch "cell set0 AND2x2_ASAP7_75t_L A=old:set0 B=verdict_status_n"
+foreach bit {1 2} {
+  lappend eco_patch "rectify !probe:$registers.status_set\[$bit\] set${bit}_n"
+  lappend eco_patch "cell set${bit}_n OR2x2_ASAP7_75t_L A=old:set${bit}_n B=!verdict_status_n"
+}
+lappend eco_patch "cell set4 AND4x1_ASAP7_75t_L A=reg:u_front.u_descriptors.verdict_valid B=!verdict_status_n C=!reg:$lookup.verdict_status\[1\] D=!reg:$lookup.verdict_status\[0\]"
+lappend eco_patch "register $registers.status\[4\] DFFHQNx1_ASAP7_75t_L $registers.status\[3\] D=status4 QN=status4_n"
+lappend eco_patch "cell kept4 AOI21x1_ASAP7_75t_L A1=sig:status_write A2=reg:table_write_data\[4\] B=status4_n"
+lappend eco_patch "cell status4 OA21x2_ASAP7_75t_L A1=set4 A2=kept4 B=reg:u_reset.rst_n_clk"
+lappend eco_patch "rectify d:response_data\[4\] read4"
+lappend eco_patch "signal read_window AND2x2_ASAP7_75t_L A=sig:upper B=sig:decode"
+lappend eco_patch "cell status_select AND2x2_ASAP7_75t_L A=sig:read_window B=sig:status_address"
+lappend eco_patch "cell read4 AO21x1_ASAP7_75t_L A1=status_select A2=!status4_n B=old:read4"
