@@ -616,12 +616,13 @@ def main():
     original.gate_of = {gate[0]: gate for gate in original.gates}
     near = patch_fanout(base, rectifier) | {base_key for key, base_key in changed}
     before = [pair for pair in endpoint_pairs(original, revised) if pair[0][1] in near]
-    before_results, _ = prover.check(original, revised, before, "unpatched")
+    before_results, _ = prover.check(original, revised, before, "unpatched", quick=True)
     changed = sorted(label for label, *_ in before if before_results[label] != "proved")
     print("endpoints that the revision changes %d (%d of them undecided on the unpatched base)" % (
         len(changed), sum(1 for label in changed if before_results[label] == "undecided")), flush=True)
 
-    write_report(arguments.report, rectifier, changed, missing, pairs, failed, results, failed_points)
+    undecided = [label for label in changed if before_results[label] == "undecided"]
+    write_report(arguments.report, rectifier, changed, undecided, pairs, failed, results, failed_points)
     write_script(arguments.script, rectifier)
     if arguments.netlist:
         clock_nets = {"port:" + port: port for port in base.netlist.inputs}
@@ -662,7 +663,7 @@ def patch_fanout(base, rectifier):
     return keys
 
 
-def write_report(path, rectifier, changed, missing, pairs, failed, results, failed_points):
+def write_report(path, rectifier, changed, undecided, pairs, failed, results, failed_points):
     cells = [edit for edit in rectifier.edits if edit[0] == "cell"]
     registers = [edit for edit in rectifier.edits if edit[0] == "register"]
     moves = [edit for edit in rectifier.edits if edit[0] == "move"]
@@ -690,6 +691,7 @@ def write_report(path, rectifier, changed, missing, pairs, failed, results, fail
                       if rectifier.base.endpoints[base_key][0] != "function" or rectifier.base.endpoints[base_key][1] not in own]
     with open(path, "w") as handle:
         handle.write("endpoints_changed %d\n" % len(changed))
+        handle.write("endpoints_changed_undecided %d\n" % len(undecided))
         handle.write("endpoints_changed_through_points %d\n" % len(through_points))
         handle.write("registers_added %d\n" % len(registers))
         handle.write("logic_cells_added %d\n" % len(cells))
