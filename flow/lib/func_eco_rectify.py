@@ -337,15 +337,21 @@ class Rectifier:
         self.old[local] = self.redrive(first)
         self.proof_pairs.append((("point", point), ("net", self.old[local]), source, inverted))
         self.bound[local] = first
-        # other copies of the point hand their loads to the rectified net
+        # Other copies of the point lose their drivers. A copy of the other polarity is driven by
+        # an inverter of the rectified net, and the loads of a copy of the same polarity move to
+        # that net. The router stops on a driver left alone on a net (DRT-0222), so each old
+        # driver is taken off its net.
         inverse = None
         for net in exact_roots[1:] + complement_roots:
-            source_net = first
+            self.redrive(net)
             if net in complement_roots:
                 if inverse is None:
-                    inverse = self.fresh("inverse")
-                    self.add_cell("INVx1_ASAP7_75t_L", {"A": first}, {"Y": inverse}, "copy")
+                    inverse = net
+                    self.add_cell("INVx1_ASAP7_75t_L", {"A": first}, {"Y": net}, "copy")
+                    continue
                 source_net = inverse
+            else:
+                source_net = first
             for instance, pin in list(self.base.loads.get(net, [])):
                 if instance not in self.base.pins_of or self.base.pins_of[instance][2].get(pin) != net:
                     raise SystemExit("copy %s of %s feeds %s/%s, which cannot be reconnected" % (net, point, instance, pin))
