@@ -57,7 +57,7 @@ and electrical open. Figures of run 6 are those of the freeze RTL.
 | latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff run, run 6 |
 | throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run |
 | answer rate | 32 bytes per cycle out while queries wait | 1.000 egress beats per cycle on back-to-back answered minimum-size queries (0.874 before 90e281e); mixes of answers with drops 2.0 cycles per query, with a NODATA answer or a forwarded frame and a drop 2.333 (listed miss) | signoff run --only design,bench, 90e281e |
-| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 62.6 ps at SS and 57.9 ps at FF after the balanced tree (run 13, placement estimate); 115.2 and 70.6 ps routed without balancing (run 10) | scripts/check_clock_skew.tcl |
+| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 80.3 ps at SS and 90.9 ps at FF routed (run 13 before its repair stage; latest at SS a W1 register of the late walker leaves, at FF a register of the slow p2 leaf); 62.6 and 57.9 ps after the balanced tree (placement estimate) | scripts/check_clock_skew.tcl, run 13 |
 | hold cells after the tree | about 2,000 | 1,613 (run 13); 2,078 in run 10, 11,179 in run 8 | runs 13 and 10 |
 | walker region density | at most 60% | 60.7% in run 13's routed database, 55.7% at its placement (run 12); 61.6% in run 6's final database | scripts/check_density.tcl, run 13 |
 | testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items, with the traffic mixes inside answer_rate and the cfg_rst_n rounds inside resets (the bench takes at most 12 runs); design 14 of 14 | signoff run --only lock,design,bench,coverage at b24bb59 |
@@ -65,7 +65,7 @@ and electrical open. Figures of run 6 are those of the freeze RTL.
 | coverage | 90% of lines and branches | 99.7% of lines (1,541 of 1,545), 99.8% of branches (576 of 577); the uncovered lines are the `select_fix` branch of the responder's sinkhole select, which no bench run reaches | same run |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the loop of 060fb38 (93 minutes at 2 jobs) and for the group form of b9d22dc (41 minutes); fails on a changed copy | make prove-walker |
 | port traces after restructuring | equal to the trial RTL, cycle for cycle | 10 of 10 runs equal at 060fb38; 11 of 11 at 90e281e with the response path substituted | make port-traces |
-| functional ECO | at most 200 cells, proved equivalent | patches only; on 90e281e the patched bench passes 12 of 12 runs (16 items) with coverage of 99.29% of lines and 99.14% of branches, mutants 28 of 30 and 18 of 20, and fails 8 of 16 items on the base RTL; 10 flops and about 165 to 170 cells estimated from synthesis | make eco-rtl, signoff run --only design,bench |
+| functional ECO | at most 200 cells, proved equivalent | 146 cells added (136 logic, 10 registers), none moved, every one of 12,423 endpoints proved against the resynthesized revision by the project's miters, on run 13's routed netlist; placed on a copy of run 13's global-route database, where sign-off's `frozen` passes and `equiv` leaves the 32 CRC state registers undecided; not yet routed; the patched bench passes 12 of 12 runs and fails 8 of 16 items on the base RTL | make eco-compare func-eco; signoff run --only equiv,frozen,goals on a test configuration |
 
 ### Rate across the descriptor queue size
 
@@ -179,28 +179,21 @@ Open, in the order of the work:
 * The functional ECO. The customer's revision is two patches, the RTL
   (eco/label_type_rtl.patch) and the model and bench with the directed
   `label_type` run (eco/label_type_bench.patch), applied to a copy by
-  `make eco-rtl`. On 90e281e the patched copy passes design, bench (12 of
-  12 runs) and coverage, mutants catch 28 of 30 and 18 of 20, the patched
-  bench fails 8 of 16 items on the base RTL, and the base bench passes on
-  the base RTL. The patched RTL synthesizes with 10 more registers, not
-  one: the walker's status bit 2 is always 0 in the base revision, so
-  synthesis removed it from the walker, the lookup queue, the verdict and
-  the status register, and 345 endpoints change function. The ECO stage
-  (`make eco-compare func-eco`) finds the change by simulating the base
-  database's netlist and the patched synthesis from shared register states
-  and builds a patch over nearby base nets. On a copy of run 12's
-  placement a 396-cell patch (10 registers chained, no base cell moved)
-  passed sign-off's `frozen` and failed `equiv` on 10 registers, because
-  simulation missed wide conditions such as the register-port clear term
-  of `u_registers.status[0]`. The comparison now proves every match and
-  endpoint by a miter in ABC (SAT, then BDDs for the CRC trees), and it
-  fails on a wrong match. With proofs, 407 endpoints change, and the best
-  patch so far (426 cells, against 200) still leaves 8 walker registers
-  unproved, because the two syntheses built the walker's group chase
-  differently. Sign-off's equivalence left the CRC trees undecided against
-  the resynthesized reference, so it may not pass even with a correct
-  patch. The stage's routing part has not run, since no routed base of
-  90e281e existed in time.
+  `make eco-rtl`. The patched RTL synthesizes with 10 more registers, not
+  one, because the walker's status bit 2 is always 0 in the base revision
+  and synthesis removed it from the walker, the lookup queue, the verdict
+  and the status register. The ECO stage finds the base nets that carry
+  the changed RTL signals through a second synthesis of the base RTL with
+  those wires kept (`make eco-probe`), proves each match, and re-drives
+  only those internal points (the 32 lanes' length limits, the walk phase
+  and record status, the lookup's query and error decisions, the status
+  set terms). The patch is 146 cells and every endpoint is proved; a
+  patch with one lane's limit swapped is refuted. Open: the ECO's
+  detailed routing on the routed base (its first pass had not ended after
+  16 minutes and was stopped), about 100 ps more on the carry loop on the
+  placement estimate, because the label-stop tree feeds the walk phase,
+  one base OR5 left without a load, and sign-off's equivalence, which
+  leaves the CRC trees undecided against the resynthesized revision.
 * Status of an over-long name in a frame that is then cut or grows past
   16 beats. The walker sends its too-long record as soon as it finds it,
   so such a frame reads STATUS 0x09 where the model expects 0x0A (cut by a
