@@ -20,7 +20,7 @@ all: cts
 # stages are redone when the content of their inputs changes, not their dates
 synth:
 	@mkdir -p $(OUT) && tclsh $(LIB)/design_files.tcl $(DESIGN_JSON) synth > $(OUT)/synth_design.txt
-	@$(STAGE) $(OUT)/1_synth $(DESIGN).v $(OUT)/synth_design.txt $(LIB)/design_files.tcl $(RTL) $(SETUP) $(LIB)/synth.tcl -- yosys -c $(LIB)/synth.tcl
+	@$(STAGE) $(OUT)/1_synth $(DESIGN).v $(OUT)/synth_design.txt $(LIB)/design_files.tcl $(RTL) $(SETUP) $(LIB)/synth_common.tcl $(LIB)/synth.tcl -- yosys -c $(LIB)/synth.tcl
 
 floorplan: synth
 	@INPUT=$(OUT)/1_synth/$(DESIGN).v $(STAGE) $(OUT)/2_floorplan 2_floorplan.odb $(OUT)/1_synth/stamp $(COMMON) $(LIB)/scan.tcl $(LIB)/pdn.tcl $(LIB)/floorplan.tcl flow/$(DESIGN)/floorplan.tcl -- $(OPENROAD) $(LIB)/floorplan.tcl
@@ -168,12 +168,12 @@ ECO_OUT ?= $(OUT)_eco
 ECO_RTL = $(shell tclsh $(LIB)/design_files.tcl $(ECO_SRC)/design.json)
 eco-synth: eco-rtl
 	@mkdir -p $(ECO_OUT) && tclsh $(LIB)/design_files.tcl $(ECO_SRC)/design.json synth > $(ECO_OUT)/synth_design.txt
-	@DESIGN_JSON=$(ECO_SRC)/design.json $(STAGE) $(ECO_OUT)/1_synth $(DESIGN).v $(ECO_OUT)/synth_design.txt $(LIB)/design_files.tcl $(ECO_RTL) $(SETUP) $(LIB)/synth.tcl -- yosys -c $(LIB)/synth.tcl
+	@DESIGN_JSON=$(ECO_SRC)/design.json $(STAGE) $(ECO_OUT)/1_synth $(DESIGN).v $(ECO_OUT)/synth_design.txt $(LIB)/design_files.tcl $(ECO_RTL) $(SETUP) $(LIB)/synth_common.tcl $(LIB)/synth.tcl -- yosys -c $(LIB)/synth.tcl
 
 # the base RTL with the signals that the patch rectifies kept as nets, to find them in the base by function
 eco-probe:
 	@mkdir -p $(ECO_OUT) && tclsh $(LIB)/design_files.tcl $(DESIGN_JSON) synth > $(ECO_OUT)/probe_design.txt
-	@$(STAGE) $(ECO_OUT)/1_probe $(DESIGN).v $(ECO_OUT)/probe_design.txt $(LIB)/design_files.tcl $(RTL) $(SETUP) flow/$(DESIGN)/func_eco.tcl $(LIB)/func_eco_probe.tcl -- yosys -c $(LIB)/func_eco_probe.tcl
+	@$(STAGE) $(ECO_OUT)/1_probe $(DESIGN).v $(ECO_OUT)/probe_design.txt $(LIB)/design_files.tcl $(RTL) $(SETUP) flow/$(DESIGN)/func_eco.tcl $(LIB)/synth_common.tcl $(LIB)/func_eco_probe.tcl -- yosys -c $(LIB)/func_eco_probe.tcl
 
 # functional ECO on the routed base: the comparison writes the edit script, the ECO stage applies,
 # places and routes it, then the finish and views of the base are made from its database

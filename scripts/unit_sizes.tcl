@@ -4,6 +4,7 @@ package require json
 yosys -import
 
 source $::env(SETUP)
+source flow/lib/synth_common.tcl
 set out $::env(STAGE_DIR)
 file mkdir $out
 
@@ -34,15 +35,7 @@ set units {
 }
 
 # cell views, same as synthesis
-set liberty_args {}
-foreach lib [dict get $corner_libs slow] {
-  read_liberty -overwrite -setattr liberty_cell -lib $lib
-  lappend liberty_args -liberty $lib
-}
-set dont_use_args {}
-foreach pattern $synth_dont_use {
-  lappend dont_use_args -dont_use $pattern
-}
+read_cell_views
 
 # area and flop flag of every Liberty cell, a flop being a cell with an ff group
 set cell_area [dict create]
@@ -77,18 +70,7 @@ foreach lib [dict get $corner_libs slow] {
 }
 
 # sources, with the module hierarchy kept by the reader
-set slang_args {-D SYNTHESIS --ignore-assertions --keep-hierarchy --top}
-lappend slang_args $top
-foreach dir [dict get $design inc] {
-  lappend slang_args -I$dir
-}
-foreach master $macro_masters {
-  lappend slang_args --blackboxed-module $master
-}
-lappend slang_args {*}[dict get $design files]
-read_slang {*}$slang_args
-setattr -unset init
-hierarchy -check -top $top
+read_sources $design $top --keep-hierarchy
 
 # select -list only prints, so its result is read back from a file, which also holds
 # the warning of a pattern that matches nothing
@@ -119,19 +101,7 @@ foreach {label bases} $units {
 
 # from here the same passes as synthesis, except that constants and unused outputs are
 # carried across unit ports (-hieropt) as flattening does
-memory_collect
-memory_map
-setundef -zero -init t:\$dff
-synth -flatten -hieropt -nofsm -top $top -run :fine
-synth -hieropt -top $top -run fine: -noabc
-chformal -remove
-delete t:\$print
-opt
-setattr -unset init
-opt_clean -purge
-splitnets
-yosys rename -wire t:\$_*DFF*
-yosys rename -wire t:\$_SDFF*
+synthesize_generic $top -hieropt
 
 dfflibmap -liberty [lindex [vt_libs SS $vt_main] end] {*}$dont_use_args
 opt

@@ -2,6 +2,7 @@ package require json
 yosys -import
 
 source $::env(SETUP)
+source [file dirname [info script]]/synth_common.tcl
 source [file dirname $::env(SETUP)]/func_eco.tcl
 set out $::env(STAGE_DIR)
 
@@ -10,28 +11,9 @@ set design [json::json2dict [read $handle]]
 close $handle
 set top [dict get $design top]
 
-set liberty_args {}
-foreach lib [dict get $corner_libs slow] {
-  read_liberty -overwrite -setattr liberty_cell -lib $lib
-  lappend liberty_args -liberty $lib
-}
-set dont_use_args {}
-foreach pattern $synth_dont_use {
-  lappend dont_use_args -dont_use $pattern
-}
+read_cell_views
 
-set slang_args {-D SYNTHESIS --ignore-assertions --top}
-lappend slang_args $top
-foreach dir [dict get $design inc] {
-  lappend slang_args -I$dir
-}
-foreach master $macro_masters {
-  lappend slang_args --blackboxed-module $master
-}
-lappend slang_args {*}[dict get $design files]
-read_slang {*}$slang_args
-setattr -unset init
-hierarchy -check -top $top
+read_sources $design $top
 
 # probed signals
 set kept 0
@@ -48,19 +30,7 @@ foreach {scope names} $eco_probe_wires {
 puts "probe: $kept wires kept"
 
 # the synthesis steps that fix register names, then a quick mapping
-memory_collect
-memory_map
-setundef -zero -init t:\$dff
-synth -flatten -nofsm -top $top -run :fine
-synth -top $top -run fine: -noabc
-chformal -remove
-delete t:\$print
-opt
-setattr -unset init
-opt_clean -purge
-splitnets
-yosys rename -wire t:\$_*DFF*
-yosys rename -wire t:\$_SDFF*
+synthesize_generic $top
 dfflibmap -liberty [lindex [vt_libs SS $vt_main] end] {*}$dont_use_args
 opt
 setundef -zero
