@@ -42,7 +42,7 @@ route: groute
 
 # last violations repaired on the routed database
 eco: route
-	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/5_eco 5_eco.odb $(OUT)/5_route/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/extract.tcl $(LIB)/detail.tcl $(LIB)/ports.tcl $(LIB)/leaves.tcl $(LIB)/balance.tcl $(LIB)/eco.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/eco.tcl -- $(OPENROAD) $(LIB)/eco.tcl
+	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/5_eco 5_eco.odb $(OUT)/5_route/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/extract.tcl $(LIB)/detail.tcl $(LIB)/ports.tcl $(LIB)/leaves.tcl $(LIB)/balance.tcl $(LIB)/eco.tcl $(LIB)/eco_route.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/eco.tcl -- $(OPENROAD) $(LIB)/eco.tcl
 
 finish: eco
 	@INPUT=$(OUT)/5_eco/5_eco.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_eco/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl

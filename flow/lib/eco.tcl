@@ -51,9 +51,6 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    # a site on each side, so that no routed pin loses its access points (DRT-1231 in run 13)
-    dpl::set_padding_inst $inst 1 1
   }
 }
 detailed_placement
@@ -112,8 +109,32 @@ dict for {name net} $touched {
 # every threshold swap
 global_route -congestion_report_file $stage_dir/reports/eco_congestion.rpt -verbose
 
-route_and_fill eco
-save_stage 5_eco
-extract_after_save 5_eco
-report_timing_summary eco
-report_cells eco
+# detailed routing in a session of its own
+# a routed pin can keep no access point among the wires that stay, and the router then stops
+# (DRT-1231 on u_registers.g_entry[3].ipv6_value[91]/SE in run 13, with no cell near it changed);
+# the stopped session cannot go on, so here that pin's net loses its wires and the route is run again
+for {set attempt 1} {1} {incr attempt} {
+  write_db $stage_dir/5_eco_groute.odb
+  set log $stage_dir/eco_route_$attempt.log
+  if {![catch {exec env INPUT=$stage_dir/5_eco_groute.odb openroad -no_init -exit [file dirname [info script]]/eco_route.tcl > $log 2>@1}]} {
+    break
+  }
+  set handle [open $log]
+  set pins [lsort -unique [lmap {- pin} [regexp -all -inline -line {Pin (\S+) does not have access point} [read $handle]] {set pin}]]
+  close $handle
+  if {![llength $pins] || $attempt >= 4} {
+    error "detailed routing failed, see $log"
+  }
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: [$net getName] routed again for $pin"
+  }
+  global_route -congestion_report_file $stage_dir/reports/eco_congestion_$attempt.rpt -verbose
+}
+file delete $stage_dir/5_eco_groute.odb

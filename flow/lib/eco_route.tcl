@@ -1,0 +1,15 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/detail.tcl
+
+load_stage $::env(INPUT)
+set ::clock_tree_built 1
+source $design_dir/clock.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+route_and_fill eco
+save_stage 5_eco
+extract_after_save 5_eco
+report_timing_summary eco
+report_cells eco
