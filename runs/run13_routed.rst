@@ -139,9 +139,18 @@ Attempt  Change                                                  Result
          captured (tee)
 3        nets of 2,072 cells beside the 975 changed ones routed  DRT-1231 on the same pin; the retry inside
          again too (6,089 nets), retry reading the stage log      the session ended the process again
-4        new and resized cells padded by a site on each side      running when this record was written
+4        new and resized cells padded by a site on each side      DRT-1231 on the same pin
+5        detailed routing in a session of its own; after a        running when this record was written
+         DRT-1231 the stage removes the pin's net's wires and
+         routes again
 =======  ======================================================  =========================================
 
-The third attempt shows that the pin does not lose its access through the
-wires of its neighbors, so the fourth keeps the changed cells off their
-neighbors.
+The fourth attempt saved its legalized database. In it the cells within
+about 2 um of the flop are the same as in the routed database (only the
+fill is gone), and the router's pin access run alone on it finds an
+access point for every connected pin, this one included. The pin thus
+loses its access only among the wires that stay, as in the ECO case that
+``signoff help closing`` describes, where removing the stopped nets'
+wires cured it. The retry inside one session ended the process each time, so the
+fifth attempt routes in a child session and retries from the stage's.
+The padding of the fourth attempt is removed again.

@@ -8,11 +8,12 @@ two-way policy table, and forwards, drops, truncates or answers the query
 with an A, AAAA or NODATA record. It is implemented flat in ASAP7 at
 900 MHz with 14 SRAM macros (`dunleer_rrl`).
 
-![Routed layout, run 6](doc/routed_run06.png)
+![Routed layout, run 13](doc/routed_run13.png)
 
-*Routed design of run 6 (RTL of de6eb05, `make picture OUT=build/run6 PICTURE_STAGE=5_route PICTURE_OUTLINES=0`): a 364.3 x 94.2 um die, the bucket
-and policy macros as five facing pairs along the south edge, the query
-buffer stacked at the east end, signal routing on M2 to M7.*
+*Routed design of run 13 (RTL of 90e281e, `make picture OUT=build/run13 PICTURE_STAGE=5_route PICTURE_OUTLINES=0`): a 376.5 x 97.2 um die, the bucket
+and policy macros as a row along the south edge, the query buffer stacked
+at the east end, signal routing on M2 to M7 and the supply mesh on M8 and
+M9.*
 
 **Status: not signed off.** Run 13 is the first routed database of the
 line-rate RTL (90e281e, answers at one egress beat per cycle). Its detailed
@@ -24,7 +25,7 @@ signoff/pending: setup (-104.5 ps, 88 endpoints) and hold (-21.2 ps at FF,
 290 endpoints), clock slew on one gated leaf (124.2 ps at TT against 60)
 and one port register's skew, and data slew at 27 pins. The repair stage
 on that database reached -62.1 ps and +10.0 ps on its own estimate, and
-its detailed routing has stopped each time on one scan enable pin left
+its detailed routing stopped in four attempts on one scan enable pin left
 without an access point (DRT-1231), so no repaired database exists yet.
 The worst setup group was traced to a fault of the flow's clock
 balancing, which made eight walker leaves 45 ps late and is fixed, and to
@@ -113,8 +114,10 @@ Open, in the order of the work:
 * The repair stage on run 13 reached -62.1 ps setup and +10.0 ps hold on
   its own estimate (1,642 cells resized, 410 hold buffers), and its
   detailed routing stopped three times on one scan enable pin left without
-  an access point (DRT-1231 on `u_registers.g_entry[3].ipv6_value[91]`).
-  Its fourth attempt pads new and resized cells by a site on each side.
+  an access point (DRT-1231 on `u_registers.g_entry[3].ipv6_value[91]`),
+  four times, with no cell near it changed. The stage now routes in a
+  session of its own and removes such a pin's net's wires before it routes
+  again; that fifth attempt was running at this commit.
 * Clock slew. One leaf of the gated ingress p2 clock (region 4) reads
   124.2 ps at TT against 60 ps at 45 register clock pins, and one port
   register has 60.6 ps of skew against 55.6 ps at FF (run 13 sign-off).
