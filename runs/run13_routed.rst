@@ -140,9 +140,11 @@ Attempt  Change                                                  Result
 3        nets of 2,072 cells beside the 975 changed ones routed  DRT-1231 on the same pin; the retry inside
          again too (6,089 nets), retry reading the stage log      the session ended the process again
 4        new and resized cells padded by a site on each side      DRT-1231 on the same pin
-5        detailed routing in a session of its own; after a        running when this record was written
-         DRT-1231 the stage removes the pin's net's wires and
-         routes again
+5        detailed routing in a session of its own; after a        the first route stopped on the same pin,
+         DRT-1231 the stage removes the pin's net's wires and     the second, with ``scan_en_tree_0_366``
+         routes again                                             routed again, passed that point (3,513
+                                                                  violations at 40% of its first pass)
+                                                                  and was still running when work stopped
 =======  ======================================================  =========================================
 
 The fourth attempt saved its legalized database. In it the cells within

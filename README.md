@@ -117,7 +117,9 @@ Open, in the order of the work:
   an access point (DRT-1231 on `u_registers.g_entry[3].ipv6_value[91]`),
   four times, with no cell near it changed. The stage now routes in a
   session of its own and removes such a pin's net's wires before it routes
-  again; that fifth attempt was running at this commit.
+  again. In the fifth attempt the second route, with the pin's net
+  (`scan_en_tree_0_366`) routed again, went past the point where the others
+  stopped, and it was still in its first pass when work stopped.
 * Clock slew. One leaf of the gated ingress p2 clock (region 4) reads
   124.2 ps at TT against 60 ps at 45 register clock pins, and one port
   register has 60.6 ps of skew against 55.6 ps at FF (run 13 sign-off).
