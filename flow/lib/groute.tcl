@@ -33,6 +33,21 @@ global_route -congestion_report_file $stage_dir/reports/congestion_repaired.rpt 
 estimate_parasitics -global_routing
 report_timing_summary groute_repair
 
+# hold again on the full route's clock wires: run 13 read +10.0 ps at the end of the first repair
+# and -20.5 ps after the full route, on gated branches whose clock wires came out slower
+global_route -start_incremental
+repair_hold
+detailed_placement
+set hold_congestion $stage_dir/reports/congestion_hold.rpt
+file delete $hold_congestion
+tee -variable hold_route_log {global_route -end_incremental -allow_congestion -congestion_report_file $hold_congestion}
+if {[regexp {GRT-0116|GRT-0115} $hold_route_log] || [file exists $hold_congestion]} {
+  puts "hold buffers left congestion: the whole design is routed again"
+  global_route -congestion_report_file $stage_dir/reports/congestion_hold_full.rpt -verbose
+}
+estimate_parasitics -global_routing
+report_timing_summary groute_hold
+
 # antenna repair
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
