@@ -16,6 +16,9 @@ proc split_long_leaves {max_span_um} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+        # the tree builder's dummy loads stay on the first part and do not make a leaf a branch
+        continue
       } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]] || [[$iterm getInst] isBlock]} {
         set driver ""
         break
