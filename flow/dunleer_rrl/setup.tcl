@@ -90,5 +90,5 @@ set sdc_file constraints/dunleer_rrl.sdc
 # clock tree and route
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
-set clock_leaf_span_um 40
+set clock_span_um 40
 set clock_gate_region_um 60

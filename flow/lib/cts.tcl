@@ -91,7 +91,7 @@ foreach {iterm net} $macro_clock_pins {
   puts "macro clock [$inst getName] on a copy of [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
-split_long_leaves $clock_leaf_span_um
+split_wide_clock_nets $clock_span_um
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -36,7 +36,8 @@ move_mixed_leaf_delays
 report_timing_summary eco_clock
 source $design_dir/eco.tcl
 buffer_unbuffered_ports $port_buffer
-split_long_leaves $clock_leaf_span_um
+# leaves only, because the branches above them are not balanced again here
+split_wide_clock_nets $clock_span_um 0
 # no clock reconvergence pessimism removal during setup repair, as in the tree stage
 set ::sta_crpr_enabled 0
 repair_design -slew_margin 20

@@ -1,8 +1,11 @@
-# a clock leaf whose sinks spread wider than max_span_um is split along its longer side, and each
-# further part gets a copy of the leaf buffer from the same parent net, so no level is added
+# a clock net whose driver and loads spread wider than max_span_um is split along its longer side, and each
+# further part gets a copy of its driver from the same parent net, so no level is added
 # the builder clusters gated branches loosely along the macro row, and such leaves broke the
-# clock slew limit after routing
-proc split_long_leaves {max_span_um} {
+# clock slew limit after routing. Branch nets are split too: in run 16 one BUFx12 drove 14 leaf
+# buffers 50 um away or over 89 um, whose inputs then read 120 to 170 ps of slew and whose registers came 40 ps
+# after the mean. A branch is split only with eight loads or more, and a net that drives both
+# buffers and registers is left alone. Without branches, only leaves are split.
+proc split_wide_clock_nets {max_span_um {branches 1}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set limit [expr {$max_span_um * $units}]
@@ -13,16 +16,18 @@ proc split_long_leaves {max_span_um} {
     }
     set driver ""
     set sinks {}
+    set buffers 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       } elseif {[string match clkload* [[$iterm getInst] getName]]} {
-        # the tree builder's dummy loads stay on the first part and do not make a leaf a branch
+        # the tree builder's dummy loads stay on the first part
         continue
-      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]] || [[$iterm getInst] isBlock]} {
+      } elseif {[[$iterm getInst] isBlock]} {
         set driver ""
         break
       } else {
+        incr buffers [string match BUF* [[[$iterm getInst] getMaster] getName]]
         lassign [$iterm getAvgXY] - x y
         lappend sinks [list $iterm $x $y]
       }
@@ -30,11 +35,18 @@ proc split_long_leaves {max_span_um} {
     if {$driver eq "" || [llength $sinks] < 4 || ![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
+    if {$buffers > 0 && (!$branches || $buffers < [llength $sinks] || $buffers < 8)} {
+      continue
+    }
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set extent [expr {max($width, $height)}]
+    # the driver counts, because a driver far from a tight cluster gives the same long wire
+    lassign [[$driver findITerm Y] getAvgXY] - driver_x driver_y
+    lappend xs $driver_x
+    lappend ys $driver_y
+    set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
     if {$extent <= $limit} {
       continue
     }
@@ -56,7 +68,7 @@ proc split_long_leaves {max_span_um} {
         set copy $driver
         set part_net $net
       } else {
-        # a leaf split at the tree may be split again after routing, under fresh names
+        # a net split at the tree may be split again after routing, under fresh names
         set index $part
         while {[$block findNet [$net getName]_part$index] ne "NULL"} {
           incr index $parts
@@ -79,7 +91,7 @@ proc split_long_leaves {max_span_um} {
       $copy setPlacementStatus PLACED
     }
     incr split
-    puts "clock leaf [$net getName]: [llength $sinks] sinks over [format %.1f [expr {double($extent) / $units}]] um in $parts parts"
+    puts "clock net [$net getName]: [llength $sinks] loads over [format %.1f [expr {double($extent) / $units}]] um in $parts parts"
   }
-  puts "clock leaves split: $split"
+  puts "clock nets split: $split"
 }
