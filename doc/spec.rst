@@ -437,6 +437,14 @@ filled for another frame from the next cycle. The head leaves the queue once
 it is taken, its frame has ended at the ingress and, for a forwarded frame,
 every stream read has been issued.
 
+Its entry can therefore be filled again, by a new query, while the frame of
+its last holder is still being sent. With the egress held, this happens
+after about two cycles per entry of drops at the ingress rate. Every
+descriptor index that the responder keeps and compares (the frame being
+sent, the owners of staged beats and of a read in flight, the names of the
+results and the precompute stage) carries one wrap bit above the entry
+number, so a new holder never matches the frame of an old one.
+
 The UDP checksum is kept as a carry-save pair until the beat that carries
 it. At the start the TTL and address words of the sinkhole entry are added
 to the precomputed pair, swapped by byte when the record starts at an odd
