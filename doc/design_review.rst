@@ -343,3 +343,72 @@ path with ideal wires. No functional fault was found.
      - should fix
      - Open, listed in the README. The bench runs of the sign-off use seed 1.
 
+
+Review of the answer-rate change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The traced cause of RR-1 (runs/answer_rate_mixes.rst) led to a proposed new
+section Responder: a dropped head whose verdict was known a cycle earlier
+leaves the queue in its drop cycle, and the precompute takes beat 0 in its
+first stage and beat 1 in its second. It was reviewed before any RTL by a
+reviewer who had no part in it, with the requirements and the proposed
+section. The reviewer ran a module flow of the present precompute (ideal
+wires, LVT at SS, read data at 240 ps) and a copy of the bench on the RTL
+of main with one added case and the RTL's assertions enabled. The proposal
+was not built, so no RTL of it was simulated or synthesized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 40
+
+   * - No.
+     - Failing case or risk
+     - Severity
+     - Status
+   * - RR-12
+     - A descriptor entry is reused while its old frame is still held at the
+       egress. With 16 entries and ``m_axis_tready`` low, a five-beat
+       forwarded frame leaves the queue once its stream reads are issued,
+       and the sixteenth of the drops behind it takes its entry. ``on_head``
+       compares the bare entry numbers, so ``r1_last_beat`` is reloaded from
+       the drop's beat count and beat 4 leaves without ``tlast``. The same
+       compares decide which slots a drop and a last beat clear. The fault is
+       in the RTL of 90e281e; with 15 drops the run passes.
+     - must fix
+     - The specification now gives every index that the responder compares a
+       wrap bit (section Responder). The RTL fix and a ``backpressure`` case
+       that wraps the queue with the egress held are open.
+   * - RR-13
+     - The proposed second stage does not fit the period from the read port:
+       at most +151 ps for the IPv4 checksum and about -270 ps for the UDP
+       pair in the module flow, against +273 ps for today's first stage from
+       the read port, which was run 13's worst endpoint at global routing.
+     - must fix
+     - Not built. Everything that does not depend on beat 1 must move into
+       the first stage, with module-flow figures for every read-port group
+       at least equal to today's before the RTL; a third staging bank is the
+       fallback.
+   * - RR-14
+     - The proposal leaves open which rule wins when the second-stage
+       descriptor is taken in its completion cycle. If the result write wins,
+       its bank's result names a frame that has left, and the answer two
+       places behind never gets a result, so the queue stops. Whether a
+       result released in the same cycle counts as free, and whether the
+       release register takes a verdict of the cycle in which the head ahead
+       leaves, are also open.
+     - should fix
+     - Not built. The three rules are to be stated in the section.
+   * - RR-15
+     - The proposal does not say what verification must show. Its 2.000
+       figures come from debug copies only, and no bench run fails when a
+       rate falls (RR-8).
+     - should fix
+     - Not built. Rate limits at 16, 24 and 32 entries, assertions for the
+       release and the stages, and the frame and port-trace comparisons are
+       to be part of the change.
+   * - RR-16
+     - Releases in consecutive cycles, a drop behind an answer, read-port
+       beats not yet written or already overwritten, and a reset in the
+       middle were found correct, provided the new registers are reset.
+     - note
+     - None needed.
