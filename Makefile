@@ -8,7 +8,7 @@ LIB   := flow/lib
 SDC   := constraints/$(DESIGN).sdc
 STAGE := tclsh $(LIB)/stage.tcl
 RTL    = $(shell tclsh $(LIB)/design_files.tcl $(DESIGN_JSON))
-COMMON := $(SETUP) $(SDC) $(LIB)/common.tcl $(LIB)/report.tcl $(LIB)/checks.tcl
+COMMON := $(SETUP) $(SDC) flow/$(DESIGN)/reserve.tcl $(LIB)/common.tcl $(LIB)/report.tcl $(LIB)/checks.tcl
 
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
@@ -42,7 +42,7 @@ route: groute
 
 # last violations repaired on the routed database
 eco: route
-	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/5_eco 5_eco.odb $(OUT)/5_route/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/extract.tcl $(LIB)/detail.tcl $(LIB)/ports.tcl $(LIB)/leaves.tcl $(LIB)/balance.tcl $(LIB)/eco.tcl $(LIB)/eco_route.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/eco.tcl -- $(OPENROAD) $(LIB)/eco.tcl
+	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/5_eco 5_eco.odb $(OUT)/5_route/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/extract.tcl $(LIB)/detail.tcl $(LIB)/ports.tcl $(LIB)/leaves.tcl $(LIB)/balance.tcl $(LIB)/eco.tcl $(LIB)/eco_route.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/eco.tcl
 
 finish: eco
 	@INPUT=$(OUT)/5_eco/5_eco.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_eco/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl

@@ -36,6 +36,7 @@ proc read_constraints {} {
   }
   source $::platform_dir/setRC.tcl
   set_dont_use [get_lib_cells $::resize_dont_use]
+  source $::design_dir/reserve.tcl
 }
 
 proc find_macros {} {

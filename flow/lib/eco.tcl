@@ -34,7 +34,6 @@ foreach net [$block getNets] {
 remove_fillers
 move_mixed_leaf_delays
 report_timing_summary eco_clock
-source $design_dir/eco.tcl
 buffer_unbuffered_ports $port_buffer
 # leaves only, because the branches above them are not balanced again here
 split_wide_clock_nets $clock_span_um 0
