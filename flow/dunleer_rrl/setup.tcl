@@ -76,7 +76,9 @@ set mesh_pitch_um 21.6
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-set place_density 0.60
+# the walker region must stay at 60% for the functional ECO, and in run 16 it grew from 55.7% at
+# placement to 60.0% at global routing with the tree, repair and hold cells, so placement aims lower
+set place_density 0.57
 set port_buffer BUFx4_ASAP7_75t_L
 set resize_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 set setup_margin_ps 0
