@@ -5,7 +5,7 @@ module answer_precompute #(
   input  logic          clk,
   input  logic          rst,
 
-  input  logic [IW-1:0] pointer_index,
+  input  logic [IW:0]   pointer_index,
   input  logic          pointer_info_valid,
   input  logic [6:0]    pointer_dns_offset,
   input  logic          pointer_ipv6,
@@ -23,7 +23,7 @@ module answer_precompute #(
   output logic          pointer_second_bank,
   input  logic [511:0]  frame,
 
-  input  logic [IW-1:0] head_index,
+  input  logic [IW:0]   head_index,
   input  logic          head_bank,
   input  logic          head_result_bank,
   input  logic          head_taken,
@@ -253,7 +253,7 @@ module answer_precompute #(
   end
 
   logic          stage1_valid;
-  logic [IW-1:0] stage1_index;
+  logic [IW:0]   stage1_index;
   logic          stage1_bank;
   logic          stage1_ipv6;
   logic          stage1_tagged;
@@ -370,7 +370,7 @@ module answer_precompute #(
 
   // one result register for each bank, used only by the descriptor that it names
   typedef struct packed {
-    logic [IW-1:0] index;
+    logic [IW:0]   index;
     logic          ipv6;
     logic          vlan_tagged;
     logic [8:0]    question_end;

@@ -49,7 +49,7 @@ module descriptor_queue #(
   output logic [2:0][4:0] view_beats,
   input  logic            head_pop,
 
-  output logic [IW-1:0]   pointer_index,
+  output logic [IW:0]     pointer_index,
   output logic            pointer_info_valid,
   output logic [6:0]      pointer_dns_offset,
   output logic            pointer_ipv6,
@@ -96,10 +96,15 @@ module descriptor_queue #(
   logic               next_verdict_bypass;
   logic               pointer_bypass;
   logic [4:0]         head_last_lane;
-  logic [IW-1:0]      pointer;
+  logic [IW:0]        pointer;
 
   function automatic logic [IW-1:0] increment(input logic [IW-1:0] index);
     return (index == IW'(ENTRIES - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  // the bit above the entry number toggles on each wrap
+  function automatic logic [IW:0] increment_tag(input logic [IW:0] tag);
+    return {tag[IW] ^ (tag[IW-1:0] == IW'(ENTRIES - 1)), increment(tag[IW-1:0])};
   endfunction
 
   // pointers
@@ -117,7 +122,7 @@ module descriptor_queue #(
         head <= increment(head);
       end
       if (pointer_step) begin
-        pointer <= increment(pointer);
+        pointer <= increment_tag(pointer);
       end
       used <= used + CW'(alloc_valid) - CW'(head_pop);
     end
@@ -292,11 +297,11 @@ module descriptor_queue #(
   end
 
   // walker fields at the precompute pointer, with the entry write of this cycle
-  assign pointer_bypass = info_valid && (info_index == pointer);
-  assign pointer_info = pointer_bypass ? info_in : info[pointer];
+  assign pointer_bypass = info_valid && (info_index == pointer[IW-1:0]);
+  assign pointer_info = pointer_bypass ? info_in : info[pointer[IW-1:0]];
 
   assign pointer_index        = pointer;
-  assign pointer_info_valid   = info_written[pointer] || pointer_bypass;
+  assign pointer_info_valid   = info_written[pointer[IW-1:0]] || pointer_bypass;
   assign pointer_dns_offset   = pointer_info.dns_offset;
   assign pointer_ipv6         = pointer_info.ipv6;
   assign pointer_question_end = pointer_info.question_end;

@@ -68,7 +68,7 @@ module dunleer_rrl #(
   logic [2:0][7:0] view_start;
   logic [2:0][4:0] view_beats;
   logic          head_pop;
-  logic [IW-1:0] pointer_index;
+  logic [IW:0]   pointer_index;
   logic          pointer_info_valid;
   logic [6:0]    pointer_dns_offset;
   logic          pointer_ipv6;

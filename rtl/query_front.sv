@@ -47,7 +47,7 @@ module query_front #(
   output logic [2:0][4:0] view_beats,
   input  logic            head_pop,
 
-  output logic [IW-1:0]   pointer_index,
+  output logic [IW:0]     pointer_index,
   output logic            pointer_info_valid,
   output logic [6:0]      pointer_dns_offset,
   output logic            pointer_ipv6,

@@ -21,7 +21,7 @@ module responder #(
   input  logic [2:0][4:0] view_beats,
   output logic            head_pop,
 
-  input  logic [IW-1:0]   pointer_index,
+  input  logic [IW:0]     pointer_index,
   input  logic            pointer_info_valid,
   input  logic [6:0]      pointer_dns_offset,
   input  logic            pointer_ipv6,
@@ -86,14 +86,16 @@ module responder #(
     return partial[16] ? partial_plus : partial[15:0];
   endfunction
 
-  function automatic logic [IW-1:0] increment(input logic [IW-1:0] index);
-    return (index == IW'(QUERIES_IN_FLIGHT - 1)) ? '0 : index + 1'b1;
+  // The bit above the entry number toggles on each wrap. An entry can be filled again while
+  // the frame of its last holder is still being sent, and the bit tells the two apart.
+  function automatic logic [IW:0] increment(input logic [IW:0] index);
+    return (index[IW-1:0] == IW'(QUERIES_IN_FLIGHT - 1)) ? {!index[IW], IW'(0)} : index + 1'b1;
   endfunction
 
   // descriptor tracking; consecutive descriptors use alternate staging banks
-  logic [IW-1:0]      head_index;
-  logic [IW-1:0]      next_index;
-  logic [2:0][IW-1:0] view_index;
+  logic [IW:0]        head_index;
+  logic [IW:0]        next_index;
+  logic [2:0][IW:0]   view_index;
   logic               head_bank;
   logic               head_first_bank;
   logic               head_second_bank;
@@ -108,7 +110,8 @@ module responder #(
 
   // frame being sent
   logic          r1_active;
-  logic [IW-1:0] r1_index;
+  logic          r1_on_head;
+  logic [IW:0]   r1_index;
   logic          r1_bank;
   logic          r1_forward;
   logic [3:0]    r1_beat;
@@ -160,7 +163,7 @@ module responder #(
   logic                   stream_limit_valid;
   logic [4:0]             stream_limit;
 
-  assign on_head = r1_active && head_valid && head_taken && (r1_index == head_index);
+  assign on_head = r1_active && r1_on_head;
   assign take = start_frame || start_drop;
   assign stream_limit_valid = !r1_forward || view_done[0];
   assign stream_limit = r1_forward ? view_beats[0] : {1'b0, r1_source_beats};
@@ -319,9 +322,9 @@ module responder #(
   logic          head_leaving;
 
   assign head_leaving = head_taken || take;
-  assign select_ready = select_valid && (select_index == head_index);
-  assign select_holds_next = select_valid && (select_index == (head_leaving ? next_index : head_index));
-  assign select_next = head_leaving && next_verdict_valid && !(select_valid && (select_index == next_index));
+  assign select_ready = select_valid && (select_index == head_index[IW-1:0]);
+  assign select_holds_next = select_valid && (select_index == (head_leaving ? next_index[IW-1:0] : head_index[IW-1:0]));
+  assign select_next = head_leaving && next_verdict_valid && !(select_valid && (select_index == next_index[IW-1:0]));
   assign select_fix = head_decided && action_answer && !select_ready;
   assign select_ahead = lookahead_valid && !select_holds_next;
 
@@ -332,11 +335,11 @@ module responder #(
       sinkhole_select <= 3'd0;
     end else if (select_next) begin
       select_valid <= 1'b1;
-      select_index <= next_index;
+      select_index <= next_index[IW-1:0];
       sinkhole_select <= next_verdict_sinkhole;
     end else if (select_fix) begin
       select_valid <= 1'b1;
-      select_index <= head_index;
+      select_index <= head_index[IW-1:0];
       sinkhole_select <= head_verdict_sinkhole;
     end else if (select_ahead) begin
       select_valid <= 1'b1;
@@ -641,6 +644,17 @@ module responder #(
     end
   end
 
+  // the frame being sent is the head until its descriptor leaves the queue
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r1_on_head <= 1'b0;
+    end else if (start_frame) begin
+      r1_on_head <= 1'b1;
+    end else if (head_pop) begin
+      r1_on_head <= 1'b0;
+    end
+  end
+
   // the action arrives late, so it only picks between the two forms at the register inputs
   always_ff @(posedge clk) begin
     if (start_frame) begin
@@ -736,12 +750,22 @@ module responder #(
   // from the head's bank and that distance
   logic [IW:0] pointer_distance;
 
-  assign pointer_distance = (pointer_index >= head_index)
-                          ? {1'b0, pointer_index} - {1'b0, head_index}
-                          : {1'b0, pointer_index} + (IW + 1)'(QUERIES_IN_FLIGHT) - {1'b0, head_index};
+  assign pointer_distance = (pointer_index[IW-1:0] >= head_index[IW-1:0])
+                          ? {1'b0, pointer_index[IW-1:0]} - {1'b0, head_index[IW-1:0]}
+                          : {1'b0, pointer_index[IW-1:0]} + (IW + 1)'(QUERIES_IN_FLIGHT) - {1'b0, head_index[IW-1:0]};
 
   pointer_bound: assert property (@(posedge clk) disable iff (rst)
     pointer_distance <= (IW + 1)'(3) && pointer_bank == (head_bank ^ pointer_distance[0]));
+
+  // Owners, reads, stages and results all take their tags from the views and the pointer, so
+  // none of them can name the frame being sent by mistake while these do not carry its tag.
+  for (genvar k = 0; k < 3; k++) begin : g_tag_check
+    view_tag_unique: assert property (@(posedge clk) disable iff (rst)
+      (r1_active && view_valid[k] && (view_index[k] == r1_index)) |-> (k == 0) && on_head);
+  end
+
+  pointer_tag_unique: assert property (@(posedge clk) disable iff (rst)
+    !(r1_active && pointer_info_valid && (pointer_index == r1_index)));
 
   // a staged beat is there by the time the frame being sent needs it
   slot_held: assert property (@(posedge clk) disable iff (rst)

@@ -21,7 +21,7 @@ module response_path #(
   input  logic [2:0][4:0] view_beats,
   output logic            head_pop,
 
-  input  logic [IW-1:0]   pointer_index,
+  input  logic [IW:0]     pointer_index,
   input  logic            pointer_info_valid,
   input  logic [6:0]      pointer_dns_offset,
   input  logic            pointer_ipv6,

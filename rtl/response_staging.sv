@@ -10,14 +10,14 @@ module response_staging #(
   input  logic [2:0]             view_valid,
   input  logic [2:0][7:0]        view_start,
   input  logic [2:0][4:0]        view_beats,
-  input  logic [2:0][IW-1:0]     view_index,
+  input  logic [2:0][IW:0]       view_index,
   input  logic                   head_bank,
   input  logic                   head_taken,
   input  logic                   take,
   input  logic                   drop,
 
   input  logic                   owner_active,
-  input  logic [IW-1:0]          owner_index,
+  input  logic [IW:0]            owner_index,
   input  logic                   owner_bank,
   input  logic [2:1]             consume,
   input  logic                   owner_release,
@@ -29,7 +29,7 @@ module response_staging #(
   input  logic [4:0]             stream_limit,
   input  logic                   stream_pop,
 
-  input  logic [IW-1:0]          pointer_index,
+  input  logic [IW:0]            pointer_index,
   input  logic                   pointer_bank,
 
   output logic                   qbuf_read_enable,
@@ -56,21 +56,21 @@ module response_staging #(
     logic          stream;
     logic [1:0]    slot;
     logic          bank;
-    logic [IW-1:0] owner;
+    logic [IW:0]   owner;
     logic [6:0]    addr;
   } read_t;
 
   // slots 0 and 1 of each bank, indexed [bank][slot], and the single slot 2
   logic [1:0][1:0]         slot_valid;
-  logic [1:0][1:0][IW-1:0] slot_owner;
+  logic [1:0][1:0][IW:0]   slot_owner;
   logic                    slot2_valid;
-  logic [IW-1:0]           slot2_owner;
+  logic [IW:0]             slot2_owner;
 
   logic          pending_valid;
   logic          pending_stream;
   logic [1:0]    pending_slot;
   logic          pending_bank;
-  logic [IW-1:0] pending_owner;
+  logic [IW:0]   pending_owner;
 
   logic [1:0]    stream_count;
   logic [255:0]  stream_first_entry;
@@ -142,7 +142,7 @@ module response_staging #(
     logic [5:0][7:0]    position;
     logic [5:0][1:0]    slot;
     logic [5:0]         bank;
-    logic [5:0][IW-1:0] owner;
+    logic [5:0][IW:0]   owner;
 
     always_comb begin
       older_bank = head_bank ^ t[0];
