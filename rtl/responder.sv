@@ -708,9 +708,15 @@ module responder #(
 
   // descriptor release; a dropped head frees its slots and result in the cycle of its verdict
   logic fetch_done;
+  logic sent_hold;
 
   assign fetch_done = head_dropped || !on_head || (stream_next >= stream_limit);
-  assign head_pop = head_valid && head_taken && head_frame_done && fetch_done;
+  assign head_pop = head_valid && head_taken && head_frame_done && fetch_done && !sent_hold;
+
+  // Drops can leave the queue without limit while the egress holds a frame whose descriptor has
+  // left, and the tags would then come round to that frame's tag. The head is held while its tag
+  // is four short of the frame's, because the precompute pointer runs up to three ahead of it.
+  assign sent_hold = r1_active && !r1_on_head && (r1_index == increment(increment(view_index[2])));
 
   always_ff @(posedge clk) begin
     if (rst) begin
