@@ -375,9 +375,14 @@ was not built, so no RTL of it was simulated or synthesized.
        compares decide which slots a drop and a last beat clear. The fault is
        in the RTL of 90e281e; with 15 drops the run passes.
      - must fix
-     - The specification now gives every index that the responder compares a
-       wrap bit (section Responder). The RTL fix and a ``backpressure`` case
-       that wraps the queue with the egress held are open.
+     - Fixed in 2cb0fd4 and 885a963. Every index that the responder compares
+       carries a wrap bit, and a flag tells that the frame being sent is
+       still the head. The wrap bit alone fails when about twice as many
+       drops as entries pass a held frame, so a dropped head is held while
+       its tag is four short of that frame's (section Responder). A copy of
+       the bench with the case passes with 16 to 80 drops at 16 entries
+       (run record Wrap bit on the responder's descriptor indices). The
+       ``backpressure`` case at 16, 24 and 32 entries is open.
    * - RR-13
      - The proposed second stage does not fit the period from the read port:
        at most +151 ps for the IPv4 checksum and about -270 ps for the UDP
