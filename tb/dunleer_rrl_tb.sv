@@ -5,6 +5,7 @@ module dunleer_rrl_tb;
 
 `include "rrl_cases.svh"
 `include "rrl_mix_cases.svh"
+`include "rrl_reuse_cases.svh"
 
   // clk edges between a query and a guarded tick on either side
   localparam int GUARD_CYCLES     = 12;
@@ -130,6 +131,7 @@ module dunleer_rrl_tb;
   int           checks = 0;
   int           verdict_count [6] = '{0, 0, 0, 0, 0, 0};
   int           last_progress = 0;
+  int           queue_size = 0;
 
   // reset tracking
   int           reset_low_edges = 0;
@@ -1389,12 +1391,13 @@ module dunleer_rrl_tb;
       clear_window();
     endtask
 
-    // a short name whose fingerprint has a free policy slot and differs from every name in taken
-    task install_short_name(int action, int rate_class, int sinkhole, ref octets_t taken[$], output octets_t name);
+    // a name whose fingerprint has a free policy slot and differs from every name in taken
+    task install_fresh_name(int shortest, int longest, int action, int rate_class, int sinkhole, ref octets_t taken[$],
+                            output octets_t name);
       logic [39:0] fingerprint;
       bit fresh;
       do begin
-        name = content_rng.name(content_rng.range(3, 6), 63, 30);
+        name = content_rng.name(content_rng.range(shortest, longest), 63, 30);
         fingerprint = name_fingerprint(name);
         fresh = !model.policy_mem[0][fingerprint[7:0]][63] || !model.policy_mem[1][fingerprint[15:8]][63];
         foreach (taken[i])
@@ -1403,6 +1406,10 @@ module dunleer_rrl_tb;
       end while (!fresh);
       install_name(name, action, rate_class, sinkhole);
       taken.push_back(name);
+    endtask
+
+    task install_short_name(int action, int rate_class, int sinkhole, ref octets_t taken[$], output octets_t name);
+      install_fresh_name(3, 6, action, rate_class, sinkhole, taken, name);
     endtask
 
     task test_response_rate();
@@ -2100,10 +2107,18 @@ module dunleer_rrl_tb;
         void'(queue_spec(minimum_spec(content_rng.name(content_rng.range(1, 6), 63, 30), {96'h0, content_rng.word32()})));
       wait_cycles(1500);
       in_flight = frames_started - started_before - (frames_out - out_before);
-      $display("egress stopped: %0d two-beat frames taken in", in_flight);
       checks++;
       if (in_flight > FLIGHT_LIMIT || in_flight < 8)
         fail($sformatf("%0d two-beat frames taken in while the egress was stopped", in_flight));
+
+      // the bench may not read the parameter, so the queue size is taken from this count. It is one more
+      // than QUERIES_IN_FLIGHT, because two frames have left the queue for the egress and the registered
+      // s_axis_tready keeps one entry free.
+      queue_size = in_flight - 1;
+      $display("egress stopped: %0d two-beat frames taken in, descriptor queue of %0d entries", in_flight, queue_size);
+      checks++;
+      if (queue_size < 16 || queue_size > 32)
+        fail($sformatf("descriptor queue of %0d entries, outside 16 to 32", queue_size));
       ready_percent = 100;
       wait_idle();
 
@@ -2138,6 +2153,101 @@ module dunleer_rrl_tb;
       end
       ready_percent = 100;
       wait_idle();
+
+      test_descriptor_reuse();
+    endtask
+
+    // a forwarded frame of the given length
+    function query_spec padded_spec(octets_t name, int bytes);
+      query_spec spec;
+      spec = minimum_spec(name, {96'h0, content_rng.word32()});
+      repeat (bytes - spec.full_length())
+        spec.trailer.push_back(8'(content_rng.below(256)));
+      return spec;
+    endfunction
+
+    task test_descriptor_reuse();
+      octets_t taken[$];
+      octets_t forward_name;
+      octets_t drop_name;
+      octets_t answer_name;
+      string selected;
+
+      if (!$value$plusargs("reuse_case=%s", selected))
+        selected = "";
+      install_short_name(ACTION_ALLOW, 0, 0, taken, forward_name);
+      install_short_name(ACTION_DROP, 0, 0, taken, drop_name);
+      install_short_name(ACTION_SINKHOLE, 0, 1, taken, answer_name);
+      foreach (case_reuse_name[which])
+        if (selected == "" || selected == case_reuse_name[which])
+          reuse_case(which, taken, forward_name, drop_name, answer_name);
+    endtask
+
+    task reuse_case(int which, ref octets_t taken[$], input octets_t forward_name, input octets_t drop_name,
+                    input octets_t answer_name);
+      query_spec spec;
+      octets_t long_name;
+      string kind;
+      int held;
+      int behind;
+      int out_before;
+      int waited;
+
+      wait_idle();
+      out_before = frames_out;
+      ready_percent = (case_reuse_sent[which] > 0) ? 100 : 0;
+
+      // held frame, and the frame before it when there is one
+      if (case_reuse_lead[which] > 0)
+        void'(queue_spec(padded_spec(forward_name, case_reuse_lead[which])));
+      if (case_reuse_held[which] == "A") begin
+        // an IPv4 A answer is 74 bytes longer than its name
+        install_fresh_name(case_reuse_bytes[which] - 74, case_reuse_bytes[which] - 74, ACTION_SINKHOLE, 0, 2, taken,
+                           long_name);
+        spec = minimum_spec(long_name, {96'h0, content_rng.word32()});
+      end else begin
+        spec = padded_spec(forward_name, case_reuse_bytes[which]);
+      end
+      held = queue_spec(spec);
+
+      // queries behind it, at the ingress rate
+      behind = queue_size + case_reuse_offset[which];
+      for (int position = 1; position <= behind; position++) begin
+        kind = (position == queue_size) ? case_reuse_kind[which] : "D";
+        case (kind)
+          "A": spec = minimum_spec(answer_name, {96'h0, content_rng.word32()});
+          "F": spec = minimum_spec(forward_name, {96'h0, content_rng.word32()});
+          default: spec = minimum_spec(drop_name, {96'h0, content_rng.word32()});
+        endcase
+        void'(queue_spec(spec));
+      end
+
+      // m_axis_tready is set one edge ahead, so it falls one beat after this
+      if (case_reuse_sent[which] > 0) begin
+        while (!(out_frame != null && out_frame.frame_number == held && out_beat == case_reuse_sent[which] - 1))
+          wait_cycles(1);
+        ready_percent = 0;
+      end
+
+      // hold until every query behind the frame has had its verdict
+      waited = 0;
+      while (ingress_beats.size() > 0 || current_valid) begin
+        wait_cycles(1);
+        if (++waited > 2000)
+          fail($sformatf("reuse case %s: queries behind the held frame not taken in", case_reuse_name[which]));
+      end
+      wait_cycles(64);
+      checks++;
+      if (frames_out != out_before)
+        fail($sformatf("reuse case %s: a frame ended while m_axis_tready was held low", case_reuse_name[which]));
+
+      ready_percent = 100;
+      for (int i = 0; i < 4; i++)
+        void'(queue_spec(minimum_spec(forward_name, {96'h0, content_rng.word32()})));
+      wait_idle();
+      check_counters();
+      $display("reuse case %s: %0d queries behind a held %0d-byte frame", case_reuse_name[which], behind,
+               case_reuse_bytes[which]);
     endtask
 
     task test_tables();
