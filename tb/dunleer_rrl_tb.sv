@@ -2190,11 +2190,18 @@ module dunleer_rrl_tb;
       string kind;
       int held;
       int behind;
+      int landing;
+      int admitted;
+      int filled;
+      int started_before;
       int out_before;
+      int accepted_before;
       int waited;
+      int quiet;
 
       wait_idle();
       out_before = frames_out;
+      started_before = frames_started + ((case_reuse_lead[which] > 0) ? 2 : 1);
       ready_percent = (case_reuse_sent[which] > 0) ? 100 : 0;
 
       // held frame, and the frame before it when there is one
@@ -2211,9 +2218,10 @@ module dunleer_rrl_tb;
       held = queue_spec(spec);
 
       // queries behind it, at the ingress rate
-      behind = queue_size + case_reuse_offset[which];
+      behind = case_reuse_rounds[which] * queue_size + case_reuse_offset[which];
+      landing = case_reuse_landing_rounds[which] * queue_size + case_reuse_landing_offset[which];
       for (int position = 1; position <= behind; position++) begin
-        kind = (position == queue_size) ? case_reuse_kind[which] : "D";
+        kind = (position == landing) ? case_reuse_kind[which] : "D";
         case (kind)
           "A": spec = minimum_spec(answer_name, {96'h0, content_rng.word32()});
           "F": spec = minimum_spec(forward_name, {96'h0, content_rng.word32()});
@@ -2229,17 +2237,32 @@ module dunleer_rrl_tb;
         ready_percent = 0;
       end
 
-      // hold until every query behind the frame has had its verdict
+      // hold until every query behind the frame is taken in, or the ingress stops
       waited = 0;
-      while (ingress_beats.size() > 0 || current_valid) begin
+      quiet = 0;
+      while ((ingress_beats.size() > 0 || current_valid) && quiet < 200) begin
+        accepted_before = beats_accepted;
         wait_cycles(1);
+        quiet = (beats_accepted == accepted_before) ? quiet + 1 : 0;
         if (++waited > 2000)
-          fail($sformatf("reuse case %s: queries behind the held frame not taken in", case_reuse_name[which]));
+          fail($sformatf("reuse case %s: ingress still busy behind the held frame", case_reuse_name[which]));
       end
       wait_cycles(64);
       checks++;
       if (frames_out != out_before)
         fail($sformatf("reuse case %s: a frame ended while m_axis_tready was held low", case_reuse_name[which]));
+
+      // Twice the queue size less five drops leave behind the held frame, and the queue then
+      // fills to one entry short, as with the two-beat frames above. Every query up to that
+      // count must be taken in, and none beyond it.
+      admitted = frames_started - started_before;
+      filled = 3 * queue_size - 6;
+      $display("reuse case %s: %0d of %0d queries taken in behind the held frame", case_reuse_name[which], admitted,
+               behind);
+      checks++;
+      if (admitted != ((behind < filled) ? behind : filled))
+        fail($sformatf("reuse case %s: %0d queries taken in behind the held frame, expected %0d",
+                       case_reuse_name[which], admitted, (behind < filled) ? behind : filled));
 
       ready_percent = 100;
       for (int i = 0; i < 4; i++)
