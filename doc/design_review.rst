@@ -382,7 +382,10 @@ was not built, so no RTL of it was simulated or synthesized.
        its tag is four short of that frame's (section Responder). A copy of
        the bench with the case passes with 16 to 80 drops at 16 entries
        (run record Wrap bit on the responder's descriptor indices). The
-       ``backpressure`` case at 16, 24 and 32 entries is open.
+       ``backpressure`` run holds the egress over forwarded frames with
+       twice the number of entries plus four, and four times as many, drops
+       queued behind them, and passes at 16, 24 and 32 entries. With the
+       hold removed from a copy of the RTL it fails at each size.
    * - RR-13
      - The proposed second stage does not fit the period from the read port:
        at most +151 ps for the IPv4 checksum and about -270 ps for the UDP

@@ -206,3 +206,58 @@ entries were simulated here. Gate-level simulation, equivalence, layout and
 timing after placement were not run, and the module flow of the design
 review was not repeated. Coverage and mutants were not run on 40d291a for
 comparison.
+
+Testbench cases
+---------------
+
+Ten reuse cases were then added to the ``backpressure`` run. The egress is
+held over a forwarded frame while twice the number of entries plus four, or
+four times the number of entries, of drops are queued behind it. The frame
+has five beats and is held whole, or eight beats held after three, or two
+beats held at beat 1 behind a full egress. Two cases put an answer or a
+forward just behind the held dropped head, and two put one on the held
+frame's tag two rounds on. Every reuse case also counts the queries taken
+in while the egress is held. Twice the number of entries less five leave,
+and the queue then fills to one entry short, so 3 x ``QUERIES_IN_FLIGHT`` - 6
+are expected, or all of them when fewer are sent.
+
+``make workload-sizes SIZE_RUNS=backpressure`` passes at 16, 24 and 32
+entries, with 36, 52 and 68 queries taken in for the shorter cases and 42,
+66 and 90 for the longer ones. A copy of the RTL with ``sent_hold`` tied to
+0 was built the same way, and each new case was run alone at the three
+sizes, with the RTL's assertions on and with ``+verilator+noassert``. The
+outcome was the same at every size. At 16 entries, without assertions::
+
+    BENCH FAIL reuse case whole_four_rounds: 64 queries taken in behind the held frame, expected 42 (cycle 24519, test backpressure)
+    BENCH FAIL no progress for 30000 cycles (5 frames expected, 0 beats queued, tready 1, last out 840) (cycle 54471, test backpressure)
+
+===========================  ===========  ===================  ============================
+Case                         Hold in RTL  Hold removed         Hold removed, assertions off
+===========================  ===========  ===================  ============================
+``whole_past_hold``          pass         ``view_tag_unique``  pass
+``whole_four_rounds``        pass         ``view_tag_unique``  count too high
+``partly_sent_past_hold``    pass         ``view_tag_unique``  pass
+``partly_sent_four_rounds``  pass         ``view_tag_unique``  count too high
+``beat_one_past_hold``       pass         ``view_tag_unique``  egress stops
+``beat_one_four_rounds``     pass         ``view_tag_unique``  count too high
+``answer_behind_hold``       pass         pass                 pass
+``forward_behind_hold``      pass         pass                 pass
+``answer_on_held_tag``       pass         ``view_tag_unique``  pass
+``forward_on_held_tag``      pass         ``view_tag_unique``  pass
+===========================  ===========  ===================  ============================
+
+An answer or a forward just behind the held head stops the drops by itself,
+so those two cases pass without the hold as well. Mutants are drawn from
+the RTL without its assertions, and a hold stuck off is then caught by the
+count and by the stopped egress.
+
+``signoff run signoff/dunleer_rrl.toml --only lock,design,bench,coverage
+-j 1`` passed on the new bench::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 51 s
+    PASS  coverage     3 of 3 items passed, 331 s
+    PASS  bench        15 of 15 items passed, 332 s
+
+Coverage is unchanged at 1,550 of 1,554 lines and 580 of 581 branches.
+Mutants and gate-level simulation were not run with the new cases.
