@@ -452,6 +452,17 @@ module answer_precompute #(
     end
   end
 
+  // a result names the head or one of the three descriptors behind it, over the tags
+  function automatic int tag_distance(input logic [IW:0] from, input logic [IW:0] to);
+    return (int'(to[IW]) * QUERIES_IN_FLIGHT + int'(to[IW-1:0]) + 2 * QUERIES_IN_FLIGHT
+            - int'(from[IW]) * QUERIES_IN_FLIGHT - int'(from[IW-1:0])) % (2 * QUERIES_IN_FLIGHT);
+  endfunction
+
+  for (genvar b = 0; b < 2; b++) begin : g_result_check
+    result_tag_bound: assert property (@(posedge clk) disable iff (rst)
+      result_valid[b] |-> tag_distance(head_index, result[b].index) <= 3);
+  end
+
   // the head's result
   result_t head_result;
 

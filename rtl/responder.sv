@@ -763,6 +763,15 @@ module responder #(
   pointer_bound: assert property (@(posedge clk) disable iff (rst)
     pointer_distance <= (IW + 1)'(3) && pointer_bank == (head_bank ^ pointer_distance[0]));
 
+  // the same distance over the tags, which also compares the wrap bits of the two counters
+  function automatic int tag_distance(input logic [IW:0] from, input logic [IW:0] to);
+    return (int'(to[IW]) * QUERIES_IN_FLIGHT + int'(to[IW-1:0]) + 2 * QUERIES_IN_FLIGHT
+            - int'(from[IW]) * QUERIES_IN_FLIGHT - int'(from[IW-1:0])) % (2 * QUERIES_IN_FLIGHT);
+  endfunction
+
+  pointer_tag_bound: assert property (@(posedge clk) disable iff (rst)
+    tag_distance(head_index, pointer_index) <= 3);
+
   // Owners, reads, stages and results all take their tags from the views and the pointer, so
   // none of them can name the frame being sent by mistake while these do not carry its tag.
   for (genvar k = 0; k < 3; k++) begin : g_tag_check
@@ -772,6 +781,11 @@ module responder #(
 
   pointer_tag_unique: assert property (@(posedge clk) disable iff (rst)
     !(r1_active && pointer_info_valid && (pointer_index == r1_index)));
+
+  // The hold can meet a head that has no verdict yet, which does not leave anyway, so only a
+  // taken head is checked to be a dropped one.
+  hold_on_drop: assert property (@(posedge clk) disable iff (rst)
+    (sent_hold && head_taken) |-> head_dropped);
 
   // a staged beat is there by the time the frame being sent needs it
   slot_held: assert property (@(posedge clk) disable iff (rst)

@@ -345,6 +345,11 @@ module response_staging #(
     slot2_valid |-> (slot2_owner == view_index[0]) || (slot2_owner == view_index[1]) || (slot2_owner == view_index[2])
                  || (owner_active && (slot2_owner == owner_index)));
 
+  // a read in flight to a slot belongs to a view or to the frame being sent
+  read_belongs: assert property (@(posedge clk) disable iff (rst)
+    (pending_valid && !pending_stream) |-> (pending_owner == view_index[0]) || (pending_owner == view_index[1])
+                                        || (pending_owner == view_index[2]) || (owner_active && (pending_owner == owner_index)));
+
   // stream fifo, two entries
   logic stream_push;
   logic first_load;
