@@ -205,11 +205,41 @@ a tick in the cycle of a refill         as in Throughput and latency above
 a full buffer or descriptor queue       ``s_axis_tready`` stays low until the responder
                                         releases space; no beat is lost
 ``m_axis_tready`` held low              the egress holds its beat; the buffer and the
-                                        descriptor queue fill, then ingress stops
+                                        descriptor queue fill, then ingress stops (see
+                                        Egress held over one frame below)
 an IPv6 sinkhole write during answers   every answer carries the old or the new address,
                                         whole, with a matching UDP checksum
 two register requests                   cannot overlap, by the handshake
 ======================================  =================================================
+
+Egress held over one frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame's descriptor leaves the descriptor queue once the frame has started
+on ``m_axis``, its last beat has been accepted on ``s_axis`` and, for a
+forwarded frame, all its beats have been read from the query buffer. This
+is so, for example, for a five-beat forwarded frame held before its first
+beat is taken, and for an eight-beat one held at its fourth beat.
+
+While ``m_axis_tready`` holds such a frame, dropped queries behind it still
+leave the queue, but only up to a fixed count. The next dropped query then
+waits until the held frame has been sent, and the queue fills behind it.
+With *N* entries (``QUERIES_IN_FLIGHT``, 16 to 32), 2N - 5 queries leave.
+Of two-beat queries sent back to back behind the held frame and all dropped,
+3N - 6 are taken in before ``s_axis_tready`` falls and stays low. A query is
+counted as taken in when its first beat is accepted, and the held frame is
+not counted (3N - 5 with it). A forwarded or answered query behind the held
+frame cannot start while that frame is held, so once it reaches the head of
+the queue no query behind it leaves.
+
+=====================  ==================  ===========================
+``QUERIES_IN_FLIGHT``  Queries that leave  Queries taken in behind the
+                       the queue           held frame
+=====================  ==================  ===========================
+16                     27                  42
+24                     43                  66
+32                     59                  90
+=====================  ==================  ===========================
 
 Resets
 ------
