@@ -435,7 +435,8 @@ sent. A dropped head frees its slots, a read still in flight to them and its
 result in the cycle in which its drop is decided, so that its bank can be
 filled for another frame from the next cycle. The head leaves the queue once
 it is taken, its frame has ended at the ingress and, for a forwarded frame,
-every stream read has been issued.
+every stream read has been issued. A dropped head can also be held back for a
+frame that is still being sent, as described below.
 
 Its entry can therefore be filled again, by a new query, while the frame of
 its last holder is still being sent. With the egress held, this happens
@@ -447,14 +448,34 @@ number, so a new holder never matches the frame of an old one. The frame
 being sent is known to be the head by a flag that is set at its start and
 cleared when its descriptor leaves the queue.
 
+The sinkhole select is the one exception, and keeps bare entry numbers
+(``select_index`` and ``lookahead_index``). It names only the head, the
+descriptor behind it or the query in L1. All of these are still queued, so
+their entry numbers differ. The select is cleared when the head that it
+names leaves the queue and is read only when a frame starts, so it never
+meets the frame being sent, also while a dropped head is held for it.
+
 Drops can leave the queue without limit while the egress holds a frame, and
 the tags would then come round to the tag of that frame. A dropped head
 therefore does not leave the queue while its tag is four short of the tag
-of a frame still being sent whose descriptor has already left, because the
-precompute pointer runs up to three entries ahead of the head. The queue
-then fills until that frame has been sent. Twice the number of entries
-less five descriptors (27 with 16 entries) can leave behind the held frame
-before the head is held.
+of a frame still being sent whose descriptor has already left. The queue
+then fills until that frame has been sent. How many queries leave and are
+taken in before that is given in the interface description, section Egress
+held over one frame.
+
+The distance is set by the responder's lookahead window on the queue, not
+by the number of entries. The views reach two entries past the head and the
+precompute pointer three, so with the head four short no view can reach the
+tag of the held frame, and the pointer is kept off it too. No tag that the
+responder holds can then match that frame. Four is one more than the
+function needs. At three short only the pointer reaches the tag. It loads
+the walker fields of the new holder but cannot issue, because beat 0 of
+that descriptor is staged only once the last view reaches it, so the frames
+stay correct and only the assertion on the pointer's tag fails. At two short
+the last view carries the tag. Beat 0 of the new holder is staged, and when
+beat 1 of the held frame is still staged, the precompute takes it from that
+slot, which carries the same tag. An answer on that descriptor then leaves
+with a wrong UDP checksum.
 
 The UDP checksum is kept as a carry-save pair until the beat that carries
 it. At the start the TTL and address words of the sinkhole entry are added
