@@ -782,7 +782,7 @@ module responder #(
   pointer_tag_unique: assert property (@(posedge clk) disable iff (rst)
     !(r1_active && pointer_info_valid && (pointer_index == r1_index)));
 
-  // The hold can meet a head that has no verdict yet, which does not leave anyway, so only a
+  // The hold can meet a head that is not yet taken, which does not leave anyway, so only a
   // taken head is checked to be a dropped one.
   hold_on_drop: assert property (@(posedge clk) disable iff (rst)
     (sent_hold && head_taken) |-> head_dropped);
