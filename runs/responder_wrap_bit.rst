@@ -261,3 +261,104 @@ count and by the stopped egress.
 
 Coverage is unchanged at 1,550 of 1,554 lines and 580 of 581 branches.
 Mutants and gate-level simulation were not run with the new cases.
+
+Assertions over the tags
+------------------------
+
+The review of the change asked for four more assertions, because
+``pointer_bound`` takes its distance from bare entry numbers and the result
+names, the read in flight and the hold were not checked. Commit 72ec1fb adds
+them beside the existing ones.
+
+=====================  ======================  ==========================================
+Assertion              Module                  Property
+=====================  ======================  ==========================================
+``pointer_tag_bound``  ``responder``           the precompute pointer is at most three
+                                               tags ahead of the head, with the distance
+                                               taken modulo twice the number of entries
+``result_tag_bound``   ``answer_precompute``   a valid result names the head or one of
+                                               the three tags behind it
+``read_belongs``       ``response_staging``    a slot read in flight is owned by a view
+                                               or by the frame being sent
+``hold_on_drop``       ``responder``           a taken head that is held is a dropped one
+=====================  ======================  ==========================================
+
+The hold assertion was first written as ``sent_hold |-> head_dropped``. It
+failed ten times in the ``backpressure`` run at 16 entries, once in each
+reuse case that reaches the hold, when the head reached the tag four short
+before it was taken. A head that is not taken cannot leave, so the
+assertion now checks a taken head only.
+
+The bench was built as ``make workload-sizes`` builds it, with a copy of
+the top for each size, with ``--assert`` added and on one thread. A module
+bound to the responder in these builds, outside the repository, printed
+how many descriptors had left behind a frame whose own descriptor had left
+when the hold took effect. All eleven runs passed at 16, 24 and 32 entries,
+and no assertion failed. The count in the last column is the bench's own.
+
+=====================  ================  ====================  ============================
+``QUERIES_IN_FLIGHT``  Runs passed       Descriptors left      Queries taken in behind the
+                                         before the hold       held frame (four rounds)
+=====================  ================  ====================  ============================
+16                     11 of 11          27                    42
+24                     11 of 11          43                    66
+32                     11 of 11          59                    90
+=====================  ================  ====================  ============================
+
+So 2N - 5 descriptors leave and 3N - 6 queries are taken in, counted by
+their first beats and without the held frame. The review counted 3N - 5
+because it included the held frame. The interface description gives both.
+
+Each assertion was then shown to fail on a wrong copy of the RTL at 16
+entries. The eleven runs of each copy were run with the error limit raised,
+so that every failing assertion was listed.
+
+==========================================  =====================  ================================
+Change in the copy                          Assertion              Result
+==========================================  =====================  ================================
+``head_index`` keeps a wrap bit of 0        ``pointer_tag_bound``  fails in 11 of 11 runs, with
+                                                                   the owner and result checks;
+                                                                   ``pointer_bound`` fails in 1
+``stage1_index`` with its wrap bit          ``result_tag_bound``   fails in 11 of 11 runs, alone
+inverted
+``pending_owner`` with its wrap bit         ``read_belongs``       fails in 11 of 11 runs, one
+inverted                                                           cycle before ``slot_belongs``
+``sent_hold`` compares ``r1_index`` with    ``hold_on_drop``       fails in 11 of 11 runs, alone
+the head
+==========================================  =====================  ================================
+
+Hold distance
+-------------
+
+The review found four short to be one more than the function needs. Two
+copies of the RTL at 16 entries held the dropped head three short and two
+short. Their bench copies printed the reuse count instead of failing on it,
+and one copy also carried a scratch case, an answer on the held frame's tag
+two rounds on behind a two-beat frame held at beat 1 on its staged slot.
+
+==================  ========================  ============================  ===============
+Hold                Assertions on             Assertions off                Reuse count
+==================  ========================  ============================  ===============
+four short (RTL)    pass, scratch case too    pass                          42
+three short         ``pointer_tag_unique``    frames correct                43
+                    in ``backpressure``
+two short           ``view_tag_unique``       frames correct in the bench   44
+                                              cases; the scratch case's
+                                              answer has a wrong UDP
+                                              checksum (bytes 40 and 41)
+==================  ========================  ============================  ===============
+
+The other ten runs passed on both copies. Neither copy fails any of the four
+new assertions. The bench catches both copies without assertions through
+the count only, because its answer on the held tag follows a frame held
+after three beats, whose beat 1 is no longer staged. The scratch case is
+not in the bench.
+
+Not run for the assertions
+--------------------------
+
+Mutants, gate-level simulation, equivalence and the port-trace comparison
+were not run, and the assertions are not part of the mutant draw. The
+wrong copies and the hold distances were run at 16 entries only. The RTL
+was not synthesized again. Only assertions changed, and synthesis reads the
+RTL without them.
