@@ -420,3 +420,86 @@ was not built, so no RTL of it was simulated or synthesized.
        middle were found correct, provided the new registers are reset.
      - note
      - None needed.
+
+Review of the wrap-bit fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix of RR-12 (wrap bits on every responder index and the hold of a
+dropped head four tags short of a held frame) was reviewed after its merge
+by a reviewer who had no part in it. The reviewer read the requirements,
+section Responder of this specification, the interface description, the
+run record Wrap bit on the responder's descriptor indices, the RTL change
+and the reuse cases, and ran cases on copies of the merged RTL at 16, 24
+and 32 entries with Verilator, with and without the RTL's assertions. No
+deadlock was found, and port cycles are unchanged for traffic that does not
+hold one frame over 2N - 5 departures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 40
+
+   * - No.
+     - Failing case or risk
+     - Severity
+     - Status
+   * - RR-17
+     - The pending list still named the ``backpressure`` run and coverage as
+       failing after the merge had made both pass, so the sign-off of the
+       merge failed on rows under which nothing failed.
+     - must fix
+     - Fixed in d01e389, which removes the two pending rows.
+   * - RR-18
+     - No bench case sent more than N + 1 queries behind a held frame, so
+       the hold never took effect in the bench. Mutants are drawn from the
+       RTL without its assertions, so a mutant of the hold would survive.
+       Without the hold, a two-beat frame held at beat 1 on its staged slot
+       stops the egress, and held two short an answer on the held tag gets
+       a wrong UDP checksum.
+     - must fix
+     - Fixed in 95beb9c by ten ``backpressure`` cases past the hold, which
+       pass at 16, 24 and 32 entries and fail at each size with the hold
+       removed. The case with the wrong checksum, whose held frame still
+       has beat 1 staged, is not among them (a scratch copy of it passes on
+       this RTL and fails with the hold two short), and neither are the
+       proposed reset while the head is held and 2N - 5 drops. Mutants were
+       not run on the new cases.
+   * - RR-19
+     - The interface description gave no count for an egress held over one
+       frame whose descriptor has left, although it shows at the ports and
+       the bench checks it at every size. The specification gave it for 16
+       entries only.
+     - should fix
+     - Fixed in bad1e19 and 31087fd. The interface description, section
+       Egress held over one frame, gives 2N - 5 departures and 3N - 6
+       queries taken in behind the frame (3N - 5 with it, the review's
+       count), measured at 16, 24 and 32 entries. Section Responder names
+       the hold where the head leaves the queue.
+   * - RR-20
+     - The specification tied four short to the pointer alone. The distance
+       is set by the lookahead window (views to head + 2, pointer to
+       head + 3) and not by N. Three short keeps every frame correct and
+       fails only ``pointer_tag_unique``, and two short gives an answer a
+       wrong UDP checksum.
+     - note
+     - Fixed in 31087fd. Four is kept so that no tag can match, and
+       section Responder gives the reason. Three and two short were run at
+       16 entries (run record Wrap bit on the responder's descriptor
+       indices, section Hold distance).
+   * - RR-21
+     - ``pointer_bound`` uses bare entry numbers, so wrap bits of the
+       pointer and the head that disagree pass it. The result names, the
+       read in flight and the hold had no assertion.
+     - should fix
+     - Fixed in 72ec1fb by ``pointer_tag_bound``, ``result_tag_bound``,
+       ``read_belongs`` and ``hold_on_drop``. The last checks a taken head,
+       because the hold also meets a head before it is taken. None fails in
+       the eleven runs at 16, 24 and 32 entries with ``--assert``, and each
+       fails on a wrong copy of the RTL (same run record, section
+       Assertions over the tags).
+   * - RR-22
+     - The sinkhole select keeps bare entry numbers, which section Responder
+       did not allow. It is safe, because it names only queued descriptors
+       and is cleared when its head leaves.
+     - note
+     - Fixed in 31087fd. Section Responder states the exception and its
+       reason.
