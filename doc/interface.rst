@@ -215,11 +215,11 @@ two register requests                   cannot overlap, by the handshake
 Egress held over one frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame's descriptor leaves the descriptor queue once the frame has started
-on ``m_axis``, its last beat has been accepted on ``s_axis`` and, for a
-forwarded frame, all its beats have been read from the query buffer. This
-is so, for example, for a five-beat forwarded frame held before its first
-beat is taken, and for an eight-beat one held at its fourth beat.
+A frame's descriptor leaves the descriptor queue once the slice has started
+sending it on ``m_axis``, its last beat has been accepted on ``s_axis`` and
+every beat that it needs has been read from the query buffer. This is so,
+for example, for a five-beat forwarded frame held before its first beat is
+taken, and for an eight-beat one held at its fourth beat.
 
 While ``m_axis_tready`` holds such a frame, dropped queries behind it still
 leave the queue, but only up to a fixed count. The next dropped query then
