@@ -354,6 +354,19 @@ the count only, because its answer on the held tag follows a frame held
 after three beats, whose beat 1 is no longer staged. The scratch case is
 not in the bench.
 
+``signoff run signoff/dunleer_rrl.toml --only lock,design,bench,coverage
+-j 2`` passed on 9191ba2, with the assertions and the documents but
+without this record's last section::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 40 s
+    PASS  bench        15 of 15 items passed, 122 s
+    PASS  coverage     3 of 3 items passed, 166 s
+
+Coverage reaches 1,556 of 1,560 lines and 580 of 581 branches. The two
+distance functions add six lines, and the four lines not reached are the
+``select_fix`` load as before.
+
 Not run for the assertions
 --------------------------
 
