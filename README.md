@@ -8,59 +8,61 @@ two-way policy table, and forwards, drops, truncates or answers the query
 with an A, AAAA or NODATA record. It is implemented flat in ASAP7 at
 900 MHz with 14 SRAM macros (`dunleer_rrl`).
 
-![Routed layout, run 13](doc/routed_run13.png)
+![Routed layout, run 16](doc/routed_run16.png)
 
-*Routed design of run 13 (RTL of 90e281e, `make picture OUT=build/run13 PICTURE_STAGE=5_route PICTURE_OUTLINES=0`): a 376.5 x 97.2 um die, the bucket
+*Routed design of run 16 (RTL of 90e281e, `make picture OUT=build/run16 PICTURE_STAGE=5_route PICTURE_OUTLINES=0`): a 376.5 x 97.2 um die, the bucket
 and policy macros as a row along the south edge, the query buffer stacked
 at the east end, signal routing on M2 to M7 and the supply mesh on M8 and
 M9.*
 
-**Status: not signed off.** Run 13 is the first routed database of the
-line-rate RTL (90e281e, answers at one egress beat per cycle). Its detailed
-routing ended with no violation, and the full `signoff run` on it, before
-its repair stage, passes 25 checks: among them routing, DRC, LVS,
-equivalence, the comparison with the RTL, gate-level simulation, bench,
-coverage, power, IR drop, crossings and structure. Three stay open in
-signoff/pending: setup (-104.5 ps, 88 endpoints) and hold (-21.2 ps at FF,
-290 endpoints), clock slew on one gated leaf (124.2 ps at TT against 60)
-and one port register's skew, and data slew at 27 pins. The repair stage
-on that database reached -62.1 ps and +10.0 ps on its own estimate, and
-its detailed routing stopped in four attempts on one scan enable pin left
-without an access point (DRT-1231), so no repaired database exists yet.
-The worst setup group was traced to a fault of the flow's clock
-balancing, which made eight walker leaves 45 ps late and is fixed, and to
-about 1,000 ps of logic in the walker's W2 outputs, which needs RTL work.
-The functional ECO has its patches, tests and an ECO stage whose proved
-patch is 146 cells on run 13's netlist (limit 200), not yet applied to a
-routed base.
+**Status: not signed off.** Run 16 lays out the line-rate RTL of 90e281e
+from synthesis with the fixed clock balancing and a second hold repair at
+global routing. Its detailed routing ended with no violation in 6,102 s,
+and the flow reads setup -80.9 ps and hold +4.7 ps on the extracted
+parasitics (run 13: -104.5 and -23.8 ps). The full `signoff run` on it, before
+its repair stage, gives SIGNOFF OPEN with 25 checks passed, hold among
+them, and three open: setup (-80.9 ps, 59 endpoints), clock slew on the
+gated ingress leaves of region 4 (99.6 ps at TT against 60) and data slew
+at 20 pins (340.6 ps at FF against 320). The repair stage's detailed
+routing was ended by the out-of-memory killer beside the sign-off run and
+is being run again.
+The remaining setup misses are the label walker's W2 outputs and carry
+loop and, behind them, the hash unit's H1 sum and H2 bucket. A review
+found a fault in the responder (a descriptor entry reused while its old
+frame is held at the egress, RR-12). It is fixed in the RTL at this
+commit, with bench cases that fail without the fix, but that RTL has not
+yet been laid out. The functional ECO has its patches, tests and an ECO
+stage whose proved patch is 146 cells on run 13's netlist (limit 200), not
+yet applied to a routed base.
 
 ## Targets and results
 
-Sign-off figures are from `signoff run signoff/dunleer_rrl.toml -D run=run13n --record`
-on run 13's routed database before its repair stage (RTL of 90e281e,
-layout flow of c0241f7, GDS streamed with the flow of 33c3878), written to
+Sign-off figures are from `signoff run signoff/dunleer_rrl.toml -D run=run16n --record`
+on run 16's routed database before its repair stage (RTL of 90e281e,
+layout flow of 4591aca with the global-route stage of e3f24fa, sign-off
+from a checkout of 1ecc44d, whose RTL is that of 90e281e), written to
 runs/signoff.csv: SIGNOFF OPEN with 25 checks passed and slack, clocks
 and electrical open. Figures of run 6 are those of the freeze RTL.
 
 | Target | Specification | Measured | Run, revision |
 |---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | line-rate RTL: -104.5 ps at sign-off (88 endpoints, TNS -3.06 ns, run 13 routed without its repair stage), -62.1 ps on the repair stage's own estimate before its routing stopped; -33.0 ps placed (run 12); freeze RTL: -133.9 ps at sign-off (run 6), -58.6 ps routed (run 10) | signoff run, run 13; runs 6, 10, 12 |
-| walker carry loop reserve | at least 100 ps after routing | -4.8 ps into `carry[7]` at sign-off on run 13 routed (the whole reserve and 4.8 ps more are missing); the flow's tighter constraint on the carry registers gave the same slack, so it did not take effect | signoff run, run 13 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | -21.2 ps at FF (290 endpoints) and -7.9 ps at TT (25), both modes, at sign-off on run 13 routed without its repair stage; the repair stage reached +10.0 ps on its own estimate with 410 hold buffers; freeze RTL: -10.4 ps (run 6) | signoff run, run 13; run 6 |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | line-rate RTL: -80.9 ps at sign-off (59 endpoints, TNS -1.62 ns, worst `w1_bytes` to `reported` in the walker; run 16 routed without its repair stage); -104.5 ps in run 13; -33.0 ps placed (runs 12 and 16); freeze RTL: -133.9 ps at sign-off (run 6) | signoff run, run 16; runs 6, 12, 13 |
+| walker carry loop reserve | at least 100 ps after routing | -5.2 ps into `carry[3]`, -16.4 ps into `phase[0]` and -80.9 ps into `reported` at sign-off on run 16 routed (the reserve is missing); the flow's reserve constraint takes effect when read (-175.6 to -275.6 ps on run 16's global placement), but only the repair stage read it until 11f0332 | signoff run, run 16 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | met at sign-off on run 16 in both modes at every corner (flow: +4.7 ps at FF), after a second hold repair on the full global route; run 13: -21.2 ps at FF (290 endpoints); freeze RTL: -10.4 ps (run 6) | signoff run, run 16; runs 6, 13 |
 | size | about 50,000 cells, 14 SRAMs | 76,691 synthesized and 80,703 placed at 90e281e (run 12); 72,485 synthesized at 060fb38; 77,683 placed and 81,562 after the tree (run 10); 84,888 routed (run 6); 14 macros | runs 6 and 10 |
-| SLVT share | at most 28% of cells | 7.4% routed (run 13) | run 13 |
+| SLVT share | at most 28% of cells | 8.2% routed (run 16) | scripts/check_layout.tcl, run 16 |
 | outline | strip about 4:1, 50% starting utilization; die at most 36,700 um2 | 376.5 x 97.2 um die, 36,600 um2 (run 10, the freeze outline); run 6 routed on 364.3 x 94.2 um | run 10; signoff run, run 6 |
-| pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 6 |
-| scan | eight chains by location, each flushing | 8 chains flush, 9,824 of 9,824 scan registers (1,390 or 1,391 on clk, 90 on cfg_clk) | scripts/check_scan_shift.tcl, run 6 |
-| reset | no control output unknown after reset | none in 2,492 clk and 278 cfg_clk samples, synthesized and final netlists | scripts/check_x_reset.tcl, run 6 |
-| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9; routing, DRC and LVS pass, detailed routing without violations | signoff run, run 13 |
-| static IR drop | at most 3% per rail | 1.99% on VDD, 1.95% on VSS (14 mV), 81.8 mW on the workload at TT | signoff run, run 13 |
+| pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 16 |
+| scan | eight chains by location, each flushing | 8 chains flush a 10,939-bit pattern, 10,683 of 10,683 scan registers (1,506 to 1,530 on clk, 90 on cfg_clk) | scripts/check_scan_shift.tcl, run 16 |
+| reset | no control output unknown after reset | none in 2,492 clk and 278 cfg_clk samples, synthesized and final netlists | scripts/check_x_reset.tcl, run 16 |
+| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9; routing, DRC and LVS pass, detailed routing without violations | signoff run, run 16 |
+| static IR drop | at most 3% per rail | 1.99% on VDD, 1.95% on VSS (14 mV), 81.8 mW on the workload at TT | signoff run, run 16 |
 | latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff run, run 6 |
 | throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run |
 | answer rate | 32 bytes per cycle out while queries wait | 1.000 egress beats per cycle on back-to-back answered minimum-size queries (0.874 before 90e281e); mixes of answers with drops 2.0 cycles per query, with a NODATA answer or a forwarded frame and a drop 2.333 (listed miss) | signoff run --only design,bench, 90e281e |
-| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 80.3 ps at SS and 90.9 ps at FF routed (run 13 before its repair stage; latest at SS a W1 register of the late walker leaves, at FF a register of the slow p2 leaf); 62.6 and 57.9 ps after the balanced tree (placement estimate) | scripts/check_clock_skew.tcl, run 13 |
-| hold cells after the tree | about 2,000 | 1,613 (run 13); 2,078 in run 10, 11,179 in run 8 | runs 13 and 10 |
-| walker region density | at most 60% | 60.7% in run 13's routed database, 55.7% at its placement (run 12); 61.6% in run 6's final database | scripts/check_density.tcl, run 13 |
+| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 61.6 ps at SS and 55.4 ps at FF routed (run 16 before its repair stage; latest a register of the gated ingress leaves of region 4); 80.3 and 90.9 ps in run 13; 55.3 and 57.9 ps after the tree (placement estimate, run 16) | scripts/check_clock_skew.tcl, run 16 |
+| hold cells after the tree | about 2,000 | 1,501 after the tree and 382 at global routing (run 16); 1,613 (run 13), 2,078 in run 10, 11,179 in run 8 | runs 16, 13 and 10 |
+| walker region density | at most 60% | 60.0% in run 16's routed database, over the limit by rounding (55.7% at placement); placement density lowered from 0.60 to 0.57 for the next run (1ecc44d) | scripts/check_density.tcl, run 16 |
 | testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items, with the traffic mixes inside answer_rate and the cfg_rst_n rounds inside resets (the bench takes at most 12 runs); design 14 of 14 | signoff run --only lock,design,bench,coverage at b24bb59 |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%), also with the cfg_rst_n rounds (as a run of their own) | same run; signoff run --only mutants |
 | coverage | 90% of lines and branches | 99.7% of lines (1,541 of 1,545), 99.8% of branches (576 of 577); the uncovered lines are the `select_fix` branch of the responder's sinkhole select, which no bench run reaches | same run |
@@ -96,48 +98,66 @@ restructured, the testbench with mutants and coverage, the constraints for
 both modes, the flow from synthesis to GDS, scan
 insertion with the chain flush check, and a routed design of the
 line-rate RTL that passes routing, DRC, LVS, equivalence, the comparison
-with the RTL and gate-level simulation at sign-off (run 13).
+with the RTL, gate-level simulation and hold at sign-off (run 16). The
+responder's fault of a descriptor entry reused while its old frame is held
+at the egress (review finding RR-12) is fixed with wrap bits and a hold of
+a dropped head, reviewed (RR-17 to RR-22), and covered by 19 reuse cases of
+the `backpressure` run that fail without the fix; this RTL is not yet laid
+out.
 
 Open, in the order of the work:
 
-* Timing on a routed database. Run 13 misses setup by 104.5 ps and hold
-  by 21.2 ps at sign-off before its repair stage. The worst setup groups
-  run from the walker's W1 registers to its W2 outputs (`walk_record_valid`,
-  `reported`, `walk_name_length`) and into the precompute's
-  `ip_terms_answer`. Two balancing delay buffers above a walker branch
-  head made eight of its leaves 45 ps late (runs/run13_routed.rst). The
-  balancing is fixed, and the repair stage moves such delays onto the
-  registers, but the walker's W2 outputs still need about 1,000 ps of
-  logic, so the walker needs its carry-independent work moved into W1.
-  The worst hold endpoints are `u_response.u_egress.skid_second`, on a
-  gated branch whose clock wires came out slower than the tree's estimate.
-* The repair stage on run 13 reached -62.1 ps setup and +10.0 ps hold on
-  its own estimate (1,642 cells resized, 410 hold buffers), and its
-  detailed routing stopped three times on one scan enable pin left without
-  an access point (DRT-1231 on `u_registers.g_entry[3].ipv6_value[91]`),
-  four times, with no cell near it changed. The stage now routes in a
-  session of its own and removes such a pin's net's wires before it routes
-  again. In the fifth attempt the second route, with the pin's net
-  (`scan_en_tree_0_366`) routed again, went past the point where the others
-  stopped, and it was still in its first pass when work stopped.
-* Clock slew. One leaf of the gated ingress p2 clock (region 4) reads
-  124.2 ps at TT against 60 ps at 45 register clock pins, and one port
-  register has 60.6 ps of skew against 55.6 ps at FF (run 13 sign-off).
-* Data slew. 27 pins are over 320 ps at SS, worst 361 ps at FF (run 13
-  sign-off, before the repair stage).
-* Walker carry loop reserve. The loop reads -4.8 ps at sign-off against
-  a reserve of +100 ps. The flow's constraint for the reserve did not take
-  effect (equal slack with and without it), so no stage worked on it.
-* Clock tree skew. Balancing after the tree takes run 13 to 62.6 ps at SS
-  and 57.9 ps at FF (placement estimate; budget 60 and 40 ps).
+* Timing on a routed database. Run 16 misses setup by 80.9 ps at
+  sign-off before its repair stage (59 endpoints), and hold is met. The
+  worst groups run from the walker's W1 registers to `reported`, `carry`
+  and `phase` and to the walker outputs in the hash unit, then from the
+  hash unit's `beat_base` to `h1_sum` and from `crc_state` to
+  `request_bucket` (runs/run16_tree_repair.rst). Two RTL changes for them
+  exist outside this commit's RTL. The walker's W2 restructure (the
+  carry-independent chase computed in W1) is proved in all 70 cases and
+  passes the port traces, bench and coverage, but its review found that
+  the loop through `reported` would still lose the ECO's reserve (RR-23)
+  and sign-off's mutants fall to 25 of 30, so it is not merged. The hash
+  unit's H1 sum and H2 bucket change is proved equal to the present unit
+  (runs/restructure_hash_h1.rst, on its own branch until its mutants run
+  ends).
+* The repair stage on run 16 started from -105.2 ps (the carry reserve
+  included) and reached -61.6 ps on its own estimate with pessimism
+  removal off (1,403 cells resized, 57 buffers for slew, 33 hold buffers,
+  11 clock leaves split). Its detailed routing, in a session of its own
+  beside the sign-off run, was ended by the machine's out-of-memory killer
+  at 27.8 GB in its first pass, so no repaired database exists yet.
+* Clock slew. 49 register clock pins read over 60 ps at TT, worst 99.6 ps
+  at `qbuf_write_data[210]`, all on leaves of the gated ingress clocks of
+  region 4 whose registers spread 58 to 81 um with their driver. The leaf
+  split now counts the driver's position, and the repair stage splits
+  these leaves.
+* Data slew. 8 pins at SS, 10 at TT and 20 at FF are over 320 ps (worst
+  340.6 ps at FF, `_086206_/A`), the loads of one BUFx10 that drives 68
+  gate inputs (run 16 sign-off, before the repair stage).
+* Walker carry loop reserve. The loop reads -5.2 ps into `carry`, -16.4 ps
+  into `phase` and -80.9 ps into `reported` at sign-off on run 16, against
+  a reserve of +100 ps. The flow's constraint for the reserve takes effect
+  when read, but only the repair stage read it; since 11f0332 every stage
+  reads it.
+* Clock tree skew. 61.6 ps at SS and 55.4 ps at FF routed (run 16,
+  budget 60 and 40 ps). One branch buffer drove 14 leaf buffers 50 um
+  away, and the clock net split now covers such branches (f717081); on
+  run 16's tree it took the latest pin from 457.1 to 443.2 ps at SS before
+  any balancing. Not yet in a run.
 * Correlation of estimates. On run 13 the worst 200 setup endpoints lost
   12.6 ps on average from the tree to global routing and 15.6 ps more to
   the extracted database, most of it in the clocks, and hold lost 32.5
-  and 3.5 ps (runs/correlation_run13.rst). The repair margins are not yet
-  set from it.
-* CI passed in 2,137 s at the last landing, against an aim of 20 minutes;
-  the flow through global placement is most of it.
-* Size: 76,691 synthesized cells at 90e281e against the requirement's
+  and 3.5 ps (runs/correlation_run13.rst). On run 16 global routing read
+  -83.0 ps and +10.0 ps and the extracted database -80.9 ps and +4.7 ps.
+  The setup repairs run without pessimism removal, which over-fixes by 10
+  to 36 ps, so no setup margin is added.
+* CI passed in 2,479 s at the last landing, against an aim of 20 minutes.
+  The flow through global placement is most of it, and global placement's
+  timing-driven mode takes 1,370 of its 1,431 s (run 16). Without it the
+  stage took 61 s, but placement's repair then started at -616.3 ps with
+  2,536 failing endpoints against -300.6 ps and 205, so the mode stays.
+* Size: 76,892 synthesized cells at this commit (76,691 at 90e281e) against the requirement's
   "about 50,000", given by unit in the specification. The specification's
   limits file plans 100,000 cells, so the size check does not show the
   overshoot.
@@ -145,8 +165,12 @@ Open, in the order of the work:
   one egress beat per cycle behind each other, behind drops and behind
   forwarded frames. A minimum A answer, a NODATA answer and a drop in turn,
   or an A answer, a forwarded frame and a drop, run at 2.333 cycles per
-  query against the ingress's 2.0 (answer_rate mixes). The cause has not
-  been traced.
+  query against the ingress's 2.0 (answer_rate mixes). The lost cycle
+  comes from the two-cycle release of a dropped head together with the
+  four cycles from a frame's start to the result of its bank-mate two
+  places behind (runs/answer_rate_mixes.rst). The proposed fix was
+  reviewed before any RTL, and its second precompute stage would miss
+  the period from the read port (RR-13), so it is not built.
 * The frame comparison between the freeze RTL and 90e281e
   (scripts/compare_frames.tcl) passes 8 of 11 bench runs. In `answers`
   74 of 765 frames differ only in the sinkhole address and the UDP
@@ -179,8 +203,9 @@ Open, in the order of the work:
   which never takes a lookup slot; bounded proofs of the walker, hash
   unit and lookup unit against the mutant and 13 simulated runs show no
   port difference.
-* The walker region's density is 60.7% in run 13's routed database
-  (limit 60%), 55.7% at its placement.
+* The walker region's density is 60.0% in run 16's routed database,
+  over the limit of 60% by rounding, and 55.7% at its placement. The
+  placement density is now 0.57 (1ecc44d), not yet in a run.
 * The functional ECO. The customer's revision is two patches, the RTL
   (eco/label_type_rtl.patch) and the model and bench with the directed
   `label_type` run (eco/label_type_bench.patch), applied to a copy by
