@@ -124,7 +124,7 @@ slack-table:
 	 python3 scripts/slack_table.py place=$(RUN)/slack/3_place.csv cts=$(RUN)/slack/4_cts.csv groute=$(RUN)/slack/5_groute.csv route=$(RUN)/slack/5_route.csv
 
 # one unit synthesized alone and timed at the slow corner: make unit-timing UNITS=label_walker
-UNITS ?= label_walker query_front
+UNITS ?= label_walker hash_unit query_front
 unit-timing:
 	@for unit in $(UNITS); do \
 	  mkdir -p $(OUT)/unit_timing; \

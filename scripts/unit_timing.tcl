@@ -66,12 +66,20 @@ set inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
 set_input_delay 0 -clock clk $inputs
 set_output_delay 0 -clock clk [all_outputs]
 
-# endpoint groups by register name
-set groups {w2_outputs {(^|\.)walk_} carry_loop {(^|\.)(carry|phase)\[[0-9]+\]}}
+# endpoint groups by register name, each with the unit that must hold it
+set groups {
+  w2_outputs     label_walker {(^|\.)walk_}
+  carry_loop     label_walker {(^|\.)(carry|phase)\[[0-9]+\]}
+  h1_sum         hash_unit    {(^|u_hash\.)h1_sum\[[0-9]+\]}
+  request_bucket hash_unit    {(^|u_hash\.)request_bucket\[[0-9]+\]}
+  request_tag    hash_unit    {(^|u_hash\.)request_tag\[[0-9]+\]}
+  frame_bucket   hash_unit    {(^|u_hash\.)frame_bucket\[[0-9]+\]}
+  pending        hash_unit    {(^|u_hash\.)pending\[[0-9]+\]}
+}
 set endpoints {}
 foreach register [all_registers -cells] {
   set name [get_full_name $register]
-  foreach {group pattern} $groups {
+  foreach {group owner pattern} $groups {
     if {[regexp $pattern $name]} {
       dict lappend endpoints $group [get_pins -of_objects $register -filter "direction == input && name == D"]
     }
@@ -80,20 +88,20 @@ foreach register [all_registers -cells] {
 
 set report [open $out/unit_timing.txt w]
 puts $report "unit $unit, clk $period ps, setup uncertainty $uncertainty ps, late derate cell $cell_derate net $net_derate"
-foreach {group pattern} $groups {
+foreach {group owner pattern} $groups {
   if {![dict exists $endpoints $group]} {
-    if {$unit eq "label_walker"} {
+    if {$unit eq $owner} {
       error "no registers of group $group in $unit"
     }
     continue
   }
   set path [find_timing_paths -path_delay max -to [dict get $endpoints $group]]
-  puts $report [format "worst slack %-12s %8.1f ps  (%d endpoints, from %s to %s)" $group \
+  puts $report [format "worst slack %-14s %8.1f ps  (%d endpoints, from %s to %s)" $group \
     [get_property $path slack] [llength [dict get $endpoints $group]] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 set path [find_timing_paths -path_delay max]
-puts $report [format "worst slack %-12s %8.1f ps  (from %s to %s)" overall [get_property $path slack] \
+puts $report [format "worst slack %-14s %8.1f ps  (from %s to %s)" overall [get_property $path slack] \
   [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out/worst_paths.rpt
