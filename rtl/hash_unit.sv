@@ -52,6 +52,15 @@ module hash_unit #(
 
   localparam logic [2:0] STATUS_MALFORMED = 3'd2;
 
+  // row of the state advanced over zero bytes, or moved back when negative
+  function automatic logic [31:0] shift_row(input int bytes, input int row);
+    logic [287:0] forward;
+    if (bytes < 0) begin
+      return unzero_row(-bytes, row);
+    end
+    forward = update_row(8 * bytes, row);
+    return forward[31:0];
+  endfunction
 
   typedef struct packed {
     logic [IW-1:0] index;
@@ -69,7 +78,6 @@ module hash_unit #(
   } record_t;
 
   logic [7:0]        walk_bytes [32];
-  logic [9:0]        beat_base;
 
   // H1 signals
   logic [255:0]      hashed;
@@ -81,7 +89,7 @@ module hash_unit #(
   logic [17:0]       sum_level2 [4];
   logic [18:0]       sum_level3 [2];
   logic [19:0]       beat_sum;
-  logic [9:0]        id_offset;
+  logic [9:0]        id_position;
   logic [3:0][7:0]   tail_byte;
   logic [3:0]        tail_hit;
   logic [1:0][7:0]   flag_byte;
@@ -114,8 +122,7 @@ module hash_unit #(
   logic [31:0]       crc_low;
   logic [7:0][31:0]  unzero_high;
   logic [31:0]       name_crc;
-  logic [16:0]       ipv4_bucket;
-  logic [16:0]       ipv6_bucket;
+  logic [15:0][16:0] bucket_option;
   logic [16:0]       bucket_crc;
   logic [16:0]       sum_fold;
   logic [15:0]       sum_beat;
@@ -153,8 +160,6 @@ module hash_unit #(
     end
   end
 
-  assign beat_base = {walk_beat, 5'd0};
-
   // H1 fold, mask and beat update
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
@@ -181,13 +186,15 @@ module hash_unit #(
   end
 
   // H1 header and question words
-  assign id_offset = 10'(walk_dns_offset) - beat_base;
+  // the ID lanes compare the frame position of each lane with the DNS offset,
+  // so that no subtract of the beat base lies ahead of the adder tree
+  assign id_position = 10'(walk_dns_offset);
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
       if ((6'(lane) >= walk_sum_low && 6'(lane) < walk_sum_high)
-          || 10'(lane) == id_offset
-          || 10'(lane) == id_offset + 10'd1) begin
+          || {walk_beat, 5'(lane)} == id_position
+          || {walk_beat, 5'(lane)} == id_position + 10'd1) begin
         summed[lane] = walk_bytes[lane];
       end else begin
         summed[lane] = 8'd0;
@@ -290,14 +297,19 @@ module hash_unit #(
   assign name_crc = unzero_high[h1_trailing[4:2]];
 
   // H2 client prefix
-  for (genvar bit_index = 0; bit_index < 17; bit_index++) begin : g_prefix
-    localparam logic [287:0] IPV4_ROW = update_row(24, bit_index);
-    localparam logic [287:0] IPV6_ROW = update_row(56, bit_index);
-    assign ipv4_bucket[bit_index] = ^(IPV4_ROW[31:0] & name_crc);
-    assign ipv6_bucket[bit_index] = ^(IPV6_ROW[31:0] & name_crc);
+  // The bucket bits skip the second correction step. Its shift and the shift
+  // over the prefix commute, so one matrix for each pair of address family and
+  // step is applied to the first step's result, and equal pairs are shared.
+  for (genvar option = 0; option < 16; option++) begin : g_bucket
+    localparam int PREFIX_BYTES = option >= 8 ? 7 : 3;
+    localparam int SHIFT_BYTES  = PREFIX_BYTES - 4 * (option % 8);
+    for (genvar bit_index = 0; bit_index < 17; bit_index++) begin : g_bit
+      localparam logic [31:0] ROW = shift_row(SHIFT_BYTES, bit_index);
+      assign bucket_option[option][bit_index] = ^(ROW & crc_low);
+    end
   end
 
-  assign bucket_crc = (h1_ipv6 ? ipv6_bucket : ipv4_bucket) ^ h1_prefix_crc;
+  assign bucket_crc = bucket_option[{h1_ipv6, h1_trailing[4:2]}] ^ h1_prefix_crc;
 
   // H2 checksum accumulation, end-around carry
   assign sum_fold  = 17'(h1_sum[15:0]) + 17'(h1_sum[19:16]);
