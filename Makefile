@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) flow/$(DESIGN)/reserve.tcl $(LIB)/common.tcl $(LIB)/re
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: legal legal-check slack-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco eco-finish eco-views eco-signoff all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
+.PHONY: legal legal-check slack-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco eco-finish eco-views eco-signoff all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -94,6 +94,10 @@ views: finish
 # restructuring checks against the trial RTL: W2 equivalence (hours) and port traces over the bench
 prove-walker:
 	yosys -q -c scripts/prove_walker.tcl
+
+# H1 and H2 against the hash unit of 1ecc44d, with the registers matched by name
+prove-hash:
+	HASH_WORK=$(OUT)/prove_hash yosys -q -c scripts/prove_hash.tcl
 
 # the line-rate response path changes answer timing by design, so the trial RTL is run with it substituted
 RESPONSE_PATH = rtl/descriptor_queue.sv rtl/response_staging.sv rtl/answer_precompute.sv rtl/responder.sv rtl/response_path.sv rtl/query_front.sv rtl/dunleer_rrl.sv
