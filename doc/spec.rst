@@ -693,8 +693,13 @@ The large units are sized by their function as follows:
   lane. W2 computes the group exits and outcomes for every entry offset
   beside the 32-way selects of the carry loop.
 * The hash unit updates the CRC-32C over a whole 32-byte beat in one cycle in
-  H1. H2 corrects a partial last beat with twelve 32-bit XOR matrices before
-  the CRC continues over the client prefix.
+  H1, beside the adder tree of the header and question sum. H2 corrects a
+  partial last beat in two steps, one of four 32-bit XOR matrices for up to
+  three trailing lanes and one of eight for whole groups of four, which gives
+  the name CRC. The bucket and tag bits skip the second step. Advancing the
+  CRC over zero bytes and undoing it are powers of one matrix and commute, so
+  one of nine 17-bit matrices takes the first step's result through the rest
+  of the correction and over the client prefix.
 * The descriptor queue holds 16 entries of about 98 bits, one for each query
   in flight. It reads the head entry, the entry behind it and the entry at
   the precompute pointer, and keeps registered copies of the head and the
