@@ -89,7 +89,10 @@ module hash_unit #(
   logic [17:0]       sum_level2 [4];
   logic [18:0]       sum_level3 [2];
   logic [19:0]       beat_sum;
-  logic [9:0]        id_position;
+  logic              id_beat;
+  logic              id_wrap;
+  logic [31:0]       id_first;
+  logic [31:0]       id_second;
   logic [3:0][7:0]   tail_byte;
   logic [3:0]        tail_hit;
   logic [1:0][7:0]   flag_byte;
@@ -185,16 +188,24 @@ module hash_unit #(
     end
   end
 
-  // H1 header and question words
-  // the ID lanes compare the frame position of each lane with the DNS offset,
-  // so that no subtract of the beat base lies ahead of the adder tree
-  assign id_position = 10'(walk_dns_offset);
+  // H1 ID lanes
+  // decoded from the DNS offset and the beat number, so that no subtract of
+  // the beat base lies ahead of the adder tree. The second ID byte moves to
+  // lane 0 of the next beat when the first is in lane 31.
+  assign id_beat = walk_beat == 5'(walk_dns_offset[6:5]);
+  assign id_wrap = walk_beat == 5'(walk_dns_offset[6:5]) + 5'd1;
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
-      if ((6'(lane) >= walk_sum_low && 6'(lane) < walk_sum_high)
-          || {walk_beat, 5'(lane)} == id_position
-          || {walk_beat, 5'(lane)} == id_position + 10'd1) begin
+      id_first[lane] = id_beat && walk_dns_offset[4:0] == 5'(lane);
+    end
+    id_second = {id_first[30:0], id_wrap && walk_dns_offset[4:0] == 5'd31};
+  end
+
+  // H1 header and question words
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      if ((6'(lane) >= walk_sum_low && 6'(lane) < walk_sum_high) || id_first[lane] || id_second[lane]) begin
         summed[lane] = walk_bytes[lane];
       end else begin
         summed[lane] = 8'd0;
@@ -297,7 +308,7 @@ module hash_unit #(
   assign name_crc = unzero_high[h1_trailing[4:2]];
 
   // H2 client prefix
-  // The bucket bits skip the second correction step. Its shift and the shift
+  // the bucket bits skip the second correction step. Its shift and the shift
   // over the prefix commute, so one matrix for each pair of address family and
   // step is applied to the first step's result, and equal pairs are shared.
   for (genvar option = 0; option < 16; option++) begin : g_bucket

@@ -82,7 +82,7 @@ if {$reference_ports ne $design_ports} {
 }
 set registers [llength [lsearch -all $design_ports *.q]]
 
-# The bucket CRC is cut in both units and proved apart. Its cone is linear in
+# the bucket CRC is cut in both units and proved apart. Its cone is linear in
 # the CRC state for each select, which SAT solvers prove slowly and BDDs at once.
 foreach module {hash_unit_reference hash_unit} {
   yosys expose -cut $module/w:bucket_crc
@@ -130,7 +130,7 @@ proc prove {name commands seconds} {
 set seconds [env_or HASH_SECONDS 1800]
 set unit_result [prove unit iprove $seconds]
 
-# SAT finds a difference in the bucket CRC quickly, but the BDDs prove equality
+# SAT finds a difference in the bucket CRC quickly, but only BDDs prove it equal
 set bucket_result [prove bucket iprove 60]
 if {$bucket_result eq "UNDECIDED"} {
   set bucket_result [prove bucket "collapse; strash; iprove" $seconds]
