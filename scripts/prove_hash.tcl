@@ -90,6 +90,10 @@ foreach module {hash_unit_reference hash_unit} {
 yosys setundef -zero
 yosys design -save cut
 
+# the inputs that expose adds reach the miter as undriven bits, which
+# write_aiger makes free inputs as it should, with a warning for each bit.
+yosys logger -nowarn {Treating undriven bit [a-z]+_miter\.\\in_}
+
 proc write_miter {name} {
   yosys miter -equiv -flatten hash_unit_reference hash_unit ${name}_miter
   yosys hierarchy -top ${name}_miter
