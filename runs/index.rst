@@ -192,5 +192,6 @@ The stage-to-stage slack of run 6's worst endpoints is in
 correlation_run06.rst.
 
 Records of RTL changes and traces outside the flow runs: responder_line_rate.rst,
-restructure_lookup_responder.rst and answer_rate_mixes.rst (the lost cycle of
-two traffic mixes, with the review of its proposed fix).
+restructure_lookup_responder.rst, answer_rate_mixes.rst (the lost cycle of
+two traffic mixes, with the review of its proposed fix) and
+restructure_hash_h1.rst (the hash unit's H1 sum and H2 bucket paths).
