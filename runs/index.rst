@@ -187,6 +187,17 @@ without macros, taps and fill.
      - not reached
      - not reached
      - run12_line_rate_layout.rst
+   * - 16
+     - 90e281e, flow of 4591aca with the global-route stage of e3f24fa, 12 threads
+     - detailed routing (6,102 s, no violation) and sign-off; the repair stage's detailed routing ended by the out-of-memory killer, run again
+     - -80.9
+     - -1.62
+     - +4.7 (met at sign-off)
+     - 0
+     - 0
+     - 85,004
+     - 11,615
+     - run16_tree_repair.rst
 
 The stage-to-stage slack of run 6's worst endpoints is in
 correlation_run06.rst.

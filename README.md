@@ -118,9 +118,10 @@ Open, in the order of the work:
   passes the port traces, bench and coverage, but its review found that
   the loop through `reported` would still lose the ECO's reserve (RR-23)
   and sign-off's mutants fall to 25 of 30, so it is not merged. The hash
-  unit's H1 sum and H2 bucket change is proved equal to the present unit
-  (runs/restructure_hash_h1.rst, on its own branch until its mutants run
-  ends).
+  unit's H1 sum and H2 bucket change is in this commit's RTL, proved equal
+  to the unit before it (`make prove-hash`), with the five groups 82 to
+  155 ps better in the unit estimate (runs/restructure_hash_h1.rst); it is
+  not yet laid out.
 * The repair stage on run 16 started from -105.2 ps (the carry reserve
   included) and reached -61.6 ps on its own estimate with pessimism
   removal off (1,403 cells resized, 57 buffers for slew, 33 hold buffers,
@@ -157,7 +158,7 @@ Open, in the order of the work:
   timing-driven mode takes 1,370 of its 1,431 s (run 16). Without it the
   stage took 61 s, but placement's repair then started at -616.3 ps with
   2,536 failing endpoints against -300.6 ps and 205, so the mode stays.
-* Size: 76,892 synthesized cells at this commit (76,691 at 90e281e) against the requirement's
+* Size: about 77,200 synthesized cells at this commit (76,892 with the responder's wrap bits, the hash unit's change adding 325 by unit; 76,691 at 90e281e) against the requirement's
   "about 50,000", given by unit in the specification. The specification's
   limits file plans 100,000 cells, so the size check does not show the
   overshoot.
@@ -275,6 +276,8 @@ KLayout and tcllib. The ASAP7 platform is read from
 | `make views` | the hand-off views: GDS, LEF, netlist and SDC, Liberty and SPEF for the slow and fast corners (written for run 6 in 76 s a corner) |
 | `make signoff` | everything from a clean checkout to the views, then `signoff run` in full and the project's own checks (layout targets, scan shift, four-state reset) |
 | `make prove-walker` | the equivalence proof of the walker's W2 against the trial RTL (hours) |
+| `make prove-hash` | the equivalence proof of the hash unit against its form before the H1 and H2 change (77 s) |
+| `make unit-timing` | one unit synthesized alone and timed at SS against the SDC's clock, with the worst slack of its named path groups (`UNITS`) |
 | `make port-traces` | compares the port traces of the checkout with the trial RTL (revision d69f656) over every bench run, with the trial RTL's response path replaced by the checkout's seven files of the line-rate responder (11 of 11 runs equal at 90e281e) |
 | `make workload-sizes` | the `workload` and `answer_rate` runs at `QUERIES_IN_FLIGHT` 16, 24 and 32 (`SIZES`, `SIZE_RUNS`) |
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE=3_place`; `PICTURE_OUTLINES=0` for a routed stage) |
