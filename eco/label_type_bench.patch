@@ -108,7 +108,7 @@
  
        // table contents after the traffic
        for (int index = 0; index < 4096; index++) begin
-@@ -2036,7 +2069,7 @@
+@@ -2233,7 +2266,7 @@
        reg_expect(REG_STATUS);
        check_counters();
  
@@ -117,7 +117,7 @@
        clear_status();
        spec = plain_spec(16);
        spec.name = case_names[25];
-@@ -2076,6 +2109,527 @@
+@@ -2273,6 +2306,527 @@
        reg_expect(REG_STATUS);
      endtask
  
@@ -645,7 +645,7 @@
      task test_backpressure();
        query_spec spec;
        int started_before;
-@@ -2715,6 +3269,7 @@
+@@ -2916,6 +3470,7 @@
          runner.test_cfg_reset();
        end
        "cfg_reset":    runner.test_cfg_reset();

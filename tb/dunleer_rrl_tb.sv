@@ -1922,6 +1922,203 @@ module dunleer_rrl_tb;
       return spec;
     endfunction
 
+    // wire-format name from the offsets of its length bytes, the last offset holding the zero
+    function octets_t name_of_stops(int stops[$], bit zero_data);
+      octets_t encoded;
+      int label_length;
+      for (int i = 0; i + 1 < stops.size(); i++) begin
+        label_length = stops[i + 1] - stops[i] - 1;
+        encoded.push_back(8'(label_length));
+        repeat (label_length)
+          encoded.push_back(zero_data ? 8'h00 : content_rng.name_byte(30));
+      end
+      encoded.push_back(8'h00);
+      return encoded;
+    endfunction
+
+    // labels of 1 to 63 bytes up to a stop at offset, which is at least 2 past the last stop
+    function void fill_stops(ref int stops[$], input int offset);
+      int gap;
+      while (offset - stops[$] > 64) begin
+        gap = content_rng.range(2, 64);
+        if (offset - stops[$] - gap < 2)
+          gap = offset - stops[$] - 2;
+        stops.push_back(stops[$] + gap);
+      end
+      stops.push_back(offset);
+    endfunction
+
+    function void expect_walk(query_spec spec, bit too_long);
+      octets_t frame;
+      walk_t walk;
+      frame = spec.frame();
+      walk = walk_question(frame, spec.tuser(), 1'b0);
+      checks++;
+      if (too_long && walk.status != WALK_NAME_TOO_LONG)
+        fail($sformatf("model does not drop a %0d-byte name as too long", spec.name.size()));
+      if (!too_long && (walk.status != WALK_OK || walk.name_length != spec.name.size()))
+        fail($sformatf("model does not end a %0d-byte name within the limit", spec.name.size()));
+    endfunction
+
+    task test_name_limits();
+      query_spec spec;
+      query_spec queries[$];
+      int stops[$];
+      int tail[$];
+      int lanes[$];
+      int start;
+      int limit_lane;
+      int block;
+      int position;
+      int base;
+      int entry_lane;
+      int landing;
+      int sinkhole;
+
+      set_rate_class(0, 7, 15, 63);
+      random_sinkholes();
+      ready_percent = 100;
+      valid_gap_percent = 0;
+      clear_status();
+      sinkhole = 0;
+
+      // length limit crossed at and around its lane in every layout
+      // The limit lane is fixed by the DNS offset (21, 25, 9 or 13), so each tail is
+      // given from lane 0 of the limit's beat (block). A tail that ends below offset 255
+      // gives a name of at most 255 bytes, which is answered. The others are too long.
+      for (int layout = 0; layout < 4; layout++) begin
+        for (int kind = 0; kind < 13; kind++) begin
+          spec = plain_spec(kind);
+          spec.ipv6 = layout[1];
+          spec.vlan = layout[0];
+          spec.client_addr = client_of(kind, spec.ipv6);
+          start = spec.dns_offset() + 12;
+          limit_lane = (start + 255) % 32;
+          block = 255 - limit_lane;
+          case (kind)
+            0:  tail = '{block - 20, block, 254};
+            1:  tail = '{block - 30, 254};
+            2:  tail = '{block - 10, block + limit_lane / 2, 254};
+            3:  tail = '{block - 3, block + limit_lane - 3, 254};
+            4:  tail = '{block + 5, 254};
+            5:  tail = '{block - 7, 253};
+            6:  tail = '{block + 2, 255};
+            7:  tail = '{block - 12, 255};
+            8:  tail = '{block + 1, block + 31};
+            9:  tail = '{block - 2, block + 31};
+            10: tail = '{block + 3, 256, block + 31};
+            11: tail = '{block + 4, block + 32};
+            default: tail = '{block - 25, block + 32};
+          endcase
+          stops = '{0};
+          fill_stops(stops, tail[0]);
+          for (int i = 1; i < tail.size(); i++)
+            stops.push_back(tail[i]);
+          spec.name = name_of_stops(stops, 1'b0);
+          spec.qtype = content_rng.chance(50) ? 16'd1 : 16'd28;
+          spec.qclass = 16'd1;
+          expect_walk(spec, tail[$] >= 255);
+          if (tail[$] < 255)
+            install_name(spec.name, ACTION_SINKHOLE, 0, sinkhole++ % 8);
+          queries.push_back(spec);
+        end
+      end
+
+      // every lane of the beat before the limit's beat jumping below, at or past the limit
+      for (int layout = 0; layout < 4; layout++) begin
+        for (int lane = 0; lane < 32; lane++) begin
+          for (int past = 0; past < 2; past++) begin
+            spec = plain_spec(lane);
+            spec.ipv6 = layout[1];
+            spec.vlan = layout[0];
+            spec.client_addr = client_of(lane, spec.ipv6);
+            start = spec.dns_offset() + 12;
+            limit_lane = (start + 255) % 32;
+            block = 255 - limit_lane;
+            landing = (past == 1) ? limit_lane + lane % (33 - limit_lane) : lane % limit_lane;
+            if (landing == limit_lane - 2)
+              landing = limit_lane - 1;
+            stops = '{0};
+            fill_stops(stops, block - 32 + lane);
+            stops.push_back(block + landing);
+            if (block + landing < 254)
+              stops.push_back(254);
+            spec.name = name_of_stops(stops, lane[0]);
+            expect_walk(spec, past == 1);
+            queries.push_back(spec);
+          end
+        end
+      end
+
+      // a zero past the limit reached inside the limit's beat, from each earlier lane of its group
+      for (int layout = 0; layout < 4; layout++) begin
+        spec = plain_spec(0);
+        spec.ipv6 = layout[1];
+        spec.vlan = layout[0];
+        start = spec.dns_offset() + 12;
+        limit_lane = (start + 255) % 32;
+        block = 255 - limit_lane;
+        for (int zero_lane = limit_lane; zero_lane < 32; zero_lane++) begin
+          for (int entry_lane = 8 * (zero_lane / 8); entry_lane <= zero_lane - 2; entry_lane++) begin
+            spec = plain_spec(entry_lane);
+            spec.ipv6 = layout[1];
+            spec.vlan = layout[0];
+            spec.client_addr = client_of(entry_lane, spec.ipv6);
+            stops = '{0};
+            fill_stops(stops, block + content_rng.range(0, 6));
+            stops.push_back(block + entry_lane);
+            stops.push_back(block + zero_lane);
+            spec.name = name_of_stops(stops, 1'b0);
+            expect_walk(spec, 1'b1);
+            queries.push_back(spec);
+          end
+        end
+      end
+
+      // zero bytes in every lane behind a label, entered by the carry alone and after a hop
+      for (int layout = 0; layout < 4; layout++) begin
+        for (int hop = 0; hop < 2; hop++) begin
+          lanes = {};
+          for (int lane = 0; lane < 32; lane++)
+            lanes.push_back(lane);
+          while (lanes.size() > 0) begin
+            spec = plain_spec(lanes[0]);
+            spec.ipv6 = layout[1];
+            spec.vlan = layout[0];
+            spec.client_addr = client_of(lanes[0], spec.ipv6);
+            start = spec.dns_offset() + 12;
+            position = start;
+            stops = '{0};
+
+            // room for one more beat and the zero
+            while (lanes.size() > 0 && position - start <= 150) begin
+              base = (position / 32 + 1) * 32;
+              entry_lane = (hop == 1 && lanes[0] >= 2) ? content_rng.range(0, lanes[0] - 2) : lanes[0];
+              if (base + entry_lane - position < 2)
+                base += 32;
+              stops.push_back(base + entry_lane - start);
+              if (entry_lane != lanes[0])
+                stops.push_back(base + lanes[0] - start);
+              position = base + lanes.pop_front();
+            end
+            stops.push_back(position + content_rng.range(2, 40) - start);
+            spec.name = name_of_stops(stops, 1'b1);
+            spec.qtype = content_rng.chance(50) ? 16'd1 : 16'd28;
+            spec.qclass = 16'd1;
+            expect_walk(spec, 1'b0);
+            install_name(spec.name, ACTION_SINKHOLE, 0, sinkhole++ % 8);
+            queries.push_back(spec);
+          end
+        end
+      end
+
+      foreach (queries[i])
+        void'(queue_spec(queries[i]));
+      wait_idle();
+      reg_expect(REG_STATUS);
+      check_counters();
+    endtask
+
     task test_malformed();
       query_spec spec;
       octets_t frame;
@@ -2834,13 +3031,17 @@ module dunleer_rrl_tb;
       "random":       runner.test_random();
       "buckets":      runner.test_buckets();
       "answers":      runner.test_answers();
-      // the bench takes at most 12 runs, so the mixes and the cfg_rst_n rounds follow other runs
+      // the bench takes at most 12 runs, so the mixes, the name limits and the cfg_rst_n rounds follow other runs
       "answer_rate":  begin
         runner.test_answer_rate();
         runner.test_response_rate();
       end
       "response_rate": runner.test_response_rate();
-      "malformed":    runner.test_malformed();
+      "malformed":    begin
+        runner.test_malformed();
+        runner.test_name_limits();
+      end
+      "name_limits":  runner.test_name_limits();
       "backpressure": runner.test_backpressure();
       "tables":       runner.test_tables();
       "resets":       begin
