@@ -63,9 +63,9 @@ and electrical open. Figures of run 6 are those of the freeze RTL.
 | clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 61.6 ps at SS and 55.4 ps at FF routed (run 16 before its repair stage; latest a register of the gated ingress leaves of region 4); 80.3 and 90.9 ps in run 13; 55.3 and 57.9 ps after the tree (placement estimate, run 16) | scripts/check_clock_skew.tcl, run 16 |
 | hold cells after the tree | about 2,000 | 1,501 after the tree and 382 at global routing (run 16); 1,613 (run 13), 2,078 in run 10, 11,179 in run 8 | runs 16, 13 and 10 |
 | walker region density | at most 60% | 60.0% in run 16's routed database, over the limit by rounding (55.7% at placement); placement density lowered from 0.60 to 0.57 for the next run (1ecc44d) | scripts/check_density.tcl, run 16 |
-| testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items, with the traffic mixes inside answer_rate and the cfg_rst_n rounds inside resets (the bench takes at most 12 runs); design 14 of 14 | signoff run --only lock,design,bench,coverage at b24bb59 |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%), also with the cfg_rst_n rounds (as a run of their own) | same run; signoff run --only mutants |
-| coverage | 90% of lines and branches | 99.7% of lines (1,541 of 1,545), 99.8% of branches (576 of 577); the uncovered lines are the `select_fix` branch of the responder's sinkhole select, which no bench run reaches | same run |
+| testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items, with 19 descriptor reuse cases in backpressure (they fail on the RTL before the wrap bits) and name limit and zero-byte cases in malformed (the bench takes at most 12 runs); design 14 of 14 | signoff run --only lock,design,bench,coverage,mutants on the content of 758eb0b |
+| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%); 4 more proved equivalent and 1 set aside by sign-off's rules | same run |
+| coverage | 90% of lines and branches | passes (3 of 3 items); counted at 9191ba2: 99.7% of lines (1,556 of 1,560), 99.8% of branches (580 of 581), the uncovered lines being the `select_fix` branch of the responder's sinkhole select, which no bench run reaches | same run; 9191ba2 |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the loop of 060fb38 (93 minutes at 2 jobs) and for the group form of b9d22dc (41 minutes); fails on a changed copy | make prove-walker |
 | port traces after restructuring | equal to the trial RTL, cycle for cycle | 10 of 10 runs equal at 060fb38; 11 of 11 at 90e281e with the response path substituted | make port-traces |
 | functional ECO | at most 200 cells, proved equivalent | 146 cells added (136 logic, 10 registers), none moved, every one of 12,423 endpoints proved against the resynthesized revision by the project's miters, on run 13's routed netlist; placed on a copy of run 13's global-route database, where sign-off's `frozen` passes and `equiv` leaves the 32 CRC state registers undecided; not yet routed; the patched bench passes 12 of 12 runs and fails 8 of 16 items on the base RTL | make eco-compare func-eco; signoff run --only equiv,frozen,goals on a test configuration |
@@ -187,8 +187,9 @@ Open, in the order of the work:
   frame uncut, so a beat with partial `tkeep` and no `tlast` is followed by
   more of the frame, and the specification gives no outcome for it. The
   sign-off's bench runs use seed 1 and pass.
-* Five mutants survive. A clock gate held on, an info gate and a bank
-  enable cannot change any port. `cfg_reset_in_clk` stuck at 0 is drawn
+* Four mutants survive in the run on the content of 758eb0b (survivors 12,
+  13, 101 and 108). A clock gate held on and a bank enable cannot change
+  any port. `cfg_reset_in_clk` stuck at 0 is drawn
   only where the clk side discards an access that a `cfg_rst_n` reset
   overtakes, because synthesis folds the test that takes a request onto
   the synchronizer output. A table access ended within 13 clk cycles of
