@@ -24,18 +24,7 @@ read_sources $design $top
 synthesize_generic $top
 
 # mapping
-dfflibmap -liberty [lindex [vt_libs SS $vt_main] end] {*}$dont_use_args
-opt
-setundef -zero
-set constraints $out/abc.constr
-set handle [open $constraints w]
-puts $handle "set_driving_cell $abc_driver"
-puts $handle "set_load $abc_load_ff"
-close $handle
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args -constr $constraints -D $clock_period_ps
-splitnets
-opt_clean -purge
-hilomap -hicell {*}$tie_high -locell {*}$tie_low
+map_cells $out
 insbuf -buf {*}$min_buffer
 
 # reports and netlist

@@ -54,3 +54,19 @@ proc synthesize_generic {top {options {}}} {
   yosys rename -wire t:\$_*DFF*
   yosys rename -wire t:\$_SDFF*
 }
+
+# flop and cell mapping and ties, as the flow maps; abc's constraints go to folder out
+proc map_cells {out} {
+  dfflibmap -liberty [lindex [vt_libs SS $::vt_main] end] {*}$::dont_use_args
+  opt
+  setundef -zero
+  set constraints $out/abc.constr
+  set handle [open $constraints w]
+  puts $handle "set_driving_cell $::abc_driver"
+  puts $handle "set_load $::abc_load_ff"
+  close $handle
+  abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$::liberty_args {*}$::dont_use_args -constr $constraints -D $::clock_period_ps
+  splitnets
+  opt_clean -purge
+  hilomap -hicell {*}$::tie_high -locell {*}$::tie_low
+}
