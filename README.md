@@ -127,7 +127,11 @@ Open, in the order of the work:
   removal off (1,403 cells resized, 57 buffers for slew, 33 hold buffers,
   11 clock leaves split). Its detailed routing, in a session of its own
   beside the sign-off run, was ended by the machine's out-of-memory killer
-  at 27.8 GB in its first pass, so no repaired database exists yet.
+  at 27.8 GB in its first pass. Run again alone, it stopped at the end of
+  its first pass with DRT-1231 on `u_response.u_responder.slot2_data[25]/SE`
+  (a scan enable pin, as in run 13), and the stage routed that pin's net
+  (`scan_en_tree_0_600`) again and retried; that retry was in its first
+  pass at this commit, so no repaired database exists yet.
 * Clock slew. 49 register clock pins read over 60 ps at TT, worst 99.6 ps
   at `qbuf_write_data[210]`, all on leaves of the gated ingress clocks of
   region 4 whose registers spread 58 to 81 um with their driver. The leaf
