@@ -24,14 +24,14 @@ its repair stage, gives SIGNOFF OPEN with 25 checks passed, hold among
 them, and three open: setup (-80.9 ps, 59 endpoints), clock slew on the
 gated ingress leaves of region 4 (99.6 ps at TT against 60) and data slew
 at 20 pins (340.6 ps at FF against 320). The repair stage's detailed
-routing was ended by the out-of-memory killer beside the sign-off run and
-is being run again.
-The remaining setup misses are the label walker's W2 outputs and carry
+routing was ended by the out-of-memory killer beside the sign-off run, and
+its rerun had not ended at this commit. The remaining setup misses are the label walker's W2 outputs and carry
 loop and, behind them, the hash unit's H1 sum and H2 bucket. A review
 found a fault in the responder (a descriptor entry reused while its old
 frame is held at the egress, RR-12). It is fixed in the RTL at this
 commit, with bench cases that fail without the fix, but that RTL has not
-yet been laid out. The functional ECO has its patches, tests and an ECO
+yet been laid out, nor has the hash unit's H1 and H2 change in this
+commit's RTL. The functional ECO has its patches, tests and an ECO
 stage whose proved patch is 146 cells on run 13's netlist (limit 200), not
 yet applied to a routed base.
 
