@@ -93,6 +93,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the scan enable tree is routed again as a whole: its scan flop SE pins lost their access points
+# among the kept wires three times (DRT-1231 in run 13 once and in run 16 twice, on
+# scan_en_tree_0_366, _0_600 and _0_243, none near a changed cell), and each stop cost a first pass
+foreach net [$block getNets] {
+  if {[string match scan_en_tree_* [$net getName]]} {
+    dict set touched [$net getName] $net
+  }
+}
+
 puts "eco: [llength $changed] cells changed"
 puts "eco: [dict size $touched] nets routed again"
 dict for {name net} $touched {
