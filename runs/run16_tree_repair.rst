@@ -193,3 +193,14 @@ Its detailed routing ran in a session of its own beside the sign-off run,
 and the out-of-memory killer ended it at 27.8 GB in its first pass
 (the parent session held 4.3 GB and the sign-off run 12 GB). The stage
 was started again once the sign-off run had ended.
+
+Run again alone, its detailed routing stopped after the first pass with
+DRT-1231 on ``u_response.u_responder.slot2_data[25]$_DFF_P_/SE``. The
+stage removed the wires of that pin's net (``scan_en_tree_0_600``) and
+routed again; the second attempt passed that point (9,164 and 1,442
+violations after its first two passes) and stopped in its third pass with
+DRT-1231 on ``u_front.u_descriptors.g_info[7].stored[7]$_DFF_P_/SE``
+(``scan_en_tree_0_243``). A third attempt was running when this record
+was written. All three pins, and run 13's, are scan enable pins of nets
+that the repair did not touch, so the stage now routes the whole scan
+enable tree again (713 nets, e030a25); that has not been run.

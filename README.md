@@ -129,9 +129,12 @@ Open, in the order of the work:
   beside the sign-off run, was ended by the machine's out-of-memory killer
   at 27.8 GB in its first pass. Run again alone, it stopped at the end of
   its first pass with DRT-1231 on `u_response.u_responder.slot2_data[25]/SE`
-  (a scan enable pin, as in run 13), and the stage routed that pin's net
-  (`scan_en_tree_0_600`) again and retried; that retry was in its first
-  pass at this commit, so no repaired database exists yet.
+  (a scan enable pin, as in run 13); the retry with that pin's net routed
+  again went past it and stopped in its third pass on another scan enable
+  pin (`u_front.u_descriptors.g_info[7].stored[7]/SE`), and the third
+  attempt was in its first pass at this commit, so no repaired database
+  exists yet. None of these pins is near a changed cell. The stage now
+  routes the whole scan enable tree again (e030a25), not yet run.
 * Clock slew. 49 register clock pins read over 60 ps at TT, worst 99.6 ps
   at `qbuf_write_data[210]`, all on leaves of the gated ingress clocks of
   region 4 whose registers spread 58 to 81 um with their driver. The leaf
