@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) $(LIB)/common.tcl $(LIB)/report.tcl $(LIB)/checks.tcl
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: legal legal-check slack-table unit-sizes workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco eco-finish eco-views eco-signoff all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
+.PHONY: legal legal-check slack-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco eco-finish eco-views eco-signoff all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -122,6 +122,15 @@ slack-table:
 	 done; \
 	 ODB=$(RUN)/5_route/5_route.odb CSV=$(RUN)/slack/5_route.csv PARASITICS=extract STAGE_DIR=$(RUN)/slack/5_route $(OPENROAD) scripts/endpoint_slack.tcl || exit 1; \
 	 python3 scripts/slack_table.py place=$(RUN)/slack/3_place.csv cts=$(RUN)/slack/4_cts.csv groute=$(RUN)/slack/5_groute.csv route=$(RUN)/slack/5_route.csv
+
+# one unit synthesized alone and timed at the slow corner: make unit-timing UNITS=label_walker
+UNITS ?= label_walker query_front
+unit-timing:
+	@for unit in $(UNITS); do \
+	  mkdir -p $(OUT)/unit_timing; \
+	  UNIT=$$unit STAGE_DIR=$(OUT)/unit_timing/$$unit yosys -q -l $(OUT)/unit_timing/$$unit.log -c scripts/unit_synth.tcl || exit 1; \
+	  UNIT=$$unit STAGE_DIR=$(OUT)/unit_timing/$$unit sta -no_init -exit scripts/unit_timing.tcl || exit 1; \
+	done
 
 # synthesized cells by unit, for the specification's size table
 unit-sizes:
