@@ -68,6 +68,8 @@ module label_walker #(
   logic              w1_last;
   logic [31:0][8:0]  w1_target;
   logic [31:0]       w1_upper;
+  logic [3:0][7:0][7:0]  w1_reach;
+  logic [31:0][3:0][7:0] w1_entry;
   logic [6:0]        w1_dns_offset;
   logic              w1_ipv6;
   logic [16:0]       w1_prefix_crc;
@@ -75,6 +77,14 @@ module label_walker #(
   logic [31:0][8:0]  target;
   logic [31:0]       upper;
   logic [16:0]       prefix_crc;
+
+  logic [31:0]           beat_go;
+  logic [31:0][31:0]     jump;
+  logic [3:0][7:0][7:0]  group_reach;
+  logic [3:0][7:0][31:0] exits;
+  logic [31:0][3:0][7:0] entry_from;
+  logic [3:0][7:0][7:0]  reach_after;
+  logic [31:0][3:0][7:0] entry_later;
 
   // W2 frame state
   logic [1:0]        phase;
@@ -94,11 +104,8 @@ module label_walker #(
   logic              walking;
 
   logic [31:0]           length_zero;
-  logic [31:0]           length_go;
   logic [31:0]           leaves;
-  logic [31:0][31:0]     jump;
-  logic [3:0][7:0][7:0]  group_reach;
-  logic [3:0][7:0][31:0] exits;
+  logic [3:0][7:0][7:0]  reach;
   logic [31:0]           lane_limit;
   logic [31:0]           leave_limit;
   logic [31:0]           done_at;
@@ -116,7 +123,6 @@ module label_walker #(
   logic [3:0][7:0]       group_done;
   logic [3:0][7:0]       group_long;
   logic [3:0][7:0][4:0]  group_end_lane;
-  logic [31:0][3:0][7:0] entry_from;
 
   logic              start_active;
   logic [31:0]       start;
@@ -162,6 +168,62 @@ module label_walker #(
     end
   end
 
+  // W1 lane steps
+  // a zero length ends the chain, so a jump always skips at least one lane.
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      beat_go[lane] = beat_keep[lane] & (beat_data[8*lane +: 8] != 8'd0);
+      for (int next = 0; next < 32; next++) begin
+        jump[lane][next] = beat_go[lane] && next >= lane + 2 && beat_data[8*lane +: 8] == 8'(next - lane - 1);
+      end
+    end
+  end
+
+  // W1 group exits for every entry offset
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      for (int offset = 7; offset >= 0; offset--) begin
+        group_reach[group][offset] = 8'(1) << offset;
+        exits[group][offset]       = jump[8*group + offset] & ~((32'(1) << (8*group + 8)) - 32'd1);
+        for (int next = offset + 2; next < 8; next++) begin
+          group_reach[group][offset] = group_reach[group][offset] | ({8{jump[8*group + offset][8*group + next]}} & group_reach[group][next]);
+          exits[group][offset]       = exits[group][offset] | ({32{jump[8*group + offset][8*group + next]}} & exits[group][next]);
+        end
+      end
+    end
+  end
+
+  // W1 group entries from every start lane, later groups first
+  always_comb begin
+    for (int group = 3; group >= 0; group--) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        entry_from[8*group + offset]        = '0;
+        entry_from[8*group + offset][group] = 8'(1) << offset;
+        for (int later = group + 1; later < 4; later++) begin
+          entry_from[8*group + offset][later] = exits[group][offset][8*later +: 8];
+          for (int next = 8*group + 8; next < 8*later; next++) begin
+            entry_from[8*group + offset][later] = entry_from[8*group + offset][later] | ({8{exits[group][offset][next]}} & entry_from[next][later]);
+          end
+        end
+      end
+    end
+  end
+
+  // the entry lane and the entries into a lane's own group are constants and are
+  // left out of the registers, because synthesis keeps a flop that only loads a one
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        reach_after[group][offset] = group_reach[group][offset] & ~(8'(1) << offset);
+      end
+    end
+    for (int lane = 0; lane < 32; lane++) begin
+      for (int group = 0; group < 4; group++) begin
+        entry_later[lane][group] = (group > lane / 8) ? entry_from[lane][group] : 8'd0;
+      end
+    end
+  end
+
   prefix_hash u_prefix_hash (
     .client_address (beat_client_address),
     .ipv6           (beat_ipv6),
@@ -181,6 +243,8 @@ module label_walker #(
     w1_last   <= beat_last;
     w1_target <= target;
     w1_upper  <= upper;
+    w1_reach  <= reach_after;
+    w1_entry  <= entry_later;
     if (beat_start) begin
       w1_dns_offset <= beat_dns_offset;
       w1_ipv6       <= beat_ipv6;
@@ -204,29 +268,15 @@ module label_walker #(
   assign index_in    = frame_first ? frame_index : current_index;
   assign walking     = (phase_in == PHASE_NAME) & ~reported_in & ~frame_over;
 
-  // lane steps
-  // a zero length ends the chain, so a jump always skips at least one lane.
+  // lane stops and group reach
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
       length_zero[lane] = w1_bytes[lane] == 8'd0;
-      length_go[lane]   = w1_keep[lane] & ~length_zero[lane];
-      leaves[lane]      = length_go[lane] & (w1_target[lane] >= 9'd32);
-      for (int next = 0; next < 32; next++) begin
-        jump[lane][next] = length_go[lane] && next >= lane + 2 && w1_target[lane] == 9'(next);
-      end
+      leaves[lane]      = w1_keep[lane] & ~length_zero[lane] & (w1_target[lane] >= 9'd32);
     end
-  end
-
-  // group exits for every entry offset
-  always_comb begin
     for (int group = 0; group < 4; group++) begin
-      for (int offset = 7; offset >= 0; offset--) begin
-        group_reach[group][offset] = 8'(1) << offset;
-        exits[group][offset]       = jump[8*group + offset] & ~((32'(1) << (8*group + 8)) - 32'd1);
-        for (int next = offset + 2; next < 8; next++) begin
-          group_reach[group][offset] = group_reach[group][offset] | ({8{jump[8*group + offset][8*group + next]}} & group_reach[group][next]);
-          exits[group][offset]       = exits[group][offset] | ({32{jump[8*group + offset][8*group + next]}} & exits[group][next]);
-        end
+      for (int offset = 0; offset < 8; offset++) begin
+        reach[group][offset] = w1_reach[group][offset] | (8'(1) << offset);
       end
     end
   end
@@ -274,28 +324,12 @@ module label_walker #(
         group_long[group][offset]     = 1'b0;
         group_end_lane[group][offset] = 5'd0;
         for (int next = offset; next < 8; next++) begin
-          group_carry[group][offset]    = group_carry[group][offset] | ({9{group_reach[group][offset][next] & lane_stop[8*group + next]}} & lane_carry[8*group + next]);
-          group_long[group][offset]     = group_long[group][offset] | (group_reach[group][offset][next] & lane_stop[8*group + next] & lane_long[8*group + next]);
-          group_ended[group][offset]    = group_ended[group][offset] | (group_reach[group][offset][next] & lane_end[8*group + next]);
-          group_named[group][offset]    = group_named[group][offset] | (group_reach[group][offset][next] & lane_end[8*group + next] & ~lane_limit[8*group + next]);
-          group_done[group][offset]     = group_done[group][offset] | (group_reach[group][offset][next] & lane_end[8*group + next] & ~lane_limit[8*group + next] & done_at[8*group + next]);
-          group_end_lane[group][offset] = group_end_lane[group][offset] | ({5{group_reach[group][offset][next] & lane_end[8*group + next]}} & 5'(8*group + next));
-        end
-      end
-    end
-  end
-
-  // group entries from every start lane, later groups first
-  always_comb begin
-    for (int group = 3; group >= 0; group--) begin
-      for (int offset = 0; offset < 8; offset++) begin
-        entry_from[8*group + offset]        = '0;
-        entry_from[8*group + offset][group] = 8'(1) << offset;
-        for (int later = group + 1; later < 4; later++) begin
-          entry_from[8*group + offset][later] = exits[group][offset][8*later +: 8];
-          for (int next = 8*group + 8; next < 8*later; next++) begin
-            entry_from[8*group + offset][later] = entry_from[8*group + offset][later] | ({8{exits[group][offset][next]}} & entry_from[next][later]);
-          end
+          group_carry[group][offset]    = group_carry[group][offset] | ({9{reach[group][offset][next] & lane_stop[8*group + next]}} & lane_carry[8*group + next]);
+          group_long[group][offset]     = group_long[group][offset] | (reach[group][offset][next] & lane_stop[8*group + next] & lane_long[8*group + next]);
+          group_ended[group][offset]    = group_ended[group][offset] | (reach[group][offset][next] & lane_end[8*group + next]);
+          group_named[group][offset]    = group_named[group][offset] | (reach[group][offset][next] & lane_end[8*group + next] & ~lane_limit[8*group + next]);
+          group_done[group][offset]     = group_done[group][offset] | (reach[group][offset][next] & lane_end[8*group + next] & ~lane_limit[8*group + next] & done_at[8*group + next]);
+          group_end_lane[group][offset] = group_end_lane[group][offset] | ({5{reach[group][offset][next] & lane_end[8*group + next]}} & 5'(8*group + next));
         end
       end
     end
@@ -313,13 +347,13 @@ module label_walker #(
   // group entries of the chase
   always_comb begin
     for (int group = 0; group < 4; group++) begin
-      entry[group] = 8'd0;
-      for (int lane = 0; lane < 8*group + 8; lane++) begin
-        entry[group] = entry[group] | ({8{start[lane]}} & entry_from[lane][group]);
+      entry[group] = start[8*group +: 8];
+      for (int lane = 0; lane < 8*group; lane++) begin
+        entry[group] = entry[group] | ({8{start[lane]}} & w1_entry[lane][group]);
       end
       reached[8*group +: 8] = 8'd0;
       for (int offset = 0; offset < 8; offset++) begin
-        reached[8*group +: 8] = reached[8*group +: 8] | ({8{entry[group][offset]}} & group_reach[group][offset]);
+        reached[8*group +: 8] = reached[8*group +: 8] | ({8{entry[group][offset]}} & reach[group][offset]);
       end
     end
   end
