@@ -3,11 +3,14 @@
 # Environment: WALKER_DESIGN (default rtl/label_walker.sv), WALKER_REVISION (the
 # trial RTL, default d69f656), WALKER_REFERENCE (a file in place of the revision),
 # WALKER_WORK (default build/prove_walker), WALKER_SECONDS (time for each case,
-# default 14400), WALKER_JOBS (cases side by side, default 4).
+# default 14400), WALKER_JOBS (cases side by side, default 4), WALKER_CASES (a
+# regular expression that picks cases by name, for a rerun; such a run never passes).
 #
-# Both walkers are read, their W1 target and data registers become wires (so
-# each jump target is its lane + 1 + the length byte beside it, as W1 computes
-# it), every other register becomes a pair of ports, and a miter compares all
+# Both walkers are read, and the W1 registers that load every beat from the beat
+# alone become wires: the data, keep and jump targets of both, and the group
+# reach and group entries of the restructured walker. The jump targets then
+# always belong to the bytes beside them, and the precomputed chase to the beat.
+# Every other register becomes a pair of ports, and a miter compares all
 # outputs and next states. The miter is split by the lane where the chase
 # starts: a frame's first beat starting at each lane (w1_dns_offset 0 to 19),
 # a later beat starting at each lane (carry 0 to 31), and the starts beyond the
@@ -23,6 +26,7 @@ set revision [env_or WALKER_REVISION d69f656]
 set work     [env_or WALKER_WORK "$root/build/prove_walker"]
 set seconds  [env_or WALKER_SECONDS 14400]
 set jobs     [env_or WALKER_JOBS 4]
+set picked   [env_or WALKER_CASES ""]
 file delete -force $work
 file mkdir $work
 
@@ -46,7 +50,7 @@ set model [open "$work/icg_model.v" w]
 puts $model "module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);\n  assign GCLK = CLK & (ENA | SE);\nendmodule"
 close $model
 
-# W1 target and data registers become wires, so the targets always belong to the bytes beside them
+# W1 registers of the beat become wires
 set wire_map [open "$work/dff_wire.v" w]
 puts $wire_map "(* techmap_celltype = \"\$dff\" *)\nmodule dff_wire (CLK, D, Q);\n  parameter WIDTH = 1;\n  parameter CLK_POLARITY = 1;\n  input CLK;\n  input \[WIDTH-1:0\] D;\n  output \[WIDTH-1:0\] Q;\n  assign Q = D;\nendmodule"
 close $wire_map
@@ -55,8 +59,17 @@ yosys read_slang $root/rtl/crc32c_pkg.sv $root/rtl/prefix_hash.sv $root/rtl/cloc
   $work/label_walker_trial.sv $design --top label_walker_trial --top label_walker
 yosys proc
 yosys opt_clean
-foreach module {label_walker_trial label_walker} {
-  yosys techmap -map $work/dff_wire.v $module/c:\$driver\$w1_target* $module/c:\$driver\$w1_data %u
+set beat_registers {
+  label_walker_trial {w1_data w1_keep w1_target*}
+  label_walker {w1_data w1_keep w1_target* w1_reach* w1_entry*}
+}
+dict for {module names} $beat_registers {
+  set selection {}
+  foreach name $names {
+    yosys select -assert-min 1 $module/c:\$driver\$$name
+    lappend selection $module/c:\$driver\$$name
+  }
+  yosys techmap -map $work/dff_wire.v {*}$selection
   yosys expose -evert-dff $module/t:\$dff
 }
 yosys opt_clean
@@ -109,6 +122,13 @@ foreach case $cases {
 }
 if {$first != 128 || $next != 512} {
   verdict FAIL "the cases cover $first of 128 name offsets and $next of 512 carries"
+}
+set case_count [llength $cases]
+if {$picked ne ""} {
+  set cases [lsearch -all -inline -regexp -index 0 $cases $picked]
+  if {[llength $cases] == 0} {
+    verdict FAIL "no case matches $picked"
+  }
 }
 
 foreach case $cases {
@@ -185,5 +205,8 @@ foreach {name result} $results {
 }
 if {[llength $failed] > 0} {
   verdict FAIL "[llength $failed] of [llength $cases] cases not proved equal: [join $failed {, }] (logs in $work)"
+}
+if {[llength $cases] < $case_count} {
+  verdict FAIL "only $passed of $case_count cases were run, all proved equal"
 }
 verdict PASS "W2 of $design matches the trial RTL in all $passed cases"
