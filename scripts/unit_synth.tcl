@@ -13,9 +13,9 @@ set design [json::json2dict [read $handle]]
 close $handle
 
 # the unit takes the queue size of the top, as it has in the design
-set top_text [exec cat rtl/[dict get $design top].sv]
-if {![regexp {parameter int QUERIES_IN_FLIGHT = ([0-9]+)} $top_text -> queries]} {
-  error "no QUERIES_IN_FLIGHT default in the top"
+set top_file [lsearch -inline -glob [dict get $design files] "*/[dict get $design top].sv"]
+if {$top_file eq "" || ![regexp {parameter int QUERIES_IN_FLIGHT = ([0-9]+)} [exec cat $top_file] -> queries]} {
+  error "no QUERIES_IN_FLIGHT default in the top among the design's files"
 }
 
 # cell views and sources
