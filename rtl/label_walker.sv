@@ -106,6 +106,9 @@ module label_walker #(
   logic [31:0]           length_zero;
   logic [31:0]           leaves;
   logic [3:0][7:0][7:0]  reach;
+  logic [4:0]            limit_high;
+  logic [4:0]            limit_low;
+  logic [31:0][4:0]      leave_high;
   logic [31:0]           lane_limit;
   logic [31:0]           leave_limit;
   logic [31:0]           done_at;
@@ -139,7 +142,10 @@ module label_walker #(
   logic [31:0]       length_lanes;
 
   logic [9:0]        terminator_now;
+  logic [4:0]        carry_high;
   logic              carry_limit;
+  logic [31:0][7:0]  lane_length;
+  logic [7:0]        name_length;
   logic              too_long;
   logic              name_done;
   logic              name_here;
@@ -282,11 +288,17 @@ module label_walker #(
   end
 
   // lane outcomes, independent of the carry
-  // the sums wrap at 10 bits, like the name end positions they replace.
+  // The limit tests take the bits above and below bit 5 apart, because
+  // beat_base has none below it. The upper sums wrap like the 10-bit name end
+  // positions they replace.
+  assign limit_high = name_limit[9:5];
+  assign limit_low  = name_limit[4:0];
+
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
-      lane_limit[lane]  = (beat_base + 10'(lane)) >= name_limit;
-      leave_limit[lane] = (beat_base + 10'(w1_target[lane])) >= name_limit;
+      lane_limit[lane]  = (frame_beat > limit_high) | ((frame_beat == limit_high) & (5'(lane) >= limit_low));
+      leave_high[lane]  = frame_beat + 5'(w1_target[lane][8:5]);
+      leave_limit[lane] = (leave_high[lane] > limit_high) | ((leave_high[lane] == limit_high) & (w1_target[lane][4:0] >= limit_low));
       done_at[lane]     = (lane + 5 <= 32) && w1_keep[(lane + 4) % 32];
       leave_carry[lane] = w1_target[lane] - 9'd32;
       start_name[lane]  = (lane >= 12) && w1_dns_offset == 7'(lane - 12);
@@ -386,12 +398,22 @@ module label_walker #(
 
   // name end, length limit and question tail
   assign terminator_now  = beat_base + 10'(end_lane);
-  assign carry_limit     = (beat_base + 10'(carry_in)) >= name_limit;
+  assign carry_high      = frame_beat + 5'(carry_in[8:5]);
+  assign carry_limit     = (carry_high > limit_high) | ((carry_high == limit_high) & (carry_in[4:0] >= limit_low));
   assign name_first_here = name_start[8:5] == frame_beat[3:0] && ~frame_beat[4];
   assign name_here       = walking & (10'(name_start) < beat_base + 10'd32);
   assign tail_open       = (phase_in == PHASE_TAIL) & ~reported_in & ~frame_over;
   assign tail_here       = name_done | tail_open;
   assign length_base     = 8'(beat_base - 10'(name_start) + 10'd1);
+
+  // name length at each end lane, so that a select replaces the adder after the chase
+  always_comb begin
+    name_length = ended ? 8'd0 : length_base;
+    for (int lane = 0; lane < 32; lane++) begin
+      lane_length[lane] = length_base + 8'(lane);
+      name_length       = name_length | ({8{end_hit[lane]}} & lane_length[lane]);
+    end
+  end
 
   always_comb begin
     if (name_done) begin
@@ -528,7 +550,7 @@ module label_walker #(
     walk_name_first    <= name_first_here;
     walk_name_low      <= name_first_here ? name_start[4:0] : 5'd0;
     walk_name_high     <= ended ? end_lane : 5'd31;
-    walk_name_length   <= length_base + 8'(end_lane);
+    walk_name_length   <= name_length;
     walk_sum_low       <= sum_low;
     walk_sum_high      <= sum_high;
     walk_tail_start    <= ended ? {frame_beat[3:0] + 4'(end_hit[31]), end_next} : (terminator + 9'd1);
