@@ -14,7 +14,7 @@
  
    localparam int MAX_NAME = 255;
  
-@@ -113,6 +115,7 @@
+@@ -116,6 +118,7 @@
    logic [31:0]           start_name;
  
    logic [31:0]           lane_end;
@@ -22,7 +22,7 @@
    logic [31:0]           lane_stall;
    logic [31:0]           lane_stop;
    logic [31:0][8:0]      lane_carry;
-@@ -129,6 +132,7 @@
+@@ -132,6 +135,7 @@
    logic [3:0][7:0]   entry;
    logic [31:0]       reached;
    logic [31:0]       end_hit;
@@ -30,7 +30,7 @@
    logic [8:0]        carry_walk;
  
    logic [4:0]        end_next;
-@@ -294,9 +298,14 @@
+@@ -306,9 +310,14 @@
    end
  
    // outcome of a chase that stops at each lane
@@ -45,7 +45,7 @@
        lane_stall[lane] = ~w1_keep[lane];
        lane_stop[lane]  = lane_end[lane] | lane_stall[lane] | leaves[lane];
        if (lane_end[lane]) begin
-@@ -307,7 +316,7 @@
+@@ -319,7 +328,7 @@
          lane_long[lane]  = lane_limit[lane];
        end else begin
          lane_carry[lane] = leave_carry[lane];
@@ -54,7 +54,7 @@
        end
      end
    end
-@@ -381,6 +390,7 @@
+@@ -393,6 +402,7 @@
    // chain end
    assign length_lanes = reached & w1_keep;
    assign end_hit      = reached & lane_end;
@@ -62,7 +62,7 @@
    assign end_next     = end_lane + 5'd1;
    assign end_tail     = end_lane + 5'd5;
  
-@@ -422,6 +432,8 @@
+@@ -444,6 +454,8 @@
        carry_next = carry_walk;
        if (ended) begin
          phase_next = PHASE_TAIL;
@@ -71,7 +71,7 @@
        end
      end else if (tail_open) begin
        carry_next = 9'(carry_in[5:0]) - 9'd32;
-@@ -446,7 +458,13 @@
+@@ -468,7 +480,13 @@
        record_status = STATUS_TOO_LONG;
      end else if (w1_last && !reported_in) begin
        record_valid  = 1'b1;
