@@ -312,7 +312,7 @@ stage registers its result.
 Stage           Cycle       Work
 ==============  ==========  ========================================================
 I0              0           port to input register
-W1              1           fold, per-byte jump targets
+W1              1           fold, jump targets, chase inside each lane group
 W2              2           carry loop, name end, errors
 H1              3           CRC update
 H2              4           correction, prefix, index, tag and fingerprint
@@ -358,15 +358,57 @@ Label walker carry loop
 W1 registers the raw beat and, for every byte, the position of the next
 length byte if that byte were one. W2 starts from the carry of the previous
 beat and follows the chain. As first written it follows up to 16 labels in
-series. The restructured W2 computes, from the registered targets and
-independently of the carry, the exit of each group of eight bytes for each
-entry offset, the outcome of a chase that enters a group at each offset (next
-carry, name end, length limit), and the group entries of a chase from each
-start lane. The loop then holds one decode of the carry into a start lane, a
-32-way select of the group entries and a 32-way select of the group outcomes.
-W1's registers stay as they are, so the rewrite is proved by a combinational
-equivalence check, and port traces must match the first version over the
-whole testbench.
+series, each step a 32-way select of a registered target.
+
+The restructured walker splits the beat into four groups of eight lanes. The
+path of a chase inside the beat depends on the beat alone, so W1 computes it
+from the incoming bytes and registers it beside the targets. Constant bits
+(the entry lane itself, lanes that no jump reaches, entries into a lane's own
+group) are not registered.
+
+=============  =====  ==============================================================
+Register       Flops  Holds
+=============  =====  ==============================================================
+``w1_target``  288    the jump target of each lane, lane + 1 + the byte
+``w1_reach``   84     for each group and entry offset, the later lanes of the group
+                      that a chase entering there reads
+``w1_entry``   381    for each start lane, the offset at which its chase enters
+                      each later group
+=============  =====  ==============================================================
+
+W2 computes from these registers and the raw beat, still independently of
+the carry, the outcome of a chase that enters each group at each offset: next
+carry, name end and its lane, question end and length limit. The length limit
+compares positions with the place of the beat in the frame, which W1 does not
+know, so the outcomes stay in W2. Because the beat base is a multiple of 32,
+each limit test compares the bits above bit 5 and the bits below it apart,
+without a 10-bit sum. The loop then holds one decode of the carry into a
+start lane, a 32-way select of the registered group entries and a 32-way
+select of the group outcomes. The name length is selected from a sum for
+each end lane, so no adder follows the chase.
+
+The raw length bytes still reach W2, where the functional ECO tests their
+top bits. The new registers load with every beat under the clock gate of the
+beat, so the equivalence check against the first version treats them as
+wires, like the targets and the data, and compares the rest of W2
+combinationally. Port traces must match the first version over the whole
+testbench.
+
+``make unit-timing`` synthesizes a unit alone and times it at SS without
+wire delays. The setup slack of the walker is then:
+
+===============================  =====================  ==================
+Endpoints                        All group logic in W2  Chase in W1 (ps)
+                                 (ps)
+===============================  =====================  ==================
+walker alone, W2 outputs         +85.6                  +363.0
+walker alone, carry loop         +125.8                 +366.7
+in the query front, W2 outputs   -128.6                 +90.7
+in the query front, carry loop   +110.4                 +169.5
+===============================  =====================  ==================
+
+The carry loop is ``carry`` and ``phase``. Its reserve of 100 ps for the
+functional ECO applies after routing and is checked there.
 
 Responder
 ~~~~~~~~~
@@ -641,7 +683,9 @@ path count only the logic outside the units that they contain. The top level
 holds tie cells, 256 of them for the write masks of the query buffer, and the
 port buffers. ``make unit-sizes`` generates the table and writes it to
 ``build/dunleer_rrl/unit_sizes/unit_sizes.rst``. The table below is its
-output for commit 90e281e.
+output for commit 3195ab3, whose walker registers the chase inside each lane
+group in W1. The other units have the RTL of 90e281e, and their rows differ
+from that revision's by the spread of ABC's mapping only.
 
 .. generated by scripts/unit_sizes.tcl
 
@@ -649,29 +693,29 @@ output for commit 90e281e.
 Unit                          Cells   Area um2   Flops
 ==========================  =======  =========  ======
 ingress                       2,230      350.7     956
-label walker                 12,283    1,466.6   1,040
-hash unit                    13,138    1,648.5     589
-descriptor queue              7,220      966.4   1,630
+label walker                 13,540    1,675.4   1,505
+hash unit                    12,707    1,601.0     589
+descriptor queue              7,268      967.3   1,630
 query front, own logic          159        7.0       0
 lookup unit                   6,552      739.9     643
 register block               13,776    1,587.8   1,799
 reset and register port         388       50.4      95
-response staging              4,845      747.6   1,833
+response staging              4,856      750.8   1,833
 answer precompute             6,031      780.7     540
 header rewrite                  408       17.8       0
 responder, own logic         19,220    1,882.6     730
 egress                        2,840      423.9     873
 response path, own logic        154       13.8       0
 top level glue                  319       14.2       0
-standard cells               89,563   10,697.8  10,728
+standard cells               90,448   10,863.2  11,193
 macros                           14    7,980.5       0
-total                        89,577   18,678.3  10,728
+total                        90,462   18,843.7  11,193
 ==========================  =======  =========  ======
 
-With the units kept apart the design has 12,886 more cells (16.8%), 996.1 um2
-more area (10.3%) and 45 more flops than the flat synthesis. Logic is not
-merged or simplified across unit ports, and a constant at a unit port needs a
-tie cell of its own. Most of the extra cells are inverters (3,254 more), AND2
+At 90e281e, with the units kept apart the design had 12,886 more cells
+(16.8%), 996.1 um2 more area (10.3%) and 45 more flops than the flat
+synthesis. Logic is not merged or simplified across unit ports, and a
+constant at a unit port needs a tie cell of its own. Most of the extra cells are inverters (3,254 more), AND2
 and AO21 gates (3,011 and 2,304 more) and tie cells (1,650 more). The table
 therefore shows how the cells are shared among the units, and the flat figure
 is the size of the design.
@@ -682,8 +726,9 @@ The large units are sized by their function as follows:
   two pipeline stages of the 256-bit write bus to the query buffer, which
   take 528 of its flops.
 * In W1 the label walker registers the raw beat with a jump target for every
-  lane. W2 computes the group exits and outcomes for every entry offset
-  beside the 32-way selects of the carry loop.
+  lane, and the group reach and group entries of the chase (465 flops). W2
+  computes the group outcomes for every entry offset beside the 32-way
+  selects of the carry loop, and a name length for every end lane.
 * The hash unit updates the CRC-32C over a whole 32-byte beat in one cycle in
   H1. H2 corrects a partial last beat with twelve 32-bit XOR matrices before
   the CRC continues over the client prefix.
