@@ -190,3 +190,6 @@ without macros, taps and fill.
 
 The stage-to-stage slack of run 6's worst endpoints is in
 correlation_run06.rst.
+
+The restructuring of the label walker's W2 outputs after run 13, measured
+unit by unit before a layout run, is in restructure_walker_w2.rst.

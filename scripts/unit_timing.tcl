@@ -61,7 +61,7 @@ set_timing_derate -late -cell_delay $cell_derate
 set_timing_derate -late -net_delay $net_derate
 set_driving_cell {*}$driver [all_inputs]
 
-# unit ports sit at registers of the design, so they take no delay of their own
+# unit ports take no delay, as if registers drove and took them
 set inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
 set_input_delay 0 -clock clk $inputs
 set_output_delay 0 -clock clk [all_outputs]
