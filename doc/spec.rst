@@ -670,8 +670,10 @@ flops. The RTL of the freeze (commit 060fb38) gave 72,485 cells, 9,175.5 um2
 and 9,816 flops in run 8, so the responder at line rate adds 4,206 cells,
 526.2 um2 and 867 flops. On the core of the freeze outline the cell and
 macro area of 90e281e (9,701.7 and 8,146.0 um2) give a starting utilization
-of 51.6%. The figure of about 50,000 cells was an estimate made before trial
-synthesis.
+of 51.6%. Commit 3195ab3, whose walker registers the chase inside each lane
+group in W1, gives 77,518 cells, 9,886.5 um2 and 11,148 flops, which is 52.1%
+on the same core. The figure of about 50,000 cells was an estimate made
+before trial synthesis.
 
 The size of each unit comes from a second synthesis. It uses the same sources,
 libraries, dont-use list, register mapping and ABC script, but every unit
