@@ -67,7 +67,7 @@ set_input_delay 0 -clock clk $inputs
 set_output_delay 0 -clock clk [all_outputs]
 
 # endpoint groups by register name
-set groups {w2_outputs {(^|\.)walk_} carry_loop {(^|\.)(carry|phase)\[[0-9]+\]}}
+set groups {w2_outputs {(^|\.)walk_} carry {(^|\.)carry\[[0-9]+\]} phase {(^|\.)phase\[[0-9]+\]}}
 set endpoints {}
 foreach register [all_registers -cells] {
   set name [get_full_name $register]
