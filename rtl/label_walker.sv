@@ -70,13 +70,24 @@ module label_walker #(
   logic [31:0]       w1_upper;
   logic [3:0][7:0][7:0]  w1_reach;
   logic [31:0][3:0][7:0] w1_entry;
+  logic              first_clk;
   logic [6:0]        w1_dns_offset;
   logic              w1_ipv6;
   logic [16:0]       w1_prefix_crc;
+  logic [8:0]        w1_name_start;
+  logic [4:0]        w1_limit_high;
+  logic [4:0]        w1_limit_low;
+  logic [31:0]       w1_start_name;
+  logic              w1_start_near;
+  logic [7:0]        w1_length_offset;
 
   logic [31:0][8:0]  target;
   logic [31:0]       upper;
   logic [16:0]       prefix_crc;
+  logic              first_load;
+  logic [8:0]        first_name_start;
+  logic [9:0]        first_name_limit;
+  logic [31:0]       first_start_name;
 
   logic [31:0]           beat_go;
   logic [31:0][31:0]     jump;
@@ -96,7 +107,6 @@ module label_walker #(
   logic [7:0]        w1_bytes [32];
   logic [9:0]        beat_base;
   logic [8:0]        name_start;
-  logic [9:0]        name_limit;
   logic [1:0]        phase_in;
   logic [8:0]        carry_in;
   logic              reported_in;
@@ -251,11 +261,40 @@ module label_walker #(
     w1_upper  <= upper;
     w1_reach  <= reach_after;
     w1_entry  <= entry_later;
-    if (beat_start) begin
-      w1_dns_offset <= beat_dns_offset;
-      w1_ipv6       <= beat_ipv6;
-      w1_prefix_crc <= prefix_crc;
+  end
+
+  // W1 name start and length limit of the frame
+  assign first_name_start = 9'(beat_dns_offset) + 9'd12;
+  assign first_name_limit = 10'(first_name_start) + 10'(MAX_NAME);
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      first_start_name[lane] = (lane >= 12) && beat_dns_offset == 7'(lane - 12);
     end
+  end
+
+  // These registers load with no condition on their own clock gate, because
+  // the W2 proof turns the group into wires of the TUSER ports and relies on
+  // one load edge for all of them.
+  assign first_load = beat_valid & beat_start;
+
+  clock_gate u_gate_first (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    w1_dns_offset    <= beat_dns_offset;
+    w1_ipv6          <= beat_ipv6;
+    w1_prefix_crc    <= prefix_crc;
+    w1_name_start    <= first_name_start;
+    w1_limit_high    <= first_name_limit[9:5];
+    w1_limit_low     <= first_name_limit[4:0];
+    w1_start_name    <= first_start_name;
+    w1_start_near    <= beat_dns_offset < 7'd20;
+    w1_length_offset <= 8'(9'd1 - first_name_start);
   end
 
   // W2 entry state
@@ -266,8 +305,7 @@ module label_walker #(
   end
 
   assign beat_base   = {frame_beat, 5'd0};
-  assign name_start  = 9'(w1_dns_offset) + 9'd12;
-  assign name_limit  = 10'(name_start) + 10'(MAX_NAME);
+  assign name_start  = w1_name_start;
   assign phase_in    = frame_first ? PHASE_NAME : phase;
   assign carry_in    = frame_first ? name_start : carry;
   assign reported_in = frame_first ? 1'b0 : reported;
@@ -291,8 +329,8 @@ module label_walker #(
   // The limit tests take the bits above and below bit 5 apart, because
   // beat_base has none below it. The upper sums wrap like the 10-bit name end
   // positions they replace.
-  assign limit_high = name_limit[9:5];
-  assign limit_low  = name_limit[4:0];
+  assign limit_high = w1_limit_high;
+  assign limit_low  = w1_limit_low;
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
@@ -301,7 +339,6 @@ module label_walker #(
       leave_limit[lane] = (leave_high[lane] > limit_high) | ((leave_high[lane] == limit_high) & (w1_target[lane][4:0] >= limit_low));
       done_at[lane]     = (lane + 5 <= 32) && w1_keep[(lane + 4) % 32];
       leave_carry[lane] = w1_target[lane] - 9'd32;
-      start_name[lane]  = (lane >= 12) && w1_dns_offset == 7'(lane - 12);
     end
   end
 
@@ -354,7 +391,8 @@ module label_walker #(
     end
   end
 
-  assign start_active = walking & (frame_first ? (w1_dns_offset < 7'd20) : (carry < 9'd32));
+  assign start_name   = w1_start_name;
+  assign start_active = walking & (frame_first ? w1_start_near : (carry < 9'd32));
 
   // group entries of the chase
   always_comb begin
@@ -404,7 +442,7 @@ module label_walker #(
   assign name_here       = walking & (10'(name_start) < beat_base + 10'd32);
   assign tail_open       = (phase_in == PHASE_TAIL) & ~reported_in & ~frame_over;
   assign tail_here       = name_done | tail_open;
-  assign length_base     = 8'(beat_base - 10'(name_start) + 10'd1);
+  assign length_base     = 8'(beat_base) + w1_length_offset;
 
   // name length at each end lane, so that a select replaces the adder after the chase
   always_comb begin
