@@ -6,16 +6,24 @@
 # default 14400), WALKER_JOBS (cases side by side, default 4), WALKER_CASES (a
 # regular expression that picks cases by name, for a rerun; such a run never passes).
 #
-# Both walkers are read, and the W1 registers that load every beat from the beat
-# alone become wires: the data, keep and jump targets of both, and the group
-# reach and group entries of the restructured walker. The jump targets then
-# always belong to the bytes beside them, and the precomputed chase to the beat.
-# Every other register becomes a pair of ports, and a miter compares all
-# outputs and next states. The miter is split by the lane where the chase
-# starts: a frame's first beat starting at each lane (w1_dns_offset 0 to 19),
-# a later beat starting at each lane (carry 0 to 31), and the starts beyond the
-# beat (w1_dns_offset 20 to 127, carry 32 to 511). Each case fixes those
-# inputs and is proved by ABC's iprove; every case must be proved equal.
+# Both walkers are read, and two groups of W1 registers become wires. The beat
+# group (data, keep and jump targets of both, and the group reach and entries of
+# the restructured walker) loads at every beat from the beat alone. The first-beat
+# group (the DNS offset, the IPv6 flag and the prefix CRC of both, and the name
+# start, limit, start lane and length offset of the restructured walker) loads
+# at the first beat of a frame from the TUSER ports alone. Each group then
+# always belongs to one set of port values, which the miter leaves free. This is
+# sound only if every register of a group loads at the same edges, so the script
+# asserts one clock for each group (and one enable for the trial RTL's first-beat
+# group, whose hold mux becomes an enable) and a design without loops after the
+# mapping. The miter does not compare clock gate enables: the beat gate's
+# enable (beat_valid) and the first-beat gate's (beat_valid & beat_start) are
+# taken from the RTL. Every other register becomes a pair of ports, and a miter
+# compares all outputs and next states. The miter is split by the lane where
+# the chase starts: a frame's first beat starting at each lane (beat_dns_offset
+# 0 to 19), a later beat starting at each lane (carry 0 to 31), and the starts
+# beyond the beat (beat_dns_offset 20 to 127, carry 32 to 511). Each case fixes
+# those inputs and is proved by ABC's iprove; every case must be proved equal.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 proc env_or {name default} {
@@ -50,26 +58,43 @@ set model [open "$work/icg_model.v" w]
 puts $model "module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);\n  assign GCLK = CLK & (ENA | SE);\nendmodule"
 close $model
 
-# W1 registers of the beat become wires
+# W1 registers of the beat and of the first beat become wires
 set wire_map [open "$work/dff_wire.v" w]
 puts $wire_map "(* techmap_celltype = \"\$dff\" *)\nmodule dff_wire (CLK, D, Q);\n  parameter WIDTH = 1;\n  parameter CLK_POLARITY = 1;\n  input CLK;\n  input \[WIDTH-1:0\] D;\n  output \[WIDTH-1:0\] Q;\n  assign Q = D;\nendmodule"
+puts $wire_map "(* techmap_celltype = \"\$dffe\" *)\nmodule dffe_wire (CLK, EN, D, Q);\n  parameter WIDTH = 1;\n  parameter CLK_POLARITY = 1;\n  parameter EN_POLARITY = 1;\n  input CLK;\n  input EN;\n  input \[WIDTH-1:0\] D;\n  output \[WIDTH-1:0\] Q;\n  assign Q = D;\nendmodule"
 close $wire_map
 
 yosys read_slang $root/rtl/crc32c_pkg.sv $root/rtl/prefix_hash.sv $root/rtl/clock_gate.sv $work/icg_model.v \
   $work/label_walker_trial.sv $design --top label_walker_trial --top label_walker
 yosys proc
 yosys opt_clean
-set beat_registers {
-  label_walker_trial {w1_data w1_keep w1_target*}
-  label_walker {w1_data w1_keep w1_target* w1_reach* w1_entry*}
+set wire_groups {
+  label_walker_trial beat  {w1_data w1_keep w1_target*}
+  label_walker_trial first {w1_dns_offset w1_ipv6 w1_prefix_crc}
+  label_walker       beat  {w1_data w1_keep w1_target* w1_reach* w1_entry*}
+  label_walker       first {w1_dns_offset w1_ipv6 w1_prefix_crc w1_name_start w1_limit_high w1_limit_low w1_start_name w1_start_near w1_length_offset}
 }
-dict for {module names} $beat_registers {
+foreach {module group names} $wire_groups {
   set selection {}
   foreach name $names {
-    yosys select -assert-min 1 $module/c:\$driver\$$name
-    lappend selection $module/c:\$driver\$$name
+    set registers "$module/w:$name %ci1:+\$dff,\$dffe\[Q\] $module/w:$name %d"
+    yosys select -assert-min 1 {*}$registers
+    lappend selection {*}$registers
   }
-  yosys techmap -map $work/dff_wire.v {*}$selection
+
+  # the trial RTL holds its offset with a mux, which becomes the enable
+  yosys select -set $group {*}$selection
+  yosys opt_dff @$group
+  yosys select -set $group {*}$selection
+
+  # one clock and one enable for the group
+  yosys select -assert-count 1 @$group %ci1:+\$dff,\$dffe\[CLK\] @$group %d
+  yosys select -assert-max 1 @$group %ci1:+\$dffe\[EN\] @$group %d
+  yosys techmap -map $work/dff_wire.v @$group
+}
+yosys check -assert
+foreach module {label_walker_trial label_walker} {
+  yosys select -assert-none $module/t:\$dffe
   yosys expose -evert-dff $module/t:\$dff
 }
 yosys opt_clean
@@ -82,7 +107,7 @@ yosys select -assert-none walker_miter/t:\$dff walker_miter/t:\$dlatch %u
 yosys flatten
 yosys techmap
 yosys opt -fast
-foreach port {in_frame_first in_carry.q in_w1_dns_offset.q trigger} {
+foreach port {in_frame_first in_carry.q in_beat_dns_offset trigger} {
   yosys select -assert-count 1 walker_miter/w:$port
 }
 yosys design -save miter
@@ -99,10 +124,10 @@ proc bits {value width} {
 set cases {}
 for {set offset 0} {$offset < 32} {incr offset} {
   set kind [expr {$offset < 20 ? "first_lane[expr {$offset + 12}]" : "first_beyond$offset"}]
-  lappend cases [list $kind in_frame_first 1 in_w1_dns_offset.q [bits $offset 7]]
+  lappend cases [list $kind in_frame_first 1 in_beat_dns_offset [bits $offset 7]]
 }
-lappend cases [list first_beyond64 in_frame_first 1 in_w1_dns_offset.q 1]
-lappend cases [list first_beyond32 in_frame_first 1 in_w1_dns_offset.q 01]
+lappend cases [list first_beyond64 in_frame_first 1 in_beat_dns_offset 1]
+lappend cases [list first_beyond32 in_frame_first 1 in_beat_dns_offset 01]
 for {set lane 0} {$lane < 32} {incr lane} {
   lappend cases [list next_lane$lane in_frame_first 0 in_carry.q [bits $lane 9]]
 }
@@ -112,7 +137,7 @@ lappend cases [list next_beyond64 in_frame_first 0 in_carry.q 001]
 lappend cases [list next_beyond32 in_frame_first 0 in_carry.q 0001]
 
 # the cases cover every value of (frame_first, start) once: count them
-set widths {in_frame_first 1 in_carry.q 9 in_w1_dns_offset.q 7}
+set widths {in_frame_first 1 in_carry.q 9 in_beat_dns_offset 7}
 set first 0
 set next 0
 foreach case $cases {
