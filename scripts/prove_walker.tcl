@@ -69,29 +69,34 @@ yosys read_slang $root/rtl/crc32c_pkg.sv $root/rtl/prefix_hash.sv $root/rtl/cloc
 yosys proc
 yosys opt_clean
 set wire_groups {
-  label_walker_trial beat  {w1_data w1_keep w1_target*}
-  label_walker_trial first {w1_dns_offset w1_ipv6 w1_prefix_crc}
-  label_walker       beat  {w1_data w1_keep w1_target* w1_reach* w1_entry*}
-  label_walker       first {w1_dns_offset w1_ipv6 w1_prefix_crc w1_name_start w1_limit_high w1_limit_low w1_start_name w1_start_near w1_length_offset}
+  label_walker_trial beat  {}         {w1_data w1_keep w1_target*}
+  label_walker_trial first beat_start {w1_dns_offset w1_ipv6 w1_prefix_crc}
+  label_walker       beat  {}         {w1_data w1_keep w1_target* w1_reach* w1_entry*}
+  label_walker       first {}         {w1_dns_offset w1_ipv6 w1_prefix_crc w1_name_start w1_limit_high w1_limit_low w1_start_name w1_start_near w1_length_offset}
 }
-foreach {module group names} $wire_groups {
+foreach {module group enable names} $wire_groups {
   set selection {}
   foreach name $names {
     set registers "$module/w:$name %ci1:+\$dff,\$dffe\[Q\] $module/w:$name %d"
     yosys select -assert-min 1 {*}$registers
     lappend selection {*}$registers
   }
-
-  # the trial RTL holds its offset with a mux, which becomes the enable
-  yosys select -set $group {*}$selection
-  yosys opt_dff @$group
   yosys select -set $group {*}$selection
 
-  # one clock and one enable for the group
+  # the trial RTL holds its first-beat group with a mux, which becomes the enable
+  if {$enable ne ""} {
+    yosys opt_dff @$group
+    yosys select -set $group {*}$selection
+    yosys select -assert-count 1 @$group %ci1:+\$dffe\[EN\] @$group %d
+    yosys select -assert-count 1 @$group %ci1:+\$dffe\[EN\] @$group %d $module/w:$enable %i
+  }
+
+  # one clock for the group
   yosys select -assert-count 1 @$group %ci1:+\$dff,\$dffe\[CLK\] @$group %d
-  yosys select -assert-max 1 @$group %ci1:+\$dffe\[EN\] @$group %d
   yosys techmap -map $work/dff_wire.v @$group
 }
+
+# a register left with a hold mux becomes a loop
 yosys check -assert
 foreach module {label_walker_trial label_walker} {
   yosys select -assert-none $module/t:\$dffe
