@@ -14,7 +14,7 @@
  
    localparam int MAX_NAME = 255;
  
-@@ -116,6 +118,7 @@
+@@ -126,6 +128,7 @@
    logic [31:0]           start_name;
  
    logic [31:0]           lane_end;
@@ -22,7 +22,7 @@
    logic [31:0]           lane_stall;
    logic [31:0]           lane_stop;
    logic [31:0][8:0]      lane_carry;
-@@ -132,6 +135,7 @@
+@@ -142,6 +145,7 @@
    logic [3:0][7:0]   entry;
    logic [31:0]       reached;
    logic [31:0]       end_hit;
@@ -30,7 +30,7 @@
    logic [8:0]        carry_walk;
  
    logic [4:0]        end_next;
-@@ -306,9 +310,14 @@
+@@ -343,9 +347,14 @@
    end
  
    // outcome of a chase that stops at each lane
@@ -45,7 +45,7 @@
        lane_stall[lane] = ~w1_keep[lane];
        lane_stop[lane]  = lane_end[lane] | lane_stall[lane] | leaves[lane];
        if (lane_end[lane]) begin
-@@ -319,7 +328,7 @@
+@@ -356,7 +365,7 @@
          lane_long[lane]  = lane_limit[lane];
        end else begin
          lane_carry[lane] = leave_carry[lane];
@@ -54,7 +54,7 @@
        end
      end
    end
-@@ -393,6 +402,7 @@
+@@ -431,6 +440,7 @@
    // chain end
    assign length_lanes = reached & w1_keep;
    assign end_hit      = reached & lane_end;
@@ -62,7 +62,7 @@
    assign end_next     = end_lane + 5'd1;
    assign end_tail     = end_lane + 5'd5;
  
-@@ -444,6 +454,8 @@
+@@ -482,6 +492,8 @@
        carry_next = carry_walk;
        if (ended) begin
          phase_next = PHASE_TAIL;
@@ -71,7 +71,7 @@
        end
      end else if (tail_open) begin
        carry_next = 9'(carry_in[5:0]) - 9'd32;
-@@ -468,7 +480,13 @@
+@@ -506,7 +518,13 @@
        record_status = STATUS_TOO_LONG;
      end else if (w1_last && !reported_in) begin
        record_valid  = 1'b1;
