@@ -67,7 +67,17 @@ set_input_delay 0 -clock clk $inputs
 set_output_delay 0 -clock clk [all_outputs]
 
 # endpoint groups by register name
-set groups {w2_outputs {(^|\.)walk_} carry {(^|\.)carry\[[0-9]+\]} phase {(^|\.)phase\[[0-9]+\]}}
+# The carry loop has three state registers. The functional ECO changes the
+# terms into reported and into the W2 outputs of the eco group, so these carry
+# its reserve as well.
+set groups {
+  w2_outputs  {(^|\.)walk_}
+  carry       {(^|\.)carry\[[0-9]+\]}
+  phase       {(^|\.)phase\[[0-9]+\]}
+  reported    {(^|\.)reported(\$|$)}
+  carry_loop  {(^|\.)(carry\[[0-9]+\]|phase\[[0-9]+\]|reported(\$|$))}
+  eco_outputs {(^|\.)walk_(record_valid|record_status|name_any|tail_valid)}
+}
 set endpoints {}
 foreach register [all_registers -cells] {
   set name [get_full_name $register]
@@ -76,6 +86,18 @@ foreach register [all_registers -cells] {
       dict lappend endpoints $group [get_pins -of_objects $register -filter "direction == input && name == D"]
     }
   }
+}
+
+# W1 registers by their clock gates, since synthesis renames them after their loads
+foreach gate {u_gate_w1 u_gate_first} {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet *$gate.u_icg/GCLK]]] {
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend endpoints w1 [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input && name == D"]
+    }
+  }
+}
+if {[dict exists $endpoints w1]} {
+  lappend groups w1 {}
 }
 
 set report [open $out/unit_timing.txt w]
