@@ -7,7 +7,8 @@
 # comparison. The RTL of each revision is built with the current bench, as the
 # bench is built for sign-off, every run of design.json is run with +trace from
 # the repository root, and the PORTS lines must be equal.
-# PORT_TRACES_THREADS sets the Verilator build threads (default 4).
+# PORT_TRACES_THREADS sets the Verilator build threads (default 4), and
+# PORT_TRACES_WORK the work folder (default build/port_traces).
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set revision [expr {[llength $argv] > 0 ? [lindex $argv 0] : "d69f656"}]
@@ -16,7 +17,7 @@ set label $revision
 if {[llength $substituted] > 0} {
     append label " with [llength $substituted] files from the checkout"
 }
-set work [file join $root build port_traces]
+set work [expr {[info exists ::env(PORT_TRACES_WORK)] ? $::env(PORT_TRACES_WORK) : [file join $root build port_traces]}]
 set threads [expr {[info exists ::env(PORT_TRACES_THREADS)] ? $::env(PORT_TRACES_THREADS) : 4}]
 
 proc fail {message} {
