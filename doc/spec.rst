@@ -362,19 +362,52 @@ series, each step a 32-way select of a registered target.
 
 The restructured walker splits the beat into four groups of eight lanes. The
 path of a chase inside the beat depends on the beat alone, so W1 computes it
-from the incoming bytes and registers it beside the targets. Constant bits
-(the entry lane itself, lanes that no jump reaches, entries into a lane's own
-group) are not registered.
+from the incoming bytes and registers it beside the targets. The name start,
+the length limit and the lane of the first length byte depend on the DNS
+offset alone, so W1 registers them beside the offset at the first beat of a
+frame, and no adder on the offset remains in W2.
 
-=============  =====  ==============================================================
-Register       Flops  Holds
-=============  =====  ==============================================================
-``w1_target``  288    the jump target of each lane, lane + 1 + the byte
-``w1_reach``   84     for each group and entry offset, the later lanes of the group
-                      that a chase entering there reads
-``w1_entry``   381    for each start lane, the offset at which its chase enters
-                      each later group
-=============  =====  ==============================================================
+The W1 registers form two groups. The beat group loads at every accepted
+beat under the beat's clock gate (enable ``beat_valid``). The first-beat
+group loads at the first beat of a frame under a clock gate of its own
+(enable ``beat_valid`` and ``beat_start``). No W1 register has a reset or a
+load condition of its own. The beat group is computed from the beat alone,
+and the first-beat group from the TUSER fields alone.
+
+======================  =====  ==========  ================================================
+Register                Bits   Loads       Holds
+======================  =====  ==========  ================================================
+``w1_data``             256    every beat  the raw beat
+``w1_keep``             32     every beat  the byte enables
+``w1_last``             1      every beat  the last beat flag
+``w1_upper``            32     every beat  an upper-case flag for each byte
+``w1_target``           288    every beat  the jump target of each lane, lane + 1 + the
+                                           byte
+``w1_reach``            256    every beat  for each group and entry offset, the later
+                                           lanes of the group that a chase entering there
+                                           reads
+``w1_entry``            1,024  every beat  for each start lane, the offset at which its
+                                           chase enters each later group
+``w1_dns_offset``       7      first beat  the DNS offset
+``w1_ipv6``             1      first beat  the IPv6 flag
+``w1_prefix_crc``       17     first beat  the CRC of the client prefix
+``w1_name_start``       9      first beat  the position of the first length byte, offset
+                                           + 12
+``w1_limit_high``       5      first beat  bits 9 to 5 of the name limit, name start + 255
+``w1_limit_low``        5      first beat  bits 4 to 0 of the name limit
+``w1_start_name``       32     first beat  the lane of the first length byte, one-hot, when
+                                           it lies in the first beat
+``w1_start_near``       1      first beat  the first length byte lies in the first beat
+                                           (offset below 20)
+``w1_length_offset``    8      first beat  1 - name start, modulo 256, from which the name
+                                           length is formed
+======================  =====  ==========  ================================================
+
+Synthesis removes constant bits (the entry lane itself, lanes that no jump
+reaches, entries into a lane's own group, start lanes below 12) and bits
+equal to another register's. Synthesized alone, the walker keeps 84 of the
+bits of ``w1_reach``, 381 of ``w1_entry``, 1,043 flops in the beat group and
+67 in the first-beat group, and 1,547 flops in all.
 
 W2 computes from these registers and the raw beat, still independently of
 the carry, the outcome of a chase that enters each group at each offset: next
@@ -387,28 +420,54 @@ start lane, a 32-way select of the registered group entries and a 32-way
 select of the group outcomes. The name length is selected from a sum for
 each end lane, so no adder follows the chase.
 
-The raw length bytes still reach W2, where the functional ECO tests their
-top bits. The new registers load with every beat under the clock gate of the
-beat, so the equivalence check against the first version treats them as
-wires, like the targets and the data, and compares the rest of W2
-combinationally. Port traces must match the first version over the whole
-testbench.
+The carry loop has three state registers. ``carry`` and ``phase`` hold the
+walk, and ``reported`` is set once the walker has given the frame's record.
+A set ``reported`` stops the walk and so gates the start lane, and a chase
+that passes the length limit gives the record and sets ``reported``.
+
+A length byte above 30 jumps past lane 31 from every lane, so no registered
+reach or group entry passes over it. A byte of 0x40 or more is therefore
+always the last lane of the chase in its beat and a stop lane in W2
+(``leaves``), where its raw bits are present. The functional ECO tests its
+top bits there.
+
+The equivalence check against the first version (``make prove-walker``)
+turns both groups into wires of their ports in both walkers, and compares
+the rest of W2 combinationally. In the first version the offset, the IPv6
+flag and the prefix CRC load under the beat's clock gate when
+``beat_start`` is set, and this hold becomes an enable that the mapping
+ignores. The mapping is sound because every register of a group loads at
+the same edges as the others and as the first version's, and W2 reads a
+group only after a beat has loaded it. The check asserts one clock for each
+group, ``beat_start`` as the only enable, and no loop after the mapping. It
+does not compare clock gate enables, which are taken from the RTL. Port
+traces must match the first version over the whole testbench.
 
 ``make unit-timing`` synthesizes a unit alone and times it at SS without
-wire delays. The setup slack of the walker is then:
+wire delays, with the unit's ports at 0 ps. The setup slack of the walker is
+then as follows (ps).
 
-===============================  =====================  ==================
-Endpoints                        All group logic in W2  Chase in W1 (ps)
-                                 (ps)
-===============================  =====================  ==================
-walker alone, W2 outputs         +85.6                  +363.0
-walker alone, carry loop         +125.8                 +366.7
-in the query front, W2 outputs   -128.6                 +90.7
-in the query front, carry loop   +110.4                 +169.5
-===============================  =====================  ==================
+=========================  =========  ==========  ===========  ===========
+Endpoints                  All group  Chase in    First-beat   With the
+                           logic in   W1          terms in W1  ECO patch
+                           W2
+=========================  =========  ==========  ===========  ===========
+walker alone, W2 outputs   +85.6      +363.0      +439.0       +390.9
+walker alone, carry loop   +103.3     +366.7      +451.9       +404.9
+walker alone, W1           +751.0     +449.6      +521.6       +480.2
+query front, W2 outputs    -128.6     +90.7       +117.9       +195.5
+query front, ``carry``     +110.4     +191.7      +209.0       +297.5
+query front, ``phase``     +116.2     +169.5      +277.2       +240.4
+query front, ``reported``  +54.6      +146.0      +209.4       +254.2
+query front, ECO outputs   +44.5      +140.2      +183.6       +241.2
+query front, W1            +691.5     +343.5      +359.3       +342.9
+=========================  =========  ==========  ===========  ===========
 
-The carry loop is ``carry`` and ``phase``. Its reserve of 100 ps for the
-functional ECO applies after routing and is checked there.
+The carry loop keeps 100 ps of setup slack after routing for the functional
+ECO, in ``carry``, ``phase`` and ``reported`` and in the W2 outputs that the
+ECO changes (``walk_record_valid``, ``walk_record_status``,
+``walk_name_any``, ``walk_tail_valid``), given as ECO outputs above. The
+reserve is checked after routing.
 
 Responder
 ~~~~~~~~~
