@@ -84,11 +84,19 @@ covers the finding.
        rewrite could not be proved register for register, and hid a length
        byte of 0x40 or more from the ECO.
      - medium
-     - W1 keeps its registers. W2 computes the group exits beside the carry,
-       so the rewrite is a combinational change, and the ECO tests the raw
-       length bytes in W2.
-     - equivalence check of W2; port-trace comparison over the whole
-       testbench; W2 loop slack before and after, in the run records
+     - W1 keeps the trial registers and adds the group reach and the group
+       entries of every start lane (465 flops), which load with every beat
+       from the beat alone under the beat's clock gate. The name start,
+       limit and first start lane load beside the DNS offset at the first
+       beat of a frame under a clock gate of their own. The equivalence
+       check turns both groups into wires and proves W2 combinationally
+       against the trial RTL. A length byte of 0x40 or more jumps past lane
+       31 from any lane, so the chase in W1 stops at it, and the ECO tests
+       its raw bits in W2.
+     - equivalence check of W2 in 70 cases with its clock and loop
+       assertions; port-trace comparison over the whole testbench; slack of
+       ``carry``, ``phase`` and ``reported`` before and after; the 100 ps
+       ECO reserve after routing
    * - 9
      - M5 and M7 are vertical in ASAP7 and the macros block M1 to M4, so a bus
        running east over the macros on M5 to M7 routes the wrong way.
@@ -343,3 +351,87 @@ path with ideal wires. No functional fault was found.
      - should fix
      - Open, listed in the README. The bench runs of the sign-off use seed 1.
 
+Label walker chase in W1
+------------------------
+
+The label walker computes the chase inside each lane group in W1 and
+registers the group reach and the group entries of every start lane beside
+the raw beat and the jump targets. W2 keeps the lane and group outcomes, the
+carry decode and the two selects. The limit tests are split at bit 5, and the
+name length is selected from a sum for each end lane. The change was
+reviewed against the requirements, the specification, the RTL, the proof
+script, the functional ECO patch and its run record by a reviewer who had no
+part in it. The review reran part of the proof on bad copies and timed the
+existing query front netlists, and did not run the full proof, the bench or
+a layout. The W1 registers of the first beat (RR-23) were added after the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 40
+
+   * - No.
+     - Failing case or risk
+     - Severity
+     - Status
+   * - RR-23
+     - ``reported`` is a state register of the carry loop (it clears
+       ``walking``, and ``too_long`` sets it again through ``record_valid``)
+       but was not timed with ``carry`` and ``phase``. In the query front it
+       read +146.0 ps, and +13.1 ps with the ECO patch, about -102 ps after
+       the 115 ps that run 13 lost in routing. Its worst paths started at
+       ``w1_dns_offset`` and passed the adders of the name start and limit.
+     - must fix
+     - Partly met. ``make unit-timing`` reports ``carry``, ``phase``,
+       ``reported`` and the W2 outputs that the ECO changes. The name start,
+       the limit halves, the first start lane, the near-start flag and the
+       length offset are registered beside the offset at the first beat. In
+       the query front ``reported`` reads +209.4 ps, and +254.2 ps with the
+       ECO patch. With 115 ps taken off, ``carry`` (+209.0 ps) and
+       ``reported`` read about +94 ps in the base, 6 ps short of the
+       reserve, and the W2 outputs that the ECO changes about +69 ps. With
+       the ECO patch synthesized afresh every one of these reads at least
+       +125 ps. No layout of this RTL has been made, and the ECO netlist
+       patch was not built on it.
+   * - RR-24
+     - The proof turned the W1 registers into wires by name and never
+       checked their clock. A copy with ``w1_reach`` and ``w1_entry`` on a
+       start-beat gate keeps the first beat's chase and passed.
+     - should fix
+     - Fixed. The proof asserts one clock for each register group,
+       ``beat_start`` as the only enable, and ``check -assert`` after the
+       mapping. The start-beat gate copy fails the clock assertion
+       (``first_clk`` and ``w1_clk``), and a copy that loads the chase only
+       on a start beat fails the check with 1,280 problems.
+   * - RR-25
+     - Survivors 21 (``w1_target[lane][4:0] >= limit_low``) and 23
+       (``reach[143]``) need a frame that lands below the limit in its own
+       block and a zero byte inside a label. Survivors 32 and 108 change no
+       port.
+     - should fix
+     - Open. The mutants check fails until the bench has the two frames and
+       the two equivalent mutants are recorded with their reasons.
+   * - RR-26
+     - The specification gave neither the reason that the W1 chase never
+       passes over a byte of 0x40 or more, nor which W1 registers load at
+       every beat, nor ``reported`` and W1 in the timing table.
+     - should fix
+     - Fixed in section Label walker carry loop: the rule, the W1 register
+       table with the load of each register, synthesized flop counts, and
+       ``reported`` and W1 rows in the timing table.
+   * - RR-27
+     - Row 8 of the first review said that W1 keeps its registers.
+     - should fix
+     - Fixed. Row 8 keeps its failing case and gives the present fix.
+   * - RR-28
+     - The split limit tests and the selected name length were checked
+       against the 10-bit sums for every offset, beat, lane and target.
+     - note
+     - None needed. The W2 proof covers both with ``frame_beat`` free.
+   * - RR-29
+     - The walker grew by 14% in area in the west zone, which the ECO needs
+       at about 60% density.
+     - note
+     - Open. The walker now has 1,547 flops. The density of the walker
+       region is checked at placement and after routing by the density
+       script of ``make signoff``, and no placement of this RTL has been made.
