@@ -68,13 +68,34 @@ module label_walker #(
   logic              w1_last;
   logic [31:0][8:0]  w1_target;
   logic [31:0]       w1_upper;
+  logic [3:0][7:0][7:0]  w1_reach;
+  logic [31:0][3:0][7:0] w1_entry;
+  logic              first_clk;
   logic [6:0]        w1_dns_offset;
   logic              w1_ipv6;
   logic [16:0]       w1_prefix_crc;
+  logic [8:0]        w1_name_start;
+  logic [4:0]        w1_limit_high;
+  logic [4:0]        w1_limit_low;
+  logic [31:0]       w1_start_name;
+  logic              w1_start_near;
+  logic [7:0]        w1_length_offset;
 
   logic [31:0][8:0]  target;
   logic [31:0]       upper;
   logic [16:0]       prefix_crc;
+  logic              first_load;
+  logic [8:0]        first_name_start;
+  logic [9:0]        first_name_limit;
+  logic [31:0]       first_start_name;
+
+  logic [31:0]           beat_go;
+  logic [31:0][31:0]     jump;
+  logic [3:0][7:0][7:0]  group_reach;
+  logic [3:0][7:0][31:0] exits;
+  logic [31:0][3:0][7:0] entry_from;
+  logic [3:0][7:0][7:0]  reach_after;
+  logic [31:0][3:0][7:0] entry_later;
 
   // W2 frame state
   logic [1:0]        phase;
@@ -86,7 +107,6 @@ module label_walker #(
   logic [7:0]        w1_bytes [32];
   logic [9:0]        beat_base;
   logic [8:0]        name_start;
-  logic [9:0]        name_limit;
   logic [1:0]        phase_in;
   logic [8:0]        carry_in;
   logic              reported_in;
@@ -94,11 +114,11 @@ module label_walker #(
   logic              walking;
 
   logic [31:0]           length_zero;
-  logic [31:0]           length_go;
   logic [31:0]           leaves;
-  logic [31:0][31:0]     jump;
-  logic [3:0][7:0][7:0]  group_reach;
-  logic [3:0][7:0][31:0] exits;
+  logic [3:0][7:0][7:0]  reach;
+  logic [4:0]            limit_high;
+  logic [4:0]            limit_low;
+  logic [31:0][4:0]      leave_high;
   logic [31:0]           lane_limit;
   logic [31:0]           leave_limit;
   logic [31:0]           done_at;
@@ -116,7 +136,6 @@ module label_walker #(
   logic [3:0][7:0]       group_done;
   logic [3:0][7:0]       group_long;
   logic [3:0][7:0][4:0]  group_end_lane;
-  logic [31:0][3:0][7:0] entry_from;
 
   logic              start_active;
   logic [31:0]       start;
@@ -133,7 +152,10 @@ module label_walker #(
   logic [31:0]       length_lanes;
 
   logic [9:0]        terminator_now;
+  logic [4:0]        carry_high;
   logic              carry_limit;
+  logic [31:0][7:0]  lane_length;
+  logic [7:0]        name_length;
   logic              too_long;
   logic              name_done;
   logic              name_here;
@@ -162,6 +184,62 @@ module label_walker #(
     end
   end
 
+  // W1 lane steps
+  // a zero length ends the chain, so a jump always skips at least one lane.
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      beat_go[lane] = beat_keep[lane] & (beat_data[8*lane +: 8] != 8'd0);
+      for (int next = 0; next < 32; next++) begin
+        jump[lane][next] = beat_go[lane] && next >= lane + 2 && beat_data[8*lane +: 8] == 8'(next - lane - 1);
+      end
+    end
+  end
+
+  // W1 group exits for every entry offset
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      for (int offset = 7; offset >= 0; offset--) begin
+        group_reach[group][offset] = 8'(1) << offset;
+        exits[group][offset]       = jump[8*group + offset] & ~((32'(1) << (8*group + 8)) - 32'd1);
+        for (int next = offset + 2; next < 8; next++) begin
+          group_reach[group][offset] = group_reach[group][offset] | ({8{jump[8*group + offset][8*group + next]}} & group_reach[group][next]);
+          exits[group][offset]       = exits[group][offset] | ({32{jump[8*group + offset][8*group + next]}} & exits[group][next]);
+        end
+      end
+    end
+  end
+
+  // W1 group entries from every start lane, later groups first
+  always_comb begin
+    for (int group = 3; group >= 0; group--) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        entry_from[8*group + offset]        = '0;
+        entry_from[8*group + offset][group] = 8'(1) << offset;
+        for (int later = group + 1; later < 4; later++) begin
+          entry_from[8*group + offset][later] = exits[group][offset][8*later +: 8];
+          for (int next = 8*group + 8; next < 8*later; next++) begin
+            entry_from[8*group + offset][later] = entry_from[8*group + offset][later] | ({8{exits[group][offset][next]}} & entry_from[next][later]);
+          end
+        end
+      end
+    end
+  end
+
+  // the entry lane and the entries into a lane's own group are constants and are
+  // left out of the registers, because synthesis keeps a flop that only loads a one
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        reach_after[group][offset] = group_reach[group][offset] & ~(8'(1) << offset);
+      end
+    end
+    for (int lane = 0; lane < 32; lane++) begin
+      for (int group = 0; group < 4; group++) begin
+        entry_later[lane][group] = (group > lane / 8) ? entry_from[lane][group] : 8'd0;
+      end
+    end
+  end
+
   prefix_hash u_prefix_hash (
     .client_address (beat_client_address),
     .ipv6           (beat_ipv6),
@@ -181,11 +259,42 @@ module label_walker #(
     w1_last   <= beat_last;
     w1_target <= target;
     w1_upper  <= upper;
-    if (beat_start) begin
-      w1_dns_offset <= beat_dns_offset;
-      w1_ipv6       <= beat_ipv6;
-      w1_prefix_crc <= prefix_crc;
+    w1_reach  <= reach_after;
+    w1_entry  <= entry_later;
+  end
+
+  // W1 name start and length limit of the frame
+  assign first_name_start = 9'(beat_dns_offset) + 9'd12;
+  assign first_name_limit = 10'(first_name_start) + 10'(MAX_NAME);
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      first_start_name[lane] = (lane >= 12) && beat_dns_offset == 7'(lane - 12);
     end
+  end
+
+  // These registers load with no condition on their own clock gate, because
+  // the W2 proof turns the group into wires of the TUSER ports and relies on
+  // one load edge for all of them.
+  assign first_load = beat_valid & beat_start;
+
+  clock_gate u_gate_first (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    w1_dns_offset    <= beat_dns_offset;
+    w1_ipv6          <= beat_ipv6;
+    w1_prefix_crc    <= prefix_crc;
+    w1_name_start    <= first_name_start;
+    w1_limit_high    <= first_name_limit[9:5];
+    w1_limit_low     <= first_name_limit[4:0];
+    w1_start_name    <= first_start_name;
+    w1_start_near    <= beat_dns_offset < 7'd20;
+    w1_length_offset <= 8'(9'd1 - first_name_start);
   end
 
   // W2 entry state
@@ -196,50 +305,40 @@ module label_walker #(
   end
 
   assign beat_base   = {frame_beat, 5'd0};
-  assign name_start  = 9'(w1_dns_offset) + 9'd12;
-  assign name_limit  = 10'(name_start) + 10'(MAX_NAME);
+  assign name_start  = w1_name_start;
   assign phase_in    = frame_first ? PHASE_NAME : phase;
   assign carry_in    = frame_first ? name_start : carry;
   assign reported_in = frame_first ? 1'b0 : reported;
   assign index_in    = frame_first ? frame_index : current_index;
   assign walking     = (phase_in == PHASE_NAME) & ~reported_in & ~frame_over;
 
-  // lane steps
-  // a zero length ends the chain, so a jump always skips at least one lane.
+  // lane stops and group reach
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
       length_zero[lane] = w1_bytes[lane] == 8'd0;
-      length_go[lane]   = w1_keep[lane] & ~length_zero[lane];
-      leaves[lane]      = length_go[lane] & (w1_target[lane] >= 9'd32);
-      for (int next = 0; next < 32; next++) begin
-        jump[lane][next] = length_go[lane] && next >= lane + 2 && w1_target[lane] == 9'(next);
-      end
+      leaves[lane]      = w1_keep[lane] & ~length_zero[lane] & (w1_target[lane] >= 9'd32);
     end
-  end
-
-  // group exits for every entry offset
-  always_comb begin
     for (int group = 0; group < 4; group++) begin
-      for (int offset = 7; offset >= 0; offset--) begin
-        group_reach[group][offset] = 8'(1) << offset;
-        exits[group][offset]       = jump[8*group + offset] & ~((32'(1) << (8*group + 8)) - 32'd1);
-        for (int next = offset + 2; next < 8; next++) begin
-          group_reach[group][offset] = group_reach[group][offset] | ({8{jump[8*group + offset][8*group + next]}} & group_reach[group][next]);
-          exits[group][offset]       = exits[group][offset] | ({32{jump[8*group + offset][8*group + next]}} & exits[group][next]);
-        end
+      for (int offset = 0; offset < 8; offset++) begin
+        reach[group][offset] = w1_reach[group][offset] | (8'(1) << offset);
       end
     end
   end
 
   // lane outcomes, independent of the carry
-  // the sums wrap at 10 bits, like the name end positions they replace.
+  // The limit tests take the bits above and below bit 5 apart, because
+  // beat_base has none below it. The upper sums wrap like the 10-bit name end
+  // positions they replace.
+  assign limit_high = w1_limit_high;
+  assign limit_low  = w1_limit_low;
+
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
-      lane_limit[lane]  = (beat_base + 10'(lane)) >= name_limit;
-      leave_limit[lane] = (beat_base + 10'(w1_target[lane])) >= name_limit;
+      lane_limit[lane]  = (frame_beat > limit_high) | ((frame_beat == limit_high) & (5'(lane) >= limit_low));
+      leave_high[lane]  = frame_beat + 5'(w1_target[lane][8:5]);
+      leave_limit[lane] = (leave_high[lane] > limit_high) | ((leave_high[lane] == limit_high) & (w1_target[lane][4:0] >= limit_low));
       done_at[lane]     = (lane + 5 <= 32) && w1_keep[(lane + 4) % 32];
       leave_carry[lane] = w1_target[lane] - 9'd32;
-      start_name[lane]  = (lane >= 12) && w1_dns_offset == 7'(lane - 12);
     end
   end
 
@@ -274,28 +373,12 @@ module label_walker #(
         group_long[group][offset]     = 1'b0;
         group_end_lane[group][offset] = 5'd0;
         for (int next = offset; next < 8; next++) begin
-          group_carry[group][offset]    = group_carry[group][offset] | ({9{group_reach[group][offset][next] & lane_stop[8*group + next]}} & lane_carry[8*group + next]);
-          group_long[group][offset]     = group_long[group][offset] | (group_reach[group][offset][next] & lane_stop[8*group + next] & lane_long[8*group + next]);
-          group_ended[group][offset]    = group_ended[group][offset] | (group_reach[group][offset][next] & lane_end[8*group + next]);
-          group_named[group][offset]    = group_named[group][offset] | (group_reach[group][offset][next] & lane_end[8*group + next] & ~lane_limit[8*group + next]);
-          group_done[group][offset]     = group_done[group][offset] | (group_reach[group][offset][next] & lane_end[8*group + next] & ~lane_limit[8*group + next] & done_at[8*group + next]);
-          group_end_lane[group][offset] = group_end_lane[group][offset] | ({5{group_reach[group][offset][next] & lane_end[8*group + next]}} & 5'(8*group + next));
-        end
-      end
-    end
-  end
-
-  // group entries from every start lane, later groups first
-  always_comb begin
-    for (int group = 3; group >= 0; group--) begin
-      for (int offset = 0; offset < 8; offset++) begin
-        entry_from[8*group + offset]        = '0;
-        entry_from[8*group + offset][group] = 8'(1) << offset;
-        for (int later = group + 1; later < 4; later++) begin
-          entry_from[8*group + offset][later] = exits[group][offset][8*later +: 8];
-          for (int next = 8*group + 8; next < 8*later; next++) begin
-            entry_from[8*group + offset][later] = entry_from[8*group + offset][later] | ({8{exits[group][offset][next]}} & entry_from[next][later]);
-          end
+          group_carry[group][offset]    = group_carry[group][offset] | ({9{reach[group][offset][next] & lane_stop[8*group + next]}} & lane_carry[8*group + next]);
+          group_long[group][offset]     = group_long[group][offset] | (reach[group][offset][next] & lane_stop[8*group + next] & lane_long[8*group + next]);
+          group_ended[group][offset]    = group_ended[group][offset] | (reach[group][offset][next] & lane_end[8*group + next]);
+          group_named[group][offset]    = group_named[group][offset] | (reach[group][offset][next] & lane_end[8*group + next] & ~lane_limit[8*group + next]);
+          group_done[group][offset]     = group_done[group][offset] | (reach[group][offset][next] & lane_end[8*group + next] & ~lane_limit[8*group + next] & done_at[8*group + next]);
+          group_end_lane[group][offset] = group_end_lane[group][offset] | ({5{reach[group][offset][next] & lane_end[8*group + next]}} & 5'(8*group + next));
         end
       end
     end
@@ -308,18 +391,19 @@ module label_walker #(
     end
   end
 
-  assign start_active = walking & (frame_first ? (w1_dns_offset < 7'd20) : (carry < 9'd32));
+  assign start_name   = w1_start_name;
+  assign start_active = walking & (frame_first ? w1_start_near : (carry < 9'd32));
 
   // group entries of the chase
   always_comb begin
     for (int group = 0; group < 4; group++) begin
-      entry[group] = 8'd0;
-      for (int lane = 0; lane < 8*group + 8; lane++) begin
-        entry[group] = entry[group] | ({8{start[lane]}} & entry_from[lane][group]);
+      entry[group] = start[8*group +: 8];
+      for (int lane = 0; lane < 8*group; lane++) begin
+        entry[group] = entry[group] | ({8{start[lane]}} & w1_entry[lane][group]);
       end
       reached[8*group +: 8] = 8'd0;
       for (int offset = 0; offset < 8; offset++) begin
-        reached[8*group +: 8] = reached[8*group +: 8] | ({8{entry[group][offset]}} & group_reach[group][offset]);
+        reached[8*group +: 8] = reached[8*group +: 8] | ({8{entry[group][offset]}} & reach[group][offset]);
       end
     end
   end
@@ -352,12 +436,22 @@ module label_walker #(
 
   // name end, length limit and question tail
   assign terminator_now  = beat_base + 10'(end_lane);
-  assign carry_limit     = (beat_base + 10'(carry_in)) >= name_limit;
+  assign carry_high      = frame_beat + 5'(carry_in[8:5]);
+  assign carry_limit     = (carry_high > limit_high) | ((carry_high == limit_high) & (carry_in[4:0] >= limit_low));
   assign name_first_here = name_start[8:5] == frame_beat[3:0] && ~frame_beat[4];
   assign name_here       = walking & (10'(name_start) < beat_base + 10'd32);
   assign tail_open       = (phase_in == PHASE_TAIL) & ~reported_in & ~frame_over;
   assign tail_here       = name_done | tail_open;
-  assign length_base     = 8'(beat_base - 10'(name_start) + 10'd1);
+  assign length_base     = 8'(beat_base) + w1_length_offset;
+
+  // name length at each end lane, so that a select replaces the adder after the chase
+  always_comb begin
+    name_length = ended ? 8'd0 : length_base;
+    for (int lane = 0; lane < 32; lane++) begin
+      lane_length[lane] = length_base + 8'(lane);
+      name_length       = name_length | ({8{end_hit[lane]}} & lane_length[lane]);
+    end
+  end
 
   always_comb begin
     if (name_done) begin
@@ -494,7 +588,7 @@ module label_walker #(
     walk_name_first    <= name_first_here;
     walk_name_low      <= name_first_here ? name_start[4:0] : 5'd0;
     walk_name_high     <= ended ? end_lane : 5'd31;
-    walk_name_length   <= length_base + 8'(end_lane);
+    walk_name_length   <= name_length;
     walk_sum_low       <= sum_low;
     walk_sum_high      <= sum_high;
     walk_tail_start    <= ended ? {frame_beat[3:0] + 4'(end_hit[31]), end_next} : (terminator + 9'd1);

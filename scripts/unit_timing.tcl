@@ -67,9 +67,16 @@ set_input_delay 0 -clock clk $inputs
 set_output_delay 0 -clock clk [all_outputs]
 
 # endpoint groups by register name, each with the unit that must hold it
+# The carry loop has three state registers. The functional ECO changes the
+# terms into reported and into the W2 outputs of the eco group, so these carry
+# its reserve as well.
 set groups {
   w2_outputs     label_walker {(^|\.)walk_}
-  carry_loop     label_walker {(^|\.)(carry|phase)\[[0-9]+\]}
+  carry          label_walker {(^|\.)carry\[[0-9]+\]}
+  phase          label_walker {(^|\.)phase\[[0-9]+\]}
+  reported       label_walker {(^|\.)reported(\$|$)}
+  carry_loop     label_walker {(^|\.)(carry\[[0-9]+\]|phase\[[0-9]+\]|reported(\$|$))}
+  eco_outputs    label_walker {(^|\.)walk_(record_valid|record_status|name_any|tail_valid)}
   h1_sum         hash_unit    {(^|u_hash\.)h1_sum\[[0-9]+\]}
   request_bucket hash_unit    {(^|u_hash\.)request_bucket\[[0-9]+\]}
   request_tag    hash_unit    {(^|u_hash\.)request_tag\[[0-9]+\]}
@@ -84,6 +91,18 @@ foreach register [all_registers -cells] {
       dict lappend endpoints $group [get_pins -of_objects $register -filter "direction == input && name == D"]
     }
   }
+}
+
+# W1 registers by their clock gates, since synthesis renames them after their loads
+foreach gate {u_gate_w1 u_gate_first} {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet *$gate.u_icg/GCLK]]] {
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend endpoints w1 [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input && name == D"]
+    }
+  }
+}
+if {[dict exists $endpoints w1]} {
+  lappend groups w1 label_walker {}
 }
 
 set report [open $out/unit_timing.txt w]
