@@ -312,7 +312,7 @@ stage registers its result.
 Stage           Cycle       Work
 ==============  ==========  ========================================================
 I0              0           port to input register
-W1              1           fold, per-byte jump targets
+W1              1           fold, jump targets, chase inside each lane group
 W2              2           carry loop, name end, errors
 H1              3           CRC update
 H2              4           correction, prefix, index, tag and fingerprint
@@ -358,15 +358,116 @@ Label walker carry loop
 W1 registers the raw beat and, for every byte, the position of the next
 length byte if that byte were one. W2 starts from the carry of the previous
 beat and follows the chain. As first written it follows up to 16 labels in
-series. The restructured W2 computes, from the registered targets and
-independently of the carry, the exit of each group of eight bytes for each
-entry offset, the outcome of a chase that enters a group at each offset (next
-carry, name end, length limit), and the group entries of a chase from each
-start lane. The loop then holds one decode of the carry into a start lane, a
-32-way select of the group entries and a 32-way select of the group outcomes.
-W1's registers stay as they are, so the rewrite is proved by a combinational
-equivalence check, and port traces must match the first version over the
-whole testbench.
+series, each step a 32-way select of a registered target.
+
+The restructured walker splits the beat into four groups of eight lanes. The
+path of a chase inside the beat depends on the beat alone, so W1 computes it
+from the incoming bytes and registers it beside the targets. The name start,
+the length limit and the lane of the first length byte depend on the DNS
+offset alone, so W1 registers them beside the offset at the first beat of a
+frame, and no adder on the offset remains in W2.
+
+The W1 registers form two groups. The beat group loads at every accepted
+beat under the beat's clock gate (enable ``beat_valid``). The first-beat
+group loads at the first beat of a frame under a clock gate of its own
+(enable ``beat_valid`` and ``beat_start``). No W1 register has a reset or a
+load condition of its own. The beat group is computed from the beat alone,
+and the first-beat group from the TUSER fields alone.
+
+======================  =====  ==========  ================================================
+Register                Bits   Loads       Holds
+======================  =====  ==========  ================================================
+``w1_data``             256    every beat  the raw beat
+``w1_keep``             32     every beat  the byte enables
+``w1_last``             1      every beat  the last beat flag
+``w1_upper``            32     every beat  an upper-case flag for each byte
+``w1_target``           288    every beat  the jump target of each lane, lane + 1 + the
+                                           byte
+``w1_reach``            256    every beat  for each group and entry offset, the later
+                                           lanes of the group that a chase entering there
+                                           reads
+``w1_entry``            1,024  every beat  for each start lane, the offset at which its
+                                           chase enters each later group
+``w1_dns_offset``       7      first beat  the DNS offset
+``w1_ipv6``             1      first beat  the IPv6 flag
+``w1_prefix_crc``       17     first beat  the CRC of the client prefix
+``w1_name_start``       9      first beat  the position of the first length byte, offset
+                                           + 12
+``w1_limit_high``       5      first beat  bits 9 to 5 of the name limit, name start + 255
+``w1_limit_low``        5      first beat  bits 4 to 0 of the name limit
+``w1_start_name``       32     first beat  the lane of the first length byte, one-hot, when
+                                           it lies in the first beat
+``w1_start_near``       1      first beat  the first length byte lies in the first beat
+                                           (offset below 20)
+``w1_length_offset``    8      first beat  1 - name start, modulo 256, from which the name
+                                           length is formed
+======================  =====  ==========  ================================================
+
+Synthesis removes constant bits (the entry lane itself, lanes that no jump
+reaches, entries into a lane's own group, start lanes below 12) and bits
+equal to another register's. Synthesized alone, the walker keeps 84 of the
+bits of ``w1_reach``, 381 of ``w1_entry``, 1,043 flops in the beat group and
+67 in the first-beat group, and 1,547 flops in all.
+
+W2 computes from these registers and the raw beat, still independently of
+the carry, the outcome of a chase that enters each group at each offset: next
+carry, name end and its lane, question end and length limit. The length limit
+compares positions with the place of the beat in the frame, which W1 does not
+know, so the outcomes stay in W2. Because the beat base is a multiple of 32,
+each limit test compares the bits above bit 5 and the bits below it apart,
+without a 10-bit sum. The loop then holds one decode of the carry into a
+start lane, a 32-way select of the registered group entries and a 32-way
+select of the group outcomes. The name length is selected from a sum for
+each end lane, so no adder follows the chase.
+
+The carry loop has three state registers. ``carry`` and ``phase`` hold the
+walk, and ``reported`` is set once the walker has given the frame's record.
+A set ``reported`` stops the walk and so gates the start lane, and a chase
+that passes the length limit gives the record and sets ``reported``.
+
+A length byte above 30 jumps past lane 31 from every lane, so no registered
+reach or group entry passes over it. A byte of 0x40 or more is therefore
+always the last lane of the chase in its beat and a stop lane in W2
+(``leaves``), where its raw bits are present. The functional ECO tests its
+top bits there.
+
+The equivalence check against the first version (``make prove-walker``)
+turns both groups into wires of their ports in both walkers, and compares
+the rest of W2 combinationally. In the first version the offset, the IPv6
+flag and the prefix CRC load under the beat's clock gate when
+``beat_start`` is set, and this hold becomes an enable that the mapping
+ignores. The mapping is sound because every register of a group loads at
+the same edges as the others and as the first version's, and W2 reads a
+group only after a beat has loaded it. The check asserts one clock for each
+group, ``beat_start`` as the only enable, and no loop after the mapping. It
+does not compare clock gate enables, which are taken from the RTL. Port
+traces must match the first version over the whole testbench.
+
+``make unit-timing`` synthesizes a unit alone and times it at SS without
+wire delays, with the unit's ports at 0 ps. The setup slack of the walker is
+then as follows (ps).
+
+=========================  =========  ==========  ===========  ===========
+Endpoints                  All group  Chase in    First-beat   With the
+                           logic in   W1          terms in W1  ECO patch
+                           W2
+=========================  =========  ==========  ===========  ===========
+walker alone, W2 outputs   +85.6      +363.0      +439.0       +390.9
+walker alone, carry loop   +103.3     +366.7      +451.9       +404.9
+walker alone, W1           +751.0     +449.6      +521.6       +480.2
+query front, W2 outputs    -128.6     +90.7       +117.9       +195.5
+query front, ``carry``     +110.4     +191.7      +209.0       +297.5
+query front, ``phase``     +116.2     +169.5      +277.2       +240.4
+query front, ``reported``  +54.6      +146.0      +209.4       +254.2
+query front, ECO outputs   +44.5      +140.2      +183.6       +241.2
+query front, W1            +691.5     +343.5      +359.3       +342.9
+=========================  =========  ==========  ===========  ===========
+
+The carry loop keeps 100 ps of setup slack after routing for the functional
+ECO, in ``carry``, ``phase`` and ``reported`` and in the W2 outputs that the
+ECO changes (``walk_record_valid``, ``walk_record_status``,
+``walk_name_any``, ``walk_tail_valid``), given as ECO outputs above. The
+reserve is checked after routing.
 
 Responder
 ~~~~~~~~~
@@ -670,8 +771,10 @@ and 9,816 flops in run 8. The responder at line rate (commit 90e281e) added
 descriptor indices added 201 cells, 52.9 um2 and 13 flops. On the core of
 the freeze outline the cell and
 macro area of 90e281e (9,701.7 and 8,146.0 um2) give a starting utilization
-of 51.6%. The figure of about 50,000 cells was an estimate made before trial
-synthesis.
+of 51.6%. Commit 3195ab3, whose walker registers the chase inside each lane
+group in W1, gives 77,518 cells, 9,886.5 um2 and 11,148 flops, which is 52.1%
+on the same core. The figure of about 50,000 cells was an estimate made
+before trial synthesis.
 
 The size of each unit comes from a second synthesis. It uses the same sources,
 libraries, dont-use list, register mapping and ABC script, but every unit
@@ -683,7 +786,10 @@ path count only the logic outside the units that they contain. The top level
 holds tie cells, 256 of them for the write masks of the query buffer, and the
 port buffers. ``make unit-sizes`` generates the table and writes it to
 ``build/dunleer_rrl/unit_sizes/unit_sizes.rst``. The table below is its
-output for commit 885a963.
+output for commit 885a963, before the hash unit's H1 and H2 change and the
+walker's W1 registers. At f5ec33c, whose walker registers the chase inside
+each lane group and the terms of the DNS offset in W1, the label walker has
+13,296 cells, 1,656.4 um2 and 1,547 flops.
 
 .. generated by scripts/unit_sizes.tcl
 
@@ -724,8 +830,10 @@ The large units are sized by their function as follows:
   two pipeline stages of the 256-bit write bus to the query buffer, which
   take 528 of its flops.
 * In W1 the label walker registers the raw beat with a jump target for every
-  lane. W2 computes the group exits and outcomes for every entry offset
-  beside the 32-way selects of the carry loop.
+  lane, the group reach and group entries of the chase (465 flops), and the
+  name start, limit and first start lane of the frame. W2
+  computes the group outcomes for every entry offset beside the 32-way
+  selects of the carry loop, and a name length for every end lane.
 * The hash unit updates the CRC-32C over a whole 32-byte beat in one cycle in
   H1, beside the adder tree of the header and question sum. H2 corrects a
   partial last beat in two steps, one of four 32-bit XOR matrices for up to

@@ -206,5 +206,6 @@ Records of RTL changes and traces outside the flow runs: responder_line_rate.rst
 restructure_lookup_responder.rst, answer_rate_mixes.rst (the lost cycle of
 two traffic mixes, with the review of its proposed fix),
 responder_wrap_bit.rst (descriptor entries reused while the egress holds a
-frame), and restructure_hash_h1.rst (the hash unit's H1 sum and H2 bucket
-paths).
+frame), restructure_hash_h1.rst (the hash unit's H1 sum and H2 bucket
+paths) and restructure_walker_w2.rst (the label walker's W2 outputs and
+carry loop, measured unit by unit before a layout run).
