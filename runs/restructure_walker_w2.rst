@@ -223,18 +223,16 @@ that the first-beat group is compared and not assumed::
   case first_lane12: DIFFERS
   PROVE_WALKER FAIL: 1 of 1 cases not proved equal: first_lane12 DIFFERS
 
-The full run on f5ec33c (``make prove-walker``, two cases at a time) was
-started at 15:34 UTC. The cases of a later beat starting at lanes 0 to 5 took
-46 to 70 minutes each on the loaded machine, against 35 to 48 before. At
-18:21 UTC it had proved 50 of 70 cases equal, lanes 0 to 5 among them, and
-none differed. A second run of the same script beside it
-(``WALKER_CASES``, one job) proved the 30 cases of a later beat at lanes 6
-to 31 and beyond the beat equal::
+The full run on f5ec33c (``make prove-walker``, two cases at a time) proved
+all 70 cases in 3 h 5 min, from 15:34 to 18:39 UTC::
 
-  PROVE_WALKER FAIL: only 30 of 70 cases were run, all proved equal
+  PROVE_WALKER PASS: W2 of /var/cache/dunleer-rrl/wt/walker/rtl/label_walker.sv matches the trial RTL in all 70 cases
 
-The full run's own verdict is the one that counts, and it was not in when
-this record was written.
+The cases of a later beat starting at lanes 0 to 5 took 46 to 70 minutes
+each on the loaded machine, against 35 to 48 before. A second run of the
+same script beside it (``WALKER_CASES``, one job) proved the 30 cases of a
+later beat at lanes 6 to 31 and beyond the beat earlier, with the same
+result.
 
 ``make port-traces`` built the trial RTL with the response path of the
 checkout and 3195ab3 with the same bench, ran all runs with ``+trace`` and
