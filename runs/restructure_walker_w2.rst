@@ -224,7 +224,7 @@ that the first-beat group is compared and not assumed::
   PROVE_WALKER FAIL: 1 of 1 cases not proved equal: first_lane12 DIFFERS
 
 The full run on f5ec33c (``make prove-walker``, two cases at a time) proved
-all 70 cases in 3 h 5 min, from 15:34 to 18:39 UTC::
+all 70 cases in 2 h 48 min, from 15:34 to 18:22 UTC::
 
   PROVE_WALKER PASS: W2 of /var/cache/dunleer-rrl/wt/walker/rtl/label_walker.sv matches the trial RTL in all 70 cases
 
