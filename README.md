@@ -30,8 +30,8 @@ loop and, behind them, the hash unit's H1 sum and H2 bucket. A review
 found a fault in the responder (a descriptor entry reused while its old
 frame is held at the egress, RR-12). It is fixed in the RTL at this
 commit, with bench cases that fail without the fix, but that RTL has not
-yet been laid out, nor has the hash unit's H1 and H2 change in this
-commit's RTL. The functional ECO has its patches, tests and an ECO
+yet been laid out, nor have the hash unit's H1 and H2 change and the
+walker's W1 chase in this commit's RTL. The functional ECO has its patches, tests and an ECO
 stage whose proved patch is 146 cells on run 13's netlist (limit 200), not
 yet applied to a routed base.
 
@@ -64,10 +64,10 @@ and electrical open. Figures of run 6 are those of the freeze RTL.
 | hold cells after the tree | about 2,000 | 1,501 after the tree and 382 at global routing (run 16); 1,613 (run 13), 2,078 in run 10, 11,179 in run 8 | runs 16, 13 and 10 |
 | walker region density | at most 60% | 60.0% in run 16's routed database, over the limit by rounding (55.7% at placement); placement density lowered from 0.60 to 0.57 for the next run (1ecc44d) | scripts/check_density.tcl, run 16 |
 | testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items, with 19 descriptor reuse cases in backpressure (they fail on the RTL before the wrap bits) and name limit and zero-byte cases in malformed (the bench takes at most 12 runs); design 14 of 14 | signoff run --only lock,design,bench,coverage,mutants on the content of 758eb0b |
-| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%); 4 more proved equivalent and 1 set aside by sign-off's rules | same run |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) on the content of 3ba1063 (the walker merged); 28 of 30 before the walker merge (758eb0b) | signoff run --only lock,design,bench,coverage,mutants |
 | coverage | 90% of lines and branches | passes (3 of 3 items); counted at 9191ba2: 99.7% of lines (1,556 of 1,560), 99.8% of branches (580 of 581), the uncovered lines being the `select_fix` branch of the responder's sinkhole select, which no bench run reaches | same run; 9191ba2 |
-| walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the loop of 060fb38 (93 minutes at 2 jobs) and for the group form of b9d22dc (41 minutes); fails on a changed copy | make prove-walker |
-| port traces after restructuring | equal to the trial RTL, cycle for cycle | 10 of 10 runs equal at 060fb38; 11 of 11 at 90e281e with the response path substituted | make port-traces |
+| walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the restructured walker of f5ec33c, whose W1 registers the chase inside each lane group and the frame's DNS offset terms (2 h 48 min at 2 jobs), with the proof's checks of one clock per register group and no loop each failing on a bad copy; earlier all 70 for 060fb38 and b9d22dc; fails on a changed copy | make prove-walker, f5ec33c |
+| port traces after restructuring | equal to the trial RTL, cycle for cycle | 11 of 11 runs equal at f5ec33c with the response path substituted; 10 of 10 at 060fb38 | make port-traces |
 | functional ECO | at most 200 cells, proved equivalent | 146 cells added (136 logic, 10 registers), none moved, every one of 12,423 endpoints proved against the resynthesized revision by the project's miters, on run 13's routed netlist; placed on a copy of run 13's global-route database, where sign-off's `frozen` passes and `equiv` leaves the 32 CRC state registers undecided; not yet routed; the patched bench passes 12 of 12 runs and fails 8 of 16 items on the base RTL | make eco-compare func-eco; signoff run --only equiv,frozen,goals on a test configuration |
 
 ### Rate across the descriptor queue size
@@ -112,16 +112,17 @@ Open, in the order of the work:
   worst groups run from the walker's W1 registers to `reported`, `carry`
   and `phase` and to the walker outputs in the hash unit, then from the
   hash unit's `beat_base` to `h1_sum` and from `crc_state` to
-  `request_bucket` (runs/run16_tree_repair.rst). Two RTL changes for them
-  exist outside this commit's RTL. The walker's W2 restructure (the
-  carry-independent chase computed in W1) is proved in all 70 cases and
-  passes the port traces, bench and coverage, but its review found that
-  the loop through `reported` would still lose the ECO's reserve (RR-23)
-  and sign-off's mutants fall to 25 of 30, so it is not merged. The hash
-  unit's H1 sum and H2 bucket change is in this commit's RTL, proved equal
-  to the unit before it (`make prove-hash`), with the five groups 82 to
-  155 ps better in the unit estimate (runs/restructure_hash_h1.rst); it is
-  not yet laid out.
+  `request_bucket` (runs/run16_tree_repair.rst). Both are changed in
+  this commit's RTL, which is not yet laid out. The label walker computes
+  the chase inside each lane group and the frame's DNS offset terms in W1
+  (runs/restructure_walker_w2.rst): proved in all 70 cases, port traces
+  11 of 11, reviewed (RR-23 to RR-29). In the unit estimate at SS with
+  run 13's routed loss of 115 ps applied, `carry` and `reported` keep
+  about 94 ps against the ECO's 100 ps reserve (RR-23 partly met), and the
+  ECO-patched walker keeps at least 125 ps. The hash unit's H1 sum and H2
+  bucket change is proved equal to the unit before it (`make prove-hash`),
+  with the five groups 82 to 155 ps better in the unit estimate
+  (runs/restructure_hash_h1.rst).
 * The repair stage on run 16 started from -105.2 ps (the carry reserve
   included) and reached -61.6 ps on its own estimate with pessimism
   removal off (1,403 cells resized, 57 buffers for slew, 33 hold buffers,
