@@ -166,7 +166,7 @@ Open, in the order of the work:
   timing-driven mode takes 1,370 of its 1,431 s (run 16). Without it the
   stage took 61 s, but placement's repair then started at -616.3 ps with
   2,536 failing endpoints against -300.6 ps and 205, so the mode stays.
-* Size: 77,941 synthesized cells at 6d05954 (`make synth`; 76,892 with the responder's wrap bits alone, 76,691 at 90e281e) against the requirement's
+* Size: 78,684 synthesized cells at 78b98ce (`make synth`; 77,941 before the walker's W1 chase, 76,892 with the responder's wrap bits alone, 76,691 at 90e281e) against the requirement's
   "about 50,000", given by unit in the specification. The specification's
   limits file plans 100,000 cells, so the size check does not show the
   overshoot.
