@@ -200,7 +200,8 @@ stage removed the wires of that pin's net (``scan_en_tree_0_600``) and
 routed again; the second attempt passed that point (9,164 and 1,442
 violations after its first two passes) and stopped in its third pass with
 DRT-1231 on ``u_front.u_descriptors.g_info[7].stored[7]$_DFF_P_/SE``
-(``scan_en_tree_0_243``). A third attempt was running when this record
-was written. All three pins, and run 13's, are scan enable pins of nets
+(``scan_en_tree_0_243``). The third attempt passed both points (9,225,
+1,387 and 1,032 violations after its first three passes) and was at 9
+violations in its later passes when this record was written. All three pins, and run 13's, are scan enable pins of nets
 that the repair did not touch, so the stage now routes the whole scan
 enable tree again (713 nets, e030a25); that has not been run.

@@ -25,7 +25,8 @@ them, and three open: setup (-80.9 ps, 59 endpoints), clock slew on the
 gated ingress leaves of region 4 (99.6 ps at TT against 60) and data slew
 at 20 pins (340.6 ps at FF against 320). The repair stage's detailed
 routing was ended by the out-of-memory killer beside the sign-off run, and
-its rerun had not ended at this commit. The remaining setup misses are the label walker's W2 outputs and carry
+its rerun, after two DRT-1231 stops on scan enable pins, was at 9
+violations in its later passes at this commit. The remaining setup misses are the label walker's W2 outputs and carry
 loop and, behind them, the hash unit's H1 sum and H2 bucket. A review
 found a fault in the responder (a descriptor entry reused while its old
 frame is held at the egress, RR-12). It is fixed in the RTL at this
@@ -132,9 +133,10 @@ Open, in the order of the work:
   its first pass with DRT-1231 on `u_response.u_responder.slot2_data[25]/SE`
   (a scan enable pin, as in run 13); the retry with that pin's net routed
   again went past it and stopped in its third pass on another scan enable
-  pin (`u_front.u_descriptors.g_info[7].stored[7]/SE`), and the third
-  attempt was in its first pass at this commit, so no repaired database
-  exists yet. None of these pins is near a changed cell. The stage now
+  pin (`u_front.u_descriptors.g_info[7].stored[7]/SE`). The third
+  attempt passed both points (9,225, 1,387 and 1,032 violations after its
+  first three passes) and was at 9 violations in its later passes at this
+  commit, so no repaired database exists yet. None of these pins is near a changed cell. The stage now
   routes the whole scan enable tree again (e030a25), not yet run.
 * Clock slew. 49 register clock pins read over 60 ps at TT, worst 99.6 ps
   at `qbuf_write_data[210]`, all on leaves of the gated ingress clocks of
