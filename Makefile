@@ -42,7 +42,7 @@ route: groute
 
 # last violations repaired on the routed database
 eco: route
-	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/5_eco 5_eco.odb $(OUT)/5_route/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/extract.tcl $(LIB)/detail.tcl $(LIB)/ports.tcl $(LIB)/leaves.tcl $(LIB)/balance.tcl $(LIB)/eco.tcl $(LIB)/eco_route.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/eco.tcl
+	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/5_eco 5_eco.odb $(OUT)/5_route/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/extract.tcl $(LIB)/detail.tcl $(LIB)/ports.tcl $(LIB)/leaves.tcl $(LIB)/balance.tcl $(LIB)/reroute.tcl $(LIB)/eco.tcl $(LIB)/eco_route.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/eco.tcl
 
 finish: eco
 	@INPUT=$(OUT)/5_eco/5_eco.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_eco/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl
@@ -195,7 +195,7 @@ eco-compare: eco-synth eco-probe
 	@INPUT=$(ECO_BASE) REVISED=$(ECO_OUT)/1_synth/$(DESIGN).v PROBE=$(ECO_OUT)/1_probe/$(DESIGN).v $(STAGE) $(ECO_OUT)/5_compare func_eco_edits.tcl $(ECO_BASE) $(ECO_OUT)/1_synth/stamp $(ECO_OUT)/1_probe/stamp $(SETUP) flow/$(DESIGN)/func_eco.tcl $(LIB)/func_eco_compare.tcl $(LIB)/func_eco_netlist.py $(LIB)/func_eco_rectify.py -- $(OPENROAD) $(LIB)/func_eco_compare.tcl
 
 func-eco: eco-compare
-	@INPUT=$(ECO_BASE) EDITS=$(ECO_OUT)/5_compare/func_eco_edits.tcl $(STAGE) $(ECO_OUT)/5_func_eco 5_func_eco.odb $(ECO_BASE) $(ECO_OUT)/5_compare/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/extract.tcl $(LIB)/detail.tcl $(LIB)/scan.tcl $(LIB)/func_eco.tcl flow/$(DESIGN)/func_eco.tcl -- $(OPENROAD) $(LIB)/func_eco.tcl
+	@INPUT=$(ECO_BASE) EDITS=$(ECO_OUT)/5_compare/func_eco_edits.tcl $(STAGE) $(ECO_OUT)/5_func_eco 5_func_eco.odb $(ECO_BASE) $(ECO_OUT)/5_compare/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/extract.tcl $(LIB)/detail.tcl $(LIB)/scan.tcl $(LIB)/reroute.tcl $(LIB)/eco_route.tcl $(LIB)/func_eco.tcl flow/$(DESIGN)/func_eco.tcl -- $(OPENROAD) $(LIB)/func_eco.tcl
 
 eco-finish: func-eco
 	@INPUT=$(ECO_OUT)/5_func_eco/5_func_eco.odb $(STAGE) $(ECO_OUT)/6_finish 6_final.gds $(ECO_OUT)/5_func_eco/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl
@@ -206,4 +206,4 @@ eco-views: eco-finish
 	done
 
 eco-signoff: eco-views
-	signoff run signoff/$(DESIGN)_eco.toml
+	signoff run signoff/$(DESIGN)_eco.toml -D base=$(patsubst build/%,%,$(OUT)) -D eco=$(patsubst build/%,%,$(ECO_OUT))

@@ -1,11 +1,15 @@
 include = "signoff/dunleer_rrl.limits.toml"
 name = "dunleer_rrl_eco"
-design = "build/dunleer_rrl_eco/eco_src/design.json"
+design = "build/$eco/eco_src/design.json"
+
+[vars]
+base = "dunleer_rrl"
+eco = "dunleer_rrl_eco"
 
 [files]
-synth = "build/dunleer_rrl_eco/1_synth/dunleer_rrl.v"
-odb = "build/dunleer_rrl_eco/6_finish/6_final.odb"
-gds = "build/dunleer_rrl_eco/6_finish/6_final.gds"
+synth = "build/$eco/1_synth/dunleer_rrl.v"
+odb = "build/$eco/6_finish/6_final.odb"
+gds = "build/$eco/6_finish/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -63,7 +67,7 @@ reason = "the bucket hash takes only the client prefix (an IPv4 /24 or an IPv6 /
 
 # the base's routed database, as signed off
 [frozen]
-start = "build/dunleer_rrl/6_finish/6_final.odb"
+start = "build/$base/6_finish/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V8"]
 except = [

@@ -5,6 +5,7 @@ source [file dirname [info script]]/detail.tcl
 source [file dirname [info script]]/ports.tcl
 source [file dirname [info script]]/leaves.tcl
 source [file dirname [info script]]/balance.tcl
+source [file dirname [info script]]/reroute.tcl
 
 load_stage $::env(INPUT)
 set ::clock_tree_built 1
@@ -118,32 +119,4 @@ dict for {name net} $touched {
 # every threshold swap
 global_route -congestion_report_file $stage_dir/reports/eco_congestion.rpt -verbose
 
-# detailed routing in a session of its own
-# a routed pin can keep no access point among the wires that stay, and the router then stops
-# (DRT-1231 on u_registers.g_entry[3].ipv6_value[91]/SE in run 13, with no cell near it changed);
-# the stopped session cannot go on, so here that pin's net loses its wires and the route is run again
-for {set attempt 1} {1} {incr attempt} {
-  write_db $stage_dir/5_eco_groute.odb
-  set log $stage_dir/eco_route_$attempt.log
-  if {![catch {exec env INPUT=$stage_dir/5_eco_groute.odb openroad -no_init -exit [file dirname [info script]]/eco_route.tcl > $log 2>@1}]} {
-    break
-  }
-  set handle [open $log]
-  set pins [lsort -unique [lmap {- pin} [regexp -all -inline -line {Pin (\S+) does not have access point} [read $handle]] {set pin}]]
-  close $handle
-  if {![llength $pins] || $attempt >= 4} {
-    error "detailed routing failed, see $log"
-  }
-  foreach pin $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: [$net getName] routed again for $pin"
-  }
-  global_route -congestion_report_file $stage_dir/reports/eco_congestion_$attempt.rpt -verbose
-}
-file delete $stage_dir/5_eco_groute.odb
+route_in_sessions eco 5_eco

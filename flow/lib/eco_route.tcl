@@ -8,8 +8,10 @@ set ::clock_tree_built 1
 source $design_dir/clock.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-route_and_fill eco
-save_stage 5_eco
-extract_after_save 5_eco
-report_timing_summary eco
-report_cells eco
+set name $::env(ROUTE_NAME)
+set stage $::env(ROUTE_STAGE)
+route_and_fill $name
+save_stage $stage
+extract_after_save $stage
+report_timing_summary $name
+report_cells $name

@@ -3,6 +3,7 @@ source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/detail.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/reroute.tcl
 
 load_stage $::env(INPUT)
 set ::clock_tree_built 1
@@ -21,10 +22,10 @@ foreach net [$block getNets] {
 }
 
 set library_dir [file dirname [info script]]
-proc read_parasitics {name} {
+proc read_stage_parasitics {name} {
   if {$::routed} {
     exec env INPUT=$::env(INPUT) OUTPUT=$::stage_dir/$name.spef openroad -no_init -exit $::library_dir/extract.tcl >@ stdout 2>@ stderr
-    read_spef $::stage_dir/$name.spef
+    read_parasitics $::stage_dir/$name.spef
   } else {
     estimate_parasitics -placement
   }
@@ -48,7 +49,7 @@ proc report_loops {prefix} {
   puts [exec cat $::stage_dir/reports/$prefix.loops.rpt]
 }
 
-read_parasitics func_eco_start
+read_stage_parasitics func_eco_start
 report_timing_summary func_eco_start
 report_loops func_eco_start
 
@@ -312,15 +313,14 @@ puts "func_eco: [dict size $touched] nets routed again"
 global_connect
 if {$routed} {
   global_route -congestion_report_file $stage_dir/reports/func_eco_congestion.rpt -verbose
-  route_and_fill func_eco
-  save_stage 5_func_eco
-  extract_after_save 5_func_eco
+  route_in_sessions func_eco 5_func_eco
+  read_parasitics $stage_dir/5_func_eco.spef
 } else {
   save_stage 5_func_eco
   estimate_parasitics -placement
+  report_timing_summary func_eco
+  report_cells func_eco
 }
-report_timing_summary func_eco
-report_cells func_eco
 report_loops func_eco
 
 set handle [open $stage_dir/reports/func_eco_figures.rpt w]
