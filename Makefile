@@ -104,17 +104,23 @@ RESPONSE_PATH = rtl/descriptor_queue.sv rtl/response_staging.sv rtl/answer_preco
 port-traces:
 	tclsh scripts/port_traces.tcl d69f656 $(RESPONSE_PATH)
 
-# full sign-off from a clean checkout to GDS, then the project's own checks
-signoff: views
+# own checks of a finished run
+own_checks = \
+	ODB=$(1)/6_finish/6_final.odb STAGE_DIR=$(1)/checks/layout $(OPENROAD) scripts/check_layout.tcl || status=1; \
+	NETLIST=$(1)/6_finish/6_final.v WORK=$(1)/checks/scan_shift tclsh scripts/check_scan_shift.tcl || status=1; \
+	NETLIST=$(1)/1_synth/$(DESIGN).v WORK=$(1)/checks/x_reset_synth tclsh scripts/check_x_reset.tcl || status=1; \
+	NETLIST=$(1)/6_finish/6_final.v WORK=$(1)/checks/x_reset_final tclsh scripts/check_x_reset.tcl || status=1; \
+	ODB=$(1)/6_finish/6_final.odb STAGE_DIR=$(1)/checks/clock_skew $(OPENROAD) scripts/check_clock_skew.tcl || status=1; \
+	ODB=$(1)/6_finish/6_final.odb STAGE_DIR=$(1)/checks/density_final $(OPENROAD) scripts/check_density.tcl || status=1;
+
+# full sign-off of both revisions from a clean checkout to GDS and views, then the project's own checks
+signoff: views eco-views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -D run=$(patsubst build/%,%,$(OUT)) || status=1; \
-	ODB=$(OUT)/6_finish/6_final.odb STAGE_DIR=$(OUT)/checks/layout $(OPENROAD) scripts/check_layout.tcl || status=1; \
-	NETLIST=$(OUT)/6_finish/6_final.v WORK=$(OUT)/checks/scan_shift tclsh scripts/check_scan_shift.tcl || status=1; \
-	NETLIST=$(OUT)/1_synth/$(DESIGN).v WORK=$(OUT)/checks/x_reset_synth tclsh scripts/check_x_reset.tcl || status=1; \
-	NETLIST=$(OUT)/6_finish/6_final.v WORK=$(OUT)/checks/x_reset_final tclsh scripts/check_x_reset.tcl || status=1; \
-	ODB=$(OUT)/6_finish/6_final.odb STAGE_DIR=$(OUT)/checks/clock_skew $(OPENROAD) scripts/check_clock_skew.tcl || status=1; \
+	$(call own_checks,$(OUT)) \
 	ODB=$(OUT)/3_place/3_place.odb STAGE_DIR=$(OUT)/checks/density_placed $(OPENROAD) scripts/check_density.tcl || status=1; \
-	ODB=$(OUT)/6_finish/6_final.odb STAGE_DIR=$(OUT)/checks/density_final $(OPENROAD) scripts/check_density.tcl || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -D base=$(patsubst build/%,%,$(OUT)) -D eco=$(patsubst build/%,%,$(ECO_OUT)) || status=1; \
+	$(call own_checks,$(ECO_OUT)) \
 	exit $$status
 
 # stage-to-stage setup and hold of one run: make slack-table RUN=build/run8
@@ -191,7 +197,8 @@ eco-probe:
 # functional ECO on the routed base: the comparison writes the edit script, the ECO stage applies,
 # places and routes it, then the finish and views of the base are made from its database
 ECO_BASE ?= $(OUT)/6_finish/6_final.odb
-eco-compare: eco-synth eco-probe
+# the base's finish is made first unless another base is named
+eco-compare: eco-synth eco-probe $(if $(filter $(OUT)/6_finish/6_final.odb,$(ECO_BASE)),finish)
 	@INPUT=$(ECO_BASE) REVISED=$(ECO_OUT)/1_synth/$(DESIGN).v PROBE=$(ECO_OUT)/1_probe/$(DESIGN).v $(STAGE) $(ECO_OUT)/5_compare func_eco_edits.tcl $(ECO_BASE) $(ECO_OUT)/1_synth/stamp $(ECO_OUT)/1_probe/stamp $(SETUP) flow/$(DESIGN)/func_eco.tcl $(LIB)/func_eco_compare.tcl $(LIB)/func_eco_netlist.py $(LIB)/func_eco_rectify.py -- $(OPENROAD) $(LIB)/func_eco_compare.tcl
 
 func-eco: eco-compare
