@@ -82,11 +82,15 @@ falls as the queue grows.
 
 | `QUERIES_IN_FLIGHT` | cycles per verdict | ingress beats per cycle | egress beats per cycle | latency (cycles) | answer egress beats per cycle | answer ingress stall share |
 |---|---|---|---|---|---|---|
-| 16 | 2.0 | 1.0 | 1.0 | 10 | 0.874 | 36.6% |
-| 24 | 2.0 | 1.0 | 1.0 | 10 | 0.874 | 35.0% |
-| 32 | 2.0 | 1.0 | 1.0 | 10 | 0.874 | 33.2% |
+| 16 | 2.0 | 1.0 | 1.0 | 10 | 1.000 | 27.3% |
+| 24 | 2.0 | 1.0 | 1.0 | 10 | 1.000 | 25.4% |
+| 32 | 2.0 | 1.0 | 1.0 | 10 | 1.000 | 23.4% |
 
-At 24 and 32 every bench run also passes on the same builds, run by hand.
+The table is from `make workload-sizes THREADS=2` on the RTL of f41015f.
+The two answer mixes with a drop read 2.333 cycles per query at every
+size.
+
+At 24 and 32 every bench run passed on the builds of the RTL before 90e281e, run by hand; that was not repeated on this RTL.
 With the egress stopped, 25 and 33 two-beat frames are taken in, against
 the bench's limit of 34.
 
