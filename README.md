@@ -90,7 +90,7 @@ The table is from `make workload-sizes THREADS=2` on the RTL of f41015f.
 The two answer mixes with a drop read 2.333 cycles per query at every
 size.
 
-At 24 and 32 every bench run passed on the builds of the RTL before 90e281e, run by hand; that was not repeated on this RTL.
+At 24 and 32 the eleven bench runs of the sign-off configuration (seed 1) pass on the same builds of f41015f, run by hand.
 With the egress stopped, 25 and 33 two-beat frames are taken in, against
 the bench's limit of 34.
 
