@@ -37,7 +37,8 @@ move_mixed_leaf_delays
 report_timing_summary eco_clock
 buffer_unbuffered_ports $port_buffer
 # leaves only, because the branches above them are not balanced again here
-split_wide_clock_nets $clock_span_um 0
+# a leaf of two or three loads is split too: in run 17 one of two loads spread 99 um with its driver
+split_wide_clock_nets $clock_span_um 0 2
 # no clock reconvergence pessimism removal during setup repair, as in the tree stage
 set ::sta_crpr_enabled 0
 repair_design -slew_margin 20
@@ -45,11 +46,13 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 set ::sta_crpr_enabled 1
 repair_hold
 
-# only new and resized cells are legalized, so the routed cells keep their wires
+# only new, resized and moved cells are legalized, so the routed cells keep their wires
+# a moved cell is legalized too: the clock split moves each split leaf's driver to its part's loads,
+# and in run 17 the drivers of seven split leaves were left where the split put them, off the rows, and two shorted on M1
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

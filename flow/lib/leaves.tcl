@@ -5,7 +5,7 @@
 # buffers 50 um away or over 89 um, whose inputs then read 120 to 170 ps of slew and whose registers came 40 ps
 # after the mean. A branch is split only with eight loads or more, and a net that drives both
 # buffers and registers is left alone. Without branches, only leaves are split.
-proc split_wide_clock_nets {max_span_um {branches 1}} {
+proc split_wide_clock_nets {max_span_um {branches 1} {min_loads 4}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set limit [expr {$max_span_um * $units}]
@@ -32,7 +32,7 @@ proc split_wide_clock_nets {max_span_um {branches 1}} {
         lappend sinks [list $iterm $x $y]
       }
     }
-    if {$driver eq "" || [llength $sinks] < 4 || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || [llength $sinks] < $min_loads || ![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
     if {$buffers > 0 && (!$branches || $buffers < [llength $sinks] || $buffers < 8)} {
