@@ -1,0 +1,102 @@
+Run 17: the RTL with the responder's wrap bits, the hash and the walker restructured
+====================================================================================
+
+Run 17 lays out the RTL of 7075a82 from synthesis at 12 threads: the
+responder's wrap bits and held dropped head (RR-12), the hash unit's H1 sum
+and H2 bucket paths and the label walker's W1 chase. The flow is that of
+7075a82, in which every stage reads the carry loop reserve, the clock net
+split covers wide branches and counts the driver's position, and the
+placement density is 0.57. The repair stage is that of c4f37b3, whose
+detailed routing retry is shared with the functional ECO stage.
+
+Synthesis to global routing
+---------------------------
+
+Synthesis gave 78,684 cells (18,015 um2 with the macros). Timing is met
+from placement on, so the placement and tree stages had little to repair
+and took 156 s and 403 s (run 16: 1,245 s and 1,171 s).
+
+=========================  ==========  ==========  ==========  ==========
+Figure                     Placement   Tree        Global      Routed
+                                                   routing     (extracted)
+=========================  ==========  ==========  ==========  ==========
+setup WNS (ps)             +3.1        +13.6       +0.1        -14.8
+setup TNS (ns)             0           0           0           -0.07
+hold WNS (ps)              -9.2        +9.8        +9.9        -3.3
+cells                      78,456      82,121      82,894      82,894
+stage time (s)             156         403         641         4,949
+=========================  ==========  ==========  ==========  ==========
+
+Run 16 read -33.0, -54.3, -83.0 and -80.9 ps at the same points. The tree
+stage's hold repair inserted 1,506 buffers, and the two hold repairs at
+global routing 301 and 239. Setup at these stages includes the carry loop
+reserve (``set_max_delay 1011`` to the carry registers), so the walker
+carry loop keeps its 100 ps through global routing.
+
+Detailed routing ended after six passes with no violation (38,120, 7,325,
+6,240, 284, 14 and 0 violations). On the extracted parasitics the worst
+setup paths are ``table_address[3]`` to the clock gate enable of
+``u_registers.g_entry[6]`` (-14.8 ps) and ``beat_keep[15]`` to the
+walker's ``w1_entry`` (-9.0 ps). The flow's slow-corner report lists five
+pins over the 320 ps data slew limit, two of them the enables of one
+responder staging clock gate (reports/route.drv.rpt).
+
+Clock skew
+----------
+
+``scripts/check_clock_skew.tcl`` reads 42.6 ps at SS and 46.6 ps at FF on
+the tree database (placement parasitics), and 85.2 ps and 76.8 ps on the
+routed database (extracted), against the budget of 60 and 40 ps. The latest
+pin at both corners is ``u_front.u_ingress.p1_write_addr[0]`` (537.8 ps at
+SS, 23 ps after the next latest), on the leaf
+``clknet_3_7__leaf_u_front.u_ingress.p1_clk_region3``. That leaf's BUFx16f
+at x = 244.4 um drives two registers beside it and one of the tree
+builder's dummy loads (``clkload162``, an INVx3) at x = 157.1 um, 87 um
+away, and its own input net runs 105 um from a BUFx12 at x = 138.9 um.
+The dummy load was meant to slow a fast leaf by its input, and its wire
+slows it far more. The leaf split leaves dummy loads on the first part,
+so it does not mend this leaf. The
+earliest pin is ``u_responder.r1_beat[0]`` (452.5 ps at SS), on a free
+leaf near the root, and the free registers alone spread 60.3 ps at SS.
+
+Repair stage, first attempt
+---------------------------
+
+The repair stage started from -14.8 ps and -3.3 ps on the extracted
+parasitics, split 7 clock leaves, buffered 79 nets for slew (92 buffers),
+resized 106 cells, inserted 163 hold buffers, and ended its repair at
++0.1 ps of setup and +10.0 ps of hold. With 293 cells changed, 1,354 nets
+lost their wires, the scan enable tree among them.
+
+The first detailed routing attempt stopped in its first pass with
+DRT-1231 on ``u_front.u_descriptors.g_info[11].stored[29]/D``, a data pin
+of a net that the repair had not touched. The stage removed that net's
+wires and started a second attempt, which was ended by hand in its second
+pass (8,148 violations at half of the pass) on a wrong reading of the
+logs, so the stage failed. The third attempt was run by hand on the
+stage's own saved database with the stage's own routing script
+(``flow/lib/eco_route.tcl``), as the stage would have run it::
+
+  [INFO DRT-0199]   Number of violations = 10630.
+  [INFO DRT-0199]   Number of violations = 1453.
+  [INFO DRT-0199]   Number of violations = 1159.
+  ...
+  [INFO DRT-0199]   Number of violations = 4.
+
+It ran all 64 passes and ended at four violations, two shorts and two
+spacing errors on M1, each between a clock net and a neighbouring cell.
+Both clock nets are split leaves. ``check_placement`` on that database::
+
+  [WARNING DPL-0006] Site aligned check failed (7).
+   clkbuf_4_3__leaf_u_response.u_responder.u_staging.g_bank\[0\].g_slot\[0\].slot_clk_part1
+   clkbuf_leaf_116_clk_regs
+   ...
+
+The clock split moves each split leaf's original driver to the centre of
+its part's loads. The stage then held every cell whose master was
+unchanged, so the seven moved drivers were never legalized. The stage now
+holds only cells whose master, location and orientation are all unchanged
+(f50d155). The same commit lets the stage split leaves of two or three
+loads, after a leaf of two loads that spread 99 um with its driver. Setup and hold on that database were
++30.3 ps and +14.9 ps, so the repair itself had worked. The database was
+set aside and the stage was run again.

@@ -15,26 +15,24 @@ and policy macros as a row along the south edge, the query buffer stacked
 at the east end, signal routing on M2 to M7 and the supply mesh on M8 and
 M9.*
 
-**Status: not signed off.** Run 16 lays out the line-rate RTL of 90e281e
-from synthesis with the fixed clock balancing and a second hold repair at
-global routing. Its detailed routing ended with no violation in 6,102 s,
-and the flow reads setup -80.9 ps and hold +4.7 ps on the extracted
-parasitics (run 13: -104.5 and -23.8 ps). The full `signoff run` on it, before
-its repair stage, gives SIGNOFF OPEN with 25 checks passed, hold among
-them, and three open: setup (-80.9 ps, 59 endpoints), clock slew on the
-gated ingress leaves of region 4 (99.6 ps at TT against 60) and data slew
-at 20 pins (340.6 ps at FF against 320). The repair stage's detailed
-routing was ended by the out-of-memory killer beside the sign-off run, and
-its rerun, after two DRT-1231 stops on scan enable pins, was at 9
-violations in its later passes at this commit. The remaining setup misses are the label walker's W2 outputs and carry
-loop and, behind them, the hash unit's H1 sum and H2 bucket. A review
-found a fault in the responder (a descriptor entry reused while its old
-frame is held at the egress, RR-12). It is fixed in the RTL at this
-commit, with bench cases that fail without the fix, but that RTL has not
-yet been laid out, nor have the hash unit's H1 and H2 change and the
-walker's W1 chase in this commit's RTL. The functional ECO has its patches, tests and an ECO
-stage whose proved patch is 146 cells on run 13's netlist (limit 200), not
-yet applied to a routed base.
+**Status: not signed off.** Run 17 lays out the RTL of 7075a82 (the
+responder's wrap bits, the hash unit's H1 and H2 paths and the walker's W1
+chase) from synthesis at 12 threads. Timing is met from placement to
+global routing (setup +3.1, +13.6 and +0.1 ps, hold +9.9 ps at global
+routing, the carry loop reserve included), and detailed routing ended with
+no violation in 4,949 s at setup -14.8 ps and hold -3.3 ps on the
+extracted parasitics (run 16: -80.9 and +4.7 ps). The repair stage's first
+attempt repaired to +30.3 ps and +14.9 ps after routing, but left the
+drivers of the clock leaves that it split off the rows, so its routing
+ended at four M1 violations. That is fixed in the stage (f50d155), which
+is running again on run 17 at this commit, so no signed-off figure of
+run 17 exists yet. The sign-off figures below are still those of run 16
+(RTL of 90e281e). The routed clock skew of run 17 is 85.2 ps at SS and
+76.8 ps at FF against 60 and 40, the latest pin on a leaf whose dummy load
+lies 87 um from its driver (runs/run17_head_rtl.rst). The functional ECO's
+comparison on run 16's finished database gives a proved patch of 146
+cells (limit 200), whose placement moved no base cell; its routing has not
+yet ended on any base.
 
 ## Targets and results
 
@@ -107,59 +105,45 @@ with the RTL, gate-level simulation and hold at sign-off (run 16). The
 responder's fault of a descriptor entry reused while its old frame is held
 at the egress (review finding RR-12) is fixed with wrap bits and a hold of
 a dropped head, reviewed (RR-17 to RR-22), and covered by 19 reuse cases of
-the `backpressure` run that fail without the fix; this RTL is not yet laid
-out.
+the `backpressure` run that fail without the fix; this RTL is laid out in run
+17 and routed without violation before its repair stage.
 
 Open, in the order of the work:
 
-* Timing on a routed database. Run 16 misses setup by 80.9 ps at
-  sign-off before its repair stage (59 endpoints), and hold is met. The
-  worst groups run from the walker's W1 registers to `reported`, `carry`
-  and `phase` and to the walker outputs in the hash unit, then from the
-  hash unit's `beat_base` to `h1_sum` and from `crc_state` to
-  `request_bucket` (runs/run16_tree_repair.rst). Both are changed in
-  this commit's RTL, which is not yet laid out. The label walker computes
-  the chase inside each lane group and the frame's DNS offset terms in W1
-  (runs/restructure_walker_w2.rst): proved in all 70 cases, port traces
-  11 of 11, reviewed (RR-23 to RR-29). In the unit estimate at SS with
-  run 13's routed loss of 115 ps applied, `carry` and `reported` keep
-  about 94 ps against the ECO's 100 ps reserve (RR-23 partly met), and the
-  ECO-patched walker keeps at least 125 ps. The hash unit's H1 sum and H2
-  bucket change is proved equal to the unit before it (`make prove-hash`),
-  with the five groups 82 to 155 ps better in the unit estimate
-  (runs/restructure_hash_h1.rst).
-* The repair stage on run 16 started from -105.2 ps (the carry reserve
-  included) and reached -61.6 ps on its own estimate with pessimism
-  removal off (1,403 cells resized, 57 buffers for slew, 33 hold buffers,
-  11 clock leaves split). Its detailed routing, in a session of its own
-  beside the sign-off run, was ended by the machine's out-of-memory killer
-  at 27.8 GB in its first pass. Run again alone, it stopped at the end of
-  its first pass with DRT-1231 on `u_response.u_responder.slot2_data[25]/SE`
-  (a scan enable pin, as in run 13); the retry with that pin's net routed
-  again went past it and stopped in its third pass on another scan enable
-  pin (`u_front.u_descriptors.g_info[7].stored[7]/SE`). The third
-  attempt passed both points (9,225, 1,387 and 1,032 violations after its
-  first three passes) and was at 9 violations in its later passes at this
-  commit, so no repaired database exists yet. None of these pins is near a changed cell. The stage now
-  routes the whole scan enable tree again (e030a25), not yet run.
-* Clock slew. 49 register clock pins read over 60 ps at TT, worst 99.6 ps
-  at `qbuf_write_data[210]`, all on leaves of the gated ingress clocks of
-  region 4 whose registers spread 58 to 81 um with their driver. The leaf
-  split now counts the driver's position, and the repair stage splits
-  these leaves.
-* Data slew. 8 pins at SS, 10 at TT and 20 at FF are over 320 ps (worst
-  340.6 ps at FF, `_086206_/A`), the loads of one BUFx10 that drives 68
-  gate inputs (run 16 sign-off, before the repair stage).
-* Walker carry loop reserve. The loop reads -5.2 ps into `carry`, -16.4 ps
-  into `phase` and -80.9 ps into `reported` at sign-off on run 16, against
-  a reserve of +100 ps. The flow's constraint for the reserve takes effect
-  when read, but only the repair stage read it; since 11f0332 every stage
-  reads it.
-* Clock tree skew. 61.6 ps at SS and 55.4 ps at FF routed (run 16,
-  budget 60 and 40 ps). One branch buffer drove 14 leaf buffers 50 um
-  away, and the clock net split now covers such branches (f717081); on
-  run 16's tree it took the latest pin from 457.1 to 443.2 ps at SS before
-  any balancing. Not yet in a run.
+* Timing on a routed database. Run 17 (RTL of 7075a82) reads setup
+  -14.8 ps and hold -3.3 ps after detailed routing on the extracted
+  parasitics, the worst paths `table_address[3]` to the clock gate enable
+  of `u_registers.g_entry[6]` and `beat_keep[15]` to the walker's
+  `w1_entry`. The repair stage's first attempt reached +30.3 ps and
+  +14.9 ps after its routing but left four M1 violations (next item). Run
+  16, on the RTL of 90e281e, missed setup by 80.9 ps at sign-off.
+* The repair stage. On run 17 its first routing attempt stopped with
+  DRT-1231 on a data pin of an untouched net
+  (`u_front.u_descriptors.g_info[11].stored[29]/D`), and the retry path
+  took that net's wires away as designed. The third attempt ended after 64
+  passes at two shorts and two spacing errors on M1, at two clock leaf
+  drivers that the clock split had moved and the stage had then held in
+  place, off the rows (seven drivers in all). The stage now legalizes
+  moved cells (f50d155) and is running again on run 17.
+* Clock slew. Run 16 read 49 register clock pins over 60 ps at TT, worst
+  99.6 ps, all on leaves of the gated ingress clocks of region 4. Run 17
+  has not been signed off.
+* Data slew. Run 16 read 8 pins at SS, 10 at TT and 20 at FF over 320 ps
+  at sign-off before its repair stage. On run 17 the flow lists five pins
+  over the limit at SS after routing, and the repair stage buffered 79
+  nets for slew.
+* Walker carry loop reserve. Every stage reads the reserve constraint
+  since 11f0332, and run 17 meets it through global routing (setup +0.1 ps
+  with the reserve included). It is not yet measured at sign-off. Run 16
+  read -5.2 ps into `carry`, -16.4 ps into `phase` and -80.9 ps into
+  `reported` at sign-off against +100 ps.
+* Clock tree skew. 85.2 ps at SS and 76.8 ps at FF on run 17's routed
+  database before its repair stage (42.6 and 46.6 ps on the tree with
+  placement parasitics), budget 60 and 40 ps. The latest pin
+  (`u_front.u_ingress.p1_write_addr[0]`, 23 ps after the next) is on a
+  leaf whose BUFx16f drives two registers beside it and a dummy load of
+  the tree 87 um away, and the free registers alone spread 60.3 ps at SS.
+  Run 16 read 61.6 and 55.4 ps.
 * Correlation of estimates. On run 13 the worst 200 setup endpoints lost
   12.6 ps on average from the tree to global routing and 15.6 ps more to
   the extracted database, most of it in the clocks, and hold lost 32.5
@@ -219,9 +203,9 @@ Open, in the order of the work:
   which never takes a lookup slot; bounded proofs of the walker, hash
   unit and lookup unit against the mutant and 13 simulated runs show no
   port difference.
-* The walker region's density is 60.0% in run 16's routed database,
-  over the limit of 60% by rounding, and 55.7% at its placement. The
-  placement density is now 0.57 (1ecc44d), not yet in a run.
+* The walker region's density is 51.1% at run 17's placement (placement
+  density 0.57), against 60.0% routed and 55.7% placed in run 16. The
+  routed figure of run 17 is not yet measured.
 * The functional ECO. The customer's revision is two patches, the RTL
   (eco/label_type_rtl.patch) and the model and bench with the directed
   `label_type` run (eco/label_type_bench.patch), applied to a copy by
@@ -234,9 +218,13 @@ Open, in the order of the work:
   only those internal points (the 32 lanes' length limits, the walk phase
   and record status, the lookup's query and error decisions, the status
   set terms). The patch is 146 cells and every endpoint is proved; a
-  patch with one lane's limit swapped is refuted. Open: the ECO's
-  detailed routing on the routed base (its first pass had not ended after
-  16 minutes and was stopped), about 100 ps more on the carry loop on the
+  patch with one lane's limit swapped is refuted. On run 16's finished database
+  the comparison again gives 146 cells with all 12,423 endpoints proved,
+  and the placement moved no base cell. Open: the ECO's detailed routing
+  on a routed base (on run 16 it was at half of its first pass after 21
+  minutes at 3 threads and 31.8 GB, and was stopped to leave memory for run
+  17's routing; the stage now routes in sessions of its own with the
+  repair stage's retry), about 100 ps more on the carry loop on the
   placement estimate, because the label-stop tree feeds the walk phase,
   one base OR5 left without a load, and sign-off's equivalence, which
   leaves the CRC trees undecided against the resynthesized revision.
