@@ -198,6 +198,17 @@ without macros, taps and fill.
      - 85,004
      - 11,615
      - run16_tree_repair.rst
+   * - 17
+     - 7075a82 (RTL with wrap bits, hash H1 and H2, walker W1 chase), 12 threads; repair stage of c4f37b3, then f50d155
+     - detailed routing (4,949 s, no violation); first repair attempt ended at 4 M1 violations (split clock drivers off the rows), repair stage running again
+     - -14.8
+     - -0.07
+     - -3.3
+     - 0
+     - 0
+     - 82,894
+     - 11,645
+     - run17_head_rtl.rst
 
 The stage-to-stage slack of run 6's worst endpoints is in
 correlation_run06.rst.
