@@ -100,3 +100,59 @@ holds only cells whose master, location and orientation are all unchanged
 loads, after a leaf of two loads that spread 99 um with its driver. Setup and hold on that database were
 +30.3 ps and +14.9 ps, so the repair itself had worked. The database was
 set aside and the stage was run again.
+
+Repair stage, second attempt
+----------------------------
+
+The stage was run again with the fix, from the same routed database
+(``make -o synth ... -o route eco OUT=build/run17 THREADS=12``, so that the
+changed ``flow/lib/leaves.tcl``, whose tree-stage behaviour is unchanged,
+did not start the run again from the tree). It split 8 leaves, the leaf of
+two loads over 99 um among them, and repaired as before (92 slew buffers,
+106 cells resized, 163 hold buffers; 295 cells changed, 1,357 nets
+routed again). Its first routing attempt stopped with DRT-1231 on the same
+data pin as before, and the second attempt ended after its sixth pass
+with no violation (10,657, 1,449, 1,163, 15 and 0 violations). The stage
+took 3,904 s. The stage's stamp was written again afterwards for the
+current ``flow/lib/eco.tcl``, which differs from the one that ran by one
+comment line.
+
+=========================  ==========  ==========
+Figure                     Routed      Repaired
+=========================  ==========  ==========
+setup WNS (ps)             -14.8       +30.2
+setup TNS (ns)             -0.07       0
+hold WNS (ps)              -3.3        +14.9
+cells                      82,894      83,157
+DRC, antenna               0, 0        0, 0
+=========================  ==========  ==========
+
+Own checks on the finished database (``build/run17/6_finish``):
+
+========================  ===========================================  ======
+Check                     Figure                                       Result
+========================  ===========================================  ======
+clock skew                88.5 ps at SS, 77.3 ps at FF (60, 40)        FAIL
+walker density            51.1% placed, 54.5% final (60%)              pass
+layout                    SLVT 1.3%, 57.7% utilization, 857 pins       pass
+scan shift                8 chains, 11,203 of 11,203 registers         pass
+four-state reset          synthesized and final netlists               pass
+========================  ===========================================  ======
+
+The latest clock pin is still ``p1_write_addr[0]`` (538.0 ps at SS), on
+the leaf with the far dummy load, and the earliest is a free register of
+the hash unit (``pending[57]``).
+
+Functional ECO on run 17
+------------------------
+
+``make eco-compare`` on run 17's finished database stops before any edit::
+
+  base: 71456 gates, 11203 registers; probe: 55754 gates; revised: 67085 gates, 11213 registers
+  endpoints changed 332, new registers 10
+  no alternative of !probe:u_front.u_walker.lane_long[0]|!probe:u_front.u_walker.leave_limit[0]|probe:u_front.u_walker.lane_long[0]|probe:u_front.u_walker.leave_limit[0] has a base net
+
+The patch's points were written for the walker before its W1 chase, and
+in the netlist of the restructured walker no gate net equals
+``lane_long[0]`` or ``leave_limit[0]`` in either polarity. The points of the walker's lane
+limits have to be written again for the restructured walker.

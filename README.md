@@ -18,21 +18,25 @@ M9.*
 **Status: not signed off.** Run 17 lays out the RTL of 7075a82 (the
 responder's wrap bits, the hash unit's H1 and H2 paths and the walker's W1
 chase) from synthesis at 12 threads. Timing is met from placement to
-global routing (setup +3.1, +13.6 and +0.1 ps, hold +9.9 ps at global
-routing, the carry loop reserve included), and detailed routing ended with
-no violation in 4,949 s at setup -14.8 ps and hold -3.3 ps on the
-extracted parasitics (run 16: -80.9 and +4.7 ps). The repair stage's first
-attempt repaired to +30.3 ps and +14.9 ps after routing, but left the
-drivers of the clock leaves that it split off the rows, so its routing
-ended at four M1 violations. That is fixed in the stage (f50d155), which
-is running again on run 17 at this commit, so no signed-off figure of
-run 17 exists yet. The sign-off figures below are still those of run 16
-(RTL of 90e281e). The routed clock skew of run 17 is 85.2 ps at SS and
-76.8 ps at FF against 60 and 40, the latest pin on a leaf whose dummy load
-lies 87 um from its driver (runs/run17_head_rtl.rst). The functional ECO's
-comparison on run 16's finished database gives a proved patch of 146
-cells (limit 200), whose placement moved no base cell; its routing has not
-yet ended on any base.
+global routing, detailed routing ended with no violation in 4,949 s, and
+the repair stage (second attempt, after the fix f50d155) took setup from
+-14.8 to +30.2 ps and hold from -3.3 to +14.9 ps on its own report, with
+no routing or antenna violation. The full `signoff run ... -D run=run17
+--record` on it passed every check but three: setup misses by 0.007 ps at
+one endpoint (`u_descriptors.head[1]` to the responder's precompute
+`result[181]`), clock slew reads 71.7 ps against 60 ps at TT at 38
+register clock pins (worst on a descriptor info leaf), and electrical,
+which now passes, failed only because its pending row was still listed
+(the row is removed at this commit). Hold, data slew, DRC, LVS,
+equivalence, IR drop and the function checks pass. The own checks pass
+on run 17 except clock skew (88.5 ps at SS and 77.3 ps at FF against 60
+and 40). The functional ECO's comparison stops on run 17's netlist,
+because its points for the walker's lane limits were written for the
+walker before its W1 chase (runs/run17_head_rtl.rst).
+
+![Routed layout, run 17](doc/routed_run17.png)
+
+*Routed design of run 17 after its repair stage (`make picture OUT=build/run17 PICTURE_STAGE=5_eco PICTURE_OUTLINES=0`).*
 
 ## Targets and results
 
