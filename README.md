@@ -63,7 +63,7 @@ and electrical open. Figures of run 6 are those of the freeze RTL.
 | hold cells after the tree | about 2,000 | 1,501 after the tree and 382 at global routing (run 16); 1,613 (run 13), 2,078 in run 10, 11,179 in run 8 | runs 16, 13 and 10 |
 | walker region density | at most 60% | 60.0% in run 16's routed database, over the limit by rounding (55.7% at placement); placement density lowered from 0.60 to 0.57 for the next run (1ecc44d) | scripts/check_density.tcl, run 16 |
 | testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items, with 19 descriptor reuse cases in backpressure (they fail on the RTL before the wrap bits) and name limit and zero-byte cases in malformed (the bench takes at most 12 runs); design 14 of 14 | signoff run --only lock,design,bench,coverage,mutants on the content of 758eb0b |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) on the content of 3ba1063 (the walker merged); 28 of 30 before the walker merge (758eb0b) | signoff run --only lock,design,bench,coverage,mutants |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) at sign-off of run 17 (RTL of 7075a82; survivors 12, 13, 33, 102, 108); 28 of 30 before the walker merge (758eb0b) | signoff run, run 17 |
 | coverage | 90% of lines and branches | passes (3 of 3 items); counted at 9191ba2: 99.7% of lines (1,556 of 1,560), 99.8% of branches (580 of 581), the uncovered lines being the `select_fix` branch of the responder's sinkhole select, which no bench run reaches | same run; 9191ba2 |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the restructured walker of f5ec33c, whose W1 registers the chase inside each lane group and the frame's DNS offset terms (2 h 48 min at 2 jobs), with the proof's checks of one clock per register group and no loop each failing on a bad copy; earlier all 70 for 060fb38 and b9d22dc; fails on a changed copy | make prove-walker, f5ec33c |
 | port traces after restructuring | equal to the trial RTL, cycle for cycle | 11 of 11 runs equal at f5ec33c with the response path substituted; 10 of 10 at 060fb38 | make port-traces |
@@ -185,8 +185,15 @@ Open, in the order of the work:
   frame uncut, so a beat with partial `tkeep` and no `tlast` is followed by
   more of the frame, and the specification gives no outcome for it. The
   sign-off's bench runs use seed 1 and pass.
-* Four mutants survive in the run on the content of 758eb0b (survivors 12,
-  13, 101 and 108). A clock gate held on and a bank enable cannot change
+* Five mutants survive at sign-off of run 17 (survivors 12, 13, 33, 102
+  and 108; 102 is the bank enable term drawn as 101 before).
+  Survivor 33, new with the walker's W1 chase, holds bit 1 of
+  `frame_beat` at 0 in the walker's `lane_limit` compare. It changes the
+  compare only in beats 10, 11, 14 and 15, past the name limit of every
+  frame layout except the IPv6 ones, whose limit lies in beat 10. By
+  reasoning, a walk that reaches such a beat has already been ended by
+  `leave_limit` at the label that leads there, as for survivor 108. This
+  is not proved, and no bench case separates it yet. A clock gate held on and a bank enable cannot change
   any port. `cfg_reset_in_clk` stuck at 0 is drawn
   only where the clk side discards an access that a `cfg_rst_n` reset
   overtakes, because synthesis folds the test that takes a request onto
