@@ -36,38 +36,38 @@ walker before its W1 chase (runs/run17_head_rtl.rst).
 
 ## Targets and results
 
-Sign-off figures are from `signoff run signoff/dunleer_rrl.toml -D run=run16n --record`
-on run 16's routed database before its repair stage (RTL of 90e281e,
-layout flow of 4591aca with the global-route stage of e3f24fa, sign-off
-from a checkout of 1ecc44d, whose RTL is that of 90e281e), written to
-runs/signoff.csv: SIGNOFF OPEN with 25 checks passed and slack, clocks
-and electrical open. Figures of run 6 are those of the freeze RTL.
+Sign-off figures are from `signoff run signoff/dunleer_rrl.toml -D run=run17 --record -j 4`
+on run 17 after its repair stage (RTL of 7075a82, layout flow of 7075a82,
+repair stage of f50d155), written to runs/signoff.csv: 25 checks passed,
+slack and clocks open, and electrical failed only on its stale pending row
+(SIGNOFF FAIL; the row is removed). Figures of run 6 are those of the
+freeze RTL.
 
 | Target | Specification | Measured | Run, revision |
 |---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | line-rate RTL: -80.9 ps at sign-off (59 endpoints, TNS -1.62 ns, worst `w1_bytes` to `reported` in the walker; run 16 routed without its repair stage); -104.5 ps in run 13; -33.0 ps placed (runs 12 and 16); freeze RTL: -133.9 ps at sign-off (run 6) | signoff run, run 16; runs 6, 12, 13 |
-| walker carry loop reserve | at least 100 ps after routing | -5.2 ps into `carry[3]`, -16.4 ps into `phase[0]` and -80.9 ps into `reported` at sign-off on run 16 routed (the reserve is missing); the flow's reserve constraint takes effect when read (-175.6 to -275.6 ps on run 16's global placement), but only the repair stage read it until 11f0332 | signoff run, run 16 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | met at sign-off on run 16 in both modes at every corner (flow: +4.7 ps at FF), after a second hold repair on the full global route; run 13: -21.2 ps at FF (290 endpoints); freeze RTL: -10.4 ps (run 6) | signoff run, run 16; runs 6, 13 |
-| size | about 50,000 cells, 14 SRAMs | 76,691 synthesized and 80,703 placed at 90e281e (run 12); 72,485 synthesized at 060fb38; 77,683 placed and 81,562 after the tree (run 10); 84,888 routed (run 6); 14 macros | runs 6 and 10 |
-| SLVT share | at most 28% of cells | 8.2% routed (run 16) | scripts/check_layout.tcl, run 16 |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -0.007 ps at sign-off at one of 23,564 endpoints (`u_descriptors.head[1]` to `u_precompute.result[181]`), the flow's own report +30.2 ps on the same database; +3.1 ps placed; run 16 (RTL of 90e281e) -80.9 ps; freeze RTL -133.9 ps (run 6) | signoff run, run 17; runs 6, 16 |
+| walker carry loop reserve | at least 100 ps after routing | met in the flow through the repair stage, which times the carry registers against 1,011 ps (setup +30.2 ps with it); not yet read at sign-off, whose 30 ps gap to the flow is not traced; run 16: -5.2 ps into `carry` at sign-off | flow, run 17 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | met at sign-off on run 17 in both modes at every corner (+3.5 ps; flow +14.9 ps) | signoff run, run 17 |
+| size | about 50,000 cells, 14 SRAMs | 78,670 synthesized by sign-off's count (78,684 in the synthesis report), 78,456 placed and 83,157 after the repair stage (run 17); 14 macros | signoff run, run 17 |
+| SLVT share | at most 28% of cells | 1.3% after the repair stage (run 17) | scripts/check_layout.tcl, run 17 |
 | outline | strip about 4:1, 50% starting utilization; die at most 36,700 um2 | 376.5 x 97.2 um die, 36,600 um2 (run 10, the freeze outline); run 6 routed on 364.3 x 94.2 um | run 10; signoff run, run 6 |
-| pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 16 |
-| scan | eight chains by location, each flushing | 8 chains flush a 10,939-bit pattern, 10,683 of 10,683 scan registers (1,506 to 1,530 on clk, 90 on cfg_clk) | scripts/check_scan_shift.tcl, run 16 |
-| reset | no control output unknown after reset | none in 2,492 clk and 278 cfg_clk samples, synthesized and final netlists | scripts/check_x_reset.tcl, run 16 |
-| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9; routing, DRC and LVS pass, detailed routing without violations | signoff run, run 16 |
-| static IR drop | at most 3% per rail | 1.99% on VDD, 1.95% on VSS (14 mV), 81.8 mW on the workload at TT | signoff run, run 16 |
+| pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 17 |
+| scan | eight chains by location, each flushing | 8 chains flush an 11,459-bit pattern, 11,203 of 11,203 scan registers | scripts/check_scan_shift.tcl, run 17 |
+| reset | no control output unknown after reset | none in 2,492 clk and 278 cfg_clk samples, synthesized and final netlists | scripts/check_x_reset.tcl, run 17 |
+| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9; routing, DRC and LVS pass, detailed routing without violations | signoff run, run 17 |
+| static IR drop | at most 3% per rail | 1.99% on VDD (13.9 mV), 1.94% on VSS (13.6 mV), 82.3 mW on the workload at TT | signoff run, run 17 |
 | latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff run, run 6 |
 | throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run |
 | answer rate | 32 bytes per cycle out while queries wait | 1.000 egress beats per cycle on back-to-back answered minimum-size queries (0.874 before 90e281e); mixes of answers with drops 2.0 cycles per query, with a NODATA answer or a forwarded frame and a drop 2.333 (listed miss) | signoff run --only design,bench, 90e281e |
-| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 61.6 ps at SS and 55.4 ps at FF routed (run 16 before its repair stage; latest a register of the gated ingress leaves of region 4); 80.3 and 90.9 ps in run 13; 55.3 and 57.9 ps after the tree (placement estimate, run 16) | scripts/check_clock_skew.tcl, run 16 |
-| hold cells after the tree | about 2,000 | 1,501 after the tree and 382 at global routing (run 16); 1,613 (run 13), 2,078 in run 10, 11,179 in run 8 | runs 16, 13 and 10 |
-| walker region density | at most 60% | 60.0% in run 16's routed database, over the limit by rounding (55.7% at placement); placement density lowered from 0.60 to 0.57 for the next run (1ecc44d) | scripts/check_density.tcl, run 16 |
+| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 88.5 ps at SS and 77.3 ps at FF after the repair stage (run 17; latest a register on a leaf whose dummy load lies 87 um from its driver); 42.6 and 46.6 ps after the tree on placement parasitics; run 16 61.6 and 55.4 ps | scripts/check_clock_skew.tcl, run 17 |
+| hold cells after the tree | about 2,000 | 1,506 after the tree, 540 at global routing and 163 in the repair stage (run 17); 11,179 in run 8 | runs 17 and 8 |
+| walker region density | at most 60% | 51.1% placed and 54.5% after the repair stage (run 17, placement density 0.57) | scripts/check_density.tcl, run 17 |
 | testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items, with 19 descriptor reuse cases in backpressure (they fail on the RTL before the wrap bits) and name limit and zero-byte cases in malformed (the bench takes at most 12 runs); design 14 of 14 | signoff run --only lock,design,bench,coverage,mutants on the content of 758eb0b |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) at sign-off of run 17 (RTL of 7075a82; survivors 12, 13, 33, 102, 108); 28 of 30 before the walker merge (758eb0b) | signoff run, run 17 |
 | coverage | 90% of lines and branches | passes (3 of 3 items); counted at 9191ba2: 99.7% of lines (1,556 of 1,560), 99.8% of branches (580 of 581), the uncovered lines being the `select_fix` branch of the responder's sinkhole select, which no bench run reaches | same run; 9191ba2 |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the restructured walker of f5ec33c, whose W1 registers the chase inside each lane group and the frame's DNS offset terms (2 h 48 min at 2 jobs), with the proof's checks of one clock per register group and no loop each failing on a bad copy; earlier all 70 for 060fb38 and b9d22dc; fails on a changed copy | make prove-walker, f5ec33c |
 | port traces after restructuring | equal to the trial RTL, cycle for cycle | 11 of 11 runs equal at f5ec33c with the response path substituted; 10 of 10 at 060fb38 | make port-traces |
-| functional ECO | at most 200 cells, proved equivalent | 146 cells added (136 logic, 10 registers), none moved, every one of 12,423 endpoints proved against the resynthesized revision by the project's miters, on run 13's routed netlist; placed on a copy of run 13's global-route database, where sign-off's `frozen` passes and `equiv` leaves the 32 CRC state registers undecided; not yet routed; the patched bench passes 12 of 12 runs and fails 8 of 16 items on the base RTL | make eco-compare func-eco; signoff run --only equiv,frozen,goals on a test configuration |
+| functional ECO | at most 200 cells, proved equivalent | 146 cells added (136 logic, 10 registers), none moved, all 12,423 endpoints proved by the project's miters on run 13's and run 16's netlists; on run 17's netlist the comparison stops, because the patch's points for the walker's lane limits predate its W1 chase; not yet routed on any base; the patched bench passes 12 of 12 runs and fails 8 of 16 items on the base RTL | make eco-compare, runs 16 and 17 |
 
 ### Rate across the descriptor queue size
 
