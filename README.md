@@ -98,52 +98,42 @@ Closed: the specification (doc/spec.rst), the interface description
 (doc/interface.rst), the design review table (doc/design_review.rst), the
 full RTL with the walker carry loop, bucket loop and responder
 restructured, the testbench with mutants and coverage, the constraints for
-both modes, the flow from synthesis to GDS, scan
-insertion with the chain flush check, and a routed design of the
-line-rate RTL that passes routing, DRC, LVS, equivalence, the comparison
-with the RTL, gate-level simulation and hold at sign-off (run 16). The
+both modes, the flow from synthesis to GDS with its repair stage on the
+routed database, scan insertion with the chain flush check, and a routed
+design (run 17, RTL of 7075a82) that passes routing, DRC, LVS,
+equivalence, the comparison with the RTL, gate-level simulation, data
+slew, hold, IR drop and the walker region's density at sign-off. The
 responder's fault of a descriptor entry reused while its old frame is held
 at the egress (review finding RR-12) is fixed with wrap bits and a hold of
 a dropped head, reviewed (RR-17 to RR-22), and covered by 19 reuse cases of
-the `backpressure` run that fail without the fix; this RTL is laid out in run
-17 and routed without violation before its repair stage.
+the `backpressure` run that fail without the fix.
 
 Open, in the order of the work:
 
-* Timing on a routed database. Run 17 (RTL of 7075a82) reads setup
-  -14.8 ps and hold -3.3 ps after detailed routing on the extracted
-  parasitics, the worst paths `table_address[3]` to the clock gate enable
-  of `u_registers.g_entry[6]` and `beat_keep[15]` to the walker's
-  `w1_entry`. The repair stage's first attempt reached +30.3 ps and
-  +14.9 ps after its routing but left four M1 violations (next item). Run
-  16, on the RTL of 90e281e, missed setup by 80.9 ps at sign-off.
-* The repair stage. On run 17 its first routing attempt stopped with
-  DRT-1231 on a data pin of an untouched net
-  (`u_front.u_descriptors.g_info[11].stored[29]/D`), and the retry path
-  took that net's wires away as designed. The third attempt ended after 64
-  passes at two shorts and two spacing errors on M1, at two clock leaf
-  drivers that the clock split had moved and the stage had then held in
-  place, off the rows (seven drivers in all). The stage now legalizes
-  moved cells (f50d155) and is running again on run 17.
-* Clock slew. Run 16 read 49 register clock pins over 60 ps at TT, worst
-  99.6 ps, all on leaves of the gated ingress clocks of region 4. Run 17
-  has not been signed off.
-* Data slew. Run 16 read 8 pins at SS, 10 at TT and 20 at FF over 320 ps
-  at sign-off before its repair stage. On run 17 the flow lists five pins
-  over the limit at SS after routing, and the repair stage buffered 79
-  nets for slew.
-* Walker carry loop reserve. Every stage reads the reserve constraint
-  since 11f0332, and run 17 meets it through global routing (setup +0.1 ps
-  with the reserve included). It is not yet measured at sign-off. Run 16
-  read -5.2 ps into `carry`, -16.4 ps into `phase` and -80.9 ps into
-  `reported` at sign-off against +100 ps.
-* Clock tree skew. 85.2 ps at SS and 76.8 ps at FF on run 17's routed
-  database before its repair stage (42.6 and 46.6 ps on the tree with
-  placement parasitics), budget 60 and 40 ps. The latest pin
-  (`u_front.u_ingress.p1_write_addr[0]`, 23 ps after the next) is on a
-  leaf whose BUFx16f drives two registers beside it and a dummy load of
-  the tree 87 um away, and the free registers alone spread 60.3 ps at SS.
-  Run 16 read 61.6 and 55.4 ps.
+* Setup at sign-off. Run 17 misses by 0.007 ps at one endpoint
+  (`u_descriptors.head[1]` to the responder's precompute `result[181]`,
+  through a BUFx24 with 82 loads). The flow's last report on the same
+  database reads +30.2 ps, and that gap has not been traced. Hold is met
+  (+3.5 ps at sign-off).
+* The repair stage runs end to end on run 17 (3,904 s): repair on the
+  extracted parasitics, leaves split, 1,357 nets routed again, no routing
+  or antenna violation. Its first attempt had left the drivers of split
+  leaves off the rows (fixed in f50d155), and each attempt stops once on
+  DRT-1231 at `u_front.u_descriptors.g_info[11].stored[29]/D`, which the
+  retry mends at the cost of one first pass.
+* Clock slew. 71.7 ps against 60 ps at TT at 38 register clock pins at
+  sign-off of run 17, worst `u_front.u_descriptors.g_info[9].stored[65]`;
+  the leaves have not been traced (run 16: 99.6 ps at 49 pins).
+* Walker carry loop reserve. The flow meets it through the repair stage
+  (every stage times the carry registers against 1,011 ps, +30.2 ps with
+  it), but it has not been read at sign-off, whose figures run about 30 ps
+  below the flow's.
+* Clock tree skew. 88.5 ps at SS and 77.3 ps at FF after run 17's repair
+  stage (42.6 and 46.6 ps on the tree with placement parasitics), budget
+  60 and 40 ps. The latest pin (`u_front.u_ingress.p1_write_addr[0]`,
+  23 ps after the next) is on a leaf whose BUFx16f drives two registers
+  beside it and a dummy load of the tree 87 um away, and the free
+  registers alone spread 60.3 ps at SS. Run 16 read 61.6 and 55.4 ps.
 * Correlation of estimates. On run 13 the worst 200 setup endpoints lost
   12.6 ps on average from the tree to global routing and 15.6 ps more to
   the extracted database, most of it in the clocks, and hold lost 32.5
@@ -210,9 +200,6 @@ Open, in the order of the work:
   which never takes a lookup slot; bounded proofs of the walker, hash
   unit and lookup unit against the mutant and 13 simulated runs show no
   port difference.
-* The walker region's density is 51.1% at run 17's placement (placement
-  density 0.57), against 60.0% routed and 55.7% placed in run 16. The
-  routed figure of run 17 is not yet measured.
 * The functional ECO. The customer's revision is two patches, the RTL
   (eco/label_type_rtl.patch) and the model and bench with the directed
   `label_type` run (eco/label_type_bench.patch), applied to a copy by
