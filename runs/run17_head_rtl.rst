@@ -143,6 +143,49 @@ The latest clock pin is still ``p1_write_addr[0]`` (538.0 ps at SS), on
 the leaf with the far dummy load, and the earliest is a free register of
 the hash unit (``pending[57]``).
 
+Sign-off after the repair stage
+-------------------------------
+
+The finished database (``make ... finish``, 24 s) was signed off in full
+with ``signoff run signoff/dunleer_rrl.toml -D run=run17 --record -j 4``
+(2,388 s). 25 checks passed, slack and clocks are open, and electrical,
+which now passes, failed only because its pending row from run 16 was
+still listed::
+
+  fail setup/func/SS: -7e-06 ns (at least 0), u_front.u_descriptors.head[1]$_SDFFE_PN0P_/QN to u_response.u_responder.u_precompute.result[181]$_DFFE_PP_/D; 1 of 23564 endpoints miss, by 7e-06 ns in all
+  fail slew/func/TT: 71.668 ps (at most 60), u_front.u_descriptors.g_info[9].stored[65]$_DFF_P_/CLK; 38 of 11203 pins over
+  fail pending/*: nothing fails under the pending row dunleer_rrl:electrical: remove the row
+
+The failing path runs from the descriptor head through a BUFx5 with 42
+loads and a BUFx24 with 82 loads into an AND2x4 whose arc reads 150 ps
+(``place6936`` to ``_092238_``). The flow's last report on the same
+database read +30.2 ps of setup, so sign-off reads about 30 ps below the
+flow here; that gap has not been traced. Hold is met at +3.5 ps.
+
+=========================  ==========  ==========
+Figure at sign-off         Run 16      Run 17
+                           (routed)    (repaired)
+=========================  ==========  ==========
+setup WNS (ps)             -80.9       -0.007
+setup endpoints failing    59          1
+hold WNS (ps)              +4.7        +3.5
+clock slew at TT (ps)      99.6        71.7
+clock slew pins over       49          38
+data slew pins at FF       20          0
+IR drop VDD / VSS          1.99/1.95%  1.99/1.94%
+power at TT (mW)           81.8        82.3
+wire length (um)           801,161     844,710
+clk skew SS / FF (ps)      61.6/55.4   88.5/77.3
+mutants (all, control)     28/30 (*)   27/30, 18/20
+=========================  ==========  ==========
+
+(*) run 16's sign-off ran on the RTL of 90e281e. The mutants that survive
+on run 17's RTL are 12, 13, 33, 102 and 108. Survivor 33, new with the
+walker's W1 chase, holds bit 1 of ``frame_beat`` at 0 in the
+``lane_limit`` compare; by reasoning it is covered by ``leave_limit``, as
+survivor 108 is, and that is not proved. The pending rows now name run 17,
+and the electrical row is removed.
+
 Functional ECO on run 17
 ------------------------
 
