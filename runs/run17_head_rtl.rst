@@ -186,6 +186,14 @@ walker's W1 chase, holds bit 1 of ``frame_beat`` at 0 in the
 survivor 108 is, and that is not proved. The pending rows now name run 17,
 and the electrical row is removed.
 
+The worst clock slew pin, ``g_info[9].stored[65]``, is on a leaf whose
+BUFx12 at (199.1, 60.5) um drives 14 registers at x = 215.8 to 234.0 um
+and y = 46.4 to 58.0 um. The driver sits 17 to 35 um west of its loads,
+and the leaf with its driver spans 35 um, under the split's 40 um, so the
+repair stage left it alone. Placing each leaf driver at its loads' centre,
+or a smaller span, is the next fix; neither has been tried. The other 37
+pins have not been traced.
+
 Functional ECO on run 17
 ------------------------
 
