@@ -42,7 +42,9 @@ split_wide_clock_nets $clock_span_um 0 2
 # no clock reconvergence pessimism removal during setup repair, as in the tree stage
 set ::sta_crpr_enabled 0
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+# a few ps of margin for the routing of the repaired nets: run 17's repair ended at +0.1 ps and
+# read -0.007 ps once routed
+repair_timing -setup -setup_margin [expr {$setup_margin_ps + 5}] -repair_tns 100
 set ::sta_crpr_enabled 1
 repair_hold
 

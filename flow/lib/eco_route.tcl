@@ -4,7 +4,9 @@ source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/detail.tcl
 
 load_stage $::env(INPUT)
+# the constraints are read again once the tree flag is set, or the report times ideal clocks
 set ::clock_tree_built 1
+read_constraints
 source $design_dir/clock.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
