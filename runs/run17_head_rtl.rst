@@ -98,7 +98,8 @@ unchanged, so the seven moved drivers were never legalized. The stage now
 holds only cells whose master, location and orientation are all unchanged
 (f50d155). The same commit lets the stage split leaves of two or three
 loads, after a leaf of two loads that spread 99 um with its driver. Setup and hold on that database were
-+30.3 ps and +14.9 ps, so the repair itself had worked. The database was
++30.3 ps and +14.9 ps on the stage's report, which timed ideal clocks
+(see the sign-off section). The database was
 set aside and the stage was run again.
 
 Repair stage, second attempt
@@ -113,16 +114,17 @@ two loads over 99 um among them, and repaired as before (92 slew buffers,
 routed again). Its first routing attempt stopped with DRT-1231 on the same
 data pin as before, and the second attempt ended after its sixth pass
 with no violation (10,657, 1,449, 1,163, 15 and 0 violations). The stage
-took 3,904 s. The stage's stamp was written again afterwards for the
+took 3,904 s. Its setup and hold in the table below are those of its own
+report, which timed ideal clocks (see the sign-off section). The stage's stamp was written again afterwards for the
 current ``flow/lib/eco.tcl``, which differs from the one that ran by one
 comment line.
 
 =========================  ==========  ==========
 Figure                     Routed      Repaired
 =========================  ==========  ==========
-setup WNS (ps)             -14.8       +30.2
+setup WNS (ps)             -14.8       +30.2 (ideal clocks)
 setup TNS (ns)             -0.07       0
-hold WNS (ps)              -3.3        +14.9
+hold WNS (ps)              -3.3        +14.9 (ideal clocks)
 cells                      82,894      83,157
 DRC, antenna               0, 0        0, 0
 =========================  ==========  ==========
@@ -158,9 +160,17 @@ still listed::
 
 The failing path runs from the descriptor head through a BUFx5 with 42
 loads and a BUFx24 with 82 loads into an AND2x4 whose arc reads 150 ps
-(``place6936`` to ``_092238_``). The flow's last report on the same
-database read +30.2 ps of setup, so sign-off reads about 30 ps below the
-flow here; that gap has not been traced. Hold is met at +3.5 ps.
+(``place6936`` to ``_092238_``). Hold is met at +3.5 ps.
+
+The repair stage's own report had read +30.2 ps of setup and +14.9 ps of
+hold on this database. That report's session read the constraints before
+setting the tree flag, so it timed ideal clocks. The flow's timing of the
+same database and SPEF with propagated clocks reads the failing path at
+-0.0073 ps, equal to sign-off, so there is no gap between the flow and
+sign-off. The repair itself ran with propagated clocks and ended at
++0.1 ps, and the routing of the repaired nets took the 0.1 ps. The report
+now reads the constraints again, and the stage repairs setup with 5 ps of
+margin; neither has been run.
 
 =========================  ==========  ==========
 Figure at sign-off         Run 16      Run 17

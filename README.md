@@ -19,9 +19,8 @@ M9.*
 responder's wrap bits, the hash unit's H1 and H2 paths and the walker's W1
 chase) from synthesis at 12 threads. Timing is met from placement to
 global routing, detailed routing ended with no violation in 4,949 s, and
-the repair stage (second attempt, after the fix f50d155) took setup from
--14.8 to +30.2 ps and hold from -3.3 to +14.9 ps on its own report, with
-no routing or antenna violation. The full `signoff run ... -D run=run17
+the repair stage (second attempt, after the fix f50d155) repaired setup
+to +0.1 ps and hold to +10 ps, with no routing or antenna violation. The full `signoff run ... -D run=run17
 --record` on it passed every check but three: setup misses by 0.007 ps at
 one endpoint (`u_descriptors.head[1]` to the responder's precompute
 `result[181]`), clock slew reads 71.7 ps against 60 ps at TT at 38
@@ -45,9 +44,9 @@ freeze RTL.
 
 | Target | Specification | Measured | Run, revision |
 |---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -0.007 ps at sign-off at one of 23,564 endpoints (`u_descriptors.head[1]` to `u_precompute.result[181]`), the flow's own report +30.2 ps on the same database; +3.1 ps placed; run 16 (RTL of 90e281e) -80.9 ps; freeze RTL -133.9 ps (run 6) | signoff run, run 17; runs 6, 16 |
-| walker carry loop reserve | at least 100 ps after routing | met in the flow through the repair stage, which times the carry registers against 1,011 ps (setup +30.2 ps with it); not yet read at sign-off, whose 30 ps gap to the flow is not traced; run 16: -5.2 ps into `carry` at sign-off | flow, run 17 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | met at sign-off on run 17 in both modes at every corner (+3.5 ps; flow +14.9 ps) | signoff run, run 17 |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -0.007 ps at sign-off at one of 23,564 endpoints (`u_descriptors.head[1]` to `u_precompute.result[181]`), the same in the flow with propagated clocks; +3.1 ps placed; run 16 (RTL of 90e281e) -80.9 ps; freeze RTL -133.9 ps (run 6) | signoff run, run 17; runs 6, 16 |
+| walker carry loop reserve | at least 100 ps after routing | met in the flow's repair, which times the carry registers against 1,011 ps and ended at +0.1 ps over all endpoints with propagated clocks; not yet read from sign-off's reports; run 16: -5.2 ps into `carry` at sign-off | flow, run 17 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | met at sign-off on run 17 in both modes at every corner (+3.5 ps) | signoff run, run 17 |
 | size | about 50,000 cells, 14 SRAMs | 78,670 synthesized by sign-off's count (78,684 in the synthesis report), 78,456 placed and 83,157 after the repair stage (run 17); 14 macros | signoff run, run 17 |
 | SLVT share | at most 28% of cells | 1.3% after the repair stage (run 17) | scripts/check_layout.tcl, run 17 |
 | outline | strip about 4:1, 50% starting utilization; die at most 36,700 um2 | 376.5 x 97.2 um die, 36,600 um2 (run 10, the freeze outline); run 6 routed on 364.3 x 94.2 um | run 10; signoff run, run 6 |
@@ -112,9 +111,10 @@ Open, in the order of the work:
 
 * Setup at sign-off. Run 17 misses by 0.007 ps at one endpoint
   (`u_descriptors.head[1]` to the responder's precompute `result[181]`,
-  through a BUFx24 with 82 loads). The flow's last report on the same
-  database reads +30.2 ps, and that gap has not been traced. Hold is met
-  (+3.5 ps at sign-off).
+  through a BUFx24 with 82 loads). The flow with propagated clocks reads
+  the same figure; the repair stage's own report, which read +30.2 ps,
+  had timed ideal clocks (fixed, with a 5 ps repair margin, not yet run).
+  Hold is met (+3.5 ps at sign-off).
 * The repair stage runs end to end on run 17 (3,904 s): repair on the
   extracted parasitics, leaves split, 1,357 nets routed again, no routing
   or antenna violation. Its first attempt had left the drivers of split
@@ -125,9 +125,9 @@ Open, in the order of the work:
   sign-off of run 17, worst `u_front.u_descriptors.g_info[9].stored[65]`;
   the leaves have not been traced (run 16: 99.6 ps at 49 pins).
 * Walker carry loop reserve. The flow meets it through the repair stage
-  (every stage times the carry registers against 1,011 ps, +30.2 ps with
-  it), but it has not been read at sign-off, whose figures run about 30 ps
-  below the flow's.
+  (every stage times the carry registers against 1,011 ps, and the repair
+  ended at +0.1 ps over all endpoints), but it has not been read from
+  sign-off's reports.
 * Clock tree skew. 88.5 ps at SS and 77.3 ps at FF after run 17's repair
   stage (42.6 and 46.6 ps on the tree with placement parasitics), budget
   60 and 40 ps. The latest pin (`u_front.u_ingress.p1_write_addr[0]`,
