@@ -204,6 +204,12 @@ repair stage left it alone. Placing each leaf driver at its loads' centre,
 or a smaller span, is the next fix; neither has been tried. The other 37
 pins have not been traced.
 
+With the electrical row removed, the same command gave SIGNOFF OPEN with
+26 checks passed and the same two open items. From its slow-corner
+report, the walker carry loop keeps +111.5 ps into ``carry[5]`` and
++163.8 ps into ``phase[1]``, which meets the 100 ps reserve, and
+``reported``, outside the flow's reserve constraint, +93.3 ps.
+
 Functional ECO on run 17
 ------------------------
 

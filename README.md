@@ -21,12 +21,13 @@ chase) from synthesis at 12 threads. Timing is met from placement to
 global routing, detailed routing ended with no violation in 4,949 s, and
 the repair stage (second attempt, after the fix f50d155) repaired setup
 to +0.1 ps and hold to +10 ps, with no routing or antenna violation. The full `signoff run ... -D run=run17
---record` on it passed every check but three: setup misses by 0.007 ps at
+--record` on it, run again with the corrected pending list, gives SIGNOFF
+OPEN with 26 checks passed. Of the first run's failures, setup misses by 0.007 ps at
 one endpoint (`u_descriptors.head[1]` to the responder's precompute
 `result[181]`), clock slew reads 71.7 ps against 60 ps at TT at 38
-register clock pins (worst on a descriptor info leaf), and electrical,
-which now passes, failed only because its pending row was still listed
-(the row is removed at this commit). Hold, data slew, DRC, LVS,
+register clock pins (worst on a descriptor info leaf) are open, and
+electrical, which now passes, had failed only because its pending row was
+still listed. Hold, data slew, DRC, LVS,
 equivalence, IR drop and the function checks pass. The own checks pass
 on run 17 except clock skew (88.5 ps at SS and 77.3 ps at FF against 60
 and 40). The functional ECO's comparison stops on run 17's netlist,
@@ -37,15 +38,15 @@ walker before its W1 chase (runs/run17_head_rtl.rst).
 
 Sign-off figures are from `signoff run signoff/dunleer_rrl.toml -D run=run17 --record -j 4`
 on run 17 after its repair stage (RTL of 7075a82, layout flow of 7075a82,
-repair stage of f50d155), written to runs/signoff.csv: 25 checks passed,
-slack and clocks open, and electrical failed only on its stale pending row
-(SIGNOFF FAIL; the row is removed). Figures of run 6 are those of the
+repair stage of f50d155), written to runs/signoff.csv: SIGNOFF OPEN, 26
+checks passed, slack and clocks open (the run before it read SIGNOFF FAIL
+only on the stale electrical pending row, since removed). Figures of run 6 are those of the
 freeze RTL.
 
 | Target | Specification | Measured | Run, revision |
 |---|---|---|---|
 | clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -0.007 ps at sign-off at one of 23,564 endpoints (`u_descriptors.head[1]` to `u_precompute.result[181]`), the same in the flow with propagated clocks; +3.1 ps placed; run 16 (RTL of 90e281e) -80.9 ps; freeze RTL -133.9 ps (run 6) | signoff run, run 17; runs 6, 16 |
-| walker carry loop reserve | at least 100 ps after routing | met in the flow's repair, which times the carry registers against 1,011 ps and ended at +0.1 ps over all endpoints with propagated clocks; not yet read from sign-off's reports; run 16: -5.2 ps into `carry` at sign-off | flow, run 17 |
+| walker carry loop reserve | at least 100 ps after routing | +111.5 ps into `carry[5]` and +163.8 ps into `phase[1]` at sign-off (the flow times the carry registers against 1,011 ps); `reported`, outside the flow's reserve constraint, +93.3 ps; run 16: -5.2 ps into `carry` | signoff run, run 17 |
 | hold at FF, 8 ps uncertainty | slack >= 0 | met at sign-off on run 17 in both modes at every corner (+3.5 ps) | signoff run, run 17 |
 | size | about 50,000 cells, 14 SRAMs | 78,670 synthesized by sign-off's count (78,684 in the synthesis report), 78,456 placed and 83,157 after the repair stage (run 17); 14 macros | signoff run, run 17 |
 | SLVT share | at most 28% of cells | 1.3% after the repair stage (run 17) | scripts/check_layout.tcl, run 17 |
@@ -124,10 +125,10 @@ Open, in the order of the work:
 * Clock slew. 71.7 ps against 60 ps at TT at 38 register clock pins at
   sign-off of run 17, worst `u_front.u_descriptors.g_info[9].stored[65]`;
   the leaves have not been traced (run 16: 99.6 ps at 49 pins).
-* Walker carry loop reserve. The flow meets it through the repair stage
-  (every stage times the carry registers against 1,011 ps, and the repair
-  ended at +0.1 ps over all endpoints), but it has not been read from
-  sign-off's reports.
+* Walker carry loop reserve. Met at sign-off of run 17 into the carry
+  registers (+111.5 ps) and the walk phase (+163.8 ps). The walker's
+  `reported` register, which the flow's reserve constraint does not
+  cover, keeps +93.3 ps, 6.7 ps short of 100 (RR-23 estimated about 94).
 * Clock tree skew. 88.5 ps at SS and 77.3 ps at FF after run 17's repair
   stage (42.6 and 46.6 ps on the tree with placement parasitics), budget
   60 and 40 ps. The latest pin (`u_front.u_ingress.p1_write_addr[0]`,
