@@ -20,19 +20,18 @@ responder's wrap bits, the hash unit's H1 and H2 paths and the walker's W1
 chase) from synthesis at 12 threads. Timing is met from placement to
 global routing, detailed routing ended with no violation in 4,949 s, and
 the repair stage (second attempt, after the fix f50d155) repaired setup
-to +0.1 ps and hold to +10 ps, with no routing or antenna violation. The full `signoff run ... -D run=run17
---record` on it, run again with the corrected pending list, gives SIGNOFF
-OPEN with 26 checks passed. Of the first run's failures, setup misses by 0.007 ps at
-one endpoint (`u_descriptors.head[1]` to the responder's precompute
-`result[181]`), clock slew reads 71.7 ps against 60 ps at TT at 38
-register clock pins (worst on a descriptor info leaf) are open, and
-electrical, which now passes, had failed only because its pending row was
-still listed. Hold, data slew, DRC, LVS,
-equivalence, IR drop and the function checks pass. The own checks pass
-on run 17 except clock skew (88.5 ps at SS and 77.3 ps at FF against 60
-and 40). The functional ECO's comparison stops on run 17's netlist,
-because its points for the walker's lane limits were written for the
-walker before its W1 chase (runs/run17_head_rtl.rst).
+to +0.1 ps and hold to +10 ps, with no routing or antenna violation. The
+full `signoff run ... -D run=run17 --record` on it gives SIGNOFF OPEN with
+26 checks passed and two open: setup misses by 0.007 ps at one endpoint
+(`u_descriptors.head[1]` to the responder's precompute `result[181]`),
+and clock slew reads 71.7 ps against 60 ps at TT at 38 register clock
+pins (worst on a descriptor info leaf). Hold, data slew, DRC, LVS,
+equivalence, IR drop, the walker carry loop reserve and the function
+checks pass. The own checks pass on run 17 except clock skew (88.5 ps at
+SS and 77.3 ps at FF against 60 and 40). The functional ECO's comparison
+stops on run 17's netlist, because its points for the walker's lane
+limits were written for the walker before its W1 chase
+(runs/run17_head_rtl.rst).
 
 ## Targets and results
 
