@@ -26,8 +26,8 @@ full `signoff run ... -D run=run17 --record` on it gives SIGNOFF OPEN with
 (`u_descriptors.head[1]` to the responder's precompute `result[181]`),
 and clock slew reads 71.7 ps against 60 ps at TT at 38 register clock
 pins (worst on a descriptor info leaf). Hold, data slew, DRC, LVS,
-equivalence, IR drop, the walker carry loop reserve and the function
-checks pass. The own checks pass on run 17 except clock skew (88.5 ps at
+equivalence, IR drop and the function checks pass, and the walker carry
+loop keeps its 100 ps reserve in sign-off's timing. The own checks pass on run 17 except clock skew (88.5 ps at
 SS and 77.3 ps at FF against 60 and 40). The functional ECO's comparison
 stops on run 17's netlist, because its points for the walker's lane
 limits were written for the walker before its W1 chase
