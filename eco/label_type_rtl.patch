@@ -22,22 +22,16 @@
    logic [31:0]           lane_stall;
    logic [31:0]           lane_stop;
    logic [31:0][8:0]      lane_carry;
-@@ -142,6 +145,7 @@
+@@ -142,6 +145,8 @@
    logic [3:0][7:0]   entry;
    logic [31:0]       reached;
    logic [31:0]       end_hit;
 +  logic              label_stop;
++  logic              label_short;
    logic [8:0]        carry_walk;
  
    logic [4:0]        end_next;
-@@ -343,9 +347,14 @@
-   end
- 
-   // outcome of a chase that stops at each lane
-+  // a length byte with a top bit set always jumps out of the beat, so the chase
-+  // stops there. The walk ends at that byte, so its own position is held
-+  // against the length limit instead of its jump target (a lane past the limit
-+  // also has its target past it).
+@@ -346,6 +351,7 @@
    always_comb begin
      for (int lane = 0; lane < 32; lane++) begin
        lane_end[lane]   = w1_keep[lane] & length_zero[lane];
@@ -45,24 +39,27 @@
        lane_stall[lane] = ~w1_keep[lane];
        lane_stop[lane]  = lane_end[lane] | lane_stall[lane] | leaves[lane];
        if (lane_end[lane]) begin
-@@ -356,7 +365,7 @@
-         lane_long[lane]  = lane_limit[lane];
-       end else begin
-         lane_carry[lane] = leave_carry[lane];
--        lane_long[lane]  = leave_limit[lane];
-+        lane_long[lane]  = leave_limit[lane] & (lane_limit[lane] | ~lane_label[lane]);
+@@ -426,11 +432,19 @@
+         end_lane           = end_lane | ({5{entry[group][offset]}} & group_end_lane[group][offset]);
        end
      end
++    too_long = too_long & ~label_short;
    end
-@@ -431,6 +440,7 @@
+ 
    // chain end
    assign length_lanes = reached & w1_keep;
    assign end_hit      = reached & lane_end;
++  // A length byte with a top bit set always jumps out of the beat, so the
++  // chase stops there, and it is the only such byte among the reached lanes.
++  // The walk ends at that byte, so its own position is held against the length
++  // limit instead of its jump target: a chase that stops there below the limit
++  // is not too long (a lane past the limit also has its target past it).
 +  assign label_stop   = |(length_lanes & lane_label);
++  assign label_short  = |(length_lanes & lane_label & ~lane_limit);
    assign end_next     = end_lane + 5'd1;
    assign end_tail     = end_lane + 5'd5;
  
-@@ -482,6 +492,8 @@
+@@ -482,6 +496,8 @@
        carry_next = carry_walk;
        if (ended) begin
          phase_next = PHASE_TAIL;
@@ -71,7 +68,7 @@
        end
      end else if (tail_open) begin
        carry_next = 9'(carry_in[5:0]) - 9'd32;
-@@ -506,7 +518,13 @@
+@@ -506,7 +522,13 @@
        record_status = STATUS_TOO_LONG;
      end else if (w1_last && !reported_in) begin
        record_valid  = 1'b1;

@@ -9,7 +9,7 @@ set eco_timing_groups {
 # base RTL signals kept through the probe synthesis, so that the patch can find their nets
 # A kept wire that only renames a register output would rename the register too, so none is listed.
 set eco_probe_wires {
-  u_front.u_walker {lane_limit leave_limit lane_long ended}
+  u_front.u_walker {lane_limit too_long ended}
   u_front.u_hash {hold_valid send_valid}
   u_lookup {incoming_query drain_error issue_cycle queue_push queue_ready stored}
   u_registers {register_write status_set}
@@ -20,33 +20,61 @@ set eco_probe_wires {
 set walker u_front.u_walker
 set eco_patch {}
 
-# label byte in a kept lane, per lane, and the lane's length limit held against the byte itself
-lappend eco_patch "group walker_lane_limit"
+# A label byte (top bits not 00) in a reached lane: the chase stops there. In the revision the walk's
+# too_long is cleared when the chase stops at such a byte in a lane below the length limit, because the
+# byte's own lane is held against the limit instead of its jump target. Each lane's term is built on
+# its own, as in the revised RTL, so the patch is equal to it for any register state, not only for
+# those that the chase reaches.
+lappend eco_patch "group walker_label_stop"
 for {set lane 0} {$lane < 32} {incr lane} {
   set byte [expr {8 * (31 - $lane)}]
-  lappend eco_patch "cell label$lane AOI21x1_ASAP7_75t_L A1=!reg:$walker.w1_bytes\[[expr {$byte + 7}]\] A2=!reg:$walker.w1_bytes\[[expr {$byte + 6}]\] B=probe:$walker.lane_stall\[$lane\]"
-  lappend eco_patch "rectify !probe:$walker.lane_long\[$lane\]|!probe:$walker.leave_limit\[$lane\]|probe:$walker.lane_long\[$lane\]|probe:$walker.leave_limit\[$lane\] long$lane"
-  lappend eco_patch "cell long$lane AO21x1_ASAP7_75t_L A1=label$lane A2=!probe:$walker.lane_limit\[$lane\] B=old:long$lane when=long$lane:0,1"
-  lappend eco_patch "cell short$lane NAND2x1_ASAP7_75t_L A=label$lane B=!probe:$walker.lane_limit\[$lane\] when=long$lane:2,3"
-  lappend eco_patch "cell long$lane AND2x2_ASAP7_75t_L A=old:long$lane B=short$lane when=long$lane:2,3"
+  # reached and kept (the length-lanes register's D) with bit 7 or 6 of its byte set
+  lappend eco_patch "cell hit$lane OA21x2_ASAP7_75t_L A1=reg:$walker.w1_bytes\[[expr {$byte + 7}]\] A2=reg:$walker.w1_bytes\[[expr {$byte + 6}]\] B=d:u_front.u_hash.walk_length_lanes\[$lane\]"
 }
-
-# a chase that reaches a label byte
-lappend eco_patch "group walker_label_stop"
-for {set group 0} {$group < 11} {incr group} {
-  set pins {}
-  foreach lane [list [expr {3 * $group}] [expr {3 * $group + 1}] [expr {3 * $group + 2}]] letter {A B C} {
-    if {$lane < 32} {
-      lappend pins "${letter}1=label$lane ${letter}2=d:u_front.u_hash.walk_length_lanes\[$lane\]"
-    }
+proc or_tree {prefix terms} {
+  # OR4 cells, then one more level, for 32 terms
+  set lines {}
+  set level {}
+  for {set index 0} {$index < 32} {incr index 4} {
+    lappend lines "cell ${prefix}_[expr {$index / 4}] OR4x1_ASAP7_75t_L A=[lindex $terms $index] B=[lindex $terms [expr {$index + 1}]] C=[lindex $terms [expr {$index + 2}]] D=[lindex $terms [expr {$index + 3}]]"
+    lappend level ${prefix}_[expr {$index / 4}]
   }
-  set master [expr {[llength $pins] == 3 ? "AO222x2_ASAP7_75t_L" : "AO22x1_ASAP7_75t_L"}]
-  lappend eco_patch "cell reach_label$group $master [join $pins]"
+  lappend lines "cell ${prefix}_low OR4x1_ASAP7_75t_L A=[lindex $level 0] B=[lindex $level 1] C=[lindex $level 2] D=[lindex $level 3]"
+  lappend lines "cell ${prefix}_high OR4x1_ASAP7_75t_L A=[lindex $level 4] B=[lindex $level 5] C=[lindex $level 6] D=[lindex $level 7]"
+  lappend lines "cell $prefix OR2x2_ASAP7_75t_L A=${prefix}_low B=${prefix}_high"
+  return $lines
 }
-lappend eco_patch "cell reach_label_low OR4x1_ASAP7_75t_L A=reach_label0 B=reach_label1 C=reach_label2 D=reach_label3"
-lappend eco_patch "cell reach_label_mid OR4x1_ASAP7_75t_L A=reach_label4 B=reach_label5 C=reach_label6 D=reach_label7"
-lappend eco_patch "cell reach_label_high OR3x1_ASAP7_75t_L A=reach_label8 B=reach_label9 C=reach_label10"
-lappend eco_patch "cell label_stop OR3x1_ASAP7_75t_L A=reach_label_low B=reach_label_mid C=reach_label_high"
+set lanes {}
+for {set lane 0} {$lane < 32} {incr lane} {
+  lappend lanes $lane
+}
+lappend eco_patch {*}[or_tree label_stop [lmap lane $lanes {string cat hit $lane}]]
+
+# each lane below the limit: not lane_limit. Lanes 1 and 23 have no base net of lane_limit, so theirs is
+# built from the frame's beat against the limit's beat (lane_limit[31] is beat >= limit beat) and the
+# limit's lane. The limit is the name start plus 255, at most 394 (the DNS offset has 7 bits), so bit 4
+# of its beat is 0.
+set beat u_front.frame_beat
+lappend eco_patch "group walker_lane_limit"
+for {set bit 0} {$bit < 4} {incr bit} {
+  lappend eco_patch "signal beat_same$bit XNOR2xp5_ASAP7_75t_L A=reg:$beat\[$bit\] B=reg:$walker.limit_high\[$bit\]"
+}
+lappend eco_patch "signal beat_equal AND5x1_ASAP7_75t_L A=sig:beat_same0 B=sig:beat_same1 C=sig:beat_same2 D=sig:beat_same3 E=!reg:$beat\[4\]"
+# lane 1 is below the limit's lane when that lane is 2 or more, lane 23 when it is 24 or more
+lappend eco_patch "signal limit_lane_above1 OR4x1_ASAP7_75t_L A=reg:$walker.limit_low\[4\] B=reg:$walker.limit_low\[3\] C=reg:$walker.limit_low\[2\] D=reg:$walker.limit_low\[1\]"
+lappend eco_patch "signal limit_lane_above23 AND2x2_ASAP7_75t_L A=reg:$walker.limit_low\[4\] B=reg:$walker.limit_low\[3\]"
+foreach lane {1 23} {
+  lappend eco_patch "signal below_limit$lane AO21x1_ASAP7_75t_L A1=sig:beat_equal A2=sig:limit_lane_above$lane B=!probe:$walker.lane_limit\[31\]"
+}
+for {set lane 0} {$lane < 32} {incr lane} {
+  set byte [expr {8 * (31 - $lane)}]
+  set below [expr {$lane in {1 23} ? "sig:below_limit$lane" : "!probe:$walker.lane_limit\[$lane\]"}]
+  lappend eco_patch "cell short$lane OA211x2_ASAP7_75t_L A1=reg:$walker.w1_bytes\[[expr {$byte + 7}]\] A2=reg:$walker.w1_bytes\[[expr {$byte + 6}]\] B=d:u_front.u_hash.walk_length_lanes\[$lane\] C=$below"
+}
+lappend eco_patch {*}[or_tree short_stop [lmap lane $lanes {string cat short $lane}]]
+lappend eco_patch "rectify probe:$walker.too_long|!probe:$walker.too_long too_long"
+lappend eco_patch "cell too_long AND2x2_ASAP7_75t_L A=old:too_long B=!short_stop when=too_long:0"
+lappend eco_patch "cell too_long OR2x2_ASAP7_75t_L A=old:too_long B=short_stop when=too_long:1"
 
 # walk phase 3 when the chase stops at a label byte and no name end
 lappend eco_patch "group walker_phase_status"

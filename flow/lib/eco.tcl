@@ -34,11 +34,13 @@ foreach net [$block getNets] {
 # repair on extracted parasitics
 remove_fillers
 move_mixed_leaf_delays
-report_timing_summary eco_clock
 buffer_unbuffered_ports $port_buffer
 # leaves only, because the branches above them are not balanced again here
 # a leaf of two or three loads is split too: in run 17 one of two loads spread 99 um with its driver
 split_wide_clock_nets $clock_span_um 0 2
+# a leaf driver more than 20 um from its farthest load moves to their centroid (clock slew at TT in run 17)
+center_leaf_drivers 20
+report_timing_summary eco_clock
 # no clock reconvergence pessimism removal during setup repair, as in the tree stage
 set ::sta_crpr_enabled 0
 repair_design -slew_margin 20

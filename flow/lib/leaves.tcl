@@ -95,3 +95,83 @@ proc split_wide_clock_nets {max_span_um {branches 1} {min_loads 4}} {
   }
   puts "clock nets split: $split"
 }
+
+# A leaf driver far from its loads' centroid is moved there, and a tree builder's dummy load far from its
+# driver is moved next to it. Run 17 read clock slew of 60 to 72 ps at TT on the descriptor queue's
+# gated leaves: each BUFx12 sat at a corner of its 15 loads, 35 um from the farthest, under the 40 um
+# split span, and its own output slew was 18 ps. The skew check's latest pin sat on a leaf whose dummy
+# load clkload162 lay 87 um from its BUFx16f. A leaf is moved when its farthest load is more than
+# max_reach_um from the driver and the centroid shortens that reach by a quarter or more.
+proc center_leaf_drivers {max_reach_um {dummy_reach_um 10}} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set moved 0
+  set dummies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match clkload* [$inst getName]]} {
+        lappend loads $inst
+      } elseif {[$inst isBlock] || [string match BUF* [[$inst getMaster] getName]] || [string match *ICG* [[$inst getMaster] getName]]} {
+        set leaf 0
+      } else {
+        lassign [$iterm getAvgXY] - x y
+        lappend sinks [list $x $y]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isFixed]} {
+      continue
+    }
+    lassign [[$driver findITerm Y] getAvgXY] - driver_x driver_y
+    foreach load $loads {
+      lassign [[lindex [$load getITerms] 0] getAvgXY] - x y
+      foreach iterm [$load getITerms] {
+        if {[$iterm getNet] eq $net} {
+          lassign [$iterm getAvgXY] - x y
+        }
+      }
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $dummy_reach_um * $units} {
+        lassign [$driver getLocation] lx ly
+        $load setLocation $lx $ly
+        $load setPlacementStatus PLACED
+        incr dummies
+      }
+    }
+    if {!$leaf || [llength $sinks] < 2} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      set sum_x [expr {$sum_x + [lindex $sink 0]}]
+      set sum_y [expr {$sum_y + [lindex $sink 1]}]
+    }
+    set center_x [expr {$sum_x / [llength $sinks]}]
+    set center_y [expr {$sum_y / [llength $sinks]}]
+    set reach 0
+    set center_reach 0
+    foreach sink $sinks {
+      lassign $sink x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+      set center_reach [expr {max($center_reach, abs($x - $center_x) + abs($y - $center_y))}]
+    }
+    if {$reach <= $max_reach_um * $units || $center_reach > 0.75 * $reach} {
+      continue
+    }
+    lassign [$driver getLocation] lx ly
+    $driver setLocation [expr {int($lx + $center_x - $driver_x)}] [expr {int($ly + $center_y - $driver_y)}]
+    $driver setPlacementStatus PLACED
+    incr moved
+    puts [format "clock leaf %s: driver moved to its %d loads' centroid, reach %.1f to %.1f um" [$net getName] [llength $sinks] [expr {double($reach) / $units}] [expr {double($center_reach) / $units}]]
+  }
+  puts "clock leaf drivers moved: $moved, dummy loads moved: $dummies"
+}
