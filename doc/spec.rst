@@ -893,12 +893,15 @@ length bytes reach W2, the walker record carries a three-bit status code,
 ``STATUS`` keeps bit 4 reserved, the walker region is placed at no more than
 about 60% density, and the carry loop keeps 100 ps of slack.
 
-In W2 the top bits of every lane are tested beside the registered targets.
-A lane with a top bit set counts against the length limit by its own
-position instead of its jump target, which changes only the lane outcomes
-that are computed independently of the carry. The chase's reached lanes then
-give one flag, which moves the walker phase to a fourth state that waits for
-the end of the frame and gives the record status 4. The register block sets
+In W2 the top bits of every lane are tested beside the registered targets,
+and the chase's reached lanes give two flags: a label byte reached, and a
+label byte reached in a lane below the length limit. Such a byte is the
+only one of its kind among the reached lanes, because the chase stops there.
+The second flag clears the walk's too-long outcome, so the byte counts
+against the length limit by its own position instead of its jump target,
+which changes only an outcome that is computed independently of the carry.
+The first moves the walker phase to a fourth state that waits for the end
+of the frame and gives the record status 4. The register block sets
 ``STATUS[4]`` from that status. The carry and its select are not changed.
 
 Bit 2 of the record status is always 0 in the base revision, so base
