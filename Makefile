@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) flow/$(DESIGN)/reserve.tcl $(LIB)/common.tcl $(LIB)/re
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: legal legal-check slack-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco eco-finish eco-views eco-signoff all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
+.PHONY: legal legal-check slack-table loop-slack unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco eco-finish eco-views eco-signoff all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -132,6 +132,14 @@ slack-table:
 	 done; \
 	 ODB=$(RUN)/5_route/5_route.odb CSV=$(RUN)/slack/5_route.csv PARASITICS=extract STAGE_DIR=$(RUN)/slack/5_route $(OPENROAD) scripts/endpoint_slack.tcl || exit 1; \
 	 python3 scripts/slack_table.py place=$(RUN)/slack/3_place.csv cts=$(RUN)/slack/4_cts.csv groute=$(RUN)/slack/5_groute.csv route=$(RUN)/slack/5_route.csv
+
+# worst setup slack of the restructured loops on the final routed databases of both revisions,
+# extracted, with the carry registers timed against the period as at sign-off: make loop-slack OUT=build/run18
+loop-slack:
+	@for run in $(OUT) $(ECO_OUT); do \
+	  ODB=$$run/6_finish/6_final.odb CSV=$$run/slack/6_final.csv PARASITICS=extract RESERVE=off STAGE_DIR=$$run/slack/6_final $(OPENROAD) scripts/endpoint_slack.tcl || exit 1; \
+	done; \
+	python3 scripts/loop_slack.py base=$(OUT)/slack/6_final.csv revision=$(ECO_OUT)/slack/6_final.csv
 
 # one unit synthesized alone and timed at the slow corner: make unit-timing UNITS=label_walker
 UNITS ?= label_walker hash_unit query_front

@@ -52,6 +52,17 @@ read_constraints
 if {$clocks eq "propagated"} {
   source $design_dir/clock.tcl
 }
+# RESERVE=off times the walker's carry registers against the period, as sign-off does, instead of
+# the flow's reserve constraint, which is 100 ps shorter
+if {[info exists ::env(RESERVE)] && $::env(RESERVE) ne ""} {
+  if {$::env(RESERVE) eq "off"} {
+    # read again here for its register list, which read_constraints keeps local
+    source $design_dir/reserve.tcl
+    unset_path_exceptions -to $carry_registers
+  } elseif {$::env(RESERVE) ne "on"} {
+    fail "unknown reserve mode $::env(RESERVE) (on or off)"
+  }
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # parasitics
