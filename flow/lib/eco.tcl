@@ -17,6 +17,12 @@ exec env INPUT=$::env(INPUT) OUTPUT=$stage_dir/eco_start.spef openroad -no_init 
 read_parasitics $stage_dir/eco_start.spef
 report_timing_summary eco_start
 
+# the whole carry loop keeps the ECO reserve from here on, as the specification gives it, because the
+# flow's reserve covers only carry: placed in run 18, reported read +90.9 ps and the walker outputs
+# that the functional ECO changes +34.8 ps against the period
+set_max_delay 1011 -to [get_cells {u_front.u_walker.phase* u_front.u_walker.reported* u_front.u_hash.walk_record_valid* u_front.u_hash.walk_record_status* u_front.u_hash.walk_name_any* u_front.u_hash.walk_tail_valid*}]
+report_timing_summary eco_reserve
+
 # cells and connections as routed
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
