@@ -28,27 +28,53 @@ set eco_patch {}
 lappend eco_patch "group walker_label_stop"
 for {set lane 0} {$lane < 32} {incr lane} {
   set byte [expr {8 * (31 - $lane)}]
-  # reached and kept (the length-lanes register's D) with bit 7 or 6 of its byte set
-  lappend eco_patch "cell hit$lane OA21x2_ASAP7_75t_L A1=reg:$walker.w1_bytes\[[expr {$byte + 7}]\] A2=reg:$walker.w1_bytes\[[expr {$byte + 6}]\] B=d:u_front.u_hash.walk_length_lanes\[$lane\]"
+  lappend eco_patch "cell label$lane OR2x2_ASAP7_75t_L A=reg:$walker.w1_bytes\[[expr {$byte + 7}]\] B=reg:$walker.w1_bytes\[[expr {$byte + 6}]\]"
 }
-proc or_tree {prefix terms} {
-  # OR4 cells, then one more level, for 32 terms
+
+# 32 lane terms, each an early term and its reached lane (the length-lanes register's D), in an OR
+# tree with an inverted output, or four inverted quarters for the AND that clears too_long. The reached
+# lanes come last out of the chase, so each is one AO222 and one or two levels from the output, in SLVT
+# (run 18 at global routing: an OA21 and OR4 tree put four levels and 244 ps behind them, and the
+# patched walker record missed by 224 ps).
+proc or_tree {prefix terms {inverted 0}} {
   set lines {}
+  set vt _ASAP7_75t_SL
   set level {}
-  for {set index 0} {$index < 32} {incr index 4} {
-    lappend lines "cell ${prefix}_[expr {$index / 4}] OR4x1_ASAP7_75t_L A=[lindex $terms $index] B=[lindex $terms [expr {$index + 1}]] C=[lindex $terms [expr {$index + 2}]] D=[lindex $terms [expr {$index + 3}]]"
-    lappend level ${prefix}_[expr {$index / 4}]
+  set lanes {{0 1 2} {3 4 5} {6 7 8} {9 10 11} {12 13 14} {15 16 17} {18 19 20} {21 22 23} {24 25 26} {27 28 29} {30 31}}
+  foreach group $lanes {
+    set name ${prefix}_[lindex $group 0]
+    if {[llength $group] == 3} {
+      lassign $group a b c
+      lappend lines "cell $name AO222x2$vt A1=[lindex $terms $a] A2=d:u_front.u_hash.walk_length_lanes\[$a\] B1=[lindex $terms $b] B2=d:u_front.u_hash.walk_length_lanes\[$b\] C1=[lindex $terms $c] C2=d:u_front.u_hash.walk_length_lanes\[$c\]"
+    } else {
+      lassign $group a b
+      lappend lines "cell $name AO22x1$vt A1=[lindex $terms $a] A2=d:u_front.u_hash.walk_length_lanes\[$a\] B1=[lindex $terms $b] B2=d:u_front.u_hash.walk_length_lanes\[$b\]"
+    }
+    lappend level $name
   }
-  lappend lines "cell ${prefix}_low OR4x1_ASAP7_75t_L A=[lindex $level 0] B=[lindex $level 1] C=[lindex $level 2] D=[lindex $level 3]"
-  lappend lines "cell ${prefix}_high OR4x1_ASAP7_75t_L A=[lindex $level 4] B=[lindex $level 5] C=[lindex $level 6] D=[lindex $level 7]"
-  lappend lines "cell $prefix OR2x2_ASAP7_75t_L A=${prefix}_low B=${prefix}_high"
+  if {$inverted} {
+    # four active-low quarters, for an AND with the point that they clear
+    foreach quarter {0 1 2 3} {
+      set inputs [lrange $level [expr {3 * $quarter}] [expr {3 * $quarter + 2}]]
+      if {[llength $inputs] == 3} {
+        lappend lines "cell ${prefix}_n$quarter NOR3x1$vt A=[lindex $inputs 0] B=[lindex $inputs 1] C=[lindex $inputs 2]"
+      } else {
+        lappend lines "cell ${prefix}_n$quarter NOR2x1$vt A=[lindex $inputs 0] B=[lindex $inputs 1]"
+      }
+    }
+  } else {
+    lappend lines "cell ${prefix}_a OR4x1$vt A=[lindex $level 0] B=[lindex $level 1] C=[lindex $level 2] D=[lindex $level 3]"
+    lappend lines "cell ${prefix}_b OR4x1$vt A=[lindex $level 4] B=[lindex $level 5] C=[lindex $level 6] D=[lindex $level 7]"
+    lappend lines "cell ${prefix}_c OR3x1$vt A=[lindex $level 8] B=[lindex $level 9] C=[lindex $level 10]"
+    lappend lines "cell ${prefix}_n NOR3x1$vt A=${prefix}_a B=${prefix}_b C=${prefix}_c"
+  }
   return $lines
 }
 set lanes {}
 for {set lane 0} {$lane < 32} {incr lane} {
   lappend lanes $lane
 }
-lappend eco_patch {*}[or_tree label_stop [lmap lane $lanes {string cat hit $lane}]]
+lappend eco_patch {*}[or_tree label_stop [lmap lane $lanes {string cat label $lane}]]
 
 # each lane below the limit: not lane_limit. Lanes 1 and 23 have no base net of lane_limit, so theirs is
 # built from the frame's beat against the limit's beat (lane_limit[31] is beat >= limit beat) and the
@@ -69,29 +95,33 @@ foreach lane {1 23} {
 for {set lane 0} {$lane < 32} {incr lane} {
   set byte [expr {8 * (31 - $lane)}]
   set below [expr {$lane in {1 23} ? "sig:below_limit$lane" : "!probe:$walker.lane_limit\[$lane\]"}]
-  lappend eco_patch "cell short$lane OA211x2_ASAP7_75t_L A1=reg:$walker.w1_bytes\[[expr {$byte + 7}]\] A2=reg:$walker.w1_bytes\[[expr {$byte + 6}]\] B=d:u_front.u_hash.walk_length_lanes\[$lane\] C=$below"
+  lappend eco_patch "cell early$lane OA21x2_ASAP7_75t_L A1=reg:$walker.w1_bytes\[[expr {$byte + 7}]\] A2=reg:$walker.w1_bytes\[[expr {$byte + 6}]\] B=$below"
 }
-lappend eco_patch {*}[or_tree short_stop [lmap lane $lanes {string cat short $lane}]]
+lappend eco_patch {*}[or_tree short_stop [lmap lane $lanes {string cat early $lane}] 1]
 lappend eco_patch "rectify probe:$walker.too_long|!probe:$walker.too_long too_long"
-lappend eco_patch "cell too_long AND2x2_ASAP7_75t_L A=old:too_long B=!short_stop when=too_long:0"
-lappend eco_patch "cell too_long OR2x2_ASAP7_75t_L A=old:too_long B=short_stop when=too_long:1"
+lappend eco_patch "cell too_long AND5x1_ASAP7_75t_SL A=old:too_long B=short_stop_n0 C=short_stop_n1 D=short_stop_n2 E=short_stop_n3 when=too_long:0"
+lappend eco_patch "cell short_none AND4x1_ASAP7_75t_SL A=short_stop_n0 B=short_stop_n1 C=short_stop_n2 D=short_stop_n3 when=too_long:1"
+lappend eco_patch "cell too_long NAND2x1_ASAP7_75t_SL A=!old:too_long B=short_none when=too_long:1"
 
 # walk phase 3 when the chase stops at a label byte and no name end
 lappend eco_patch "group walker_phase_status"
 lappend eco_patch "cell beat_taken NOR2x1_ASAP7_75t_L A=!reg:u_front.frame_valid B=!reg:u_reset.rst_n_clk"
 foreach bit {0 1} {
   lappend eco_patch "rectify d:$walker.phase\[$bit\] phase$bit"
-  lappend eco_patch "cell phase$bit AO31x2_ASAP7_75t_L A1=beat_taken A2=label_stop A3=!probe:$walker.ended B=old:phase$bit"
+  lappend eco_patch "cell phase$bit AO31x2_ASAP7_75t_SL A1=beat_taken A2=!label_stop_n A3=!probe:$walker.ended B=old:phase$bit"
 }
-lappend eco_patch "cell label_phase AO32x1_ASAP7_75t_L A1=!reg:u_front.frame_first A2=reg:$walker.phase\[0\] A3=reg:$walker.phase\[1\] B1=label_stop B2=!probe:$walker.ended"
+# in the label phase, or stopped at a label byte in this beat, in both polarities
+lappend eco_patch "cell label_phase AO32x1_ASAP7_75t_SL A1=!reg:u_front.frame_first A2=reg:$walker.phase\[0\] A3=reg:$walker.phase\[1\] B1=!label_stop_n B2=!probe:$walker.ended"
+lappend eco_patch "cell waiting_n NAND3x1_ASAP7_75t_L A=!reg:u_front.frame_first B=reg:$walker.phase\[0\] C=reg:$walker.phase\[1\]"
+lappend eco_patch "cell label_phase_n OA21x2_ASAP7_75t_SL A1=label_stop_n A2=probe:$walker.ended B=waiting_n"
 
-# walker record status 4 in place of 2
+# walker record status 4 in place of 2: bit 1 kept only where bit 0 is set or not in the label phase
 lappend eco_patch "alias malformed d:u_front.u_hash.walk_record_status\[1\]"
-lappend eco_patch "alias too_long_status !d:u_front.u_hash.walk_record_status\[0\]"
-lappend eco_patch "cell label_status_n NAND3x1_ASAP7_75t_L A=malformed B=too_long_status C=label_phase"
+lappend eco_patch "cell label_status_n NAND2x1_ASAP7_75t_SL A=malformed B=label_phase"
+lappend eco_patch "cell label_status NOR2x1_ASAP7_75t_SL A=d:u_front.u_hash.walk_record_status\[0\] B=label_status_n"
 lappend eco_patch "rectify d:u_front.u_hash.walk_record_status\[1\] malformed_status"
-lappend eco_patch "cell malformed_status AND2x2_ASAP7_75t_L A=old:malformed_status B=label_status_n"
-lappend eco_patch "register u_front.u_hash.walk_record_status\[2\] DFFHQNx1_ASAP7_75t_L u_front.u_hash.walk_record_status\[1\] D=!label_status_n QN=walk_status_n"
+lappend eco_patch "cell malformed_status OA21x2_ASAP7_75t_SL A1=d:u_front.u_hash.walk_record_status\[0\] A2=label_phase_n B=old:malformed_status"
+lappend eco_patch "register u_front.u_hash.walk_record_status\[2\] DFFHQNx1_ASAP7_75t_L u_front.u_hash.walk_record_status\[1\] D=label_status QN=walk_status_n"
 
 # record status bit 2 through H1, the pending and request records
 set hash u_front.u_hash
