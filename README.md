@@ -278,5 +278,9 @@ KLayout and tcllib. The ASAP7 platform is read from
 | `make port-traces` | compares the port traces of the checkout with the trial RTL (revision d69f656) over every bench run, with the trial RTL's response path replaced by the checkout's seven files of the line-rate responder (11 of 11 runs equal at 90e281e) |
 | `make workload-sizes` | the `workload` and `answer_rate` runs at `QUERIES_IN_FLIGHT` 16, 24 and 32 (`SIZES`, `SIZE_RUNS`) |
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE=3_place`; `PICTURE_OUTLINES=0` for a routed stage) |
+| `make own-checks` | the project's own checks of one finished run (layout targets, scan shift, four-state reset on the synthesized and final netlists, clock skew, walker region density) |
+| `make loop-slack` | worst setup slack of the walker carry loop, the responder, the response beat data, the lookup unit and the descriptor queue on the final routed databases of both revisions (extracted, the carry registers against the period), beside the trial RTL's run 2 |
+| `make unit-sizes` | synthesized cells, area and flops by unit, for the specification's size table |
+| `make eco-compare`, `make func-eco`, `make eco-finish`, `make eco-views` | the functional ECO on the finished base: comparison and patch, the scripted ECO stage on the routed database, finish and views of the customer's revision (`ECO_OUT`) |
 
 Build results go to `build/`, which may be a link to a cache folder.
