@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) flow/$(DESIGN)/reserve.tcl $(LIB)/common.tcl $(LIB)/re
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: legal legal-check slack-table loop-slack own-checks unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco eco-finish eco-views eco-signoff all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
+.PHONY: legal legal-check slack-table loop-slack own-checks pin-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco eco-finish eco-views eco-signoff all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -112,6 +112,10 @@ own_checks = \
 	NETLIST=$(1)/6_finish/6_final.v WORK=$(1)/checks/x_reset_final tclsh scripts/check_x_reset.tcl || status=1; \
 	ODB=$(1)/6_finish/6_final.odb STAGE_DIR=$(1)/checks/clock_skew $(OPENROAD) scripts/check_clock_skew.tcl || status=1; \
 	ODB=$(1)/6_finish/6_final.odb STAGE_DIR=$(1)/checks/density_final $(OPENROAD) scripts/check_density.tcl || status=1;
+
+# the integration notes' pin, edge and supply strap tables of a finished run
+pin-table:
+	ODB=$(OUT)/6_finish/6_final.odb OUT=$(OUT)/pin_table.rst $(OPENROAD) scripts/pin_table.tcl
 
 # the project's own checks of one finished run: make own-checks OUT=build/run18
 own-checks:

@@ -281,6 +281,7 @@ KLayout and tcllib. The ASAP7 platform is read from
 | `make own-checks` | the project's own checks of one finished run (layout targets, scan shift, four-state reset on the synthesized and final netlists, clock skew, walker region density) |
 | `make loop-slack` | worst setup slack of the walker carry loop, the responder, the response beat data, the lookup unit and the descriptor queue on the final routed databases of both revisions (extracted, the carry registers against the period), beside the trial RTL's run 2 |
 | `make unit-sizes` | synthesized cells, area and flops by unit, for the specification's size table |
+| `make pin-table` | the integration notes' pin, edge and supply strap tables from a finished database (`scripts/pin_table.tcl`) |
 | `make eco-compare`, `make func-eco`, `make eco-finish`, `make eco-views` | the functional ECO on the finished base: comparison and patch, the scripted ECO stage on the routed database, finish and views of the customer's revision (`ECO_OUT`) |
 
 Build results go to `build/`, which may be a link to a cache folder.
