@@ -37,3 +37,52 @@ stage time (s)             189         525         837
 =========================  ==========  ==========  ==========
 
 Global placement took 1,156 s.
+
+Detailed routing ended after six passes with no violation (38,120, 7,325,
+6,240, 284, 14 and 0 violations) in 6,181 s, where run 17 took 4,949 s
+(the stage shared the machine with two-thread ECO trials). On the extracted
+parasitics setup reads -14.8 ps and hold -3.3 ps, as in run 17.
+
+Repair stage
+------------
+
+The stage read -14.8 ps of setup on the extracted parasitics. With the
+reserve on the walk phase, ``reported`` and the ECO outputs it read
+-93.5 ps (TNS -340.7 ns)::
+
+  u_front.u_hash.walk_record_valid$_SDFF_PN0_/D    -93.5 (reserve 1,011 ps)
+
+It split 8 clock leaves, moved 49 leaf drivers to their loads' centroid
+and 8 dummy loads next to their drivers, and buffered 79 nets for slew
+(92 buffers). Setup repair resized 296 cells (68 up, 228 to SLVT), cloned
+3 and swapped 61 pins, and ended at +5.0 ps against its 5 ps margin, the
+reserve included. Hold repair inserted 163 buffers and ended at +10.0 ps.
+In all 400 cells changed and 1,616 nets lost their wires.
+
+=========================  ==========  ==========
+Figure                     Run 17      Run 18
+=========================  ==========  ==========
+setup at start (ps)        -14.8       -14.8 (-93.5 with the reserve)
+leaves split               8           8
+leaf drivers moved         0           49
+slew buffers               92          92
+cells resized              106         296
+hold buffers               163         163
+cells changed              295         400
+nets routed again          1,357       1,616
+=========================  ==========  ==========
+
+The first routing attempt stopped in its first pass with DRT-1231 on
+``u_front.u_descriptors.g_info[11].stored[29]/D``, as in run 17, and the
+stage routed that net again in a second attempt. The second attempt read
+13,130, 1,633, 1,248, 18, 4 and 4 violations, and was killed by the
+kernel's OOM killer at the start of its sixth pass (35.0 GB peak), because
+a functional ECO trial that routed a second copy of the design had been
+started beside it. The stage failed. The routing session of the second
+attempt was then run again by hand on the stage's own saved database
+(``5_eco_groute.odb``, written at the start of that attempt) with the
+stage's own script and thread count::
+
+  INPUT=build/run18/5_eco/5_eco_groute.odb ROUTE_NAME=eco ROUTE_STAGE=5_eco \
+    STAGE_DIR=build/run18/5_eco THREADS=12 openroad -no_init -exit flow/lib/eco_route.tcl
+

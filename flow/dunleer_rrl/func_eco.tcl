@@ -48,7 +48,7 @@ proc or_tree {prefix terms {inverted 0}} {
       lappend lines "cell $name AO222x2$vt A1=[lindex $terms $a] A2=d:u_front.u_hash.walk_length_lanes\[$a\] B1=[lindex $terms $b] B2=d:u_front.u_hash.walk_length_lanes\[$b\] C1=[lindex $terms $c] C2=d:u_front.u_hash.walk_length_lanes\[$c\]"
     } else {
       lassign $group a b
-      lappend lines "cell $name AO22x1$vt A1=[lindex $terms $a] A2=d:u_front.u_hash.walk_length_lanes\[$a\] B1=[lindex $terms $b] B2=d:u_front.u_hash.walk_length_lanes\[$b\]"
+      lappend lines "cell $name AO22x2$vt A1=[lindex $terms $a] A2=d:u_front.u_hash.walk_length_lanes\[$a\] B1=[lindex $terms $b] B2=d:u_front.u_hash.walk_length_lanes\[$b\]"
     }
     lappend level $name
   }
@@ -57,9 +57,9 @@ proc or_tree {prefix terms {inverted 0}} {
     foreach quarter {0 1 2 3} {
       set inputs [lrange $level [expr {3 * $quarter}] [expr {3 * $quarter + 2}]]
       if {[llength $inputs] == 3} {
-        lappend lines "cell ${prefix}_n$quarter NOR3x1$vt A=[lindex $inputs 0] B=[lindex $inputs 1] C=[lindex $inputs 2]"
+        lappend lines "cell ${prefix}_n$quarter NOR3x2$vt A=[lindex $inputs 0] B=[lindex $inputs 1] C=[lindex $inputs 2]"
       } else {
-        lappend lines "cell ${prefix}_n$quarter NOR2x1$vt A=[lindex $inputs 0] B=[lindex $inputs 1]"
+        lappend lines "cell ${prefix}_n$quarter NOR2x2$vt A=[lindex $inputs 0] B=[lindex $inputs 1]"
       }
     }
   } else {
@@ -99,7 +99,7 @@ for {set lane 0} {$lane < 32} {incr lane} {
 }
 lappend eco_patch {*}[or_tree short_stop [lmap lane $lanes {string cat early $lane}] 1]
 lappend eco_patch "rectify probe:$walker.too_long|!probe:$walker.too_long too_long"
-lappend eco_patch "cell too_long AND5x1_ASAP7_75t_SL A=old:too_long B=short_stop_n0 C=short_stop_n1 D=short_stop_n2 E=short_stop_n3 when=too_long:0"
+lappend eco_patch "cell too_long AND5x2_ASAP7_75t_SL A=old:too_long B=short_stop_n0 C=short_stop_n1 D=short_stop_n2 E=short_stop_n3 when=too_long:0"
 lappend eco_patch "cell short_none AND4x1_ASAP7_75t_SL A=short_stop_n0 B=short_stop_n1 C=short_stop_n2 D=short_stop_n3 when=too_long:1"
 lappend eco_patch "cell too_long NAND2x1_ASAP7_75t_SL A=!old:too_long B=short_none when=too_long:1"
 
@@ -117,8 +117,8 @@ lappend eco_patch "cell label_phase_n OA21x2_ASAP7_75t_SL A1=label_stop_n A2=pro
 
 # walker record status 4 in place of 2: bit 1 kept only where bit 0 is set or not in the label phase
 lappend eco_patch "alias malformed d:u_front.u_hash.walk_record_status\[1\]"
-lappend eco_patch "cell label_status_n NAND2x1_ASAP7_75t_SL A=malformed B=label_phase"
-lappend eco_patch "cell label_status NOR2x1_ASAP7_75t_SL A=d:u_front.u_hash.walk_record_status\[0\] B=label_status_n"
+lappend eco_patch "cell label_status_n NAND2x2_ASAP7_75t_SL A=malformed B=label_phase"
+lappend eco_patch "cell label_status NOR2x2_ASAP7_75t_SL A=d:u_front.u_hash.walk_record_status\[0\] B=label_status_n"
 lappend eco_patch "rectify d:u_front.u_hash.walk_record_status\[1\] malformed_status"
 lappend eco_patch "cell malformed_status OA21x2_ASAP7_75t_SL A1=d:u_front.u_hash.walk_record_status\[0\] A2=label_phase_n B=old:malformed_status"
 lappend eco_patch "register u_front.u_hash.walk_record_status\[2\] DFFHQNx1_ASAP7_75t_L u_front.u_hash.walk_record_status\[1\] D=label_status QN=walk_status_n"
