@@ -66,7 +66,7 @@ freeze RTL.
 | coverage | 90% of lines and branches | passes (3 of 3 items); counted at 9191ba2: 99.7% of lines (1,556 of 1,560), 99.8% of branches (580 of 581), the uncovered lines being the `select_fix` branch of the responder's sinkhole select, which no bench run reaches | same run; 9191ba2 |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the restructured walker of f5ec33c, whose W1 registers the chase inside each lane group and the frame's DNS offset terms (2 h 48 min at 2 jobs), with the proof's checks of one clock per register group and no loop each failing on a bad copy; earlier all 70 for 060fb38 and b9d22dc; fails on a changed copy | make prove-walker, f5ec33c |
 | port traces after restructuring | equal to the trial RTL, cycle for cycle | 11 of 11 runs equal at f5ec33c with the response path substituted; 10 of 10 at 060fb38 | make port-traces |
-| functional ECO | at most 200 cells, proved equivalent | 146 cells added (136 logic, 10 registers), none moved, all 12,423 endpoints proved by the project's miters on run 13's and run 16's netlists; on run 17's netlist the comparison stops, because the patch's points for the walker's lane limits predate its W1 chase; not yet routed on any base; the patched bench passes 12 of 12 runs and fails 8 of 16 items on the base RTL | make eco-compare, runs 16 and 17 |
+| functional ECO | at most 200 cells, proved equivalent | 169 cells and 10 registers, none moved; 44 of 44 points and all 12,979 endpoints proved by the project's miters on run 18's repaired netlist (and with the earlier patch on runs 13, 16 and 17); placed on that netlist, the walker record misses the period by 6.2 ps at SS (placement parasitics); not yet routed or signed off on any base; the patched bench passes 12 of 12 runs and fails 8 of 16 items on the base RTL | make eco-compare and make func-eco, run 18 (runs/eco18_label_type.rst) |
 
 ### Rate across the descriptor queue size
 
@@ -209,19 +209,19 @@ Open, in the order of the work:
   and the status register. The ECO stage finds the base nets that carry
   the changed RTL signals through a second synthesis of the base RTL with
   those wires kept (`make eco-probe`), proves each match, and re-drives
-  only those internal points (the 32 lanes' length limits, the walk phase
+  only those internal points (the walk's too-long outcome, the walk phase
   and record status, the lookup's query and error decisions, the status
-  set terms). The patch is 146 cells and every endpoint is proved; a
-  patch with one lane's limit swapped is refuted. On run 16's finished database
-  the comparison again gives 146 cells with all 12,423 endpoints proved,
-  and the placement moved no base cell. Open: the ECO's detailed routing
-  on a routed base (on run 16 it was at half of its first pass after 21
-  minutes at 3 threads and 31.8 GB, and was stopped to leave memory for run
-  17's routing; the stage now routes in sessions of its own with the
-  repair stage's retry), about 100 ps more on the carry loop on the
-  placement estimate, because the label-stop tree feeds the walk phase,
-  one base OR5 left without a load, and sign-off's equivalence, which
-  leaves the CRC trees undecided against the resynthesized revision.
+  set terms). On run 18's repaired netlist the patch is 169 cells and 10
+  registers and every endpoint is proved. Its first form cost 210 ps on
+  the walker record at run 18's global routing, because it put four
+  levels of OR trees behind the chase's reached lanes; the patch now
+  takes each reached lane through an SLVT AO222 and one or two levels,
+  and misses by 6.2 ps when placed on the repaired netlist
+  (runs/eco18_label_type.rst). Open: the ECO stage on a routed and signed-off
+  base, its detailed routing, and sign-off of the customer's revision,
+  none of which has run, and sign-off's equivalence of the revision, which
+  on an earlier trial left the CRC trees undecided against the
+  resynthesized revision.
 * Status of an over-long name in a frame that is then cut or grows past
   16 beats. The walker sends its too-long record as soon as it finds it,
   so such a frame reads STATUS 0x09 where the model expects 0x0A (cut by a
