@@ -9,12 +9,12 @@ power pins. Its function, ports and registers are given in the DUNLEER-RRL
 slice specification and the DUNLEER-RRL interface description.
 
 The block is not signed off. Figures below name the run of the flow that
-produced them. Run 6 is the only routed database that has been through
-sign-off, on the outline used from run 5 to run 8 (die 364.3 x 94.2 um).
-Run 10 is the first run on the outline of the RTL freeze, and its pins and
-outline are those given here. It was routed with no violation, and its
-database was lost before its repair stage ended. Run 12 lays out the
-line-rate responder on the same floorplan.
+produced them. Run 17 (RTL of 7075a82) is the latest routed database that
+has been through sign-off, on the outline of the RTL freeze, and read
+SIGNOFF OPEN with setup 0.007 ps short at one endpoint and clock slew over
+its limit at 38 pins. Run 18 lays out the same RTL again with a changed
+repair stage. Run 6 was signed off on the outline used from run 5 to run 8
+(die 364.3 x 94.2 um).
 
 Outline and abutment
 --------------------
@@ -61,8 +61,10 @@ Ports             Edge    Region                               Run 10 (y, um)
 ``m_axis_*``      east    1 um from either end                 1.0 to 96.2
 ================  ======  ===================================  ==================
 
-The pins were placed as follows in run 10 (query of the placed database).
-The y range covers the pin shapes of each group.
+The pins were placed as follows in run 18 (``make pin-table`` on its placed
+database), exactly as in run 10. The y range runs from the lower edge of the
+lowest pin shape of each group to the upper edge of its highest, and a
+single pin is given by its lower edge.
 
 ===================  =====  ===  =====  ==============  ==============
 Port                 Pins   Dir  Edge   Layers          y (um)
@@ -176,12 +178,12 @@ resets                    ``rst_n``, ``cfg_rst_n``                     own domai
 In ``shift`` each port has 40% of the 10 ns period of its clock, and
 ``scan_en`` is held high.
 
-The ``clk`` insertion delay at the slow corner ran from 348.8 to 490.9 ps
-over the clock pins of run 6's final database, and from 371.5 to 480.9 ps
-on run 10's tree (both on placement parasitics). The specification
-budgets 60 ps of skew at SS and 40 ps at FF. Run 6 reads 99.3 and 93.3 ps
-routed and run 10 109.3 and 68.2 ps after its tree. The skew is still
-open.
+The ``clk`` insertion delay at the slow corner runs from 460.7 to 503.3 ps
+over the register and macro clock pins of run 18's tree (placement
+parasitics, ``scripts/check_clock_skew.tcl``). The specification budgets
+60 ps of skew at SS and 40 ps at FF. Run 18's tree reads 42.6 and 46.6 ps,
+and run 17 read 88.5 and 77.3 ps after its repair stage on extracted
+parasitics. The skew is still open.
 
 Scan
 ~~~~
@@ -329,10 +331,10 @@ The views leave out the following, and the chip must allow for it.
   smallest load leave the wires out, and the models must be written again.
 * The customer's revision has no views (see Revisions).
 
-The views describe a block that does not yet meet timing. At run 6's
-sign-off setup missed by 133.9 ps at SS (221 endpoints, TNS -5.75 ns) and
-hold by 10.4 ps at FF (15 endpoints). Run 10 reads setup -50.9 ps and hold
-+10.0 ps after global routing and its repair, before detailed routing.
+The views describe a block that does not yet meet timing. At run 17's
+sign-off setup missed by 0.007 ps at SS at one of 23,564 endpoints, and
+hold was met at FF (+3.5 ps). The views of run 6 are the last that were
+written, when setup missed by 133.9 ps.
 
 Power and IR drop
 -----------------
@@ -346,6 +348,8 @@ with frame errors, with the egress ready 90% of the time.
 ======================  =========================  ======================
 Run                     Power at TT                Static IR drop
 ======================  =========================  ======================
+run 17 (sign-off)       82.3 mW                    1.99% on VDD (13.9 mV),
+                                                   1.94% on VSS
 run 6 (sign-off)        80.1 mW                    2.0% (14 mV), worst
                                                    rail
 run 5 (sign-off)        80.2 mW, of which          2.0% on VDD, 1.95% on
@@ -356,10 +360,10 @@ The drop is that of the block alone, with each supply net fed at its M9
 pins, and assumes 1.5 mW for each ``fakeram_256x64`` and 1 mW for each
 ``fakeregfile_128x64`` (19 mW for the 14 macros). The specification's limit
 of 3% per rail holds for the chip as a whole, and the drop of the chip's
-grid down to the slice's M9 pins adds to that of the slice. Run 6 therefore
-leaves 1.0% of the supply on each rail to the grid above the slice. Both
-runs used the outline of runs 5 to 8. The outline of the RTL freeze has the
-same grid and has not yet been measured.
+grid down to the slice's M9 pins adds to that of the slice. Run 17, on the
+outline of the RTL freeze, therefore leaves 1.0% of the supply on each rail
+to the grid above the slice. Runs 5 and 6 used the outline of runs 5 to 8
+with the same grid.
 
 Inside the block the grid has M1 and M2 rails at 0.54 um pitch, M5 and M6
 straps at 5.4 um pitch, short M7 straps for the via stacks, and the M8 and
@@ -407,7 +411,8 @@ The customer's revision is built from the routed base database by an ECO
 that adds or moves at most 200 cells and leaves macros, pins, the power
 grid and the clock tree as they are. The chip therefore places, connects
 and powers both revisions alike, and only the netlist, GDS, SPEF and timing
-models differ. So far the customer's revision exists as two patches. With
-both applied, ``signoff run --only design,bench`` passes with 12 of 12
-bench runs, and synthesis adds 10 flops and an estimated 165 to 170 cells.
-No database, view or full sign-off of it exists yet.
+models differ. So far the customer's revision exists as two patches and the
+ECO's edit, proved on run 18's repaired netlist (169 cells and 10 flops).
+With both patches applied, ``signoff run --only design,bench`` passes with
+12 of 12 bench runs (16 of 16 items). No routed database, view or full sign-off of it exists
+yet.
