@@ -86,3 +86,26 @@ stage's own script and thread count::
   INPUT=build/run18/5_eco/5_eco_groute.odb ROUTE_NAME=eco ROUTE_STAGE=5_eco \
     STAGE_DIR=build/run18/5_eco THREADS=12 openroad -no_init -exit flow/lib/eco_route.tcl
 
+
+The session repeated the attempt's first five passes with the same
+violation counts and ended after 18 passes with no violation (13,130,
+1,633, 1,248, 18, 4, 4, then 1 for eleven passes, and 0) in 53 min of
+routing at 34.7 GB peak. It saved, extracted and reported the database as
+the stage does. The stage's stamp was then written for the stage's inputs
+as ``flow/lib/stage.tcl`` writes it, so that ``make finish`` takes the
+database as the stage's output. A clean build runs the same session inside
+the stage.
+
+=========================  ==========  ==========
+Figure                     Routed      Repaired
+=========================  ==========  ==========
+setup WNS (ps)             -14.8       +3.8
+setup TNS (ns)             -0.07       0
+hold WNS (ps)              -3.3        -2.5 (TNS -2.8 ps)
+cells                      82,894      83,160
+DRC after routing          0           0
+=========================  ==========  ==========
+
+The repaired figures are the routing session's own report, on extracted
+parasitics with both corners loaded in one session and the carry
+reserve included.
