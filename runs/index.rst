@@ -209,6 +209,17 @@ without macros, taps and fill.
      - 82,894
      - 11,645
      - run17_head_rtl.rst
+   * - 18
+     - 7075a82, as run 17, 12 threads; repair stage of 3f62d91 with the reserve of 44a23a8 (leaf centering, 5 ps margin, the whole carry loop's reserve)
+     - repair stage and finish; the stage's routing was killed by the OOM killer and its session run again by hand on the stage's saved database
+     - +3.8
+     - 0
+     - -2.5
+     - 0
+     - 0
+     - 83,160
+     - 11,816 with taps
+     - run18_rebuild.rst, eco18_label_type.rst
 
 The stage-to-stage slack of run 6's worst endpoints is in
 correlation_run06.rst.
