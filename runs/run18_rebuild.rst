@@ -109,3 +109,66 @@ DRC after routing          0           0
 The repaired figures are the routing session's own report, on extracted
 parasitics with both corners loaded in one session and the carry
 reserve included.
+
+Own checks on the finished database
+-----------------------------------
+
+``make own-checks OUT=build/run18``:
+
+========================  ===========================================  ======
+Check                     Figure                                       Result
+========================  ===========================================  ======
+clock skew                69.1 ps at SS, 61.3 ps at FF (60, 40)        FAIL
+walker density            54.5% final (60%)                            pass
+layout                    SLVT 1.4%, 57.7% utilization, 857 pins       pass
+scan shift                8 chains, 11,203 of 11,203 registers         pass
+four-state reset          synthesized and final netlists               pass
+========================  ===========================================  ======
+
+Run 17 read 88.5 and 77.3 ps of skew. The latest pin is still
+``u_front.u_ingress.p1_write_addr`` on the leaf of the ingress's p1 gate
+in region 3, whose driver is fed over about 105 um from its parent, and the
+earliest is the free register ``u_front.u_hash.pending[57]``. Moving the
+leaf's far dummy load next to its driver cut that pin by about 3 ps on the
+tree's database (323.1 to 320.2 ps at FF), so the skew of this leaf comes
+from its input wire, which only the tree stage can shorten. Not tried.
+
+``make loop-slack``'s endpoint table of the finished database (extracted,
+carry registers against the period) reads the carry loop at +104.0 ps
+(``carry[5]``; ``phase`` +187.0 ps, ``reported`` +129.5 ps) and the four
+walker outputs that the ECO changes at +93.8 ps (``walk_record_valid``),
+6.2 ps short of the reserve that the repair had met before routing.
+
+Sign-off
+--------
+
+``signoff run signoff/dunleer_rrl.toml -D run=run18 --record -j 4``
+(1,925 s) gave SIGNOFF FAIL with 26 checks passed, slack open, and clocks
+failed only on its pending row from run 17, which no longer fails::
+
+  fail hold/func/FF: -0.002549 ns (at least 0), qbuf_write_data[217]$_DFF_P_/QN to u_qbuf3.u_ram/wdata_in[25]; 2 of 23558 endpoints miss, by 0.002753 ns in all
+  fail pending/*: nothing fails under the pending row dunleer_rrl:clocks: remove the row
+
+Setup is met at +3.8 ps and clock slew at TT is within 60 ps at every
+register and macro clock pin, so the leaf centering closed run 17's 38
+slow pins. The two hold misses are SRAM data inputs of ``u_qbuf3``, driven
+from the ingress's p2 registers on a gated leaf 0.26 ns after the clock,
+which the SRAM's clock copy reaches later. The repair stage had repaired
+hold to +10.0 ps before it routed the repaired nets again, and the routing
+session's own report already read -2.5 ps, the same as sign-off. The
+clocks row is removed, and the stage now keeps 20 ps of hold (run 19).
+
+=========================  ==========  ==========
+Figure at sign-off         Run 17      Run 18
+=========================  ==========  ==========
+setup WNS (ps)             -0.007      +3.8
+hold WNS (ps)              +3.5        -2.5 (2 endpoints)
+clock slew at TT           71.7 ps,    within 60 ps
+                           38 pins
+IR drop VDD / VSS          1.99/1.94%  1.99/1.94%
+power at TT (mW)           82.3        82.3
+wire length (um)           844,707     845,595
+clk skew SS / FF (ps)      88.5/77.3   69.1/61.3
+mutants (all, control)     27/30,      same survivors
+                           18/20       (12, 13, 33, 102, 108)
+=========================  ==========  ==========
