@@ -15,54 +15,56 @@ and policy macros as a row along the south edge, the query buffer stacked
 at the east end, signal routing on M2 to M7 and the supply mesh on M8 and
 M9.*
 
-**Status: not signed off.** Run 17 lays out the RTL of 7075a82 (the
+**Status: not signed off.** Run 18 lays out the RTL of 7075a82 (the
 responder's wrap bits, the hash unit's H1 and H2 paths and the walker's W1
-chase) from synthesis at 12 threads. Timing is met from placement to
-global routing, detailed routing ended with no violation in 4,949 s, and
-the repair stage (second attempt, after the fix f50d155) repaired setup
-to +0.1 ps and hold to +10 ps, with no routing or antenna violation. The
-full `signoff run ... -D run=run17 --record` on it gives SIGNOFF OPEN with
-26 checks passed and two open: setup misses by 0.007 ps at one endpoint
-(`u_descriptors.head[1]` to the responder's precompute `result[181]`),
-and clock slew reads 71.7 ps against 60 ps at TT at 38 register clock
-pins (worst on a descriptor info leaf). Hold, data slew, DRC, LVS,
-equivalence, IR drop and the function checks pass, and the walker carry
-loop keeps its 100 ps reserve in sign-off's timing. The own checks pass on run 17 except clock skew (88.5 ps at
-SS and 77.3 ps at FF against 60 and 40). The functional ECO's comparison
-stops on run 17's netlist, because its points for the walker's lane
-limits were written for the walker before its W1 chase
-(runs/run17_head_rtl.rst).
+chase) from synthesis at 12 threads, with the repair stage of 44a23a8,
+which centers clock leaf drivers on their loads, repairs setup with 5 ps of
+margin and holds the walker's whole carry loop to its 100 ps reserve. The
+full `signoff run ... -D run=run18 --record` on it passes 26 checks, and
+setup (+3.8 ps), clock slew, data slew, DRC, LVS, equivalence, IR drop and
+the function checks pass. Hold misses by 2.5 ps at two SRAM data inputs of
+the query buffer, whose hold the routing of the repaired nets took after
+the repair had left +10 ps. The verdict read SIGNOFF FAIL only because the
+clocks pending row of run 17 no longer fails, and the row is removed. The
+own checks pass except clock skew (69.1 ps at SS and 61.3 ps at FF against
+60 and 40). The repair stage now keeps 20 ps of hold, and run 19 (the same
+layout from the routed database on, with that stage) is running. The
+functional ECO's patch is proved on run 18's final netlist (169 cells and
+10 registers, all 12,979 endpoints) and misses the period by about 6 ps
+when placed; it has not been routed or signed off (runs/run18_rebuild.rst,
+runs/eco18_label_type.rst).
 
 ## Targets and results
 
-Sign-off figures are from `signoff run signoff/dunleer_rrl.toml -D run=run17 --record -j 4`
-on run 17 after its repair stage (RTL of 7075a82, layout flow of 7075a82,
-repair stage of f50d155), written to runs/signoff.csv: SIGNOFF OPEN, 26
-checks passed, slack and clocks open (the run before it read SIGNOFF FAIL
-only on the stale electrical pending row, since removed). Figures of run 6 are those of the
-freeze RTL.
+Sign-off figures are from `signoff run signoff/dunleer_rrl.toml -D run=run18 --record -j 4`
+on run 18 after its repair stage (RTL of 7075a82, layout flow of 7075a82,
+repair stage of 44a23a8), written to runs/signoff.csv: SIGNOFF FAIL with 26
+checks passed, slack open on hold, and clocks failed only on its stale
+pending row, since removed. Figures of run 17 are from its sign-off with
+the repair stage of f50d155, and figures of run 6 are those of the freeze
+RTL.
 
 | Target | Specification | Measured | Run, revision |
 |---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | -0.007 ps at sign-off at one of 23,564 endpoints (`u_descriptors.head[1]` to `u_precompute.result[181]`), the same in the flow with propagated clocks; +3.1 ps placed; run 16 (RTL of 90e281e) -80.9 ps; freeze RTL -133.9 ps (run 6) | signoff run, run 17; runs 6, 16 |
-| walker carry loop reserve | at least 100 ps after routing | +111.5 ps into `carry[5]` and +163.8 ps into `phase[1]` at sign-off (the flow times the carry registers against 1,011 ps); `reported`, outside the flow's reserve constraint, +93.3 ps; run 16: -5.2 ps into `carry` | signoff run, run 17 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | met at sign-off on run 17 in both modes at every corner (+3.5 ps) | signoff run, run 17 |
-| size | about 50,000 cells, 14 SRAMs | 78,670 synthesized by sign-off's count (78,684 in the synthesis report), 78,456 placed and 83,157 after the repair stage (run 17); 14 macros | signoff run, run 17 |
-| SLVT share | at most 28% of cells | 1.3% after the repair stage (run 17) | scripts/check_layout.tcl, run 17 |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | +3.8 ps at sign-off (run 18); +3.1 ps placed; run 17 -0.007 ps at one endpoint; run 16 (RTL of 90e281e) -80.9 ps; freeze RTL -133.9 ps (run 6) | signoff run, run 18; runs 6, 16, 17 |
+| walker carry loop reserve | at least 100 ps after routing, in `carry`, `phase`, `reported` and the four walker outputs that the ECO changes | on run 18's finished database, extracted: `carry[5]` +104.0 ps, `phase` +187.0 ps, `reported` +129.5 ps, `walk_record_valid` +93.8 ps (6.2 ps short; the repair stage had met the reserve before it routed the repaired nets again); run 17 at sign-off: `carry` +111.5 ps, `reported` +93.3 ps | make loop-slack's endpoint table, run 18; signoff run, run 17 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | -2.5 ps at sign-off at 2 of 23,558 endpoints (SRAM data inputs of `u_qbuf3`) in both modes (run 18, listed in signoff/pending); run 17 +3.5 ps | signoff run, runs 18 and 17 |
+| size | about 50,000 cells, 14 SRAMs | 78,670 synthesized by sign-off's count (78,684 in the synthesis report; by unit in the specification), 78,456 placed and 83,160 after the repair stage (run 18); 14 macros | signoff run, run 18 |
+| SLVT share | at most 28% of cells | 1.4% after the repair stage (run 18) | scripts/check_layout.tcl, run 18 |
 | outline | strip about 4:1, 50% starting utilization; die at most 36,700 um2 | 376.5 x 97.2 um die, 36,600 um2 (run 10, the freeze outline); run 6 routed on 364.3 x 94.2 um | run 10; signoff run, run 6 |
-| pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 17 |
-| scan | eight chains by location, each flushing | 8 chains flush an 11,459-bit pattern, 11,203 of 11,203 scan registers | scripts/check_scan_shift.tcl, run 17 |
-| reset | no control output unknown after reset | none in 2,492 clk and 278 cfg_clk samples, synthesized and final netlists | scripts/check_x_reset.tcl, run 17 |
-| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9; routing, DRC and LVS pass, detailed routing without violations | signoff run, run 17 |
-| static IR drop | at most 3% per rail | 1.99% on VDD (13.9 mV), 1.94% on VSS (13.6 mV), 82.3 mW on the workload at TT | signoff run, run 17 |
+| pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 18 |
+| scan | eight chains by location, each flushing | 8 chains flush an 11,459-bit pattern, 11,203 of 11,203 scan registers | scripts/check_scan_shift.tcl, run 18 |
+| reset | no control output unknown after reset | none in 2,492 clk and 278 cfg_clk samples, synthesized and final netlists | scripts/check_x_reset.tcl, run 18 |
+| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9; routing, DRC and LVS pass, detailed routing without violations | signoff run, run 18 |
+| static IR drop | at most 3% per rail | 1.99% on VDD (13.9 mV), 1.94% on VSS (13.6 mV), 82.3 mW on the workload at TT | signoff run, run 18 |
 | latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff run, run 6 |
 | throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run |
 | answer rate | 32 bytes per cycle out while queries wait | 1.000 egress beats per cycle on back-to-back answered minimum-size queries (0.874 before 90e281e); mixes of answers with drops 2.0 cycles per query, with a NODATA answer or a forwarded frame and a drop 2.333 (listed miss) | signoff run --only design,bench, 90e281e |
-| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 88.5 ps at SS and 77.3 ps at FF after the repair stage (run 17; latest a register on a leaf whose dummy load lies 87 um from its driver); 42.6 and 46.6 ps after the tree on placement parasitics; run 16 61.6 and 55.4 ps | scripts/check_clock_skew.tcl, run 17 |
-| hold cells after the tree | about 2,000 | 1,506 after the tree, 540 at global routing and 163 in the repair stage (run 17); 11,179 in run 8 | runs 17 and 8 |
-| walker region density | at most 60% | 51.1% placed and 54.5% after the repair stage (run 17, placement density 0.57) | scripts/check_density.tcl, run 17 |
+| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 69.1 ps at SS and 61.3 ps at FF after the repair stage (run 18; latest a register of the ingress on a leaf fed over about 105 um); 42.6 and 46.6 ps after the tree on placement parasitics; run 17 88.5 and 77.3 ps | scripts/check_clock_skew.tcl, run 18 |
+| hold cells after the tree | about 2,000 | 1,506 after the tree, 540 at global routing and 163 in the repair stage (run 18, as run 17); 11,179 in run 8 | runs 18 and 8 |
+| walker region density | at most 60% | 51.1% placed (run 17, the same placement) and 54.5% after the repair stage (run 18, placement density 0.57) | scripts/check_density.tcl, runs 17 and 18 |
 | testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items, with 19 descriptor reuse cases in backpressure (they fail on the RTL before the wrap bits) and name limit and zero-byte cases in malformed (the bench takes at most 12 runs); design 14 of 14 | signoff run --only lock,design,bench,coverage,mutants on the content of 758eb0b |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) at sign-off of run 17 (RTL of 7075a82; survivors 12, 13, 33, 102, 108); 28 of 30 before the walker merge (758eb0b) | signoff run, run 17 |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) at sign-off of run 18 (RTL of 7075a82; survivors 12, 13, 33, 102, 108) | signoff run, run 18 |
 | coverage | 90% of lines and branches | passes (3 of 3 items); counted at 9191ba2: 99.7% of lines (1,556 of 1,560), 99.8% of branches (580 of 581), the uncovered lines being the `select_fix` branch of the responder's sinkhole select, which no bench run reaches | same run; 9191ba2 |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the restructured walker of f5ec33c, whose W1 registers the chase inside each lane group and the frame's DNS offset terms (2 h 48 min at 2 jobs), with the proof's checks of one clock per register group and no loop each failing on a bad copy; earlier all 70 for 060fb38 and b9d22dc; fails on a changed copy | make prove-walker, f5ec33c |
 | port traces after restructuring | equal to the trial RTL, cycle for cycle | 11 of 11 runs equal at f5ec33c with the response path substituted; 10 of 10 at 060fb38 | make port-traces |
@@ -99,9 +101,9 @@ full RTL with the walker carry loop, bucket loop and responder
 restructured, the testbench with mutants and coverage, the constraints for
 both modes, the flow from synthesis to GDS with its repair stage on the
 routed database, scan insertion with the chain flush check, and a routed
-design (run 17, RTL of 7075a82) that passes routing, DRC, LVS,
-equivalence, the comparison with the RTL, gate-level simulation, data
-slew, hold, IR drop and the walker region's density at sign-off. The
+design (run 18, RTL of 7075a82) that passes routing, DRC, LVS,
+equivalence, the comparison with the RTL, gate-level simulation, setup,
+clock and data slew, IR drop and the walker region's density at sign-off. The
 responder's fault of a descriptor entry reused while its old frame is held
 at the egress (review finding RR-12) is fixed with wrap bits and a hold of
 a dropped head, reviewed (RR-17 to RR-22), and covered by 19 reuse cases of
@@ -109,31 +111,32 @@ the `backpressure` run that fail without the fix.
 
 Open, in the order of the work:
 
-* Setup at sign-off. Run 17 misses by 0.007 ps at one endpoint
-  (`u_descriptors.head[1]` to the responder's precompute `result[181]`,
-  through a BUFx24 with 82 loads). The flow with propagated clocks reads
-  the same figure; the repair stage's own report, which read +30.2 ps,
-  had timed ideal clocks (fixed, with a 5 ps repair margin, not yet run).
-  Hold is met (+3.5 ps at sign-off).
-* The repair stage runs end to end on run 17 (3,904 s): repair on the
-  extracted parasitics, leaves split, 1,357 nets routed again, no routing
-  or antenna violation. Its first attempt had left the drivers of split
-  leaves off the rows (fixed in f50d155), and each attempt stops once on
+* Hold at sign-off. Run 18 misses by 2.5 ps at two SRAM data inputs of
+  `u_qbuf3` (`qbuf_write_data[217]` to `wdata_in[25]` and one more). The
+  repair stage left +10 ps, and the routing of the repaired nets took
+  12.5 ps; the stage's own post-route report reads the same -2.5 ps. The
+  stage now keeps 20 ps of hold (run 19, running). Setup is met (+3.8 ps),
+  and run 17's setup miss of 0.007 ps and its clock slew over 60 ps at 38
+  pins are closed in run 18 by the 5 ps setup margin and the leaf
+  centering.
+* The repair stage runs end to end: repair on the extracted parasitics,
+  leaves split and centered, 1,616 nets routed again, no routing or
+  antenna violation. Its first routing attempt stops each time on
   DRT-1231 at `u_front.u_descriptors.g_info[11].stored[29]/D`, which the
-  retry mends at the cost of one first pass.
-* Clock slew. 71.7 ps against 60 ps at TT at 38 register clock pins at
-  sign-off of run 17, worst `u_front.u_descriptors.g_info[9].stored[65]`;
-  the leaves have not been traced (run 16: 99.6 ps at 49 pins).
-* Walker carry loop reserve. Met at sign-off of run 17 into the carry
-  registers (+111.5 ps) and the walk phase (+163.8 ps). The walker's
-  `reported` register, which the flow's reserve constraint does not
-  cover, keeps +93.3 ps, 6.7 ps short of 100 (RR-23 estimated about 94).
-* Clock tree skew. 88.5 ps at SS and 77.3 ps at FF after run 17's repair
-  stage (42.6 and 46.6 ps on the tree with placement parasitics), budget
-  60 and 40 ps. The latest pin (`u_front.u_ingress.p1_write_addr[0]`,
-  23 ps after the next) is on a leaf whose BUFx16f drives two registers
-  beside it and a dummy load of the tree 87 um away, and the free
-  registers alone spread 60.3 ps at SS. Run 16 read 61.6 and 55.4 ps.
+  retry mends at the cost of one first pass. In run 18 its second attempt
+  was killed by the OOM killer, because a trial of the ECO stage routed a
+  second copy of the design beside it, and its routing session was run
+  again by hand on the stage's saved database (runs/run18_rebuild.rst).
+* Walker carry loop reserve. On run 18's finished database `carry` keeps
+  +104.0 ps, `phase` +187.0 ps and `reported` +129.5 ps, and the walker
+  outputs that the ECO changes +93.8 ps, 6.2 ps short of 100 after the
+  routing of the repaired nets.
+* Clock tree skew. 69.1 ps at SS and 61.3 ps at FF after run 18's repair
+  stage (run 17: 88.5 and 77.3 ps), budget 60 and 40 ps. The latest pin is
+  still `u_front.u_ingress.p1_write_addr` on the leaf of the p1 gate's
+  region 3, whose driver is fed over about 105 um from its parent; moving
+  its far dummy load took only 3 ps, so only the tree stage can shorten
+  it (not tried). The free registers alone spread 60.3 ps at SS in run 17.
 * Correlation of estimates. On run 13 the worst 200 setup endpoints lost
   12.6 ps on average from the tree to global routing and 15.6 ps more to
   the extracted database, most of it in the clocks, and hold lost 32.5
@@ -175,7 +178,7 @@ Open, in the order of the work:
   frame uncut, so a beat with partial `tkeep` and no `tlast` is followed by
   more of the frame, and the specification gives no outcome for it. The
   sign-off's bench runs use seed 1 and pass.
-* Five mutants survive at sign-off of run 17 (survivors 12, 13, 33, 102
+* Five mutants survive at sign-off of runs 17 and 18 (survivors 12, 13, 33, 102
   and 108; 102 is the bank enable term drawn as 101 before).
   Survivor 33, new with the walker's W1 chase, holds bit 1 of
   `frame_beat` at 0 in the walker's `lane_limit` compare. It changes the
