@@ -55,8 +55,17 @@ repair_design -slew_margin 20
 repair_timing -setup -setup_margin [expr {$setup_margin_ps + 5}] -repair_tns 100
 set ::sta_crpr_enabled 1
 # the routing of the repaired nets took 12.5 ps of hold from two SRAM data inputs in run 18 (+10.0 ps
-# at repair, -2.5 ps at sign-off), so this repair keeps 20 ps
-set hold_margin_ps 20
+# at repair, -2.5 ps at sign-off), so paths into the SRAMs are repaired against the SDC's 8 ps of hold
+# uncertainty and 15 ps more. A margin of 20 ps on every endpoint took 3,463 hold buffers instead of 163.
+set macro_clock_pins {}
+foreach inst [find_macros] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend macro_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set_clock_uncertainty -hold 23 $macro_clock_pins
 repair_hold
 
 # only new, resized and moved cells are legalized, so the routed cells keep their wires
