@@ -156,7 +156,11 @@ from the ingress's p2 registers on a gated leaf 0.26 ns after the clock,
 which the SRAM's clock copy reaches later. The repair stage had repaired
 hold to +10.0 ps before it routed the repaired nets again, and the routing
 session's own report already read -2.5 ps, the same as sign-off. The
-clocks row is removed, and the stage now keeps 20 ps of hold (run 19).
+clocks row is removed. The stage now repairs paths into the SRAMs against
+15 ps more hold uncertainty (93 SRAM inputs read under +25 ps on run 18's
+finished database). A first try of run 19 with a hold margin of 20 ps on
+every endpoint inserted 3,463 hold buffers and changed 6,160 cells, and
+was stopped before its routing.
 
 =========================  ==========  ==========
 Figure at sign-off         Run 17      Run 18

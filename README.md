@@ -27,7 +27,8 @@ the query buffer, whose hold the routing of the repaired nets took after
 the repair had left +10 ps. The verdict read SIGNOFF FAIL only because the
 clocks pending row of run 17 no longer fails, and the row is removed. The
 own checks pass except clock skew (69.1 ps at SS and 61.3 ps at FF against
-60 and 40). The repair stage now keeps 20 ps of hold, and run 19 (the same
+60 and 40). The repair stage now repairs paths into the SRAMs against 15 ps
+more hold uncertainty, and run 19 (the same
 layout from the routed database on, with that stage) is running. The
 functional ECO's patch is proved on run 18's final netlist (169 cells and
 10 registers, all 12,979 endpoints) and misses the period by about 6 ps
@@ -115,7 +116,9 @@ Open, in the order of the work:
   `u_qbuf3` (`qbuf_write_data[217]` to `wdata_in[25]` and one more). The
   repair stage left +10 ps, and the routing of the repaired nets took
   12.5 ps; the stage's own post-route report reads the same -2.5 ps. The
-  stage now keeps 20 ps of hold (run 19, running). Setup is met (+3.8 ps),
+  stage now repairs paths into the SRAMs against 15 ps more hold
+  uncertainty (run 19, running; a 20 ps margin on every endpoint took
+  3,463 hold buffers and was stopped before routing). Setup is met (+3.8 ps),
   and run 17's setup miss of 0.007 ps and its clock slew over 60 ps at 38
   pins are closed in run 18 by the 5 ps setup margin and the leaf
   centering.
