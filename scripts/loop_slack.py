@@ -15,6 +15,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from slack_table import rst_table  # noqa: E402
+
 # group, endpoint pattern, run 2's worst slack (ps) and failing endpoints
 GROUPS = [
     ("label walker W2 (carry loop)", r"^u_front\.u_walker\.(carry|phase|reported)\b", -5182, 178),
@@ -51,20 +54,6 @@ def read(path):
     if not rows:
         fail(f"{path} holds no setup endpoints")
     return rows
-
-
-def rst_table(header, rows):
-    cells = [header] + rows
-    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule]
-    for index, row in enumerate(cells):
-        text = [row[0].ljust(widths[0])] + [value.rjust(width) for value, width in zip(row[1:], widths[1:])]
-        lines.append("  ".join(text).rstrip())
-        if index == 0:
-            lines.append(rule)
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def main(arguments):
