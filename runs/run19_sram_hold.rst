@@ -1,0 +1,25 @@
+Run 19: run 18's repair stage with more hold at the SRAM inputs
+================================================================
+
+Run 18 missed hold at sign-off by 2.5 ps at two SRAM data inputs of
+``u_qbuf3``, which its repair stage had left at +10 ps before the repaired
+nets were routed again. Run 19 starts from run 18's routed database (the
+stages from synthesis to detailed routing are copied, with their stamps)
+and runs the repair stage of 01ef54a, which repairs paths into the SRAMs
+against the SDC's 8 ps of hold uncertainty and 15 ps more. On run 18's
+finished database 93 of 1,060 SRAM inputs read under +25 ps.
+
+A first try set a hold margin of 20 ps on every endpoint. Its hold repair
+inserted 3,463 buffers, changed 6,160 cells and took the wires of 12,988
+nets, and it was stopped before routing.
+
+Repair stage
+------------
+
+The stage repaired as run 18's up to hold: 8 leaves split, 49 leaf drivers
+and 8 dummy loads moved, 92 slew buffers, 296 cells resized and setup at
++5.0 ps against its margin. Hold repair inserted 219 buffers (run 18: 163)
+and ended at +10.0 ps. In all 456 cells changed and 1,728 nets were routed
+again. The first routing attempt stopped on DRT-1231 at
+``u_front.u_descriptors.g_info[11].stored[29]/D``, as in runs 17 and 18,
+and the second attempt routed the rest.
