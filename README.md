@@ -15,25 +15,22 @@ and policy macros as a row along the south edge, the query buffer stacked
 at the east end, signal routing on M2 to M7 and the supply mesh on M8 and
 M9.*
 
-**Status: not signed off.** Run 18 lays out the RTL of 7075a82 (the
+**Status: not signed off.** Run 19 lays out the RTL of 7075a82 (the
 responder's wrap bits, the hash unit's H1 and H2 paths and the walker's W1
-chase) from synthesis at 12 threads, with the repair stage of 44a23a8,
-which centers clock leaf drivers on their loads, repairs setup with 5 ps of
-margin and holds the walker's whole carry loop to its 100 ps reserve. The
-full `signoff run ... -D run=run18 --record` on it passes 26 checks, and
-setup (+3.8 ps), clock slew, data slew, DRC, LVS, equivalence, IR drop and
-the function checks pass. Hold misses by 2.5 ps at two SRAM data inputs of
-the query buffer, whose hold the routing of the repaired nets took after
-the repair had left +10 ps. The verdict read SIGNOFF FAIL only because the
-clocks pending row of run 17 no longer fails, and the row is removed. The
-own checks pass except clock skew (69.1 ps at SS and 61.3 ps at FF against
-60 and 40). The repair stage now repairs paths into the SRAMs against 15 ps
-more hold uncertainty, and run 19 (the same
-layout from the routed database on, with that stage) is running. The
-functional ECO's patch is proved on run 18's final netlist (169 cells and
-10 registers, all 12,979 endpoints) and misses the period by about 6 ps
-when placed; it has not been routed or signed off (runs/run18_rebuild.rst,
-runs/eco18_label_type.rst).
+chase) at 12 threads: the stages of run 18 up to detailed routing, then the
+repair stage of 01ef54a, which centers clock leaf drivers on their loads,
+repairs setup with 5 ps of margin, holds the walker's whole carry loop to
+its 100 ps reserve and repairs the SRAM inputs against 15 ps more hold
+uncertainty. At sign-off (`signoff run ... -D run=run19 --record -j 8`)
+setup, clock and data slew and the SRAM inputs' hold are met, and hold
+misses by 0.22 ps at one register of the responder (listed in
+signoff/pending). Run 18, with the repair stage of 44a23a8, missed hold by
+2.5 ps at two SRAM inputs and passed 26 checks. The own checks pass on run
+18 except clock skew (69.1 ps at SS and 61.3 ps at FF against 60 and 40).
+The functional ECO's patch is proved on run 18's final netlist (169 cells
+and 10 registers, all 12,979 endpoints) and misses the period by about
+6 ps when placed; it has not been routed or signed off
+(runs/run18_rebuild.rst, runs/run19_sram_hold.rst, runs/eco18_label_type.rst).
 
 ## Targets and results
 
@@ -49,7 +46,7 @@ RTL.
 |---|---|---|---|
 | clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | +3.8 ps at sign-off (run 18); +3.1 ps placed; run 17 -0.007 ps at one endpoint; run 16 (RTL of 90e281e) -80.9 ps; freeze RTL -133.9 ps (run 6) | signoff run, run 18; runs 6, 16, 17 |
 | walker carry loop reserve | at least 100 ps after routing, in `carry`, `phase`, `reported` and the four walker outputs that the ECO changes | on run 18's finished database, extracted: `carry[5]` +104.0 ps, `phase` +187.0 ps, `reported` +129.5 ps, `walk_record_valid` +93.8 ps (6.2 ps short; the repair stage had met the reserve before it routed the repaired nets again); run 17 at sign-off: `carry` +111.5 ps, `reported` +93.3 ps | make loop-slack's endpoint table, run 18; signoff run, run 17 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | -2.5 ps at sign-off at 2 of 23,558 endpoints (SRAM data inputs of `u_qbuf3`) in both modes (run 18, listed in signoff/pending); run 17 +3.5 ps | signoff run, runs 18 and 17 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | -0.22 ps at sign-off at 1 of 23,558 endpoints (`output_last_lane[4]` of the responder) in both modes (run 19, listed in signoff/pending); run 18 -2.5 ps at two SRAM inputs; run 17 +3.5 ps | signoff run, runs 19, 18 and 17 |
 | size | about 50,000 cells, 14 SRAMs | 78,670 synthesized by sign-off's count (78,684 in the synthesis report; by unit in the specification), 78,456 placed and 83,160 after the repair stage (run 18); 14 macros | signoff run, run 18 |
 | SLVT share | at most 28% of cells | 1.4% after the repair stage (run 18) | scripts/check_layout.tcl, run 18 |
 | outline | strip about 4:1, 50% starting utilization; die at most 36,700 um2 | 376.5 x 97.2 um die, 36,600 um2 (run 10, the freeze outline); run 6 routed on 364.3 x 94.2 um | run 10; signoff run, run 6 |
@@ -112,13 +109,16 @@ the `backpressure` run that fail without the fix.
 
 Open, in the order of the work:
 
-* Hold at sign-off. Run 18 misses by 2.5 ps at two SRAM data inputs of
+* Hold at sign-off. Run 19 misses by 0.22 ps at one register of the
+  responder (`u_precompute.result[179]` to `output_last_lane[4]`), after
+  its repair stage repaired hold to +10 ps and the repaired nets were
+  routed again. Run 18 missed by 2.5 ps at two SRAM data inputs of
   `u_qbuf3` (`qbuf_write_data[217]` to `wdata_in[25]` and one more). The
   repair stage left +10 ps, and the routing of the repaired nets took
   12.5 ps; the stage's own post-route report reads the same -2.5 ps. The
   stage now repairs paths into the SRAMs against 15 ps more hold
-  uncertainty (run 19, running; a 20 ps margin on every endpoint took
-  3,463 hold buffers and was stopped before routing). Setup is met (+3.8 ps),
+  uncertainty, which closed them in run 19 (a 20 ps margin on every
+  endpoint took 3,463 hold buffers and was stopped before routing). Setup is met (+3.8 ps),
   and run 17's setup miss of 0.007 ps and its clock slew over 60 ps at 38
   pins are closed in run 18 by the 5 ps setup margin and the leaf
   centering.
