@@ -23,3 +23,23 @@ and ended at +10.0 ps. In all 456 cells changed and 1,728 nets were routed
 again. The first routing attempt stopped on DRT-1231 at
 ``u_front.u_descriptors.g_info[11].stored[29]/D``, as in runs 17 and 18,
 and the second attempt routed the rest.
+
+Sign-off
+--------
+
+``signoff run signoff/dunleer_rrl.toml -D run=run19 --record -j 8``::
+
+  SIGNOFF OPEN dunleer_rrl (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup reads +3.3 ps and hold -0.2 ps at sign-off.
+
+The failing items::
+
+  fail hold/func/FF: -0.000218 ns (at least 0), u_response.u_responder.u_precompute.result[179]$_DFFE_PP_/QN to u_response.u_responder.output_last_lane[4]$_DFFE_PP_/D; 1 of 23558 endpoints miss, by 0.000218 ns in all [open: hold -2.5 ps at FF in func and shift (2 of 23,558 endpoints, qbuf_write_data[217] to u_qbuf3.u_ram/wdata_in[25] and one more SRAM data input of u_qbuf3) at sign-off on run 18 (RT
+  fail hold/shift/FF: -0.000218 ns (at least 0), u_response.u_responder.u_precompute.result[179]$_DFFE_PP_/QN to u_response.u_responder.output_last_lane[4]$_DFFE_PP_/D; 1 of 23558 endpoints miss, by 0.000218 ns in all [open: hold -2.5 ps at FF in func and shift (2 of 23,558 endpoints, qbuf_write_data[217] to u_qbuf3.u_ram/wdata_in[25] and one more SRAM data input of u_qbuf3) at sign-off on run 18 (R
+
+Every other check passes, clock slew and the SRAM inputs' hold among
+them, and the mutants leave the same five survivors. The flow's own
+report after routing read the same miss (-0.2 ps), so the repaired hold of
++10 ps was again lost in the routing of the repaired nets, this time at a
+register of the responder. The own checks were not run on run 19.

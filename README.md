@@ -21,8 +21,10 @@ chase) at 12 threads: the stages of run 18 up to detailed routing, then the
 repair stage of 01ef54a, which centers clock leaf drivers on their loads,
 repairs setup with 5 ps of margin, holds the walker's whole carry loop to
 its 100 ps reserve and repairs the SRAM inputs against 15 ps more hold
-uncertainty. At sign-off (`signoff run ... -D run=run19 --record -j 8`)
-setup, clock and data slew and the SRAM inputs' hold are met, and hold
+uncertainty. Its sign-off (`signoff run ... -D run=run19 --record -j 8`)
+reads SIGNOFF OPEN with 27 checks passed: setup, clock and data slew, DRC,
+LVS, equivalence, IR drop, the function checks and the SRAM inputs' hold
+are met, and hold
 misses by 0.22 ps at one register of the responder (listed in
 signoff/pending). Run 18, with the repair stage of 44a23a8, missed hold by
 2.5 ps at two SRAM inputs and passed 26 checks. The own checks pass on run
