@@ -43,3 +43,6 @@ them, and the mutants leave the same five survivors. The flow's own
 report after routing read the same miss (-0.2 ps), so the repaired hold of
 +10 ps was again lost in the routing of the repaired nets, this time at a
 register of the responder. The own checks were not run on run 19.
+
+The pending row that this sign-off read still named run 18's miss, as the
+bracketed text shows; the row now names run 19's.
