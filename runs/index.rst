@@ -220,6 +220,17 @@ without macros, taps and fill.
      - 83,160
      - 11,816 with taps
      - run18_rebuild.rst, eco18_label_type.rst
+   * - 19
+     - 7075a82, run 18's stages to detailed routing; repair stage of 01ef54a (SRAM inputs against 15 ps more hold uncertainty)
+     - repair stage, finish and sign-off: SIGNOFF OPEN, 27 checks passed, hold -0.22 ps at one endpoint
+     - +3.3
+     - 0
+     - -0.2
+     - 0
+     - 0
+     - 83,216
+     - not read
+     - run19_sram_hold.rst
 
 The stage-to-stage slack of run 6's worst endpoints is in
 correlation_run06.rst.
