@@ -42,7 +42,12 @@ Every other check passes, clock slew and the SRAM inputs' hold among
 them, and the mutants leave the same five survivors. The flow's own
 report after routing read the same miss (-0.2 ps), so the repaired hold of
 +10 ps was again lost in the routing of the repaired nets, this time at a
-register of the responder. The own checks were not run on run 19.
+register of the responder.
+
+``make own-checks OUT=build/run19`` passes the layout, scan shift (8
+chains, 11,203 of 11,203 registers), four-state reset and walker density
+(54.5%) checks, and fails clock skew at 72.4 ps at SS and 64.4 ps at FF
+against 60 and 40 (run 18: 69.1 and 61.3 ps).
 
 The pending row that this sign-off read still named run 18's miss, as the
 bracketed text shows; the row now names run 19's.

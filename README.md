@@ -27,8 +27,9 @@ LVS, equivalence, IR drop, the function checks and the SRAM inputs' hold
 are met, and hold
 misses by 0.22 ps at one register of the responder (listed in
 signoff/pending). Run 18, with the repair stage of 44a23a8, missed hold by
-2.5 ps at two SRAM inputs and passed 26 checks. The own checks pass on run
-18 except clock skew (69.1 ps at SS and 61.3 ps at FF against 60 and 40).
+2.5 ps at two SRAM inputs and passed 26 checks. The own checks pass on runs
+18 and 19 except clock skew (72.4 ps at SS and 64.4 ps at FF against 60 and
+40 on run 19, 69.1 and 61.3 ps on run 18).
 The functional ECO's patch is proved on run 18's final netlist (169 cells
 and 10 registers, all 12,979 endpoints) and misses the period by about
 6 ps when placed; it has not been routed or signed off
