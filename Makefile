@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) flow/$(DESIGN)/reserve.tcl $(LIB)/common.tcl $(LIB)/re
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: legal legal-check slack-table loop-slack own-checks pin-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco eco-finish eco-views eco-signoff all synth floorplan global place cts groute route eco finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
+.PHONY: legal legal-check slack-table loop-slack own-checks pin-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco eco-finish eco-views eco-signoff all synth floorplan global place cts groute route eco hold finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -44,8 +44,12 @@ route: groute
 eco: route
 	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/5_eco 5_eco.odb $(OUT)/5_route/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/extract.tcl $(LIB)/detail.tcl $(LIB)/ports.tcl $(LIB)/leaves.tcl $(LIB)/balance.tcl $(LIB)/reroute.tcl $(LIB)/eco.tcl $(LIB)/eco_route.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/eco.tcl
 
-finish: eco
-	@INPUT=$(OUT)/5_eco/5_eco.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_eco/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl
+# hold touch-up on the extracted, routed database: delay cells only, their nets routed
+hold: eco
+	@INPUT=$(OUT)/5_eco/5_eco.odb SPEF=$(OUT)/5_eco/5_eco.spef $(STAGE) $(OUT)/5_hold 5_hold.odb $(OUT)/5_eco/stamp $(COMMON) $(LIB)/detail.tcl $(LIB)/reroute.tcl $(LIB)/eco_route.tcl $(LIB)/hold.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/hold.tcl
+
+finish: hold
+	@INPUT=$(OUT)/5_hold/5_hold.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_hold/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl
 
 # continuous integration: through global placement, made legal without repair, then the floorplan targets and the early sign-off
 legal: global
