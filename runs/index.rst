@@ -231,6 +231,17 @@ without macros, taps and fill.
      - 83,216
      - not read
      - run19_sram_hold.rst
+   * - 20
+     - 7075a82, run 19's stages to the repair stage; hold touch-up stage of 714c777
+     - hold touch-up, finish and sign-off: SIGNOFF PASS, 28 checks passed
+     - +3.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 83,230
+     - 11,684.1
+     - run20_hold_touchup.rst
 
 The stage-to-stage slack of run 6's worst endpoints is in
 correlation_run06.rst.

@@ -21,16 +21,16 @@ dunleer_rrl,bench_nodata_drop_ingress_beats_per_cycle,1
 dunleer_rrl,bench_over_limit_cycles_per_query,2
 dunleer_rrl,bench_over_limit_egress_beats_per_cycle,0.5013
 dunleer_rrl,bench_over_limit_ingress_beats_per_cycle,1
-dunleer_rrl,cell_area_um2,11682.7
+dunleer_rrl,cell_area_um2,11684.1
 dunleer_rrl,core_area_um2,34572
 dunleer_rrl,die_area_um2,36599.9
 dunleer_rrl,excepted_endpoints,348
 dunleer_rrl,exceptions,8
-dunleer_rrl,hold_slack_ns,-0.000218
+dunleer_rrl,hold_slack_ns,0.005639
 dunleer_rrl,max_delays_ns,11.111
 dunleer_rrl,period_ns,1.111
-dunleer_rrl,power_mw,82.262
-dunleer_rrl,setup_slack_ns,0.003349
+dunleer_rrl,power_mw,82.2628
+dunleer_rrl,setup_slack_ns,0.003337
 dunleer_rrl,synth_cells,78670
 dunleer_rrl,timed_endpoints,47786
-dunleer_rrl,wire_length_um,845788
+dunleer_rrl,wire_length_um,845817
