@@ -15,57 +15,50 @@ and policy macros as a row along the south edge, the query buffer stacked
 at the east end, signal routing on M2 to M7 and the supply mesh on M8 and
 M9.*
 
-**Status: not signed off.** Run 19 lays out the RTL of 7075a82 (the
-responder's wrap bits, the hash unit's H1 and H2 paths and the walker's W1
-chase) at 12 threads: the stages of run 18 up to detailed routing, then the
-repair stage of 01ef54a, which centers clock leaf drivers on their loads,
-repairs setup with 5 ps of margin, holds the walker's whole carry loop to
-its 100 ps reserve and repairs the SRAM inputs against 15 ps more hold
-uncertainty. Its sign-off (`signoff run ... -D run=run19 --record -j 8`)
-reads SIGNOFF OPEN with 27 checks passed: setup, clock and data slew, DRC,
-LVS, equivalence, IR drop, the function checks and the SRAM inputs' hold
-are met, and hold
-misses by 0.22 ps at one register of the responder (listed in
-signoff/pending). Run 18, with the repair stage of 44a23a8, missed hold by
-2.5 ps at two SRAM inputs and passed 26 checks. The own checks pass on runs
-18 and 19 except clock skew (72.4 ps at SS and 64.4 ps at FF against 60 and
-40 on run 19, 69.1 and 61.3 ps on run 18).
-The functional ECO's patch is proved on run 18's final netlist (169 cells
-and 10 registers, all 12,979 endpoints) and misses the period by about
-6 ps when placed; it has not been routed or signed off
-(runs/run18_rebuild.rst, runs/run19_sram_hold.rst, runs/eco18_label_type.rst).
+**Status: the base revision is signed off (SIGNOFF PASS, run 20); the
+customer's revision is not yet.** Run 20 lays out the RTL of 7075a82 at 12
+threads: run 19's stages up to its repair stage (01ef54a), then the hold
+touch-up stage of 714c777, which repairs hold on the routed database's
+extracted parasitics with delay cells and routes only their nets (14 cells,
+27 nets). `signoff run signoff/dunleer_rrl.toml -D run=run20 --record -j 8`
+reads SIGNOFF PASS with 28 checks passed: setup +3.3 ps at SS, hold +5.6 ps
+at FF, clock and data slew, DRC, LVS, equivalence, IR drop and the
+function checks (runs/run20_hold_touchup.rst). The own checks are listed
+below with their run. The functional ECO's patch is proved on run 20's
+final netlist (169 cells and 10 registers, all 12,979 endpoints); its
+routing and sign-off are in progress at this commit
+(runs/eco18_label_type.rst for its earlier trials).
 
 ## Targets and results
 
-Sign-off figures are from `signoff run signoff/dunleer_rrl.toml -D run=run18 --record -j 4`
-on run 18 after its repair stage (RTL of 7075a82, layout flow of 7075a82,
-repair stage of 44a23a8), written to runs/signoff.csv: SIGNOFF FAIL with 26
-checks passed, slack open on hold, and clocks failed only on its stale
-pending row, since removed. Figures of run 17 are from its sign-off with
-the repair stage of f50d155, and figures of run 6 are those of the freeze
-RTL.
+Sign-off figures of the base are from `signoff run signoff/dunleer_rrl.toml -D run=run20 --record -j 8`
+on run 20 (RTL of 7075a82; stages to the repair stage as run 19, repair
+stage of 01ef54a, hold touch-up stage of 714c777), written to
+runs/signoff.csv: SIGNOFF PASS with 28 checks passed. Figures of runs 17
+to 19 are from their sign-off runs, and figures of run 6 are those of the
+freeze RTL.
 
 | Target | Specification | Measured | Run, revision |
 |---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | +3.8 ps at sign-off (run 18); +3.1 ps placed; run 17 -0.007 ps at one endpoint; run 16 (RTL of 90e281e) -80.9 ps; freeze RTL -133.9 ps (run 6) | signoff run, run 18; runs 6, 16, 17 |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | +3.3 ps at sign-off (run 20; run 18 +3.8 ps); +3.1 ps placed; run 17 -0.007 ps at one endpoint; run 16 (RTL of 90e281e) -80.9 ps; freeze RTL -133.9 ps (run 6) | signoff run, run 20; runs 6, 16, 17, 18 |
 | walker carry loop reserve | at least 100 ps after routing, in `carry`, `phase`, `reported` and the four walker outputs that the ECO changes | on run 18's finished database, extracted: `carry[5]` +104.0 ps, `phase` +187.0 ps, `reported` +129.5 ps, `walk_record_valid` +93.8 ps (6.2 ps short; the repair stage had met the reserve before it routed the repaired nets again); run 17 at sign-off: `carry` +111.5 ps, `reported` +93.3 ps | make loop-slack's endpoint table, run 18; signoff run, run 17 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | -0.22 ps at sign-off at 1 of 23,558 endpoints (`output_last_lane[4]` of the responder) in both modes (run 19, listed in signoff/pending); run 18 -2.5 ps at two SRAM inputs; run 17 +3.5 ps | signoff run, runs 19, 18 and 17 |
-| size | about 50,000 cells, 14 SRAMs | 78,670 synthesized by sign-off's count (78,684 in the synthesis report; by unit in the specification), 78,456 placed and 83,160 after the repair stage (run 18); 14 macros | signoff run, run 18 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +5.6 ps at sign-off in both modes (run 20, after the hold touch-up); run 19 -0.22 ps at `output_last_lane[4]` of the responder; run 18 -2.5 ps at two SRAM inputs; run 17 +3.5 ps | signoff run, runs 20, 19, 18 and 17 |
+| size | about 50,000 cells, 14 SRAMs | 78,670 synthesized by sign-off's count (78,684 in the synthesis report; by unit in the specification), 78,456 placed, 83,216 after the repair stage and 83,230 after the hold touch-up (run 20); 14 macros | signoff run, run 20 |
 | SLVT share | at most 28% of cells | 1.4% after the repair stage (run 18) | scripts/check_layout.tcl, run 18 |
 | outline | strip about 4:1, 50% starting utilization; die at most 36,700 um2 | 376.5 x 97.2 um die, 36,600 um2 (run 10, the freeze outline); run 6 routed on 364.3 x 94.2 um | run 10; signoff run, run 6 |
 | pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 18 |
 | scan | eight chains by location, each flushing | 8 chains flush an 11,459-bit pattern, 11,203 of 11,203 scan registers | scripts/check_scan_shift.tcl, run 18 |
 | reset | no control output unknown after reset | none in 2,492 clk and 278 cfg_clk samples, synthesized and final netlists | scripts/check_x_reset.tcl, run 18 |
-| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9; routing, DRC and LVS pass, detailed routing without violations | signoff run, run 18 |
-| static IR drop | at most 3% per rail | 1.99% on VDD (13.9 mV), 1.94% on VSS (13.6 mV), 82.3 mW on the workload at TT | signoff run, run 18 |
+| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9; routing, DRC and LVS pass, detailed routing without violations | signoff run, run 20 |
+| static IR drop | at most 3% per rail | 1.99% on VDD (13.9 mV), 1.94% on VSS (13.6 mV), 82.3 mW on the workload at TT | signoff run, run 20 |
 | latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff run, run 6 |
 | throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run |
 | answer rate | 32 bytes per cycle out while queries wait | 1.000 egress beats per cycle on back-to-back answered minimum-size queries (0.874 before 90e281e); mixes of answers with drops 2.0 cycles per query, with a NODATA answer or a forwarded frame and a drop 2.333 (listed miss) | signoff run --only design,bench, 90e281e |
 | clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 69.1 ps at SS and 61.3 ps at FF after the repair stage (run 18; latest a register of the ingress on a leaf fed over about 105 um); 42.6 and 46.6 ps after the tree on placement parasitics; run 17 88.5 and 77.3 ps | scripts/check_clock_skew.tcl, run 18 |
-| hold cells after the tree | about 2,000 | 1,506 after the tree, 540 at global routing and 163 in the repair stage (run 18, as run 17); 11,179 in run 8 | runs 18 and 8 |
+| hold cells after the tree | about 2,000 | 1,506 after the tree, 540 at global routing, 219 in the repair stage and 14 in the hold touch-up (run 20; run 18's repair stage 163); 11,179 in run 8 | runs 20, 18 and 8 |
 | walker region density | at most 60% | 51.1% placed (run 17, the same placement) and 54.5% after the repair stage (run 18, placement density 0.57) | scripts/check_density.tcl, runs 17 and 18 |
 | testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items, with 19 descriptor reuse cases in backpressure (they fail on the RTL before the wrap bits) and name limit and zero-byte cases in malformed (the bench takes at most 12 runs); design 14 of 14 | signoff run --only lock,design,bench,coverage,mutants on the content of 758eb0b |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) at sign-off of run 18 (RTL of 7075a82; survivors 12, 13, 33, 102, 108) | signoff run, run 18 |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) at sign-off of run 20 (RTL of 7075a82; survivors 12, 13, 33, 102, 108) | signoff run, run 20 |
 | coverage | 90% of lines and branches | passes (3 of 3 items); counted at 9191ba2: 99.7% of lines (1,556 of 1,560), 99.8% of branches (580 of 581), the uncovered lines being the `select_fix` branch of the responder's sinkhole select, which no bench run reaches | same run; 9191ba2 |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the restructured walker of f5ec33c, whose W1 registers the chase inside each lane group and the frame's DNS offset terms (2 h 48 min at 2 jobs), with the proof's checks of one clock per register group and no loop each failing on a bad copy; earlier all 70 for 060fb38 and b9d22dc; fails on a changed copy | make prove-walker, f5ec33c |
 | port traces after restructuring | equal to the trial RTL, cycle for cycle | 11 of 11 runs equal at f5ec33c with the response path substituted; 10 of 10 at 060fb38 | make port-traces |
@@ -100,11 +93,10 @@ Closed: the specification (doc/spec.rst), the interface description
 (doc/interface.rst), the design review table (doc/design_review.rst), the
 full RTL with the walker carry loop, bucket loop and responder
 restructured, the testbench with mutants and coverage, the constraints for
-both modes, the flow from synthesis to GDS with its repair stage on the
-routed database, scan insertion with the chain flush check, and a routed
-design (run 18, RTL of 7075a82) that passes routing, DRC, LVS,
-equivalence, the comparison with the RTL, gate-level simulation, setup,
-clock and data slew, IR drop and the walker region's density at sign-off. The
+both modes, the flow from synthesis to GDS with its repair stage and hold
+touch-up on the routed database, scan insertion with the chain flush
+check, and the base revision signed off: run 20 (RTL of 7075a82) reads
+SIGNOFF PASS with 28 checks passed, setup +3.3 ps and hold +5.6 ps. The
 responder's fault of a descriptor entry reused while its old frame is held
 at the egress (review finding RR-12) is fixed with wrap bits and a hold of
 a dropped head, reviewed (RR-17 to RR-22), and covered by 19 reuse cases of
@@ -112,25 +104,13 @@ the `backpressure` run that fail without the fix.
 
 Open, in the order of the work:
 
-* Hold at sign-off. Run 19 misses by 0.22 ps at one register of the
-  responder (`u_precompute.result[179]` to `output_last_lane[4]`), after
-  its repair stage repaired hold to +10 ps and the repaired nets were
-  routed again. Run 18 missed by 2.5 ps at two SRAM data inputs of
-  `u_qbuf3` (`qbuf_write_data[217]` to `wdata_in[25]` and one more). The
-  repair stage left +10 ps, and the routing of the repaired nets took
-  12.5 ps; the stage's own post-route report reads the same -2.5 ps. The
-  stage now repairs paths into the SRAMs against 15 ps more hold
-  uncertainty, which closed them in run 19 (a 20 ps margin on every
-  endpoint took 3,463 hold buffers and was stopped before routing). Setup is met (+3.8 ps),
-  and run 17's setup miss of 0.007 ps and its clock slew over 60 ps at 38
-  pins are closed in run 18 by the 5 ps setup margin and the leaf
-  centering.
-* The repair stage runs end to end: repair on the extracted parasitics,
-  leaves split and centered, 1,616 nets routed again, no routing or
-  antenna violation. Its first routing attempt stops each time on
-  DRT-1231 at `u_front.u_descriptors.g_info[11].stored[29]/D`, which the
-  retry mends at the cost of one first pass. In run 18 its second attempt
-  was killed by the OOM killer, because a trial of the ECO stage routed a
+* The repair stage's routing. Its first routing attempt stops each time
+  on DRT-1231 at `u_front.u_descriptors.g_info[11].stored[29]/D`, which
+  the retry mends at the cost of one first pass (about 15 minutes). Hold
+  repaired to +10 ps before that routing read -2.5 ps (run 18) and
+  -0.22 ps (run 19) after it; the hold touch-up stage closes what is left
+  on the extracted database (run 20). In run 18 the second attempt was
+  killed by the OOM killer, because a trial of the ECO stage routed a
   second copy of the design beside it, and its routing session was run
   again by hand on the stage's saved database (runs/run18_rebuild.rst).
 * Walker carry loop reserve. On run 18's finished database `carry` keeps
@@ -150,7 +130,7 @@ Open, in the order of the work:
   -83.0 ps and +10.0 ps and the extracted database -80.9 ps and +4.7 ps.
   The setup repairs run without pessimism removal, which over-fixes by 10
   to 36 ps, so no setup margin is added.
-* CI passed in 2,479 s at the last landing, against an aim of 20 minutes.
+* CI passed in 1,539 s at the last landing, against an aim of 20 minutes.
   The flow through global placement is most of it, and global placement's
   timing-driven mode takes 1,370 of its 1,431 s (run 16). Without it the
   stage took 61 s, but placement's repair then started at -616.3 ps with
