@@ -8,13 +8,14 @@ placed on the chip as a hard macro with an abstract, timing models and
 power pins. Its function, ports and registers are given in the DUNLEER-RRL
 slice specification and the DUNLEER-RRL interface description.
 
-The block is not signed off. Figures below name the run of the flow that
-produced them. Run 17 (RTL of 7075a82) is the latest routed database that
-has been through sign-off, on the outline of the RTL freeze, and read
-SIGNOFF OPEN with setup 0.007 ps short at one endpoint and clock slew over
-its limit at 38 pins. Run 18 lays out the same RTL again with a changed
-repair stage. Run 6 was signed off on the outline used from run 5 to run 8
-(die 364.3 x 94.2 um).
+The base revision is signed off. Figures below name the run of the flow
+that produced them. Run 20 (RTL of 7075a82) is the signed-off database: on
+the outline of the RTL freeze, with the repair stage and the hold touch-up
+on the routed database, it reads SIGNOFF PASS with setup +3.3 ps at SS and
+hold +5.6 ps at FF. Runs 17 to 19 lay out the same RTL with earlier repair
+stages and missed by less than 3 ps (setup in run 17, hold in runs 18 and
+19). Run 6 was signed off on the outline used from run 5 to run 8 (die
+364.3 x 94.2 um).
 
 Outline and abutment
 --------------------
@@ -182,8 +183,12 @@ The ``clk`` insertion delay at the slow corner runs from 460.7 to 503.3 ps
 over the register and macro clock pins of run 18's tree (placement
 parasitics, ``scripts/check_clock_skew.tcl``). The specification budgets
 60 ps of skew at SS and 40 ps at FF. Run 18's tree reads 42.6 and 46.6 ps,
-and run 17 read 88.5 and 77.3 ps after its repair stage on extracted
-parasitics. The skew is still open.
+run 17 read 88.5 and 77.3 ps after its repair stage on extracted
+parasitics, and run 20 reads 72.3 and 64.3 ps on its finished database.
+The skew budget is still missed: the latest pins are registers of the
+ingress on the leaf of the p1 clock gate's region 3, whose driver is fed
+over about 105 um from its parent. Sign-off's own clock checks pass on run
+20 (clock slew 51.5 ps at TT, skew figure 68.6 ps).
 
 Scan
 ~~~~
@@ -303,8 +308,8 @@ Timing views
 GDS, the abstract LEF, the netlist and an SDC for each mode once, and a Liberty timing
 model and a SPEF for each of the slow (SS, 0.63 V, 100 C) and the fast (FF)
 corner. Each corner is written in a separate OpenROAD session, because a
-model written with several corners loaded takes the slow delays. For run 6
-the slow view took 76 s and the fast view 74 s.
+model written with several corners loaded takes the slow delays. For run 20
+the slow view took 120 s and the fast view 107 s.
 
 The views leave out the following, and the chip must allow for it.
 
@@ -326,15 +331,17 @@ The views leave out the following, and the chip must allow for it.
   would otherwise count the driving cell into each arc. The chip's clock
   slew at the pins is not in them.
 * The models of run 6 were written before the views read their extracted
-  parasitics back (from 11129c0 on), so they hold no wire delay. Their
-  145.6 ps (slow) and 78.9 ps (fast) for one clock-to-output arc at the
-  smallest load leave the wires out, and the models must be written again.
+  parasitics back (from 11129c0 on), so they hold no wire delay; those of
+  run 20 read them.
 * The customer's revision has no views (see Revisions).
 
-The views describe a block that does not yet meet timing. At run 17's
-sign-off setup missed by 0.007 ps at SS at one of 23,564 endpoints, and
-hold was met at FF (+3.5 ps). The views of run 6 are the last that were
-written, when setup missed by 133.9 ps.
+The views of run 20 (``make views OUT=build/run20``) describe the
+signed-off block: setup +3.3 ps at SS and hold +5.6 ps at FF at sign-off.
+Each timing model was written in a session with its corner alone. From
+``clk`` to ``m_axis_tvalid`` the slow model gives 643.2 ps and the fast one
+391.9 ps at the smallest load (1.44 fF), the clock tree's insertion
+included. The views of run 6 were written when setup missed by 133.9 ps
+and are replaced.
 
 Power and IR drop
 -----------------
@@ -348,6 +355,8 @@ with frame errors, with the egress ready 90% of the time.
 ======================  =========================  ======================
 Run                     Power at TT                Static IR drop
 ======================  =========================  ======================
+run 20 (sign-off)       82.3 mW                    1.99% on VDD (13.9 mV),
+                                                   1.94% on VSS (13.6 mV)
 run 17 (sign-off)       82.3 mW                    1.99% on VDD (13.9 mV),
                                                    1.94% on VSS
 run 6 (sign-off)        80.1 mW                    2.0% (14 mV), worst
@@ -360,7 +369,7 @@ The drop is that of the block alone, with each supply net fed at its M9
 pins, and assumes 1.5 mW for each ``fakeram_256x64`` and 1 mW for each
 ``fakeregfile_128x64`` (19 mW for the 14 macros). The specification's limit
 of 3% per rail holds for the chip as a whole, and the drop of the chip's
-grid down to the slice's M9 pins adds to that of the slice. Run 17, on the
+grid down to the slice's M9 pins adds to that of the slice. Run 20, on the
 outline of the RTL freeze, therefore leaves 1.0% of the supply on each rail
 to the grid above the slice. Runs 5 and 6 used the outline of runs 5 to 8
 with the same grid.
