@@ -8,9 +8,9 @@ two-way policy table, and forwards, drops, truncates or answers the query
 with an A, AAAA or NODATA record. It is implemented flat in ASAP7 at
 900 MHz with 14 SRAM macros (`dunleer_rrl`).
 
-![Routed layout, run 18](doc/routed_run18.png)
+![Routed layout, run 20](doc/routed_run20.png)
 
-*Routed design of run 18 after its repair stage (RTL of 7075a82, `make picture OUT=build/run18 PICTURE_STAGE=5_eco PICTURE_OUTLINES=0`): a 376.5 x 97.2 um die, the bucket
+*Routed design of run 20 after its hold touch-up (RTL of 7075a82, `make picture OUT=build/run20 PICTURE_STAGE=5_hold PICTURE_OUTLINES=0`): a 376.5 x 97.2 um die, the bucket
 and policy macros as a row along the south edge, the query buffer stacked
 at the east end, signal routing on M2 to M7 and the supply mesh on M8 and
 M9.*
