@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) flow/$(DESIGN)/reserve.tcl $(LIB)/common.tcl $(LIB)/re
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: legal legal-check slack-table loop-slack own-checks pin-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco eco-finish eco-views eco-signoff all synth floorplan global place cts groute route eco hold finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
+.PHONY: legal legal-check slack-table loop-slack own-checks pin-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco func-vt eco-finish eco-views eco-signoff all synth floorplan global place cts groute route eco hold finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -226,8 +226,12 @@ eco-compare: eco-synth eco-probe $(if $(filter $(OUT)/6_finish/6_final.odb,$(ECO
 func-eco: eco-compare
 	@INPUT=$(ECO_BASE) EDITS=$(ECO_OUT)/5_compare/func_eco_edits.tcl $(STAGE) $(ECO_OUT)/5_func_eco 5_func_eco.odb $(ECO_BASE) $(ECO_OUT)/5_compare/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/extract.tcl $(LIB)/detail.tcl $(LIB)/scan.tcl $(LIB)/reroute.tcl $(LIB)/eco_route.tcl $(LIB)/func_eco.tcl flow/$(DESIGN)/func_eco.tcl -- $(OPENROAD) $(LIB)/func_eco.tcl
 
-eco-finish: func-eco
-	@INPUT=$(ECO_OUT)/5_func_eco/5_func_eco.odb $(STAGE) $(ECO_OUT)/6_finish 6_final.gds $(ECO_OUT)/5_func_eco/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl
+# setup touch-up of the ECO by threshold swaps on its routed database, no wire changed
+func-vt: func-eco
+	@INPUT=$(ECO_OUT)/5_func_eco/5_func_eco.odb SPEF=$(ECO_OUT)/5_func_eco/5_func_eco.spef $(STAGE) $(ECO_OUT)/5_func_vt 5_func_vt.odb $(ECO_OUT)/5_func_eco/stamp $(COMMON) $(LIB)/func_vt.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/func_vt.tcl
+
+eco-finish: func-vt
+	@INPUT=$(ECO_OUT)/5_func_vt/5_func_vt.odb $(STAGE) $(ECO_OUT)/6_finish 6_final.gds $(ECO_OUT)/5_func_vt/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl
 
 eco-views: eco-finish
 	@for corner in slow fast; do \
