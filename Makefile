@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) flow/$(DESIGN)/reserve.tcl $(LIB)/common.tcl $(LIB)/re
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: legal legal-check slack-table loop-slack own-checks pin-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco func-vt eco-finish eco-views eco-signoff all synth floorplan global place cts groute route eco hold finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
+.PHONY: legal legal-check slack-table loop-slack own-checks pin-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco func-vt eco-finish eco-views eco-equiv eco-signoff all synth floorplan global place cts groute route eco hold finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -135,6 +135,7 @@ signoff: views eco-views
 	ODB=$(OUT)/3_place/3_place.odb STAGE_DIR=$(OUT)/checks/density_placed $(OPENROAD) scripts/check_density.tcl || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml -D base=$(patsubst build/%,%,$(OUT)) -D eco=$(patsubst build/%,%,$(ECO_OUT)) || status=1; \
 	$(call own_checks,$(ECO_OUT)) \
+	$(MAKE) eco-equiv || status=1; \
 	exit $$status
 
 # stage-to-stage setup and hold of one run: make slack-table RUN=build/run8
@@ -237,6 +238,11 @@ eco-views: eco-finish
 	@for corner in slow fast; do \
 	  INPUT=$(ECO_OUT)/6_finish/6_final.odb CORNER=$$corner $(STAGE) $(ECO_OUT)/7_views_$$corner $(DESIGN)_$$corner.lib $(ECO_OUT)/6_finish/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/views.tcl $(LIB)/views_sdc.tcl -- $(OPENROAD) $(LIB)/views.tcl || exit 1; \
 	done
+
+# stand-in for sign-off's equivalence of the revision, which leaves the CRC registers undecided: every
+# endpoint of the revision's final netlist proved against its resynthesized RTL
+eco-equiv:
+	python3 scripts/check_eco_equiv.py $(ECO_OUT)/6_finish/6_final.v $(ECO_OUT)/1_synth/$(DESIGN).v $(ECO_OUT)/checks/eco_equiv $(THREADS) $$(echo 'source $(SETUP); puts [dict get $$corner_libs slow]' | tclsh)
 
 eco-signoff: eco-views
 	signoff run signoff/$(DESIGN)_eco.toml -D base=$(patsubst build/%,%,$(OUT)) -D eco=$(patsubst build/%,%,$(ECO_OUT))
