@@ -242,6 +242,17 @@ without macros, taps and fill.
      - 83,230
      - 11,684.1
      - run20_hold_touchup.rst
+   * - 20 ECO
+     - 7075a82 with the customer's revision, on run 20's routed database; ECO stage of 5ac090e, threshold touch-up of 9bec763
+     - ECO, touch-up, finish and sign-off: 28 checks passed, equivalence undecided on the CRC registers (tool row)
+     - +3.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 83,409
+     - 11,705.5
+     - eco20_label_type.rst
 
 The stage-to-stage slack of run 6's worst endpoints is in
 correlation_run06.rst.

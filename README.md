@@ -15,54 +15,65 @@ and policy macros as a row along the south edge, the query buffer stacked
 at the east end, signal routing on M2 to M7 and the supply mesh on M8 and
 M9.*
 
-**Status: the base revision is signed off (SIGNOFF PASS, run 20); the
-customer's revision is not yet.** Run 20 lays out the RTL of 7075a82 at 12
+**Status: release 1.0 candidate. The base revision is signed off
+(SIGNOFF PASS, run 20). The customer's revision is routed and passes 28
+sign-off checks; sign-off's equivalence cannot decide its CRC registers
+(listed as a 'tool:' row, with the project's own endpoint proof passing),
+so it reads SIGNOFF OPEN.** Run 20 lays out the RTL of 7075a82 at 12
 threads: run 19's stages up to its repair stage (01ef54a), then the hold
 touch-up stage of 714c777, which repairs hold on the routed database's
-extracted parasitics with delay cells and routes only their nets (14 cells,
-27 nets). `signoff run signoff/dunleer_rrl.toml -D run=run20 --record -j 8`
-reads SIGNOFF PASS with 28 checks passed: setup +3.3 ps at SS, hold +5.6 ps
-at FF, clock and data slew, DRC, LVS, equivalence, IR drop and the
-function checks (runs/run20_hold_touchup.rst). The own checks are listed
-below with their run. The functional ECO's patch is proved on run 20's
-final netlist (169 cells and 10 registers, all 12,979 endpoints); its
-routing and sign-off are in progress at this commit
-(runs/eco18_label_type.rst for its earlier trials).
+extracted parasitics with delay cells and routes only their nets (14
+cells, 27 nets). Its sign-off reads SIGNOFF PASS with 28 checks passed:
+setup +3.3 ps at SS, hold +5.6 ps at FF, clock and data slew, DRC, LVS,
+equivalence, IR drop and the function checks (runs/run20_hold_touchup.rst).
+The functional ECO adds 179 cells to run 20's routed database and routes
+384 nets; it then missed the period by 43.2 ps at the walker record, and
+a touch-up stage swapped 28 cells on those paths to SLVT without touching
+a wire, which met setup (+3.3 ps) and hold (+5.4 ps)
+(runs/eco20_label_type.rst). Both revisions miss the specification's
+clock skew budget (about 72 ps at SS and 64 ps at FF against 60 and 40).
 
 ## Targets and results
 
-Sign-off figures of the base are from `signoff run signoff/dunleer_rrl.toml -D run=run20 --record -j 8`
-on run 20 (RTL of 7075a82; stages to the repair stage as run 19, repair
-stage of 01ef54a, hold touch-up stage of 714c777), written to
-runs/signoff.csv: SIGNOFF PASS with 28 checks passed. Figures of runs 17
-to 19 are from their sign-off runs, and figures of run 6 are those of the
-freeze RTL.
+Base revision: run 20 (RTL of 7075a82; stages to the repair stage as run
+19, repair stage of 01ef54a, hold touch-up of 714c777), signed off by
+`signoff run signoff/dunleer_rrl.toml -D run=run20 --record -j 8`:
+SIGNOFF PASS with 28 checks passed. Customer's revision: the functional
+ECO on run 20's routed database (`build/run20_eco`; ECO stage and
+comparison as committed at 5ac090e, threshold touch-up of 9bec763),
+`signoff run signoff/dunleer_rrl_eco.toml -D base=run20 -D eco=run20_eco --record -j 8`:
+28 checks passed and equivalence failed on undecided CRC points (a
+'tool:' row in signoff/pending, with the own check `make eco-equiv`
+standing in). Both are written to runs/signoff.csv. The own checks are
+`make own-checks` on each. Older figures name their run.
 
-| Target | Specification | Measured | Run, revision |
-|---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off; within 5% of the period (-56 ps) at placement | +3.3 ps at sign-off (run 20; run 18 +3.8 ps); +3.1 ps placed; run 17 -0.007 ps at one endpoint; run 16 (RTL of 90e281e) -80.9 ps; freeze RTL -133.9 ps (run 6) | signoff run, run 20; runs 6, 16, 17, 18 |
-| walker carry loop reserve | at least 100 ps after routing, in `carry`, `phase`, `reported` and the four walker outputs that the ECO changes | on run 18's finished database, extracted: `carry[5]` +104.0 ps, `phase` +187.0 ps, `reported` +129.5 ps, `walk_record_valid` +93.8 ps (6.2 ps short; the repair stage had met the reserve before it routed the repaired nets again); run 17 at sign-off: `carry` +111.5 ps, `reported` +93.3 ps | make loop-slack's endpoint table, run 18; signoff run, run 17 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +5.6 ps at sign-off in both modes (run 20, after the hold touch-up); run 19 -0.22 ps at `output_last_lane[4]` of the responder; run 18 -2.5 ps at two SRAM inputs; run 17 +3.5 ps | signoff run, runs 20, 19, 18 and 17 |
-| size | about 50,000 cells, 14 SRAMs | 78,670 synthesized by sign-off's count (78,684 in the synthesis report; by unit in the specification), 78,456 placed, 83,216 after the repair stage and 83,230 after the hold touch-up (run 20); 14 macros | signoff run, run 20 |
-| SLVT share | at most 28% of cells | 1.4% after the repair stage (run 18) | scripts/check_layout.tcl, run 18 |
-| outline | strip about 4:1, 50% starting utilization; die at most 36,700 um2 | 376.5 x 97.2 um die, 36,600 um2 (run 10, the freeze outline); run 6 routed on 364.3 x 94.2 um | run 10; signoff run, run 6 |
-| pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | scripts/check_layout.tcl, run 18 |
-| scan | eight chains by location, each flushing | 8 chains flush an 11,459-bit pattern, 11,203 of 11,203 scan registers | scripts/check_scan_shift.tcl, run 18 |
-| reset | no control output unknown after reset | none in 2,492 clk and 278 cfg_clk samples, synthesized and final netlists | scripts/check_x_reset.tcl, run 18 |
-| layers | signal M1 to M7, M8 and M9 power | signal M2 to M7, supply mesh on M8 and M9; routing, DRC and LVS pass, detailed routing without violations | signoff run, run 20 |
-| static IR drop | at most 3% per rail | 1.99% on VDD (13.9 mV), 1.94% on VSS (13.6 mV), 82.3 mW on the workload at TT | signoff run, run 20 |
-| latency | at most 12 cycles | 10 cycles (bench_latency_cycles) | signoff run, run 6 |
-| throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out; 2 cycles lost per table access | same run |
-| answer rate | 32 bytes per cycle out while queries wait | 1.000 egress beats per cycle on back-to-back answered minimum-size queries (0.874 before 90e281e); mixes of answers with drops 2.0 cycles per query, with a NODATA answer or a forwarded frame and a drop 2.333 (listed miss) | signoff run --only design,bench, 90e281e |
-| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | 69.1 ps at SS and 61.3 ps at FF after the repair stage (run 18; latest a register of the ingress on a leaf fed over about 105 um); 42.6 and 46.6 ps after the tree on placement parasitics; run 17 88.5 and 77.3 ps | scripts/check_clock_skew.tcl, run 18 |
-| hold cells after the tree | about 2,000 | 1,506 after the tree, 540 at global routing, 219 in the repair stage and 14 in the hold touch-up (run 20; run 18's repair stage 163); 11,179 in run 8 | runs 20, 18 and 8 |
-| walker region density | at most 60% | 51.1% placed (run 17, the same placement) and 54.5% after the repair stage (run 18, placement density 0.57) | scripts/check_density.tcl, runs 17 and 18 |
-| testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items, with 19 descriptor reuse cases in backpressure (they fail on the RTL before the wrap bits) and name limit and zero-byte cases in malformed (the bench takes at most 12 runs); design 14 of 14 | signoff run --only lock,design,bench,coverage,mutants on the content of 758eb0b |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) at sign-off of run 20 (RTL of 7075a82; survivors 12, 13, 33, 102, 108) | signoff run, run 20 |
-| coverage | 90% of lines and branches | passes (3 of 3 items); counted at 9191ba2: 99.7% of lines (1,556 of 1,560), 99.8% of branches (580 of 581), the uncovered lines being the `select_fix` branch of the responder's sinkhole select, which no bench run reaches | same run; 9191ba2 |
-| walker W2 equivalence | proved against the trial RTL | all 70 cases proved for the restructured walker of f5ec33c, whose W1 registers the chase inside each lane group and the frame's DNS offset terms (2 h 48 min at 2 jobs), with the proof's checks of one clock per register group and no loop each failing on a bad copy; earlier all 70 for 060fb38 and b9d22dc; fails on a changed copy | make prove-walker, f5ec33c |
-| port traces after restructuring | equal to the trial RTL, cycle for cycle | 11 of 11 runs equal at f5ec33c with the response path substituted; 10 of 10 at 060fb38 | make port-traces |
-| functional ECO | at most 200 cells, proved equivalent | 169 cells and 10 registers, none moved; 44 of 44 points and all 12,979 endpoints proved by the project's miters on run 18's repaired netlist (and with the earlier patch on runs 13, 16 and 17); placed on that netlist, the walker record misses the period by 6.2 ps at SS (placement parasitics); not yet routed or signed off on any base; the patched bench passes 12 of 12 runs and fails 8 of 16 items on the base RTL | make eco-compare and make func-eco, run 18 (runs/eco18_label_type.rst) |
+| Target | Specification | Base revision (run 20) | Customer's revision (run 20's ECO) | Source |
+|---|---|---|---|---|
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | +3.3 ps (run 18 +3.8, run 17 -0.007, run 16 -80.9, freeze RTL -133.9 in run 6) | +3.3 ps, after 28 cells swapped to SLVT on the routed ECO (-43.2 ps before) | signoff run |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +5.6 ps in both modes (run 19 -0.22, run 18 -2.5) | +5.4 ps | signoff run |
+| walker carry loop reserve | 100 ps for the ECO after routing | `carry`, `phase`, `reported` +104.0 ps; the walker outputs that the ECO changes +93.8 ps in run 18 (6.2 ps short, not measured on run 20) | the reserve is spent: `carry`, `phase`, `reported` +59.5 ps against the period | make loop-slack (runs/eco20_label_type.rst) |
+| functional ECO size | at most 200 cells added or moved | | 179 added (169 cells, 10 registers), none moved, 28 resized in place; 384 nets routed again | signoff run (frozen, goals) |
+| functional ECO equivalence | the revision's netlist equals its resynthesized RTL | | 44 of 44 points and 12,979 of 12,979 endpoints proved by the comparison; final netlist 12,979 of 12,979 endpoint pairs (`make eco-equiv`); sign-off's equiv leaves 33 CRC registers undecided (tool row) | make eco-compare, make eco-equiv, signoff run |
+| size | about 50,000 cells, 14 SRAMs | 78,670 synthesized (sign-off's count; by unit in the specification), 78,456 placed, 83,230 final; 14 macros | 78,490 synthesized, 83,409 final | signoff run |
+| SLVT share | at most 28% of cells | 1.4% (1,196 of 83,230) | 1.5% (1,262 of 83,409) | scripts/check_layout.tcl |
+| outline | strip about 4:1, 50% starting utilization; die at most 36,700 um2 | 376.5 x 97.2 um, 36,600 um2 | the same, frozen | signoff run |
+| pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | the same, frozen | scripts/check_layout.tcl |
+| scan | eight chains by location, each flushing | 8 chains flush an 11,459-bit pattern, 11,203 of 11,203 scan registers | 11,469-bit pattern, 11,213 of 11,213, the ten new registers in their chains | scripts/check_scan_shift.tcl |
+| reset | no control output unknown after reset | none in 2,492 clk and 278 cfg_clk samples, synthesized and final netlists | the same | scripts/check_x_reset.tcl |
+| layers, routing, DRC, LVS | signal M1 to M7, M8 and M9 power | signal M2 to M7, mesh on M8 and M9; all pass | all pass | signoff run |
+| static IR drop | at most 3% per rail | 1.99% on VDD (13.9 mV), 1.94% on VSS (13.6 mV) | passes (see the run record) | signoff run |
+| power on the workload at TT | (figure only) | 82.26 mW | 82.25 mW | signoff run |
+| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | **missed**: 72.3 ps at SS, 64.3 ps at FF (run 18 69.1 and 61.3, run 17 88.5 and 77.3; 42.6 and 46.6 after the tree on placement parasitics) | **missed**: 72.9 and 64.6 ps | scripts/check_clock_skew.tcl |
+| walker region density | at most 60% | 54.5% final (51.1% placed in run 17, the same placement) | 54.9% | scripts/check_density.tcl |
+| hold cells after the tree | about 2,000 | 1,506 after the tree, 540 at global routing, 219 in the repair stage, 14 in the hold touch-up | none added | runs 18 to 20 |
+| latency | at most 12 cycles | 10 cycles | 10 cycles | signoff run (bench) |
+| throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out | the same | signoff run (bench) |
+| answer rate | 32 bytes per cycle out while queries wait | 1.000 egress beats per cycle on answered minimum-size queries; two mixes with a drop 2.333 cycles per query (listed miss) | the same | signoff run (bench) |
+| testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items | 12 of 12 runs, 16 of 16 items (the `label_type` run added; it fails 8 of 16 items on the base RTL) | signoff run |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%); survivors 12, 13, 33, 102, 108 | passes; survivors 12, 13, 19, 33, 102, 108 (19 not analysed) | signoff run |
+| coverage | 90% of lines and branches | passes (99.7% of lines, 99.8% of branches counted at 9191ba2) | passes | signoff run |
+| walker W2 equivalence | proved against the trial RTL | all 70 cases proved at f5ec33c (2 h 48 min at 2 jobs) | not applicable | make prove-walker |
+| port traces after restructuring | equal to the trial RTL, cycle for cycle | 11 of 11 runs equal at f5ec33c with the response path substituted | not applicable | make port-traces |
 
 ### Rate across the descriptor queue size
 
@@ -113,16 +124,25 @@ Open, in the order of the work:
   killed by the OOM killer, because a trial of the ECO stage routed a
   second copy of the design beside it, and its routing session was run
   again by hand on the stage's saved database (runs/run18_rebuild.rst).
-* Walker carry loop reserve. On run 18's finished database `carry` keeps
+* Walker carry loop reserve. On run 18's finished database `carry` kept
   +104.0 ps, `phase` +187.0 ps and `reported` +129.5 ps, and the walker
   outputs that the ECO changes +93.8 ps, 6.2 ps short of 100 after the
-  routing of the repaired nets.
-* Clock tree skew. 69.1 ps at SS and 61.3 ps at FF after run 18's repair
-  stage (run 17: 88.5 and 77.3 ps), budget 60 and 40 ps. The latest pin is
-  still `u_front.u_ingress.p1_write_addr` on the leaf of the p1 gate's
-  region 3, whose driver is fed over about 105 um from its parent; moving
-  its far dummy load took only 3 ps, so only the tree stage can shorten
-  it (not tried). The free registers alone spread 60.3 ps at SS in run 17.
+  routing of the repaired nets. Run 20 has the same registers at +104.0 ps
+  (`make loop-slack`); its walker outputs were not measured separately.
+  The ECO then took the walker record 43.2 ps past the period, which the
+  threshold touch-up recovered.
+* Clock tree skew (listed miss). 72.3 ps at SS and 64.3 ps at FF on run
+  20 (72.9 and 64.6 ps on its ECO; run 18 69.1 and 61.3, run 17 88.5 and
+  77.3), budget 60 and 40 ps. The latest pin is still
+  `u_front.u_ingress.p1_write_addr` on the leaf of the p1 gate's region 3,
+  whose driver is fed over about 105 um from its parent, and the earliest
+  a free register of the hash unit. Attempts: leaf drivers centered on
+  their loads in the repair stage (run 18, from 88.5 to 69.1 ps at SS),
+  the far dummy load of that leaf moved (3 ps), and the tree stage's own
+  balance, which leaves 42.6 ps at SS but 46.6 ps at FF on placement
+  parasitics, so the FF budget is missed before routing. A fix belongs in
+  the tree stage and needs a new layout; it was not tried. The same skew
+  costs the ECO's walker record path 70 ps.
 * Correlation of estimates. On run 13 the worst 200 setup endpoints lost
   12.6 ps on average from the tree to global routing and 15.6 ps more to
   the extracted database, most of it in the clocks, and hold lost 32.5
@@ -192,25 +212,18 @@ Open, in the order of the work:
 * The functional ECO. The customer's revision is two patches, the RTL
   (eco/label_type_rtl.patch) and the model and bench with the directed
   `label_type` run (eco/label_type_bench.patch), applied to a copy by
-  `make eco-rtl`. The patched RTL synthesizes with 10 more registers, not
-  one, because the walker's status bit 2 is always 0 in the base revision
-  and synthesis removed it from the walker, the lookup queue, the verdict
-  and the status register. The ECO stage finds the base nets that carry
-  the changed RTL signals through a second synthesis of the base RTL with
-  those wires kept (`make eco-probe`), proves each match, and re-drives
-  only those internal points (the walk's too-long outcome, the walk phase
-  and record status, the lookup's query and error decisions, the status
-  set terms). On run 18's repaired netlist the patch is 169 cells and 10
-  registers and every endpoint is proved. Its first form cost 210 ps on
-  the walker record at run 18's global routing, because it put four
-  levels of OR trees behind the chase's reached lanes; the patch now
-  takes each reached lane through an SLVT AO222 and one or two levels,
-  and misses by 6.2 ps when placed on the repaired netlist
-  (runs/eco18_label_type.rst). Open: the ECO stage on a routed and signed-off
-  base, its detailed routing, and sign-off of the customer's revision,
-  none of which has run, and sign-off's equivalence of the revision, which
-  on an earlier trial left the CRC trees undecided against the
-  resynthesized revision.
+  `make eco-rtl`. The ECO stage finds the base nets that carry the changed
+  RTL signals through a second synthesis of the base RTL with those wires
+  kept (`make eco-probe`), proves each match, and re-drives only those
+  points. On run 20 it is 169 cells and 10 registers, all 12,979 endpoints
+  proved; routed and touched up by threshold swaps it passes 28 sign-off
+  checks (runs/eco20_label_type.rst). Open: sign-off's equivalence leaves
+  the 33 CRC registers undecided (tool row; `make eco-equiv` proves every
+  endpoint of the final netlist, and fails on the base's); mutant 19 of
+  the revision's draw (`w1_keep[10]` stuck at 1 in the walker's
+  `group_done`) survives and has not been analysed; the ECO's first
+  routing session stopped on DRT-1231 at a scan input that the ECO had
+  not touched, as the repair stage's does, which costs one session.
 * Status of an over-long name in a frame that is then cut or grows past
   16 beats. The walker sends its too-long record as soon as it finds it,
   so such a frame reads STATUS 0x09 where the model expects 0x0A (cut by a
