@@ -333,7 +333,6 @@ The views leave out the following, and the chip must allow for it.
 * The models of run 6 were written before the views read their extracted
   parasitics back (from 11129c0 on), so they hold no wire delay; those of
   run 20 read them.
-* The customer's revision has no views (see Revisions).
 
 The views of run 20 (``make views OUT=build/run20``) describe the
 signed-off block: setup +3.3 ps at SS and hold +5.6 ps at FF at sign-off.
@@ -420,8 +419,11 @@ The customer's revision is built from the routed base database by an ECO
 that adds or moves at most 200 cells and leaves macros, pins, the power
 grid and the clock tree as they are. The chip therefore places, connects
 and powers both revisions alike, and only the netlist, GDS, SPEF and timing
-models differ. So far the customer's revision exists as two patches and the
-ECO's edit, proved on run 18's repaired netlist (169 cells and 10 flops).
-With both patches applied, ``signoff run --only design,bench`` passes with
-12 of 12 bench runs (16 of 16 items). No routed database, view or full sign-off of it exists
-yet.
+models differ. On run 20 the ECO adds 169 cells and 10 scan registers,
+moves no cell, routes 384 nets again and swaps 28 cells to SLVT in place
+to meet the period. ``make eco-views OUT=build/run20`` writes its views
+in ``build/run20_eco``, in the same form as the base's. The revision meets
+setup (+3.3 ps at SS) and hold (+5.4 ps at FF) at sign-off and passes
+every check except equivalence, whose prover leaves the hash unit's CRC
+registers undecided; the project's own endpoint proof of the final
+netlist against the resynthesized revision passes.
