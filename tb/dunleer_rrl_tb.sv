@@ -2172,6 +2172,23 @@ module dunleer_rrl_tb;
       reg_expect(REG_STATUS);
       check_counters();
 
+      // name end in every lane, and the last QCLASS byte cut off
+      // An IPv4 name without a tag starts at lane 22 of beat 1, so lengths 11 to 42 put
+      // its zero byte in lanes 0 to 31 of beat 2, and each cut drops the byte at lane + 4.
+      clear_status();
+      for (int length = 11; length <= 42; length++) begin
+        spec = plain_spec(7);
+        spec.ipv6 = 1'b0;
+        spec.vlan = 1'b0;
+        spec.client_addr = client_of(7, 1'b0);
+        spec.name = content_rng.name(length, 63, 30);
+        spec.cut_length = spec.full_length() - 1;
+        void'(queue_spec(spec));
+      end
+      wait_idle();
+      reg_expect(REG_STATUS);
+      check_counters();
+
       // one-beat, seventeen-beat and twenty-beat frames, and a legal sixteen-beat one
       clear_status();
       for (int i = 0; i < 3; i++) begin
