@@ -112,7 +112,21 @@ must::
 
   check_eco_equiv FAIL: 12561 of 12969 endpoint pairs proved (...), 408 failed, 0 undecided, 10 endpoints missing in build/run20/6_finish/6_final.v, 268 s
 
-The sign-off item is listed in signoff/pending as a 'tool:' row.
+The sign-off item is listed in signoff/pending as a 'tool:' row. With it,
+the same configuration run again (``-j 6``, bench of 5ac090e) reads::
+
+  SIGNOFF OPEN dunleer_rrl_eco (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
+
+Its frozen figures are 179 cells added, 0 removed, 28 resized and 0
+moved, and 704 nets whose wires differ from the base's (the stage itself
+destroyed and routed 384; the router also reworked wires next to them).
+IR drop is 1.99% on VDD and 1.94% on VSS. The mutants pass with 26 of 30
+(86.7%) and 18 of 20 control mutants (90%). Six survive: the base's five
+(12, 13, 33, 102, 108) and 19, ``w1_keep[10]`` stuck at 1 in the walker's
+``group_done``, which makes a question complete when its name ends in
+lane 6 of a beat and lane 10 is not kept. The bench of c1c10da adds a
+sweep of cut questions with the name end in each of the 32 lanes; its
+effect on the mutant is read in the sign-off run at that commit.
 
 Own checks of the revision
 --------------------------

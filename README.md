@@ -52,7 +52,7 @@ standing in). Both are written to runs/signoff.csv. The own checks are
 | clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | +3.3 ps (run 18 +3.8, run 17 -0.007, run 16 -80.9, freeze RTL -133.9 in run 6) | +3.3 ps, after 28 cells swapped to SLVT on the routed ECO (-43.2 ps before) | signoff run |
 | hold at FF, 8 ps uncertainty | slack >= 0 | +5.6 ps in both modes (run 19 -0.22, run 18 -2.5) | +5.4 ps | signoff run |
 | walker carry loop reserve | 100 ps for the ECO after routing | `carry`, `phase`, `reported` +104.0 ps; the walker outputs that the ECO changes +93.8 ps in run 18 (6.2 ps short, not measured on run 20) | the reserve is spent: `carry`, `phase`, `reported` +59.5 ps against the period | make loop-slack (runs/eco20_label_type.rst) |
-| functional ECO size | at most 200 cells added or moved | | 179 added (169 cells, 10 registers), none moved, 28 resized in place; 384 nets routed again | signoff run (frozen, goals) |
+| functional ECO size | at most 200 cells added or moved | | 179 added (169 cells, 10 registers), none moved or removed, 28 resized in place; the stage routed 384 nets again, and sign-off counts 704 nets whose wires changed | signoff run (frozen, goals) |
 | functional ECO equivalence | the revision's netlist equals its resynthesized RTL | | 44 of 44 points and 12,979 of 12,979 endpoints proved by the comparison; final netlist 12,979 of 12,979 endpoint pairs (`make eco-equiv`); sign-off's equiv leaves 33 CRC registers undecided (tool row) | make eco-compare, make eco-equiv, signoff run |
 | size | about 50,000 cells, 14 SRAMs | 78,670 synthesized (sign-off's count; by unit in the specification), 78,456 placed, 83,230 final; 14 macros | 78,490 synthesized, 83,409 final | signoff run |
 | SLVT share | at most 28% of cells | 1.4% (1,196 of 83,230) | 1.5% (1,262 of 83,409) | scripts/check_layout.tcl |
@@ -61,7 +61,7 @@ standing in). Both are written to runs/signoff.csv. The own checks are
 | scan | eight chains by location, each flushing | 8 chains flush an 11,459-bit pattern, 11,203 of 11,203 scan registers | 11,469-bit pattern, 11,213 of 11,213, the ten new registers in their chains | scripts/check_scan_shift.tcl |
 | reset | no control output unknown after reset | none in 2,492 clk and 278 cfg_clk samples, synthesized and final netlists | the same | scripts/check_x_reset.tcl |
 | layers, routing, DRC, LVS | signal M1 to M7, M8 and M9 power | signal M2 to M7, mesh on M8 and M9; all pass | all pass | signoff run |
-| static IR drop | at most 3% per rail | 1.99% on VDD (13.9 mV), 1.94% on VSS (13.6 mV) | passes (see the run record) | signoff run |
+| static IR drop | at most 3% per rail | 1.99% on VDD (13.9 mV), 1.94% on VSS (13.6 mV) | 1.99% on VDD (13.9 mV), 1.94% on VSS (13.6 mV) | signoff run |
 | power on the workload at TT | (figure only) | 82.26 mW | 82.25 mW | signoff run |
 | clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | **missed**: 72.3 ps at SS, 64.3 ps at FF (run 18 69.1 and 61.3, run 17 88.5 and 77.3; 42.6 and 46.6 after the tree on placement parasitics) | **missed**: 72.9 and 64.6 ps | scripts/check_clock_skew.tcl |
 | walker region density | at most 60% | 54.5% final (51.1% placed in run 17, the same placement) | 54.9% | scripts/check_density.tcl |
@@ -70,7 +70,7 @@ standing in). Both are written to runs/signoff.csv. The own checks are
 | throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out | the same | signoff run (bench) |
 | answer rate | 32 bytes per cycle out while queries wait | 1.000 egress beats per cycle on answered minimum-size queries; two mixes with a drop 2.333 cycles per query (listed miss) | the same | signoff run (bench) |
 | testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items | 12 of 12 runs, 16 of 16 items (the `label_type` run added; it fails 8 of 16 items on the base RTL) | signoff run |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%); survivors 12, 13, 33, 102, 108 | passes; survivors 12, 13, 19, 33, 102, 108 (19 not analysed) | signoff run |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%); survivors 12, 13, 33, 102, 108 | 26 of 30 (86.7%), 18 of 20 (90%) before c1c10da, survivors 12, 13, 19, 33, 102, 108; the bench of c1c10da adds a case for 19 | signoff run |
 | coverage | 90% of lines and branches | passes (99.7% of lines, 99.8% of branches counted at 9191ba2) | passes | signoff run |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved at f5ec33c (2 h 48 min at 2 jobs) | not applicable | make prove-walker |
 | port traces after restructuring | equal to the trial RTL, cycle for cycle | 11 of 11 runs equal at f5ec33c with the response path substituted | not applicable | make port-traces |
@@ -271,9 +271,9 @@ KLayout and tcllib. The ASAP7 platform is read from
 | Command | Does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement, made legal by `detailed_placement` without the placement stage's repair (`make legal`, 134 s on run 12's global placement at 2 threads), then the floorplan target script (72 of 72 items) and `signoff run --early` (5 of 5 groups, 136 s) on that database |
-| `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow up to each stage; each stage is redone only when the content of its inputs changes |
+| `make place`, `make cts`, `make route`, `make eco`, `make hold`, `make finish` | the flow up to each stage; each stage is redone only when the content of its inputs changes (`make hold` is the hold touch-up on the routed, extracted database) |
 | `make views` | the hand-off views: GDS, LEF, netlist and SDC, Liberty and SPEF for the slow and fast corners (written for run 6 in 76 s a corner) |
-| `make signoff` | everything from a clean checkout to the views, then `signoff run` in full and the project's own checks (layout targets, scan shift, four-state reset) |
+| `make signoff` | both revisions from a clean checkout to their views, then `signoff run` of both configurations, the own checks of both and `make eco-equiv` (about five hours at 12 threads) |
 | `make prove-walker` | the equivalence proof of the walker's W2 against the trial RTL (hours) |
 | `make prove-hash` | the equivalence proof of the hash unit against its form before the H1 and H2 change (77 s) |
 | `make unit-timing` | one unit synthesized alone and timed at SS against the SDC's clock, with the worst slack of its named path groups (`UNITS`) |
@@ -284,6 +284,7 @@ KLayout and tcllib. The ASAP7 platform is read from
 | `make loop-slack` | worst setup slack of the walker carry loop, the responder, the response beat data, the lookup unit and the descriptor queue on the final routed databases of both revisions (extracted, the carry registers against the period), beside the trial RTL's run 2 |
 | `make unit-sizes` | synthesized cells, area and flops by unit, for the specification's size table |
 | `make pin-table` | the integration notes' pin, edge and supply strap tables from a finished database (`scripts/pin_table.tcl`) |
-| `make eco-compare`, `make func-eco`, `make eco-finish`, `make eco-views` | the functional ECO on the finished base: comparison and patch, the scripted ECO stage on the routed database, finish and views of the customer's revision (`ECO_OUT`) |
+| `make eco-compare`, `make func-eco`, `make func-vt`, `make eco-finish`, `make eco-views` | the functional ECO on the finished base: comparison and patch, the scripted ECO stage on the routed database, the setup touch-up by threshold swaps, finish and views of the customer's revision (`ECO_OUT`) |
+| `make eco-equiv` | every endpoint of the revision's final netlist proved against its resynthesized RTL (`scripts/check_eco_equiv.py`), standing in for sign-off's equivalence of the revision |
 
 Build results go to `build/`, which may be a link to a cache folder.
