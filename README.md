@@ -51,7 +51,7 @@ standing in). Both are written to runs/signoff.csv. The own checks are
 |---|---|---|---|---|
 | clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | +3.3 ps (run 18 +3.8, run 17 -0.007, run 16 -80.9, freeze RTL -133.9 in run 6) | +3.3 ps, after 28 cells swapped to SLVT on the routed ECO (-43.2 ps before) | signoff run |
 | hold at FF, 8 ps uncertainty | slack >= 0 | +5.6 ps in both modes (run 19 -0.22, run 18 -2.5) | +5.4 ps | signoff run |
-| walker carry loop reserve | 100 ps for the ECO after routing | `carry`, `phase`, `reported` +104.0 ps; the walker outputs that the ECO changes +93.8 ps in run 18 (6.2 ps short, not measured on run 20) | the reserve is spent: `carry`, `phase`, `reported` +59.5 ps against the period | make loop-slack (runs/eco20_label_type.rst) |
+| walker carry loop reserve | 100 ps for the ECO after routing | `carry` +104.0, `phase` +186.8, `reported` +131.4 ps; of the walker outputs that the ECO changes `walk_record_status` +104.4 ps and `walk_record_valid` +93.1 ps (6.9 ps short) | the reserve is spent: `walk_record_status` +6.3, `walk_record_valid` +37.6, `reported` +59.5, `carry` +102.3 ps against the period | make loop-slack's endpoint tables |
 | functional ECO size | at most 200 cells added or moved | | 179 added (169 cells, 10 registers), none moved or removed, 28 resized in place; the stage routed 384 nets again, and sign-off counts 704 nets whose wires changed | signoff run (frozen, goals) |
 | functional ECO equivalence | the revision's netlist equals its resynthesized RTL | | 44 of 44 points and 12,979 of 12,979 endpoints proved by the comparison; final netlist 12,979 of 12,979 endpoint pairs (`make eco-equiv`); sign-off's equiv leaves 33 CRC registers undecided (tool row) | make eco-compare, make eco-equiv, signoff run |
 | size | about 50,000 cells, 14 SRAMs | 78,670 synthesized (sign-off's count; by unit in the specification), 78,456 placed, 83,230 final; 14 macros | 78,490 synthesized, 83,409 final | signoff run |
@@ -124,12 +124,12 @@ Open, in the order of the work:
   killed by the OOM killer, because a trial of the ECO stage routed a
   second copy of the design beside it, and its routing session was run
   again by hand on the stage's saved database (runs/run18_rebuild.rst).
-* Walker carry loop reserve. On run 18's finished database `carry` kept
-  +104.0 ps, `phase` +187.0 ps and `reported` +129.5 ps, and the walker
-  outputs that the ECO changes +93.8 ps, 6.2 ps short of 100 after the
-  routing of the repaired nets. Run 20 has the same registers at +104.0 ps
-  (`make loop-slack`); its walker outputs were not measured separately.
-  The ECO then took the walker record 43.2 ps past the period, which the
+* Walker carry loop reserve. On run 20's finished database `carry` keeps
+  +104.0 ps, `phase` +186.8 ps and `reported` +131.4 ps, but
+  `walk_record_valid`, one of the walker outputs that the ECO changes,
+  keeps +93.1 ps, 6.9 ps short of 100 (run 18: 6.2 ps short). The repair
+  stage meets the reserve before it routes the repaired nets again. The
+  ECO itself took the walker record 43.2 ps past the period, which the
   threshold touch-up recovered.
 * Clock tree skew (listed miss). 72.3 ps at SS and 64.3 ps at FF on run
   20 (72.9 and 64.6 ps on its ECO; run 18 69.1 and 61.3, run 17 88.5 and
