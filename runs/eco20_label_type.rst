@@ -128,6 +128,16 @@ lane 6 of a beat and lane 10 is not kept. The bench of c1c10da adds a
 sweep of cut questions with the name end in each of the 32 lanes; its
 effect on the mutant is read in the sign-off run at that commit.
 
+At c1c10da the configuration reads the same verdict, and mutant 19 is
+caught (27 of 30 mutants, 90%; survivors 12, 13, 33, 102 and 108)::
+
+  SIGNOFF OPEN dunleer_rrl_eco (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
+
+On the same content the base's ``signoff run signoff/dunleer_rrl.toml
+-D run=run20 --release -j 7`` reads::
+
+  SIGNOFF PASS dunleer_rrl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks of the revision
 --------------------------
 

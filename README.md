@@ -15,11 +15,15 @@ and policy macros as a row along the south edge, the query buffer stacked
 at the east end, signal routing on M2 to M7 and the supply mesh on M8 and
 M9.*
 
-**Status: release 1.0 candidate. The base revision is signed off
-(SIGNOFF PASS, run 20). The customer's revision is routed and passes 28
-sign-off checks; sign-off's equivalence cannot decide its CRC registers
-(listed as a 'tool:' row, with the project's own endpoint proof passing),
-so it reads SIGNOFF OPEN.** Run 20 lays out the RTL of 7075a82 at 12
+**Status: release 1.0. The base revision is signed off: run 20 reads
+SIGNOFF PASS, and `signoff run signoff/dunleer_rrl.toml -D run=run20
+--release -j 7` on the content of c1c10da reads SIGNOFF PASS with 29 checks
+passed. The customer's revision (run 20's ECO) reads SIGNOFF OPEN on the
+same content, with 29 checks passed and equivalence open on a 'tool:' row:
+sign-off's prover cannot decide its CRC registers, and the project's own
+endpoint proof (`make eco-equiv`) passes. It has not been run with
+`--release`, which allows nothing open. Both revisions miss the
+specification's clock skew budget.** Run 20 lays out the RTL of 7075a82 at 12
 threads: run 19's stages up to its repair stage (01ef54a), then the hold
 touch-up stage of 714c777, which repairs hold on the routed database's
 extracted parasitics with delay cells and routes only their nets (14
@@ -32,6 +36,9 @@ a touch-up stage swapped 28 cells on those paths to SLVT without touching
 a wire, which met setup (+3.3 ps) and hold (+5.4 ps)
 (runs/eco20_label_type.rst). Both revisions miss the specification's
 clock skew budget (about 72 ps at SS and 64 ps at FF against 60 and 40).
+Run 20 was made by the committed make targets at `THREADS=12`, stage by
+stage over three sessions (runs 18, 19 and 20); `make signoff` has not
+been run from a clean checkout in one piece.
 
 ## Targets and results
 
@@ -70,7 +77,7 @@ standing in). Both are written to runs/signoff.csv. The own checks are
 | throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out | the same | signoff run (bench) |
 | answer rate | 32 bytes per cycle out while queries wait | 1.000 egress beats per cycle on answered minimum-size queries; two mixes with a drop 2.333 cycles per query (listed miss) | the same | signoff run (bench) |
 | testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items | 12 of 12 runs, 16 of 16 items (the `label_type` run added; it fails 8 of 16 items on the base RTL) | signoff run |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%); survivors 12, 13, 33, 102, 108 | 26 of 30 (86.7%), 18 of 20 (90%) before c1c10da, survivors 12, 13, 19, 33, 102, 108; the bench of c1c10da adds a case for 19 | signoff run |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%); survivors 12, 13, 33, 102, 108 | 27 of 30 (90%), 18 of 20 (90%) at c1c10da, survivors 12, 13, 33, 102, 108; survivor 19 of the revision's draw (26 of 30 before) is caught by the cut-question sweep of c1c10da | signoff run |
 | coverage | 90% of lines and branches | passes (99.7% of lines, 99.8% of branches counted at 9191ba2) | passes | signoff run |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved at f5ec33c (2 h 48 min at 2 jobs) | not applicable | make prove-walker |
 | port traces after restructuring | equal to the trial RTL, cycle for cycle | 11 of 11 runs equal at f5ec33c with the response path substituted | not applicable | make port-traces |
@@ -219,9 +226,7 @@ Open, in the order of the work:
   proved; routed and touched up by threshold swaps it passes 28 sign-off
   checks (runs/eco20_label_type.rst). Open: sign-off's equivalence leaves
   the 33 CRC registers undecided (tool row; `make eco-equiv` proves every
-  endpoint of the final netlist, and fails on the base's); mutant 19 of
-  the revision's draw (`w1_keep[10]` stuck at 1 in the walker's
-  `group_done`) survives and has not been analysed; the ECO's first
+  endpoint of the final netlist, and fails on the base's); the ECO's first
   routing session stopped on DRT-1231 at a scan input that the ECO had
   not touched, as the repair stage's does, which costs one session.
 * Status of an over-long name in a frame that is then cut or grows past
