@@ -327,9 +327,15 @@ The views leave out the following, and the chip must allow for it.
   the budgets follow the mean clock arrival. ``shift`` has no timing
   model. Views of runs before d87785c were written in the flow's own mode,
   in which ``scan_en`` is free.
-* The models take an ideal edge at ``clk`` and ``cfg_clk``, because they
-  would otherwise count the driving cell into each arc. The chip's clock
-  slew at the pins is not in them.
+* The models are written without the constraints' driving cells, with an
+  ideal edge at every input, because a model counts a port's driving cell
+  into each arc from it. The chip's own clock and input slews are not in
+  them. Earlier views set only an ideal edge at ``clk`` and ``cfg_clk``,
+  which OpenSTA does not apply over a driving cell, so they carried the
+  ``BUFx2`` driving cell of ``clk`` in every clock-to-output arc (11.5 ps
+  at FF and 26.3 ps at SS on ``m_axis_tvalid`` at the smallest load). The
+  hand-off SDCs keep the driving cells, each written in a session of its
+  own.
 * The models of run 6 were written before the views read their extracted
   parasitics back (from 11129c0 on), so they hold no wire delay; those of
   run 20 read them.
@@ -337,8 +343,8 @@ The views leave out the following, and the chip must allow for it.
 The views of run 20 (``make views OUT=build/run20``) describe the
 signed-off block: setup +3.3 ps at SS and hold +5.6 ps at FF at sign-off.
 Each timing model was written in a session with its corner alone. From
-``clk`` to ``m_axis_tvalid`` the slow model gives 643.2 ps and the fast one
-391.9 ps at the smallest load (1.44 fF), the clock tree's insertion
+``clk`` to ``m_axis_tvalid`` the slow model gives 617.0 ps and the fast one
+380.3 ps at the smallest load (1.44 fF), the clock tree's insertion
 included. The views of run 6 were written when setup missed by 133.9 ps
 and are replaced.
 
