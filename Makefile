@@ -44,9 +44,10 @@ route: groute
 eco: route
 	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/5_eco 5_eco.odb $(OUT)/5_route/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/extract.tcl $(LIB)/detail.tcl $(LIB)/ports.tcl $(LIB)/leaves.tcl $(LIB)/balance.tcl $(LIB)/reroute.tcl $(LIB)/eco.tcl $(LIB)/eco_route.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/eco.tcl
 
-# hold touch-up on the extracted, routed database: delay cells only, their nets routed
+# clock skew trim (resizes only) and hold touch-up (delay cells only) on the extracted, routed
+# database, the nets of the changed cells routed again
 hold: eco
-	@INPUT=$(OUT)/5_eco/5_eco.odb SPEF=$(OUT)/5_eco/5_eco.spef $(STAGE) $(OUT)/5_hold 5_hold.odb $(OUT)/5_eco/stamp $(COMMON) $(LIB)/detail.tcl $(LIB)/reroute.tcl $(LIB)/eco_route.tcl $(LIB)/hold.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/hold.tcl
+	@INPUT=$(OUT)/5_eco/5_eco.odb SPEF=$(OUT)/5_eco/5_eco.spef $(STAGE) $(OUT)/5_hold 5_hold.odb $(OUT)/5_eco/stamp $(COMMON) $(LIB)/detail.tcl $(LIB)/reroute.tcl $(LIB)/eco_route.tcl $(LIB)/balance.tcl $(LIB)/trim.tcl $(LIB)/hold.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/hold.tcl
 
 finish: hold
 	@INPUT=$(OUT)/5_hold/5_hold.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_hold/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl
