@@ -100,10 +100,12 @@ proc clock_trim_family {master} {
 # A macro copy whose SRAM clock pins are heavy (run 20's register-file copies read 66 ps of slew at SS
 # as BUFx8) cannot be slowed down by a smaller size within the slew limit, and its SRAM came first
 # at both corners (run 20 after a resize trim: 281.4 ps at FF against a mean of 297). Such a copy that
-# arrives more than the leaf window early at both corners moves one level down: its input leaves the
-# net that it shares with the leaf buffers it was copied from, for the output of the nearest of them.
-# The move is kept only when it brings the copy's arrivals nearer the targets; the resize passes then
-# size the copy. Both nets' pins change, so they are listed to be routed again.
+# still arrives more than the leaf window early at both corners after the resize passes moves one
+# level down: its input leaves the net that it shares with the leaf buffers it was copied from, for
+# the output of the nearest of them.
+# The move is kept only when it brings the copy's arrivals nearer the targets, read without the wires
+# of the two nets, whose parasitics the session drops. Both nets' pins change, so they are listed to
+# be routed again.
 proc lower_clock_copies {clock_port budget_slow_ps budget_fast_ps leaf_window_ps report} {
   set block [ord::get_db_block]
   set scale [expr {double($budget_slow_ps) / $budget_fast_ps}]
@@ -170,8 +172,6 @@ proc trim_clock_skew {clock_port budget_slow_ps budget_fast_ps window_ps leaf_wi
   set ::clock_trim_changes [dict create]
   set ::clock_trim_nets {}
   set scale [expr {double($budget_slow_ps) / $budget_fast_ps}]
-  puts $report "macro copies"
-  lower_clock_copies $clock_port $budget_slow_ps $budget_fast_ps $leaf_window_ps $report
   set total 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set ::clock_trim_order {}
@@ -241,6 +241,10 @@ proc trim_clock_skew {clock_port budget_slow_ps budget_fast_ps window_ps leaf_wi
       break
     }
   }
+  # last, because a net whose pins change loses its extracted parasitics in the session, and a resize
+  # pass after the move read the registers on the copy's new net 6 to 12 ps early at FF
+  puts $report "macro copies"
+  lower_clock_copies $clock_port $budget_slow_ps $budget_fast_ps $leaf_window_ps $report
   lassign [clock_trim_stats $::clock_trim_all] slow_target slow_low slow_high fast_target fast_low fast_high slew
   puts $report [format "end: SS %.1f to %.1f (skew %.1f), FF %.1f to %.1f (skew %.1f), worst sink slew at SS %.1f" $slow_low $slow_high [expr {$slow_high - $slow_low}] $fast_low $fast_high [expr {$fast_high - $fast_low}] $slew]
   close $report
