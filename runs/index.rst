@@ -253,6 +253,17 @@ without macros, taps and fill.
      - 83,409
      - 11,705.5
      - eco20_label_type.rst
+   * - 21
+     - 7075a82, run 20's stages to the repair stage; hold stage with the clock skew trim of 2041161
+     - clock skew trim and hold repair done; detailed routing of the trimmed nets still running at 10 violations when recorded
+     - not reached
+     - not reached
+     - +5.2 (before routing)
+     - 0
+     - not reached
+     - those of run 20's repair stage and 4 hold cells
+     - not reached
+     - run21_skew_trim.rst
 
 The stage-to-stage slack of run 6's worst endpoints is in
 correlation_run06.rst.

@@ -1,0 +1,141 @@
+Run 21: a clock skew trim on the routed tree
+============================================
+
+Run 20 met sign-off but missed the specification's clock skew budget in
+the project's own check: 72.3 ps at SS and 64.3 ps at FF over the 11,131
+register and macro clock pins of ``clk``, against 60 and 40 ps. The tree
+stage had left 42.6 and 46.6 ps on placement parasitics. The same check
+on run 20's routed database, before the repair stage, reads 85.2 and
+76.8 ps, so routing spread the tree by about 30 ps. The tree stage
+cannot see that spread.
+
+Run 21 starts from run 20's databases up to the repair stage. They are
+copied with their stamps (RTL of 7075a82, 12 threads). The hold stage is
+that of 2041161: ``make hold`` now runs a clock skew trim
+(flow/lib/trim.tcl) before its hold repair, on the repair stage's
+database and extracted parasitics.
+
+Diagnosis on run 20
+-------------------
+
+The leaf-by-leaf arrivals of run 20's finished database at FF, on its
+extraction, spread from 277.8 to 342.1 ps. This is not a handful of
+outliers:
+
+* 1,883 pins sat on leaves whose earliest pin came before 290 ps, and
+  789 on leaves whose latest came after 325 ps;
+* the walker's w1 gate (1,043 pins) ended 29 ps after the free registers'
+  mean at SS. The tree stage's branch balance had switched it, pass after
+  pass, between a delay buffer in front of its gate (-21.5 ps) and none
+  (+17.1 ps), and stopped on the buffer;
+* the east end of the free tree (``clkbuf_3_4_0_clk_regs``) came about
+  20 ps late;
+* the four register-file SRAMs came first, 15 to 24 ps early at SS. Each
+  one's clock copy, a ``BUFx8``, already read 66 ps of slew at SS on its
+  two heavy clock pins;
+* the ingress's p1 region-3 leaves, fed over 105 to 115 um, came last.
+
+Trim
+----
+
+The trim works on the routed tree in a session of its own, with both
+corners loaded and no on-chip variation derate, as the skew check reads
+them. The flow takes the late rising arrival of a clock pin as its SS
+figure and the early one as its FF figure.
+
+Top down, it takes each buffer or clock gate whose pins all lie on one
+side of the mean and more than 4 ps off it (6 ps at SS), and then each
+leaf driver more than 2 ps off (3 ps at SS). It tries every size and
+threshold flavor of that cell's family (``BUF`` or ``ICG``, LVT or SLVT),
+and keeps the one whose mean arrival comes nearest the two means. Each
+corner's offset counts against its budget (60 and 40 ps). A candidate is
+kept only while no pin's slew exceeds 68 ps at SS, or the pin's worst
+slew before where that was higher.
+
+No cell is added. The resizes leave every net's pins as they were, so
+the extracted parasitics stay valid. A register-file copy that still comes
+early at both corners then moves one level down, below the nearest leaf
+buffer on its input net. That move changes two nets' pins, and the
+session loses their parasitics. A first attempt that moved the copies
+before the resize passes read those leaves' registers 6 to 12 ps early
+at FF, and tuned them on that figure. It was stopped, and the move now
+comes after the passes.
+
+Tried first on run 20's finished database and its extraction, without
+rerouting, and read by the skew check's method:
+
+=============================================  ==========  ==========
+Trim                                           SS (ps)     FF (ps)
+=============================================  ==========  ==========
+none (run 20)                                  72.3        64.3
+on SS alone, resizes only                      36.6        45.0
+on FF alone, resizes only                      72.6        41.8
+both corners, resizes only                     38.6        43.0
+=============================================  ==========  ==========
+
+The trim on FF alone picked small buffers, which slow down more at SS.
+With both corners and resizes only, the FF extremes were the
+register-file copies (281.4 ps) and the p1 region-3 leaves (324.4 ps).
+On that trial database setup read +9.0 ps and hold +2.3 ps, against
++3.3 and +5.6 ps before the trim.
+
+Run 21's hold stage
+-------------------
+
+``make hold OUT=build/run21 THREADS=12`` took run 20's stages up to the
+repair stage as they were. The stage then ran the trim for 1,387 s.
+
+========================  ========  ========  ========  ==========
+Trim, in the session      pass 1    pass 2    pass 3    end
+========================  ========  ========  ========  ==========
+skew at SS (ps)           72.4      44.3      38.9      33.8
+skew at FF (ps)           60.4      39.7      39.7      35.1
+cells resized             1,065     226       51
+========================  ========  ========  ========  ==========
+
+Each column gives the skew at the start of its pass. The session reads FF
+about 4 ps under the skew check: at the start it read 60.4 ps where the
+check reads 64.3 ps on the same database (SS 72.4 and 72.3 ps). The last
+step moved all four register-file copies below a leaf buffer
+(``u_qbuf0`` to ``u_qbuf3``, 7.8 to 17.3 ps early at FF before the move,
+5.5 to 9.4 ps late after it), and left the bank and policy copies where
+they were. In all, 1,189 cells ended with another master. Of these, 1,141
+changed size and 48 changed only their threshold flavor, and four nets
+changed pins.
+
+At the start of hold repair, with the carry loop's reserve applied,
+setup read -5.7 ps. The worst endpoint was ``walk_record_valid``
+against the 1,011 ps reserve (run 20: -6.7 ps), not against the period.
+Hold read +3.0 ps. Hold repair inserted four ``HB4xp67`` and ended at
++5.2 ps. Legalization moved the 1,145 resized and new cells by 3.3 um at
+most (261.7 um in all). 1,391 nets lost their wires.
+
+The first routing session stopped in its second optimization pass, after
+35 minutes, with DRT-1231 at ``u_registers.ipv6_shadow[69]/SE``. That pin
+is on the scan enable tree, which the stage had not touched, as in runs
+13 and 16. The stage routed that net again and started a second session.
+That session read 11,060, 995, 719, 97, 11 and 10 violations, and then
+10 in each of its stubborn-tile passes, which take about 7 minutes each
+on one thread (35.3 GB peak). It was still running when this record was
+written. Nothing after it (finish, views, own checks, sign-off) has run
+on run 21.
+
+Not yet measured
+----------------
+
+The skew of the routed, trimmed tree, the own checks, the views and
+sign-off of run 21 wait for the end of its routing. Run 20 stays the
+signed-off base revision, and the functional ECO has not been run on
+run 21.
+
+The trim adds no cell, but it changes 1,141 cells' outlines. Their nets are
+routed again, so their extracted parasitics will differ from those that
+the trim balanced on. The other weaknesses known at this point:
+
+* The register-file copies moved on figures read without the wires of
+  the two nets that the move changes.
+* The trim measures mean arrivals. A leaf's own spread along its wires
+  (2 to 5 ps) stays.
+* The latest pins are still the p1 region-3 leaves at the end of their
+  105 to 115 um input wires (324.4 ps at FF on the trial database). Only
+  the tree stage's placement of that branch can shorten them.

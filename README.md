@@ -38,7 +38,12 @@ a wire, which met setup (+3.3 ps) and hold (+5.4 ps)
 clock skew budget (about 72 ps at SS and 64 ps at FF against 60 and 40).
 Run 20 was made by the committed make targets at `THREADS=12`, stage by
 stage over three sessions (runs 18, 19 and 20); `make signoff` has not
-been run from a clean checkout in one piece.
+been run from a clean checkout in one piece. Run 21 is in progress and
+is not signed off. It takes run 20's repair stage and runs the hold stage of
+2041161, which first trims the clock tree on the routed database's
+extracted parasitics by resizing clock buffers and gates
+(runs/run21_skew_trim.rst). Its routing was still converging when this
+README was written, and no figure below comes from it.
 
 ## Targets and results
 
@@ -147,9 +152,17 @@ Open, in the order of the work:
   their loads in the repair stage (run 18, from 88.5 to 69.1 ps at SS),
   the far dummy load of that leaf moved (3 ps), and the tree stage's own
   balance, which leaves 42.6 ps at SS but 46.6 ps at FF on placement
-  parasitics, so the FF budget is missed before routing. A fix belongs in
-  the tree stage and needs a new layout; it was not tried. The same skew
-  costs the ECO's walker record path 70 ps.
+  parasitics. The same check on run 20's routed database before its
+  repair stage reads 85.2 and 76.8 ps, so most of the spread comes from
+  routing, which the tree stage cannot see. The fourth attempt is the
+  clock skew trim of the hold stage (2041161, flow/lib/trim.tcl). On run
+  20's finished database, without rerouting, its resizes alone gave
+  38.6 ps at SS and 43.0 ps at FF by the check's method, with setup at
+  +9.0 ps and hold at +2.3 ps. On run 21, with the register-file SRAM
+  copies also moved one level down, the trim session read 33.8 and
+  35.1 ps; that session reads FF about 4 ps under the check. Run 21's
+  routed figure has not been measured. The same skew costs the ECO's
+  walker record path 70 ps.
 * Correlation of estimates. On run 13 the worst 200 setup endpoints lost
   12.6 ps on average from the tree to global routing and 15.6 ps more to
   the extracted database, most of it in the clocks, and hold lost 32.5
@@ -228,7 +241,10 @@ Open, in the order of the work:
   proved; routed and touched up by threshold swaps it passes 28 sign-off
   checks (runs/eco20_label_type.rst). Open: sign-off's equivalence leaves
   the 33 CRC registers undecided (tool row; `make eco-equiv` proves every
-  endpoint of the final netlist, and fails on the base's); the ECO's first
+  endpoint of the final netlist, and fails on the base's). The check was
+  tried again with sign-off 1.6d, at the configuration's patience and at
+  4 times that (`--only equiv`, 294 and 319 s), and left the same 33
+  registers undecided. The ECO's first
   routing session stopped on DRT-1231 at a scan input that the ECO had
   not touched, as the repair stage's does, which costs one session.
 * Status of an over-long name in a frame that is then cut or grows past
@@ -278,7 +294,7 @@ KLayout and tcllib. The ASAP7 platform is read from
 | Command | Does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement, made legal by `detailed_placement` without the placement stage's repair (`make legal`, 134 s on run 12's global placement at 2 threads), then the floorplan target script (72 of 72 items) and `signoff run --early` (5 of 5 groups, 136 s) on that database |
-| `make place`, `make cts`, `make route`, `make eco`, `make hold`, `make finish` | the flow up to each stage; each stage is redone only when the content of its inputs changes (`make hold` is the hold touch-up on the routed, extracted database) |
+| `make place`, `make cts`, `make route`, `make eco`, `make hold`, `make finish` | the flow up to each stage; each stage is redone only when the content of its inputs changes (`make hold` is the clock skew trim and the hold touch-up on the routed, extracted database) |
 | `make views` | the hand-off views: GDS, LEF, netlist and SDC, Liberty and SPEF for the slow and fast corners (written for run 6 in 76 s a corner) |
 | `make signoff` | both revisions from a clean checkout to their views, then `signoff run` of both configurations, the own checks of both and `make eco-equiv` (about five hours at 12 threads) |
 | `make prove-walker` | the equivalence proof of the walker's W2 against the trial RTL (hours) |
