@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) flow/$(DESIGN)/reserve.tcl $(LIB)/common.tcl $(LIB)/re
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: legal legal-check slack-table loop-slack own-checks pin-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco func-vt eco-finish eco-views eco-equiv eco-signoff all synth floorplan global place cts groute route eco hold finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
+.PHONY: trim-trial legal legal-check slack-table loop-slack own-checks pin-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco func-vt eco-finish eco-views eco-equiv eco-signoff all synth floorplan global place cts groute route eco hold finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -44,10 +44,16 @@ route: groute
 eco: route
 	@INPUT=$(OUT)/5_route/5_route.odb $(STAGE) $(OUT)/5_eco 5_eco.odb $(OUT)/5_route/stamp $(COMMON) $(LIB)/rc.tcl $(LIB)/extract.tcl $(LIB)/detail.tcl $(LIB)/ports.tcl $(LIB)/leaves.tcl $(LIB)/balance.tcl $(LIB)/reroute.tcl $(LIB)/eco.tcl $(LIB)/eco_route.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/eco.tcl
 
-# clock skew trim (resizes only) and hold touch-up (delay cells only) on the extracted, routed
-# database, the nets of the changed cells routed again
+# hold touch-up on the extracted, routed database: delay cells only, their nets routed
 hold: eco
-	@INPUT=$(OUT)/5_eco/5_eco.odb SPEF=$(OUT)/5_eco/5_eco.spef $(STAGE) $(OUT)/5_hold 5_hold.odb $(OUT)/5_eco/stamp $(COMMON) $(LIB)/detail.tcl $(LIB)/reroute.tcl $(LIB)/eco_route.tcl $(LIB)/balance.tcl $(LIB)/trim.tcl $(LIB)/hold.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/hold.tcl
+	@INPUT=$(OUT)/5_eco/5_eco.odb SPEF=$(OUT)/5_eco/5_eco.spef $(STAGE) $(OUT)/5_hold 5_hold.odb $(OUT)/5_eco/stamp $(COMMON) $(LIB)/detail.tcl $(LIB)/reroute.tcl $(LIB)/eco_route.tcl $(LIB)/hold.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/hold.tcl
+
+# trial of the clock skew trim (flow/lib/trim.tcl) on a finished run's database and the skew check's
+# extraction, without routing; run 21 ran it inside the hold stage (2041161), and its resized cells'
+# nets, routed again, spread the tree further (runs/run21_skew_trim.rst), so it is not in the flow
+trim-trial:
+	@mkdir -p $(OUT)/trim_trial/reports
+	INPUT=$(OUT)/6_finish/6_final.odb SPEF=$(OUT)/checks/clock_skew/clock_skew.spef OUTPUT=$(OUT)/trim_trial/trimmed.odb STAGE_DIR=$(OUT)/trim_trial $(OPENROAD) $(LIB)/trim.tcl
 
 finish: hold
 	@INPUT=$(OUT)/5_hold/5_hold.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_hold/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl

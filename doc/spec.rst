@@ -690,21 +690,6 @@ leaves are cut into seven chains of equal length along x, and within a
 chain they follow in falling clock arrival, so that a scan hop is never
 captured later than it is launched.
 
-The tree is balanced on placement parasitics, and routing spreads it: run 20
-read 42.6 ps of skew at SS after the tree stage and 85.2 ps once routed. So
-once the design is routed and repaired, the tree is trimmed on the extracted
-parasitics. Top down, a buffer or clock gate whose registers all arrive on
-one side of the mean of every clock pin, and then each leaf driver, takes
-the size and threshold flavor of its own family that brings its registers'
-mean arrival nearest that mean at SS and at FF together, each corner's
-offset counted against its share of the budget below. No cell is added,
-and no clock pin's slew rises above 68 ps at SS (about 56 ps at TT) unless
-it was there before. The register-file SRAMs' clock pins are too heavy for
-a smaller copy, so a copy that clocks its SRAM early at both corners
-moves one level down first, below the nearest leaf buffer that it was
-copied from, and is then sized like the rest. Hold is then repaired on the
-trimmed tree, which also keeps each scan hop's hold.
-
 The skew budget of ``clk`` over every register and macro clock pin is
 60 ps at SS and 40 ps at FF. A scan hop without logic tolerates about
 14 ps of capture-late skew at FF (29.0 ps minimum clock-to-output of

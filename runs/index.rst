@@ -255,14 +255,14 @@ without macros, taps and fill.
      - eco20_label_type.rst
    * - 21
      - 7075a82, run 20's stages to the repair stage; hold stage with the clock skew trim of 2041161
-     - clock skew trim and hold repair done; detailed routing of the trimmed nets still running at 10 violations when recorded
-     - not reached
-     - not reached
-     - +5.2 (before routing)
+     - hold stage with the trim, finish and own checks: clock skew 84.1 ps at SS and 79.2 ps at FF, worse than run 20; trim taken out of the flow
+     - -7.1
+     - -0.007
+     - -19.5
      - 0
-     - not reached
-     - those of run 20's repair stage and 4 hold cells
-     - not reached
+     - 0
+     - 83,220
+     - not read
      - run21_skew_trim.rst
 
 The stage-to-stage slack of run 6's worst endpoints is in

@@ -114,28 +114,59 @@ The first routing session stopped in its second optimization pass, after
 35 minutes, with DRT-1231 at ``u_registers.ipv6_shadow[69]/SE``. That pin
 is on the scan enable tree, which the stage had not touched, as in runs
 13 and 16. The stage routed that net again and started a second session.
-That session read 11,060, 995, 719, 97, 11 and 10 violations, and then
-10 in each of its stubborn-tile passes, which take about 7 minutes each
-on one thread (35.3 GB peak). It was still running when this record was
-written. Nothing after it (finish, views, own checks, sign-off) has run
-on run 21.
+That session read 11,060, 995, 719, 97, 11, 10 and 10 violations, and
+none after its seventh stubborn-tile pass. It routed for 1 h 28 min at
+35.3 GB peak. The stage's own report on its extraction reads setup
+-7.1 ps (a clock gate enable of the register block,
+``table_address[3]`` to ``g_entry[5].u_entry_gate.u_icg``) and hold
+-19.5 ps at FF (``u_response.beat_data[219]`` to
+``u_egress.skid_second[219]``, then three more egress skid registers at
+-14.2 to -10.0 ps).
 
-Not yet measured
-----------------
+Own checks
+----------
 
-The skew of the routed, trimmed tree, the own checks, the views and
-sign-off of run 21 wait for the end of its routing. Run 20 stays the
-signed-off base revision, and the functional ECO has not been run on
-run 21.
+``make own-checks OUT=build/run21``:
 
-The trim adds no cell, but it changes 1,141 cells' outlines. Their nets are
-routed again, so their extracted parasitics will differ from those that
-the trim balanced on. The other weaknesses known at this point:
+========================  ==============================================  ======
+Check                     Figure                                          Result
+========================  ==============================================  ======
+clock skew                84.1 ps at SS, 79.2 ps at FF (60, 40)           FAIL
+walker density            54.4% final (60%)                               pass
+layout                    SLVT 2.0%, 57.6% utilization, 857 pins          pass
+scan shift                8 chains, 11,203 of 11,203 registers            pass
+four-state reset          synthesized and final netlists                  pass
+========================  ==============================================  ======
 
-* The register-file copies moved on figures read without the wires of
-  the two nets that the move changes.
-* The trim measures mean arrivals. A leaf's own spread along its wires
-  (2 to 5 ps) stays.
-* The latest pins are still the p1 region-3 leaves at the end of their
-  105 to 115 um input wires (324.4 ps at FF on the trial database). Only
-  the tree stage's placement of that branch can shorten them.
+The trimmed tree came out worse than run 20's (72.3 and 64.3 ps).
+Compared with the trial on run 20's wires (the same resize passes, with
+no copy moved), the leaves' mean
+arrivals at FF moved by +6.9 ps on average, with a standard deviation of
+10.6 ps, and from -17.4 to +43.9 ps. The latest pins are again the p1
+region-3 leaves, now at 366.6 to 368.1 ps at FF (324.4 ps on the trial),
+43 ps later. The responder's staging region-1 leaves came 33 ps later
+than on the trial. The earliest pins are leaves of the walker's w1 and w2
+gates, about 17 ps earlier than on the trial.
+
+Diagnosis. The trim balances on the wires of the routed database, and
+changing 1,141 cells' size moves their pins. Their nets lose their
+wires and are routed again, and the new routes (the p1 region-3 leaves'
+105 to 115 um input wire among them) have other lengths and layers than
+the old ones. So the trim's figures do not survive the reroute that its
+own size changes bring. Of its changes, only a threshold swap keeps the
+outline and the wires. A trim that is to hold after routing must keep
+every wire: swaps between LVT and SLVT only, which can speed up a late
+branch but not slow down an early one. Otherwise the change must go into
+the tree stage, ahead of routing.
+
+The trim is therefore taken out of the hold stage again: hold.tcl and the
+stage's inputs are those of 714c777 once more, so that ``make`` rebuilds
+run 20, whose stamps match. flow/lib/trim.tcl stays in the repository.
+``make trim-trial OUT=build/RUN`` runs it on a finished run's database
+and the skew check's extraction, without routing. That is how its table
+above was made on run 20.
+
+Sign-off
+--------
+
+RUN21_SIGNOFF

@@ -1,34 +1,16 @@
-# post-route clock skew trim and hold touch-up on the repaired, routed database
+# post-route hold touch-up on the repaired, routed database
 # The repair stage repairs hold with the flow's 10 ps margin before its nets are routed again, and
 # that routing moved hold at a few endpoints by more than the margin: run 19 read -0.22 ps at one
 # responder register at sign-off, and the repair stage's own multi-corner report after routing read
 # the same figure, as it did in run 18 (-2.5 ps at both). Here hold is repaired on the extracted
 # parasitics of the routed database, with delay cells only, and only the new cells' nets are routed.
-# The clock skew trim (trim.tcl) resizes clock buffers and gates on the same parasitics before it, so
-# that hold is repaired on the trimmed tree, and the nets of the cells that it resized are routed too.
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/detail.tcl
 source [file dirname [info script]]/reroute.tcl
 
-# the clock skew trim first, in a session of the fast corner of its own (trim.tcl): it only resizes
-# clock buffers and gates, so the repair stage's SPEF still describes every net
-exec env INPUT=$::env(INPUT) SPEF=$::env(SPEF) CORNER=fast OUTPUT=$stage_dir/5_hold_trim.odb STAGE_DIR=$stage_dir openroad -no_init -exit [file dirname [info script]]/trim.tcl >@ stdout 2>@ stderr
-set resized [dict create]
-set handle [open $stage_dir/5_hold_trim.odb.resized]
-foreach line [split [string trim [read $handle]] \n] {
-  if {[llength $line] == 3} {
-    dict set resized [lindex $line 0] [lrange $line 1 2]
-  }
-}
-close $handle
-set handle [open $stage_dir/5_hold_trim.odb.nets]
-set trim_nets [lmap line [split [string trim [read $handle]] \n] {lindex $line 0}]
-close $handle
-puts "clock trim: [dict size $resized] cells resized, [llength $trim_nets] nets with new pins"
-
-load_stage $stage_dir/5_hold_trim.odb
+load_stage $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
 source $design_dir/clock.tcl
@@ -69,27 +51,10 @@ foreach inst $added {
   puts "hold: added [$inst getName] ([[$inst getMaster] getName])"
 }
 
-# a trim between threshold flavors keeps the cell's outline and pins, so its wires stay; a change
-# of size is legalized and its nets are routed again
-set trim_moved {}
-set trim_moved_names [dict create]
-dict for {name masters} $resized {
-  lassign $masters was now
-  if {[regsub {_ASAP7_75t_S?L$} $was {}] ne [regsub {_ASAP7_75t_S?L$} $now {}]} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "clock trim: cell $name is missing"
-    }
-    lappend trim_moved $inst
-    dict set trim_moved_names $name 1
-  }
-}
-puts "clock trim: [llength $trim_moved] of them change size"
-
-# only the new and the trimmed cells of another size are legalized
+# only the new cells are legalized
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] && ![dict exists $trim_moved_names [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -100,20 +65,13 @@ foreach inst $locked {
 }
 
 set touched [dict create]
-foreach inst [concat $added $trim_moved] {
+foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
   }
-}
-foreach name $trim_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "clock trim: net $name is missing"
-  }
-  dict set touched $name $net
 }
 puts "hold: [dict size $touched] nets routed again"
 dict for {name net} $touched {

@@ -1,5 +1,8 @@
 # Clock skew trim of the routed tree, by resizing only
 # usage: INPUT=db.odb SPEF=db.spef OUTPUT=trimmed.odb STAGE_DIR=dir openroad -no_init -exit trim.tcl
+# (make trim-trial). Run 21 ran it inside the hold stage; its size changes moved pins, the nets routed
+# again spread the tree to 84.1 ps at SS and 79.2 ps at FF (runs/run21_skew_trim.rst), and it is
+# not part of the flow.
 #
 # The tree stage balances branches and leaves on placement parasitics, and routing moves them apart:
 # run 20 read 42.6 ps of skew at SS and 46.6 ps at FF after the tree, 85.2 and 76.8 ps once routed, and

@@ -38,12 +38,13 @@ a wire, which met setup (+3.3 ps) and hold (+5.4 ps)
 clock skew budget (about 72 ps at SS and 64 ps at FF against 60 and 40).
 Run 20 was made by the committed make targets at `THREADS=12`, stage by
 stage over three sessions (runs 18, 19 and 20); `make signoff` has not
-been run from a clean checkout in one piece. Run 21 is in progress and
-is not signed off. It takes run 20's repair stage and runs the hold stage of
-2041161, which first trims the clock tree on the routed database's
-extracted parasitics by resizing clock buffers and gates
-(runs/run21_skew_trim.rst). Its routing was still converging when this
-README was written, and no figure below comes from it.
+been run from a clean checkout in one piece. Run 21 took run 20's
+repair stage and ran a hold stage (2041161) that first trimmed the clock
+tree by resizing clock buffers and gates on the routed database's
+extracted parasitics. Once the resized cells' nets were routed again,
+its skew read 84.1 ps at SS and 79.2 ps at FF, and hold -19.5 ps in the
+stage's own report, so the trim is out of the flow again
+(runs/run21_skew_trim.rst). No figure below comes from run 21.
 
 ## Targets and results
 
@@ -160,9 +161,14 @@ Open, in the order of the work:
   38.6 ps at SS and 43.0 ps at FF by the check's method, with setup at
   +9.0 ps and hold at +2.3 ps. On run 21, with the register-file SRAM
   copies also moved one level down, the trim session read 33.8 and
-  35.1 ps; that session reads FF about 4 ps under the check. Run 21's
-  routed figure has not been measured. The same skew costs the ECO's
-  walker record path 70 ps.
+  35.1 ps. But the 1,141 size changes moved pins, and their nets, routed
+  again, came out with other lengths and layers: run 21 reads 84.1 ps
+  at SS and 79.2 ps at FF, with the p1 region-3 leaves 43 ps later than
+  on the trial. A trim that keeps every wire can only swap LVT and SLVT,
+  which speeds up late branches and cannot slow early ones. That, or a
+  change in the tree stage, is the next attempt (`make trim-trial` runs
+  the trim without routing). The same skew costs the ECO's walker record
+  path 70 ps.
 * Correlation of estimates. On run 13 the worst 200 setup endpoints lost
   12.6 ps on average from the tree to global routing and 15.6 ps more to
   the extracted database, most of it in the clocks, and hold lost 32.5
@@ -294,7 +300,7 @@ KLayout and tcllib. The ASAP7 platform is read from
 | Command | Does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement, made legal by `detailed_placement` without the placement stage's repair (`make legal`, 134 s on run 12's global placement at 2 threads), then the floorplan target script (72 of 72 items) and `signoff run --early` (5 of 5 groups, 136 s) on that database |
-| `make place`, `make cts`, `make route`, `make eco`, `make hold`, `make finish` | the flow up to each stage; each stage is redone only when the content of its inputs changes (`make hold` is the clock skew trim and the hold touch-up on the routed, extracted database) |
+| `make place`, `make cts`, `make route`, `make eco`, `make hold`, `make finish` | the flow up to each stage; each stage is redone only when the content of its inputs changes (`make hold` is the hold touch-up on the routed, extracted database) |
 | `make views` | the hand-off views: GDS, LEF, netlist and SDC, Liberty and SPEF for the slow and fast corners (written for run 6 in 76 s a corner) |
 | `make signoff` | both revisions from a clean checkout to their views, then `signoff run` of both configurations, the own checks of both and `make eco-equiv` (about five hours at 12 threads) |
 | `make prove-walker` | the equivalence proof of the walker's W2 against the trial RTL (hours) |
@@ -302,6 +308,7 @@ KLayout and tcllib. The ASAP7 platform is read from
 | `make unit-timing` | one unit synthesized alone and timed at SS against the SDC's clock, with the worst slack of its named path groups (`UNITS`) |
 | `make port-traces` | compares the port traces of the checkout with the trial RTL (revision d69f656) over every bench run, with the trial RTL's response path replaced by the checkout's seven files of the line-rate responder (11 of 11 runs equal at 90e281e) |
 | `make workload-sizes` | the `workload` and `answer_rate` runs at `QUERIES_IN_FLIGHT` 16, 24 and 32 (`SIZES`, `SIZE_RUNS`) |
+| `make trim-trial` | the clock skew trim of run 21 (flow/lib/trim.tcl) on a finished run's database and the skew check's extraction, without routing; not part of the flow (runs/run21_skew_trim.rst) |
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE=3_place`; `PICTURE_OUTLINES=0` for a routed stage) |
 | `make own-checks` | the project's own checks of one finished run (layout targets, scan shift, four-state reset on the synthesized and final netlists, clock skew, walker region density) |
 | `make loop-slack` | worst setup slack of the walker carry loop, the responder, the response beat data, the lookup unit and the descriptor queue on the final routed databases of both revisions (extracted, the carry registers against the period), beside the trial RTL's run 2 |
