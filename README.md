@@ -44,7 +44,10 @@ tree by resizing clock buffers and gates on the routed database's
 extracted parasitics. Once the resized cells' nets were routed again,
 its skew read 84.1 ps at SS and 79.2 ps at FF, and hold -19.5 ps in the
 stage's own report, so the trim is out of the flow again
-(runs/run21_skew_trim.rst). No figure below comes from run 21.
+(runs/run21_skew_trim.rst). No figure below comes from run 21. The
+timing views of both revisions were written again at db16110, without
+the SDC's driving cells, which the earlier models counted into every
+clock-to-output arc (doc/integration.rst).
 
 ## Targets and results
 
