@@ -169,4 +169,42 @@ above was made on run 20.
 Sign-off
 --------
 
-RUN21_SIGNOFF
+``signoff run signoff/dunleer_rrl.toml -D run=run21 --record -j 8``::
+
+  SIGNOFF FAIL dunleer_rrl (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The failing items, abridged::
+
+  fail setup/func/SS: -0.007143 ns, table_address[3]$_DFFE_PP_/QN to u_registers.g_entry[5].u_entry_gate.u_icg/ENA; 1 of 23564 endpoints miss
+  fail hold/func/FF: -0.019466 ns, u_response.beat_data[219]$_DFFE_PP_/QN to u_response.u_egress.skid_second[219]$_DFF_P_/D; 69 of 23558 endpoints miss
+  fail hold/func/TT: -0.009978 ns, the same path; 8 of 23558 endpoints miss
+  fail port_skew/func/SS/clk: 0.058566 ns (at most 0.05555), u_front.u_ingress.p1_write_addr[0]$_DFF_P_/CLK at 0.539, mean 0.4804
+  fail port_skew/func/TT/clk: 0.059981 ns (at most 0.05555), the same pin
+  fail slew/func/SS: 2 pins over; worst u_front.u_ingress.u_gate_p1.u_icg/SE 0.3328 ns (at most 0.32)
+
+Shift mode fails the same hold and slew items. Every other check passes:
+DRC, LVS, equivalence, IR drop, routing and the function checks. The
+setup and hold misses follow the trimmed tree. The capture clocks of the
+egress skid registers and the clock gate of register entry 5 moved
+against their launch once the nets were routed again. The port skew miss
+is the late p1 region-3 leaf. The slew miss is on the scan enable net
+``scan_en_tree_0_396``, which the first routing session's DRT-1231 made
+the stage route again (run 20: 51.5 ps of clock slew at TT and no data
+slew miss).
+
+=====================  ===========  ===========
+Figure                 Run 20       Run 21
+=====================  ===========  ===========
+setup slack, SS        +3.337 ps    -7.143 ps
+hold slack, FF         +5.639 ps    -19.466 ps
+cell area              11,684.1     11,635.7
+wire length            845,817 um   847,428 um
+power on the workload  82.263 mW    82.834 mW
+=====================  ===========  ===========
+
+``--record`` wrote run 21's figures into runs/signoff.csv. That file keeps
+one set of figures for each configuration. It stays at the signed-off base's
+(run 20's), so run 21's figures are the ones in the table above and were
+not committed there.
+
+Run 21 is a deciding run and is not signed off. Run 20 stays the base.
