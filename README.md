@@ -158,8 +158,8 @@ Open, in the order of the work:
   balance, which leaves 42.6 ps at SS but 46.6 ps at FF on placement
   parasitics. The same check on run 20's routed database before its
   repair stage reads 85.2 and 76.8 ps, so most of the spread comes from
-  routing, which the tree stage cannot see. The fourth attempt is the
-  clock skew trim of the hold stage (2041161, flow/lib/trim.tcl). On run
+  routing, which the tree stage cannot see. The fourth attempt was a
+  clock skew trim in the hold stage (2041161, flow/lib/trim.tcl). On run
   20's finished database, without rerouting, its resizes alone gave
   38.6 ps at SS and 43.0 ps at FF by the check's method, with setup at
   +9.0 ps and hold at +2.3 ps. On run 21, with the register-file SRAM
@@ -167,7 +167,9 @@ Open, in the order of the work:
   35.1 ps. But the 1,141 size changes moved pins, and their nets, routed
   again, came out with other lengths and layers: run 21 reads 84.1 ps
   at SS and 79.2 ps at FF, with the p1 region-3 leaves 43 ps later than
-  on the trial. A trim that keeps every wire can only swap LVT and SLVT,
+  on the trial, and its sign-off fails setup (-7.1 ps), hold (-19.5 ps),
+  port skew and one scan enable slew. The trim is out of the flow again.
+  A trim that keeps every wire can only swap LVT and SLVT,
   which speeds up late branches and cannot slow early ones. That, or a
   change in the tree stage, is the next attempt (`make trim-trial` runs
   the trim without routing). The same skew costs the ECO's walker record
