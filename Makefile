@@ -51,9 +51,10 @@ hold: eco
 # trial of the clock skew trim (flow/lib/trim.tcl) on a finished run's database and the skew check's
 # extraction, without routing; run 21 ran it inside the hold stage (2041161), and its resized cells'
 # nets, routed again, spread the tree further (runs/run21_skew_trim.rst), so it is not in the flow
+TRIM_FLAVORS_ONLY ?= 0
 trim-trial:
 	@mkdir -p $(OUT)/trim_trial/reports
-	INPUT=$(OUT)/6_finish/6_final.odb SPEF=$(OUT)/checks/clock_skew/clock_skew.spef OUTPUT=$(OUT)/trim_trial/trimmed.odb STAGE_DIR=$(OUT)/trim_trial $(OPENROAD) $(LIB)/trim.tcl
+	TRIM_FLAVORS_ONLY=$(TRIM_FLAVORS_ONLY) INPUT=$(OUT)/6_finish/6_final.odb SPEF=$(OUT)/checks/clock_skew/clock_skew.spef OUTPUT=$(OUT)/trim_trial/trimmed.odb STAGE_DIR=$(OUT)/trim_trial $(OPENROAD) $(LIB)/trim.tcl
 
 finish: hold
 	@INPUT=$(OUT)/5_hold/5_hold.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_hold/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl

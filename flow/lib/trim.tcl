@@ -89,6 +89,12 @@ proc clock_trim_family {master} {
     } else {
       set sizes {1 2 3 4 5}
     }
+    # with TRIM_FLAVORS_ONLY=1 only the same cell in the other flavor, which keeps its outline, pins
+    # and wires, so that nothing is routed again
+    if {[info exists ::env(TRIM_FLAVORS_ONLY)] && $::env(TRIM_FLAVORS_ONLY)} {
+      set base [regsub {_ASAP7_75t_S?L$} $master {}]
+      return [list ${base}_ASAP7_75t_L ${base}_ASAP7_75t_SL]
+    }
     set family {}
     foreach candidate $sizes {
       foreach flavor {L SL} {
@@ -246,8 +252,10 @@ proc trim_clock_skew {clock_port budget_slow_ps budget_fast_ps window_ps leaf_wi
   }
   # last, because a net whose pins change loses its extracted parasitics in the session, and a resize
   # pass after the move read the registers on the copy's new net 6 to 12 ps early at FF
-  puts $report "macro copies"
-  lower_clock_copies $clock_port $budget_slow_ps $budget_fast_ps $leaf_window_ps $report
+  if {![info exists ::env(TRIM_FLAVORS_ONLY)] || !$::env(TRIM_FLAVORS_ONLY)} {
+    puts $report "macro copies"
+    lower_clock_copies $clock_port $budget_slow_ps $budget_fast_ps $leaf_window_ps $report
+  }
   lassign [clock_trim_stats $::clock_trim_all] slow_target slow_low slow_high fast_target fast_low fast_high slew
   puts $report [format "end: SS %.1f to %.1f (skew %.1f), FF %.1f to %.1f (skew %.1f), worst sink slew at SS %.1f" $slow_low $slow_high [expr {$slow_high - $slow_low}] $fast_low $fast_high [expr {$fast_high - $fast_low}] $slew]
   close $report
