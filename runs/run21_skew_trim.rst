@@ -166,6 +166,21 @@ run 20, whose stamps match. flow/lib/trim.tcl stays in the repository.
 and the skew check's extraction, without routing. That is how its table
 above was made on run 20.
 
+Threshold swaps only
+--------------------
+
+``make trim-trial OUT=build/run20 TRIM_FLAVORS_ONLY=1 THREADS=12`` (318fd98)
+allows only the same cell in the other flavor, which keeps every outline,
+pin and wire. It also moves no copy. On run 20's finished database it
+swapped 317, 203 and 121 cells in its three passes. Read by the skew
+check's method on the same extraction, skew fell from 72.3 to 63.2 ps at
+SS and from 64.3 to 61.3 ps at FF. Setup read +3.35 ps and hold +5.75 ps,
+against +3.34 and +5.64 ps before. The late end moved in (the p1 region-3
+leaves to 339.1 ps at FF), but the early end stayed at 277.8 ps, the hash
+unit's free leaf ``clkbuf_leaf_46_clk_regs_part1_part1``, because an
+LVT cell cannot be made slower without another size or a delay cell. On
+its own the swap meets neither budget. It was not run as a stage.
+
 Sign-off
 --------
 

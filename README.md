@@ -169,10 +169,12 @@ Open, in the order of the work:
   at SS and 79.2 ps at FF, with the p1 region-3 leaves 43 ps later than
   on the trial, and its sign-off fails setup (-7.1 ps), hold (-19.5 ps),
   port skew and one scan enable slew. The trim is out of the flow again.
-  A trim that keeps every wire can only swap LVT and SLVT,
-  which speeds up late branches and cannot slow early ones. That, or a
-  change in the tree stage, is the next attempt (`make trim-trial` runs
-  the trim without routing). The same skew costs the ECO's walker record
+  A trim that keeps every wire can only swap LVT and SLVT. Tried on run
+  20's database (`make trim-trial TRIM_FLAVORS_ONLY=1`), it gave 63.2 ps
+  at SS and 61.3 ps at FF with setup and hold unchanged, because the early
+  end cannot be slowed. What is left is the tree stage itself, or delay
+  cells on the early leaves with only their short nets routed again.
+  Neither has been tried. The same skew costs the ECO's walker record
   path 70 ps.
 * Correlation of estimates. On run 13 the worst 200 setup endpoints lost
   12.6 ps on average from the tree to global routing and 15.6 ps more to
