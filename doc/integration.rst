@@ -8,14 +8,16 @@ placed on the chip as a hard macro with an abstract, timing models and
 power pins. Its function, ports and registers are given in the DUNLEER-RRL
 slice specification and the DUNLEER-RRL interface description.
 
-The base revision is signed off. Figures below name the run of the flow
-that produced them. Run 20 (RTL of 7075a82) is the signed-off database: on
-the outline of the RTL freeze, with the repair stage and the hold touch-up
-on the routed database, it reads SIGNOFF PASS with setup +3.3 ps at SS and
-hold +5.6 ps at FF. Runs 17 to 19 lay out the same RTL with earlier repair
-stages and missed by less than 3 ps (setup in run 17, hold in runs 18 and
-19). Run 6 was signed off on the outline used from run 5 to run 8 (die
-364.3 x 94.2 um).
+The design is not signed off. Its clock tree misses the specification's
+skew budget on both revisions, and the customer's revision has an open
+equivalence item of the sign-off command. Figures below name the run of the
+flow that produced them. Run 20 (RTL of 7075a82) is the hand-off database:
+on the outline of the RTL freeze, with the repair stage and the hold touch-up
+on the routed database, the sign-off command reads SIGNOFF PASS on it with
+setup +3.3 ps at SS and hold +5.6 ps at FF, and its clock skew reads 72.3 ps
+at SS and 64.3 ps at FF against 60 and 40 ps. Runs 17 to 19 lay out the same
+RTL with earlier repair stages and missed by less than 3 ps (setup in run
+17, hold in runs 18 and 19).
 
 Outline and abutment
 --------------------

@@ -15,15 +15,20 @@ and policy macros as a row along the south edge, the query buffer stacked
 at the east end, signal routing on M2 to M7 and the supply mesh on M8 and
 M9.*
 
-**Status: release 1.0. The base revision is signed off: run 20 reads
-SIGNOFF PASS, and `signoff run signoff/dunleer_rrl.toml -D run=run20
---release -j 7` on the content of c1c10da reads SIGNOFF PASS with 29 checks
-passed. The customer's revision (run 20's ECO) reads SIGNOFF OPEN on the
-same content, with 29 checks passed and equivalence open on a 'tool:' row:
-sign-off's prover cannot decide its CRC registers, and the project's own
-endpoint proof (`make eco-equiv`) passes. It has not been run with
-`--release`, which allows nothing open. Both revisions miss the
-specification's clock skew budget.** Run 20 lays out the RTL of 7075a82 at 12
+**Status: release 1.0. The design is not signed off.** Three items stand
+in the way. The project's clock skew check (scripts/check_clock_skew.tcl)
+fails on both revisions, at 72.3 ps at SS and 64.3 ps at FF on run 20
+and 72.9 and 64.6 ps on its ECO, against the specification's 60 and 40 ps
+(a row of signoff/pending). The customer's revision reads SIGNOFF OPEN,
+with equivalence open on a 'tool:' row: sign-off's prover cannot decide
+its CRC registers, and the project's own endpoint proof (`make
+eco-equiv`) passes. And `make signoff` has not been run from a clean
+checkout in one piece. The sign-off command itself reads SIGNOFF PASS on
+the base revision: `signoff run signoff/dunleer_rrl.toml -D run=run20
+--release -j 7` on the content of c1c10da, with 29 checks passed. The
+customer's revision reads SIGNOFF OPEN on the same content, with 29
+checks passed, and has not been run with `--release`, which allows
+nothing open. Run 20 lays out the RTL of 7075a82 at 12
 threads: run 19's stages up to its repair stage (01ef54a), then the hold
 touch-up stage of 714c777, which repairs hold on the routed database's
 extracted parasitics with delay cells and routes only their nets (14
@@ -52,7 +57,7 @@ clock-to-output arc (doc/integration.rst).
 ## Targets and results
 
 Base revision: run 20 (RTL of 7075a82; stages to the repair stage as run
-19, repair stage of 01ef54a, hold touch-up of 714c777), signed off by
+19, repair stage of 01ef54a, hold touch-up of 714c777), judged by
 `signoff run signoff/dunleer_rrl.toml -D run=run20 --record -j 8`:
 SIGNOFF PASS with 28 checks passed. Customer's revision: the functional
 ECO on run 20's routed database (`build/run20_eco`; ECO stage and
@@ -122,8 +127,11 @@ full RTL with the walker carry loop, bucket loop and responder
 restructured, the testbench with mutants and coverage, the constraints for
 both modes, the flow from synthesis to GDS with its repair stage and hold
 touch-up on the routed database, scan insertion with the chain flush
-check, and the base revision signed off: run 20 (RTL of 7075a82) reads
-SIGNOFF PASS with 28 checks passed, setup +3.3 ps and hold +5.6 ps. The
+check, and the sign-off command's checks of the base revision: run 20
+(RTL of 7075a82) reads SIGNOFF PASS with 28 checks passed, setup +3.3 ps
+and hold +5.6 ps. The design is not signed off while the clock skew
+miss, the revision's equivalence tool row and a run of `make signoff` in
+one piece stay open (below). The
 responder's fault of a descriptor entry reused while its old frame is held
 at the egress (review finding RR-12) is fixed with wrap bits and a hold of
 a dropped head, reviewed (RR-17 to RR-22), and covered by 19 reuse cases of
@@ -147,7 +155,7 @@ Open, in the order of the work:
   stage meets the reserve before it routes the repaired nets again. The
   ECO itself took the walker record 43.2 ps past the period, which the
   threshold touch-up recovered.
-* Clock tree skew (listed miss). 72.3 ps at SS and 64.3 ps at FF on run
+* Clock tree skew (listed miss, the `clock_skew` row of signoff/pending). 72.3 ps at SS and 64.3 ps at FF on run
   20 (72.9 and 64.6 ps on its ECO; run 18 69.1 and 61.3, run 17 88.5 and
   77.3), budget 60 and 40 ps. The latest pin is still
   `u_front.u_ingress.p1_write_addr` on the leaf of the p1 gate's region 3,
