@@ -220,13 +220,20 @@ resets and test.
 ===============  ==============================================================
 Reset            Seen by the chip
 ===============  ==============================================================
-``rst_n``        Queries in flight are lost. ``s_axis_tready`` is low from the
-                 assertion until init ends. After release the init sequencer
-                 clears the bucket and policy words in 256 ``clk`` cycles.
-                 ``m_axis_tvalid`` is low during reset, and a frame that was
-                 leaving on ``m_axis`` ends without ``tlast``. ``cfg_ack``
-                 stays low until init ends. Ticks are ignored. After init the
-                 ingress waits for a beat with the start-of-frame flag.
+``rst_n``        ``s_axis_tready`` and ``m_axis_tvalid`` fall at the third
+                 rising ``clk`` edge after ``rst_n`` falls (the fourth when
+                 the first synchronizer flop goes metastable). Beats accepted
+                 before then are lost with the queries in flight, and a frame
+                 that was leaving on ``m_axis`` ends without ``tlast``. After
+                 release the init sequencer clears the bucket and policy
+                 words in 256 ``clk`` cycles, and ``s_axis_tready`` rises at
+                 the 259th rising ``clk`` edge after the release (the 260th
+                 with a metastable first flop). ``cfg_ack`` can still rise
+                 for an access that the ``clk`` side completed before the
+                 reset acted, and falls at the fifth rising ``cfg_clk`` edge
+                 after ``rst_n`` falls at the latest. Ticks are ignored in
+                 reset and init. After init the ingress waits for a beat with
+                 the start-of-frame flag.
 ``cfg_rst_n``    Only the register port resets. Traffic goes on, ``cfg_ack``
                  is low, and the ``clk`` side takes no request.
 both             As both of the above. ``cfg_ack`` stays low until both
@@ -235,7 +242,10 @@ both             As both of the above. ``cfg_ack`` stays low until both
 
 A register request that is still held when a reset ends is served once,
 even if it was acknowledged before the reset. A requester that keeps
-``cfg_req`` high through a reset therefore has its access performed again.
+``cfg_req`` high through a reset therefore has its access performed again,
+and must keep ``cfg_req`` high until that new acknowledge. Otherwise the
+acknowledge can arrive with ``cfg_req`` low and be taken for its next
+access.
 The full rules are in the DUNLEER-RRL interface description, section
 Resets.
 
@@ -254,11 +264,12 @@ domain with 16-bit word addresses and 32-bit data.
    is low.
 
 Both levels cross between the domains through two-flop synchronizers, and
-the address, write data and read data are held stable while they cross. An
-access to a plain register takes about six ``cfg_clk`` cycles from request
-to acknowledge. A bucket or policy table access also waits for its lookup
-slot, at most one query time (two ``clk`` cycles) at line rate, and costs
-the ingress one query time. The sign-off bench measured 2 ``clk`` cycles
+the address, write data and read data are held stable while they cross.
+``cfg_ack`` rises at the fourth rising ``cfg_clk`` edge after the edge that
+first samples ``cfg_req`` for a plain register, and at the fifth at the
+latest for a bucket or policy table access at line rate. Each synchronizer
+whose first flop goes metastable adds one edge. A table access costs the
+ingress one query time. The sign-off bench measured 2 ``clk`` cycles
 lost per table access under sustained load (``tables`` run).
 
 Streams
@@ -268,14 +279,15 @@ Both streams are 256-bit AXI4-Stream on ``clk`` and carry no FCS. The
 parser must set ``s_axis_tuser[168]`` on the first beat of each frame,
 with the TUSER fields of that frame on the same beat. The slice discards a
 beat that arrives outside a frame and sets ``STATUS[3]``. A beat with the
-flag while a frame is open drops the open frame as malformed and starts
-the new one. ``s_axis_tready`` is registered and may fall in any cycle.
+flag while a frame is open drops the open frame as malformed, sets
+``STATUS[3]`` and starts the new one. ``s_axis_tready`` is registered and may fall in any cycle.
 
 On the egress side ``m_axis_tuser`` is set on the first beat of each
 frame. The egress queue must discard an unfinished frame when a beat with
 ``m_axis_tuser`` set arrives, because a reset of the slice cuts a frame off
-without ``tlast``. Frames on ``m_axis`` may have gaps between beats, and a
-forwarded frame may start before its last beat has reached the slice.
+without ``tlast``. Frames on ``m_axis`` may have gaps between beats. No
+frame starts on ``m_axis`` before its last beat has been accepted on
+``s_axis``.
 Answers are not padded to the Ethernet minimum, which is left to the MAC.
 
 ``tick_1ms`` must be a one-cycle pulse at 1 kHz. A slice without ticks

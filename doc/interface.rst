@@ -61,8 +61,8 @@ Both streams follow AXI4-Stream. A source holds a beat until it is taken.
 ``s_axis_tready`` is registered and may fall in any cycle, and the slice never
 loses a beat that it has accepted. ``m_axis_tvalid`` does not wait for
 ``m_axis_tready``, and a beat stays unchanged until it is taken. Frames on
-``m_axis`` may have gaps between beats. A forwarded frame may start before
-its last beat has arrived.
+``m_axis`` may have gaps between beats. No frame starts on ``m_axis`` before
+its last beat has been accepted on ``s_axis``.
 
 Throughput and latency
 ----------------------
@@ -103,6 +103,13 @@ the query's last question byte accepted in cycle 0 and no contention, a tick
 in cycle 5 or earlier counts for the query, a tick in cycle 7 or later does
 not, and a tick in cycle 6 may or may not, depending on the slot phase.
 
+Queries take lookup slots before sweep visits and table accesses, and name
+ends are at least two cycles apart. Under contention a query therefore waits
+at most 2 cycles in the request queue, and its L2 cycle is at most 9 cycles
+after the acceptance of its last beat. A walker drop's verdict is given at
+most 3 cycles after its frame ends, and both sweep visits of a tick are
+issued within 12 cycles of the registered tick.
+
 Registers
 ---------
 
@@ -137,7 +144,9 @@ Counters are 32 bits wide, wrap, and are cleared by a write of any value.
 Every verdict increments ``RECEIVED`` and exactly one of ``FORWARDED``,
 ``ANSWERED``, ``TRUNCATED`` and ``DROPPED``. ``OVER_LIMIT`` counts the
 over-limit queries, which are either dropped or truncated. A ``STATUS`` bit
-is cleared by writing 1 to it.
+is cleared by writing 1 to it. ``STATUS[3]`` is set by a beat without the
+start-of-frame flag outside a frame, and also by a start of frame that cuts
+an open frame.
 
 ``STATUS[4]`` (``label_type``) exists in the customer's revision only. It is
 set when a query is dropped because a question length byte has a top bit
@@ -177,9 +186,10 @@ The port is a four-phase level handshake in the ``cfg_clk`` domain.
 
 The request and acknowledge levels cross between the domains through
 two-flop synchronizers, and the address, write data and read data are held
-stable while they cross. An access to a plain register takes about six
-``cfg_clk`` cycles from request to acknowledge. A table access also waits for
-its slot, at most one query time at line rate.
+stable while they cross. ``cfg_ack`` rises at the fourth rising ``cfg_clk``
+edge after the edge that first samples ``cfg_req`` for a plain register, and
+at the fifth at the latest for a bucket or policy table access at line rate.
+Each synchronizer whose first flop goes metastable adds one edge.
 
 Ordering
 --------
@@ -210,6 +220,10 @@ a full buffer or descriptor queue       ``s_axis_tready`` stays low until the re
 an IPv6 sinkhole write during answers   every answer carries the old or the new address,
                                         whole, with a matching UDP checksum
 two register requests                   cannot overlap, by the handshake
+a counter cleared in the cycle of an    the counter reads 1 afterwards
+increment
+a ``STATUS`` bit set in the cycle       the bit stays set
+of a write that clears it
 ======================================  =================================================
 
 Egress held over one frame
@@ -221,25 +235,44 @@ every beat that it needs has been read from the query buffer. This is so,
 for example, for a five-beat forwarded frame held before its first beat is
 taken, and for an eight-beat one held at its fourth beat.
 
-While ``m_axis_tready`` holds such a frame, dropped queries behind it still
-leave the queue, but only up to a fixed count. The next dropped query then
-waits until the held frame has been sent, and the queue fills behind it.
-With *N* entries (``QUERIES_IN_FLIGHT``, 16 to 32), 2N - 5 queries leave.
-Of two-beat queries sent back to back behind the held frame and all dropped,
-3N - 6 are taken in before ``s_axis_tready`` falls and stays low. A query is
-counted as taken in when its first beat is accepted, and the held frame is
-not counted (3N - 5 with it). A forwarded or answered query behind the held
-frame cannot start while that frame is held, so once it reaches the head of
-the queue no query behind it leaves.
+While ``m_axis_tready`` holds a frame, what happens to the queries behind it
+depends on how far that frame has gone. With *N* entries
+(``QUERIES_IN_FLIGHT``, 16 to 32) there are three cases.
 
-=====================  ==================  ===========================
-``QUERIES_IN_FLIGHT``  Queries that leave  Queries taken in behind the
-                       the queue           held frame
-=====================  ==================  ===========================
-16                     27                  42
-24                     43                  66
-32                     59                  90
-=====================  ==================  ===========================
+=========================================  ==================================================
+Held frame                                 Queries behind it
+=========================================  ==================================================
+at most three beats unsent                 Dropped queries leave without limit, and
+                                           ``s_axis_tready`` does not stay low. The unsent
+                                           beats are all in the egress output register and
+                                           its two-entry skid buffer, and the responder
+                                           holds no tag of the frame.
+descriptor has left the queue, four or     2N - 5 dropped queries leave, then the next
+five beats unsent (a forwarded frame)      dropped query waits until the held frame has been
+                                           sent. Of two-beat dropped queries sent back to
+                                           back, 3N - 6 are taken in before
+                                           ``s_axis_tready`` falls and stays low.
+descriptor still in the queue (for a       No query behind it leaves, and N - 2 queries are
+forwarded frame, also with more than five  taken in behind it.
+beats unsent)
+=========================================  ==================================================
+
+For example, a two-beat forwarded frame held before its first beat is taken,
+with 80 two-beat dropped queries behind it at *N* = 16, takes all 80 in. A
+query is counted as taken in when its first beat is accepted, and the held
+frame is not counted. A forwarded or answered query behind the held frame
+cannot start while that frame is held, so once it reaches the head of the
+queue no query behind it leaves.
+
+=====================  ==================  ===========================  ============================
+``QUERIES_IN_FLIGHT``  Queries that leave  Queries taken in behind the  Queries taken in behind a
+                       (four or five       held frame (four or five     held frame whose descriptor
+                       beats unsent)       beats unsent)                is still in the queue
+=====================  ==================  ===========================  ============================
+16                     27                  42                           14
+24                     43                  66                           22
+32                     59                  90                           30
+=====================  ==================  ===========================  ============================
 
 Resets
 ------
@@ -251,13 +284,22 @@ logic behind it is in reset.
 ==============  ===========================================================================
 Reset           Effect
 ==============  ===========================================================================
-``rst_n``       The whole ``clk`` domain resets. Queries in flight are lost, and counters,
-                status, configuration, rate classes, sinkhole entries, the slip toggle and
-                the millisecond count are cleared. After release the init sequencer clears
-                every bucket and policy word in 256 cycles. ``s_axis_tready`` is low from
-                the assertion until init ends, ``m_axis_tvalid`` is low during reset, and
-                ticks are ignored. After init the ingress waits for a start-of-frame beat.
-                ``cfg_ack`` stays low until init ends.
+``rst_n``       The whole ``clk`` domain resets. The pin passes two synchronizer flops and
+                the ports' registers reset synchronously, so ``s_axis_tready`` and
+                ``m_axis_tvalid`` fall at the third rising ``clk`` edge after ``rst_n``
+                falls (the fourth when the first flop goes metastable). Beats accepted
+                before then are lost with the queries in flight. Counters, status,
+                configuration, rate classes, sinkhole entries, the slip toggle and the
+                millisecond count are cleared. After release the init sequencer clears
+                every bucket and policy word in 256 cycles, and ``s_axis_tready`` rises
+                at the 259th rising ``clk`` edge after ``rst_n`` is released (the 260th
+                when the first flop goes metastable). Ticks are ignored in reset and
+                init. The first tick that counts is one sampled at the edge at which
+                ``s_axis_tready`` rises. After init the ingress waits for a
+                start-of-frame beat. ``cfg_ack`` can still rise for an access that the
+                ``clk`` side completed before the reset acted. It falls at the fifth
+                rising ``cfg_clk`` edge after ``rst_n`` falls at the latest (two ``clk``
+                flops, the busy register and two ``cfg_clk`` flops).
 ``cfg_rst_n``   Only the ``cfg_clk`` side resets, and traffic goes on. ``cfg_ack`` is low.
                 The ``clk`` side takes no request while the ``cfg_clk`` side is in reset, and
                 an access already in progress completes there, with its result discarded.
@@ -267,7 +309,11 @@ both            As both of the above. ``cfg_ack`` is low until both resets are r
 ==============  ===========================================================================
 
 A request that is still held when a reset ends is served once, even if it
-had been acknowledged before the reset. A frame that was leaving on
+had been acknowledged before the reset. A requester that still holds
+``cfg_req`` when a reset ends must keep it high until that new acknowledge.
+Otherwise the acknowledge can arrive with ``cfg_req`` low and be taken for
+the requester's next access. This concerns only the cycles after a reset
+ends. A frame that was leaving on
 ``m_axis`` when ``rst_n`` was asserted ends without ``tlast``.
 
 Register port in a ``cfg_rst_n`` reset

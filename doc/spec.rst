@@ -62,6 +62,11 @@ malformed                 no zero byte in the frame, or QTYPE or QCLASS past the
 frame length              1 beat, or more than 16 beats                             drop
 ========================  ========================================================  ==================
 
+Where several outcomes apply, a frame of more than 16 beats is dropped for its
+frame length, then a cut frame as malformed, then a frame of one beat for its
+frame length. Otherwise the walk decides, and a last jump past both the frame
+end and the length limit gives name too long.
+
 The question ends after the last QCLASS byte. The beat that holds that byte
 is the beat with the last question byte, from which latency is counted.
 
@@ -209,9 +214,11 @@ limited wrongly. An aging sweep prevents this. Every accepted tick queues two
 sweep visits. A visit reads one bank word, chosen by an 11-bit sweep pointer
 (bank = pointer [2:0], word = pointer [10:3]) that advances by one, and sets
 the aged bit of each half that is valid, not aged, and has (*now* - stamp)
-mod 2048 of at least 1,024. Every word is visited every 1,024 ms, so an
-unaged stamp is always less than 2,048 ms old. An aged bucket refills to the
-cap on its next query.
+mod 2048 of at least 1,024. The sweep pointer is 0 after ``rst_n``, and a
+visit compares against the millisecond count of its L2 cycle, which already
+includes its own tick. Every word is visited every 1,024 ms, so an unaged
+stamp is always less than 2,048 ms old. An aged bucket refills to the cap on
+its next query.
 
 Answers
 ~~~~~~~
@@ -560,7 +567,10 @@ Drops can leave the queue without limit while the egress holds a frame, and
 the tags would then come round to the tag of that frame. A dropped head
 therefore does not leave the queue while its tag is four short of the tag
 of a frame still being sent whose descriptor has already left. The queue
-then fills until that frame has been sent. How many queries leave and are
+then fills until that frame has been sent. A frame with at most three beats
+unsent has them all in the egress output register and its two-entry skid
+buffer, and the responder no longer holds its tag, so the hold does not
+apply and drops behind it leave without limit. How many queries leave and are
 taken in before that is given in the interface description, section Egress
 held over one frame.
 
