@@ -21,7 +21,7 @@
  
 --- a/tb/dunleer_rrl_tb.sv
 +++ b/tb/dunleer_rrl_tb.sv
-@@ -132,6 +132,7 @@
+@@ -137,6 +137,7 @@
    int           verdict_count [6] = '{0, 0, 0, 0, 0, 0};
    int           last_progress = 0;
    int           queue_size = 0;
@@ -29,7 +29,7 @@
  
    // reset tracking
    int           reset_low_edges = 0;
-@@ -415,6 +416,8 @@
+@@ -420,6 +421,8 @@
      end else begin
        decision = model.decide(query, model.ms_count);
      end
@@ -38,7 +38,7 @@
      verdict_count[int'(decision.verdict)]++;
      if (number >= window_first && number <= window_last) begin
        window_verdicts++;
-@@ -944,10 +947,12 @@
+@@ -949,10 +952,12 @@
        query_spec spec;
        octets_t frame;
        int cut_beats;
@@ -52,7 +52,7 @@
          0: begin
            frame = spec.frame();
            cut_beats = (frame.size() + 31) / 32;
-@@ -964,6 +969,16 @@
+@@ -969,6 +974,16 @@
          end
          3: spec.cut_length = spec.full_length() - spec.trailer.size() - content_rng.range(1, 4);
          4: spec.cut_length = content_rng.range(8, 32);
@@ -69,7 +69,7 @@
          default: begin
            spec.trailer = {};
            repeat (content_rng.range(513, 600) - spec.full_length())
-@@ -1099,6 +1114,7 @@
+@@ -1104,6 +1119,7 @@
        $display("verdicts: forward %0d, drop %0d, truncated %0d, A %0d, AAAA %0d, NODATA %0d",
                 verdict_count[VERDICT_FORWARD], verdict_count[VERDICT_DROP], verdict_count[VERDICT_TRUNCATED],
                 verdict_count[VERDICT_ANSWER_A], verdict_count[VERDICT_ANSWER_AAAA], verdict_count[VERDICT_ANSWER_NODATA]);
@@ -77,7 +77,7 @@
        $display("BENCH PASS");
        $finish;
      endtask
-@@ -1147,6 +1163,20 @@
+@@ -1152,6 +1168,20 @@
          checks += 4;
        end
  
@@ -98,7 +98,7 @@
        // checksums against worked examples
        header = '{8'h45, 8'h00, 8'h00, 8'h73, 8'h00, 8'h00, 8'h40, 8'h00, 8'h40, 8'h11,
                   8'h00, 8'h00, 8'hC0, 8'hA8, 8'h00, 8'h01, 8'hC0, 8'hA8, 8'h00, 8'hC7};
-@@ -1560,6 +1590,9 @@
+@@ -1565,6 +1595,9 @@
        end
        ready_percent = 100;
        wait_idle();
@@ -108,7 +108,7 @@
  
        // table contents after the traffic
        for (int index = 0; index < 4096; index++) begin
-@@ -2240,7 +2273,7 @@
+@@ -2356,7 +2389,7 @@
        reg_expect(REG_STATUS);
        check_counters();
  
@@ -117,7 +117,7 @@
        clear_status();
        spec = plain_spec(16);
        spec.name = case_names[25];
-@@ -2280,6 +2313,527 @@
+@@ -2396,6 +2429,527 @@
        reg_expect(REG_STATUS);
      endtask
  
@@ -645,10 +645,10 @@
      task test_backpressure();
        query_spec spec;
        int started_before;
-@@ -3049,6 +3603,7 @@
-         runner.test_cfg_reset();
+@@ -3364,6 +3918,7 @@
        end
        "cfg_reset":    runner.test_cfg_reset();
+       "reset_at_acknowledge": runner.test_reset_at_acknowledge();
 +      "label_type":   runner.test_label_type();
        default:        fail({"unknown test ", test_name});
      endcase

@@ -14,7 +14,7 @@
  
    localparam int MAX_NAME = 255;
  
-@@ -126,6 +128,7 @@
+@@ -128,6 +130,7 @@
    logic [31:0]           start_name;
  
    logic [31:0]           lane_end;
@@ -22,7 +22,7 @@
    logic [31:0]           lane_stall;
    logic [31:0]           lane_stop;
    logic [31:0][8:0]      lane_carry;
-@@ -142,6 +145,8 @@
+@@ -144,6 +147,8 @@
    logic [3:0][7:0]   entry;
    logic [31:0]       reached;
    logic [31:0]       end_hit;
@@ -31,7 +31,7 @@
    logic [8:0]        carry_walk;
  
    logic [4:0]        end_next;
-@@ -346,6 +351,7 @@
+@@ -349,6 +354,7 @@
    always_comb begin
      for (int lane = 0; lane < 32; lane++) begin
        lane_end[lane]   = w1_keep[lane] & length_zero[lane];
@@ -39,7 +39,7 @@
        lane_stall[lane] = ~w1_keep[lane];
        lane_stop[lane]  = lane_end[lane] | lane_stall[lane] | leaves[lane];
        if (lane_end[lane]) begin
-@@ -426,11 +432,19 @@
+@@ -429,11 +435,19 @@
          end_lane           = end_lane | ({5{entry[group][offset]}} & group_end_lane[group][offset]);
        end
      end
@@ -59,7 +59,7 @@
    assign end_next     = end_lane + 5'd1;
    assign end_tail     = end_lane + 5'd5;
  
-@@ -482,6 +496,8 @@
+@@ -485,6 +499,8 @@
        carry_next = carry_walk;
        if (ended) begin
          phase_next = PHASE_TAIL;
@@ -68,21 +68,20 @@
        end
      end else if (tail_open) begin
        carry_next = 9'(carry_in[5:0]) - 9'd32;
-@@ -506,7 +522,13 @@
-       record_status = STATUS_TOO_LONG;
-     end else if (w1_last && !reported_in) begin
+@@ -510,8 +526,12 @@
        record_valid  = 1'b1;
--      record_status = (phase_next == PHASE_DONE) ? STATUS_OK : STATUS_MALFORMED;
-+      if (phase_next == PHASE_DONE) begin
+       if (name_long_in || too_long) begin
+         record_status = STATUS_TOO_LONG;
++      end else if (phase_next == PHASE_DONE) begin
 +        record_status = STATUS_OK;
 +      end else if (phase_next == PHASE_LABEL) begin
 +        record_status = STATUS_LABEL;
-+      end else begin
+       end else begin
+-        record_status = (phase_next == PHASE_DONE) ? STATUS_OK : STATUS_MALFORMED;
 +        record_status = STATUS_MALFORMED;
-+      end
+       end
      end
    end
- 
 --- a/rtl/register_block.sv
 +++ b/rtl/register_block.sv
 @@ -65,9 +65,9 @@

@@ -17,6 +17,7 @@ module cfg_port (
 );
 
   logic request_seen;
+  logic request_done;
   logic acknowledge_sync;
 
   sync_bit u_sync_acknowledge (
@@ -26,26 +27,37 @@ module cfg_port (
   );
 
   // four-phase handshake
-  // request_level high is the wait state and cfg_ack high the done state. A clk
-  // side reset drops cfg_ack but keeps a waiting request, so the request still
-  // held when the reset ends is served once.
+  // request_level high is the wait state and request_done high the done state,
+  // in which cfg_ack is high unless a clk side reset has dropped it. A done
+  // request ends when cfg_req falls. If cfg_req is still high when the clk side
+  // leaves reset and init, the request is issued again, so a request still held
+  // when the reset ends is served once. A new request is taken only at an edge
+  // that samples cfg_req high, and its fields are latched at that edge.
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       request_seen <= 1'b0;
       request_level <= 1'b0;
+      request_done <= 1'b0;
       cfg_ack <= 1'b0;
     end else begin
       request_seen <= cfg_req;
       if (request_level) begin
         if (acknowledge_sync) begin
           request_level <= 1'b0;
+          request_done <= 1'b1;
           cfg_ack <= 1'b1;
         end
-      end else if (cfg_ack) begin
-        if (!request_seen || clk_busy) begin
+      end else if (request_done) begin
+        if (!request_seen) begin
+          request_done <= 1'b0;
           cfg_ack <= 1'b0;
+        end else if (clk_busy) begin
+          cfg_ack <= 1'b0;
+        end else if (!cfg_ack && cfg_req) begin
+          request_done <= 1'b0;
+          request_level <= 1'b1;
         end
-      end else if (request_seen && !acknowledge_sync) begin
+      end else if (request_seen && cfg_req && !acknowledge_sync) begin
         request_level <= 1'b1;
       end
     end
@@ -53,7 +65,7 @@ module cfg_port (
 
   // held request and response
   always_ff @(posedge cfg_clk) begin
-    if (!request_level && !cfg_ack && request_seen) begin
+    if (!request_level && !request_done && request_seen && cfg_req) begin
       request_write <= cfg_we;
       request_address <= cfg_addr;
       request_write_data <= cfg_wdata;

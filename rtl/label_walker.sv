@@ -101,6 +101,7 @@ module label_walker #(
   logic [1:0]        phase;
   logic [8:0]        carry;
   logic              reported;
+  logic              name_long;
   logic [IW-1:0]     current_index;
   logic [8:0]        terminator;
 
@@ -110,6 +111,7 @@ module label_walker #(
   logic [1:0]        phase_in;
   logic [8:0]        carry_in;
   logic              reported_in;
+  logic              name_long_in;
   logic [IW-1:0]     index_in;
   logic              walking;
 
@@ -309,6 +311,7 @@ module label_walker #(
   assign phase_in    = frame_first ? PHASE_NAME : phase;
   assign carry_in    = frame_first ? name_start : carry;
   assign reported_in = frame_first ? 1'b0 : reported;
+  assign name_long_in = frame_first ? 1'b0 : name_long;
   assign index_in    = frame_first ? frame_index : current_index;
   assign walking     = (phase_in == PHASE_NAME) & ~reported_in & ~frame_over;
 
@@ -486,12 +489,14 @@ module label_walker #(
     end else if (tail_open) begin
       carry_next = 9'(carry_in[5:0]) - 9'd32;
     end
-    if (question_done_here) begin
+    if (question_done_here || too_long) begin
       phase_next = PHASE_DONE;
     end
   end
 
   // frame record
+  // A name that passes the length limit ends the walk, and the verdict waits
+  // for the last beat, so that a cut or a frame of more than 16 beats decides.
   always_comb begin
     record_valid  = 1'b0;
     record_status = STATUS_OK;
@@ -501,12 +506,13 @@ module label_walker #(
     end else if (w1_last && frame_beat == 5'd0) begin
       record_valid  = 1'b1;
       record_status = STATUS_LENGTH;
-    end else if (too_long) begin
-      record_valid  = 1'b1;
-      record_status = STATUS_TOO_LONG;
     end else if (w1_last && !reported_in) begin
       record_valid  = 1'b1;
-      record_status = (phase_next == PHASE_DONE) ? STATUS_OK : STATUS_MALFORMED;
+      if (name_long_in || too_long) begin
+        record_status = STATUS_TOO_LONG;
+      end else begin
+        record_status = (phase_next == PHASE_DONE) ? STATUS_OK : STATUS_MALFORMED;
+      end
     end
   end
 
@@ -535,12 +541,14 @@ module label_walker #(
       phase         <= PHASE_DONE;
       carry         <= 9'd0;
       reported      <= 1'b1;
+      name_long     <= 1'b0;
       current_index <= '0;
       terminator    <= 9'd0;
     end else if (frame_valid) begin
       phase         <= phase_next;
       carry         <= carry_next;
       reported      <= reported_in | record_valid;
+      name_long     <= name_long_in | too_long;
       current_index <= index_in;
       if (ended) begin
         terminator <= terminator_now[8:0];

@@ -22,6 +22,11 @@ module dunleer_rrl_tb;
   localparam int FLIGHT_LIMIT     = 34;
   localparam int BUFFER_LIMIT     = 136;
   localparam int MIN_RESET_PS     = 50000;
+  // output delay of the synchronous register master after a rising cfg_clk edge
+  localparam int MASTER_DRIVE_PS  = 300;
+  // rst_n is swept over this many clk cycles after the rising cfg_clk edge that samples a register
+  // request, which spans the clk side's access with more than a cfg_clk period on each side
+  localparam int ACK_SWEEP_CYCLES = 32;
 
   typedef struct packed {
     logic [255:0] data;
@@ -2119,6 +2124,100 @@ module dunleer_rrl_tb;
       check_counters();
     endtask
 
+    // names of 256 to 295 bytes whose walk passes the limit in beat 9 or 10, in a frame that a new
+    // start of frame cuts and in one of seventeen beats
+    task test_long_name_frames();
+      query_spec spec;
+      int stops[$];
+      int limit_beat;
+      int first_past;
+      int previous;
+      int beats_seen [2];
+      logic [31:0] status;
+      logic [31:0] received;
+      logic [31:0] dropped;
+      logic [31:0] received_now;
+      logic [31:0] dropped_now;
+      logic [31:0] expected;
+      string frame_kind;
+
+      set_rate_class(0, 7, 15, 63);
+      install_name(case_names[11], ACTION_ALLOW, 0, 0);
+      ready_percent = 100;
+      valid_gap_percent = 0;
+      beats_seen = '{0, 0};
+      reg_read(REG_RECEIVED, received);
+      reg_read(REG_DROPPED, dropped);
+
+      for (int length = 256; length <= 295; length++) begin
+        for (int cut = 1; cut >= 0; cut--) begin
+          spec = plain_spec(length % 12);
+          spec.ipv6 = 1'b0;
+          spec.vlan = 1'b0;
+          spec.client_addr = client_of(length % 12, 1'b0);
+
+          // first length byte at or past name offset 255, in beat 9 (offsets up to 265) or beat 10
+          limit_beat = (length < 269 || (length + cut) % 2 == 0) ? 9 : 10;
+          do begin
+            if (limit_beat == 9)
+              first_past = content_rng.range(255, length - 1 < 265 ? length - 1 : 265);
+            else
+              first_past = content_rng.range(266, length - 1);
+          end while (first_past == length - 2);
+          previous = content_rng.range(first_past - 64, (first_past - 2 < 254) ? first_past - 2 : 254);
+          stops = '{0};
+          fill_stops(stops, previous);
+          stops.push_back(first_past);
+          if (first_past < length - 1)
+            fill_stops(stops, length - 1);
+          spec.name = name_of_stops(stops, 1'b0);
+          expect_walk(spec, 1'b1);
+          checks++;
+          if (spec.name.size() != length || (spec.dns_offset() + 12 + first_past) / 32 != limit_beat)
+            fail($sformatf("long name of %0d bytes is built wrong", length));
+          beats_seen[limit_beat - 9]++;
+
+          clear_status();
+          if (cut) begin
+            while (spec.full_length() % 32 != 0)
+              spec.trailer.push_back(8'(content_rng.below(256)));
+            void'(queue_frame(spec.frame(), spec.tuser(), 1'b1, 1'b0));
+            void'(queue_spec(minimum_spec(case_names[11], client_of(length % 12, 1'b0))));
+          end else begin
+            repeat (17 * 32 - spec.full_length())
+              spec.trailer.push_back(8'(content_rng.below(256)));
+            void'(queue_spec(spec));
+          end
+          wait_idle();
+
+          // STATUS and counters checked apart from the model as well
+          if (cut) begin
+            expected = 32'h0000_000A;
+            frame_kind = "in a cut frame";
+          end else begin
+            expected = 32'h0000_0004;
+            frame_kind = "in a seventeen-beat frame";
+          end
+          reg_read(REG_STATUS, status);
+          reg_read(REG_RECEIVED, received_now);
+          reg_read(REG_DROPPED, dropped_now);
+          checks++;
+          if (status !== expected)
+            fail($sformatf("%0d-byte name %s, limit passed in beat %0d: STATUS reads %h, expected %h", length,
+                           frame_kind, limit_beat, status, expected));
+          checks++;
+          if (received_now - received != 32'(cut + 1) || dropped_now - dropped != 32'd1)
+            fail($sformatf("%0d-byte name %s: RECEIVED rose by %0d and DROPPED by %0d", length, frame_kind,
+                           received_now - received, dropped_now - dropped));
+          received = received_now;
+          dropped = dropped_now;
+          reg_expect(REG_STATUS);
+        end
+      end
+      check_counters();
+      $display("long names: %0d cases passing the limit in beat 9, %0d in beat 10", beats_seen[0], beats_seen[1]);
+    endtask
+
     task test_malformed();
       query_spec spec;
       octets_t frame;
@@ -3004,6 +3103,201 @@ module dunleer_rrl_tb;
         fail("the rounds missed the cases either side of edge A");
     endtask
 
+    // register master that drives just after a rising cfg_clk edge and takes cfg_ack as that edge
+    // samples it. cfg_ack changes only after rising edges, so its value at the falling edge before
+    // is the sampled one.
+    bit          master_ack;
+    bit          master_ack_last;
+    bit          master_request_last;
+    logic [31:0] master_read_data;
+
+    task master_edge();
+      bit request;
+      @(negedge cfg_clk);
+      master_ack = cfg_ack;
+      master_read_data = cfg_rdata;
+      request = cfg_req;
+      @(posedge cfg_clk);
+      #(MASTER_DRIVE_PS * 1ps);
+      if (master_ack && !master_ack_last && !master_request_last)
+        fail("cfg_ack rose while cfg_req was low");
+      master_ack_last = master_ack;
+      master_request_last = request;
+    endtask
+
+    task master_access(bit write, logic [15:0] address, logic [31:0] data, output logic [31:0] read_data);
+      int waited;
+      master_edge();
+      cfg_req = 1'b1;
+      cfg_we = write;
+      cfg_addr = address;
+      cfg_wdata = data;
+      waited = 0;
+      do begin
+        master_edge();
+        if (++waited > 400)
+          fail($sformatf("cfg_ack never rose for address %h", address));
+      end while (!master_ack);
+      read_data = master_read_data;
+      cfg_req = 1'b0;
+      do begin
+        master_edge();
+        if (++waited > 800)
+          fail("cfg_ack never fell");
+      end while (master_ack);
+    endtask
+
+    task master_expect(logic [15:0] address);
+      logic [31:0] data;
+      master_access(1'b0, address, 32'h0, data);
+      checks++;
+      if (data !== model.reg_read(address))
+        fail($sformatf("register %h reads %h, model %h", address, data, model.reg_read(address)));
+    endtask
+
+    // a write of ANSWER_TTL meets rst_n at offset clk cycles after the first rising cfg_clk edge that
+    // samples its request. After cfg_ack, the requester goes idle (continuation 0), raises a read of ID
+    // (1) or a write of SINKHOLE_V4[5] (2) during init, or keeps its request up (3).
+    task reset_at_acknowledge_round(int continuation, int offset, output bit acknowledged_before);
+      logic [31:0] value;
+      logic [31:0] next_value;
+      logic [31:0] next_read;
+      logic [15:0] next_address;
+      bit next_write;
+      bit released;
+      bit ready;
+      int phase;
+      int edges;
+      int since_release;
+      int raise_edge;
+      int quiet_edges;
+
+      value = content_rng.word32();
+      if (value == TTL_RESET)
+        value = ~value;
+      next_write = continuation == 2;
+      next_address = next_write ? REG_SINKHOLE_V4 + 16'd5 : REG_ID;
+      next_value = next_write ? content_rng.word32() | 32'h1 : 32'h0;
+      raise_edge = content_rng.range(1, 16);
+      acknowledged_before = 1'b0;
+      released = 1'b0;
+
+      master_edge();
+      master_ack_last = master_ack;
+      master_request_last = 1'b0;
+      cfg_req = 1'b1;
+      cfg_we = 1'b1;
+      cfg_addr = REG_ANSWER_TTL;
+      cfg_wdata = value;
+      fork
+        begin
+          @(posedge cfg_clk);
+          wait_cycles(offset);
+          reset_point(content_rng.below(520));
+          rst_n = 1'b0;
+          hold_reset(content_rng.below(2000));
+          rst_n = 1'b1;
+          released = 1'b1;
+        end
+        begin
+          phase = 0;
+          edges = 0;
+          since_release = 0;
+          quiet_edges = 0;
+          while (phase < 4) begin
+            master_edge();
+            ready = released && s_axis_tready === 1'b1;
+            if (released)
+              since_release++;
+            if (++edges > 400)
+              fail($sformatf("register round at clk cycle %0d stuck in phase %0d", offset, phase));
+            case (phase)
+              // the write until its acknowledge, which the held request ignores before the reset ends
+              0: if (master_ack && (continuation != 3 || released)) begin
+                acknowledged_before = !released;
+                cfg_req = 1'b0;
+                // half of the requesters put the next access on the bus at once, the others keep the write
+                if ((continuation == 1 || continuation == 2) && offset % 2 == 1) begin
+                  cfg_we = next_write;
+                  cfg_addr = next_address;
+                  cfg_wdata = next_value;
+                end
+                phase = (continuation == 1 || continuation == 2) ? 1 : 3;
+              end
+              // next access raised during init, or after the acknowledge when that came after init
+              1: if (!master_ack && released && (since_release >= raise_edge || ready)) begin
+                cfg_req = 1'b1;
+                cfg_we = next_write;
+                cfg_addr = next_address;
+                cfg_wdata = next_value;
+                phase = 2;
+              end
+              2: if (master_ack) begin
+                next_read = master_read_data;
+                cfg_req = 1'b0;
+                phase = 3;
+              end
+              // no acknowledge with cfg_req low for a while after init
+              default: begin
+                if (ready)
+                  quiet_edges++;
+                if (quiet_edges >= 12) begin
+                  if (master_ack)
+                    fail("cfg_ack stayed high after cfg_req fell");
+                  phase = 4;
+                end
+              end
+            endcase
+          end
+        end
+      join
+
+      // a request still held when the reset ended is served once after init
+      if (!acknowledged_before || continuation == 3)
+        model.reg_write(REG_ANSWER_TTL, value);
+      master_expect(REG_ANSWER_TTL);
+      if (continuation == 1) begin
+        checks++;
+        if (next_read !== ID_VALUE)
+          fail($sformatf("ID read raised during init returned %h (rst_n at clk cycle %0d)", next_read, offset));
+      end
+      if (continuation == 2) begin
+        model.reg_write(next_address, next_value);
+        master_expect(next_address);
+      end
+    endtask
+
+    // rst_n swept over the clk cycles around the clk side's part of a register access
+    task test_reset_at_acknowledge();
+      int served_before [4];
+      int served_after [4];
+      bit acknowledged_before;
+
+      wait_idle();
+      wait_domain_ready();
+      served_before = '{0, 0, 0, 0};
+      served_after = '{0, 0, 0, 0};
+      for (int offset = 0; offset < ACK_SWEEP_CYCLES; offset++) begin
+        for (int continuation = 0; continuation < 4; continuation++) begin
+          reset_at_acknowledge_round(continuation, offset, acknowledged_before);
+          if (acknowledged_before)
+            served_before[continuation]++;
+          else
+            served_after[continuation]++;
+        end
+      end
+      $display("register rounds in rst_n: acknowledged before the reset %0d %0d %0d %0d, served after init %0d %0d %0d %0d",
+               served_before[0], served_before[1], served_before[2], served_before[3],
+               served_after[0], served_after[1], served_after[2], served_after[3]);
+      for (int continuation = 0; continuation < 3; continuation++) begin
+        checks++;
+        if (served_before[continuation] < 8 || served_after[continuation] < 4)
+          fail("the rst_n sweep missed one side of the acknowledge");
+      end
+      wait_domain_ready();
+      check_registers();
+    endtask
+
   endclass
 
   initial begin : main
@@ -3048,7 +3342,7 @@ module dunleer_rrl_tb;
       "random":       runner.test_random();
       "buckets":      runner.test_buckets();
       "answers":      runner.test_answers();
-      // the bench takes at most 12 runs, so the mixes, the name limits and the cfg_rst_n rounds follow other runs
+      // the bench takes at most 12 runs, so the mixes, the name limits, the long names and the reset rounds follow other runs
       "answer_rate":  begin
         runner.test_answer_rate();
         runner.test_response_rate();
@@ -3057,15 +3351,19 @@ module dunleer_rrl_tb;
       "malformed":    begin
         runner.test_malformed();
         runner.test_name_limits();
+        runner.test_long_name_frames();
       end
       "name_limits":  runner.test_name_limits();
+      "long_name_frames": runner.test_long_name_frames();
       "backpressure": runner.test_backpressure();
       "tables":       runner.test_tables();
       "resets":       begin
         runner.test_resets();
         runner.test_cfg_reset();
+        runner.test_reset_at_acknowledge();
       end
       "cfg_reset":    runner.test_cfg_reset();
+      "reset_at_acknowledge": runner.test_reset_at_acknowledge();
       default:        fail({"unknown test ", test_name});
     endcase
     runner.finish_run();

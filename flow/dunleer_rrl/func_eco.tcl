@@ -76,7 +76,7 @@ for {set lane 0} {$lane < 32} {incr lane} {
 }
 lappend eco_patch {*}[or_tree label_stop [lmap lane $lanes {string cat label $lane}]]
 
-# each lane below the limit: not lane_limit. Lanes 1 and 23 have no base net of lane_limit, so theirs is
+# each lane below the limit: not lane_limit. Lanes 1, 11 and 23 have no base net of lane_limit, so theirs is
 # built from the frame's beat against the limit's beat (lane_limit[31] is beat >= limit beat) and the
 # limit's lane. The limit is the name start plus 255, at most 394 (the DNS offset has 7 bits), so bit 4
 # of its beat is 0.
@@ -86,15 +86,17 @@ for {set bit 0} {$bit < 4} {incr bit} {
   lappend eco_patch "signal beat_same$bit XNOR2xp5_ASAP7_75t_L A=reg:$beat\[$bit\] B=reg:$walker.limit_high\[$bit\]"
 }
 lappend eco_patch "signal beat_equal AND5x1_ASAP7_75t_L A=sig:beat_same0 B=sig:beat_same1 C=sig:beat_same2 D=sig:beat_same3 E=!reg:$beat\[4\]"
-# lane 1 is below the limit's lane when that lane is 2 or more, lane 23 when it is 24 or more
+# lane 1 is below the limit's lane when that lane is 2 or more, lane 11 when it is 12 or more, lane 23
+# when it is 24 or more
 lappend eco_patch "signal limit_lane_above1 OR4x1_ASAP7_75t_L A=reg:$walker.limit_low\[4\] B=reg:$walker.limit_low\[3\] C=reg:$walker.limit_low\[2\] D=reg:$walker.limit_low\[1\]"
+lappend eco_patch "signal limit_lane_above11 AO21x1_ASAP7_75t_L A1=reg:$walker.limit_low\[3\] A2=reg:$walker.limit_low\[2\] B=reg:$walker.limit_low\[4\]"
 lappend eco_patch "signal limit_lane_above23 AND2x2_ASAP7_75t_L A=reg:$walker.limit_low\[4\] B=reg:$walker.limit_low\[3\]"
-foreach lane {1 23} {
+foreach lane {1 11 23} {
   lappend eco_patch "signal below_limit$lane AO21x1_ASAP7_75t_L A1=sig:beat_equal A2=sig:limit_lane_above$lane B=!probe:$walker.lane_limit\[31\]"
 }
 for {set lane 0} {$lane < 32} {incr lane} {
   set byte [expr {8 * (31 - $lane)}]
-  set below [expr {$lane in {1 23} ? "sig:below_limit$lane" : "!probe:$walker.lane_limit\[$lane\]"}]
+  set below [expr {$lane in {1 11 23} ? "sig:below_limit$lane" : "!probe:$walker.lane_limit\[$lane\]"}]
   lappend eco_patch "cell early$lane OA21x2_ASAP7_75t_L A1=reg:$walker.w1_bytes\[[expr {$byte + 7}]\] A2=reg:$walker.w1_bytes\[[expr {$byte + 6}]\] B=$below"
 }
 lappend eco_patch {*}[or_tree short_stop [lmap lane $lanes {string cat early $lane}] 1]
@@ -103,13 +105,16 @@ lappend eco_patch "cell too_long AND5x2_ASAP7_75t_SL A=old:too_long B=short_stop
 lappend eco_patch "cell short_none AND4x1_ASAP7_75t_SL A=short_stop_n0 B=short_stop_n1 C=short_stop_n2 D=short_stop_n3 when=too_long:1"
 lappend eco_patch "cell too_long NAND2x1_ASAP7_75t_SL A=!old:too_long B=short_none when=too_long:1"
 
-# walk phase 3 when the chase stops at a label byte and no name end
+# walk phase 3 when the chase stops at a label byte and no name end, and phase 2 when the name is also
+# too long, which the base already gives through the rectified too_long
 lappend eco_patch "group walker_phase_status"
 lappend eco_patch "cell beat_taken NOR2x1_ASAP7_75t_L A=!reg:u_front.frame_valid B=!reg:u_reset.rst_n_clk"
-foreach bit {0 1} {
-  lappend eco_patch "rectify d:$walker.phase\[$bit\] phase$bit"
-  lappend eco_patch "cell phase$bit AO31x2_ASAP7_75t_SL A1=beat_taken A2=!label_stop_n A3=!probe:$walker.ended B=old:phase$bit"
-}
+lappend eco_patch "cell label_open NOR2x1_ASAP7_75t_SL A=probe:$walker.ended B=too_long when=too_long:0"
+lappend eco_patch "cell label_open AND2x2_ASAP7_75t_SL A=!probe:$walker.ended B=too_long when=too_long:1"
+lappend eco_patch "rectify d:$walker.phase\[0\] phase0"
+lappend eco_patch "cell phase0 AO31x2_ASAP7_75t_SL A1=beat_taken A2=!label_stop_n A3=label_open B=old:phase0"
+lappend eco_patch "rectify d:$walker.phase\[1\] phase1"
+lappend eco_patch "cell phase1 AO31x2_ASAP7_75t_SL A1=beat_taken A2=!label_stop_n A3=!probe:$walker.ended B=old:phase1"
 # in the label phase, or stopped at a label byte in this beat, in both polarities
 lappend eco_patch "cell label_phase AO32x1_ASAP7_75t_SL A1=!reg:u_front.frame_first A2=reg:$walker.phase\[0\] A3=reg:$walker.phase\[1\] B1=!label_stop_n B2=!probe:$walker.ended"
 lappend eco_patch "cell waiting_n NAND3x1_ASAP7_75t_L A=!reg:u_front.frame_first B=reg:$walker.phase\[0\] C=reg:$walker.phase\[1\]"
