@@ -28,6 +28,30 @@ module dunleer_rrl_tb;
   // request, which spans the clk side's access with more than a cfg_clk period on each side
   localparam int ACK_SWEEP_CYCLES = 32;
 
+  // specified rates
+  localparam real ANSWER_EGRESS_BEATS_PER_CYCLE  = 1.000;
+  localparam real ANSWER_INGRESS_BEATS_PER_CYCLE = 0.727;
+  localparam real ANSWER_INGRESS_STALL_SHARE     = 0.273;
+  localparam real ANSWER_CYCLES_PER_ANSWER       = 3.494;
+  localparam int  ANSWER_RATE_SEED               = 1;
+  localparam int  TABLE_ACCESS_LOST_CYCLES       = 2;
+  // the rates are given to three decimals from window counts (7 cycles per three queries reads 2.333),
+  // so a measurement meets its figure within half a unit of the last digit
+  localparam real RATE_ROUNDING = 0.0005;
+
+  typedef struct {
+    real cycles_per_query;
+    real ingress_beats_per_cycle;
+    real egress_beats_per_cycle;
+  } mix_rate_t;
+
+  mix_rate_t    mix_rates [string] = '{
+    "answer_nodata_drop":  '{2.333, 0.857, 0.716},
+    "answer_forward_drop": '{2.333, 0.857, 0.716},
+    "nodata_drop":         '{2.000, 1.000, 0.501},
+    "over_limit":          '{2.000, 1.000, 0.501}
+  };
+
   typedef struct packed {
     logic [255:0] data;
     logic [31:0]  keep;
@@ -232,6 +256,19 @@ module dunleer_rrl_tb;
       print_frame("failed");
     $display("BENCH FAIL %s (cycle %0d, test %s)", message, cycle, test_name);
     $finish;
+  endfunction
+
+  // rate checks against the specified figures
+  function automatic void rate_at_least(string figure, real measured, real bound);
+    checks++;
+    if (measured < bound - RATE_ROUNDING)
+      fail($sformatf("%s %0.4f, below the specified %0.3f", figure, measured, bound));
+  endfunction
+
+  function automatic void rate_at_most(string figure, real measured, real bound);
+    checks++;
+    if (measured > bound + RATE_ROUNDING)
+      fail($sformatf("%s %0.4f, above the specified %0.3f", figure, measured, bound));
   endfunction
 
   function automatic bit clk_domain_busy();
@@ -1333,6 +1370,10 @@ module dunleer_rrl_tb;
       int in_cycles;
       int out_cycles;
       int in_idle;
+      real egress_rate;
+      real stall_share;
+      real ingress_rate;
+      real cycles_per_answer;
 
       set_rate_class(0, 7, 15, 63);
       reg_write(REG_ANSWER_TTL, content_rng.word32());
@@ -1388,11 +1429,24 @@ module dunleer_rrl_tb;
                answers, kind_count[0], kind_count[1], kind_count[2], kind_count[3]);
       $display("answer phase: %0d beats in over %0d cycles (%0d waiting, %0d idle), %0d beats out over %0d cycles",
                window_in_beats, in_cycles, window_in_stalls, in_idle, window_out_beats, out_cycles);
-      $display("FIGURE answer_egress_beats_per_cycle %0.4f", real'(window_out_beats) / real'(out_cycles));
-      $display("FIGURE answer_ingress_stall_share %0.4f", real'(window_in_stalls) / real'(in_cycles));
-      $display("FIGURE answer_ingress_beats_per_cycle %0.4f", real'(window_in_beats) / real'(in_cycles));
-      $display("FIGURE answer_cycles_per_answer %0.4f", real'(out_cycles) / real'(answers));
+      egress_rate = real'(window_out_beats) / real'(out_cycles);
+      stall_share = real'(window_in_stalls) / real'(in_cycles);
+      ingress_rate = real'(window_in_beats) / real'(in_cycles);
+      cycles_per_answer = real'(out_cycles) / real'(answers);
+      $display("FIGURE answer_egress_beats_per_cycle %0.4f", egress_rate);
+      $display("FIGURE answer_ingress_stall_share %0.4f", stall_share);
+      $display("FIGURE answer_ingress_beats_per_cycle %0.4f", ingress_rate);
+      $display("FIGURE answer_cycles_per_answer %0.4f", cycles_per_answer);
       $display("FIGURE answer_egress_beats_per_answer %0.4f", real'(window_out_beats) / real'(answers));
+      rate_at_least("answer egress beats per cycle", egress_rate, ANSWER_EGRESS_BEATS_PER_CYCLE);
+
+      // the other three figures also follow the share of three-beat IPv6 queries, which the seed sets,
+      // so they are held to the specified figures only on the traffic those were measured on
+      if (seed == ANSWER_RATE_SEED) begin
+        rate_at_most("answer ingress stall share", stall_share, ANSWER_INGRESS_STALL_SHARE);
+        rate_at_least("answer ingress beats per cycle", ingress_rate, ANSWER_INGRESS_BEATS_PER_CYCLE);
+        rate_at_most("answer cycles per answer", cycles_per_answer, ANSWER_CYCLES_PER_ANSWER);
+      end
       clear_window();
     endtask
 
@@ -1433,6 +1487,10 @@ module dunleer_rrl_tb;
       int repeats;
       int in_cycles;
       int out_cycles;
+      real ingress_rate;
+      real egress_rate;
+      real cycles_per_query;
+      mix_rate_t specified;
 
       set_rate_class(0, 7, 15, 63);
       set_rate_class(1, 0, 0, 0);
@@ -1522,9 +1580,23 @@ module dunleer_rrl_tb;
         out_cycles = window_out_last - window_out_first + 1;
         $display("mix %s: %0d queries, %0d beats in over %0d cycles (%0d waiting), %0d beats out over %0d cycles",
                  case_mix_name[mix], measured, window_in_beats, in_cycles, window_in_stalls, window_out_beats, out_cycles);
-        $display("FIGURE %s_ingress_beats_per_cycle %0.4f", case_mix_name[mix], real'(window_in_beats) / real'(in_cycles));
-        $display("FIGURE %s_egress_beats_per_cycle %0.4f", case_mix_name[mix], real'(window_out_beats) / real'(out_cycles));
-        $display("FIGURE %s_cycles_per_query %0.4f", case_mix_name[mix], real'(in_cycles) / real'(measured));
+        ingress_rate = real'(window_in_beats) / real'(in_cycles);
+        egress_rate = real'(window_out_beats) / real'(out_cycles);
+        cycles_per_query = real'(in_cycles) / real'(measured);
+        $display("FIGURE %s_ingress_beats_per_cycle %0.4f", case_mix_name[mix], ingress_rate);
+        $display("FIGURE %s_egress_beats_per_cycle %0.4f", case_mix_name[mix], egress_rate);
+        $display("FIGURE %s_cycles_per_query %0.4f", case_mix_name[mix], cycles_per_query);
+        checks++;
+        if (!mix_rates.exists(case_mix_name[mix])) begin
+          fail($sformatf("mix %s has no specified rate", case_mix_name[mix]));
+        end else begin
+          specified = mix_rates[case_mix_name[mix]];
+          rate_at_most({"mix ", case_mix_name[mix], " cycles per query"}, cycles_per_query, specified.cycles_per_query);
+          rate_at_least({"mix ", case_mix_name[mix], " ingress beats per cycle"}, ingress_rate,
+                        specified.ingress_beats_per_cycle);
+          rate_at_least({"mix ", case_mix_name[mix], " egress beats per cycle"}, egress_rate,
+                        specified.egress_beats_per_cycle);
+        end
         clear_window();
       end
     endtask
@@ -2778,8 +2850,9 @@ module dunleer_rrl_tb;
       lost = (window_in_last - window_in_first + 1) - window_in_beats;
       $display("FIGURE cycles_lost_per_table_access %0.4f", real'(lost) / real'(accesses));
       checks++;
-      if (lost > 2 * accesses)
-        fail($sformatf("%0d cycles lost to %0d table accesses", lost, accesses));
+      if (lost > TABLE_ACCESS_LOST_CYCLES * accesses)
+        fail($sformatf("%0d cycles lost to %0d table accesses, %0d specified for each", lost, accesses,
+                       TABLE_ACCESS_LOST_CYCLES));
       clear_window();
     endtask
 

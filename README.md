@@ -219,9 +219,6 @@ Open, in the order of the work:
   and in `tables` and `resets` the bench's traffic depends on the answer
   timing. The port traces against the trial RTL with the new response
   path substituted are equal in 11 of 11 runs.
-* No bench run fails when a rate falls (review finding RR-8). The answer
-  and mix rates are printed as FIGURE lines, and only the workload figures
-  are sign-off goals.
 * `+test=resets +seed=8` fails on the RTL of 90e281e and of the freeze
   alike (review finding RR-11, listed miss). The bench can leave a cut
   frame uncut, so a beat with partial `tkeep` and no `tlast` is followed by
