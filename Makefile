@@ -104,17 +104,19 @@ views: finish
 	done
 
 # restructuring checks against the trial RTL: W2 equivalence (hours) and port traces over the bench
-prove-walker:
+prove-walker: scripts/prove_walker_trial.patch
 	yosys -q -c scripts/prove_walker.tcl
 
 # H1 and H2 against the hash unit of 1ecc44d, with the registers matched by name
 prove-hash:
 	HASH_WORK=$(OUT)/prove_hash yosys -q -c scripts/prove_hash.tcl
 
-# the line-rate response path changes answer timing by design, so the trial RTL is run with it substituted
+# the line-rate response path changes answer timing by design, so the trial RTL is run with it substituted;
+# the register port and the walker's name length fix are functional fixes made after the trial RTL, so the
+# trial takes the checkout's register port and its walker takes the fix as a patch
 RESPONSE_PATH = rtl/descriptor_queue.sv rtl/response_staging.sv rtl/answer_precompute.sv rtl/responder.sv rtl/response_path.sv rtl/query_front.sv rtl/dunleer_rrl.sv
 port-traces:
-	tclsh scripts/port_traces.tcl d69f656 $(RESPONSE_PATH)
+	PORT_TRACES_PATCHES=scripts/prove_walker_trial.patch tclsh scripts/port_traces.tcl d69f656 $(RESPONSE_PATH) rtl/cfg_port.sv
 
 # own checks of a finished run
 own_checks = \

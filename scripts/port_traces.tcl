@@ -7,6 +7,8 @@
 # comparison. The RTL of each revision is built with the current bench, as the
 # bench is built for sign-off, every run of design.json is run with +trace from
 # the repository root, and the PORTS lines must be equal.
+# PORT_TRACES_PATCHES names patch files that are then applied to the reference
+# tree, for a functional fix whose unit was restructured since the reference.
 # PORT_TRACES_THREADS sets the Verilator build threads (default 4), and
 # PORT_TRACES_WORK the work folder (default build/port_traces).
 
@@ -56,6 +58,14 @@ run git -C $root worktree add --force --detach $reference_tree $revision
 foreach name $substituted {
     file copy -force [file join $root $name] [file join $reference_tree $name]
     puts "reference: $name from the checkout"
+}
+set patches [expr {[info exists ::env(PORT_TRACES_PATCHES)] ? $::env(PORT_TRACES_PATCHES) : ""}]
+foreach patch $patches {
+    if {[catch {exec patch -d $reference_tree -p1 --forward --batch --no-backup-if-mismatch < [file join $root $patch]} message]} {
+        fail "$patch does not apply to the reference: $message"
+    }
+    puts "reference: $patch applied"
+    append label " and $patch"
 }
 
 set design [json::json2dict [run cat [file join $root design.json]]]

@@ -6,6 +6,12 @@
 # default 14400), WALKER_JOBS (cases side by side, default 4), WALKER_CASES (a
 # regular expression that picks cases by name, for a rerun; such a run never passes).
 #
+# The trial walker is read with the name length fix of scripts/prove_walker_trial.patch
+# applied: a name past the length limit sets name_long and ends the walk, and its
+# record waits for the last beat of the frame. The checkout's walker has the same
+# register and phase encoding, so the miter pairs them. A patch that does not
+# apply without fuzz fails the run.
+#
 # Both walkers are read, and two groups of W1 registers become wires. The beat
 # group (data, keep and jump targets of both, and the group reach and entries of
 # the restructured walker) loads at every beat from the beat alone. The first-beat
@@ -49,6 +55,16 @@ if {[info exists ::env(WALKER_REFERENCE)]} {
 } elseif {[catch {exec git -C $root show $revision:rtl/label_walker.sv} reference_text]} {
   verdict FAIL "trial reference not readable: $reference_text"
 }
+set unpatched [open "$work/label_walker_unpatched.sv" w]
+puts $unpatched $reference_text
+close $unpatched
+
+# name length fix of the checkout, in the trial RTL's terms
+set fix "$root/scripts/prove_walker_trial.patch"
+if {[catch {exec patch --force --silent --fuzz=0 --reject-file=- --output=$work/label_walker_patched.sv $work/label_walker_unpatched.sv $fix < /dev/null} message]} {
+  verdict FAIL "$fix does not apply to the trial reference: $message"
+}
+set reference_text [exec cat $work/label_walker_patched.sv]
 set reference [open "$work/label_walker_trial.sv" w]
 puts $reference [regsub {module label_walker } $reference_text {module label_walker_trial }]
 close $reference

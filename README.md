@@ -93,8 +93,8 @@ standing in). Both are written to runs/signoff.csv. The own checks are
 | testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items | 12 of 12 runs, 16 of 16 items (the `label_type` run added; it fails 8 of 16 items on the base RTL) | signoff run |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%); survivors 12, 13, 33, 102, 108 | 27 of 30 (90%), 18 of 20 (90%) at c1c10da, survivors 12, 13, 33, 102, 108; survivor 19 of the revision's draw (26 of 30 before) is caught by the cut-question sweep of c1c10da | signoff run |
 | coverage | 90% of lines and branches | passes (99.7% of lines, 99.8% of branches counted at 9191ba2) | passes | signoff run |
-| walker W2 equivalence | proved against the trial RTL | all 70 cases proved at f5ec33c (2 h 48 min at 2 jobs) | not applicable | make prove-walker |
-| port traces after restructuring | equal to the trial RTL, cycle for cycle | 11 of 11 runs equal at f5ec33c with the response path substituted | not applicable | make port-traces |
+| walker W2 equivalence | proved against the trial RTL | all 70 cases proved on the walker of 46a0de1 against the trial RTL with the name length fix of scripts/prove_walker_trial.patch (2 h 44 min at 2 jobs) | not applicable | make prove-walker |
+| port traces after restructuring | equal to the trial RTL, cycle for cycle | 11 of 11 runs equal on the RTL and bench of d37501d, with the response path and the register port substituted and the walker's name length fix patched into the trial RTL | not applicable | make port-traces |
 
 ### Rate across the descriptor queue size
 
@@ -217,8 +217,9 @@ Open, in the order of the work:
   74 of 765 frames differ only in the sinkhole address and the UDP
   checksum of answers sent while the bench rewrites the sinkhole entries,
   and in `tables` and `resets` the bench's traffic depends on the answer
-  timing. The port traces against the trial RTL with the new response
-  path substituted are equal in 11 of 11 runs.
+  timing. The port traces against the trial RTL, with the new response
+  path and the register port substituted and the walker's name length fix
+  patched in, are equal in 11 of 11 runs (RTL and bench of d37501d).
 * `+test=resets +seed=8` fails on the RTL of 90e281e and of the freeze
   alike (review finding RR-11, listed miss). The bench can leave a cut
   frame uncut, so a beat with partial `tkeep` and no `tlast` is followed by
@@ -318,7 +319,7 @@ KLayout and tcllib. The ASAP7 platform is read from
 | `make prove-walker` | the equivalence proof of the walker's W2 against the trial RTL (hours) |
 | `make prove-hash` | the equivalence proof of the hash unit against its form before the H1 and H2 change (77 s) |
 | `make unit-timing` | one unit synthesized alone and timed at SS against the SDC's clock, with the worst slack of its named path groups (`UNITS`) |
-| `make port-traces` | compares the port traces of the checkout with the trial RTL (revision d69f656) over every bench run, with the trial RTL's response path replaced by the checkout's seven files of the line-rate responder (11 of 11 runs equal at 90e281e) |
+| `make port-traces` | compares the port traces of the checkout with the trial RTL (revision d69f656) over every bench run, with the trial RTL's response path replaced by the checkout's seven files of the line-rate responder and its register port by the checkout's, and the walker's name length fix (scripts/prove_walker_trial.patch) applied to its walker |
 | `make workload-sizes` | the `workload` and `answer_rate` runs at `QUERIES_IN_FLIGHT` 16, 24 and 32 (`SIZES`, `SIZE_RUNS`) |
 | `make trim-trial` | the clock skew trim of run 21 (flow/lib/trim.tcl) on a finished run's database and the skew check's extraction, without routing; not part of the flow (runs/run21_skew_trim.rst) |
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE=3_place`; `PICTURE_OUTLINES=0` for a routed stage) |
