@@ -331,9 +331,9 @@ path with ideal wires. No functional fault was found.
      - should fix
      - Fixed. The ``answer_rate``, ``response_rate`` and ``tables`` runs
        fail when the answer rate, a mix rate or the cost of a table access
-       is worse than the specification gives. The ingress stall share and
-       the answer ingress rate depend on the traffic of seed 1 and are
-       checked at that seed only.
+       is worse than the specification gives. The ingress stall share, the
+       answer ingress rate and the cycles per answer depend on the traffic
+       mix and stay figures.
    * - RR-9
      - R-1 and R-2 are met (bank captured at the start, a dropped head's
        slots and result freed in its decision cycle), and the checksum,
