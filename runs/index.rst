@@ -264,6 +264,17 @@ without macros, taps and fill.
      - 83,220
      - not read
      - run21_skew_trim.rst
+   * - 22
+     - 46a0de1 (register port and walker fixes), the flow of run 20
+     - repair stage, its repaired nets routed again; hold touch-up, finish and sign-off not yet run
+     - +5.0 (with the walker reserve, before the repaired nets were routed)
+     - 0
+     - +10.0 (before routing)
+     - 0
+     - not read
+     - not read
+     - not read
+     - run22_rtl_fixes.rst
 
 The stage-to-stage slack of run 6's worst endpoints is in
 correlation_run06.rst.

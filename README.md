@@ -15,8 +15,14 @@ and policy macros as a row along the south edge, the query buffer stacked
 at the east end, signal routing on M2 to M7 and the supply mesh on M8 and
 M9.*
 
-**Status: release 1.0. The design is not signed off.** Three items stand
-in the way. The project's clock skew check (scripts/check_clock_skew.tcl)
+**Status: release 1.0. The design is not signed off.** Four items stand
+in the way. The RTL of 46a0de1 mends two faults of function: a register
+access performed again after an `rst_n` reset that met its acknowledge,
+and the walker's name-too-long verdict in a frame that is then cut or
+grows past 16 beats. Run 20 and its ECO lay out the RTL before the mend
+(7075a82), and run 22, the layout of the mended RTL with the same flow,
+has been made up to its repair stage; its hold touch-up, sign-off and the
+revision's ECO on it are still to run (runs/run22_rtl_fixes.rst). The project's clock skew check (scripts/check_clock_skew.tcl)
 fails on both revisions, at 72.3 ps at SS and 64.3 ps at FF on run 20
 and 72.9 and 64.6 ps on its ECO, against the specification's 60 and 40 ps
 (a row of signoff/pending). The customer's revision reads SIGNOFF OPEN,
@@ -55,6 +61,9 @@ the SDC's driving cells, which the earlier models counted into every
 clock-to-output arc (doc/integration.rst).
 
 ## Targets and results
+
+The figures below are those of run 20 and its ECO, on the RTL before the
+fixes of 46a0de1.
 
 Base revision: run 20 (RTL of 7075a82; stages to the repair stage as run
 19, repair stage of 01ef54a, hold touch-up of 714c777), judged by
@@ -129,9 +138,15 @@ both modes, the flow from synthesis to GDS with its repair stage and hold
 touch-up on the routed database, scan insertion with the chain flush
 check, and the sign-off command's checks of the base revision: run 20
 (RTL of 7075a82) reads SIGNOFF PASS with 28 checks passed, setup +3.3 ps
-and hold +5.6 ps. The design is not signed off while the clock skew
-miss, the revision's equivalence tool row and a run of `make signoff` in
-one piece stay open (below). The
+and hold +5.6 ps. The design is not signed off while the layout of the
+mended RTL, the clock skew miss, the revision's equivalence tool row and a
+run of `make signoff` in one piece stay open (below). The register port
+performs no access after an `rst_n` reset that meets an acknowledge, and
+the walker gives a cut or over-long frame's verdict at its last beat
+(46a0de1), each with a bench test that fails on the RTL before (the
+`reset_at_acknowledge` rounds of `resets` and the `long_name_frames`
+cases of `malformed`). The answer rate, the mix rates and the cost of a
+table access fail their bench runs when worse than specified (RR-8). The
 responder's fault of a descriptor entry reused while its old frame is held
 at the egress (review finding RR-12) is fixed with wrap bits and a hold of
 a dropped head, reviewed (RR-17 to RR-22), and covered by 19 reuse cases of
@@ -139,6 +154,16 @@ the `backpressure` run that fail without the fix.
 
 Open, in the order of the work:
 
+* Layout of the mended RTL. Run 22 lays out the RTL of 46a0de1 from
+  synthesis at 12 threads. Its stages up to the repair stage are made
+  (setup +5.0 ps with the walker reserve before the repaired nets were
+  routed again; routing of those nets stopped once on DRT-1231 at
+  `u_registers.ipv6_shadow[52]/SI` and went on in a second session). Its
+  hold touch-up, finish, views and sign-off, and the functional ECO of
+  the customer's revision on it, are still to run. The ECO's netlist
+  patch already proves all 12,923 endpoints on run 22's placed netlist.
+  The function checks of sign-off (lock, design, bench, coverage and
+  mutants) pass on the RTL and bench of 6527e27.
 * The repair stage's routing. Its first routing attempt stops each time
   on DRT-1231 at `u_front.u_descriptors.g_info[11].stored[29]/D`, which
   the retry mends at the cost of one first pass (about 15 minutes). Hold
@@ -225,8 +250,9 @@ Open, in the order of the work:
   frame uncut, so a beat with partial `tkeep` and no `tlast` is followed by
   more of the frame, and the specification gives no outcome for it. The
   sign-off's bench runs use seed 1 and pass.
-* Five mutants survive at sign-off of runs 17 and 18 (survivors 12, 13, 33, 102
-  and 108; 102 is the bank enable term drawn as 101 before).
+* Five mutants survive at sign-off of runs 17 and 18 and in the function
+  checks on the RTL of 6527e27 (survivors 12, 13, 33, 102 and 108; 102 is
+  the bank enable term drawn as 101 before).
   Survivor 33, new with the walker's W1 chase, holds bit 1 of
   `frame_beat` at 0 in the walker's `lane_limit` compare. It changes the
   compare only in beats 10, 11, 14 and 15, past the name limit of every
@@ -266,11 +292,6 @@ Open, in the order of the work:
   registers undecided. The ECO's first
   routing session stopped on DRT-1231 at a scan input that the ECO had
   not touched, as the repair stage's does, which costs one session.
-* Status of an over-long name in a frame that is then cut or grows past
-  16 beats. The walker sends its too-long record as soon as it finds it,
-  so such a frame reads STATUS 0x09 where the model expects 0x0A (cut by a
-  new start of frame), and 0x01 where it expects 0x04 (17 beats). This was
-  found with a scratch test outside the bench; no bench run covers it.
 
 ## RTL freeze
 
