@@ -267,12 +267,12 @@ without macros, taps and fill.
    * - 22
      - 46a0de1 (register port and walker fixes), the flow of run 20
      - repair stage, its repaired nets routed again; hold touch-up, finish and sign-off not yet run
-     - +5.0 (with the walker reserve, before the repaired nets were routed)
+     - +5.2
      - 0
-     - +10.0 (before routing)
+     - -7.9
      - 0
-     - not read
-     - not read
+     - 0
+     - 83,314
      - not read
      - run22_rtl_fixes.rst
 

@@ -82,3 +82,34 @@ split 10 clock leaves, moved 12 leaf drivers to their loads' centroid and 9
 dummy loads, buffered 68 nets for slew (79 buffers), resized 299 cells (76
 up, 223 to SLVT), cloned 8 and swapped pins on 34, and ended at +5.0 ps with
 the reserve. Hold repair inserted 83 buffers and ended at +10.0 ps.
+
+1,336 nets lost their wires and were routed again. The first detailed
+routing session stopped in its second optimization pass on DRT-1231 at
+``u_registers.ipv6_shadow[52]/SI``, a scan input whose net the stage had
+not touched, as the repair stage's first session did in runs 17 to 20
+at other pins. The second session routed clean after six passes (11,340,
+1,318, 1,016, 48, 5 and 0 violations; 34.0 GB peak). The stage took
+8,288 s in all.
+
+=========================  ==========  ==========
+Figure                     Routed      Repaired
+=========================  ==========  ==========
+setup WNS (ps)             -44.0       +5.2
+setup TNS (ns)             -0.27       0
+hold WNS (ps)              +2.6        -7.9 (TNS -24.8 ps)
+cells                      83,133      83,314
+SLVT cells                 1,576       1,842
+=========================  ==========  ==========
+
+The repaired figures are the stage's own report after routing, on its
+extraction with both corners loaded. The hold touch-up stage
+(``make hold``) is next, and had started when this record was written.
+
+Not yet run
+-----------
+
+The hold touch-up, finish and views of run 22, its sign-off
+(``signoff run signoff/dunleer_rrl.toml -D run=run22 --record``) and own
+checks, and the functional ECO of the customer's revision on it. Until
+they have run, the README's figures are those of run 20, on the RTL
+before these fixes.

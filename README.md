@@ -155,10 +155,11 @@ the `backpressure` run that fail without the fix.
 Open, in the order of the work:
 
 * Layout of the mended RTL. Run 22 lays out the RTL of 46a0de1 from
-  synthesis at 12 threads. Its stages up to the repair stage are made
-  (setup +5.0 ps with the walker reserve before the repaired nets were
-  routed again; routing of those nets stopped once on DRT-1231 at
-  `u_registers.ipv6_shadow[52]/SI` and went on in a second session). Its
+  synthesis at 12 threads. Its stages up to the repair stage are made:
+  setup +5.2 ps and hold -7.9 ps at FF after the repaired nets were routed
+  again, which the hold touch-up stage is there to close (routing of those
+  nets stopped once on DRT-1231 at `u_registers.ipv6_shadow[52]/SI` and
+  went on in a second session). Its
   hold touch-up, finish, views and sign-off, and the functional ECO of
   the customer's revision on it, are still to run. The ECO's netlist
   patch already proves all 12,923 endpoints on run 22's placed netlist.
