@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) flow/$(DESIGN)/reserve.tcl $(LIB)/common.tcl $(LIB)/re
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: trim-trial legal legal-check slack-table loop-slack own-checks pin-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco func-vt eco-finish eco-views eco-equiv eco-signoff all synth floorplan global place cts groute route eco hold finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
+.PHONY: trim-trial legal legal-check slack-table loop-slack own-checks pin-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco func-vt eco-finish eco-views eco-equiv eco-signoff all synth floorplan global place cts groute route eco hold clock finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -56,8 +56,14 @@ trim-trial:
 	@mkdir -p $(OUT)/trim_trial/reports
 	TRIM_FLAVORS_ONLY=$(TRIM_FLAVORS_ONLY) INPUT=$(OUT)/6_finish/6_final.odb SPEF=$(OUT)/checks/clock_skew/clock_skew.spef OUTPUT=$(OUT)/trim_trial/trimmed.odb STAGE_DIR=$(OUT)/trim_trial $(OPENROAD) $(LIB)/trim.tcl
 
-finish: hold
-	@INPUT=$(OUT)/5_hold/5_hold.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_hold/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl
+# clock touch-up on the extracted database after the hold touch-up: a register clock pin over the clock
+# slew limit, or a port register far from the port registers' mean arrival, moves to a near leaf of its
+# clock branch, and only those leaf nets are routed again
+clock: hold
+	@INPUT=$(OUT)/5_hold/5_hold.odb SPEF=$(OUT)/5_hold/5_hold.spef $(STAGE) $(OUT)/5_clock 5_clock.odb $(OUT)/5_hold/stamp $(COMMON) $(LIB)/detail.tcl $(LIB)/balance.tcl $(LIB)/reroute.tcl $(LIB)/eco_route.tcl $(LIB)/clock_touchup.tcl flow/$(DESIGN)/clock.tcl -- $(OPENROAD) $(LIB)/clock_touchup.tcl
+
+finish: clock
+	@INPUT=$(OUT)/5_clock/5_clock.odb $(STAGE) $(OUT)/6_finish 6_final.gds $(OUT)/5_clock/stamp $(COMMON) $(LIB)/finish.tcl -- $(OPENROAD) $(LIB)/finish.tcl
 
 # continuous integration: through global placement, made legal without repair, then the floorplan targets and the early sign-off
 legal: global
