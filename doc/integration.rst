@@ -10,14 +10,15 @@ slice specification and the DUNLEER-RRL interface description.
 
 The design is not signed off. Its clock tree misses the specification's
 skew budget on both revisions, and the customer's revision has an open
-equivalence item of the sign-off command. Figures below name the run of the
-flow that produced them. Run 20 (RTL of 7075a82) is the hand-off database:
-on the outline of the RTL freeze, with the repair stage and the hold touch-up
-on the routed database, the sign-off command reads SIGNOFF PASS on it with
-setup +3.3 ps at SS and hold +5.6 ps at FF, and its clock skew reads 72.3 ps
-at SS and 64.3 ps at FF against 60 and 40 ps. Runs 17 to 19 lay out the same
-RTL with earlier repair stages and missed by less than 3 ps (setup in run
-17, hold in runs 18 and 19).
+equivalence item of the sign-off command and one new register outside its
+scan chains (section Revisions). Figures below name the run of the
+flow that produced them. Run 22 (RTL of 46a0de1, flow of 87e0fd0) is the
+hand-off database: on the outline of the RTL freeze, with the repair stage,
+the hold touch-up and the clock touch-up on the routed database,
+the sign-off command reads SIGNOFF PASS on it with setup +4.7 ps at SS
+and hold +4.7 ps at FF, and its clock skew reads 95.5 ps at SS and 82.1 ps at FF
+against 60 and 40 ps. Run 20 laid out the RTL before the register port and
+walker fixes of 46a0de1 and is superseded.
 
 Outline and abutment
 --------------------
@@ -65,7 +66,8 @@ Ports             Edge    Region                               Run 10 (y, um)
 ================  ======  ===================================  ==================
 
 The pins were placed as follows in run 18 (``make pin-table`` on its placed
-database), exactly as in run 10. The y range runs from the lower edge of the
+database), exactly as in run 10, and ``make pin-table`` on run 22's finished
+database gives the same pin and supply strap tables. The y range runs from the lower edge of the
 lowest pin shape of each group to the upper edge of its highest, and a
 single pin is given by its lower edge.
 
@@ -186,11 +188,16 @@ over the register and macro clock pins of run 18's tree (placement
 parasitics, ``scripts/check_clock_skew.tcl``). The specification budgets
 60 ps of skew at SS and 40 ps at FF. Run 18's tree reads 42.6 and 46.6 ps,
 run 17 read 88.5 and 77.3 ps after its repair stage on extracted
-parasitics, and run 20 reads 72.3 and 64.3 ps on its finished database.
-The skew budget is still missed: the latest pins are registers of the
-ingress on the leaf of the p1 clock gate's region 3, whose driver is fed
-over about 105 um from its parent. Sign-off's own clock checks pass on run
-20 (clock slew 51.5 ps at TT, skew figure 68.6 ps).
+parasitics, run 20 read 72.3 and 64.3 ps on its finished database, and
+run 22 reads 95.5 and 82.1 ps on its own.
+The skew budget is still missed: on run 22 the latest pin is a free
+register of the responder on a leaf that the repair stage split off, and
+the earliest a free register of the bucket rate classes at SS and a
+register of the p1 clock gate's region 3 at FF. Sign-off's own clock checks pass on run
+22 (clock slew 38.3 ps at TT, port skew 39.9 ps at SS, skew figure
+94.0 ps) after the clock touch-up stage, which moved four registers to
+nearer leaves of their branches; before it they failed on 128.3 ps of
+clock slew at one register and 61.5 ps of port skew at another.
 
 Scan
 ~~~~
@@ -322,8 +329,8 @@ Timing views
 GDS, the abstract LEF, the netlist and an SDC for each mode once, and a Liberty timing
 model and a SPEF for each of the slow (SS, 0.63 V, 100 C) and the fast (FF)
 corner. Each corner is written in a separate OpenROAD session, because a
-model written with several corners loaded takes the slow delays. For run 20
-the slow view took 120 s and the fast view 107 s.
+model written with several corners loaded takes the slow delays. For run 22
+the slow view took 200 s and the fast view 136 s.
 
 The views leave out the following, and the chip must allow for it.
 
@@ -352,15 +359,15 @@ The views leave out the following, and the chip must allow for it.
   own.
 * The models of run 6 were written before the views read their extracted
   parasitics back (from 11129c0 on), so they hold no wire delay; those of
-  run 20 read them.
+  run 20 and run 22 read them.
 
-The views of run 20 (``make views OUT=build/run20``) describe the
-signed-off block: setup +3.3 ps at SS and hold +5.6 ps at FF at sign-off.
+The views of run 22 (``make views OUT=build/run22``) describe the
+hand-off block: setup +4.7 ps at SS and hold +4.7 ps at FF at sign-off.
 Each timing model was written in a session with its corner alone. From
-``clk`` to ``m_axis_tvalid`` the slow model gives 617.0 ps and the fast one
-380.3 ps at the smallest load (1.44 fF), the clock tree's insertion
-included. The views of run 6 were written when setup missed by 133.9 ps
-and are replaced.
+``clk`` to ``m_axis_tvalid`` the slow model gives 586.1 ps and the fast one
+366.6 ps at the smallest load (1.44 fF), the clock tree's insertion
+included (run 20: 617.0 and 380.3 ps). The views of run 6 were written
+when setup missed by 133.9 ps and are replaced.
 
 Power and IR drop
 -----------------
@@ -374,6 +381,8 @@ with frame errors, with the egress ready 90% of the time.
 ======================  =========================  ======================
 Run                     Power at TT                Static IR drop
 ======================  =========================  ======================
+run 22 (sign-off)       82.2 mW                    1.99% on VDD (13.9 mV),
+                                                   1.94% on VSS (13.6 mV)
 run 20 (sign-off)       82.3 mW                    1.99% on VDD (13.9 mV),
                                                    1.94% on VSS (13.6 mV)
 run 17 (sign-off)       82.3 mW                    1.99% on VDD (13.9 mV),
@@ -388,7 +397,7 @@ The drop is that of the block alone, with each supply net fed at its M9
 pins, and assumes 1.5 mW for each ``fakeram_256x64`` and 1 mW for each
 ``fakeregfile_128x64`` (19 mW for the 14 macros). The specification's limit
 of 3% per rail holds for the chip as a whole, and the drop of the chip's
-grid down to the slice's M9 pins adds to that of the slice. Run 20, on the
+grid down to the slice's M9 pins adds to that of the slice. Run 22, on the
 outline of the RTL freeze, therefore leaves 1.0% of the supply on each rail
 to the grid above the slice. Runs 5 and 6 used the outline of runs 5 to 8
 with the same grid.
@@ -439,11 +448,15 @@ The customer's revision is built from the routed base database by an ECO
 that adds or moves at most 200 cells and leaves macros, pins, the power
 grid and the clock tree as they are. The chip therefore places, connects
 and powers both revisions alike, and only the netlist, GDS, SPEF and timing
-models differ. On run 20 the ECO adds 169 cells and 10 scan registers,
-moves no cell, routes 384 nets again and swaps 28 cells to SLVT in place
-to meet the period. ``make eco-views OUT=build/run20`` writes its views
-in ``build/run20_eco``, in the same form as the base's. The revision meets
-setup (+3.3 ps at SS) and hold (+5.4 ps at FF) at sign-off and passes
+models differ. On run 22 the ECO adds 157 cells and 10 scan registers,
+moves no cell, routes 372 nets again and swaps 24 cells to SLVT in place
+to meet the period. ``make eco-views OUT=build/run22`` writes its views
+in ``build/run22_eco``, in the same form as the base's. The revision meets
+setup (+3.0 ps at SS) and hold (+5.2 ps at FF) at sign-off and passes
 every check except equivalence, whose prover leaves the hash unit's CRC
 registers undecided; the project's own endpoint proof of the final
-netlist against the resynthesized revision passes.
+netlist against the resynthesized revision passes. One of its new
+registers, ``u_lookup.verdict_status[2]``, is not in a scan chain on run
+22, so its scan chains hold 11,214 of 11,215 scan registers; a chip's
+test program for this revision must not count on it until the ECO is run
+again.

@@ -265,15 +265,26 @@ without macros, taps and fill.
      - not read
      - run21_skew_trim.rst
    * - 22
-     - 46a0de1 (register port and walker fixes), the flow of run 20
-     - repair stage, its repaired nets routed again; hold touch-up, finish and sign-off not yet run
+     - 46a0de1 (register port and walker fixes), the flow of run 20 and the clock touch-up stage of 87e0fd0
+     - hold touch-up, clock touch-up, finish and sign-off: SIGNOFF PASS, 28 checks passed
+     - +4.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 83,334
+     - 11,673
+     - run22_rtl_fixes.rst
+   * - 22 ECO
+     - 46a0de1 with the customer's revision, on run 22's finished database; ECO stage and threshold touch-up as at 87e0fd0
+     - ECO, touch-up, finish and sign-off: 28 checks passed, equivalence undecided on the CRC registers (tool row); one new register outside its scan chain (own check)
+     - +3.0
+     - 0
      - +5.2
      - 0
-     - -7.9
      - 0
-     - 0
-     - 83,314
-     - not read
+     - 83,501
+     - 11,693
      - run22_rtl_fixes.rst
 
 The stage-to-stage slack of run 6's worst endpoints is in

@@ -3,7 +3,11 @@ Run 22: the base revision laid out again with the register port and walker fixes
 
 Run 22 lays out the RTL of 46a0de1 from synthesis with the committed flow
 at 12 threads (``make views OUT=build/run22 THREADS=12``). The flow's
-stages are those of run 20. The RTL differs from run 20's (7075a82) in two
+stages are those of run 20, with a clock touch-up stage added after the
+hold touch-up (87e0fd0), since the first sign-off failed clock slew and
+port skew. The base reads SIGNOFF PASS; the customer's revision reads
+SIGNOFF OPEN on its equivalence tool row and has one new register outside
+its scan chains. The RTL differs from run 20's (7075a82) in two
 fixes of function.
 
 * Register port. A ``rst_n`` reset that reached the register port in the
@@ -102,14 +106,190 @@ SLVT cells                 1,576       1,842
 =========================  ==========  ==========
 
 The repaired figures are the stage's own report after routing, on its
-extraction with both corners loaded. The hold touch-up stage
-(``make hold``) is next, and had started when this record was written.
+extraction with both corners loaded.
 
-Not yet run
------------
+Hold touch-up
+-------------
 
-The hold touch-up, finish and views of run 22, its sign-off
-(``signoff run signoff/dunleer_rrl.toml -D run=run22 --record``) and own
-checks, and the functional ECO of the customer's revision on it. Until
-they have run, the README's figures are those of run 20, on the RTL
-before these fixes.
+The hold touch-up stage (``make hold``) read setup -18.6 ps with the
+reserve and hold -7.9 ps (20 endpoints) on the repair stage's SPEF, and
+inserted 20 delay cells (``HB4xp67``), which moved at most 0.9 um in
+legalization. Their 40 nets were routed in one session (368 violations
+after the first pass, none after the third; 34.2 GB peak). Its report on
+the new extraction reads setup +5.3 ps and hold +5.2 ps. The stage took
+4,002 s, most of it in the router's first two passes over the whole
+block (22 minutes each).
+
+First sign-off: clock slew and port skew
+----------------------------------------
+
+Finish took 26 s and the views 209 s (slow) and 115 s (fast).
+``signoff run signoff/dunleer_rrl.toml -D run=run22 --record -j 8`` on
+that database read SIGNOFF FAIL with 27 checks passed: setup +5.3 ps at
+SS, hold +5.2 ps at FF, and every check but ``clocks`` passed. ``clocks``
+failed three items:
+
+* ``slew/func/TT`` and ``slew/shift/TT``: 128.3 ps of clock slew (limit
+  60) at ``qbuf_write_data[252]``, 2 of 11,205 pins over. The register
+  was the one load of its leaf (a ``BUFx12`` of the ``p2`` gate's region 4)
+  that placement had left 37 um west and 26 um north of the other seven.
+  The leaf's extent stayed under the repair stage's 40 um split span, so it
+  was not split. The second pin was
+  ``u_response.u_responder.u_precompute.ip_terms_answer[41]`` (87.3 ps).
+* ``port_skew/func/SS/clk``: 61.5 ps (limit 55.6) at
+  ``u_response.u_responder.r1_ip_checksum[10]``, the head of scan chain 5
+  (``scan_in[5]`` to its scan input), on a leaf that the repair stage had
+  split off, whose registers arrive about 50 ps after those of the leaf it
+  came from.
+
+The record of that run in runs/signoff.csv was replaced by the next one.
+
+Clock touch-up
+--------------
+
+A stage was added after the hold touch-up (``make clock``,
+flow/lib/clock_touchup.tcl). On the hold touch-up's extraction it moves a
+register's clock pin to another leaf of the same clock branch when its
+clock slew at SS exceeds 55 ps or, for a register on a port path, its
+arrival lies more than 45 ps from the mean of the port registers of its
+clock. The new leaf is the nearest one whose driver lies within 30 um and
+whose registers arrive within 12 ps of the goal: the other registers of
+the old leaf for a slew miss, the mean for a port skew miss. No cell is
+added, moved or resized, and only the old and new leaf nets are routed
+again.
+
+Four registers moved on run 22 (the stage's log)::
+
+  qbuf_write_data[252] (clock slew 133.3 ps at SS) to a leaf of the same
+    p2 gate region whose driver is 19.9 um away (registers at 485.1 ps)
+  u_lookup.l2_word[29] (55.9 ps) to its split leaf's other part, 5.8 um
+  u_response.u_responder.u_precompute.ip_terms_answer[41] (92.6 ps), 4.9 um
+  u_response.u_responder.r1_ip_checksum[10] (port skew +47.9 ps against
+    the mean of 928 port registers by the stage's count) to the leaf that
+    its own had been split from, 2.8 um
+
+Two early port registers (``rate_classes[69]`` at -52.3 ps and
+``u_front.u_descriptors.last_lane[12][0]`` at -45.0 ps by the stage's
+count) had no later leaf within reach and stayed. The eight nets were
+routed in one session (256 violations after the first pass, none after
+the third; 33.9 GB peak, 53 minutes), and the stage took 3,788 s. Its
+report reads setup +4.7 ps and hold +4.7 ps. The same analysis run again
+on the stage's output finds no register to move. The own clock skew check
+reads 99.2 ps at SS and 90.8 ps at FF on the hold touch-up's database and
+95.5 and 82.1 ps after the clock touch-up.
+
+Sign-off of the base revision
+-----------------------------
+
+Finish took 28 s and the views 200 s and 136 s.
+``signoff run signoff/dunleer_rrl.toml -D run=run22 --record -j 7`` on
+the content of 87e0fd0::
+
+  SIGNOFF PASS dunleer_rrl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+* setup +4.721 ps at SS and hold +4.694 ps at FF in both modes; power
+  82.20 mW at TT; wire length 842,850 um; 78,329 synthesized cells.
+* clocks: clock slew 38.34 ps at TT (at most 60), port skew 39.9 ps at
+  SS (at most 55.6, 0 of 971 port registers over), 33.4 ps at TT and
+  31.4 ps at FF; sign-off's clock skew figure 94.0 ps.
+* IR drop 1.99% on VDD (13.9 mV) and 1.94% on VSS (13.6 mV).
+* bench 15 of 15 items; mutants leave survivors 12, 13, 33, 102 and 108.
+
+The own checks (``make own-checks OUT=build/run22``) pass except the
+clock skew: layout (SLVT 2.2%, 1,842 of 83,334 cells; 857 of 857 pins on
+their edges), scan shift (8 chains flush an 11,461-bit pattern, 11,205 of
+11,205 scan registers), four-state reset on the synthesized and final
+netlists, and walker region density 54.6%. The clock skew check fails at
+95.5 ps at SS and 82.1 ps at FF. ``make pin-table`` gives the integration
+notes' tables unchanged.
+
+Functional ECO of the customer's revision
+-----------------------------------------
+
+``make eco-views OUT=build/run22 THREADS=12`` on run 22's finished
+database (after the clock touch-up), ECO output ``build/run22_eco``.
+``make eco-compare`` (433 s)::
+
+  base: 71599 gates, 11205 registers; probe: 55310 gates; revised: 67275 gates, 11215 registers
+  endpoints changed 332, new registers 10
+  patch: 157 cells, 10 registers, 11 points rectified, 5 base nets reused for patch cells
+  points proved 43 of 43
+  endpoints proved 12949 of 12949, 0 failed, 0 undecided
+  endpoints that the revision changes 407 (0 of them undecided on the unpatched base)
+
+The ECO stage (``make func-eco``) added 167 cells, 10 of them scan
+registers, held every base cell during legalization (the new cells moved
+at most 6.8 um), took out 120,421 fillers and put 120,172 back, and routed
+372 nets again in one session (1,871 violations after the first pass, none
+after the fourth; 35.4 GB peak, 58 minutes); the stage took 4,148 s. Its
+loop groups, worst setup slack in ps (multi-corner session)::
+
+  group           base (extracted)   after the ECO, routed and extracted
+  carry_loop           +22.8                +10.7
+  walker_record         +4.7                -27.6
+  lookup_queue        +188.6               +139.1
+  status              +348.7               +258.0
+
+The threshold touch-up (``make func-vt``) swapped 24 cells to SLVT in
+107 s (the first ``_084683_`` AND3x1 at -27.6 ps on
+``u_front.u_hash.walk_record_status[1]``, the last ``_086331_`` AO21x1 at
++2.7 ps) and ended at setup +3.0 ps and hold +5.2 ps. The SLVT share is
+2.3% (1,906 of 83,501 cells). Finish took 22 s and the views 87 s for
+the fast corner.
+
+``signoff run signoff/dunleer_rrl_eco.toml -D base=run22 -D eco=run22_eco --record -j 7``::
+
+  SIGNOFF OPEN dunleer_rrl_eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+* setup +3.043 ps at SS, hold +5.207 ps at FF, power 82.18 mW, wire
+  length 846,214 um, 78,531 synthesized cells.
+* frozen passes its 10 items; 167 cells added, 0 moved, 0 removed, 24
+  resized, and 619 nets whose wires differ from the base's.
+* clocks pass: clock slew 38.3 ps at TT, port skew 39.1 ps at SS.
+* equiv is open on its tool row: 32 of 11,215 registers' next states are
+  undecided, all of them ``u_front.u_hash.crc_state``. Its rtl check
+  passes with 58 of 35,776 compare points on 20,000 random cycles.
+* bench 16 of 16 items; mutants 27 of 30 and 18 of 20, survivors 12, 13,
+  33, 102 and 108.
+
+``make eco-equiv OUT=build/run22 THREADS=4``::
+
+  check_eco_equiv PASS: 12949 of 12949 endpoint pairs proved (12923 endpoints of the revision, a cloned clock gate pairing with each copy), 0 failed, 0 undecided, 0 endpoints missing in build/run22_eco/6_finish/6_final.v, 298 s
+
+The own checks (``make own-checks OUT=build/run22_eco``) pass layout
+(SLVT 2.3%, 857 of 857 pins), four-state reset and density (54.9%), and
+fail two checks:
+
+* clock skew, 95.5 ps at SS and 81.1 ps at FF, as on the base;
+* scan shift: ``the chains hold 11214 registers, the netlist 11215 scan
+  registers``. The new register ``u_lookup.verdict_status[2]`` was
+  placed in the chain after ``u_lookup.l1_class_select[4]``
+  (reports/func_eco_registers.rpt: ``before`` is empty). That
+  register's shift net drives its successor's scan input,
+  ``rate_classes[62]/SI``, through a buffer that timing repair
+  inserted, and the ECO stage moves only the scan inputs and scan-out
+  gates that sit on the shift net itself. The new register's scan input
+  joined the net, and its output drives no scan input, so it is outside
+  every chain. Sign-off does not trace chains. The ECO stage's chain
+  placement must follow the shift net through buffers; that mend and a
+  new run of the ECO are not yet done.
+
+Walker carry loop reserve
+-------------------------
+
+``make loop-slack OUT=build/run22 THREADS=4`` on both finished
+databases (extracted, the carry registers against the period), worst setup
+slack in ps::
+
+  endpoints           base     revision
+  carry             +122.8       +110.7
+  phase              +99.7        +29.1
+  reported          +713.4       +711.7
+  walk_record_status +96.4        +3.8
+  walk_record_valid +541.2       +536.6
+  walk_name_any     +131.1        +84.8
+  walk_tail_valid   +136.2        +95.8
+
+On the base, ``walk_record_status`` is 3.6 ps and ``phase`` 0.3 ps short
+of the specification's 100 ps reserve after routing. ``walk_record_valid``
+no longer depends on ``too_long`` and left the critical set.

@@ -21,19 +21,19 @@ dunleer_rrl,bench_nodata_drop_ingress_beats_per_cycle,1
 dunleer_rrl,bench_over_limit_cycles_per_query,2
 dunleer_rrl,bench_over_limit_egress_beats_per_cycle,0.5013
 dunleer_rrl,bench_over_limit_ingress_beats_per_cycle,1
-dunleer_rrl,cell_area_um2,11684.1
+dunleer_rrl,cell_area_um2,11672.5
 dunleer_rrl,core_area_um2,34572
 dunleer_rrl,die_area_um2,36599.9
 dunleer_rrl,excepted_endpoints,348
 dunleer_rrl,exceptions,8
-dunleer_rrl,hold_slack_ns,0.005639
+dunleer_rrl,hold_slack_ns,0.004694
 dunleer_rrl,max_delays_ns,11.111
 dunleer_rrl,period_ns,1.111
-dunleer_rrl,power_mw,82.2628
-dunleer_rrl,setup_slack_ns,0.003337
-dunleer_rrl,synth_cells,78670
-dunleer_rrl,timed_endpoints,47786
-dunleer_rrl,wire_length_um,845817
+dunleer_rrl,power_mw,82.1997
+dunleer_rrl,setup_slack_ns,0.004721
+dunleer_rrl,synth_cells,78329
+dunleer_rrl,timed_endpoints,47730
+dunleer_rrl,wire_length_um,842849
 dunleer_rrl_eco,bench_answer_cycles_per_answer,3.4937
 dunleer_rrl_eco,bench_answer_egress_beats_per_answer,3.4937
 dunleer_rrl_eco,bench_answer_egress_beats_per_cycle,1
@@ -56,17 +56,17 @@ dunleer_rrl_eco,bench_nodata_drop_ingress_beats_per_cycle,1
 dunleer_rrl_eco,bench_over_limit_cycles_per_query,2
 dunleer_rrl_eco,bench_over_limit_egress_beats_per_cycle,0.5013
 dunleer_rrl_eco,bench_over_limit_ingress_beats_per_cycle,1
-dunleer_rrl_eco,cell_area_um2,11705.5
+dunleer_rrl_eco,cell_area_um2,11693.2
 dunleer_rrl_eco,core_area_um2,34572
 dunleer_rrl_eco,die_area_um2,36599.9
-dunleer_rrl_eco,eco_cells_added_and_moved,179
+dunleer_rrl_eco,eco_cells_added_and_moved,167
 dunleer_rrl_eco,excepted_endpoints,348
 dunleer_rrl_eco,exceptions,8
-dunleer_rrl_eco,hold_slack_ns,0.005423
+dunleer_rrl_eco,hold_slack_ns,0.005207
 dunleer_rrl_eco,max_delays_ns,11.111
 dunleer_rrl_eco,period_ns,1.111
-dunleer_rrl_eco,power_mw,82.2453
-dunleer_rrl_eco,setup_slack_ns,0.003336
-dunleer_rrl_eco,synth_cells,78490
-dunleer_rrl_eco,timed_endpoints,47826
-dunleer_rrl_eco,wire_length_um,849308
+dunleer_rrl_eco,power_mw,82.1827
+dunleer_rrl_eco,setup_slack_ns,0.003043
+dunleer_rrl_eco,synth_cells,78531
+dunleer_rrl_eco,timed_endpoints,47770
+dunleer_rrl_eco,wire_length_um,846214

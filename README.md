@@ -8,100 +8,76 @@ two-way policy table, and forwards, drops, truncates or answers the query
 with an A, AAAA or NODATA record. It is implemented flat in ASAP7 at
 900 MHz with 14 SRAM macros (`dunleer_rrl`).
 
-![Routed layout, run 20](doc/routed_run20.png)
+![Routed layout, run 22](doc/routed_run22.png)
 
-*Routed design of run 20 after its hold touch-up (RTL of 7075a82, `make picture OUT=build/run20 PICTURE_STAGE=5_hold PICTURE_OUTLINES=0`): a 376.5 x 97.2 um die, the bucket
+*Routed design of run 22 after its clock touch-up (RTL of 46a0de1, `make picture OUT=build/run22 PICTURE_STAGE=5_clock PICTURE_OUTLINES=0`): a 376.5 x 97.2 um die, the bucket
 and policy macros as a row along the south edge, the query buffer stacked
 at the east end, signal routing on M2 to M7 and the supply mesh on M8 and
 M9.*
 
 **Status: release 1.0. The design is not signed off.** Four items stand
-in the way. The RTL of 46a0de1 mends two faults of function: a register
-access performed again after an `rst_n` reset that met its acknowledge,
-and the walker's name-too-long verdict in a frame that is then cut or
-grows past 16 beats. Run 20 and its ECO lay out the RTL before the mend
-(7075a82), and run 22, the layout of the mended RTL with the same flow,
-has been made up to its repair stage; its hold touch-up, sign-off and the
-revision's ECO on it are still to run (runs/run22_rtl_fixes.rst). The project's clock skew check (scripts/check_clock_skew.tcl)
-fails on both revisions, at 72.3 ps at SS and 64.3 ps at FF on run 20
-and 72.9 and 64.6 ps on its ECO, against the specification's 60 and 40 ps
-(a row of signoff/pending). The customer's revision reads SIGNOFF OPEN,
-with equivalence open on a 'tool:' row: sign-off's prover cannot decide
-its CRC registers, and the project's own endpoint proof (`make
-eco-equiv`) passes. And `make signoff` has not been run from a clean
-checkout in one piece. The sign-off command itself reads SIGNOFF PASS on
-the base revision: `signoff run signoff/dunleer_rrl.toml -D run=run20
---release -j 7` on the content of c1c10da, with 29 checks passed. The
-customer's revision reads SIGNOFF OPEN on the same content, with 29
-checks passed, and has not been run with `--release`, which allows
-nothing open. Run 20 lays out the RTL of 7075a82 at 12
-threads: run 19's stages up to its repair stage (01ef54a), then the hold
-touch-up stage of 714c777, which repairs hold on the routed database's
-extracted parasitics with delay cells and routes only their nets (14
-cells, 27 nets). Its sign-off reads SIGNOFF PASS with 28 checks passed:
-setup +3.3 ps at SS, hold +5.6 ps at FF, clock and data slew, DRC, LVS,
-equivalence, IR drop and the function checks (runs/run20_hold_touchup.rst).
-The functional ECO adds 179 cells to run 20's routed database and routes
-384 nets; it then missed the period by 43.2 ps at the walker record, and
-a touch-up stage swapped 28 cells on those paths to SLVT without touching
-a wire, which met setup (+3.3 ps) and hold (+5.4 ps)
-(runs/eco20_label_type.rst). Both revisions miss the specification's
-clock skew budget (about 72 ps at SS and 64 ps at FF against 60 and 40).
-Run 20 was made by the committed make targets at `THREADS=12`, stage by
-stage over three sessions (runs 18, 19 and 20); `make signoff` has not
-been run from a clean checkout in one piece. Run 21 took run 20's
-repair stage and ran a hold stage (2041161) that first trimmed the clock
-tree by resizing clock buffers and gates on the routed database's
-extracted parasitics. Once the resized cells' nets were routed again,
-its skew read 84.1 ps at SS and 79.2 ps at FF, and hold -19.5 ps in the
-stage's own report, so the trim is out of the flow again
-(runs/run21_skew_trim.rst). No figure below comes from run 21. The
-timing views of both revisions were written again at db16110, without
-the SDC's driving cells, which the earlier models counted into every
-clock-to-output arc (doc/integration.rst).
+in the way. The project's clock skew check (scripts/check_clock_skew.tcl)
+fails on both revisions, at 95.5 ps at SS and 82.1 ps at FF on run 22
+and at 95.5 and 81.1 ps on its ECO, against the specification's 60 and
+40 ps (a row of signoff/pending). On the customer's revision one of the
+ten registers that the ECO adds is left out of its scan chain, which the
+project's scan check finds and sign-off does not judge. The customer's
+revision reads SIGNOFF OPEN, with equivalence open on a 'tool:' row:
+sign-off's prover cannot decide its CRC registers, and the project's own
+endpoint proof (`make eco-equiv`) passes. And `make signoff` has not been
+run from a clean checkout in one piece.
+
+Run 22 lays out the RTL of 46a0de1, which mends two faults of function: a
+register access performed again after an `rst_n` reset that met its
+acknowledge, and the walker's name-too-long verdict in a frame that is
+then cut or grows past 16 beats. It runs run 20's flow from synthesis at
+`THREADS=12`, with one stage added after the hold touch-up: a clock
+touch-up (87e0fd0) that moved four registers to a near leaf of their clock
+branch and routed their eight leaf nets again, because the first sign-off
+of run 22 failed on 128.3 ps of clock slew at one register and 61.5 ps of
+port skew at another. The base revision reads SIGNOFF PASS with 28 checks passed: setup +4.7 ps at SS, hold +4.7 ps at FF, clock slew and port skew, DRC, LVS, equivalence, IR drop and the function checks. The functional ECO of the
+customer's revision on run 22's finished database adds 167 cells (10 of them registers), routes 372 nets again and swaps 24 cells to SLVT; it reads SIGNOFF OPEN with 28 checks passed (setup +3.0 ps, hold +5.2 ps) and equivalence on its tool row. One of its ten new registers, `u_lookup.verdict_status[2]`, is left out of its scan chain, which the project's scan check finds (11,214 of 11,215 registers in the chains) and sign-off does not judge; the ECO stage is to be mended and run again
+(runs/run22_rtl_fixes.rst). Run 20 and its ECO, signed off and recorded
+before, lay out the RTL before the mend (7075a82) and are superseded; no
+figure below comes from them unless it names them.
 
 ## Targets and results
 
-The figures below are those of run 20 and its ECO, on the RTL before the
-fixes of 46a0de1.
+Base revision: run 22 (RTL of 46a0de1; flow of 87e0fd0 at `THREADS=12`),
+judged by `signoff run signoff/dunleer_rrl.toml -D run=run22 --record -j 7`
+on the content of 87e0fd0: SIGNOFF PASS with 28 checks passed. Customer's revision: the functional ECO on run 22's
+finished database (`build/run22_eco`, `make eco-views OUT=build/run22
+THREADS=12`), judged by `signoff run signoff/dunleer_rrl_eco.toml -D
+base=run22 -D eco=run22_eco --record -j 7` on the same content: SIGNOFF OPEN with 28 checks passed and equivalence open on its tool row (sign-off's prover leaves 32 CRC registers undecided; `make eco-equiv` stands in). Both are
+written to runs/signoff.csv. The own checks are `make own-checks` on
+each. Older figures name their run.
 
-Base revision: run 20 (RTL of 7075a82; stages to the repair stage as run
-19, repair stage of 01ef54a, hold touch-up of 714c777), judged by
-`signoff run signoff/dunleer_rrl.toml -D run=run20 --record -j 8`:
-SIGNOFF PASS with 28 checks passed. Customer's revision: the functional
-ECO on run 20's routed database (`build/run20_eco`; ECO stage and
-comparison as committed at 5ac090e, threshold touch-up of 9bec763),
-`signoff run signoff/dunleer_rrl_eco.toml -D base=run20 -D eco=run20_eco --record -j 8`:
-28 checks passed and equivalence failed on undecided CRC points (a
-'tool:' row in signoff/pending, with the own check `make eco-equiv`
-standing in). Both are written to runs/signoff.csv. The own checks are
-`make own-checks` on each. Older figures name their run.
-
-| Target | Specification | Base revision (run 20) | Customer's revision (run 20's ECO) | Source |
+| Target | Specification | Base revision (run 22) | Customer's revision (run 22's ECO) | Source |
 |---|---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | +3.3 ps (run 18 +3.8, run 17 -0.007, run 16 -80.9, freeze RTL -133.9 in run 6) | +3.3 ps, after 28 cells swapped to SLVT on the routed ECO (-43.2 ps before) | signoff run |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +5.6 ps in both modes (run 19 -0.22, run 18 -2.5) | +5.4 ps | signoff run |
-| walker carry loop reserve | 100 ps for the ECO after routing | `carry` +104.0, `phase` +186.8, `reported` +131.4 ps; of the walker outputs that the ECO changes `walk_record_status` +104.4 ps and `walk_record_valid` +93.1 ps (6.9 ps short) | the reserve is spent: `walk_record_status` +6.3, `walk_record_valid` +37.6, `reported` +59.5, `carry` +102.3 ps against the period | make loop-slack's endpoint tables |
-| functional ECO size | at most 200 cells added or moved | | 179 added (169 cells, 10 registers), none moved or removed, 28 resized in place; the stage routed 384 nets again, and sign-off counts 704 nets whose wires changed | signoff run (frozen, goals) |
-| functional ECO equivalence | the revision's netlist equals its resynthesized RTL | | 44 of 44 points and 12,979 of 12,979 endpoints proved by the comparison; final netlist 12,979 of 12,979 endpoint pairs (`make eco-equiv`); sign-off's equiv leaves 33 CRC registers undecided (tool row) | make eco-compare, make eco-equiv, signoff run |
-| size | about 50,000 cells, 14 SRAMs | 78,670 synthesized (sign-off's count; by unit in the specification), 78,456 placed, 83,230 final; 14 macros | 78,490 synthesized, 83,409 final | signoff run |
-| SLVT share | at most 28% of cells | 1.4% (1,196 of 83,230) | 1.5% (1,262 of 83,409) | scripts/check_layout.tcl |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | +4.7 ps (run 20 +3.3 on the RTL before the mend, run 16 -80.9, freeze RTL -133.9 in run 6) | +3.0 ps, after 24 cells swapped to SLVT on the routed ECO (-27.6 ps before) | signoff run |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +4.7 ps in both modes | +5.2 ps | signoff run |
+| walker carry loop reserve | 100 ps for the ECO after routing | **missed by 3.6 ps**: `carry` +122.8, `phase` +99.7, `reported` +713.4 ps; of the walker outputs that the ECO changes `walk_record_status` +96.4 ps, `walk_record_valid` +541.2 ps | the reserve is spent: `walk_record_status` +3.8, `phase` +29.1, `carry` +110.7 ps against the period | make loop-slack's endpoint tables |
+| functional ECO size | at most 200 cells added or moved | | 167 added (157 cells, 10 registers), none moved or removed, 24 resized in place; the stage routed 372 nets again, and sign-off counts 619 nets whose wires changed | signoff run (frozen, goals) |
+| functional ECO equivalence | the revision's netlist equals its resynthesized RTL | | 43 of 43 points and 12,949 of 12,949 endpoints proved by the comparison; final netlist 12,949 of 12,949 endpoint pairs (`make eco-equiv`); sign-off's equiv leaves 32 CRC registers undecided (tool row) | make eco-compare, make eco-equiv, signoff run |
+| size | about 50,000 cells, 14 SRAMs | 78,329 synthesized (sign-off's count; by unit in the specification), 78,837 placed, 83,334 final; 14 macros | 78,531 synthesized, 83,501 final | signoff run, stage reports |
+| SLVT share | at most 28% of cells | 2.2% (1,842 of 83,334) | 2.3% (1,906 of 83,501) | scripts/check_layout.tcl |
 | outline | strip about 4:1, 50% starting utilization; die at most 36,700 um2 | 376.5 x 97.2 um, 36,600 um2 | the same, frozen | signoff run |
 | pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | the same, frozen | scripts/check_layout.tcl |
-| scan | eight chains by location, each flushing | 8 chains flush an 11,459-bit pattern, 11,203 of 11,203 scan registers | 11,469-bit pattern, 11,213 of 11,213, the ten new registers in their chains | scripts/check_scan_shift.tcl |
+| scan | eight chains by location, each flushing | 8 chains flush an 11,461-bit pattern, 11,205 of 11,205 scan registers | **missed**: 11,214 of 11,215 scan registers in the chains; the new `u_lookup.verdict_status[2]` takes its scan input from the chain but drives no successor | scripts/check_scan_shift.tcl |
 | reset | no control output unknown after reset | none in 2,492 clk and 278 cfg_clk samples, synthesized and final netlists | the same | scripts/check_x_reset.tcl |
 | layers, routing, DRC, LVS | signal M1 to M7, M8 and M9 power | signal M2 to M7, mesh on M8 and M9; all pass | all pass | signoff run |
-| static IR drop | at most 3% per rail | 1.99% on VDD (13.9 mV), 1.94% on VSS (13.6 mV) | 1.99% on VDD (13.9 mV), 1.94% on VSS (13.6 mV) | signoff run |
-| power on the workload at TT | (figure only) | 82.26 mW | 82.25 mW | signoff run |
-| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | **missed**: 72.3 ps at SS, 64.3 ps at FF (run 18 69.1 and 61.3, run 17 88.5 and 77.3; 42.6 and 46.6 after the tree on placement parasitics) | **missed**: 72.9 and 64.6 ps | scripts/check_clock_skew.tcl |
-| walker region density | at most 60% | 54.5% final (51.1% placed in run 17, the same placement) | 54.9% | scripts/check_density.tcl |
-| hold cells after the tree | about 2,000 | 1,506 after the tree, 540 at global routing, 219 in the repair stage, 14 in the hold touch-up | none added | runs 18 to 20 |
+| static IR drop | at most 3% per rail | 1.99% on VDD (13.9 mV), 1.94% on VSS (13.6 mV) | 1.99% on VDD (13.9 mV) | signoff run |
+| power on the workload at TT | (figure only) | 82.20 mW | 82.18 mW | signoff run |
+| clock slew and port skew | sign-off's clock checks | pass: clock slew 38.3 ps at TT (at most 60), port skew 39.9 ps at SS (at most 55.6), after the clock touch-up; the first sign-off before it read 128.3 ps and 61.5 ps | pass: 38.3 ps, 39.1 ps | signoff run (clocks) |
+| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | **missed**: 95.5 ps at SS, 82.1 ps at FF (78.6 and 61.9 on the routed database before the repair stage; run 20 72.3 and 64.3) | **missed**: 95.5 and 81.1 ps | scripts/check_clock_skew.tcl |
+| walker region density | at most 60% | 54.6% final | 54.9% | scripts/check_density.tcl |
+| hold cells after the tree | about 2,000 | 1,426 after the tree, 464 at global routing, 83 in the repair stage, 20 in the hold touch-up | none added | run 22's stage logs |
 | latency | at most 12 cycles | 10 cycles | 10 cycles | signoff run (bench) |
 | throughput | one verdict every two cycles, 32 bytes per cycle each way | 2.0 cycles per verdict, 1.0 beat per cycle in and out | the same | signoff run (bench) |
 | answer rate | 32 bytes per cycle out while queries wait | 1.000 egress beats per cycle on answered minimum-size queries; two mixes with a drop 2.333 cycles per query (listed miss) | the same | signoff run (bench) |
-| testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items | 12 of 12 runs, 16 of 16 items (the `label_type` run added; it fails 8 of 16 items on the base RTL) | signoff run |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%); survivors 12, 13, 33, 102, 108 | 27 of 30 (90%), 18 of 20 (90%) at c1c10da, survivors 12, 13, 33, 102, 108; survivor 19 of the revision's draw (26 of 30 before) is caught by the cut-question sweep of c1c10da | signoff run |
-| coverage | 90% of lines and branches | passes (99.7% of lines, 99.8% of branches counted at 9191ba2) | passes | signoff run |
+| testbench | bench passes on the RTL | 11 of 11 runs, 15 of 15 items | 12 of 12 runs, 16 of 16 items (the `label_type` run added) | signoff run |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%); survivors 12, 13, 33, 102, 108 | 27 of 30 (90%), 18 of 20 (90%); survivors 12, 13, 33, 102, 108 | signoff run |
+| coverage | 90% of lines and branches | passes | passes | signoff run |
 | walker W2 equivalence | proved against the trial RTL | all 70 cases proved on the walker of 46a0de1 against the trial RTL with the name length fix of scripts/prove_walker_trial.patch (2 h 44 min at 2 jobs) | not applicable | make prove-walker |
 | port traces after restructuring | equal to the trial RTL, cycle for cycle | 11 of 11 runs equal on the RTL and bench of d37501d, with the response path and the register port substituted and the walker's name length fix patched into the trial RTL | not applicable | make port-traces |
 
@@ -134,100 +110,107 @@ Closed: the specification (doc/spec.rst), the interface description
 (doc/interface.rst), the design review table (doc/design_review.rst), the
 full RTL with the walker carry loop, bucket loop and responder
 restructured, the testbench with mutants and coverage, the constraints for
-both modes, the flow from synthesis to GDS with its repair stage and hold
-touch-up on the routed database, scan insertion with the chain flush
-check, and the sign-off command's checks of the base revision: run 20
-(RTL of 7075a82) reads SIGNOFF PASS with 28 checks passed, setup +3.3 ps
-and hold +5.6 ps. The design is not signed off while the layout of the
-mended RTL, the clock skew miss, the revision's equivalence tool row and a
-run of `make signoff` in one piece stay open (below). The register port
-performs no access after an `rst_n` reset that meets an acknowledge, and
-the walker gives a cut or over-long frame's verdict at its last beat
-(46a0de1), each with a bench test that fails on the RTL before (the
-`reset_at_acknowledge` rounds of `resets` and the `long_name_frames`
-cases of `malformed`). The answer rate, the mix rates and the cost of a
-table access fail their bench runs when worse than specified (RR-8). The
-responder's fault of a descriptor entry reused while its old frame is held
-at the egress (review finding RR-12) is fixed with wrap bits and a hold of
-a dropped head, reviewed (RR-17 to RR-22), and covered by 19 reuse cases of
-the `backpressure` run that fail without the fix.
+both modes, the flow from synthesis to GDS with its repair stage, hold
+touch-up and clock touch-up on the routed database, scan insertion with
+the chain flush check, and the layout of the mended RTL: run 22 (RTL of 46a0de1) reads SIGNOFF PASS with 28 checks passed, setup +4.7 ps and hold +4.7 ps.
+The design is not signed off while the clock skew miss, the revision's
+equivalence tool row and a run of `make signoff` in one piece stay open
+(below). The register port performs no access after an `rst_n` reset that
+meets an acknowledge, and the walker gives a cut or over-long frame's
+verdict at its last beat (46a0de1), each with a bench test that fails on
+the RTL before (the `reset_at_acknowledge` rounds of `resets` and the
+`long_name_frames` cases of `malformed`). The answer rate, the mix rates
+and the cost of a table access fail their bench runs when worse than
+specified (RR-8). The responder's fault of a descriptor entry reused while
+its old frame is held at the egress (review finding RR-12) is fixed with
+wrap bits and a hold of a dropped head, reviewed (RR-17 to RR-22), and
+covered by 19 reuse cases of the `backpressure` run that fail without the
+fix.
 
 Open, in the order of the work:
 
-* Layout of the mended RTL. Run 22 lays out the RTL of 46a0de1 from
-  synthesis at 12 threads. Its stages up to the repair stage are made:
-  setup +5.2 ps and hold -7.9 ps at FF after the repaired nets were routed
-  again, which the hold touch-up stage is there to close (routing of those
-  nets stopped once on DRT-1231 at `u_registers.ipv6_shadow[52]/SI` and
-  went on in a second session). Its
-  hold touch-up, finish, views and sign-off, and the functional ECO of
-  the customer's revision on it, are still to run. The ECO's netlist
-  patch already proves all 12,923 endpoints on run 22's placed netlist.
-  The function checks of sign-off (lock, design, bench, coverage and
-  mutants) pass on the RTL and bench of 6527e27.
+* The ECO's scan chain (listed miss). On run 22's ECO the new register
+  `u_lookup.verdict_status[2]` takes its scan input from the chain after
+  `u_lookup.l1_class_select[4]`, but that register's successor,
+  `rate_classes[62]`, hangs behind a repair buffer on the shift net, and
+  the ECO stage moves only scan inputs that sit on the net itself. The new
+  register therefore drives no successor, and `make own-checks
+  OUT=build/run22_eco` fails its scan check: 11,214 of 11,215 scan
+  registers in the chains. Sign-off does not trace chains. The mend is in
+  the ECO stage's chain placement (flow/lib/func_eco.tcl, which must follow
+  the shift net through buffers to its successor), and the ECO is then to
+  be run again on run 22 (about 100 minutes with sign-off); not yet done.
+* Clock tree skew (listed miss, the `clock_skew` row of signoff/pending).
+  95.5 ps at SS and 82.1 ps at FF on run 22 and at 95.5 and 81.1 ps on its ECO, budget 60
+  and 40 ps. On run 22 the routed database before the repair stage read
+  78.6 and 61.9 ps (run 20: 85.2 and 76.8), the repair stage and hold
+  touch-up left 99.2 and 90.8 ps, and the clock touch-up, which moved four
+  late registers to earlier leaves, 95.5 and 82.1 ps. The earliest pin is
+  a free register of the bucket rate classes (`rate_classes[64]`) at SS
+  and a register of the p1 gate's region 3 at FF; the latest is
+  `u_response.u_responder.pointer_second_bank` on a leaf that the repair
+  stage split off (`clknet_leaf_136_clk_regs_part1`), whose copy of the
+  driver hangs on its parent net 34 um from the farthest load. Run 20
+  read 72.3 and 64.3 ps. Attempts before run 22: leaf drivers centered
+  on their loads in the repair stage (run 18, from 88.5 to 69.1 ps at SS),
+  the far dummy load of a leaf moved (3 ps), the tree stage's own balance
+  (42.6 ps at SS but 46.6 ps at FF on placement parasitics), and a clock
+  skew trim in the hold stage (run 21, flow/lib/trim.tcl), whose resized
+  cells' nets, routed again, left 84.1 and 79.2 ps and failed setup and
+  hold; it is out of the flow. A trim that keeps every wire can only swap
+  LVT and SLVT (`make trim-trial TRIM_FLAVORS_ONLY=1` on run 20: 63.2 and
+  61.3 ps), because the early end cannot be slowed. Not yet tried: the
+  clock touch-up's move of a register to another leaf, applied to every
+  register far from its clock's mean rather than to slew and port-skew
+  misses alone, delay cells on the early leaves with only their short
+  nets routed again, or a split in the repair stage that balances the new
+  leaf against its parent.
+* Clock slew at clock gate inputs. Sign-off judges clock slew at register
+  and macro clock pins. A probe in OpenSTA on run 22's finished database
+  (typical Liberty, the clock touch-up's extraction; not a committed
+  check) reads more than 60 ps at the clock inputs of 24 clock gates, up
+  to 152.5 ps at `u_response.u_responder.u_staging.g_bank[1].g_slot[1].u_gate.u_icg`
+  and 137.1 ps at the p2 gate's region 4 copy; the descriptor queue's info
+  gates read 72 to 83 ps. No register clock pin reads more than 50 ps
+  there. The gates' delays rest on input slews above the 60 ps that
+  sign-off holds register pins to, and no stage of the flow repairs them.
 * The repair stage's routing. Its first routing attempt stops each time
-  on DRT-1231 at `u_front.u_descriptors.g_info[11].stored[29]/D`, which
-  the retry mends at the cost of one first pass (about 15 minutes). Hold
-  repaired to +10 ps before that routing read -2.5 ps (run 18) and
-  -0.22 ps (run 19) after it; the hold touch-up stage closes what is left
-  on the extracted database (run 20). In run 18 the second attempt was
-  killed by the OOM killer, because a trial of the ECO stage routed a
-  second copy of the design beside it, and its routing session was run
-  again by hand on the stage's saved database (runs/run18_rebuild.rst).
-* Walker carry loop reserve. On run 20's finished database `carry` keeps
-  +104.0 ps, `phase` +186.8 ps and `reported` +131.4 ps, but
-  `walk_record_valid`, one of the walker outputs that the ECO changes,
-  keeps +93.1 ps, 6.9 ps short of 100 (run 18: 6.2 ps short). The repair
+  on DRT-1231 at a scan or data input that it did not touch (run 22:
+  `u_registers.ipv6_shadow[52]/SI`; runs 17 to 20 at other pins), which
+  the retry mends at the cost of one first pass (about 15 minutes). Each
+  routing session of the later stages costs about an hour at 12 threads,
+  most of it in the router's first two passes over the whole block
+  (run 22's hold touch-up routed 40 nets in 56 minutes, its clock
+  touch-up 8 nets in 53 minutes).
+* Walker carry loop reserve. On run 22's finished database `carry` keeps
+  +122.8 ps, but `phase` keeps +99.7 ps and `walk_record_status`, one of
+  the walker outputs that the ECO changes, +96.4 ps, 0.3 and 3.6 ps short
+  of 100 (make loop-slack; run 20: `walk_record_valid` 6.9 ps short,
+  which no longer depends on `too_long` and keeps +541.2 ps). The repair
   stage meets the reserve before it routes the repaired nets again. The
-  ECO itself took the walker record 43.2 ps past the period, which the
+  ECO took the walker record 27.6 ps past the period on run 22, which the
   threshold touch-up recovered.
-* Clock tree skew (listed miss, the `clock_skew` row of signoff/pending). 72.3 ps at SS and 64.3 ps at FF on run
-  20 (72.9 and 64.6 ps on its ECO; run 18 69.1 and 61.3, run 17 88.5 and
-  77.3), budget 60 and 40 ps. The latest pin is still
-  `u_front.u_ingress.p1_write_addr` on the leaf of the p1 gate's region 3,
-  whose driver is fed over about 105 um from its parent, and the earliest
-  a free register of the hash unit. Attempts: leaf drivers centered on
-  their loads in the repair stage (run 18, from 88.5 to 69.1 ps at SS),
-  the far dummy load of that leaf moved (3 ps), and the tree stage's own
-  balance, which leaves 42.6 ps at SS but 46.6 ps at FF on placement
-  parasitics. The same check on run 20's routed database before its
-  repair stage reads 85.2 and 76.8 ps, so most of the spread comes from
-  routing, which the tree stage cannot see. The fourth attempt was a
-  clock skew trim in the hold stage (2041161, flow/lib/trim.tcl). On run
-  20's finished database, without rerouting, its resizes alone gave
-  38.6 ps at SS and 43.0 ps at FF by the check's method, with setup at
-  +9.0 ps and hold at +2.3 ps. On run 21, with the register-file SRAM
-  copies also moved one level down, the trim session read 33.8 and
-  35.1 ps. But the 1,141 size changes moved pins, and their nets, routed
-  again, came out with other lengths and layers: run 21 reads 84.1 ps
-  at SS and 79.2 ps at FF, with the p1 region-3 leaves 43 ps later than
-  on the trial, and its sign-off fails setup (-7.1 ps), hold (-19.5 ps),
-  port skew and one scan enable slew. The trim is out of the flow again.
-  A trim that keeps every wire can only swap LVT and SLVT. Tried on run
-  20's database (`make trim-trial TRIM_FLAVORS_ONLY=1`), it gave 63.2 ps
-  at SS and 61.3 ps at FF with setup and hold unchanged, because the early
-  end cannot be slowed. What is left is the tree stage itself, or delay
-  cells on the early leaves with only their short nets routed again.
-  Neither has been tried. The same skew costs the ECO's walker record
-  path 70 ps.
 * Correlation of estimates. On run 13 the worst 200 setup endpoints lost
   12.6 ps on average from the tree to global routing and 15.6 ps more to
   the extracted database, most of it in the clocks, and hold lost 32.5
   and 3.5 ps (runs/correlation_run13.rst). On run 16 global routing read
   -83.0 ps and +10.0 ps and the extracted database -80.9 ps and +4.7 ps.
+  On run 22 global routing read -1.3 ps and the routed database -44.0 ps.
   The setup repairs run without pessimism removal, which over-fixes by 10
   to 36 ps, so no setup margin is added.
-* CI passed in 1,539 s at the last landing, against an aim of 20 minutes.
+* CI passed in 1,793 s at the last landing, against an aim of 20 minutes.
   A run of `.ci/run` on a clean clone of a36524e with an empty HOME passed
   in 1,825 s, of which global placement took 1,293 s.
   The flow through global placement is most of it, and global placement's
   timing-driven mode takes 1,370 of its 1,431 s (run 16). Without it the
   stage took 61 s, but placement's repair then started at -616.3 ps with
   2,536 failing endpoints against -300.6 ps and 205, so the mode stays.
-* Size: 78,684 synthesized cells at 78b98ce (`make synth`; 77,941 before the walker's W1 chase, 76,892 with the responder's wrap bits alone, 76,691 at 90e281e) against the requirement's
-  "about 50,000", given by unit in the specification. The specification's
-  limits file plans 100,000 cells, so the size check does not show the
-  overshoot.
+* Size: 78,329 synthesized cells at 46a0de1 (sign-off's count on run 22;
+  78,684 at 78b98ce, 77,941 before the walker's W1 chase, 76,892 with the
+  responder's wrap bits alone, 76,691 at 90e281e) against the
+  requirement's "about 50,000", given by unit in the specification. The
+  specification's limits file plans 100,000 cells, so the size check does
+  not show the overshoot.
 * Answer rate in two mixes (listed miss). Since 90e281e answers leave at
   one egress beat per cycle behind each other, behind drops and behind
   forwarded frames. A minimum A answer, a NODATA answer and a drop in turn,
@@ -251,7 +234,7 @@ Open, in the order of the work:
   frame uncut, so a beat with partial `tkeep` and no `tlast` is followed by
   more of the frame, and the specification gives no outcome for it. The
   sign-off's bench runs use seed 1 and pass.
-* Five mutants survive at sign-off of runs 17 and 18 and in the function
+* Five mutants survive at sign-off of runs 17, 18 and 22 and in the function
   checks on the RTL of 6527e27 (survivors 12, 13, 33, 102 and 108; 102 is
   the bank enable term drawn as 101 before).
   Survivor 33, new with the walker's W1 chase, holds bit 1 of
@@ -283,16 +266,15 @@ Open, in the order of the work:
   `make eco-rtl`. The ECO stage finds the base nets that carry the changed
   RTL signals through a second synthesis of the base RTL with those wires
   kept (`make eco-probe`), proves each match, and re-drives only those
-  points. On run 20 it is 169 cells and 10 registers, all 12,979 endpoints
-  proved; routed and touched up by threshold swaps it passes 28 sign-off
-  checks (runs/eco20_label_type.rst). Open: sign-off's equivalence leaves
-  the 33 CRC registers undecided (tool row; `make eco-equiv` proves every
-  endpoint of the final netlist, and fails on the base's). The check was
-  tried again with sign-off 1.6d, at the configuration's patience and at
-  4 times that (`--only equiv`, 294 and 319 s), and left the same 33
-  registers undecided. The ECO's first
-  routing session stopped on DRT-1231 at a scan input that the ECO had
-  not touched, as the repair stage's does, which costs one session.
+  points. On run 22 it is 157 cells and 10 registers, all 12,949 endpoints
+  proved; routed in one session and touched up by 24 threshold swaps it
+  passes 28 sign-off checks (runs/run22_rtl_fixes.rst). Open: sign-off's
+  equivalence leaves 32 CRC registers undecided (tool row; `make
+  eco-equiv` proves every endpoint of the final netlist, 12,949 of 12,949
+  pairs on run 22, and failed on the base's netlist on run 20). The check
+  was tried again with sign-off 1.6d on run 20, at the configuration's
+  patience and at 4 times that (`--only equiv`, 294 and 319 s), and left
+  the same registers undecided.
 
 ## RTL freeze
 
@@ -335,7 +317,7 @@ KLayout and tcllib. The ASAP7 platform is read from
 | Command | Does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement, made legal by `detailed_placement` without the placement stage's repair (`make legal`, 134 s on run 12's global placement at 2 threads), then the floorplan target script (72 of 72 items) and `signoff run --early` (5 of 5 groups, 136 s) on that database |
-| `make place`, `make cts`, `make route`, `make eco`, `make hold`, `make finish` | the flow up to each stage; each stage is redone only when the content of its inputs changes (`make hold` is the hold touch-up on the routed, extracted database) |
+| `make place`, `make cts`, `make route`, `make eco`, `make hold`, `make clock`, `make finish` | the flow up to each stage; each stage is redone only when the content of its inputs changes (`make hold` is the hold touch-up on the routed, extracted database, `make clock` the clock touch-up after it) |
 | `make views` | the hand-off views: GDS, LEF, netlist and SDC, Liberty and SPEF for the slow and fast corners (written for run 6 in 76 s a corner) |
 | `make signoff` | both revisions from a clean checkout to their views, then `signoff run` of both configurations, the own checks of both and `make eco-equiv` (about five hours at 12 threads) |
 | `make prove-walker` | the equivalence proof of the walker's W2 against the trial RTL (hours) |
