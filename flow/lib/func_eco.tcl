@@ -210,6 +210,29 @@ proc nearest_register {cell group} {
   return $best
 }
 
+# the scan input or scan-out gate that a register's shift net reaches, through the buffers and delay
+# cells that timing repair put on it: on run 22, 359 of 11,205 scan registers reached their successor
+# only through such a buffer, and the ECO's new u_lookup.verdict_status[2], placed after one of them
+# by the net's own loads alone, drove no scan input and was left out of every chain
+proc scan_followers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_gate_* [$inst getName]]} {
+      lappend found $iterm
+    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set out [$inst findITerm Y]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend found {*}[scan_followers [$out getNet]]
+      }
+    }
+  }
+  return $found
+}
+
 set chain_report [open $stage_dir/reports/func_eco_registers.rpt w]
 foreach item $new_registers {
   lassign $item cell group
@@ -217,11 +240,9 @@ foreach item $new_registers {
   [$cell findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
   [$cell findITerm SE] connect [[$neighbour findITerm SE] getNet]
   set shift_net [[$neighbour findITerm QN] getNet]
-  set followers {}
-  foreach iterm [$shift_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_gate_* [[$iterm getInst] getName]]} {
-      lappend followers $iterm
-    }
+  set followers [scan_followers $shift_net]
+  if {[llength $followers] != 1} {
+    error "[$neighbour getName] has [llength $followers] scan successors, not one"
   }
   [$cell findITerm SI] connect $shift_net
   set own_net [[$cell findITerm QN] getNet]
