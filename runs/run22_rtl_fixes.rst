@@ -270,9 +270,11 @@ fail two checks:
   inserted, and the ECO stage moves only the scan inputs and scan-out
   gates that sit on the shift net itself. The new register's scan input
   joined the net, and its output drives no scan input, so it is outside
-  every chain. Sign-off does not trace chains. The ECO stage's chain
-  placement must follow the shift net through buffers; that mend and a
-  new run of the ECO are not yet done.
+  every chain. Sign-off does not trace chains. From e7580de the ECO
+  stage's chain placement follows the shift net through buffers and delay
+  cells and stops unless it finds exactly one successor; on run 22's base
+  that search finds one for each of the 11,205 scan registers, 359 of them
+  only behind buffers. The ECO has not been run again with it.
 
 Walker carry loop reserve
 -------------------------

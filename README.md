@@ -36,7 +36,7 @@ touch-up (87e0fd0) that moved four registers to a near leaf of their clock
 branch and routed their eight leaf nets again, because the first sign-off
 of run 22 failed on 128.3 ps of clock slew at one register and 61.5 ps of
 port skew at another. The base revision reads SIGNOFF PASS with 28 checks passed: setup +4.7 ps at SS, hold +4.7 ps at FF, clock slew and port skew, DRC, LVS, equivalence, IR drop and the function checks. The functional ECO of the
-customer's revision on run 22's finished database adds 167 cells (10 of them registers), routes 372 nets again and swaps 24 cells to SLVT; it reads SIGNOFF OPEN with 28 checks passed (setup +3.0 ps, hold +5.2 ps) and equivalence on its tool row. One of its ten new registers, `u_lookup.verdict_status[2]`, is left out of its scan chain, which the project's scan check finds (11,214 of 11,215 registers in the chains) and sign-off does not judge; the ECO stage is to be mended and run again
+customer's revision on run 22's finished database adds 167 cells (10 of them registers), routes 372 nets again and swaps 24 cells to SLVT; it reads SIGNOFF OPEN with 28 checks passed (setup +3.0 ps, hold +5.2 ps) and equivalence on its tool row. One of its ten new registers, `u_lookup.verdict_status[2]`, is left out of its scan chain, which the project's scan check finds (11,214 of 11,215 registers in the chains) and sign-off does not judge; the ECO stage is mended (e7580de) but has not been run again
 (runs/run22_rtl_fixes.rst). Run 20 and its ECO, signed off and recorded
 before, lay out the RTL before the mend (7075a82) and are superseded; no
 figure below comes from them unless it names them.
@@ -47,7 +47,7 @@ Base revision: run 22 (RTL of 46a0de1; flow of 87e0fd0 at `THREADS=12`),
 judged by `signoff run signoff/dunleer_rrl.toml -D run=run22 --record -j 7`
 on the content of 87e0fd0: SIGNOFF PASS with 28 checks passed. Customer's revision: the functional ECO on run 22's
 finished database (`build/run22_eco`, `make eco-views OUT=build/run22
-THREADS=12`), judged by `signoff run signoff/dunleer_rrl_eco.toml -D
+THREADS=12` with the ECO stage of 87e0fd0), judged by `signoff run signoff/dunleer_rrl_eco.toml -D
 base=run22 -D eco=run22_eco --record -j 7` on the same content: SIGNOFF OPEN with 28 checks passed and equivalence open on its tool row (sign-off's prover leaves 32 CRC registers undecided; `make eco-equiv` stands in). Both are
 written to runs/signoff.csv. The own checks are `make own-checks` on
 each. Older figures name their run.
@@ -136,10 +136,13 @@ Open, in the order of the work:
   the ECO stage moves only scan inputs that sit on the net itself. The new
   register therefore drives no successor, and `make own-checks
   OUT=build/run22_eco` fails its scan check: 11,214 of 11,215 scan
-  registers in the chains. Sign-off does not trace chains. The mend is in
-  the ECO stage's chain placement (flow/lib/func_eco.tcl, which must follow
-  the shift net through buffers to its successor), and the ECO is then to
-  be run again on run 22 (about 100 minutes with sign-off); not yet done.
+  registers in the chains. Sign-off does not trace chains. The ECO stage's
+  chain placement now follows the shift net through buffers and delay
+  cells to its successor and stops unless it finds exactly one (e7580de;
+  on run 22's base it finds one for each of the 11,205 scan registers, 359
+  of them only behind buffers). The ECO has not been run again with it,
+  so `build/run22_eco` and the figures above are from the ECO stage of
+  87e0fd0, and `make eco-views` on the checkout redoes the ECO.
 * Clock tree skew (listed miss, the `clock_skew` row of signoff/pending).
   95.5 ps at SS and 82.1 ps at FF on run 22 and at 95.5 and 81.1 ps on its ECO, budget 60
   and 40 ps. On run 22 the routed database before the repair stage read
