@@ -322,7 +322,7 @@ KLayout and tcllib. The ASAP7 platform is read from
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement, made legal by `detailed_placement` without the placement stage's repair (`make legal`, 134 s on run 12's global placement at 2 threads), then the floorplan target script (72 of 72 items) and `signoff run --early` (5 of 5 groups, 136 s) on that database |
 | `make place`, `make cts`, `make route`, `make eco`, `make hold`, `make clock`, `make finish` | the flow up to each stage; each stage is redone only when the content of its inputs changes (`make hold` is the hold touch-up on the routed, extracted database, `make clock` the clock touch-up after it) |
 | `make views` | the hand-off views: GDS, LEF, netlist and SDC, Liberty and SPEF for the slow and fast corners (written for run 6 in 76 s a corner) |
-| `make signoff` | both revisions from a clean checkout to their views, then `signoff run` of both configurations, the own checks of both and `make eco-equiv` (about five hours at 12 threads) |
+| `make signoff` | both revisions from a clean checkout to their views, then `signoff run` of both configurations, the own checks of both and `make eco-equiv` (about ten hours at 12 threads, by the sum of run 22's stage times) |
 | `make prove-walker` | the equivalence proof of the walker's W2 against the trial RTL (hours) |
 | `make prove-hash` | the equivalence proof of the hash unit against its form before the H1 and H2 change (77 s) |
 | `make unit-timing` | one unit synthesized alone and timed at SS against the SDC's clock, with the worst slack of its named path groups (`UNITS`) |
