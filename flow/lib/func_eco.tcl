@@ -211,9 +211,7 @@ proc nearest_register {cell group} {
 }
 
 # the scan input or scan-out gate that a register's shift net reaches, through the buffers and delay
-# cells that timing repair put on it: on run 22, 359 of 11,205 scan registers reached their successor
-# only through such a buffer, and the ECO's new u_lookup.verdict_status[2], placed after one of them
-# by the net's own loads alone, drove no scan input and was left out of every chain
+# cells that timing repair put on it
 proc scan_followers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -244,12 +242,13 @@ foreach item $new_registers {
   if {[llength $followers] != 1} {
     error "[$neighbour getName] has [llength $followers] scan successors, not one"
   }
-  [$cell findITerm SI] connect $shift_net
+  # the new register goes in just ahead of the successor, on the net that reaches it, so that a
+  # buffer between the two keeps its load
+  set follower [lindex $followers 0]
+  [$cell findITerm SI] connect [$follower getNet]
   set own_net [[$cell findITerm QN] getNet]
-  foreach iterm $followers {
-    $iterm disconnect
-    $iterm connect $own_net
-  }
+  $follower disconnect
+  $follower connect $own_net
   $cell setLocation {*}[$neighbour getLocation]
   puts $chain_report "[$cell getName] clock [[[$cell findITerm CLK] getNet] getName] after [$neighbour getName] before [lmap iterm $followers {[$iterm getInst] getName}]"
 }
