@@ -10,8 +10,7 @@ slice specification and the DUNLEER-RRL interface description.
 
 The design is not signed off. Its clock tree misses the specification's
 skew budget on both revisions, and the customer's revision has an open
-equivalence item of the sign-off command and one new register outside its
-scan chains (section Revisions). Figures below name the run of the
+equivalence item of the sign-off command (section Revisions). Figures below name the run of the
 flow that produced them. Run 22 (RTL of 46a0de1, flow of 87e0fd0) is the
 hand-off database: on the outline of the RTL freeze, with the repair stage,
 the hold touch-up and the clock touch-up on the routed database,
@@ -449,14 +448,14 @@ that adds or moves at most 200 cells and leaves macros, pins, the power
 grid and the clock tree as they are. The chip therefore places, connects
 and powers both revisions alike, and only the netlist, GDS, SPEF and timing
 models differ. On run 22 the ECO adds 157 cells and 10 scan registers,
-moves no cell, routes 372 nets again and swaps 24 cells to SLVT in place
-to meet the period. ``make eco-views OUT=build/run22`` writes its views
+each placed in the scan chain of its nearest register of the same clock
+branch, moves no cell, routes 372 nets again and swaps 23 cells to SLVT
+in place to meet the period. ``make eco-views OUT=build/run22`` writes its views
 in ``build/run22_eco``, in the same form as the base's. The revision meets
-setup (+3.0 ps at SS) and hold (+5.2 ps at FF) at sign-off and passes
+setup (+3.1 ps at SS) and hold (+5.2 ps at FF) at sign-off and passes
 every check except equivalence, whose prover leaves the hash unit's CRC
 registers undecided; the project's own endpoint proof of the final
-netlist against the resynthesized revision passes. One of its new
-registers, ``u_lookup.verdict_status[2]``, is not in a scan chain on run
-22, so its scan chains hold 11,214 of 11,215 scan registers; a chip's
-test program for this revision must not count on it until the ECO is run
-again.
+netlist against the resynthesized revision passes. Its eight scan chains
+hold 11,215 scan registers, ten more than the base's, and flush an
+11,471-bit pattern, so a chip's test program takes the chain lengths of
+the revision it tests.

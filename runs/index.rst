@@ -276,9 +276,9 @@ without macros, taps and fill.
      - 11,673
      - run22_rtl_fixes.rst
    * - 22 ECO
-     - 46a0de1 with the customer's revision, on run 22's finished database; ECO stage and threshold touch-up as at 87e0fd0
-     - ECO, touch-up, finish and sign-off: 28 checks passed, equivalence undecided on the CRC registers (tool row); one new register outside its scan chain (own check)
-     - +3.0
+     - 46a0de1 with the customer's revision, on run 22's finished database; ECO stage of c74b2f6, threshold touch-up as at 87e0fd0
+     - ECO, touch-up, finish and sign-off: 28 checks passed, equivalence undecided on the CRC registers (tool row); 11,215 of 11,215 scan registers in the chains
+     - +3.1
      - 0
      - +5.2
      - 0

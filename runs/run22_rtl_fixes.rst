@@ -6,8 +6,7 @@ at 12 threads (``make views OUT=build/run22 THREADS=12``). The flow's
 stages are those of run 20, with a clock touch-up stage added after the
 hold touch-up (87e0fd0), since the first sign-off failed clock slew and
 port skew. The base reads SIGNOFF PASS; the customer's revision reads
-SIGNOFF OPEN on its equivalence tool row and has one new register outside
-its scan chains. The RTL differs from run 20's (7075a82) in two
+SIGNOFF OPEN on its equivalence tool row. The RTL differs from run 20's (7075a82) in two
 fixes of function.
 
 * Register port. A ``rst_n`` reset that reached the register port in the
@@ -206,9 +205,8 @@ notes' tables unchanged.
 Functional ECO of the customer's revision
 -----------------------------------------
 
-``make eco-views OUT=build/run22 THREADS=12`` on run 22's finished
-database (after the clock touch-up), ECO output ``build/run22_eco``.
-``make eco-compare`` (433 s)::
+The ECO runs on run 22's finished database (after the clock touch-up),
+with output ``build/run22_eco``. ``make eco-compare`` (433 s)::
 
   base: 71599 gates, 11205 registers; probe: 55310 gates; revised: 67275 gates, 11215 registers
   endpoints changed 332, new registers 10
@@ -217,35 +215,66 @@ database (after the clock touch-up), ECO output ``build/run22_eco``.
   endpoints proved 12949 of 12949, 0 failed, 0 undecided
   endpoints that the revision changes 407 (0 of them undecided on the unpatched base)
 
+First ECO, stage of 87e0fd0. ``make eco-views OUT=build/run22
+THREADS=12`` added 167 cells, routed 372 nets again (58 minutes, 35.4 GB
+peak) and swapped 24 cells to SLVT. ``signoff run
+signoff/dunleer_rrl_eco.toml -D base=run22 -D eco=run22_eco --record -j
+7`` read SIGNOFF OPEN with 28 checks passed (setup +3.043 ps, hold +5.207
+ps) and equivalence on its tool row, and ``make eco-equiv`` passed. The
+own scan check failed: ``the chains hold 11214 registers, the netlist
+11215 scan registers``. The new register ``u_lookup.verdict_status[2]``
+was placed after ``u_lookup.l1_class_select[4]``, whose shift net reaches
+its successor ``rate_classes[62]/SI`` only through a buffer that timing
+repair inserted. The stage moved only the scan inputs and scan-out gates
+on the shift net itself, so the new register took its scan input from
+the chain and drove none.
+
+Second ECO, stage of e7580de. The stage followed the shift net through
+buffers and delay cells to its successor (one for each of the 11,205 scan
+registers of run 22's base, 359 of them only behind buffers) and moved
+``rate_classes[62]/SI`` to the new register's output. That left the
+buffer's output net with no load, and detailed routing stopped at once on
+``DRT-0222 Pin rebuffer15527/Y is not visited by any guide``.
+
+Third ECO, stage of c74b2f6. The new register's scan input now takes the
+successor's own net, behind any buffer, so each register goes in just
+ahead of its successor. ``make eco-views OUT=build/run22 THREADS=12``;
+the comparison was reused, since its inputs had not changed.
+
 The ECO stage (``make func-eco``) added 167 cells, 10 of them scan
 registers, held every base cell during legalization (the new cells moved
 at most 6.8 um), took out 120,421 fillers and put 120,172 back, and routed
-372 nets again in one session (1,871 violations after the first pass, none
-after the fourth; 35.4 GB peak, 58 minutes); the stage took 4,148 s. Its
-loop groups, worst setup slack in ps (multi-corner session)::
+372 nets again in one session (1,864 violations after the first pass,
+none after the seventh; 35.4 GB peak, 47 minutes); the stage took
+3,389 s. Its report of the new registers (reports/func_eco_registers.rpt)
+places ``u_lookup.verdict_status[2]`` after
+``u_lookup.l1_class_select[4]`` and before ``rate_classes[62]``. Its loop
+groups, worst setup slack in ps (multi-corner session)::
 
   group           base (extracted)   after the ECO, routed and extracted
-  carry_loop           +22.8                +10.7
-  walker_record         +4.7                -27.6
-  lookup_queue        +188.6               +139.1
-  status              +348.7               +258.0
+  carry_loop           +22.8                +10.9
+  walker_record         +4.7                -26.2
+  lookup_queue        +188.6               +140.3
+  status              +348.7               +257.9
 
-The threshold touch-up (``make func-vt``) swapped 24 cells to SLVT in
-107 s (the first ``_084683_`` AND3x1 at -27.6 ps on
-``u_front.u_hash.walk_record_status[1]``, the last ``_086331_`` AO21x1 at
-+2.7 ps) and ended at setup +3.0 ps and hold +5.2 ps. The SLVT share is
-2.3% (1,906 of 83,501 cells). Finish took 22 s and the views 87 s for
-the fast corner.
+The threshold touch-up (``make func-vt``) swapped 23 cells to SLVT in
+79 s (the first ``_084683_`` AND3x1 at -26.2 ps on
+``u_front.u_hash.walk_record_status[1]``, the last ``_085159_`` OA222x2 at
++0.7 ps) and ended at setup +3.1 ps and hold +5.2 ps. The SLVT share is
+2.3% (1,905 of 83,501 cells). Finish took 17 s and the views 106 s
+(slow) and 68 s (fast).
 
-``signoff run signoff/dunleer_rrl_eco.toml -D base=run22 -D eco=run22_eco --record -j 7``::
+``signoff run signoff/dunleer_rrl_eco.toml -D base=run22 -D eco=run22_eco --record -j 7``
+on the content of c74b2f6::
 
   SIGNOFF OPEN dunleer_rrl_eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
 
-* setup +3.043 ps at SS, hold +5.207 ps at FF, power 82.18 mW, wire
-  length 846,214 um, 78,531 synthesized cells.
-* frozen passes its 10 items; 167 cells added, 0 moved, 0 removed, 24
-  resized, and 619 nets whose wires differ from the base's.
+* setup +3.072 ps at SS, hold +5.206 ps at FF, power 82.18 mW, wire
+  length 846,220 um, 78,531 synthesized cells.
+* frozen passes its 10 items; 167 cells added, 0 moved, 0 removed, 23
+  resized, and 615 nets whose wires differ from the base's.
 * clocks pass: clock slew 38.3 ps at TT, port skew 39.1 ps at SS.
+* IR drop 1.99% on VDD (13.9 mV) and 1.94% on VSS (13.6 mV).
 * equiv is open on its tool row: 32 of 11,215 registers' next states are
   undecided, all of them ``u_front.u_hash.crc_state``. Its rtl check
   passes with 58 of 35,776 compare points on 20,000 random cycles.
@@ -254,43 +283,30 @@ the fast corner.
 
 ``make eco-equiv OUT=build/run22 THREADS=4``::
 
-  check_eco_equiv PASS: 12949 of 12949 endpoint pairs proved (12923 endpoints of the revision, a cloned clock gate pairing with each copy), 0 failed, 0 undecided, 0 endpoints missing in build/run22_eco/6_finish/6_final.v, 298 s
+  check_eco_equiv PASS: 12949 of 12949 endpoint pairs proved (12923 endpoints of the revision, a cloned clock gate pairing with each copy), 0 failed, 0 undecided, 0 endpoints missing in build/run22_eco/6_finish/6_final.v, 283 s
 
-The own checks (``make own-checks OUT=build/run22_eco``) pass layout
-(SLVT 2.3%, 857 of 857 pins), four-state reset and density (54.9%), and
-fail two checks:
-
-* clock skew, 95.5 ps at SS and 81.1 ps at FF, as on the base;
-* scan shift: ``the chains hold 11214 registers, the netlist 11215 scan
-  registers``. The new register ``u_lookup.verdict_status[2]`` was
-  placed in the chain after ``u_lookup.l1_class_select[4]``
-  (reports/func_eco_registers.rpt: ``before`` is empty). That
-  register's shift net drives its successor's scan input,
-  ``rate_classes[62]/SI``, through a buffer that timing repair
-  inserted, and the ECO stage moves only the scan inputs and scan-out
-  gates that sit on the shift net itself. The new register's scan input
-  joined the net, and its output drives no scan input, so it is outside
-  every chain. Sign-off does not trace chains. From e7580de the ECO
-  stage's chain placement follows the shift net through buffers and delay
-  cells and stops unless it finds exactly one successor; on run 22's base
-  that search finds one for each of the 11,205 scan registers, 359 of them
-  only behind buffers. The ECO has not been run again with it.
+The own checks (``make own-checks OUT=build/run22_eco THREADS=2``) pass
+layout (SLVT 2.3%, 857 of 857 pins), scan shift (8 chains flush an
+11,471-bit pattern, lengths 1,587, 1,594, 1,599, 1,584, 1,590, 1,597,
+1,573 and 91, 11,215 of 11,215 scan registers), four-state reset on the
+synthesized and final netlists, and density (54.9%). The clock skew check
+fails at 95.5 ps at SS and 81.0 ps at FF over 11,142 pins, as on the base.
 
 Walker carry loop reserve
 -------------------------
 
 ``make loop-slack OUT=build/run22 THREADS=4`` on both finished
-databases (extracted, the carry registers against the period), worst setup
-slack in ps::
+databases (extracted, the carry registers against the period; the
+revision is the third ECO), worst setup slack in ps::
 
   endpoints           base     revision
-  carry             +122.8       +110.7
-  phase              +99.7        +29.1
-  reported          +713.4       +711.7
-  walk_record_status +96.4        +3.8
-  walk_record_valid +541.2       +536.6
-  walk_name_any     +131.1        +84.8
-  walk_tail_valid   +136.2        +95.8
+  carry             +122.8       +110.9
+  phase              +99.7        +29.0
+  reported          +713.4       +710.9
+  walk_record_status +96.4        +3.1
+  walk_record_valid +541.2       +536.5
+  walk_name_any     +131.1        +85.1
+  walk_tail_valid   +136.2        +96.1
 
 On the base, ``walk_record_status`` is 3.6 ps and ``phase`` 0.3 ps short
 of the specification's 100 ps reserve after routing. ``walk_record_valid``

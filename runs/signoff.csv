@@ -62,11 +62,11 @@ dunleer_rrl_eco,die_area_um2,36599.9
 dunleer_rrl_eco,eco_cells_added_and_moved,167
 dunleer_rrl_eco,excepted_endpoints,348
 dunleer_rrl_eco,exceptions,8
-dunleer_rrl_eco,hold_slack_ns,0.005207
+dunleer_rrl_eco,hold_slack_ns,0.005206
 dunleer_rrl_eco,max_delays_ns,11.111
 dunleer_rrl_eco,period_ns,1.111
-dunleer_rrl_eco,power_mw,82.1827
-dunleer_rrl_eco,setup_slack_ns,0.003043
+dunleer_rrl_eco,power_mw,82.1824
+dunleer_rrl_eco,setup_slack_ns,0.003072
 dunleer_rrl_eco,synth_cells,78531
 dunleer_rrl_eco,timed_endpoints,47770
-dunleer_rrl_eco,wire_length_um,846214
+dunleer_rrl_eco,wire_length_um,846220

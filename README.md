@@ -15,13 +15,11 @@ and policy macros as a row along the south edge, the query buffer stacked
 at the east end, signal routing on M2 to M7 and the supply mesh on M8 and
 M9.*
 
-**Status: release 1.0. The design is not signed off.** Four items stand
+**Status: release 1.0. The design is not signed off.** Three items stand
 in the way. The project's clock skew check (scripts/check_clock_skew.tcl)
 fails on both revisions, at 95.5 ps at SS and 82.1 ps at FF on run 22
-and at 95.5 and 81.1 ps on its ECO, against the specification's 60 and
-40 ps (a row of signoff/pending). On the customer's revision one of the
-ten registers that the ECO adds is left out of its scan chain, which the
-project's scan check finds and sign-off does not judge. The customer's
+and at 95.5 and 81.0 ps on its ECO, against the specification's 60 and
+40 ps (a row of signoff/pending). The customer's
 revision reads SIGNOFF OPEN, with equivalence open on a 'tool:' row:
 sign-off's prover cannot decide its CRC registers, and the project's own
 endpoint proof (`make eco-equiv`) passes. And `make signoff` has not been
@@ -36,7 +34,7 @@ touch-up (87e0fd0) that moved four registers to a near leaf of their clock
 branch and routed their eight leaf nets again, because the first sign-off
 of run 22 failed on 128.3 ps of clock slew at one register and 61.5 ps of
 port skew at another. The base revision reads SIGNOFF PASS with 28 checks passed: setup +4.7 ps at SS, hold +4.7 ps at FF, clock slew and port skew, DRC, LVS, equivalence, IR drop and the function checks. The functional ECO of the
-customer's revision on run 22's finished database adds 167 cells (10 of them registers), routes 372 nets again and swaps 24 cells to SLVT; it reads SIGNOFF OPEN with 28 checks passed (setup +3.0 ps, hold +5.2 ps) and equivalence on its tool row. One of its ten new registers, `u_lookup.verdict_status[2]`, is left out of its scan chain, which the project's scan check finds (11,214 of 11,215 registers in the chains) and sign-off does not judge; the ECO stage is mended (e7580de) but has not been run again
+customer's revision on run 22's finished database adds 167 cells (10 of them registers, each put in its scan chain), routes 372 nets again and swaps 23 cells to SLVT; it reads SIGNOFF OPEN with 28 checks passed (setup +3.1 ps, hold +5.2 ps) and equivalence on its tool row, and its scan chains hold 11,215 of 11,215 scan registers
 (runs/run22_rtl_fixes.rst). Run 20 and its ECO, signed off and recorded
 before, lay out the RTL before the mend (7075a82) and are superseded; no
 figure below comes from them unless it names them.
@@ -47,29 +45,29 @@ Base revision: run 22 (RTL of 46a0de1; flow of 87e0fd0 at `THREADS=12`),
 judged by `signoff run signoff/dunleer_rrl.toml -D run=run22 --record -j 7`
 on the content of 87e0fd0: SIGNOFF PASS with 28 checks passed. Customer's revision: the functional ECO on run 22's
 finished database (`build/run22_eco`, `make eco-views OUT=build/run22
-THREADS=12` with the ECO stage of 87e0fd0), judged by `signoff run signoff/dunleer_rrl_eco.toml -D
-base=run22 -D eco=run22_eco --record -j 7` on the same content: SIGNOFF OPEN with 28 checks passed and equivalence open on its tool row (sign-off's prover leaves 32 CRC registers undecided; `make eco-equiv` stands in). Both are
+THREADS=12` with the ECO stage of c74b2f6), judged by `signoff run signoff/dunleer_rrl_eco.toml -D
+base=run22 -D eco=run22_eco --record -j 7` on the content of c74b2f6: SIGNOFF OPEN with 28 checks passed and equivalence open on its tool row (sign-off's prover leaves 32 CRC registers undecided; `make eco-equiv` stands in). Both are
 written to runs/signoff.csv. The own checks are `make own-checks` on
 each. Older figures name their run.
 
 | Target | Specification | Base revision (run 22) | Customer's revision (run 22's ECO) | Source |
 |---|---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | +4.7 ps (run 20 +3.3 on the RTL before the mend, run 16 -80.9, freeze RTL -133.9 in run 6) | +3.0 ps, after 24 cells swapped to SLVT on the routed ECO (-27.6 ps before) | signoff run |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | +4.7 ps (run 20 +3.3 on the RTL before the mend, run 16 -80.9, freeze RTL -133.9 in run 6) | +3.1 ps, after 23 cells swapped to SLVT on the routed ECO (-26.2 ps before) | signoff run |
 | hold at FF, 8 ps uncertainty | slack >= 0 | +4.7 ps in both modes | +5.2 ps | signoff run |
-| walker carry loop reserve | 100 ps for the ECO after routing | **missed by 3.6 ps**: `carry` +122.8, `phase` +99.7, `reported` +713.4 ps; of the walker outputs that the ECO changes `walk_record_status` +96.4 ps, `walk_record_valid` +541.2 ps | the reserve is spent: `walk_record_status` +3.8, `phase` +29.1, `carry` +110.7 ps against the period | make loop-slack's endpoint tables |
-| functional ECO size | at most 200 cells added or moved | | 167 added (157 cells, 10 registers), none moved or removed, 24 resized in place; the stage routed 372 nets again, and sign-off counts 619 nets whose wires changed | signoff run (frozen, goals) |
+| walker carry loop reserve | 100 ps for the ECO after routing | **missed by 3.6 ps**: `carry` +122.8, `phase` +99.7, `reported` +713.4 ps; of the walker outputs that the ECO changes `walk_record_status` +96.4 ps, `walk_record_valid` +541.2 ps | the reserve is spent: `walk_record_status` +3.1, `phase` +29.0, `carry` +110.9 ps against the period | make loop-slack's endpoint tables |
+| functional ECO size | at most 200 cells added or moved | | 167 added (157 cells, 10 registers), none moved or removed, 23 resized in place; the stage routed 372 nets again, and sign-off counts 615 nets whose wires changed | signoff run (frozen, goals) |
 | functional ECO equivalence | the revision's netlist equals its resynthesized RTL | | 43 of 43 points and 12,949 of 12,949 endpoints proved by the comparison; final netlist 12,949 of 12,949 endpoint pairs (`make eco-equiv`); sign-off's equiv leaves 32 CRC registers undecided (tool row) | make eco-compare, make eco-equiv, signoff run |
 | size | about 50,000 cells, 14 SRAMs | 78,329 synthesized (sign-off's count; by unit in the specification), 78,837 placed, 83,334 final; 14 macros | 78,531 synthesized, 83,501 final | signoff run, stage reports |
-| SLVT share | at most 28% of cells | 2.2% (1,842 of 83,334) | 2.3% (1,906 of 83,501) | scripts/check_layout.tcl |
+| SLVT share | at most 28% of cells | 2.2% (1,842 of 83,334) | 2.3% (1,905 of 83,501) | scripts/check_layout.tcl |
 | outline | strip about 4:1, 50% starting utilization; die at most 36,700 um2 | 376.5 x 97.2 um, 36,600 um2 | the same, frozen | signoff run |
 | pin edges | ingress and tick west, egress east, register port and scan west at the north end | 857 of 857 signal pins on their edge | the same, frozen | scripts/check_layout.tcl |
-| scan | eight chains by location, each flushing | 8 chains flush an 11,461-bit pattern, 11,205 of 11,205 scan registers | **missed**: 11,214 of 11,215 scan registers in the chains; the new `u_lookup.verdict_status[2]` takes its scan input from the chain but drives no successor | scripts/check_scan_shift.tcl |
+| scan | eight chains by location, each flushing | 8 chains flush an 11,461-bit pattern, 11,205 of 11,205 scan registers | 8 chains flush an 11,471-bit pattern, 11,215 of 11,215 scan registers | scripts/check_scan_shift.tcl |
 | reset | no control output unknown after reset | none in 2,492 clk and 278 cfg_clk samples, synthesized and final netlists | the same | scripts/check_x_reset.tcl |
 | layers, routing, DRC, LVS | signal M1 to M7, M8 and M9 power | signal M2 to M7, mesh on M8 and M9; all pass | all pass | signoff run |
-| static IR drop | at most 3% per rail | 1.99% on VDD (13.9 mV), 1.94% on VSS (13.6 mV) | 1.99% on VDD (13.9 mV) | signoff run |
+| static IR drop | at most 3% per rail | 1.99% on VDD (13.9 mV), 1.94% on VSS (13.6 mV) | 1.99% on VDD (13.9 mV), 1.94% on VSS (13.6 mV) | signoff run |
 | power on the workload at TT | (figure only) | 82.20 mW | 82.18 mW | signoff run |
 | clock slew and port skew | sign-off's clock checks | pass: clock slew 38.3 ps at TT (at most 60), port skew 39.9 ps at SS (at most 55.6), after the clock touch-up; the first sign-off before it read 128.3 ps and 61.5 ps | pass: 38.3 ps, 39.1 ps | signoff run (clocks) |
-| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | **missed**: 95.5 ps at SS, 82.1 ps at FF (78.6 and 61.9 on the routed database before the repair stage; run 20 72.3 and 64.3) | **missed**: 95.5 and 81.1 ps | scripts/check_clock_skew.tcl |
+| clk skew | 60 ps at SS, 40 ps at FF over every register and macro clock pin | **missed**: 95.5 ps at SS, 82.1 ps at FF (78.6 and 61.9 on the routed database before the repair stage; run 20 72.3 and 64.3) | **missed**: 95.5 and 81.0 ps | scripts/check_clock_skew.tcl |
 | walker region density | at most 60% | 54.6% final | 54.9% | scripts/check_density.tcl |
 | hold cells after the tree | about 2,000 | 1,426 after the tree, 464 at global routing, 83 in the repair stage, 20 in the hold touch-up | none added | run 22's stage logs |
 | latency | at most 12 cycles | 10 cycles | 10 cycles | signoff run (bench) |
@@ -129,22 +127,8 @@ fix.
 
 Open, in the order of the work:
 
-* The ECO's scan chain (listed miss). On run 22's ECO the new register
-  `u_lookup.verdict_status[2]` takes its scan input from the chain after
-  `u_lookup.l1_class_select[4]`, but that register's successor,
-  `rate_classes[62]`, hangs behind a repair buffer on the shift net, and
-  the ECO stage moves only scan inputs that sit on the net itself. The new
-  register therefore drives no successor, and `make own-checks
-  OUT=build/run22_eco` fails its scan check: 11,214 of 11,215 scan
-  registers in the chains. Sign-off does not trace chains. The ECO stage's
-  chain placement now follows the shift net through buffers and delay
-  cells to its successor and stops unless it finds exactly one (e7580de;
-  on run 22's base it finds one for each of the 11,205 scan registers, 359
-  of them only behind buffers). The ECO has not been run again with it,
-  so `build/run22_eco` and the figures above are from the ECO stage of
-  87e0fd0, and `make eco-views` on the checkout redoes the ECO.
 * Clock tree skew (listed miss, the `clock_skew` row of signoff/pending).
-  95.5 ps at SS and 82.1 ps at FF on run 22 and at 95.5 and 81.1 ps on its ECO, budget 60
+  95.5 ps at SS and 82.1 ps at FF on run 22 and at 95.5 and 81.0 ps on its ECO, budget 60
   and 40 ps. On run 22 the routed database before the repair stage read
   78.6 and 61.9 ps (run 20: 85.2 and 76.8), the repair stage and hold
   touch-up left 99.2 and 90.8 ps, and the clock touch-up, which moved four
@@ -201,7 +185,7 @@ Open, in the order of the work:
   On run 22 global routing read -1.3 ps and the routed database -44.0 ps.
   The setup repairs run without pessimism removal, which over-fixes by 10
   to 36 ps, so no setup margin is added.
-* CI passed in 1,793 s at the last landing, against an aim of 20 minutes.
+* CI passed in 1,535 s at the last landing, against an aim of 20 minutes.
   A run of `.ci/run` on a clean clone of a36524e with an empty HOME passed
   in 1,825 s, of which global placement took 1,293 s.
   The flow through global placement is most of it, and global placement's
@@ -270,7 +254,7 @@ Open, in the order of the work:
   RTL signals through a second synthesis of the base RTL with those wires
   kept (`make eco-probe`), proves each match, and re-drives only those
   points. On run 22 it is 157 cells and 10 registers, all 12,949 endpoints
-  proved; routed in one session and touched up by 24 threshold swaps it
+  proved; routed in one session and touched up by 23 threshold swaps it
   passes 28 sign-off checks (runs/run22_rtl_fixes.rst). Open: sign-off's
   equivalence leaves 32 CRC registers undecided (tool row; `make
   eco-equiv` proves every endpoint of the final netlist, 12,949 of 12,949
