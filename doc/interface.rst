@@ -344,13 +344,16 @@ and registers
 ==================  ============================================  ============================================
 
 A requester may lower ``cfg_req`` while ``cfg_rst_n`` is asserted, without
-waiting for ``cfg_ack``, which abandons its request. With the ``clk`` domain
-out of reset and init, an abandoned request is performed when ``cfg_req`` was
-first sampled high two or more rising ``cfg_clk`` edges before edge A. It is
-not performed when ``cfg_req`` was first sampled high at edge A or later.
-Either can happen when it was first sampled at the edge just before edge A,
-because the request and the reset state then cross into the ``clk`` domain in
-the same cycles.
+waiting for ``cfg_ack``, which abandons its request. The ``cfg_clk`` side
+takes a request at the second of two successive rising edges that sample
+``cfg_req`` high, and latches its fields there. With the ``clk`` domain out of
+reset and init, an abandoned request is performed when ``cfg_req`` was first
+sampled high two or more rising ``cfg_clk`` edges before edge A and was still
+high at the next edge. It is not performed when ``cfg_req`` was first sampled
+high at edge A or later, or was low again at the edge after the one that first
+sampled it. Either can happen when it was first sampled at the edge just
+before edge A and was still high at edge A, because the request and the reset
+state then cross into the ``clk`` domain in the same cycles.
 
 A request raised while the ``clk`` domain is in reset or init waits, and is
 taken at the rising ``clk`` edge at which ``s_axis_tready`` rises at the end of

@@ -26,6 +26,21 @@ fixes of function.
 The testbench's ``resets`` run (``reset_at_acknowledge``) and ``malformed``
 run (``long_name_frames``) fail on the RTL of 7075a82 and pass on 46a0de1.
 
+The interface description's sections Register port, Resets and Register
+port in a ``cfg_rst_n`` reset were read against the mended register port.
+One sentence no longer held: a request abandoned in a ``cfg_rst_n`` reset
+and first sampled two or more edges before edge A was said to be
+performed. The mended port takes a request only at the second successive
+edge that samples ``cfg_req`` high, so a request lowered after a single
+sample is not taken. A standalone Icarus simulation of the register port
+alone, before and after the mend (not a committed check), with
+``cfg_rst_n`` falling after the first sample and the requester lowering
+``cfg_req`` and moving the address from 0x0004 to 0x0008 before the next
+edge, showed the port before the mend raising its request with address
+0x0008, an access that nobody held, and the mended port raising none. The
+description now states the take at the second edge. No bench case drives
+that timing.
+
 The customer's revision patch and the functional ECO's netlist patch
 (flow/dunleer_rrl/func_eco.tcl) were brought to the new base in the same
 commit. The netlist patch now keeps bit 0 of the walk phase low on a label

@@ -216,6 +216,12 @@ Open, in the order of the work:
   timing. The port traces against the trial RTL, with the new response
   path and the register port substituted and the walker's name length fix
   patched in, are equal in 11 of 11 runs (RTL and bench of d37501d).
+* No bench case drives a register request that a `cfg_rst_n` reset
+  abandons after a single `cfg_clk` sample. The interface description
+  (section Register port in a `cfg_rst_n` reset) says that the port does
+  not take such a request, from the RTL of 46a0de1 and a standalone
+  simulation of the register port that is not committed
+  (runs/run22_rtl_fixes.rst).
 * `+test=resets +seed=8` fails on the RTL of 90e281e and of the freeze
   alike (review finding RR-11, listed miss). The bench can leave a cut
   frame uncut, so a beat with partial `tkeep` and no `tlast` is followed by
