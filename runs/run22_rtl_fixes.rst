@@ -326,3 +326,58 @@ revision is the third ECO), worst setup slack in ps::
 On the base, ``walk_record_status`` is 3.6 ps and ``phase`` 0.3 ps short
 of the specification's 100 ps reserve after routing. ``walk_record_valid``
 no longer depends on ``too_long`` and left the critical set.
+
+Clock skew probe
+----------------
+
+An OpenSTA probe, not a committed check, read every ``clk`` register
+clock pin (11,128, without the macro pins) and every clock buffer and gate
+input. It ran without derates, at SS and FF, on the finished database with
+the skew check's extraction, on the routed database before the repair stage
+with that check's extraction, and on the global routing and tree stage
+databases with placement estimates.
+
+* Finished database. At SS, 324 pins on 44 leaves lie outside the best
+  60 ps window. At FF, 2,012 pins on 205 leaves lie outside the best 40 ps
+  window: 50 of those leaves are early and 155 late.
+* Estimates to routing, at SS. From global routing's placement estimates to
+  the routed extraction, the 946 leaves moved by -9.3 to +30.7 ps (mean
+  +8.1, standard deviation 11.3), whole gated branches together.
+  * At the leaf buffers' inputs the shift was -6 to -2 ps between x = 80
+    and 280 um, +16 to +20 ps east of 280 um and +7 to +9 ps west of 80 um.
+  * The trunk from the port to the level-one buffers came 2 to 6 ps
+    earlier than estimated.
+* Long branch nets at the east end.
+  * ``clknet_1_1_1_clk`` is one BUFx12 at x = 275 um driving four leaf
+    buffers at x = 279 to 357 um. It reads 90 ps of input slew at the far
+    buffers on estimates and 160 ps routed, and arrives there 19.6 ps
+    later than estimated. The balance buffers of the staging and egress
+    gates behind those leaves arrive 28 ps later than estimated.
+  * ``delaynet_6_clk`` is a delay net of the tree builder that drives seven
+    clock gates and one leaf buffer over x = 201 to 345 um. Its farthest
+    gate, of staging bank 1 slot 1, reads 91.5 ps of input slew on
+    estimates and 162.3 ps routed.
+  * The tree stage's split passes over branch nets with fewer than eight
+    loads, and over delay nets.
+
+Three changes of the tree stage were then run on run 22's placement
+(``make cts`` in scratch copies at 12 threads) and judged by the same probe
+on placement estimates. None was routed or committed.
+
+* Run 22's tree stage: 83 of 1,661 clock buffer and gate inputs over 50 ps
+  of slew, a spread of 52.3 ps
+  at SS, 82,359 cells.
+* A repeater for the loads beyond 30 um of each branch net over 45 ps
+  (21 repeaters): 49 of 1,639 inputs over 50 ps, spread 102.3 ps, 82,510
+  cells.
+* The same on the ungated tree's nets only (8 repeaters): 75 of 1,592,
+  69.4 ps, 82,152 cells.
+* The tree builder's buffer distance of 40 um: 170 of 1,376, 63.0 ps,
+  83,040 cells.
+
+The repeater adds a level to part of a free-register or gate-region
+subtree, which the balance step, working by whole gate and by leaf
+resizing, does not even out. The latest leaves of the first change are
+free-register leaves behind a new repeater, at 521 to 524 ps. The buffer
+distance gave 436 ps of slew at the egress gates' inputs.
+

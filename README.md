@@ -152,6 +152,23 @@ Open, in the order of the work:
   misses alone, delay cells on the early leaves with only their short
   nets routed again, or a split in the repair stage that balances the new
   leaf against its parent.
+  A probe on run 22 (OpenSTA at SS and FF without derates, on the skew
+  check's extractions and on placement estimates; not a committed check;
+  runs/run22_rtl_fixes.rst, section Clock skew probe) finds the routed
+  tree late branch by branch rather than pin by pin. From global
+  routing's estimates to the routed extraction the leaves moved by -9 to
+  +31 ps at SS, +16 to +20 ps at the leaf buffers east of x = 280 um.
+  There `clknet_1_1_1_clk`, one BUFx12 driving four leaf buffers over
+  80 um, reads 90 ps of input slew at the far ones on estimates and
+  160 ps routed, and the staging and egress gates behind them arrive
+  28 ps later than estimated. The tree stage's split passes over branch
+  nets with fewer than eight loads. Three changes of the tree stage were
+  tried on run 22's placement and judged there on estimates, none routed
+  or committed: a repeater for the far loads of each slow branch net
+  (estimated spread at SS from 52.3 to 102.3 ps, since it adds a level to
+  part of a subtree that the balance step does not even out), the same
+  on the ungated tree's nets only (69.4 ps), and the tree builder's
+  buffer distance of 40 um (63.0 ps, 436 ps of slew at the egress gates).
 * Clock slew at clock gate inputs. Sign-off judges clock slew at register
   and macro clock pins. A probe in OpenSTA on run 22's finished database
   (typical Liberty, the clock touch-up's extraction; not a committed
