@@ -203,8 +203,8 @@ Open, in the order of the work:
   The setup repairs run without pessimism removal, which over-fixes by 10
   to 36 ps, so no setup margin is added.
 * CI passed in 1,535 s at the last landing, against an aim of 20 minutes.
-  A run of `.ci/run` on a clean clone of a36524e with an empty HOME passed
-  in 1,825 s, of which global placement took 1,293 s.
+  A run of `.ci/run` on a clean clone of be4830c with an empty HOME passed
+  in 1,462 s, of which synthesis took 293 s and global placement 943 s.
   The flow through global placement is most of it, and global placement's
   timing-driven mode takes 1,370 of its 1,431 s (run 16). Without it the
   stage took 61 s, but placement's repair then started at -616.3 ps with
