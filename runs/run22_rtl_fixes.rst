@@ -381,3 +381,12 @@ resizing, does not even out. The latest leaves of the first change are
 free-register leaves behind a new repeater, at 521 to 524 ps. The buffer
 distance gave 436 ps of slew at the egress gates' inputs.
 
+A threshold-only trim was also run on the finished database with RVT cells
+allowed beside LVT and SLVT, from a scratch copy of flow/lib/trim.tcl whose
+family of a clock cell includes the RVT cell of the same outline, with the
+RVT Liberty and LEF added (``TRIM_FLAVORS_ONLY=1``, the skew check's
+extraction; not committed). It swapped 609 clock buffers and gates in three
+passes in 239 s. Its own session, with both corners loaded, read the tree
+at 95.5 ps at SS and 79.3 ps at FF before and at 60.3 and 70.5 ps after.
+The skew check was not run on the result, because the project loads no RVT
+cells.

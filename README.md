@@ -169,6 +169,11 @@ Open, in the order of the work:
   part of a subtree that the balance step does not even out), the same
   on the ungated tree's nets only (69.4 ps), and the tree builder's
   buffer distance of 40 um (63.0 ps, 436 ps of slew at the egress gates).
+  A threshold-only trim of the finished tree with RVT cells allowed beside
+  LVT and SLVT (a scratch copy of flow/lib/trim.tcl; the project loads no
+  RVT cells) swapped 609 clock cells and read 60.3 ps at SS and 70.5 ps at
+  FF in its own session, where the untrimmed tree reads 95.5 and 79.3 ps,
+  so the FF budget is out of reach of threshold swaps.
 * Clock slew at clock gate inputs. Sign-off judges clock slew at register
   and macro clock pins. A probe in OpenSTA on run 22's finished database
   (typical Liberty, the clock touch-up's extraction; not a committed
