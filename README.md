@@ -173,7 +173,7 @@ Open, in the order of the work:
   LVT and SLVT (a scratch copy of flow/lib/trim.tcl; the project loads no
   RVT cells) swapped 609 clock cells and read 60.3 ps at SS and 70.5 ps at
   FF in its own session, where the untrimmed tree reads 95.5 and 79.3 ps,
-  so the FF budget is out of reach of threshold swaps.
+  so threshold swaps alone leave the FF budget far out of reach.
 * Clock slew at clock gate inputs. Sign-off judges clock slew at register
   and macro clock pins. A probe in OpenSTA on run 22's finished database
   (typical Liberty, the clock touch-up's extraction; not a committed
