@@ -38,8 +38,17 @@ alone, before and after the mend (not a committed check), with
 ``cfg_req`` and moving the address from 0x0004 to 0x0008 before the next
 edge, showed the port before the mend raising its request with address
 0x0008, an access that nobody held, and the mended port raising none. The
-description now states the take at the second edge. No bench case drives
-that timing.
+description now states the take at the second edge. Six rounds of the
+``cfg_reset`` and ``resets`` runs now drive that timing with a requester
+that changes its outputs 300 ps after a rising ``cfg_clk`` edge, with
+``cfg_rst_n`` falling between the first two edges that sample the write
+and the bus moved to a write of another register as ``cfg_req`` falls.
+They pass on 46a0de1 and fail on the port before it (``register 0017
+reads 000003c4 after its write was put on the bus with cfg_req low``).
+``signoff run --only lock,design,bench,coverage,mutants`` passes on both
+configurations with them (15 of 15 and 16 of 16 bench items, mutant
+survivors unchanged). The rounds do not cover the timings for which
+either outcome is allowed, table addresses or metastable synchronizers.
 
 The customer's revision patch and the functional ECO's netlist patch
 (flow/dunleer_rrl/func_eco.tcl) were brought to the new base in the same

@@ -3164,6 +3164,8 @@ module dunleer_rrl_tb;
       checks++;
       if (taken_before < 6 || dropped_after < 5)
         fail("the rounds missed the cases either side of edge A");
+
+      test_abandoned_request();
     endtask
 
     // register master that drives just after a rising cfg_clk edge and takes cfg_ack as that edge
@@ -3359,6 +3361,103 @@ module dunleer_rrl_tb;
       end
       wait_domain_ready();
       check_registers();
+    endtask
+
+    function logic [31:0] changing_value(logic [15:0] address);
+      rrl_model probe;
+      logic [31:0] value;
+      do begin
+        value = content_rng.word32();
+        probe = model.copy();
+        probe.reg_write(address, value);
+      end while (probe.reg_read(address) === model.reg_read(address));
+      return value;
+    endfunction
+
+    // a write that edge S samples meets a cfg_rst_n that falls before edge S + 1, so edge A is S + 2.
+    // The requester gives it up just after edge S (one sample of cfg_req) or just after edge S + 1
+    // (two samples) and puts a write of another register on the bus as it lowers cfg_req.
+    task abandoned_request_round(bit held, logic [15:0] address, logic [15:0] other_address);
+      logic [31:0] value;
+      logic [31:0] other_value;
+      logic [31:0] data;
+      longint edge_ps;
+      int fall_ps;
+      bit watching;
+
+      value = changing_value(address);
+      other_value = changing_value(other_address);
+      wait_domain_ready();
+      @(posedge cfg_clk);
+      #(MASTER_DRIVE_PS * 1ps);
+      cfg_req = 1'b1;
+      cfg_we = 1'b1;
+      cfg_addr = address;
+      cfg_wdata = value;
+
+      watching = 1'b1;
+      fork
+        begin
+          @(posedge cfg_clk);
+          edge_ps = now_ps();
+          if (held)
+            fall_ps = 10 + content_rng.below(cfg_high_ps + cfg_low_ps - 500);
+          else
+            fall_ps = 10 + content_rng.below(MASTER_DRIVE_PS - 40);
+          #(fall_ps * 1ps);
+          while (on_clk_edge(now_ps()) || on_cfg_edge(now_ps()))
+            #1ps;
+          cfg_rst_n = 1'b0;
+          if (held) begin
+            @(posedge cfg_clk);
+            edge_ps = now_ps();
+          end
+          #((edge_ps + MASTER_DRIVE_PS - now_ps()) * 1ps);
+          cfg_req = 1'b0;
+          cfg_addr = other_address;
+          cfg_wdata = other_value;
+          hold_reset(0);
+          cfg_rst_n = 1'b1;
+          repeat (8)
+            @(posedge cfg_clk);
+          watching = 1'b0;
+        end
+        while (watching) begin
+          @(negedge cfg_clk);
+          if (cfg_ack !== 1'b0)
+            fail($sformatf("cfg_ack rose for a write of %h abandoned in cfg_rst_n", address));
+        end
+      join
+
+      // two samples before edge A take the write, one does not
+      if (held)
+        model.reg_write(address, value);
+      reg_read(address, data);
+      checks++;
+      if (data !== model.reg_read(address))
+        fail($sformatf("register %h reads %h after a write of %h abandoned after %0d samples of cfg_req, model %h",
+                       address, data, value, held ? 2 : 1, model.reg_read(address)));
+      reg_read(other_address, data);
+      checks++;
+      if (data !== model.reg_read(other_address))
+        fail($sformatf("register %h reads %h after its write was put on the bus with cfg_req low, model %h",
+                       other_address, data, model.reg_read(other_address)));
+
+      // a second issue of the abandoned write would undo this one
+      reg_write(address, changing_value(address));
+      wait_cycles(100);
+      reg_expect(address);
+      $display("abandoned write: register %h after %0d samples of cfg_req, cfg_rst_n %0d ps after edge S, register %h unchanged",
+               address, held ? 2 : 1, fall_ps, other_address);
+    endtask
+
+    task test_abandoned_request();
+      for (int round = 0; round < 6; round++) begin
+        if ((round / 2) % 2 == 0)
+          abandoned_request_round(round % 2 == 1, REG_ANSWER_TTL, REG_RATE_CLASS + 16'd7);
+        else
+          abandoned_request_round(round % 2 == 1, REG_RATE_CLASS + 16'd7, REG_ANSWER_TTL);
+      end
     endtask
 
   endclass

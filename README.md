@@ -117,7 +117,11 @@ equivalence tool row and a run of `make signoff` in one piece stay open
 meets an acknowledge, and the walker gives a cut or over-long frame's
 verdict at its last beat (46a0de1), each with a bench test that fails on
 the RTL before (the `reset_at_acknowledge` rounds of `resets` and the
-`long_name_frames` cases of `malformed`). The answer rate, the mix rates
+`long_name_frames` cases of `malformed`). A register write abandoned in a
+`cfg_rst_n` reset after one sample of `cfg_req` is not performed, and after
+two it is, as the interface description states (the abandoned-write rounds
+of `cfg_reset` and `resets`, which fail on the register port before
+46a0de1). The answer rate, the mix rates
 and the cost of a table access fail their bench runs when worse than
 specified (RR-8). The responder's fault of a descriptor entry reused while
 its old frame is held at the egress (review finding RR-12) is fixed with
@@ -238,12 +242,6 @@ Open, in the order of the work:
   timing. The port traces against the trial RTL, with the new response
   path and the register port substituted and the walker's name length fix
   patched in, are equal in 11 of 11 runs (RTL and bench of d37501d).
-* No bench case drives a register request that a `cfg_rst_n` reset
-  abandons after a single `cfg_clk` sample. The interface description
-  (section Register port in a `cfg_rst_n` reset) says that the port does
-  not take such a request, from the RTL of 46a0de1 and a standalone
-  simulation of the register port that is not committed
-  (runs/run22_rtl_fixes.rst).
 * `+test=resets +seed=8` fails on the RTL of 90e281e and of the freeze
   alike (review finding RR-11, listed miss). The bench can leave a cut
   frame uncut, so a beat with partial `tkeep` and no `tlast` is followed by
