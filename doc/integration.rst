@@ -273,7 +273,8 @@ Both levels cross between the domains through two-flop synchronizers, and
 the address, write data and read data are held stable while they cross.
 ``cfg_ack`` rises at the fourth rising ``cfg_clk`` edge after the edge that
 first samples ``cfg_req`` for a plain register, and at the fifth at the
-latest for a bucket or policy table access at line rate. Each synchronizer
+latest for a bucket or policy table access at line rate, or at the sixth when
+the two sweep visits of a tick take their slots first. Each synchronizer
 whose first flop goes metastable adds one edge. A table access costs the
 ingress one query time. The sign-off bench measured 2 ``clk`` cycles
 lost per table access under sustained load (``tables`` run).
