@@ -302,6 +302,8 @@ on the content of c74b2f6::
 * equiv is open on its tool row: 32 of 11,215 registers' next states are
   undecided, all of them ``u_front.u_hash.crc_state``. Its rtl check
   passes with 58 of 35,776 compare points on 20,000 random cycles.
+  Run again alone on the same databases at 7ccc474 (``--only equiv -j
+  4``, 188 s), it leaves the same 32 registers undecided.
 * bench 16 of 16 items; mutants 27 of 30 and 18 of 20, survivors 12, 13,
   33, 102 and 108.
 
