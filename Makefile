@@ -13,7 +13,7 @@ COMMON := $(SETUP) $(SDC) flow/$(DESIGN)/reserve.tcl $(LIB)/common.tcl $(LIB)/re
 export SETUP THREADS DESIGN_JSON FLOW_HOME
 OPENROAD := openroad -no_init -exit
 
-.PHONY: trim-trial legal legal-check slack-table loop-slack own-checks pin-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco func-vt eco-finish eco-views eco-equiv eco-signoff all synth floorplan global place cts groute route eco hold clock finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
+.PHONY: trim-trial tree-trim-trial legal legal-check slack-table loop-slack own-checks pin-table unit-sizes unit-timing workload-sizes eco-rtl eco-synth eco-probe eco-compare func-eco func-vt eco-finish eco-views eco-equiv eco-signoff all synth floorplan global place cts groute route eco hold clock finish views place-check check-floorplan signoff-early clean-flow prove-walker prove-hash port-traces picture ci ci-function signoff
 
 all: cts
 
@@ -55,6 +55,12 @@ TRIM_FLAVORS_ONLY ?= 0
 trim-trial:
 	@mkdir -p $(OUT)/trim_trial/reports
 	TRIM_FLAVORS_ONLY=$(TRIM_FLAVORS_ONLY) INPUT=$(OUT)/6_finish/6_final.odb SPEF=$(OUT)/checks/clock_skew/clock_skew.spef OUTPUT=$(OUT)/trim_trial/trimmed.odb STAGE_DIR=$(OUT)/trim_trial $(OPENROAD) $(LIB)/trim.tcl
+
+# the same trim on a tree stage's database and placement estimates, with the clock wires of run 22's
+# extraction; the trimmed database is not taken by the flow (runs/run23_tree_trim.rst)
+tree-trim-trial:
+	@mkdir -p $(OUT)/tree_trim_trial/reports
+	INPUT=$(OUT)/4_cts/4_cts.odb SPEF=placement OUTPUT=$(OUT)/tree_trim_trial/4_cts.odb STAGE_DIR=$(OUT)/tree_trim_trial $(OPENROAD) $(LIB)/trim.tcl
 
 # clock touch-up on the extracted database after the hold touch-up: a register clock pin over the clock
 # slew limit, or a port register far from the port registers' mean arrival, moves to a near leaf of its

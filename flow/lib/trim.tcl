@@ -1,8 +1,8 @@
 # Clock skew trim of the routed tree, by resizing only
 # usage: INPUT=db.odb SPEF=db.spef OUTPUT=trimmed.odb STAGE_DIR=dir openroad -no_init -exit trim.tcl
-# (make trim-trial). Run 21 ran it inside the hold stage; its size changes moved pins, the nets routed
-# again spread the tree to 84.1 ps at SS and 79.2 ps at FF (runs/run21_skew_trim.rst), and it is
-# not part of the flow.
+# (make trim-trial), or SPEF=placement on a tree stage's database (make tree-trim-trial). Run 21 ran it
+# inside the hold stage; its size changes moved pins, the nets routed again spread the tree to 84.1 ps
+# at SS and 79.2 ps at FF (runs/run21_skew_trim.rst), and it is not part of the flow.
 #
 # The tree stage balances branches and leaves on placement parasitics, and routing moves them apart:
 # run 20 read 42.6 ps of skew at SS and 46.6 ps at FF after the tree, 85.2 and 76.8 ps once routed, and
@@ -27,8 +27,35 @@ load_stage $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
 source $design_dir/clock.tcl
-read_parasitics $::env(SPEF)
+# on placement estimates, the clock wires take the resistance and capacitance per micron of run 22's
+# extracted upper tree, which predicted its routed leaf arrivals with a spread of 7.3 ps against
+# 11.3 ps for the tree stage's M5 figures (runs/run23_tree_trim.rst)
+set clock_trim_estimated [expr {$::env(SPEF) eq "placement"}]
+if {$clock_trim_estimated} {
+  set_wire_rc -clock -resistance 0.036 -capacitance 0.16
+  estimate_parasitics -placement
+} else {
+  read_parasitics $::env(SPEF)
+}
 unset_timing_derate
+
+# on estimates, a swapped or reconnected cell's nets are estimated again at once, because the timer
+# otherwise keeps their old wires: run 22's tree read 129.4 ps at SS once estimated again after a pass
+# that the timer had read at 87.4 ps
+proc clock_trim_refresh {inst} {
+  if {!$::clock_trim_estimated} {
+    return
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach sta_net [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] {
+      est::estimate_parasitic_net $sta_net
+    }
+  }
+}
 
 proc clock_trim_walk {net path} {
   foreach iterm [$net getITerms] {
@@ -160,11 +187,17 @@ proc lower_clock_copies {clock_port budget_slow_ps budget_fast_ps leaf_window_ps
     set error [expr {abs($slow_offset) / $budget_slow_ps + abs($fast_offset) / $budget_fast_ps}]
     $input disconnect
     $input connect $lower
+    foreach inst [list $copy $best [clock_net_driver $net]] {
+      clock_trim_refresh $inst
+    }
     lassign [clock_trim_stats $pins] new_slow - - new_fast
     set new_error [expr {abs($new_slow - $slow_target) / $budget_slow_ps + abs($new_fast - $fast_target) / $budget_fast_ps}]
     if {$new_error >= $error} {
       $input disconnect
       $input connect $net
+      foreach inst [list $copy $best [clock_net_driver $net]] {
+        clock_trim_refresh $inst
+      }
       puts $report [format "  %-72s kept: SS %+6.1f, FF %+6.1f, below %s SS %+6.1f, FF %+6.1f" $name $slow_offset $fast_offset [$best getName] [expr {$new_slow - $slow_target}] [expr {$new_fast - $fast_target}]]
       continue
     }
@@ -226,6 +259,7 @@ proc trim_clock_skew {clock_port budget_slow_ps budget_fast_ps window_ps leaf_wi
           continue
         }
         $inst swapMaster $master
+        clock_trim_refresh $inst
         lassign [clock_trim_stats $pins] trial_slow - - trial_fast - - trial_slew
         set error [expr {abs($trial_slow - $slow_target) / $budget_slow_ps + abs($trial_fast - $fast_target) / $budget_fast_ps}]
         # an improvement of at least half a picosecond at FF
@@ -235,6 +269,7 @@ proc trim_clock_skew {clock_port budget_slow_ps budget_fast_ps window_ps leaf_wi
         }
       }
       $inst swapMaster [$db findMaster $best]
+      clock_trim_refresh $inst
       if {$best ne $original} {
         if {![dict exists $::clock_trim_changes $name]} {
           dict set ::clock_trim_changes $name $original
@@ -276,6 +311,10 @@ foreach {variable index} {TRIM_WINDOW 2 TRIM_LEAF_WINDOW 3 TRIM_PASSES 4 TRIM_SL
 set start [clock seconds]
 trim_clock_skew clk {*}$clock_trim_settings
 puts "clock trim: [expr {[clock seconds] - $start}] s"
+# a resized cell of the tree stage is made legal, since nothing is routed yet
+if {$clock_trim_estimated} {
+  detailed_placement
+}
 write_db $::env(OUTPUT)
 # the resized cells, for the stage that legalizes them and routes their nets again
 set handle [open $::env(OUTPUT).resized w]
