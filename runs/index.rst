@@ -286,6 +286,17 @@ without macros, taps and fill.
      - 83,501
      - 11,693
      - run22_rtl_fixes.rst
+   * - 23
+     - 46a0de1, run 22's stages to the tree with the tree trimmed on the measured clock wire model, run 22's flow after it (trial)
+     - detailed routing; skew check 71.0 ps at SS and 56.0 ps at FF routed, 38.6 and 45.9 ps after a threshold-only trim; the repair stage stopped in global routing (GRT-0116)
+     - -15.2
+     - -0.083
+     - -16.9
+     - 0
+     - 0
+     - 83,191
+     - 11,611
+     - run23_tree_trim.rst
 
 The stage-to-stage slack of run 6's worst endpoints is in
 correlation_run06.rst.

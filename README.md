@@ -136,48 +136,31 @@ Open, in the order of the work:
   and 40 ps. On run 22 the routed database before the repair stage read
   78.6 and 61.9 ps (run 20: 85.2 and 76.8), the repair stage and hold
   touch-up left 99.2 and 90.8 ps, and the clock touch-up, which moved four
-  late registers to earlier leaves, 95.5 and 82.1 ps. The earliest pin is
-  a free register of the bucket rate classes (`rate_classes[64]`) at SS
-  and a register of the p1 gate's region 3 at FF; the latest is
-  `u_response.u_responder.pointer_second_bank` on a leaf that the repair
-  stage split off (`clknet_leaf_136_clk_regs_part1`), whose copy of the
-  driver hangs on its parent net 34 um from the farthest load. Run 20
-  read 72.3 and 64.3 ps. Attempts before run 22: leaf drivers centered
-  on their loads in the repair stage (run 18, from 88.5 to 69.1 ps at SS),
-  the far dummy load of a leaf moved (3 ps), the tree stage's own balance
-  (42.6 ps at SS but 46.6 ps at FF on placement parasitics), and a clock
-  skew trim in the hold stage (run 21, flow/lib/trim.tcl), whose resized
-  cells' nets, routed again, left 84.1 and 79.2 ps and failed setup and
-  hold; it is out of the flow. A trim that keeps every wire can only swap
-  LVT and SLVT (`make trim-trial TRIM_FLAVORS_ONLY=1` on run 20: 63.2 and
-  61.3 ps), because the early end cannot be slowed. Not yet tried: the
-  clock touch-up's move of a register to another leaf, applied to every
-  register far from its clock's mean rather than to slew and port-skew
-  misses alone, delay cells on the early leaves with only their short
-  nets routed again, or a split in the repair stage that balances the new
-  leaf against its parent.
-  A probe on run 22 (OpenSTA at SS and FF without derates, on the skew
-  check's extractions and on placement estimates; not a committed check;
-  runs/run22_rtl_fixes.rst, section Clock skew probe) finds the routed
-  tree late branch by branch rather than pin by pin. From global
-  routing's estimates to the routed extraction the leaves moved by -9 to
-  +31 ps at SS, +16 to +20 ps at the leaf buffers east of x = 280 um.
-  There `clknet_1_1_1_clk`, one BUFx12 driving four leaf buffers over
-  80 um, reads 90 ps of input slew at the far ones on estimates and
-  160 ps routed, and the staging and egress gates behind them arrive
-  28 ps later than estimated. The tree stage's split passes over branch
-  nets with fewer than eight loads. Three changes of the tree stage were
-  tried on run 22's placement and judged there on estimates, none routed
-  or committed: a repeater for the far loads of each slow branch net
-  (estimated spread at SS from 52.3 to 102.3 ps, since it adds a level to
-  part of a subtree that the balance step does not even out), the same
-  on the ungated tree's nets only (69.4 ps), and the tree builder's
-  buffer distance of 40 um (63.0 ps, 436 ps of slew at the egress gates).
-  A threshold-only trim of the finished tree with RVT cells allowed beside
-  LVT and SLVT (a scratch copy of flow/lib/trim.tcl; the project loads no
-  RVT cells) swapped 609 clock cells and read 60.3 ps at SS and 70.5 ps at
-  FF in its own session, where the untrimmed tree reads 95.5 and 79.3 ps,
-  so threshold swaps alone leave the FF budget far out of reach.
+  late registers to earlier leaves, 95.5 and 82.1 ps. Attempts before run
+  22: leaf drivers centered on their loads in the repair stage (run 18),
+  the tree stage's own balance, and a clock skew trim in the hold stage
+  (run 21, flow/lib/trim.tcl), whose resized cells' nets, routed again,
+  left 84.1 and 79.2 ps; it is out of the flow.
+  Probes on run 22 (OpenSTA without derates; not committed checks;
+  runs/run22_rtl_fixes.rst, section Clock skew probe, and
+  runs/run23_tree_trim.rst) place the cause in the upper tree. Within a
+  leaf the routed arrivals follow the estimates to 0.4 ps, between leaves
+  they differ by 11.3 ps (standard deviation). The tree builder leaves
+  branch nets of up to 258 um routed behind one BUFx12, and the routed
+  upper tree reads 36 ohm per micron where the estimates' M5 model takes
+  19. On the measured model run 22's tree stage reads 68.0 and 75.0 ps,
+  not 52.3 and 42.0 ps. Three tree stage changes (the measured model for
+  the builder, a buffer distance of 40 um, splits of short branch nets)
+  read 95 to 155 ps on it, and a buffer distance of 60 um was stopped.
+  Run 23, a trial that did not reach the finish: the trim of run 22's tree
+  stage on the measured model (`make tree-trim-trial`, 35.5 and 39.8 ps
+  on estimates; the routed copy came from a scratch script of the same
+  procedures, 34.5 and 37.2 ps) reads 71.0 and 56.0 ps routed, and a
+  threshold-only trim on its routed wires 38.6 and 45.9 ps. Its repair
+  stage stopped in global routing (GRT-0116), so its timing and the later
+  stages were not read. The flow is unchanged. What remains is to put the
+  trim at the end of the tree stage and a threshold-only trim after the
+  hold touch-up, and to lay out and sign off both revisions again.
 * Clock slew at clock gate inputs. Sign-off judges clock slew at register
   and macro clock pins. A probe in OpenSTA on run 22's finished database
   (typical Liberty, the clock touch-up's extraction; not a committed
@@ -211,9 +194,11 @@ Open, in the order of the work:
   On run 22 global routing read -1.3 ps and the routed database -44.0 ps.
   The setup repairs run without pessimism removal, which over-fixes by 10
   to 36 ps, so no setup margin is added.
-* CI passed in 1,535 s at the last landing, against an aim of 20 minutes.
-  A run of `.ci/run` on a clean clone of be4830c with an empty HOME passed
-  in 1,462 s, of which synthesis took 293 s and global placement 943 s.
+* CI passed in 1,139 s at the landing of e4f630a and in 1,535 s at the
+  one before, against an aim of 20 minutes, so it meets the aim only on
+  some runs. A run of `.ci/run` on a clean clone of be4830c with an empty
+  HOME passed in 1,462 s, of which synthesis took 293 s and global
+  placement 943 s.
   The flow through global placement is most of it, and global placement's
   timing-driven mode takes 1,370 of its 1,431 s (run 16). Without it the
   stage took 61 s, but placement's repair then started at -616.3 ps with
@@ -339,6 +324,7 @@ KLayout and tcllib. The ASAP7 platform is read from
 | `make port-traces` | compares the port traces of the checkout with the trial RTL (revision d69f656) over every bench run, with the trial RTL's response path replaced by the checkout's seven files of the line-rate responder and its register port by the checkout's, and the walker's name length fix (scripts/prove_walker_trial.patch) applied to its walker |
 | `make workload-sizes` | the `workload` and `answer_rate` runs at `QUERIES_IN_FLIGHT` 16, 24 and 32 (`SIZES`, `SIZE_RUNS`) |
 | `make trim-trial` | the clock skew trim of run 21 (flow/lib/trim.tcl) on a finished run's database and the skew check's extraction, without routing; not part of the flow (runs/run21_skew_trim.rst) |
+| `make tree-trim-trial` | the same trim on a tree stage's database and placement estimates with the clock wires of run 22's extraction, each changed cell's nets estimated again; not part of the flow (runs/run23_tree_trim.rst) |
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE=3_place`; `PICTURE_OUTLINES=0` for a routed stage) |
 | `make own-checks` | the project's own checks of one finished run (layout targets, scan shift, four-state reset on the synthesized and final netlists, clock skew, walker region density) |
 | `make loop-slack` | worst setup slack of the walker carry loop, the responder, the response beat data, the lookup unit and the descriptor queue on the final routed databases of both revisions (extracted, the carry registers against the period), beside the trial RTL's run 2 |
