@@ -160,8 +160,12 @@ not read.
 Not run or not checked
 ----------------------
 
-* No timing was read on the trimmed databases. The tree stage's repairs
-  ran before the trim, and the repair stage did not end.
+* Timing after the threshold trim was read by an OpenSTA probe, one
+  corner a session, with the constraints' derates and the check's
+  extractions: setup -16.2 ps at SS and hold -13.8 ps at FF, against
+  -15.2 and -16.9 ps on the routed database before it. The tree stage's
+  own repairs ran before its trim and global routing's after it. The
+  repair stage did not end, so nothing repaired the routed timing.
 * The routed trial took its tree from the scratch script, not from
   ``make tree-trim-trial``, whose database reads 1 to 3 ps more.
 * The clock slew limit of the trim (68 ps at SS) was kept, and the worst
