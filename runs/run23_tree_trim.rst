@@ -99,8 +99,8 @@ On the measured model and with both corners loaded,
 ``make tree-trim-trial OUT=build/run22 THREADS=4`` resized 885, 302 and
 130 clock buffers and gates in three passes (1,208 s) and moved no macro
 copy. The skew check on its database reads 35.5 ps at SS and 39.8 ps at
-FF. The same trim with the slow corner alone read 28.4 ps at SS and
-47.6 ps at FF.
+FF. The same procedures in a scratch script with the slow corner alone
+read 28.4 ps at SS and 47.6 ps at FF.
 
 Routed trial
 ------------
@@ -146,16 +146,16 @@ Each cell gives SS, then FF. The routed tree spread again by 36 ps at SS
 and 19 ps at FF over the trimmed estimate. A leaf error with a standard
 deviation of 7.3 ps, that of the best wire model, spans about 45 ps over
 946 leaves, so balancing before routing cannot meet the FF budget on its
-own. A threshold trim on the
-routed wires then recovers most of it. Its early end cannot be slowed,
-since an LVT cell has no slower flavor in the project's libraries.
+own. A threshold trim on the routed wires then recovers most of it. Its
+early end cannot be slowed, since an LVT cell has no slower flavor in the
+project's libraries.
 
 The repair stage (``make eco OUT=build/run23f THREADS=12``) stopped in its
 global routing of the 1,924 nets that it had left without wires, with an
 overflow of 2 on M4 and M6 (GRT-0116). Run 22's repair stage had passed
 at that step. It was not run again, so no hold touch-up, clock touch-up,
-finish or sign-off was run on run 23, and its timing after the trims was
-not read.
+finish or sign-off was run on run 23, and its routed timing was not
+repaired.
 
 Not run or not checked
 ----------------------
