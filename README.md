@@ -196,9 +196,9 @@ Open, in the order of the work:
   to 36 ps, so no setup margin is added.
 * CI passed in 1,139 s at the landing of e4f630a and in 1,535 s at the
   one before, against an aim of 20 minutes, so it meets the aim only on
-  some runs. A run of `.ci/run` on a clean clone of be4830c with an empty
-  HOME passed in 1,462 s, of which synthesis took 293 s and global
-  placement 943 s.
+  some runs. A run of `.ci/run` on a clean clone of e4848bc with an empty
+  HOME passed in 1,200 s, and one of be4830c in 1,462 s, of which
+  synthesis took 293 s and global placement 943 s.
   The flow through global placement is most of it, and global placement's
   timing-driven mode takes 1,370 of its 1,431 s (run 16). Without it the
   stage took 61 s, but placement's repair then started at -616.3 ps with
